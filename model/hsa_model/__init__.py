@@ -1,0 +1,1 @@
+# COUA-HSA reference model
