@@ -66,21 +66,27 @@ the 1/1,024 resolution. The step is defined for ``|R + K|`` below 2\ :sup:`31`.
 Interpolator
 ------------
 
-The interpolator is the 4-point cubic convolution kernel with a = -1/2 (Catmull-Rom),
-written as weights on the four samples around the interval. With ``v`` = ``fraction``
-(0 to 1,023), the weights in units of 1/1,024 are
+The interpolator uses the 4-point cubic convolution kernel with a = -3/4, written as
+weights on the four samples around the interval. The usual a = -1/2 is avoided because at
+two samples per symbol with roll-off 0.25 its error at the mid-point of an interval is
+-27 dB on a noiseless 256-QAM signal, where a = -3/4 gives -33 dB. With ``v`` =
+``fraction`` (0 to 1,023), the weights in units of 1/1,024 are
 
 .. code-block:: text
 
-   w       = (v * (1024 - v)) >> 10          (0 to 256)
-   h_far   = (w * v) >> 11                   (0 to 76, weight -h_far on x[m-1])
-   h_ahead = (w * (1024 - v)) >> 11          (0 to 76, weight -h_ahead on x[m+2])
-   h_near  = 1024 - v - h_far + 2 * h_ahead  (weight on x[m+1], 0 to 1,024)
-   h_back  = v + 2 * h_far - h_ahead         (weight on x[m], 0 to 1,024)
+   spread       = (v * (1024 - v)) >> 10                      (0 to 256)
+   spread_far   = (spread * v) >> 10
+   spread_ahead = spread - spread_far
+   h_far        = spread_far - (spread_far >> 2)              (weight -h_far on x[m-1])
+   h_ahead      = spread_ahead - (spread_ahead >> 2)          (weight -h_ahead on x[m+2])
+   h_near       = 1024 - v + spread - spread_far - (spread_far >> 2)
+   h_back       = v + spread - spread_ahead - (spread_ahead >> 2)
 
-The four weights sum to exactly 1,024, so a constant input passes unchanged. The first
-interpolant of a step with ``count`` 2 uses ``h_back`` = 1,024 and the other weights 0.
-For each of I and Q,
+``h_near`` is the weight on ``x[m+1]`` and ``h_back`` the weight on ``x[m]``. Over all
+fractions ``h_near`` and ``h_back`` lie in 0 to 1,024 and ``h_far`` and ``h_ahead`` in 0
+to 114. The four weights sum to exactly 1,024, so a constant input passes unchanged. The
+first interpolant of a step with ``count`` 2 uses ``h_back`` = 1,024 and the other
+weights 0. For each of I and Q,
 
 .. code-block:: text
 
@@ -100,10 +106,18 @@ value advances the interpolation instants, from operands cut to 8 bits:
 
    d_I = (I[k] - I[k-1]) >> 5                (8 bits, likewise d_Q)
    m_I = I[k-1/2] >> 4                       (8 bits, likewise m_Q)
-   e   = d_I * m_I + d_Q * m_Q               (17 bits, -32,768 to 32,768)
-   u   = e << 15                             (32 bits)
+   e   = d_I * m_I + d_Q * m_Q               (17 bits)
+   e_limited = e limited to -4,096 to 4,095
+   u   = e_limited << 19                     (32 bits)
    K_update    = u >> cfg.timing_kp_shift
    rate_update = u >> cfg.timing_ki_shift
+
+Near lock the mean of ``e`` is about -800 times the timing error in symbols for a
+256-QAM signal 12 dB below full scale, so the loop gain is about 0.1 at
+``timing_kp_shift`` 0 and halves with each further step. The limit keeps ``u`` inside 32
+bits at that scale. With
+``timing_kp_shift`` 4 and ``timing_ki_shift`` 14 the model pulls in from a rate of 0 to
+within 10 % of the far end's rate at 200 ppm within 15,000 symbols.
 
 ``rate_update`` is added to ``R``. ``K_update`` is added to the pending kick ``K``, which
 the next NCO step adds to the phase and then clears. A kick therefore moves the phase
@@ -128,11 +142,11 @@ on-time interpolant is at the ``hsa_farrow`` output.
    * - T + 1
      - NCO step for (``x[m]``, ``x[m+1]``], phase and kick updated at its end
    * - T + 2
-     - step result on ``step_*``, ``w`` computed
+     - step result on ``step_*``, ``spread`` computed
    * - T + 3
-     - ``h_far`` and ``h_ahead`` computed
+     - ``spread_far`` computed
    * - T + 4
-     - ``h_near`` and ``h_back`` computed and written to the two-entry weight queue
+     - the four weights computed and written to the two-entry weight queue
    * - T2 + 1
      - first interpolant of the step: products
    * - T2 + 2
