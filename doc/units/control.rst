@@ -1,0 +1,296 @@
+Switch control
+==============
+
+``hsa_switch_control`` (instance ``u_control``) runs the switch sequence. It holds the
+switch index and the pending takeover, decides which transmitter comes in, asks the
+predictor for its preloads, saves and drift samples, and drives the four regional clock
+enables. It sits on the ungated ``clk_dsp`` branch and is reset by the synchronized
+``rst_dsp_n``. ``model/hsa_model/control.py`` reproduces it cycle for cycle, and
+``tests/unit/control_tb.sv`` compares the two.
+
+Every index below is a 13-bit sample index (buffer address and lap bit), and every
+difference of two indices is taken modulo 8,192. The main path's position is the
+``buffered_index`` of the last ``buffered_valid`` sample before the current cycle.
+
+Normal operation
+----------------
+
+When you set ``enable``, the main and buffer regions are clocked from the next cycle's
+edge on and the control counts written samples (``write_valid``). With the write of
+sample 4,104, ``main_input_enable`` and ``status_filled`` rise. The buffer then holds
+only new words, and the extra eight samples let the last old word leave the buffer's
+read pipeline before the main path looks at its input.
+
+A switch then runs through these steps.
+
+#. The input stage reports the switch (``switch_valid``) with its index. The control
+   takes it if no switch is under way, the buffer is filled, and the index lies 512 to
+   6,143 samples ahead of the main path's position. It stores the index and the incoming
+   transmitter and raises ``status_pending``.
+#. With the next ``seed_valid`` the control raises ``preload_request`` for the incoming
+   transmitter and turns the shadow region on. The request stays high until
+   ``preload_done``.
+#. When the main path is given the sample whose index is the switch index minus 64, the
+   control raises ``save_request``. The predictor saves the outgoing transmitter's state
+   (``save_transmitter``, which is always the active transmitter) and answers with
+   ``save_done``. If ``main_lock`` is low at that sample, the save is skipped, so that a
+   record is never overwritten with an unlocked state.
+#. In the cycle in which the main path is given the sample at the switch index,
+   ``takeover`` is high if the preload and the save are complete and ``shadow_lock`` is
+   high. The active transmitter becomes the incoming one and ``takeover_done`` pulses.
+   Otherwise ``takeover_failed`` pulses and the main path keeps its own state. Either
+   way the switch ends there, and the shadow region turns off.
+
+``takeover`` and ``main_erase`` are combinational, decoded from ``buffered_valid`` and
+``buffered_index`` in the cycle in which the main path is given the sample. Every other
+output comes from a register.
+
+A switch index comes from the input stage. A notice and a detection of one switch
+reach the control either as one event or as two, for example a detection alone followed
+by the notice's own event when the notice comes late. The incoming transmitter of an
+event is the one that its notice names. An event without a notice names the other
+transmitter than the one on air, which is the pending switch's incoming transmitter
+while a switch is pending and the active transmitter otherwise. An event that names the
+transmitter on air belongs to the switch that put it there, so it is merged and has no
+effect.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - ``cfg.enable``, ``cfg.init_request``, ``cfg.init_transmitter``
+     - in
+     - the only fields of ``cfg`` that the control reads
+   * - ``write_valid``
+     - in
+     - a sample is written into the buffer
+   * - ``switch_valid``, ``switch_index``, ``switch_notice``, ``switch_detected``, ``switch_transmitter``
+     - in
+     - an event from the input stage, one cycle
+   * - ``seed_valid``
+     - in
+     - carrier and timing seeds are ready, one cycle
+   * - ``buffered_valid``, ``buffered_index``
+     - in
+     - sample given to the main path in this cycle
+   * - ``shadow_lock``, ``main_lock``
+     - in
+     - lock levels of the two paths
+   * - ``main_symbol_valid``
+     - in
+     - symbol from the main path, counted for drift samples
+   * - ``record_request``
+     - in
+     - host record access waiting for the predictor
+   * - ``preload_done``, ``save_done``, ``sample_done``
+     - in
+     - predictor answers, one cycle each
+   * - ``quadrant``
+     - in
+     - not used, the status takes it straight from the predictor
+   * - ``enable_shadow_next``, ``enable_main_next``, ``enable_buffer_next``, ``enable_predictor_next``
+     - out
+     - D inputs of the gate enable flops
+   * - ``main_input_enable``
+     - out
+     - the main path may use its input
+   * - ``main_erase``
+     - out
+     - the sample given to the main path is erased
+   * - ``takeover``
+     - out
+     - the main path loads the shadow path's wound-back state at the end of this cycle
+   * - ``preload_request``, ``preload_transmitter``
+     - out
+     - preload level and its transmitter
+   * - ``save_request``, ``save_transmitter``
+     - out
+     - save level, and the transmitter that saves and drift samples write
+   * - ``sample_request``
+     - out
+     - drift sample level
+   * - ``status_pending``, ``status_transmitter``, ``status_filled``, ``status_shadow_on``, ``status_switch_index``
+     - out
+     - status fields
+   * - ``event_ignored``, ``takeover_done``, ``takeover_failed``, ``takeover_cancelled``
+     - out
+     - one-cycle count pulses, one cycle after their cause
+
+Clock enables
+-------------
+
+Each enable goes to a flop inside ``hsa_clock_gate``, so a region is clocked at edge
+``n`` + 2 when its enable is high in cycle ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - ``enable_*_next`` is high
+   * - main
+     - while ``enable`` is high, and during a host initialization
+   * - buffer
+     - while ``enable`` is high, for 15 cycles after it falls, and during a host
+       initialization
+   * - shadow
+     - from the preload request of a switch or initialization until its takeover,
+       failure, cancellation or disable
+   * - predictor
+     - while ``preload_request``, ``save_request``, ``sample_request`` or
+       ``record_request`` is high
+
+The 15 cycles after a disable let the writes already inside the buffer's pipeline
+reach the SRAMs. The input stage must not raise ``write_valid`` while ``enable`` is low,
+nor in the first cycle in which it is high, because the buffer region is not clocked
+yet then. The predictor's request levels are dropped at the edge after its done pulse,
+so its region still gets two edges after the pulse, and it uses them to clear the pulse
+and return to idle.
+
+Drift samples
+-------------
+
+The control counts ``main_symbol_valid`` while the buffer is filled. At every 512th
+symbol it raises ``sample_request`` if ``main_lock`` is high, no switch, cancel span or
+initialization is under way, and no drift sample is outstanding. The level is held
+until ``sample_done``. A tick that finds any of these conditions is skipped, and the
+count restarts at zero when ``enable`` is low. Because no drift sample is started while
+a switch is pending, a drift sample can't overlap a save or a takeover, so a capture
+never mixes the states of two transmitters.
+
+Swap back and cancel
+--------------------
+
+A detected jump (``switch_detected`` high) that names the main path's own transmitter
+while a switch is pending, with an index 1 to 4,096 samples after the switch index,
+cancels the switch. ``takeover_cancelled`` pulses, the shadow region turns off, and the
+control keeps both indices. ``main_erase`` is then high for every sample given to the
+main path from the first switch index up to, but not including, the second. The span
+ends with the sample at the second index, and the control is idle again. The main path
+keeps its state, and the erased samples stop its loops and LMS across the span.
+
+A cancelled preload or save runs to its end, and its done pulse only drops the request.
+
+Host initialization
+-------------------
+
+``cfg.init_request`` is high for one cycle. The control acts on it if ``enable`` is low
+or the buffer is not yet filled, no switch or initialization is under way, and no preload
+is outstanding. Otherwise the request is ignored. The initialization raises
+``preload_request`` for ``cfg.init_transmitter``, turns on the shadow region, and keeps
+the main and buffer regions clocked even while ``enable`` is low. Sixty-four cycles
+after ``preload_done``, ``takeover`` is high for one cycle, whatever the position of the
+main path or the shadow path's lock. The wound-back state follows a load within one
+cycle (see :doc:`path`), so the takeover gets the preloaded state. The active
+transmitter becomes the initialized one, ``takeover_done`` pulses, and the shadow region
+turns off. A disable does not stop an initialization.
+
+The predictor treats this preload like any other, so the carrier and timing phases come
+from the input stage's latest seeds. With no seed since reset both seeds are zero, and
+the carrier phase becomes the quarter turn nearest the record's own phase.
+
+Order within a cycle
+--------------------
+
+When several inputs act in one cycle, the control applies them in this order, and each
+step sees the state left by the one before.
+
+#. The main path's sample: save point, switch index, or erase span.
+#. The predictor's done pulses.
+#. ``seed_valid``.
+#. ``switch_valid``.
+#. ``cfg.init_request``.
+#. The drift tick.
+#. A low ``enable``, which ends a switch or cancel span without a count.
+
+An event in the same cycle as a takeover therefore meets the new active transmitter,
+and a seed in the same cycle as an event belongs to the switch that was pending before.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - event naming the transmitter on air (a late notice, or a notice and a detection
+       of one switch)
+     - merged, no effect
+   * - new event while the buffer is not filled or ``enable`` is low
+     - ignored, ``event_ignored``
+   * - new event whose index is less than 512 or more than 6,143 samples ahead of the
+       main path
+     - ignored, ``event_ignored``
+   * - notice without a detection naming the main path's own transmitter while a
+       switch is pending
+     - ignored, ``event_ignored``
+   * - detected jump back to the main path's own transmitter while a switch is pending,
+       index 1 to 4,096 samples after the switch index
+     - switch cancelled, samples between the two indices erased,
+       ``takeover_cancelled``
+   * - detected jump back with any other index
+     - ignored, ``event_ignored``
+   * - any event that names a new transmitter during a cancel span or an
+       initialization
+     - ignored, ``event_ignored``
+   * - event in the cycle of a takeover
+     - judged against the new active transmitter, so it can start the next switch
+   * - ``seed_valid`` with no switch waiting for seeds, or a second one
+     - ignored
+   * - ``seed_valid`` while a cancelled preload is still outstanding
+     - ignored, so the switch fails at its index
+   * - preload not complete, or save not complete, at the switch index
+     - ``takeover_failed``, the main path keeps its state
+   * - ``main_lock`` low at the save point
+     - save skipped, the takeover can still happen
+   * - ``init_request`` while the buffer is filled and ``enable`` is high, or while a
+       switch, span, initialization or preload is under way
+     - ignored, not counted
+   * - ``enable`` falls while a switch is pending or a span is open
+     - the switch or span ends without a takeover or a count, the shadow region turns
+       off, outstanding predictor requests run to their done pulses
+   * - drift tick while a switch, span or initialization is under way, or while
+       ``main_lock`` is low
+     - no drift sample at this tick
+   * - drift sample, save and preload requested together, or a host record access
+     - served one at a time by the predictor (see :doc:`predictor`)
+
+Constants
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name in the model
+     - Value
+     - Meaning
+   * - ``FILL_SAMPLES``
+     - 4,104
+     - written samples before ``main_input_enable`` rises
+   * - ``SAVE_LEAD``
+     - 64
+     - samples between the save point and the switch index
+   * - ``MIN_LEAD``
+     - 512
+     - least distance from the main path to a new switch index
+   * - ``BEHIND_START``
+     - 6,144
+     - distances from here to 8,191 count as behind the main path
+   * - ``DRIFT_SYMBOLS``
+     - 512
+     - main-path symbols between drift samples
+   * - ``INIT_SETTLE``
+     - 64
+     - cycles from ``preload_done`` to the initialization takeover
+   * - ``BUFFER_HOLD``
+     - 15
+     - cycles for which the buffer enable stays high after a disable
+
+Reset clears every register. The active transmitter is then 0, nothing is pending, and
+every region enable but the predictor's (which follows ``record_request``) is low until
+you set ``enable``.

@@ -1,0 +1,173 @@
+Predictor
+=========
+
+``hsa_predictor`` (instance ``u_predictor``) keeps one record for each transmitter, the
+drift rate of every predicted word and a time stamp. It fills the records from the main
+path's state, estimates the drift from samples of that state, and preloads the shadow
+path with a prediction for the incoming transmitter. It runs on the predictor region's
+gated clock, which the switch control opens while any request is high.
+``model/hsa_model/predictor.py`` reproduces it cycle for cycle, and
+``tests/unit/predictor_tb.sv`` compares the two. All right shifts are arithmetic and
+round toward minus infinity.
+
+Records
+-------
+
+A record holds the ``STATE_WORDS`` words of the path state in the word map of
+:doc:`../spec`, a 32-bit time stamp, and a 20-bit drift rate for each tap word, the
+carrier frequency and the timing rate. The two phases have no drift rate. You reach a
+record word through ``RECORD_ADDRESS`` and ``RECORD_DATA`` (see :doc:`../interface`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word (at 8 taps)
+     - Content
+     - Reset value
+   * - 0 to 19
+     - state words, word 2 the cursor tap's real part
+     - 0x4000_0000 in word 2, otherwise 0
+   * - 20 (``STATE_WORDS``)
+     - time stamp
+     - 0
+   * - 21
+     - carrier frequency drift, sign-extended on a read, bits 19:0 taken on a write
+     - 0
+   * - 22
+     - timing rate drift, as word 21
+     - 0
+   * - 23 to 31
+     - none, read as zero, writes ignored
+     -
+
+The drift rates of the tap words are not visible to you. Every drift rate resets to
+zero.
+
+The time stamp is the ``sample_time`` at which the record's state was valid. A capture
+from the main path stamps ``sample_time`` - 4,096, because the main path runs one buffer
+delay behind the input stage. A preload stamps ``sample_time`` itself.
+
+A drift rate is a signed Q4.16 number of word LSBs per sample, so its range is -8 to
+just below 8 LSBs per sample, with a resolution of 2\ :sup:`-16`.
+
+Captures and the drift estimate
+-------------------------------
+
+A save (``save_request``) and a drift sample (``sample_request``) are the same
+capture. Both write the record of ``save_transmitter``, and they differ only in their
+done pulse. At the accepting edge the predictor computes the new stamp
+``S`` = ``sample_time`` - 4,096 and the interval ``S`` minus the old stamp, and it writes
+``S``. At the next ``STATE_WORDS`` edges it takes word ``w`` = 0, 1, ... from
+``main_state``, one word per edge, and writes it into the record. The words therefore
+come from ``STATE_WORDS`` consecutive cycles of a running path.
+
+If the interval is 1,016 to 1,032 samples (512 symbols, within 8 samples), each word
+with a drift rate also updates it from the old record word ``a`` and the new word ``b``,
+both signed:
+
+.. code-block:: text
+
+   step  = sat20((b - a) << 6)
+   drift = drift + ((step - drift) >> 6)
+
+The first line is the change per sample over 1,024 samples in Q4.16. The second is a
+first-order average over 64 intervals (about 65,000 samples). Any other interval, for
+example after a takeover, a skipped tick or a save, only refreshes the record.
+
+Preload
+-------
+
+A preload of transmitter ``t`` runs in two passes. The first advances the record in
+place to the current ``sample_time``. At the accepting edge the predictor takes the
+elapsed time ``E`` = ``sample_time`` - stamp (unsigned, modulo 2\ :sup:`32`) and stamps
+``sample_time``. Then, for each word in map order except the timing phase, it forms a
+product on the shared multiplier and writes the word back:
+
+.. code-block:: text
+
+   tap, frequency, rate:  v = sat32(v + ((drift * E) >> 16))
+   carrier phase:         p = p + ((f * E) >> 1)       modulo 2^32
+
+where ``f`` is the record's carrier frequency before its own advance, so ``(f * E) >> 1``
+is the phase turned over ``E`` / 2 symbols. The timing phase word is left as it is.
+Because the record is advanced and re-stamped, a later preload from it gives the same
+prediction as one from the saved state.
+
+The second pass sends ``STATE_WORDS`` words to the shadow path on consecutive cycles,
+with ``preload_valid`` high, ``preload_word`` = 0, 1, ... and the advanced record word
+on ``preload_data``, except for the two phases.
+
+* Carrier phase: with ``p`` the advanced phase and ``s`` = ``carrier_seed``, the
+  quadrant is ``q`` = ((``p`` - ``s`` + 2\ :sup:`29`) >> 30) modulo 4, the number of
+  quarter turns that brings the seed nearest ``p``. The word sent is
+  ``s`` + ``q`` x 2\ :sup:`30`. ``q`` appears on ``quadrant`` in the same cycle as that
+  word and holds until the next preload.
+* Timing phase: ``timing_seed``.
+
+Both seeds are read in the cycle in which their word is sent. ``preload_done`` follows
+one cycle after the last word.
+
+Shared multiplier
+-----------------
+
+The multiplier is a radix-2 shift-and-add unit. It multiplies the 32-bit unsigned
+``E`` by a signed multiplier of ``W`` bits, one multiplier bit per cycle from the least
+significant, with the sign bit's partial product subtracted. ``W`` is 20 for a drift
+rate and 32 for the carrier frequency. A 34-bit accumulator holds the high part and the
+product's low bits shift into the multiplier register, so the full product is exact.
+The drift product ``(drift * E) >> 16`` is up to 36 bits wide and is added to the word before
+the saturation. The product is exact for every ``E``, and only the sum saturates. Note
+that ``sample_time`` wraps after 2\ :sup:`32` samples (107 s), so a standby longer than
+that is predicted as if it were that much shorter.
+
+Host access
+-----------
+
+A host access is one word. At the accepting edge a write stores the word and a read
+loads ``record_read_data``, which then holds until the next read. ``record_ack`` is
+high for the cycle after that edge. The host must drop ``record_request`` at the edge
+after ``record_ack``.
+
+Arbitration and timing
+----------------------
+
+The predictor serves one request at a time. In idle, at each edge, it accepts the first
+of ``save_request``, ``preload_request``, ``sample_request`` and ``record_request`` that
+is high. After every operation it spends one edge clearing its done pulse or
+``record_ack``, and it ignores every request at that edge, because the control and the
+host drop their levels at the same edge. A request that arrives while the predictor is
+busy waits until it is served.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Edges from acceptance to the done pulse (at 8 taps)
+     - Formula
+   * - save or drift sample
+     - 21
+     - 1 + ``STATE_WORDS``
+   * - preload
+     - 452
+     - 1 + (2 ``EQ_TAPS`` + 2) x 22 + 34 + ``STATE_WORDS`` + 1
+   * - host access
+     - 1
+     - 1
+
+A done pulse is high in the cycle after the edge given in the table. When the region is
+off, a request is accepted at the second edge after it rises, because the gate enable
+passes through a flop. An idle predictor with its clock off therefore answers a host
+access in the second cycle after ``record_request`` rises, and a busy one at most 454
+cycles later.
+
+The outputs are registers that hold their value while the region's clock is off. Every
+done pulse and ``record_ack`` is cleared at the edge after it is set, and
+``preload_valid`` is low after the last word, so no pulse is ever frozen high.
+
+Cost
+----
+
+The storage is 2 x (``STATE_WORDS`` x 32 + 32) bits of records and stamps and
+2 x (2 ``EQ_TAPS`` + 2) x 20 bits of drift rates, 2,064 flip-flops at 8 taps. Each of them
+also needs a hold multiplexer, because the region's clock runs for every operation on
+either record.
