@@ -1,0 +1,346 @@
+// Farrow interpolator
+module hsa_farrow (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sample_valid,
+  input  logic [11:0] sample_i,
+  input  logic [11:0] sample_q,
+  input  logic        sample_erase,
+  input  logic        load_any,
+
+  input  logic        step_valid,
+  input  logic [1:0]  step_count,
+  input  logic [9:0]  step_fraction,
+  input  logic        step_on_time,
+
+  output logic        interpolant_valid,
+  output logic [11:0] interpolant_i,
+  output logic [11:0] interpolant_q,
+  output logic        interpolant_erase,
+  output logic        interpolant_on_time
+);
+
+  typedef struct packed {
+    logic [10:0] near_weight;
+    logic [10:0] back_weight;
+    logic [6:0]  ahead_weight;
+    logic [6:0]  far_weight;
+  } weights_t;
+
+  typedef struct packed {
+    weights_t   weights;
+    logic [1:0] count;
+    logic       on_time;
+  } step_entry_t;
+
+  localparam weights_t SNAP_WEIGHTS = '{near_weight: 11'd0, back_weight: 11'd1024, ahead_weight: 7'd0, far_weight: 7'd0};
+
+  // delay line, entry 0 newest
+  logic [3:0][11:0] line_i;
+  logic [3:0][11:0] line_q;
+  logic [3:0]       line_erase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_i <= '0;
+      line_q <= '0;
+      line_erase <= '1;
+    end else if (sample_valid) begin
+      line_i <= {line_i[2:0], sample_i};
+      line_q <= {line_q[2:0], sample_q};
+      line_erase <= {line_erase[2:0] | {3{load_any}}, sample_erase};
+    end else begin
+      line_erase <= line_erase | {4{load_any}};
+    end
+  end
+
+  // count the first two samples after reset
+  logic       sample_seen;
+  logic [1:0] primed;
+  logic       step_due;
+
+  assign step_due = sample_seen && primed[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_seen <= 1'b0;
+      primed <= 2'd0;
+    end else begin
+      sample_seen <= sample_valid;
+      if (sample_seen && !primed[1]) begin
+        primed <= primed + 2'd1;
+      end
+    end
+  end
+
+  // spread of the fraction
+  logic        spread_valid;
+  logic [9:0]  spread_fraction;
+  logic [8:0]  spread;
+  logic [1:0]  spread_count;
+  logic        spread_on_time;
+  logic [10:0] fraction_rest;
+  logic [20:0] spread_product;
+
+  assign fraction_rest = 11'd1024 - {1'b0, step_fraction};
+  assign spread_product = {11'd0, step_fraction} * {10'd0, fraction_rest};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spread_valid <= 1'b0;
+    end else begin
+      spread_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      spread_fraction <= step_fraction;
+      spread <= spread_product[18:10];
+      spread_count <= step_count;
+      spread_on_time <= step_on_time;
+    end
+  end
+
+  // split the spread toward the far side
+  logic        split_valid;
+  logic [9:0]  split_fraction;
+  logic [8:0]  split_spread;
+  logic [7:0]  split_far;
+  logic [1:0]  split_count;
+  logic        split_on_time;
+  logic [18:0] split_product;
+
+  assign split_product = spread * spread_fraction;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= spread_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spread_valid) begin
+      split_fraction <= spread_fraction;
+      split_spread <= spread;
+      split_far <= split_product[17:10];
+      split_count <= spread_count;
+      split_on_time <= spread_on_time;
+    end
+  end
+
+  // finish the four weights
+  logic [8:0]  spread_ahead;
+  step_entry_t finished;
+
+  assign spread_ahead = split_spread - {1'b0, split_far};
+
+  always_comb begin
+    finished.weights.far_weight = 7'(split_far - {2'b0, split_far[7:2]});
+    finished.weights.ahead_weight = 7'(spread_ahead - {2'b0, spread_ahead[8:2]});
+    finished.weights.near_weight = 11'(11'd1024 - {1'b0, split_fraction} + {2'b0, split_spread}
+                                - {3'b0, split_far} - {5'b0, split_far[7:2]});
+    finished.weights.back_weight = 11'({1'b0, split_fraction} + {2'b0, split_spread}
+                                - {2'b0, spread_ahead} - {4'b0, spread_ahead[8:2]});
+    finished.count = split_count;
+    finished.on_time = split_on_time;
+  end
+
+  // queue the weights until the lookahead sample arrives
+  step_entry_t queue_head;
+  step_entry_t queue_tail;
+  logic [1:0]  queue_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_fill <= 2'd0;
+    end else if (step_due && !split_valid) begin
+      queue_fill <= queue_fill - 2'd1;
+    end else if (split_valid && !step_due) begin
+      queue_fill <= queue_fill + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_due) begin
+      if (split_valid && queue_fill == 2'd1) begin
+        queue_head <= finished;
+      end else begin
+        queue_head <= queue_tail;
+      end
+      if (split_valid) begin
+        queue_tail <= finished;
+      end
+    end else if (split_valid) begin
+      if (queue_fill == 2'd0) begin
+        queue_head <= finished;
+      end else begin
+        queue_tail <= finished;
+      end
+    end
+  end
+
+  // pick the weights of this cycle's interpolant
+  logic     second_valid;
+  weights_t second_weights;
+  logic     second_on_time;
+  logic     issue_valid;
+  weights_t issue_weights;
+  logic     issue_on_time;
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_weights = queue_head.weights;
+    issue_on_time = queue_head.on_time;
+    if (step_due) begin
+      if (queue_head.count == 2'd2) begin
+        issue_valid = 1'b1;
+        issue_weights = SNAP_WEIGHTS;
+        issue_on_time = !queue_head.on_time;
+      end else if (queue_head.count == 2'd1) begin
+        issue_valid = 1'b1;
+      end
+    end else if (second_valid) begin
+      issue_valid = 1'b1;
+      issue_weights = second_weights;
+      issue_on_time = second_on_time;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= step_due && queue_head.count == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_due) begin
+      second_weights <= queue_head.weights;
+      second_on_time <= queue_head.on_time;
+    end
+  end
+
+  // form the products, inner weights in two halves
+  logic               product_valid;
+  logic               product_erase;
+  logic               product_on_time;
+  logic signed [17:0] near_low_i;
+  logic signed [16:0] near_high_i;
+  logic signed [17:0] back_low_i;
+  logic signed [16:0] back_high_i;
+  logic signed [18:0] ahead_i;
+  logic signed [18:0] far_i;
+  logic signed [17:0] near_low_q;
+  logic signed [16:0] near_high_q;
+  logic signed [17:0] back_low_q;
+  logic signed [16:0] back_high_q;
+  logic signed [18:0] ahead_q;
+  logic signed [18:0] far_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      product_erase <= (|line_erase) | load_any;
+      product_on_time <= issue_on_time;
+      near_low_i <= $signed(line_i[1]) * $signed({1'b0, issue_weights.near_weight[5:0]});
+      near_high_i <= $signed(line_i[1]) * $signed({1'b0, issue_weights.near_weight[10:6]});
+      back_low_i <= $signed(line_i[2]) * $signed({1'b0, issue_weights.back_weight[5:0]});
+      back_high_i <= $signed(line_i[2]) * $signed({1'b0, issue_weights.back_weight[10:6]});
+      ahead_i <= $signed(line_i[0]) * $signed({1'b0, issue_weights.ahead_weight});
+      far_i <= $signed(line_i[3]) * $signed({1'b0, issue_weights.far_weight});
+      near_low_q <= $signed(line_q[1]) * $signed({1'b0, issue_weights.near_weight[5:0]});
+      near_high_q <= $signed(line_q[1]) * $signed({1'b0, issue_weights.near_weight[10:6]});
+      back_low_q <= $signed(line_q[2]) * $signed({1'b0, issue_weights.back_weight[5:0]});
+      back_high_q <= $signed(line_q[2]) * $signed({1'b0, issue_weights.back_weight[10:6]});
+      ahead_q <= $signed(line_q[0]) * $signed({1'b0, issue_weights.ahead_weight});
+      far_q <= $signed(line_q[3]) * $signed({1'b0, issue_weights.far_weight});
+    end
+  end
+
+  // add the inner and the outer products
+  logic               sum_valid;
+  logic               sum_erase;
+  logic               sum_on_time;
+  logic signed [23:0] inner_i;
+  logic signed [19:0] outer_i;
+  logic signed [23:0] inner_q;
+  logic signed [19:0] outer_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_erase <= product_erase | load_any;
+      sum_on_time <= product_on_time;
+      inner_i <= 24'(near_high_i) * 24'sd64 + 24'(near_low_i) + 24'(back_high_i) * 24'sd64 + 24'(back_low_i);
+      outer_i <= 20'(ahead_i) + 20'(far_i);
+      inner_q <= 24'(near_high_q) * 24'sd64 + 24'(near_low_q) + 24'(back_high_q) * 24'sd64 + 24'(back_low_q);
+      outer_q <= 20'(ahead_q) + 20'(far_q);
+    end
+  end
+
+  // scale and saturate
+  logic signed [23:0] total_i;
+  logic signed [23:0] total_q;
+  logic signed [13:0] scaled_i;
+  logic signed [13:0] scaled_q;
+  logic [11:0]        limited_i;
+  logic [11:0]        limited_q;
+
+  assign total_i = inner_i - 24'(outer_i);
+  assign total_q = inner_q - 24'(outer_q);
+  assign scaled_i = 14'(total_i >>> 10);
+  assign scaled_q = 14'(total_q >>> 10);
+
+  always_comb begin
+    limited_i = scaled_i[11:0];
+    if (scaled_i > 14'sd2047) begin
+      limited_i = 12'h7FF;
+    end else if (scaled_i < -14'sd2048) begin
+      limited_i = 12'h800;
+    end
+    limited_q = scaled_q[11:0];
+    if (scaled_q > 14'sd2047) begin
+      limited_q = 12'h7FF;
+    end else if (scaled_q < -14'sd2048) begin
+      limited_q = 12'h800;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interpolant_valid <= 1'b0;
+      interpolant_i <= '0;
+      interpolant_q <= '0;
+      interpolant_erase <= 1'b0;
+      interpolant_on_time <= 1'b0;
+    end else begin
+      interpolant_valid <= sum_valid;
+      if (sum_valid) begin
+        interpolant_i <= limited_i;
+        interpolant_q <= limited_q;
+        interpolant_erase <= sum_erase | load_any;
+        interpolant_on_time <= sum_on_time;
+      end
+    end
+  end
+
+endmodule
