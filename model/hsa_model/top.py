@@ -6,6 +6,7 @@ EQ_TAPS = 8
 STATE_WORDS = 2 * EQ_TAPS + 4
 WORD_CARRIER_FREQUENCY = 2 * EQ_TAPS + 1
 WORD_TIMING_RATE = 2 * EQ_TAPS + 3
+ALL_WORDS = (1 << STATE_WORDS) - 1
 
 # Unit models by instance, in evaluation order
 UNITS = (
@@ -57,6 +58,15 @@ def load_unit(module, name):
             raise
         return None
     return getattr(unit_module, name)()
+
+
+def known_word(word, valid, enable):
+    """Buffer word for a path, 0 for an SRAM word never written unless the path would use it."""
+    if word is not None:
+        return word
+    if valid and enable:
+        raise RuntimeError("a path takes a buffer word that was never written")
+    return 0
 
 
 def state_word(state, word):
@@ -201,11 +211,11 @@ class CouaHsa:
                 "rst_n": nets["rst_dsp_sync_n"],
                 "cfg": cfg,
                 "in_valid": nets.get("live_valid", 0),
-                "in_word": nets.get("live_word", 0),
+                "in_word": known_word(nets.get("live_word"), nets.get("live_valid", 0), 1),
                 "in_index": nets.get("live_index", 0),
                 "in_enable": 1,
                 "in_erase": 0,
-                "load_enable": [int(bool(preload_valid) and preload_word == word) for word in range(STATE_WORDS)],
+                "load_enable": (1 << preload_word) if preload_valid else 0,
                 "load_state": [preload_data] * STATE_WORDS,
             }
         if instance == "u_main":
@@ -215,11 +225,12 @@ class CouaHsa:
                 "rst_n": nets["rst_dsp_sync_n"],
                 "cfg": cfg,
                 "in_valid": nets.get("buffered_valid", 0),
-                "in_word": nets.get("buffered_word", 0),
+                "in_word": known_word(nets.get("buffered_word"), nets.get("buffered_valid", 0),
+                                      nets.get("main_input_enable", 0)),
                 "in_index": nets.get("buffered_index", 0),
                 "in_enable": nets.get("main_input_enable", 0),
                 "in_erase": nets.get("main_erase", 0),
-                "load_enable": [takeover] * STATE_WORDS,
+                "load_enable": ALL_WORDS if takeover else 0,
                 "load_state": [state_word(windback, word) for word in range(STATE_WORDS)],
             }
         if instance == "u_predictor":
