@@ -20,6 +20,7 @@ class Transmitter:
     timing_phase: float = 0.0
     rate_offset_ppm: float = 0.0
     echoes: tuple = ((0.0, 1.0 + 0.0j),)
+    phase_steps: tuple = ()
 
     def symbol_period(self):
         return SAMPLES_PER_SYMBOL / (1.0 + 1.0e-6 * self.rate_offset_ppm)
@@ -112,6 +113,8 @@ def transmitter_signal(transmitter, symbols_i, symbols_q, first_symbol, sample_c
 
     # Rotate by the far-end carrier
     turns = transmitter.carrier_phase + transmitter.carrier_frequency * sample / SAMPLE_RATE
+    for start, step in transmitter.phase_steps:
+        turns = turns + np.where(sample >= start, step, 0.0)
     return signal * np.exp(2j * np.pi * turns)
 
 
@@ -192,7 +195,7 @@ def generate(transmitters, schedule, sample_count, qam_order=256, snr_db=35.0,
                    schedule, qam_order, snr_db, scale, clipped, seed, parameters)
 
 
-def random_transmitter(rng, frequency_range=20.0e3, rate_range_ppm=100.0, echo_level=0.12):
+def random_transmitter(rng, frequency_range=20.0e3, rate_range_ppm=100.0, echo_level=0.1):
     """Draw a transmitter with random phases, offsets and a mild post-cursor echo."""
     echo = echo_level * rng.uniform(0.5, 1.0) * np.exp(2j * np.pi * rng.uniform())
     second = 0.3 * echo_level * np.exp(2j * np.pi * rng.uniform())
