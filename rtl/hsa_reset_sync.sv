@@ -1,0 +1,26 @@
+// Reset synchronizer
+module hsa_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // In scan mode the pin drives the flops' resets directly, so that the tester controls them.
+  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+
+endmodule
