@@ -34,7 +34,7 @@ module hsa_farrow (
     logic       on_time;
   } step_entry_t;
 
-  localparam weights_t SNAP_WEIGHTS = '{near_weight: 11'd0, back_weight: 11'd1024, ahead_weight: 7'd0, far_weight: 7'd0};
+  localparam weights_t SNAP_WEIGHTS = {11'd0, 11'd1024, 7'd0, 7'd0};
 
   // delay line, entry 0 newest
   logic [3:0][11:0] line_i;
