@@ -131,7 +131,9 @@ module control_tb;
     errors = 0;
     takeovers = 0;
     erased = 0;
+    // start with the reset released, so the first vector gives a falling edge
     apply(64'd0);
+    rst_n = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       apply(input_vectors[cycle]);

@@ -101,7 +101,6 @@ class World:
         self.record_starts = set()
         self.record_request = 0
         self.gate_flop = 0
-        self.enable_history = [0, 0]
         self.main_state = [self.rng.getrandbits(32) for _ in range(STATE_WORDS)]
         self.inputs_log = []
         self.outputs_log = []
@@ -221,9 +220,9 @@ class World:
         if cycle in self.record_starts:
             next_record = 1
 
-        # Predictor region, clocked two edges after its enable
-        predictor_clocked = self.enable_history[0]
-        self.enable_history = [self.enable_history[1], outputs["enable_predictor_next"]]
+        # Predictor region, clocked at the end of the cycle after its enable
+        predictor_clocked = self.gate_flop
+        self.gate_flop = outputs["enable_predictor_next"]
         if self.rst_n:
             if predictor_clocked:
                 self.predictor.clock({
@@ -247,7 +246,7 @@ class World:
             self.control.clock(inputs)
             self.record_request = next_record
         else:
-            self.enable_history = [0, 0]
+            self.gate_flop = 0
             self.record_request = 0
 
         if write_valid:
