@@ -23,7 +23,6 @@ module hsa_farrow (
 
   typedef struct packed {
     logic [10:0] near_weight;
-    logic [10:0] back_weight;
     logic [6:0]  ahead_weight;
     logic [6:0]  far_weight;
   } weights_t;
@@ -34,21 +33,33 @@ module hsa_farrow (
     logic       on_time;
   } step_entry_t;
 
-  localparam weights_t SNAP_WEIGHTS = {11'd0, 11'd1024, 7'd0, 7'd0};
+  localparam weights_t SNAP_WEIGHTS = '0;
 
-  // delay line, entry 0 newest
-  logic [3:0][11:0] line_i;
-  logic [3:0][11:0] line_q;
+  // delay line of samples and their differences, entry 0 newest
+  logic [2:0][11:0] line_i;
+  logic [2:0][11:0] line_q;
+  logic [2:0][12:0] step_i;
+  logic [2:0][12:0] step_q;
+  logic [12:0]      span_i;
+  logic [12:0]      span_q;
   logic [3:0]       line_erase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_i <= '0;
       line_q <= '0;
+      step_i <= '0;
+      step_q <= '0;
+      span_i <= '0;
+      span_q <= '0;
       line_erase <= '1;
     end else if (sample_valid) begin
-      line_i <= {line_i[2:0], sample_i};
-      line_q <= {line_q[2:0], sample_q};
+      line_i <= {line_i[1:0], sample_i};
+      line_q <= {line_q[1:0], sample_q};
+      step_i <= {step_i[1:0], 13'({sample_i[11], sample_i} - {line_i[0][11], line_i[0]})};
+      step_q <= {step_q[1:0], 13'({sample_q[11], sample_q} - {line_q[0][11], line_q[0]})};
+      span_i <= {sample_i[11], sample_i} - {line_i[1][11], line_i[1]};
+      span_q <= {sample_q[11], sample_q} - {line_q[1][11], line_q[1]};
       line_erase <= {line_erase[2:0] | {3{load_any}}, sample_erase};
     end else begin
       line_erase <= line_erase | {4{load_any}};
@@ -143,8 +154,6 @@ module hsa_farrow (
     finished.weights.ahead_weight = 7'(spread_ahead - {2'b0, spread_ahead[8:2]});
     finished.weights.near_weight = 11'(11'd1024 - {1'b0, split_fraction} + {2'b0, split_spread}
                                 - {3'b0, split_far} - {5'b0, split_far[7:2]});
-    finished.weights.back_weight = 11'({1'b0, split_fraction} + {2'b0, split_spread}
-                                - {2'b0, spread_ahead} - {4'b0, spread_ahead[8:2]});
     finished.count = split_count;
     finished.on_time = split_on_time;
   end
@@ -225,22 +234,20 @@ module hsa_farrow (
     end
   end
 
-  // form the products, inner weights in two halves
+  // form the products on differences to the back sample
   logic               product_valid;
   logic               product_erase;
   logic               product_on_time;
-  logic signed [17:0] near_low_i;
-  logic signed [16:0] near_high_i;
-  logic signed [17:0] back_low_i;
-  logic signed [16:0] back_high_i;
-  logic signed [18:0] ahead_i;
-  logic signed [18:0] far_i;
-  logic signed [17:0] near_low_q;
-  logic signed [16:0] near_high_q;
-  logic signed [17:0] back_low_q;
-  logic signed [16:0] back_high_q;
-  logic signed [18:0] ahead_q;
-  logic signed [18:0] far_q;
+  logic signed [11:0] base_i;
+  logic signed [18:0] near_low_i;
+  logic signed [17:0] near_high_i;
+  logic signed [19:0] ahead_i;
+  logic signed [19:0] far_i;
+  logic signed [11:0] base_q;
+  logic signed [18:0] near_low_q;
+  logic signed [17:0] near_high_q;
+  logic signed [19:0] ahead_q;
+  logic signed [19:0] far_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,29 +261,25 @@ module hsa_farrow (
     if (issue_valid) begin
       product_erase <= (|line_erase) | load_any;
       product_on_time <= issue_on_time;
-      near_low_i <= $signed(line_i[1]) * $signed({1'b0, issue_weights.near_weight[5:0]});
-      near_high_i <= $signed(line_i[1]) * $signed({1'b0, issue_weights.near_weight[10:6]});
-      back_low_i <= $signed(line_i[2]) * $signed({1'b0, issue_weights.back_weight[5:0]});
-      back_high_i <= $signed(line_i[2]) * $signed({1'b0, issue_weights.back_weight[10:6]});
-      ahead_i <= $signed(line_i[0]) * $signed({1'b0, issue_weights.ahead_weight});
-      far_i <= $signed(line_i[3]) * $signed({1'b0, issue_weights.far_weight});
-      near_low_q <= $signed(line_q[1]) * $signed({1'b0, issue_weights.near_weight[5:0]});
-      near_high_q <= $signed(line_q[1]) * $signed({1'b0, issue_weights.near_weight[10:6]});
-      back_low_q <= $signed(line_q[2]) * $signed({1'b0, issue_weights.back_weight[5:0]});
-      back_high_q <= $signed(line_q[2]) * $signed({1'b0, issue_weights.back_weight[10:6]});
-      ahead_q <= $signed(line_q[0]) * $signed({1'b0, issue_weights.ahead_weight});
-      far_q <= $signed(line_q[3]) * $signed({1'b0, issue_weights.far_weight});
+      base_i <= line_i[2];
+      near_low_i <= $signed(step_i[1]) * $signed({1'b0, issue_weights.near_weight[5:0]});
+      near_high_i <= $signed(step_i[1]) * $signed({1'b0, issue_weights.near_weight[10:6]});
+      ahead_i <= $signed(span_i) * $signed({1'b0, issue_weights.ahead_weight});
+      far_i <= $signed(step_i[2]) * $signed({1'b0, issue_weights.far_weight});
+      base_q <= line_q[2];
+      near_low_q <= $signed(step_q[1]) * $signed({1'b0, issue_weights.near_weight[5:0]});
+      near_high_q <= $signed(step_q[1]) * $signed({1'b0, issue_weights.near_weight[10:6]});
+      ahead_q <= $signed(span_q) * $signed({1'b0, issue_weights.ahead_weight});
+      far_q <= $signed(step_q[2]) * $signed({1'b0, issue_weights.far_weight});
     end
   end
 
-  // add the inner and the outer products
+  // add the products to the back sample
   logic               sum_valid;
   logic               sum_erase;
   logic               sum_on_time;
-  logic signed [23:0] inner_i;
-  logic signed [19:0] outer_i;
-  logic signed [23:0] inner_q;
-  logic signed [19:0] outer_q;
+  logic signed [23:0] total_i;
+  logic signed [23:0] total_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,23 +293,19 @@ module hsa_farrow (
     if (product_valid) begin
       sum_erase <= product_erase | load_any;
       sum_on_time <= product_on_time;
-      inner_i <= 24'(near_high_i) * 24'sd64 + 24'(near_low_i) + 24'(back_high_i) * 24'sd64 + 24'(back_low_i);
-      outer_i <= 20'(ahead_i) + 20'(far_i);
-      inner_q <= 24'(near_high_q) * 24'sd64 + 24'(near_low_q) + 24'(back_high_q) * 24'sd64 + 24'(back_low_q);
-      outer_q <= 20'(ahead_q) + 20'(far_q);
+      total_i <= 24'(base_i) * 24'sd1024 + 24'(near_high_i) * 24'sd64 + 24'(near_low_i)
+                 + 24'(far_i) - 24'(ahead_i);
+      total_q <= 24'(base_q) * 24'sd1024 + 24'(near_high_q) * 24'sd64 + 24'(near_low_q)
+                 + 24'(far_q) - 24'(ahead_q);
     end
   end
 
   // scale and saturate
-  logic signed [23:0] total_i;
-  logic signed [23:0] total_q;
   logic signed [13:0] scaled_i;
   logic signed [13:0] scaled_q;
   logic [11:0]        limited_i;
   logic [11:0]        limited_q;
 
-  assign total_i = inner_i - 24'(outer_i);
-  assign total_q = inner_q - 24'(outer_q);
   assign scaled_i = 14'(total_i >>> 10);
   assign scaled_q = 14'(total_q >>> 10);
 
