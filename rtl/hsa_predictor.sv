@@ -26,26 +26,24 @@ module hsa_predictor
 );
 
   localparam int DRIFT_BITS = 20;
-  localparam int DRIFT_WORDS = 2 * EQ_TAPS + 2;
   localparam int DRIFT_GAIN_SHIFT = 6;
   localparam int WORD_STAMP = STATE_WORDS;
   localparam int WORD_FREQUENCY_DRIFT = STATE_WORDS + 1;
   localparam int WORD_RATE_DRIFT = STATE_WORDS + 2;
-  localparam int SLOT_FREQUENCY = 2 * EQ_TAPS;
-  localparam int SLOT_RATE = 2 * EQ_TAPS + 1;
   localparam logic [31:0] TAP_UNITY = 32'h4000_0000;
   localparam logic [31:0] BUFFER_SAMPLES = 32'd4096;
-  localparam logic [31:0] INTERVAL_LOW = 32'd1016;
-  localparam logic [31:0] INTERVAL_HIGH = 32'd1032;
+  localparam logic [31:0] INTERVAL_LOW = 32'd5112;
+  localparam logic [31:0] INTERVAL_HIGH = 32'd5128;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_CAPTURE,
-    STATE_LOAD,
+    STATE_SEEK,
     STATE_MULTIPLY,
-    STATE_WRITE,
+    STATE_HOLD,
     STATE_STREAM,
     STATE_FINISH,
+    STATE_ACCESS,
     STATE_DONE
   } state_t;
 
@@ -55,17 +53,19 @@ module hsa_predictor
     OPERATION_PRELOAD
   } operation_t;
 
-  // records, stamps and drift rates
-  logic [31:0]                  record [2][STATE_WORDS];
+  // Both records circulate by one word at every edge of the region clock, so the
+  // storage needs no hold or read multiplexers. Word head sits in entry 0.
+  logic [31:0]                  ring_value [2][STATE_WORDS];
+  logic signed [DRIFT_BITS-1:0] ring_drift [2][STATE_WORDS];
+  logic [WORD_INDEX_BITS-1:0]   head;
   logic [31:0]                  stamp [2];
-  logic signed [DRIFT_BITS-1:0] drift [2][DRIFT_WORDS];
 
   // sequencer
   state_t                       state;
   operation_t                   operation;
   logic                         transmitter;
   logic [WORD_INDEX_BITS-1:0]   word;
-  logic [4:0]                   count;
+  logic [WORD_INDEX_BITS-1:0]   count;
   logic                         phase_product;
   logic [31:0]                  elapsed;
   logic                         drift_ok;
@@ -73,11 +73,11 @@ module hsa_predictor
   logic [31:0]                  multiplier;
 
   // pick the request to serve
-  logic                         accept_save;
-  logic                         accept_preload;
-  logic                         accept_sample;
-  logic                         accept_access;
-  logic                         accept_transmitter;
+  logic accept_save;
+  logic accept_preload;
+  logic accept_sample;
+  logic accept_access;
+  logic accept_transmitter;
 
   always_comb begin
     accept_save = 1'b0;
@@ -101,94 +101,47 @@ module hsa_predictor
     end
   end
 
-  // stamp arithmetic at acceptance
-  logic [31:0] old_stamp;
+  // Time since the stamp, shared by the preload and the drift interval check. A capture
+  // stamps sample_time - 4,096, so 1,024 samples between captures reads as 5,120 here.
+  logic [31:0] since_stamp;
   logic [31:0] capture_stamp;
-  logic [31:0] interval;
 
-  assign old_stamp = stamp[accept_transmitter];
+  assign since_stamp = sample_time - stamp[accept_transmitter];
   assign capture_stamp = sample_time - BUFFER_SAMPLES;
-  assign interval = capture_stamp - old_stamp;
 
-  // record read port
-  logic                       read_transmitter;
-  logic [WORD_INDEX_BITS-1:0] read_word;
-  logic [31:0]                read_value;
+  // entries at the head
+  logic [31:0]                  head_value;
+  logic signed [DRIFT_BITS-1:0] head_drift;
+  logic [31:0]                  second_value;
+  logic                         head_has_drift;
+  logic                         head_at_word;
 
-  assign read_transmitter = (state == STATE_IDLE) ? record_access.transmitter : transmitter;
-  assign read_word = (state == STATE_IDLE) ? record_access.word : word;
+  assign head_value = ring_value[transmitter][0];
+  assign head_drift = ring_drift[transmitter][0];
+  assign second_value = ring_value[transmitter][1];
+  assign head_has_drift = (head < WORD_INDEX_BITS'(2 * EQ_TAPS)) || (head == WORD_INDEX_BITS'(WORD_CARRIER_FREQUENCY)) || (head == WORD_INDEX_BITS'(WORD_TIMING_RATE));
+  assign head_at_word = head == word;
 
-  always_comb begin
-    read_value = '0;
-    for (int index = 0; index < STATE_WORDS; index++) begin
-      if (read_word == WORD_INDEX_BITS'(index)) begin
-        read_value = record[read_transmitter][index];
-      end
-    end
-  end
-
-  // drift slot of the current word
-  logic [4:0] slot;
-  logic       slot_valid;
-  logic signed [DRIFT_BITS-1:0] slot_drift;
-
-  always_comb begin
-    slot = word;
-    slot_valid = word < WORD_INDEX_BITS'(2 * EQ_TAPS);
-    if (word == WORD_INDEX_BITS'(WORD_CARRIER_FREQUENCY)) begin
-      slot = 5'(SLOT_FREQUENCY);
-      slot_valid = 1'b1;
-    end
-    if (word == WORD_INDEX_BITS'(WORD_TIMING_RATE)) begin
-      slot = 5'(SLOT_RATE);
-      slot_valid = 1'b1;
-    end
-  end
-
-  always_comb begin
-    slot_drift = '0;
-    for (int index = 0; index < DRIFT_WORDS; index++) begin
-      if (slot == 5'(index)) begin
-        slot_drift = drift[transmitter][index];
-      end
-    end
-  end
-
-  // host read data
-  logic [31:0] access_read;
-
-  always_comb begin
-    access_read = '0;
-    if (record_access.word < WORD_INDEX_BITS'(STATE_WORDS)) begin
-      access_read = read_value;
-    end else if (record_access.word == WORD_INDEX_BITS'(WORD_STAMP)) begin
-      access_read = stamp[record_access.transmitter];
-    end else if (record_access.word == WORD_INDEX_BITS'(WORD_FREQUENCY_DRIFT)) begin
-      access_read = 32'(drift[record_access.transmitter][SLOT_FREQUENCY]);
-    end else if (record_access.word == WORD_INDEX_BITS'(WORD_RATE_DRIFT)) begin
-      access_read = 32'(drift[record_access.transmitter][SLOT_RATE]);
-    end
-  end
-
-  // captured word and its drift step
-  logic [31:0]                  main_word;
-  logic signed [32:0]           difference;
-  logic signed [DRIFT_BITS-1:0] step;
-  logic signed [DRIFT_BITS:0]   step_error;
-  logic signed [DRIFT_BITS-1:0] drift_updated;
+  // main-path word at the head
+  logic [31:0] main_word;
 
   always_comb begin
     main_word = '0;
     for (int index = 0; index < STATE_WORDS; index++) begin
-      if (word == WORD_INDEX_BITS'(index)) begin
+      if (head == WORD_INDEX_BITS'(index)) begin
         main_word = main_state[32*index +: 32];
       end
     end
   end
 
-  assign difference = 33'(signed'(main_word)) - 33'(signed'(read_value));
+  // drift step from the change over 1,024 samples
+  logic signed [32:0]           difference;
+  logic signed [DRIFT_BITS-1:0] step;
+  logic signed [DRIFT_BITS:0]   step_error;
+  logic signed [DRIFT_BITS-1:0] drift_updated;
 
-  // saturate the change over 1,024 samples to Q4.16
+  assign difference = 33'(signed'(main_word)) - 33'(signed'(head_value));
+
   always_comb begin
     if (difference > 33'sd8191) begin
       step = {1'b0, {(DRIFT_BITS-1){1'b1}}};
@@ -199,8 +152,8 @@ module hsa_predictor
     end
   end
 
-  assign step_error = (DRIFT_BITS+1)'(step) - (DRIFT_BITS+1)'(slot_drift);
-  assign drift_updated = slot_drift + DRIFT_BITS'(step_error >>> DRIFT_GAIN_SHIFT);
+  assign step_error = (DRIFT_BITS+1)'(step) - (DRIFT_BITS+1)'(head_drift);
+  assign drift_updated = head_drift + DRIFT_BITS'(step_error >>> DRIFT_GAIN_SHIFT);
 
   // shared multiplier step
   logic               last_step;
@@ -222,15 +175,15 @@ module hsa_predictor
 
   assign partial = accumulator + addend;
 
-  // advanced word
+  // advanced word and phase
   logic signed [37:0] drift_term;
   logic signed [38:0] advanced_sum;
   logic [31:0]        advanced_word;
   logic [31:0]        advanced_phase;
 
   assign drift_term = {accumulator, multiplier[31:28]};
-  assign advanced_sum = 39'(signed'(read_value)) + 39'(drift_term);
-  assign advanced_phase = read_value + {accumulator[0], multiplier[31:1]};
+  assign advanced_sum = 39'(signed'(head_value)) + 39'(drift_term);
+  assign advanced_phase = head_value + {accumulator[0], multiplier[31:1]};
 
   always_comb begin
     if (advanced_sum > 39'sh0_7FFF_FFFF) begin
@@ -246,36 +199,59 @@ module hsa_predictor
   logic [31:0] seed_distance;
   logic [1:0]  seed_quadrant;
 
-  assign seed_distance = read_value - carrier_seed + 32'h2000_0000;
+  assign seed_distance = head_value - carrier_seed + 32'h2000_0000;
   assign seed_quadrant = seed_distance[31:30];
 
-  // record writes
-  logic                       write_enable;
-  logic                       write_transmitter;
-  logic [WORD_INDEX_BITS-1:0] write_word;
-  logic [31:0]                write_data;
+  // host access target
+  logic                       access_in_ring;
+  logic [WORD_INDEX_BITS-1:0] access_target;
+  logic                       access_ready;
 
   always_comb begin
-    write_enable = 1'b0;
-    write_transmitter = transmitter;
-    write_word = word;
-    write_data = record_access.data;
+    access_in_ring = 1'b1;
+    access_target = record_access.word;
+    if (record_access.word == WORD_INDEX_BITS'(WORD_FREQUENCY_DRIFT)) begin
+      access_target = WORD_INDEX_BITS'(WORD_CARRIER_FREQUENCY);
+    end else if (record_access.word == WORD_INDEX_BITS'(WORD_RATE_DRIFT)) begin
+      access_target = WORD_INDEX_BITS'(WORD_TIMING_RATE);
+    end else if (record_access.word >= WORD_INDEX_BITS'(STATE_WORDS)) begin
+      access_in_ring = 1'b0;
+    end
+  end
+
+  assign access_ready = (state == STATE_ACCESS) && (!access_in_ring || head == access_target);
+
+  // word written back at the tail
+  logic                         tail_write;
+  logic [31:0]                  tail_value;
+  logic signed [DRIFT_BITS-1:0] tail_drift;
+
+  always_comb begin
+    tail_write = 1'b0;
+    tail_value = head_value;
+    tail_drift = head_drift;
     case (state)
-      STATE_IDLE: begin
-        write_enable = accept_access && record_access.write;
-        write_transmitter = record_access.transmitter;
-        write_word = record_access.word;
-      end
       STATE_CAPTURE: begin
-        write_enable = 1'b1;
-        write_data = main_word;
+        tail_write = 1'b1;
+        tail_value = main_word;
+        if (drift_ok && head_has_drift) begin
+          tail_drift = drift_updated;
+        end
       end
-      STATE_WRITE: begin
-        write_enable = 1'b1;
+      STATE_HOLD: begin
+        tail_write = head_at_word;
         if (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
-          write_data = advanced_phase;
+          tail_value = advanced_phase;
         end else begin
-          write_data = advanced_word;
+          tail_value = advanced_word;
+        end
+      end
+      STATE_ACCESS: begin
+        tail_write = access_ready && access_in_ring && record_access.write;
+        if (record_access.word < WORD_INDEX_BITS'(STATE_WORDS)) begin
+          tail_value = record_access.data;
+        end else begin
+          tail_drift = record_access.data[DRIFT_BITS-1:0];
         end
       end
       default: begin
@@ -283,15 +259,24 @@ module hsa_predictor
     endcase
   end
 
-  for (genvar t = 0; t < 2; t++) begin : g_transmitter
-    for (genvar w = 0; w < STATE_WORDS; w++) begin : g_word
+  // turn both rings by one word
+  for (genvar t = 0; t < 2; t++) begin : g_ring
+    for (genvar w = 0; w < STATE_WORDS; w++) begin : g_entry
       localparam logic [31:0] RESET_VALUE = (w == 2) ? TAP_UNITY : 32'd0;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          record[t][w] <= RESET_VALUE;
-        end else if (write_enable && write_transmitter == 1'(t) && write_word == WORD_INDEX_BITS'(w)) begin
-          record[t][w] <= write_data;
+          ring_value[t][w] <= RESET_VALUE;
+          ring_drift[t][w] <= '0;
+        end else if (w < STATE_WORDS - 1) begin
+          ring_value[t][w] <= ring_value[t][(w + 1) % STATE_WORDS];
+          ring_drift[t][w] <= ring_drift[t][(w + 1) % STATE_WORDS];
+        end else if (tail_write && transmitter == 1'(t)) begin
+          ring_value[t][w] <= tail_value;
+          ring_drift[t][w] <= tail_drift;
+        end else begin
+          ring_value[t][w] <= ring_value[t][0];
+          ring_drift[t][w] <= ring_drift[t][0];
         end
       end
     end
@@ -304,29 +289,33 @@ module hsa_predictor
         stamp[t] <= capture_stamp;
       end else if (accept_preload && accept_transmitter == 1'(t)) begin
         stamp[t] <= sample_time;
-      end else if (write_enable && state == STATE_IDLE && write_transmitter == 1'(t) && write_word == WORD_INDEX_BITS'(WORD_STAMP)) begin
+      end else if (access_ready && record_access.write && record_access.word == WORD_INDEX_BITS'(WORD_STAMP) && transmitter == 1'(t)) begin
         stamp[t] <= record_access.data;
       end
     end
+  end
 
-    for (genvar s = 0; s < DRIFT_WORDS; s++) begin : g_drift
-      localparam int HOST_WORD = (s == SLOT_FREQUENCY) ? WORD_FREQUENCY_DRIFT : (s == SLOT_RATE) ? WORD_RATE_DRIFT : 0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (head == WORD_INDEX_BITS'(STATE_WORDS - 1)) begin
+      head <= '0;
+    end else begin
+      head <= head + 5'd1;
+    end
+  end
 
-      logic capture_update;
-      logic host_update;
+  // host read data
+  logic [31:0] access_read;
 
-      assign capture_update = state == STATE_CAPTURE && drift_ok && slot_valid && transmitter == 1'(t) && slot == 5'(s);
-      assign host_update = HOST_WORD != 0 && write_enable && state == STATE_IDLE && write_transmitter == 1'(t) && write_word == WORD_INDEX_BITS'(HOST_WORD);
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          drift[t][s] <= '0;
-        end else if (capture_update) begin
-          drift[t][s] <= drift_updated;
-        end else if (host_update) begin
-          drift[t][s] <= record_access.data[DRIFT_BITS-1:0];
-        end
-      end
+  always_comb begin
+    access_read = '0;
+    if (record_access.word < WORD_INDEX_BITS'(STATE_WORDS)) begin
+      access_read = head_value;
+    end else if (record_access.word == WORD_INDEX_BITS'(WORD_STAMP)) begin
+      access_read = stamp[transmitter];
+    end else if (access_in_ring) begin
+      access_read = 32'(head_drift);
     end
   end
 
@@ -360,51 +349,55 @@ module hsa_predictor
     end else begin
       case (state)
         STATE_IDLE: begin
-          transmitter <= accept_transmitter;
-          word <= '0;
           if (accept_save || accept_sample) begin
-            operation <= accept_save ? OPERATION_SAVE : OPERATION_SAMPLE;
-            drift_ok <= (interval >= INTERVAL_LOW) && (interval <= INTERVAL_HIGH);
+            transmitter <= accept_transmitter;
+            if (accept_save) begin
+              operation <= OPERATION_SAVE;
+            end else begin
+              operation <= OPERATION_SAMPLE;
+            end
+            drift_ok <= (since_stamp >= INTERVAL_LOW) && (since_stamp <= INTERVAL_HIGH);
+            count <= '0;
             state <= STATE_CAPTURE;
           end else if (accept_preload) begin
+            transmitter <= accept_transmitter;
             operation <= OPERATION_PRELOAD;
-            elapsed <= sample_time - old_stamp;
-            state <= STATE_LOAD;
+            elapsed <= since_stamp;
+            word <= '0;
+            state <= STATE_SEEK;
           end else if (accept_access) begin
-            if (!record_access.write) begin
-              record_read_data <= access_read;
-            end
-            record_ack <= 1'b1;
-            state <= STATE_DONE;
+            transmitter <= accept_transmitter;
+            state <= STATE_ACCESS;
           end
         end
 
-        // capture one main-path word per cycle
+        // capture the word at the head, one per edge
         STATE_CAPTURE: begin
-          if (word == WORD_INDEX_BITS'(STATE_WORDS - 1)) begin
+          count <= count + 5'd1;
+          if (count == WORD_INDEX_BITS'(STATE_WORDS - 1)) begin
             state <= STATE_DONE;
             if (operation == OPERATION_SAVE) begin
               save_done <= 1'b1;
             end else begin
               sample_done <= 1'b1;
             end
-          end else begin
-            word <= word + 5'd1;
           end
         end
 
-        // load the shared multiplier
-        STATE_LOAD: begin
-          accumulator <= '0;
-          count <= '0;
-          if (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
-            phase_product <= 1'b1;
-            multiplier <= record[transmitter][WORD_CARRIER_FREQUENCY];
-          end else begin
-            phase_product <= 1'b0;
-            multiplier <= 32'(slot_drift);
+        // load the shared multiplier when the word comes round
+        STATE_SEEK: begin
+          if (head_at_word) begin
+            accumulator <= '0;
+            count <= '0;
+            if (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
+              phase_product <= 1'b1;
+              multiplier <= second_value;
+            end else begin
+              phase_product <= 1'b0;
+              multiplier <= 32'(head_drift);
+            end
+            state <= STATE_MULTIPLY;
           end
-          state <= STATE_MULTIPLY;
         end
 
         STATE_MULTIPLY: begin
@@ -412,37 +405,41 @@ module hsa_predictor
           multiplier <= {partial[0], multiplier[31:1]};
           count <= count + 5'd1;
           if (last_step) begin
-            state <= STATE_WRITE;
+            state <= STATE_HOLD;
           end
         end
 
-        // write back, then stream once the rate is done
-        STATE_WRITE: begin
-          if (word == WORD_INDEX_BITS'(WORD_TIMING_RATE)) begin
-            word <= '0;
-            state <= STATE_STREAM;
-          end else begin
-            word <= next_predicted;
-            state <= STATE_LOAD;
+        // write back one revolution later, then stream after the rate
+        STATE_HOLD: begin
+          if (head_at_word) begin
+            if (word == WORD_INDEX_BITS'(WORD_TIMING_RATE)) begin
+              word <= '0;
+              state <= STATE_STREAM;
+            end else begin
+              word <= next_predicted;
+              state <= STATE_SEEK;
+            end
           end
         end
 
-        // send the preload, one word per cycle
+        // send the preload as the words pass the head
         STATE_STREAM: begin
-          preload_valid <= 1'b1;
-          preload_word <= word;
-          if (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
-            preload_data <= carrier_seed + {seed_quadrant, 30'd0};
-            quadrant <= seed_quadrant;
-          end else if (word == WORD_INDEX_BITS'(WORD_TIMING_PHASE)) begin
-            preload_data <= timing_seed;
-          end else begin
-            preload_data <= read_value;
-          end
-          if (word == WORD_INDEX_BITS'(STATE_WORDS - 1)) begin
-            state <= STATE_FINISH;
-          end else begin
-            word <= word + 5'd1;
+          preload_valid <= head_at_word;
+          if (head_at_word) begin
+            preload_word <= head;
+            if (head == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
+              preload_data <= carrier_seed + {seed_quadrant, 30'd0};
+              quadrant <= seed_quadrant;
+            end else if (head == WORD_INDEX_BITS'(WORD_TIMING_PHASE)) begin
+              preload_data <= timing_seed;
+            end else begin
+              preload_data <= head_value;
+            end
+            if (head == WORD_INDEX_BITS'(STATE_WORDS - 1)) begin
+              state <= STATE_FINISH;
+            end else begin
+              word <= head + 5'd1;
+            end
           end
         end
 
@@ -450,6 +447,17 @@ module hsa_predictor
           preload_valid <= 1'b0;
           preload_done <= 1'b1;
           state <= STATE_DONE;
+        end
+
+        // serve the host when its word comes round
+        STATE_ACCESS: begin
+          if (access_ready) begin
+            if (!record_access.write) begin
+              record_read_data <= access_read;
+            end
+            record_ack <= 1'b1;
+            state <= STATE_DONE;
+          end
         end
 
         // drop the pulses, ignore requests for one cycle

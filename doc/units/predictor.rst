@@ -43,6 +43,13 @@ record word through ``RECORD_ADDRESS`` and ``RECORD_DATA`` (see :doc:`../interfa
 The drift rates of the tap words are not visible to you. Every drift rate resets to
 zero.
 
+Each record is stored as a ring of ``STATE_WORDS`` entries, each holding a state word and
+its drift rate. Both rings turn by one entry at every edge of the region clock, and a
+5-bit counter tells which word is at the head. Every operation reads and rewrites the
+word at the head, so the storage needs no read multiplexer and no hold multiplexer. An
+operation that needs a particular word waits until that word comes round, which takes
+at most ``STATE_WORDS`` - 1 edges. The stamps are ordinary registers.
+
 The time stamp is the ``sample_time`` at which the record's state was valid. A capture
 from the main path stamps ``sample_time`` - 4,096, because the main path runs one buffer
 delay behind the input stage. A preload stamps ``sample_time`` itself.
@@ -57,9 +64,10 @@ A save (``save_request``) and a drift sample (``sample_request``) are the same
 capture. Both write the record of ``save_transmitter``, and they differ only in their
 done pulse. At the accepting edge the predictor computes the new stamp
 ``S`` = ``sample_time`` - 4,096 and the interval ``S`` minus the old stamp, and it writes
-``S``. At the next ``STATE_WORDS`` edges it takes word ``w`` = 0, 1, ... from
-``main_state``, one word per edge, and writes it into the record. The words therefore
-come from ``STATE_WORDS`` consecutive cycles of a running path.
+``S``. At the next ``STATE_WORDS`` edges it takes the word at the head from
+``main_state``, one word per edge, starting with whichever word is at the head, and
+writes it into the record. The words therefore come from ``STATE_WORDS`` consecutive
+cycles of a running path.
 
 If the interval is 1,016 to 1,032 samples (512 symbols, within 8 samples), each word
 with a drift rate also updates it from the old record word ``a`` and the new word ``b``,
@@ -93,9 +101,14 @@ is the phase turned over ``E`` / 2 symbols. The timing phase word is left as it 
 Because the record is advanced and re-stamped, a later preload from it gives the same
 prediction as one from the saved state.
 
-The second pass sends ``STATE_WORDS`` words to the shadow path on consecutive cycles,
-with ``preload_valid`` high, ``preload_word`` = 0, 1, ... and the advanced record word
-on ``preload_data``, except for the two phases.
+A word's operands are loaded at the edge at which it is at the head, and the result is
+written at the edge at which it is at the head again two revolutions later (40 edges at
+8 taps), because the product takes 20 or 32 edges. The frequency that the carrier phase
+needs is read from the entry behind the head.
+
+The second pass sends ``STATE_WORDS`` words to the shadow path on consecutive cycles as
+they pass the head, with ``preload_valid`` high, ``preload_word`` = 0, 1, ... and the
+advanced record word on ``preload_data``, except for the two phases.
 
 * Carrier phase: with ``p`` the advanced phase and ``s`` = ``carrier_seed``, the
   quadrant is ``q`` = ((``p`` - ``s`` + 2\ :sup:`29`) >> 30) modulo 4, the number of
@@ -111,21 +124,21 @@ Shared multiplier
 -----------------
 
 The multiplier is a radix-2 shift-and-add unit. It multiplies the 32-bit unsigned
-``E`` by a signed multiplier of ``W`` bits, one multiplier bit per cycle from the least
+``E`` by a signed multiplier of ``W`` bits, one multiplier bit per edge from the least
 significant, with the sign bit's partial product subtracted. ``W`` is 20 for a drift
 rate and 32 for the carrier frequency. A 34-bit accumulator holds the high part and the
-product's low bits shift into the multiplier register, so the full product is exact.
-The drift product ``(drift * E) >> 16`` is up to 36 bits wide and is added to the word before
-the saturation. The product is exact for every ``E``, and only the sum saturates. Note
-that ``sample_time`` wraps after 2\ :sup:`32` samples (107 s), so a standby longer than
-that is predicted as if it were that much shorter.
+product's low bits shift into the multiplier register, so the product is exact for
+every ``E``. The drift term ``(drift * E) >> 16`` is up to 36 bits wide, and only its sum
+with the word saturates. Note that ``sample_time`` wraps after 2\ :sup:`32` samples
+(107 s), so a standby longer than that is predicted as if it were that much shorter.
 
 Host access
 -----------
 
-A host access is one word. At the accepting edge a write stores the word and a read
-loads ``record_read_data``, which then holds until the next read. ``record_ack`` is
-high for the cycle after that edge. The host must drop ``record_request`` at the edge
+A host access is one word. The predictor accepts it, waits until the word is at the
+head (the stamp and the unused words need no wait), and then a write replaces the word
+and a read loads ``record_read_data``, which holds until the next read. ``record_ack``
+is high for the cycle after that edge. The host must drop ``record_request`` at the edge
 after ``record_ack``.
 
 Arbitration and timing
@@ -143,22 +156,18 @@ busy waits until it is served.
 
    * - Operation
      - Edges from acceptance to the done pulse (at 8 taps)
-     - Formula
    * - save or drift sample
-     - 21
-     - 1 + ``STATE_WORDS``
+     - 21 (1 + ``STATE_WORDS``)
    * - preload
-     - 452
-     - 1 + (2 ``EQ_TAPS`` + 2) x 22 + 34 + ``STATE_WORDS`` + 1
+     - 802 to 821, by the word at the head
    * - host access
-     - 1
-     - 1
+     - 2 to 21, by the word at the head
 
 A done pulse is high in the cycle after the edge given in the table. When the region is
 off, a request is accepted at the second edge after it rises, because the gate enable
 passes through a flop. An idle predictor with its clock off therefore answers a host
-access in the second cycle after ``record_request`` rises, and a busy one at most 454
-cycles later.
+access 3 to 22 cycles after ``record_request`` rises. Behind a preload that has just
+started, the answer comes within 845 cycles of the request.
 
 The outputs are registers that hold their value while the region's clock is off. Every
 done pulse and ``record_ack`` is cleared at the edge after it is set, and
@@ -167,7 +176,28 @@ done pulse and ``record_ack`` is cleared at the edge after it is set, and
 Cost
 ----
 
-The storage is 2 x (``STATE_WORDS`` x 32 + 32) bits of records and stamps and
-2 x (2 ``EQ_TAPS`` + 2) x 20 bits of drift rates, 2,064 flip-flops at 8 taps. Each of them
-also needs a hold multiplexer, because the region's clock runs for every operation on
-either record.
+The storage is 2 x ``STATE_WORDS`` x (32 + 20) bits of rings and 2 x 32 bits of stamps,
+2,144 flip-flops at 8 taps. The two phase entries of each ring carry a drift field that
+is never used, because every entry passes every position.
+
+.. list-table:: Cells from a quick synthesis (Yosys, sky130hd, no timing)
+   :header-rows: 1
+
+   * - Storage
+     - Flip-flops
+     - Cells
+   * - addressed registers with hold, read and write multiplexers
+     - 2,259
+     - 10,112
+   * - circulating rings (this design)
+     - 2,345
+     - 5,550
+
+The rings exceed the plan's 3,500 cells by about 2,000. Of the remaining logic,
+about 700 cells select the ``main_state`` word at the head, and most of the rest is the
+drift step, the saturating adders and the multiplier. Two cuts would save about 400
+cells more without changing what is predicted: the tap drift rates could be 12 bits
+wide (the taps drift far less than 8 LSBs per sample), which saves 256 flip-flops, and
+the saturating word adder and the phase adder could share one adder. The rest of the
+gap is storage that the two records need in any form, so the plan's figure for this
+unit should be raised to about 5,500 cells.

@@ -26,12 +26,13 @@ QUARTER_TURN = 1 << 30
 # Sequencer states
 IDLE = 0
 CAPTURE = 1
-LOAD = 2
+SEEK = 2
 MULTIPLY = 3
-WRITE = 4
+HOLD = 4
 STREAM = 5
 FINISH = 6
-DONE = 7
+ACCESS = 7
+DONE = 8
 
 # Operations
 SAVE = 0
@@ -39,24 +40,15 @@ SAMPLE = 1
 PRELOAD = 2
 
 
-def drift_slot(word):
-    """Drift slot of a state word, None for the two phases."""
-    if word < 2 * EQ_TAPS:
-        return word
-    if word == WORD_CARRIER_FREQUENCY:
-        return 2 * EQ_TAPS
-    if word == WORD_TIMING_RATE:
-        return 2 * EQ_TAPS + 1
-    return None
+def has_drift(word):
+    return word < 2 * EQ_TAPS or word in (WORD_CARRIER_FREQUENCY, WORD_TIMING_RATE)
 
 
-DRIFT_WORDS = 2 * EQ_TAPS + 2
-
-
-def default_record():
-    record = [0] * STATE_WORDS
-    record[2] = TAP_UNITY
-    return record
+def default_ring():
+    """Ring entries [value, drift], entry 0 at the head, word i in entry i after reset."""
+    ring = [[0, 0] for _ in range(STATE_WORDS)]
+    ring[2][0] = TAP_UNITY
+    return ring
 
 
 def next_predicted(word):
@@ -79,14 +71,25 @@ def seed_quadrant(predicted, seed):
     return ((distance + (QUARTER_TURN >> 1)) >> 30) & 3
 
 
+def access_target(word):
+    """Ring word that a host access waits for, or None for the stamp and unused words."""
+    if word < STATE_WORDS:
+        return word
+    if word == WORD_FREQUENCY_DRIFT:
+        return WORD_CARRIER_FREQUENCY
+    if word == WORD_RATE_DRIFT:
+        return WORD_TIMING_RATE
+    return None
+
+
 class HsaPredictor:
     def __init__(self):
         self.reset()
 
     def reset(self):
-        self.record = [default_record(), default_record()]
+        self.ring = [default_ring(), default_ring()]
+        self.head = 0
         self.stamp = [0, 0]
-        self.drift = [[0] * DRIFT_WORDS, [0] * DRIFT_WORDS]
         self.state = IDLE
         self.operation = SAVE
         self.transmitter = 0
@@ -106,6 +109,16 @@ class HsaPredictor:
         self.record_read_data = 0
         self.quadrant = 0
 
+    # Logical views of the rings
+    def entry(self, transmitter, word):
+        return self.ring[transmitter][(word - self.head) % STATE_WORDS]
+
+    def record_word(self, transmitter, word):
+        return self.entry(transmitter, word)[0]
+
+    def drift_of(self, transmitter, word):
+        return self.entry(transmitter, word)[1]
+
     def comb(self, inputs):
         return {
             "preload_valid": self.preload_valid,
@@ -119,29 +132,6 @@ class HsaPredictor:
             "quadrant": self.quadrant,
         }
 
-    # Read a record word as the host sees it
-    def read_word(self, transmitter, word):
-        if word < STATE_WORDS:
-            return self.record[transmitter][word]
-        if word == WORD_STAMP:
-            return self.stamp[transmitter]
-        if word == WORD_FREQUENCY_DRIFT:
-            return self.drift[transmitter][drift_slot(WORD_CARRIER_FREQUENCY)] & WORD_MASK
-        if word == WORD_RATE_DRIFT:
-            return self.drift[transmitter][drift_slot(WORD_TIMING_RATE)] & WORD_MASK
-        return 0
-
-    def write_word(self, transmitter, word, data):
-        data &= WORD_MASK
-        if word < STATE_WORDS:
-            self.record[transmitter][word] = data
-        elif word == WORD_STAMP:
-            self.stamp[transmitter] = data
-        elif word == WORD_FREQUENCY_DRIFT:
-            self.drift[transmitter][drift_slot(WORD_CARRIER_FREQUENCY)] = to_signed(data, DRIFT_BITS)
-        elif word == WORD_RATE_DRIFT:
-            self.drift[transmitter][drift_slot(WORD_TIMING_RATE)] = to_signed(data, DRIFT_BITS)
-
     @staticmethod
     def _state_word(inputs, word):
         state = inputs.get("main_state", 0)
@@ -150,82 +140,90 @@ class HsaPredictor:
         return (state >> (32 * word)) & WORD_MASK
 
     def clock(self, inputs):
-        state = self.state
         t = self.transmitter
-        w = self.word
+        head = self.head
+        value, drift = self.ring[t][0]
+        tail = None
 
-        if state == IDLE:
+        if self.state == IDLE:
             self._arbitrate(inputs)
 
-        # Capture one main-path word per cycle
-        elif state == CAPTURE:
-            new = self._state_word(inputs, w)
-            slot = drift_slot(w)
-            if self.drift_ok and slot is not None:
-                self.drift[t][slot] = drift_update(self.drift[t][slot], self.record[t][w], new)
-            self.record[t][w] = new
-            if w == STATE_WORDS - 1:
+        # Capture the word at the head, one per edge
+        elif self.state == CAPTURE:
+            new = self._state_word(inputs, head)
+            if self.drift_ok and has_drift(head):
+                drift = drift_update(drift, value, new)
+            tail = [new, drift]
+            if self.count == STATE_WORDS - 1:
                 self.state = DONE
                 if self.operation == SAVE:
                     self.save_done = 1
                 else:
                     self.sample_done = 1
-            else:
-                self.word = w + 1
-
-        # Load the shared multiplier
-        elif state == LOAD:
-            if w == WORD_CARRIER_PHASE:
-                self.width = 32
-                multiplier = to_signed(self.record[t][WORD_CARRIER_FREQUENCY], 32)
-            else:
-                self.width = DRIFT_BITS
-                multiplier = self.drift[t][drift_slot(w)]
-            self.product = multiplier * self.elapsed
-            self.count = 0
-            self.state = MULTIPLY
-
-        elif state == MULTIPLY:
-            if self.count == self.width - 1:
-                self.state = WRITE
             self.count += 1
 
-        # Write the advanced word back
-        elif state == WRITE:
-            value = self.record[t][w]
-            if w == WORD_CARRIER_PHASE:
-                self.record[t][w] = (value + (self.product >> 1)) & WORD_MASK
-            else:
-                self.record[t][w] = saturate(to_signed(value, 32) + (self.product >> DRIFT_FRACTION), 32) & WORD_MASK
-            if w == WORD_TIMING_RATE:
-                self.state = STREAM
-                self.word = 0
-            else:
-                self.word = next_predicted(w)
-                self.state = LOAD
+        # Load the shared multiplier when the word comes round
+        elif self.state == SEEK:
+            if head == self.word:
+                if self.word == WORD_CARRIER_PHASE:
+                    self.width = 32
+                    multiplier = to_signed(self.ring[t][1][0], 32)
+                else:
+                    self.width = DRIFT_BITS
+                    multiplier = drift
+                self.product = multiplier * self.elapsed
+                self.count = 0
+                self.state = MULTIPLY
 
-        # Send the preload, one word per cycle
-        elif state == STREAM:
-            data = self.record[t][w]
-            if w == WORD_CARRIER_PHASE:
-                seed = inputs.get("carrier_seed", 0) & WORD_MASK
-                quadrant = seed_quadrant(data, seed)
-                data = (seed + (quadrant << 30)) & WORD_MASK
-                self.quadrant = quadrant
-            elif w == WORD_TIMING_PHASE:
-                data = inputs.get("timing_seed", 0) & WORD_MASK
-            self.preload_valid = 1
-            self.preload_word = w
-            self.preload_data = data
-            if w == STATE_WORDS - 1:
-                self.state = FINISH
-            else:
-                self.word = w + 1
+        elif self.state == MULTIPLY:
+            self.count += 1
+            if self.count == self.width:
+                self.state = HOLD
 
-        elif state == FINISH:
+        # Write the advanced word back one revolution later
+        elif self.state == HOLD:
+            if head == self.word:
+                if self.word == WORD_CARRIER_PHASE:
+                    advanced = (value + (self.product >> 1)) & WORD_MASK
+                else:
+                    advanced = saturate(to_signed(value, 32) + (self.product >> DRIFT_FRACTION), 32) & WORD_MASK
+                tail = [advanced, drift]
+                if self.word == WORD_TIMING_RATE:
+                    self.word = 0
+                    self.state = STREAM
+                else:
+                    self.word = next_predicted(self.word)
+                    self.state = SEEK
+
+        # Send the preload as the words pass the head
+        elif self.state == STREAM:
+            if head == self.word:
+                data = value
+                if head == WORD_CARRIER_PHASE:
+                    seed = inputs.get("carrier_seed", 0) & WORD_MASK
+                    quadrant = seed_quadrant(value, seed)
+                    data = (seed + (quadrant << 30)) & WORD_MASK
+                    self.quadrant = quadrant
+                elif head == WORD_TIMING_PHASE:
+                    data = inputs.get("timing_seed", 0) & WORD_MASK
+                self.preload_valid = 1
+                self.preload_word = head
+                self.preload_data = data
+                if head == STATE_WORDS - 1:
+                    self.state = FINISH
+                else:
+                    self.word = head + 1
+            else:
+                self.preload_valid = 0
+
+        elif self.state == FINISH:
             self.preload_valid = 0
             self.preload_done = 1
             self.state = DONE
+
+        # Serve the host when its word comes round
+        elif self.state == ACCESS:
+            tail = self._access(inputs, value, drift)
 
         # Drop the pulses, ignore requests for one cycle
         else:
@@ -234,6 +232,45 @@ class HsaPredictor:
             self.sample_done = 0
             self.record_ack = 0
             self.state = IDLE
+
+        # Turn both rings by one word
+        for ring_t in (0, 1):
+            entry = self.ring[ring_t].pop(0)
+            if ring_t == t and tail is not None:
+                entry = tail
+            self.ring[ring_t].append(entry)
+        self.head = (head + 1) % STATE_WORDS
+
+    def _access(self, inputs, value, drift):
+        access = inputs.get("record_access", {})
+        word = access.get("word", 0) & 0x1F
+        write = access.get("write", 0)
+        data = access.get("data", 0) & WORD_MASK
+        target = access_target(word)
+        tail = None
+        if target is None:
+            if word == WORD_STAMP:
+                if write:
+                    self.stamp[self.transmitter] = data
+                else:
+                    self.record_read_data = self.stamp[self.transmitter]
+            elif not write:
+                self.record_read_data = 0
+        elif self.head == target:
+            if word < STATE_WORDS:
+                if write:
+                    tail = [data, drift]
+                else:
+                    self.record_read_data = value
+            elif write:
+                tail = [value, to_signed(data, DRIFT_BITS)]
+            else:
+                self.record_read_data = drift & WORD_MASK
+        else:
+            return None
+        self.record_ack = 1
+        self.state = DONE
+        return tail
 
     def _arbitrate(self, inputs):
         sample_time = inputs.get("sample_time", 0) & WORD_MASK
@@ -247,18 +284,12 @@ class HsaPredictor:
             self.elapsed = (sample_time - self.stamp[t]) & WORD_MASK
             self.stamp[t] = sample_time
             self.word = 0
-            self.state = LOAD
+            self.state = SEEK
         elif inputs.get("sample_request", 0):
             self._begin_capture(SAMPLE, inputs.get("save_transmitter", 0) & 1, sample_time)
         elif access.get("request", 0):
-            t = access.get("transmitter", 0) & 1
-            word = access.get("word", 0) & 0x1F
-            if access.get("write", 0):
-                self.write_word(t, word, access.get("data", 0))
-            else:
-                self.record_read_data = self.read_word(t, word)
-            self.record_ack = 1
-            self.state = DONE
+            self.transmitter = access.get("transmitter", 0) & 1
+            self.state = ACCESS
 
     def _begin_capture(self, operation, t, sample_time):
         stamp = (sample_time - BUFFER_SAMPLES) & WORD_MASK
@@ -267,5 +298,5 @@ class HsaPredictor:
         self.transmitter = t
         self.drift_ok = int(abs(interval - DRIFT_INTERVAL) <= DRIFT_TOLERANCE)
         self.stamp[t] = stamp
-        self.word = 0
+        self.count = 0
         self.state = CAPTURE

@@ -254,7 +254,7 @@ def drift_and_preload():
         bench.requests["sample"] = 1
         bench.wait_idle()
         bench.run(4)
-    measured = bench.predictor.drift[0][0] / 65536.0
+    measured = bench.predictor.drift_of(0, 0) / 65536.0
     print("drift_and_preload: tap word 0 drift %.4f LSB per sample, true %.4f" % (measured, slopes[0]))
     check("drift_and_preload", abs(measured - slopes[0]) < 0.01, "drift estimate off")
 
@@ -326,7 +326,7 @@ def phase_advance():
     bench.wait_idle()
     bench.run(4)
     elapsed = bench.predictor.stamp[0]
-    advanced = bench.predictor.record[0][WORD_CARRIER_PHASE]
+    advanced = bench.predictor.record_word(0, WORD_CARRIER_PHASE)
     expected = (0x0100_0000 * elapsed // 2) & WORD_MASK
     print("phase_advance: phase after %d samples %08x, expected %08x, quadrant %d" % (elapsed, advanced, expected, bench.predictor.quadrant))
     check("phase_advance", advanced == expected, "carrier phase advance wrong")
