@@ -93,7 +93,10 @@ weights 0. For each of I and Q,
    y = saturate12((h_near * x[m+1] + h_back * x[m] - h_ahead * x[m+2] - h_far * x[m-1]) >> 10)
 
 where ``saturate12`` limits to -2,048 to 2,047. The interpolants of the step of ``x[m]``
-are computed when ``x[m+2]`` has arrived, which is the lookahead of two samples.
+are computed when ``x[m+2]`` has arrived, which is the lookahead of two samples. Because
+the weights sum to 1,024, the RTL forms the same sum as 1,024 ``x[m]`` plus ``h_near``,
+``h_ahead`` and ``h_far`` times sample differences that it takes as each sample arrives,
+so the weight on ``x[m]`` needs no multiplier.
 
 Timing detector and loop filter
 -------------------------------
@@ -167,9 +170,11 @@ is 4 cycles. At the nominal cadence this is 8 cycles after the earlier of the tw
 around the interpolation instant, the figure in the latency budget. The queue lets the
 weights wait for ``x[m+2]`` however long the gap between samples.
 
-``symbol_valid`` is never high in two adjacent cycles. Two symbols are 2 or 3 cycles
-apart only next to a step with ``count`` 2, which at 200 ppm happens about once in 2,500
-samples. At the nominal cadence the spacing is otherwise 4 cycles on average.
+``symbol_valid`` is never high in two adjacent cycles, so the shortest spacing of two
+symbols is 2 cycles. Two symbols are 2 or 3 cycles apart only next to a step with
+``count`` 2. The offset alone causes such a step about once in 2,500 samples at 200 ppm,
+and phase kicks of the loop add a few more. At the nominal cadence the spacing is
+otherwise 4 cycles, or 6 next to a step with ``count`` 0.
 
 Erasure
 -------
@@ -410,3 +415,72 @@ after its own input gating. ``recovered_*`` feed the derotator's skid buffer.
    assign windback_state[32*WORD_TIMING_RATE +: 32] = state[32*WORD_TIMING_RATE +: 32];
 
 The model's ``FrontEnd`` class wires the two module models the same way.
+
+Verification
+------------
+
+``tests/unit/front_end_check.py`` runs the model over four stimulus sets, writes the
+stimulus and the expected outputs of every cycle under ``build/front_end``, builds
+``tests/unit/front_end_tb.sv`` with Verilator and compares every output of both modules,
+including the ``step_*`` and ``interpolant_*`` signals between them, in every cycle. The
+same bench also runs under Icarus, where its four-state comparison finds no unknown
+output in any cycle after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - cycles
+     - steps with count 0 / 1 / 2
+     - result
+   * - ``lock_plus_200ppm``
+     - 256-QAM at +200 ppm, 35 dB, pull-in from rate 0, nominal cadence
+     - 60,004
+     - 54 / 29,886 / 59
+     - equal, error vector -30.7 dB at the end
+   * - ``lock_minus_200ppm``
+     - the same at -200 ppm
+     - 60,004
+     - 46 / 29,914 / 39
+     - equal, error vector -30.4 dB at the end
+   * - ``irregular``
+     - 64-QAM at +150 ppm, gaps of 2 to 7 cycles, 1 % erased samples, 40 loads of phase,
+       rate or other words (some in sample cycles), a reset in mid-traffic, gain change
+     - 66,744
+     - 62 / 19,869 / 67
+     - equal
+   * - ``stress``
+     - full-scale noise, high gains, gaps of 2 to 5 cycles, 2 % erased samples
+     - 35,993
+     - 5,888 / 5,170 / 942
+     - equal, 143 saturated interpolants
+
+In every case the shortest symbol spacing was 2 cycles and the weight queue never held
+more than two entries. The error vector of the lock cases includes the interpolator's
+own error, which the equalizer reduces further. The bench was also shown to fail on two
+planted faults (the parity of the first interpolant of a double step, and the clearing of
+the pending kick on a load). Timing of the modules has not been run through static timing
+analysis yet.
+
+Size
+----
+
+A Yosys synthesis of each module alone, mapped to sky130hd at ss_100C_1v60, gives these
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - flip-flops
+     - area (um2)
+   * - ``hsa_farrow``
+     - 5,785
+     - 561
+     - 51,697
+   * - ``hsa_gardner``
+     - 2,476
+     - 318
+     - 22,604
