@@ -188,7 +188,7 @@ is never used, because every entry passes every position.
      - Cells
    * - addressed registers with hold, read and write multiplexers
      - 2,259
-     - 10,112
+     - 10,678
    * - circulating rings (this design)
      - 2,345
      - 5,550
