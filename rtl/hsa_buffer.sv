@@ -74,7 +74,8 @@ module hsa_buffer
   logic [31:0] macro_read_data [BANKS];
 
   // Samples come at least two cycles apart, so a write command never meets a read command.
-  // Should they meet, the write wins and the read returns a stale word.
+  // Should they meet, the write wins and the read returns a stale word. Only the selected
+  // macro sees web low, which also keeps synthesis from merging the eight web flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_csb <= '1;
@@ -83,7 +84,7 @@ module hsa_buffer
       for (int bank = 0; bank < BANKS; bank++) begin
         if (read_stage_valid) begin
           macro_csb[bank] <= read_stage_bank != BANK_BITS'(bank);
-          macro_web[bank] <= 1'b0;
+          macro_web[bank] <= read_stage_bank != BANK_BITS'(bank);
         end else if (write_valid) begin
           macro_csb[bank] <= new_bank != BANK_BITS'(bank);
           macro_web[bank] <= 1'b1;
