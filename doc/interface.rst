@@ -436,7 +436,10 @@ preload, a save or a drift sample. While the access waits for the predictor to a
 ``host_cmd_ready`` stays low, so a later packet of any kind, a change of
 ``RECORD_ADDRESS`` included, waits behind it. For a read, the response word comes in
 the cycle after the predictor answers, and ``host_cmd_ready`` stays low until it has
-been taken. The predictor's answer time is given in :doc:`units/predictor`. A record
+been taken. The predictor's answer time is given in :doc:`units/predictor`.
+Inside the block, ``hsa_host`` holds ``record_access.request`` high with steady fields
+until the predictor pulses ``record_ack`` for one cycle, and it takes the read data in
+that cycle. The request is low in the cycle after the acknowledge. A record
 word that you write between a save and the next preload of that transmitter is used
 by that preload. Note that a save of that transmitter overwrites your word.
 
@@ -543,10 +546,13 @@ FEC port alone. Words already in the FIFO are still delivered, and a word offere
 empty until 4,096 new samples have been written. It holds its loops and writes nothing
 to the FIFO in that time.
 
-A ``clk_fec`` reset drops ``fec_valid`` at once and empties the FIFO. The words that
-were in it are lost without being counted. From the assertion until the release has
-passed two ``clk_fec`` rising edges and then two ``clk_dsp`` rising edges, every symbol
-that reaches the output stage is dropped and counted in ``SYMBOL_DROPPED``.
+A ``clk_fec`` reset drops ``fec_valid`` at once and empties the FIFO. The write side
+in the ``clk_dsp`` domain sees the reset through a two-stage synchronizer, within three
+``clk_dsp`` cycles, and then clears its own pointer. Words that were in the FIFO, or
+that were written before the write side saw the reset, are lost without being counted.
+After that, every symbol that reaches the FIFO is dropped and counted in
+``SYMBOL_DROPPED`` until the write side sees the release, which is again within three
+``clk_dsp`` cycles after the ``clk_fec`` logic leaves reset.
 
 Count the rising edges of a clock from the first one at which its reset pin is high.
 The logic of the domain leaves reset after edge 2. The first sample is taken at edge 3,
