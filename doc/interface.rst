@@ -27,7 +27,7 @@ Ports
    * - ``clk_dsp``
      - in
      - 1
-     -
+     - clock pin
      - south
      - main clock, 80 MHz, 20 MHz in scan shift
    * - ``rst_dsp_n``
@@ -39,7 +39,7 @@ Ports
    * - ``clk_fec``
      - in
      - 1
-     -
+     - clock pin
      - east
      - FEC clock, 100 MHz, 20 MHz in scan shift
    * - ``rst_fec_n``
