@@ -119,6 +119,7 @@ class CouaHsa:
         self.nets = {}
         self.cycle_count = 0
         self.fifo = []
+        self.fifo_writes = []
         self.fec_words = []
         self.fec_lost = 0
 
@@ -281,7 +282,7 @@ class CouaHsa:
             outputs = {renamed.get(port, f"{prefix}.{port}"): value for port, value in outputs.items()}
         changed = False
         for net, value in outputs.items():
-            if nets.get(net) != value:
+            if net not in nets or nets[net] != value:
                 nets[net] = value
                 changed = True
         return changed
@@ -360,6 +361,7 @@ class CouaHsa:
         output = self.units["u_output"]
         if output is not None:
             self.fifo.extend((self.cycle_count, word) for word in output.words)
+            self.fifo_writes.extend(self.cycle_count for _ in output.words)
             output.words.clear()
         if not rst_fec_n:
             self.fec_lost += len(self.fifo)
