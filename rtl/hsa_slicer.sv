@@ -1,0 +1,75 @@
+// QAM slicer
+module hsa_slicer (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [1:0]         qam_order,
+  input  logic               capture,
+  input  logic signed [11:0] soft_i,
+  input  logic signed [11:0] soft_q,
+  input  logic               soft_erase,
+  input  logic               load_any,
+  output logic signed [4:0]  decision_i,
+  output logic signed [4:0]  decision_q,
+  output logic signed [11:0] error_i,
+  output logic signed [11:0] error_q,
+  output logic               error_erase
+);
+
+  // Set the outer level of the constellation
+  logic signed [4:0] limit;
+
+  always_comb begin
+    case (qam_order)
+      2'd0: limit = 5'sd1;
+      2'd1: limit = 5'sd3;
+      2'd2: limit = 5'sd7;
+      default: limit = 5'sd15;
+    endcase
+  end
+
+  // Decide each axis and form the error
+  logic signed [4:0]  level_i;
+  logic signed [4:0]  level_q;
+  logic signed [4:0]  decided_i;
+  logic signed [4:0]  decided_q;
+  logic signed [12:0] difference_i;
+  logic signed [12:0] difference_q;
+
+  assign level_i = {soft_i[11:8], 1'b1};
+  assign level_q = {soft_q[11:8], 1'b1};
+  assign decided_i = clamp(level_i, limit);
+  assign decided_q = clamp(level_q, limit);
+  assign difference_i = 13'(decided_i) * 13'sd128 - 13'(soft_i);
+  assign difference_q = 13'(decided_q) * 13'sd128 - 13'(soft_q);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      decision_i <= decided_i;
+      decision_q <= decided_q;
+      error_i <= 12'(difference_i);
+      error_q <= 12'(difference_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_erase <= 1'b1;
+    end else if (capture) begin
+      error_erase <= soft_erase | load_any;
+    end else begin
+      error_erase <= error_erase | load_any;
+    end
+  end
+
+  function automatic logic signed [4:0] clamp(input logic signed [4:0] level,
+                                               input logic signed [4:0] bound);
+    if (level > bound) begin
+      return bound;
+    end
+    if (level < -bound) begin
+      return -bound;
+    end
+    return level;
+  endfunction
+
+endmodule
