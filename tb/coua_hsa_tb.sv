@@ -1,0 +1,1091 @@
+// COUA-HSA top-level testbench
+`timescale 1ns / 1ps
+
+module coua_hsa_tb;
+  import hsa_pkg::*;
+
+  localparam int SAMPLE_LIMIT = 131072;
+  localparam int HOST_LIMIT = 4096;
+  localparam int FEC_LIMIT = 65536;
+  localparam int RESPONSE_LIMIT = 4096;
+  localparam int COUNT_WORDS = 10;
+  localparam int START_RESET_CYCLES = 20;
+  localparam int RESET_CYCLES = 16;
+  localparam int RESET_GRACE_CYCLES = 4;
+
+  // pins
+  logic                   clk_dsp = 1'b0;
+  logic                   clk_fec = 1'b0;
+  logic                   rst_dsp_n = 1'b0;
+  logic                   rst_fec_n = 1'b0;
+  logic                   smp_valid = 1'b0;
+  logic [11:0]            smp_i = '0;
+  logic [11:0]            smp_q = '0;
+  logic                   host_cmd_valid = 1'b0;
+  logic                   host_cmd_ready;
+  logic [31:0]            host_cmd_data = '0;
+  logic                   host_rsp_valid;
+  logic                   host_rsp_ready = 1'b1;
+  logic [31:0]            host_rsp_data;
+  logic                   fec_valid;
+  logic                   fec_ready = 1'b1;
+  logic [31:0]            fec_data;
+  logic                   scan_en = 1'b0;
+  logic                   scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  coua_hsa dut (
+    .clk_dsp        (clk_dsp),
+    .clk_fec        (clk_fec),
+    .rst_dsp_n      (rst_dsp_n),
+    .rst_fec_n      (rst_fec_n),
+    .smp_valid      (smp_valid),
+    .smp_i          (smp_i),
+    .smp_q          (smp_q),
+    .host_cmd_valid (host_cmd_valid),
+    .host_cmd_ready (host_cmd_ready),
+    .host_cmd_data  (host_cmd_data),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_data  (host_rsp_data),
+    .fec_valid      (fec_valid),
+    .fec_ready      (fec_ready),
+    .fec_data       (fec_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  real   dsp_period_ns = 12.5;
+  real   fec_period_ns = 10.0;
+  real   fec_phase_ns = 0.0;
+  bit    finished = 1'b0;
+
+  function automatic void fail(input string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s", test_name, message);
+      $fatal(0);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // cycle bookkeeping
+  longint dsp_edges = 0;
+  longint origin_edge = 0;
+  longint release_cycle = -1000;
+  int     dsp_resets_seen = 0;
+  int     fec_resets_seen = 0;
+
+  function automatic longint upcoming_cycle();
+    return dsp_edges - origin_edge;
+  endfunction
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(negedge clk_dsp);
+  endtask
+
+  task automatic wait_until_cycle(input longint cycle);
+    while (upcoming_cycle() < cycle) @(negedge clk_dsp);
+  endtask
+
+  // reset pins
+  task automatic hold_reset_dsp(input int cycles);
+    @(negedge clk_dsp);
+    #(dsp_period_ns / 8.0);
+    rst_dsp_n = 1'b0;
+    repeat (cycles) @(negedge clk_dsp);
+    #(dsp_period_ns / 8.0);
+    rst_dsp_n = 1'b1;
+    release_cycle = upcoming_cycle();
+  endtask
+
+  int words_at_reset = 0;
+
+  task automatic hold_reset_fec(input real delay_ns, input real length_ns);
+    #(delay_ns);
+    rst_fec_n = 1'b0;
+    words_at_reset = fec_taken;
+    #(length_ns);
+    rst_fec_n = 1'b1;
+  endtask
+
+  // Take the longer of 16 cycles of each clock, because both synchronizers must see the reset.
+  function automatic real minimum_reset_ns();
+    real dsp_ns = RESET_CYCLES * dsp_period_ns;
+    real fec_ns = RESET_CYCLES * fec_period_ns;
+    return (dsp_ns > fec_ns) ? dsp_ns : fec_ns;
+  endfunction
+
+  function automatic int minimum_reset_cycles();
+    return int'($ceil(minimum_reset_ns() / dsp_period_ns));
+  endfunction
+
+  // start both domains
+  task automatic start_reset();
+    rst_dsp_n = 1'b0;
+    rst_fec_n = 1'b0;
+    repeat (START_RESET_CYCLES) @(negedge clk_dsp);
+    origin_edge = dsp_edges;
+    #(dsp_period_ns / 8.0);
+    rst_dsp_n = 1'b1;
+    rst_fec_n = 1'b1;
+    release_cycle = 0;
+  endtask
+
+  // case files
+  logic [23:0] sample_memory [SAMPLE_LIMIT];
+  logic [63:0] host_memory [HOST_LIMIT];
+  logic [31:0] fec_memory [FEC_LIMIT];
+  logic [31:0] response_memory [RESPONSE_LIMIT];
+  logic [31:0] count_memory [COUNT_WORDS];
+
+  bit     case_mode = 1'b0;
+  int     sample_total = 0;
+  int     host_total = 0;
+  int     fec_total = 0;
+  int     response_total = 0;
+  longint start_cycle = 0;
+  longint total_cycles = 0;
+  longint case_reset_at = 0;
+  int     case_reset_length = 0;
+  int     latency_sample = 0;
+  int     latency_word = 0;
+
+  function automatic bit file_exists(input string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory = {"tests/cases/", name, "/"};
+    string names[5] = '{"counts.hex", "samples.hex", "host.hex", "expect_fec.hex", "expect_rsp.hex"};
+
+    foreach (names[k]) begin
+      if (!file_exists({directory, names[k]})) fail($sformatf("case file %s%s is missing", directory, names[k]));
+    end
+
+    foreach (count_memory[k]) count_memory[k] = '0;
+    $readmemh({directory, "counts.hex"}, count_memory);
+    sample_total = int'(count_memory[0]);
+    host_total = int'(count_memory[1]);
+    fec_total = int'(count_memory[2]);
+    response_total = int'(count_memory[3]);
+    start_cycle = longint'(count_memory[4]);
+    total_cycles = longint'(count_memory[5]);
+    case_reset_at = longint'(count_memory[6]);
+    case_reset_length = int'(count_memory[7]);
+    latency_sample = int'(count_memory[8]);
+    latency_word = int'(count_memory[9]);
+
+    if (sample_total > SAMPLE_LIMIT || host_total > HOST_LIMIT || fec_total > FEC_LIMIT || response_total > RESPONSE_LIMIT)
+      fail($sformatf("case %s is larger than the bench arrays", name));
+    if (total_cycles < start_cycle + 2 * sample_total)
+      fail($sformatf("case %s runs %0d cycles, fewer than its samples need", name, total_cycles));
+
+    if (sample_total > 0) $readmemh({directory, "samples.hex"}, sample_memory, 0, sample_total - 1);
+    if (host_total > 0) $readmemh({directory, "host.hex"}, host_memory, 0, host_total - 1);
+    if (fec_total > 0) $readmemh({directory, "expect_fec.hex"}, fec_memory, 0, fec_total - 1);
+    if (response_total > 0) $readmemh({directory, "expect_rsp.hex"}, response_memory, 0, response_total - 1);
+    note($sformatf("case %s: %0d samples, %0d host words, %0d FEC words, %0d responses, %0d cycles",
+                   name, sample_total, host_total, fec_total, response_total, total_cycles));
+  endtask
+
+  // sample source
+  bit          synth_on = 1'b0;
+  int          synth_zero_left = 0;
+  int          synth_level = 128;
+  longint      synth_hold_until = 0;
+  int          extra_requested = 0;
+  int          extra_sent = 0;
+  longint      samples_sent = 0;
+  real         first_nonzero_ns = -1.0;
+  bit          last_was_sample = 1'b0;
+  logic [31:0] symbol_lfsr = 32'h1ACE_B00C;
+  int          symbol_now_i = 0;
+  int          symbol_now_q = 0;
+  int          symbol_next_i = 0;
+  int          symbol_next_q = 0;
+  bit          midpoint_due = 1'b0;
+
+  function automatic void advance_symbol();
+    symbol_lfsr = {symbol_lfsr[30:0], symbol_lfsr[31] ^ symbol_lfsr[21] ^ symbol_lfsr[1] ^ symbol_lfsr[0]};
+    symbol_now_i = symbol_next_i;
+    symbol_now_q = symbol_next_q;
+    symbol_next_i = symbol_lfsr[0] ? synth_level : -synth_level;
+    symbol_next_q = symbol_lfsr[1] ? synth_level : -synth_level;
+  endfunction
+
+  // Send QPSK at two samples per symbol, with each mid-point sample halfway between its neighbours,
+  // so the Gardner, carrier and LMS errors stay at zero without a channel model.
+  function automatic void drive_synth_sample(input longint cycle);
+    int value_i;
+    int value_q;
+
+    if (cycle < synth_hold_until) begin
+      value_i = 0;
+      value_q = 0;
+      midpoint_due = 1'b0;
+    end else if (midpoint_due) begin
+      value_i = (symbol_now_i + symbol_next_i) / 2;
+      value_q = (symbol_now_q + symbol_next_q) / 2;
+      advance_symbol();
+      midpoint_due = 1'b0;
+    end else begin
+      value_i = symbol_now_i;
+      value_q = symbol_now_q;
+      midpoint_due = 1'b1;
+    end
+
+    if (synth_zero_left > 0) begin
+      value_i = 0;
+      value_q = 0;
+      synth_zero_left--;
+    end
+    if (first_nonzero_ns < 0.0 && (value_i != 0 || value_q != 0)) first_nonzero_ns = (real'(dsp_edges) + 0.5) * dsp_period_ns;
+
+    smp_valid = 1'b1;
+    smp_i = 12'(value_i);
+    smp_q = 12'(value_q);
+    samples_sent++;
+  endfunction
+
+  // Restart the symbol grid on an even cycle after a clk_dsp reset, because the first sample taken
+  // after the release must be an on-time one for the timing loop to stay at rest.
+  task automatic restart_synth();
+    longint first = release_cycle + 2;
+    if (first[0]) first++;
+    synth_hold_until = first;
+  endtask
+
+  // drive samples and case host words
+  int     host_next = 0;
+  int     host_handshakes = 0;
+  longint host_presented_cycle = 0;
+  bit     response_random = 1'b0;
+
+  always @(negedge clk_dsp) begin
+    longint cycle;
+    longint relative;
+
+    cycle = upcoming_cycle();
+    relative = cycle - start_cycle;
+
+    // samples
+    smp_valid = 1'b0;
+    if (case_mode) begin
+      if (relative >= 0 && relative[0] == 1'b0 && relative / 2 < sample_total) begin
+        smp_valid = 1'b1;
+        smp_i = sample_memory[relative / 2][23:12];
+        smp_q = sample_memory[relative / 2][11:0];
+      end
+    end else if (synth_on) begin
+      if (cycle[0] == 1'b0) begin
+        drive_synth_sample(cycle);
+      end else if (extra_requested > extra_sent && last_was_sample && rst_dsp_n) begin
+        smp_valid = 1'b1;
+        extra_sent++;
+      end
+    end
+    last_was_sample = smp_valid;
+
+    // case host words
+    if (case_mode) begin
+      if (host_cmd_valid && host_handshakes > host_next) begin
+        host_cmd_valid = 1'b0;
+        host_next++;
+      end
+      if (!host_cmd_valid && host_next < host_total && longint'(host_memory[host_next][63:32]) <= relative) begin
+        host_cmd_valid = 1'b1;
+        host_cmd_data = host_memory[host_next][31:0];
+        host_presented_cycle = relative;
+      end
+    end
+
+    // response back-pressure
+    if (response_random) host_rsp_ready = ($urandom_range(99) < 40);
+  end
+
+  // host side checks
+  logic [31:0] responses[$];
+  int          responses_taken = 0;
+  longint      header_taken_cycle = 0;
+  longint      response_taken_cycle = 0;
+  bit          host_rsp_held = 1'b0;
+  logic [31:0] host_rsp_last = '0;
+
+  always @(posedge clk_dsp) begin
+    longint cycle;
+
+    cycle = dsp_edges - origin_edge;
+    dsp_edges++;
+
+    if (!rst_dsp_n) begin
+      if (host_cmd_ready !== 1'b0) fail($sformatf("host_cmd_ready is %b during the clk_dsp reset", host_cmd_ready));
+      if (host_rsp_valid !== 1'b0) fail($sformatf("host_rsp_valid is %b during the clk_dsp reset", host_rsp_valid));
+    end else if (cycle > release_cycle + 2) begin
+      if ($isunknown({host_cmd_ready, host_rsp_valid, scan_out})) fail("a host control output is unknown after reset");
+      if (host_rsp_valid && $isunknown(host_rsp_data)) fail("host_rsp_data is unknown while host_rsp_valid is high");
+      if (host_rsp_valid && host_cmd_ready) fail("host_cmd_ready is high while a response waits");
+    end
+
+    // hold a response until taken
+    if (rst_dsp_n && host_rsp_held) begin
+      if (!host_rsp_valid) fail("host_rsp_valid fell before the response was taken");
+      else if (host_rsp_data !== host_rsp_last)
+        fail($sformatf("host_rsp_data changed from %08h to %08h before it was taken", host_rsp_last, host_rsp_data));
+    end
+    host_rsp_held = rst_dsp_n && host_rsp_valid && !host_rsp_ready;
+    host_rsp_last = host_rsp_data;
+
+    if (rst_dsp_n && host_rsp_valid && host_rsp_ready) begin
+      if (case_mode) begin
+        if (responses_taken >= response_total)
+          fail($sformatf("extra host response %0d: %08h", responses_taken, host_rsp_data));
+        else if (host_rsp_data !== response_memory[responses_taken])
+          fail($sformatf("host response %0d: got %08h, expected %08h", responses_taken, host_rsp_data,
+                         response_memory[responses_taken]));
+      end
+      responses.push_back(host_rsp_data);
+      responses_taken++;
+      response_taken_cycle = cycle;
+    end
+
+    if (rst_dsp_n && host_cmd_valid && host_cmd_ready) begin
+      host_handshakes++;
+      header_taken_cycle = cycle;
+    end
+
+    // The scheduled cycle must find the port ready, except just after a reset release.
+    if (case_mode && host_cmd_valid && !host_cmd_ready && cycle - start_cycle == host_presented_cycle
+        && cycle > release_cycle + RESET_GRACE_CYCLES)
+      fail($sformatf("host word %0d (%08h) found host_cmd_ready low in its cycle %0d", host_next, host_cmd_data,
+                     host_presented_cycle));
+  end
+
+  // FEC side checks
+  logic [31:0] fec_words[$];
+  real         fec_times[$];
+  int          fec_taken = 0;
+  bit          fec_held = 1'b0;
+  logic [31:0] fec_last = '0;
+  bit          fec_reset_since_edge = 1'b0;
+  bit          backpressure_on = 1'b0;
+  int          backpressure_percent = 0;
+  bit          fec_ready_forced_low = 1'b0;
+
+  always @(negedge rst_fec_n) begin
+    fec_reset_since_edge = 1'b1;
+    fec_resets_seen++;
+    #0.001;
+    if (fec_valid !== 1'b0) fail("fec_valid did not fall at once when rst_fec_n was asserted");
+  end
+
+  always @(negedge rst_dsp_n) begin
+    dsp_resets_seen++;
+    #0.001;
+    if (host_cmd_ready !== 1'b0) fail("host_cmd_ready did not fall at once when rst_dsp_n was asserted");
+    if (host_rsp_valid !== 1'b0) fail("host_rsp_valid did not fall at once when rst_dsp_n was asserted");
+  end
+
+  always @(negedge clk_fec) begin
+    if (fec_ready_forced_low) fec_ready = 1'b0;
+    else if (backpressure_on) fec_ready = ($urandom_range(99) >= backpressure_percent);
+    else fec_ready = 1'b1;
+  end
+
+  always @(posedge clk_fec) begin
+    if (!rst_fec_n) begin
+      if (fec_valid !== 1'b0) fail($sformatf("fec_valid is %b during the clk_fec reset", fec_valid));
+    end else if (!fec_reset_since_edge) begin
+      if ($isunknown(fec_valid)) fail("fec_valid is unknown after reset");
+      if (fec_valid && $isunknown(fec_data)) fail("fec_data is unknown while fec_valid is high");
+
+      // An offered word stays until taken, except when rst_fec_n clears it.
+      if (fec_held) begin
+        if (!fec_valid) fail($sformatf("fec_valid fell without a transfer after word %0d", fec_taken));
+        else if (fec_data !== fec_last)
+          fail($sformatf("fec_data changed from %08h to %08h without a transfer", fec_last, fec_data));
+      end
+    end
+    fec_held = rst_fec_n && fec_valid && !fec_ready;
+    fec_last = fec_data;
+    fec_reset_since_edge = !rst_fec_n;
+
+    if (rst_fec_n && fec_valid && fec_ready) begin
+      if (case_mode) begin
+        if (fec_taken >= fec_total)
+          fail($sformatf("extra FEC word %0d: %08h", fec_taken, fec_data));
+        else if (fec_data !== fec_memory[fec_taken])
+          fail($sformatf("FEC word %0d: got %08h, expected %08h (got I %0d Q %0d flags %02h, expected I %0d Q %0d flags %02h)",
+                         fec_taken, fec_data, fec_memory[fec_taken],
+                         $signed(fec_data[31:20]), $signed(fec_data[19:8]), fec_data[7:0],
+                         $signed(fec_memory[fec_taken][31:20]), $signed(fec_memory[fec_taken][19:8]),
+                         fec_memory[fec_taken][7:0]));
+      end
+      fec_words.push_back(fec_data);
+      fec_times.push_back($realtime);
+      fec_taken++;
+      if (case_mode && fec_taken % 2000 == 0) note($sformatf("%0d of %0d FEC words match", fec_taken, fec_total));
+    end
+  end
+
+  // case runs
+  task automatic run_case(input string name);
+    load_case(name);
+    case_mode = 1'b1;
+    fork
+      begin
+        #(real'(total_cycles + START_RESET_CYCLES + 2000) * dsp_period_ns);
+        fail($sformatf("watchdog expired at cycle %0d with %0d FEC words", upcoming_cycle(), fec_taken));
+      end
+    join_none
+    start_reset();
+
+    if (case_reset_at > 0) begin
+      if (case_reset_length < RESET_CYCLES) fail($sformatf("case reset of %0d cycles is below the minimum", case_reset_length));
+      wait_until_cycle(start_cycle + case_reset_at);
+      #(dsp_period_ns / 8.0);
+      rst_dsp_n = 1'b0;
+      note($sformatf("rst_dsp_n asserted before cycle %0d, %0d FEC words so far", upcoming_cycle(), fec_taken));
+      wait_until_cycle(start_cycle + case_reset_at + case_reset_length);
+      #(dsp_period_ns / 8.0);
+      rst_dsp_n = 1'b1;
+      release_cycle = upcoming_cycle();
+      note($sformatf("rst_dsp_n released before cycle %0d", release_cycle));
+    end
+
+    while (upcoming_cycle() < total_cycles) begin
+      wait_cycles(1);
+      if (upcoming_cycle() % 10000 == 0) note($sformatf("cycle %0d, %0d FEC words", upcoming_cycle(), fec_taken));
+    end
+
+    if (host_next < host_total) fail($sformatf("only %0d of %0d host words were taken", host_next, host_total));
+    if (fec_taken != fec_total) fail($sformatf("%0d FEC words arrived, expected %0d", fec_taken, fec_total));
+    if (responses_taken != response_total)
+      fail($sformatf("%0d host responses arrived, expected %0d", responses_taken, response_total));
+    note($sformatf("all %0d FEC words and %0d responses match", fec_taken, responses_taken));
+  endtask
+
+  // throughput and latency figures
+  task automatic report_workload();
+    int  first;
+    int  last;
+    real span_cycles;
+
+    if (fec_taken < 400) fail($sformatf("only %0d FEC words, too few to measure throughput", fec_taken));
+    first = fec_taken / 4;
+    last = fec_taken - fec_taken / 8;
+    span_cycles = (fec_times[last] - fec_times[first]) / dsp_period_ns;
+    note($sformatf("throughput measured over FEC words %0d to %0d", first, last));
+    $display("FIGURE cycles_per_symbol %0.4f", span_cycles / real'(last - first));
+
+    if (latency_word > 0 && latency_word < fec_taken) begin
+      real sample_ns = (real'(origin_edge + start_cycle + 2 * latency_sample) + 0.5) * dsp_period_ns;
+      $display("FIGURE latency_cycles %0d", int'($ceil((fec_times[latency_word] - sample_ns) / dsp_period_ns)));
+    end else begin
+      note("the case marks no sample for the latency figure");
+    end
+  endtask
+
+  // host packets
+  localparam logic [3:0] OPCODE_WRITE = 4'h1;
+  localparam logic [3:0] OPCODE_READ = 4'h2;
+  localparam logic [3:0] OPCODE_NOTICE = 4'h3;
+
+  localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_COUNTER_CLEAR = 8'h01;
+  localparam logic [7:0] REG_GAIN = 8'h02;
+  localparam logic [7:0] REG_DETECT_THRESHOLD = 8'h03;
+  localparam logic [7:0] REG_NOTICE_WINDOW = 8'h04;
+  localparam logic [7:0] REG_CARRIER_LOOP = 8'h05;
+  localparam logic [7:0] REG_TIMING_LOOP = 8'h06;
+  localparam logic [7:0] REG_LMS = 8'h07;
+  localparam logic [7:0] REG_LOCK_THRESHOLD = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_MAIN_FREQUENCY = 8'h11;
+  localparam logic [7:0] REG_MAIN_TIMING_RATE = 8'h12;
+  localparam logic [7:0] REG_RECORD_ADDRESS = 8'h18;
+  localparam logic [7:0] REG_SAMPLE_DROPPED = 8'h20;
+  localparam logic [7:0] REG_SYMBOL_DROPPED = 8'h21;
+  localparam logic [7:0] REG_EVENT_IGNORED = 8'h22;
+  localparam logic [7:0] REG_TAKEOVER_DONE = 8'h23;
+  localparam logic [7:0] REG_TAKEOVER_FAILED = 8'h24;
+  localparam logic [7:0] REG_TAKEOVER_CANCELLED = 8'h25;
+  localparam logic [7:0] REG_SEQUENCE_ERROR = 8'h26;
+  localparam logic [7:0] REG_MALFORMED_PACKETS = 8'h27;
+
+  // register table: address, reset value, defined bits
+  localparam int RW_REGISTERS = 9;
+  localparam logic [7:0] RW_ADDRESS [RW_REGISTERS] = '{REG_CONTROL, REG_GAIN, REG_DETECT_THRESHOLD, REG_NOTICE_WINDOW,
+                                                      REG_CARRIER_LOOP, REG_TIMING_LOOP, REG_LMS, REG_LOCK_THRESHOLD,
+                                                      REG_RECORD_ADDRESS};
+  localparam logic [31:0] RW_RESET [RW_REGISTERS] = '{32'h0, 32'h400, 32'h1000, 32'h1000, 32'h0C06, 32'h1008, 32'hA,
+                                                      32'h800, 32'h0};
+  localparam logic [31:0] RW_MASK [RW_REGISTERS] = '{32'h131, 32'hFFF, 32'hFFFF, 32'hFFFF, 32'h1F1F, 32'h1F1F, 32'h1F,
+                                                     32'hFFFF, 32'h11F};
+
+  // Call these just after a falling edge of clk_dsp; they return just after one.
+  task automatic host_send(input logic [31:0] word);
+    int earlier = host_handshakes;
+    host_cmd_valid = 1'b1;
+    host_cmd_data = word;
+    while (host_handshakes == earlier) @(negedge clk_dsp);
+    host_cmd_valid = 1'b0;
+  endtask
+
+  task automatic host_write(input logic [7:0] address, input logic [31:0] data);
+    host_send({OPCODE_WRITE, 20'h0, address});
+    host_send(data);
+  endtask
+
+  task automatic host_read(input logic [7:0] address, output logic [31:0] data);
+    int earlier = responses_taken;
+    int waited = 0;
+    host_send({OPCODE_READ, 20'h0, address});
+    while (responses_taken == earlier) begin
+      @(negedge clk_dsp);
+      waited++;
+      if (waited > 200) fail($sformatf("no response to the READ of register %02h", address));
+    end
+    if (!response_random && response_taken_cycle != header_taken_cycle + 1)
+      fail($sformatf("READ of register %02h answered %0d cycles after its header", address,
+                     response_taken_cycle - header_taken_cycle));
+    data = responses[earlier];
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    host_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task automatic read_counter(input logic [7:0] address, output int value);
+    logic [31:0] word;
+    host_read(address, word);
+    value = int'(word);
+  endtask
+
+  task automatic host_notice(input bit transmitter);
+    host_send({OPCODE_NOTICE, 27'h0, transmitter});
+  endtask
+
+  // traffic
+  task automatic enable_block();
+    host_write(REG_CONTROL, 32'h0000_0001);
+  endtask
+
+  task automatic start_synth();
+    advance_symbol();
+    advance_symbol();
+    midpoint_due = 1'b0;
+    synth_hold_until = upcoming_cycle() + 2;
+    synth_on = 1'b1;
+  endtask
+
+  task automatic wait_fec_words(input int count, input int limit_cycles, input string what);
+    int target = fec_taken + count;
+    int waited = 0;
+    while (fec_taken < target) begin
+      @(negedge clk_dsp);
+      waited++;
+      if (waited > limit_cycles) fail($sformatf("%s: %0d FEC words missing after %0d cycles", what, target - fec_taken, waited));
+    end
+  endtask
+
+  // output word fields
+  function automatic int sequence_of(input int index);
+    return int'(fec_words[index][FLAG_SEQUENCE_MSB:FLAG_SEQUENCE_MSB-3]);
+  endfunction
+
+  function automatic int sequence_gap(input int index);
+    return (sequence_of(index) - sequence_of(index - 1)) & 15;
+  endfunction
+
+  function automatic void check_continuous(input int first, input int last, input string what);
+    for (int index = first + 1; index <= last; index++) begin
+      if (sequence_gap(index) != 1)
+        fail($sformatf("%s: FEC word %0d has sequence %0d after %0d (words %08h, %08h)", what, index,
+                       sequence_of(index), sequence_of(index - 1), fec_words[index - 1], fec_words[index]));
+    end
+  endfunction
+
+  // host run
+  task automatic run_host();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int          earlier;
+    int          count;
+    int          notice_sample;
+    int          index;
+    int          takeover_words;
+
+    start_reset();
+    wait_cycles(4);
+
+    note("reset values");
+    for (int k = 0; k < RW_REGISTERS; k++) expect_register(RW_ADDRESS[k], RW_RESET[k], "reset value");
+    expect_register(REG_COUNTER_CLEAR, 32'h0, "reset value");
+    expect_register(REG_STATUS, 32'h0, "reset value");
+    expect_register(REG_MAIN_FREQUENCY, 32'h0, "reset value");
+    expect_register(REG_MAIN_TIMING_RATE, 32'h0, "reset value");
+    for (logic [7:0] address = REG_SAMPLE_DROPPED; address <= REG_MALFORMED_PACKETS; address++)
+      expect_register(address, 32'h0, "reset counter");
+
+    note("write and read back");
+    for (int k = 0; k < RW_REGISTERS; k++) begin
+      for (int round = 0; round < 3; round++) begin
+        pattern = (round == 0) ? 32'hFFFF_FFFF : (round == 1) ? 32'h5A5A_5A5A : 32'hA5A5_A5A5;
+
+        // Keep init_request clear, because it starts an initialization.
+        if (RW_ADDRESS[k] == REG_CONTROL) pattern = pattern & ~32'h200;
+        host_write(RW_ADDRESS[k], pattern);
+        expect_register(RW_ADDRESS[k], pattern & RW_MASK[k], "read back");
+      end
+      host_write(RW_ADDRESS[k], RW_RESET[k]);
+    end
+    for (int k = 0; k < RW_REGISTERS; k++) expect_register(RW_ADDRESS[k], RW_RESET[k], "restored value");
+
+    // A data word that looks like a READ header must be written, not parsed.
+    earlier = responses_taken;
+    host_write(REG_GAIN, {OPCODE_READ, 20'h0, REG_GAIN});
+    wait_cycles(4);
+    if (responses_taken != earlier) fail("a WRITE data word was parsed as a READ header");
+    expect_register(REG_GAIN, 32'h002, "header-like data word");
+    host_write(REG_GAIN, 32'h400);
+    expect_register(REG_MALFORMED_PACKETS, 32'h0, "after well-formed packets");
+
+    note("malformed packets");
+    earlier = responses_taken;
+    host_send(32'h0000_0002);
+    host_send(32'hF000_0002);
+    host_send({OPCODE_READ, 12'h0, 8'h01, REG_GAIN});
+    host_send({OPCODE_READ, 4'h8, 16'h0, REG_GAIN});
+    host_send({OPCODE_NOTICE, 27'h2, 1'b0});
+    host_send({OPCODE_WRITE, 20'h0, REG_STATUS});
+    host_send({OPCODE_READ, 20'h0, REG_GAIN});
+    host_send({OPCODE_WRITE, 20'h0, 8'h30});
+    host_send(32'h0000_0001);
+    wait_cycles(4);
+    if (responses_taken != earlier) fail($sformatf("%0d responses to malformed packets", responses_taken - earlier));
+    expect_register(8'h30, 32'h0, "READ of an unknown address");
+    expect_register(REG_MALFORMED_PACKETS, 32'd8, "malformed packets");
+    expect_register(REG_GAIN, 32'h400, "after malformed packets");
+    expect_register(REG_STATUS, 32'h0, "after malformed packets");
+
+    note("counter clear");
+    host_write(REG_COUNTER_CLEAR, 32'h1);
+    expect_register(REG_MALFORMED_PACKETS, 32'h0, "after counter clear");
+
+    note("reads with host_rsp_ready low");
+    host_write(REG_DETECT_THRESHOLD, 32'h0000_1234);
+    host_rsp_ready = 1'b0;
+    earlier = responses_taken;
+    host_send({OPCODE_READ, 20'h0, REG_GAIN});
+    count = host_handshakes;
+    host_cmd_valid = 1'b1;
+    host_cmd_data = {OPCODE_READ, 20'h0, REG_DETECT_THRESHOLD};
+    wait_cycles(24);
+    if (host_handshakes != count) fail("a second READ header was taken while the first response waited");
+    if (responses_taken != earlier) fail("a response was taken while host_rsp_ready was low");
+    if (host_rsp_valid !== 1'b1) fail("no response waits while host_rsp_ready is low");
+    host_rsp_ready = 1'b1;
+    while (host_handshakes == count) @(negedge clk_dsp);
+    host_cmd_valid = 1'b0;
+    wait_cycles(4);
+    if (responses_taken != earlier + 2) fail($sformatf("%0d responses to two READs", responses_taken - earlier));
+    if (responses[earlier] !== 32'h400 || responses[earlier + 1] !== 32'h1234)
+      fail($sformatf("responses %08h, %08h, expected 00000400, 00001234", responses[earlier], responses[earlier + 1]));
+
+    // Read with random host_rsp_ready and check the command order.
+    response_random = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      host_write(REG_LOCK_THRESHOLD, 32'(k * 4099) & 32'hFFFF);
+      host_read(k[0] ? REG_LOCK_THRESHOLD : REG_DETECT_THRESHOLD, value);
+      if (value !== (k[0] ? 32'(k * 4099) & 32'hFFFF : 32'h1234))
+        fail($sformatf("read %0d with random host_rsp_ready returned %08h", k, value));
+    end
+    response_random = 1'b0;
+    host_rsp_ready = 1'b1;
+    wait_cycles(2);
+    host_write(REG_DETECT_THRESHOLD, 32'h1000);
+    host_write(REG_LOCK_THRESHOLD, 32'h800);
+
+    note("traffic and the sample spacing rule");
+    host_write(REG_NOTICE_WINDOW, 32'd64);
+    enable_block();
+    start_synth();
+    wait_cycles(200);
+    extra_requested = 5;
+    wait_cycles(40);
+    if (extra_sent != 5) fail($sformatf("only %0d rule-breaking samples were sent", extra_sent));
+    expect_register(REG_SAMPLE_DROPPED, 32'd5, "samples one cycle after another");
+
+    note("buffer fill");
+    while (samples_sent < 4000) wait_cycles(64);
+    host_read(REG_STATUS, value);
+    if (value[6]) fail($sformatf("buffer_filled after %0d samples", samples_sent));
+    while (samples_sent < 4120) wait_cycles(16);
+    host_read(REG_STATUS, value);
+    if (!value[6]) fail($sformatf("buffer_filled still low after %0d samples", samples_sent));
+
+    note("notice with no phase jump");
+    wait_cycles(100);
+    notice_sample = int'(samples_sent);
+    host_notice(1'b1);
+    wait_cycles(2 * (64 + 300));
+    host_read(REG_STATUS, value);
+    if (!value[2]) fail($sformatf("no takeover pending after a notice window with no jump, STATUS %08h", value));
+    index = int'(value[28:16]);
+    if (((index - notice_sample) & 8191) > 8 && ((notice_sample - index) & 8191) > 8)
+      fail($sformatf("switch index %0d, but the notice came at sample %0d", index, notice_sample));
+    note($sformatf("switch index %0d for the notice at sample %0d", index, notice_sample));
+
+    // A notice for the incoming transmitter merges, one for the main path's own is ignored.
+    host_notice(1'b1);
+    wait_cycles(2 * (64 + 40));
+    expect_register(REG_EVENT_IGNORED, 32'd0, "notice for the incoming transmitter");
+    host_notice(1'b0);
+    wait_cycles(2 * (64 + 40));
+    expect_register(REG_EVENT_IGNORED, 32'd1, "notice for the main path's own transmitter");
+    host_read(REG_STATUS, value);
+    if (!value[2] || int'(value[28:16]) != index) fail($sformatf("pending switch changed by later notices, STATUS %08h", value));
+
+    note("takeover at the switch index");
+    count = 0;
+    do begin
+      wait_cycles(64);
+      host_read(REG_STATUS, value);
+      count++;
+      if (count > 200) fail("the takeover stayed pending");
+    end while (value[2]);
+    note($sformatf("takeover no longer pending at sample %0d, STATUS %08h", samples_sent, value));
+    if (((int'(samples_sent) - 4096 - index) & 8191) > 200)
+      fail($sformatf("pending ended at sample %0d, far from switch index %0d plus the buffer", samples_sent, index));
+    if (value[7]) fail("the shadow region is still on after the takeover");
+    wait_cycles(200);
+
+    host_read(REG_TAKEOVER_DONE, value);
+    count = int'(value);
+    host_read(REG_TAKEOVER_FAILED, value);
+    if (count + int'(value) != 1) fail($sformatf("%0d takeovers done and %0d failed for one switch", count, value));
+    expect_register(REG_TAKEOVER_CANCELLED, 32'h0, "one switch");
+    expect_register(REG_SEQUENCE_ERROR, 32'h0, "one switch");
+    takeover_words = 0;
+    foreach (fec_words[k]) if (fec_words[k][FLAG_TAKEOVER]) takeover_words++;
+    host_read(REG_STATUS, value);
+    if (count == 1) begin
+      note("takeover done");
+      if (!value[3]) fail("active transmitter did not change at the takeover");
+      if (takeover_words != 1) fail($sformatf("%0d FEC words carry the takeover flag", takeover_words));
+    end else begin
+      note("takeover skipped, shadow not locked");
+      if (value[3]) fail("active transmitter changed at a failed takeover");
+      if (takeover_words != 0) fail($sformatf("%0d FEC words carry the takeover flag", takeover_words));
+    end
+    if (fec_words[fec_taken - 1][FLAG_TRANSMITTER] != value[3])
+      fail($sformatf("FEC word transmitter flag %0d, STATUS active transmitter %0d",
+                     fec_words[fec_taken - 1][FLAG_TRANSMITTER], value[3]));
+    if (fec_taken < 1000) fail($sformatf("only %0d FEC words in the run", fec_taken));
+    check_continuous(0, fec_taken - 1, "traffic");
+    if (sequence_of(0) != 0) fail($sformatf("first FEC word has sequence %0d", sequence_of(0)));
+
+    note("clk_dsp reset with a response waiting, READ in the first cycle after");
+    host_write(REG_GAIN, 32'h3FF);
+    host_rsp_ready = 1'b0;
+    earlier = responses_taken;
+    host_send({OPCODE_READ, 20'h0, REG_GAIN});
+    wait_cycles(3);
+    hold_reset_dsp(minimum_reset_cycles());
+    host_rsp_ready = 1'b1;
+    count = host_handshakes;
+    host_cmd_valid = 1'b1;
+    host_cmd_data = {OPCODE_READ, 20'h0, REG_GAIN};
+    while (host_handshakes == count) @(negedge clk_dsp);
+    host_cmd_valid = 1'b0;
+    if (header_taken_cycle != release_cycle + 3)
+      fail($sformatf("READ presented in the first cycle after the reset was taken %0d cycles later",
+                     header_taken_cycle - release_cycle));
+    wait_cycles(4);
+    if (responses_taken != earlier + 1) fail($sformatf("%0d responses, expected only the one after the reset",
+                                                      responses_taken - earlier));
+    if (responses[earlier] !== 32'h400) fail($sformatf("GAIN reads %08h after the reset", responses[earlier]));
+  endtask
+
+  // FIFO and reset run
+  int dropped_total = 0;
+
+  task automatic symbol_drop_delta(inout int previous, output int delta);
+    int now;
+    read_counter(REG_SYMBOL_DROPPED, now);
+    delta = now - previous;
+    previous = now;
+  endtask
+
+  task automatic wait_fec_edge_after_word();
+    int target = fec_taken + 1;
+    while (fec_taken < target) @(posedge clk_fec);
+  endtask
+
+  // Reprogram after a clk_dsp reset and check that nothing reaches the port until the buffer has refilled.
+  task automatic check_refill(input int words_before, input int carry_limit, input string what);
+    int     carried;
+    int     first;
+    real    release_ns = (real'(origin_edge + release_cycle) + 0.5) * dsp_period_ns;
+
+    enable_block();
+    restart_synth();
+    wait_cycles(200);
+    carried = fec_taken - words_before;
+    if (carried > carry_limit) fail($sformatf("%s: %0d words after the reset, at most %0d were waiting", what, carried, carry_limit));
+    if (carried > 0) check_continuous(words_before - 1, fec_taken - 1, {what, ", words waiting in the FIFO"});
+    first = fec_taken;
+    wait_fec_words(20, 9000, {what, ", refill"});
+    if (fec_times[first] - release_ns < 8192.0 * dsp_period_ns)
+      fail($sformatf("%s: a new word arrived %0.0f cycles after the release, before 4,096 new samples", what,
+                     (fec_times[first] - release_ns) / dsp_period_ns));
+    if (sequence_of(first) != 0) fail($sformatf("%s: first word after the reset has sequence %0d", what, sequence_of(first)));
+    if (!fec_words[first][FLAG_ERASURE]) fail($sformatf("%s: first word after the reset is not erased", what));
+    check_continuous(first, fec_taken - 1, {what, ", after refill"});
+    note($sformatf("%s: %0d waiting words delivered, new words from %0.0f cycles after the release", what, carried,
+                   (fec_times[first] - release_ns) / dsp_period_ns));
+  endtask
+
+  task automatic run_fifo_resets();
+    int  dropped = 0;
+    int  delta;
+    int  words_before;
+    int  first;
+    int  gap;
+    int  lost;
+    int  held;
+    real offset_ns;
+    real window_ns;
+    int  low_limit;
+    int  high_limit;
+
+    start_reset();
+    wait_cycles(4);
+    enable_block();
+    synth_zero_left = 64;
+    start_synth();
+
+    note("fill and first symbols");
+    wait_fec_words(100, 9000, "start");
+    check_continuous(0, fec_taken - 1, "start");
+    if (sequence_of(0) != 0) fail($sformatf("first FEC word has sequence %0d", sequence_of(0)));
+    for (int k = 0; k < fec_taken; k++) begin
+      if (fec_words[k][31:8] != 0) begin
+        note($sformatf("first non-zero FEC word %0d, %08h", k, fec_words[k]));
+        $display("FIGURE step_latency_cycles %0d", int'($ceil((fec_times[k] - first_nonzero_ns) / dsp_period_ns)));
+        break;
+      end
+      if (k == fec_taken - 1) fail("no non-zero FEC word after the zero samples");
+    end
+
+    note("random fec_ready");
+    backpressure_on = 1'b1;
+    backpressure_percent = 50;
+    words_before = fec_taken;
+    wait_cycles(600);
+    backpressure_on = 1'b0;
+    wait_cycles(40);
+    check_continuous(words_before - 1, fec_taken - 1, "random fec_ready");
+    symbol_drop_delta(dropped, delta);
+    if (delta != 0) fail($sformatf("%0d symbols dropped with fec_ready high half the time", delta));
+
+    note("fec_ready low until the FIFO is full");
+    words_before = fec_taken;
+    fec_ready_forced_low = 1'b1;
+    wait_cycles(160);
+    fec_ready_forced_low = 1'b0;
+    wait_cycles(60);
+    symbol_drop_delta(dropped, delta);
+    held = 0;
+    while (words_before + held + 1 < fec_taken && sequence_gap(words_before + held + 1) == 1) held++;
+    check_continuous(words_before - 1, words_before + held, "full FIFO");
+    first = words_before + held + 1;
+    if (held + 1 != 9) fail($sformatf("%0d words delivered from a full FIFO, expected 8 and the output register", held + 1));
+    if (delta < 20) fail($sformatf("only %0d symbols dropped in 160 cycles with the FIFO full", delta));
+    if (sequence_gap(first) != ((delta + 1) & 15))
+      fail($sformatf("sequence skips %0d after the full FIFO, but %0d drops were counted", sequence_gap(first) - 1, delta));
+    check_continuous(first, fec_taken - 1, "after the full FIFO");
+    note($sformatf("full FIFO: 9 words held, %0d dropped and counted", delta));
+
+    note("rst_fec_n in each cycle of a transfer");
+    for (int step = 0; step < 20; step++) begin
+      offset_ns = 2.5 * step;
+      wait_fec_edge_after_word();
+      words_before = fec_taken;
+      hold_reset_fec(offset_ns + 0.3, minimum_reset_ns());
+      @(negedge clk_dsp);
+      wait_cycles(60);
+      symbol_drop_delta(dropped, delta);
+      first = words_at_reset;
+      if (fec_taken <= first + 8) fail($sformatf("rst_fec_n step %0d: traffic did not resume", step));
+      gap = sequence_gap(first);
+      lost = gap - 1 - delta;
+
+      // Drops are counted from the assertion until the release has passed two edges of each clock.
+      window_ns = minimum_reset_ns() + 2.0 * fec_period_ns + 2.0 * dsp_period_ns;
+      low_limit = int'($floor(minimum_reset_ns() / (4.0 * dsp_period_ns))) - 1;
+      high_limit = int'($ceil((window_ns + 2.0 * dsp_period_ns) / (4.0 * dsp_period_ns))) + 1;
+      if (delta < low_limit || delta > high_limit)
+        fail($sformatf("rst_fec_n step %0d: %0d symbols counted as dropped, expected %0d to %0d", step, delta, low_limit, high_limit));
+      if (lost < 0 || lost > 3)
+        fail($sformatf("rst_fec_n step %0d: sequence %0d after %0d with %0d counted drops, %0d words unaccounted",
+                       step, sequence_of(first), sequence_of(first - 1), delta, lost));
+      check_continuous(first, fec_taken - 1, $sformatf("after rst_fec_n step %0d", step));
+      note($sformatf("rst_fec_n %0.1f ns after a word: %0d dropped and counted, %0d lost in the FIFO", offset_ns, delta, lost));
+    end
+    note("rst_fec_n sweep done");
+
+    note("rst_dsp_n alone with a full FIFO, READ in the first cycle after");
+    host_write(REG_GAIN, 32'h3FF);
+    fec_ready_forced_low = 1'b1;
+    wait_cycles(80);
+    words_before = fec_taken;
+    while (upcoming_cycle()[0]) @(negedge clk_dsp);
+    hold_reset_dsp(minimum_reset_cycles());
+    host_cmd_valid = 1'b1;
+    host_cmd_data = {OPCODE_READ, 20'h0, REG_GAIN};
+    delta = host_handshakes;
+    while (host_handshakes == delta) @(negedge clk_dsp);
+    host_cmd_valid = 1'b0;
+    if (header_taken_cycle != release_cycle + 3)
+      fail($sformatf("READ presented in the first cycle after rst_dsp_n was taken %0d cycles later", header_taken_cycle - release_cycle));
+    wait_cycles(3);
+    if (responses[responses_taken - 1] !== 32'h400) fail("GAIN kept its value through rst_dsp_n");
+    wait_cycles(40);
+    if (fec_taken != words_before) fail("a word was taken while fec_ready was low");
+    fec_ready_forced_low = 1'b0;
+    dropped = 0;
+    check_refill(words_before, 9, "rst_dsp_n with a full FIFO");
+    if (fec_taken - words_before < 29) fail("the full FIFO was not delivered after rst_dsp_n");
+
+    for (int step = 0; step < 4; step++) begin
+      note($sformatf("rst_dsp_n alone, %0d cycles after a word", step));
+      wait_fec_edge_after_word();
+      @(negedge clk_dsp);
+      wait_cycles(step);
+      words_before = fec_taken;
+      hold_reset_dsp(minimum_reset_cycles());
+      check_refill(words_before, 3, $sformatf("rst_dsp_n step %0d", step));
+    end
+
+    for (int step = 0; step < 2; step++) begin
+      if (step == 0) begin
+        note("both resets together");
+      end else begin
+        held = $urandom_range(600, 100);
+        backpressure_percent = $urandom_range(90, 10);
+        note($sformatf("both resets together from a random state: %0d cycles at %0d %% fec_ready low", held,
+                       backpressure_percent));
+        backpressure_on = 1'b1;
+        wait_cycles(held);
+      end
+      offset_ns = (step == 0) ? 0.0 : real'($urandom_range(99)) * dsp_period_ns / 100.0;
+      #(offset_ns);
+      words_before = fec_taken;
+      rst_dsp_n = 1'b0;
+      rst_fec_n = 1'b0;
+      #(minimum_reset_ns());
+      rst_dsp_n = 1'b1;
+      rst_fec_n = 1'b1;
+      backpressure_on = 1'b0;
+      @(negedge clk_dsp);
+      release_cycle = upcoming_cycle() - 1;
+      wait_cycles(4);
+      dropped = 0;
+      check_refill(words_before, 0, step == 0 ? "both resets" : "both resets from a random state");
+    end
+  endtask
+
+  // per-run clock phase and test dispatch
+  initial begin
+    longint cycles_run;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if ($value$plusargs("period_ns=%f", dsp_period_ns)) begin
+      if (dsp_period_ns <= 0.0) dsp_period_ns = 12.5;
+    end
+
+    case (test_name)
+      "workload":      fec_phase_ns = 3.1;
+      "offset_fast":   fec_phase_ns = 0.7;
+      "offset_slow":   fec_phase_ns = 7.9;
+      "notice_early":  fec_phase_ns = 5.3;
+      "notice_late":   fec_phase_ns = 1.9;
+      "detect_only":   fec_phase_ns = 8.6;
+      "swap_back":     fec_phase_ns = 4.4;
+      "long_gap":      fec_phase_ns = 2.6;
+      "reset_pending": fec_phase_ns = 6.2;
+      "false_event":   fec_phase_ns = 9.4;
+      "host":          fec_phase_ns = 0.3;
+      "fifo_resets":   fec_phase_ns = 5.0;
+      default:         fec_phase_ns = 0.0;
+    endcase
+
+    fork
+      forever begin
+        #(dsp_period_ns / 2.0);
+        clk_dsp = ~clk_dsp;
+      end
+      begin
+        #(fec_phase_ns);
+        forever begin
+          #(fec_period_ns / 2.0);
+          clk_fec = ~clk_fec;
+        end
+      end
+    join_none
+
+    note($sformatf("clk_dsp %0.3f ns, clk_fec %0.3f ns from %0.1f ns", dsp_period_ns, fec_period_ns, fec_phase_ns));
+
+    case (test_name)
+      "workload", "offset_fast", "offset_slow", "notice_early", "notice_late", "detect_only", "swap_back",
+      "long_gap", "reset_pending", "false_event": begin
+        run_case(test_name);
+        if (test_name == "workload") report_workload();
+      end
+      "host": begin
+        fork
+          begin
+            #(60000.0 * dsp_period_ns);
+            fail("watchdog expired");
+          end
+        join_none
+        run_host();
+      end
+      "fifo_resets": begin
+        fork
+          begin
+            #(90000.0 * dsp_period_ns);
+            fail("watchdog expired");
+          end
+        join_none
+        run_fifo_resets();
+      end
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    cycles_run = upcoming_cycle();
+    $display("FIGURE cycles %0d", cycles_run);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
