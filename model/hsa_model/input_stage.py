@@ -160,6 +160,11 @@ class HsaInput:
         self.run_minus = 0
         self.start_plus = 0
         self.start_minus = 0
+        self.predicted = 0
+        self.error = 0
+        self.held_angle = 0
+        self.error_valid = 0
+        self.check_valid = 0
 
         # Notice window and switch
         self.armed = 0
@@ -192,47 +197,63 @@ class HsaInput:
             "sample_dropped": self.dropped,
         }
 
-    def _detector(self, psi, threshold):
-        """Update the loop and the two runs with one block angle; return the run start on a decision."""
-        blocks = self.detector_blocks
-        if blocks == 0:
-            self.detector_phase = psi << LOOP_FRACTION
-            self.detector_frequency = 0
-            self.detector_blocks = 1
-            return None
-
-        predicted = (self.detector_phase + self.detector_frequency) & LOOP_MASK
-        error = wrap(psi - (predicted >> LOOP_FRACTION), 16)
-        phase_shift, frequency_shift = loop_gains(blocks)
-        scaled = error << LOOP_FRACTION
-        self.detector_phase = (predicted + (scaled >> phase_shift)) & LOOP_MASK
-        self.detector_frequency = (self.detector_frequency + (scaled >> frequency_shift)) & LOOP_MASK
-        following = (self.job_block + 1) & BLOCK_NUMBER_MASK
-        if blocks < TRACKING:
-            self.detector_blocks = blocks + 1
-            self.start_plus = following
-            self.start_minus = following
-            return None
-
-        clamped = max(-ERROR_CLAMP, min(ERROR_CLAMP, error))
-        plus = max(0, self.run_plus + clamped - DRIFT)
-        minus = max(0, self.run_minus - clamped - DRIFT)
-        if plus == 0:
-            self.start_plus = following
-        if minus == 0:
-            self.start_minus = following
-        self.run_plus = plus
-        self.run_minus = minus
-
+    def _detector(self, enable, threshold, block_done, angle_now):
+        """Step the detector pipeline by one edge; return the run start of a decision."""
         level = threshold << 2
-        if plus > level or minus > level:
-            start = self.start_plus if plus > level else self.start_minus
+        plus_over = self.run_plus > level
+        minus_over = self.run_minus > level
+        decision = None
+        if self.check_valid and enable and (plus_over or minus_over):
+            decision = self.start_plus if plus_over else self.start_minus
+
+        predicted = self.predicted
+        error = self.error
+        held_angle = self.held_angle
+        error_valid = self.error_valid
+        blocks = self.detector_blocks
+        self.predicted = (self.detector_phase + self.detector_frequency) & LOOP_MASK
+        self.error_valid = int(bool(enable and block_done))
+        self.check_valid = 0
+        if block_done:
+            self.error = wrap(angle_now - (predicted >> LOOP_FRACTION), 16)
+            self.held_angle = angle_now
+
+        if not enable:
+            self.detector_blocks = 0
             self.run_plus = 0
             self.run_minus = 0
-            self.detector_phase = psi << LOOP_FRACTION
+            self.error_valid = 0
+        elif decision is not None:
+            self.run_plus = 0
+            self.run_minus = 0
+            self.detector_phase = held_angle << LOOP_FRACTION
             self.detector_blocks = RESTART
-            return start
-        return None
+        elif error_valid and blocks == 0:
+            self.detector_phase = held_angle << LOOP_FRACTION
+            self.detector_frequency = 0
+            self.detector_blocks = 1
+        elif error_valid:
+            phase_shift, frequency_shift = loop_gains(blocks)
+            scaled = error << LOOP_FRACTION
+            self.detector_phase = (predicted + (scaled >> phase_shift)) & LOOP_MASK
+            self.detector_frequency = (self.detector_frequency + (scaled >> frequency_shift)) & LOOP_MASK
+            following = (self.job_block + 1) & BLOCK_NUMBER_MASK
+            if blocks < TRACKING:
+                self.detector_blocks = blocks + 1
+                self.start_plus = following
+                self.start_minus = following
+            else:
+                clamped = max(-ERROR_CLAMP, min(ERROR_CLAMP, error))
+                plus = max(0, self.run_plus + clamped - DRIFT)
+                minus = max(0, self.run_minus - clamped - DRIFT)
+                self.run_plus = plus
+                self.run_minus = minus
+                self.check_valid = 1
+                if plus == 0:
+                    self.start_plus = following
+                if minus == 0:
+                    self.start_minus = following
+        return decision
 
     def clock(self, inputs):
         cfg = inputs["cfg"]
@@ -299,27 +320,23 @@ class HsaInput:
             block_ready = late["block_last"]
             seed_done = late["seed"] and late["seed_last"]
 
-        # CORDIC result
+        # CORDIC result and detector
         done = self.job != 0 and self.cordic_step == CORDIC_STEPS
-        decision = None
+        carrier_done = done and self.job == JOB_CARRIER
+        timing_done = done and self.job == JOB_TIMING
+        decision = self._detector(enable, cfg["detect_threshold"], done and self.job == JOB_BLOCK,
+                                  self.cordic_z)
         carrier_seed = self.carrier_seed
         timing_seed = self.timing_seed
         carrier_pending = self.carrier_pending
         timing_pending = self.timing_pending
-        seed_valid = 0
-        if not enable:
-            self.detector_blocks = 0
-            self.run_plus = 0
-            self.run_minus = 0
-        elif done and self.job == JOB_BLOCK:
-            decision = self._detector(self.cordic_z, cfg["detect_threshold"])
-        if done and self.job == JOB_CARRIER:
-            carrier_seed = self.cordic_z << 14
+        seed_valid = int(bool(timing_done))
+        if carrier_done:
+            carrier_seed = ((self.cordic_z + HALF_TURN) & 0xFFFF) << 14
             carrier_pending = 0
-        if done and self.job == JOB_TIMING:
+        if timing_done:
             timing_seed = self.cordic_z << 16
             timing_pending = 0
-            seed_valid = 1
 
         # Switch from a decision or the end of a notice window
         merge = int(bool(self.armed or notice_valid))
@@ -368,20 +385,23 @@ class HsaInput:
             self.mark_incoming = notice_transmitter
             self.mark_source = 0
 
-        # CORDIC jobs
-        abort_seed = switch is not None and self.job in (JOB_CARRIER, JOB_TIMING)
+        # CORDIC jobs, a finished block first
+        stop = switch is not None and self.job in (JOB_CARRIER, JOB_TIMING)
+        carrier_want = self.carrier_pending and not carrier_done and switch is None
+        timing_want = self.timing_pending and not timing_done and switch is None
         if switch is not None:
             carrier_pending = 0
             timing_pending = 0
         elif seed_done:
             carrier_pending = 1
             timing_pending = 1
-        job = 0 if (done or abort_seed) else self.job
+        job_free = done or stop or self.job == 0
+        job = 0 if job_free else self.job
         if self.block_ready and job != JOB_BLOCK:
             load = (JOB_BLOCK, self.block_re, self.block_im)
-        elif job == 0 and carrier_pending:
+        elif job_free and carrier_want:
             load = (JOB_CARRIER, self.seed_re, self.seed_im)
-        elif job == 0 and timing_pending:
+        elif job_free and timing_want:
             load = (JOB_TIMING, self.timing_c, self.timing_s)
         else:
             load = None
