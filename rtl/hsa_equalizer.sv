@@ -133,57 +133,69 @@ module hsa_equalizer
     newest_ir <= newest_i * line_i[0];
   end
 
-  // Multiply the older taps on shared units
-  logic signed [27:0] fir_rr [FIR_UNITS];
-  logic signed [27:0] fir_ii [FIR_UNITS];
-  logic signed [27:0] fir_rq [FIR_UNITS];
-  logic signed [27:0] fir_ir [FIR_UNITS];
+  // Multiply the older taps on shared units, three products per tap
+  logic signed [28:0] fir_sum_product [FIR_UNITS];
+  logic signed [28:0] fir_real_product [FIR_UNITS];
+  logic signed [28:0] fir_imaginary_product [FIR_UNITS];
 
   for (genvar unit = 0; unit < FIR_UNITS; unit++) begin : g_fir
     localparam int TAP0 = fir_tap(0, unit);
     localparam int TAP1 = fir_tap(1, unit);
     localparam int TAP2 = fir_tap(2, unit);
-
-    localparam int WORD0 = (TAP0 >= 0) ? TAP0 : 0;
-    localparam int LINE0 = (TAP0 >= 0) ? TAP0 - 2 : 0;
+    localparam int SAFE0 = (TAP0 >= 0) ? TAP0 : 2;
 
     logic signed [15:0] coefficient_r;
     logic signed [15:0] coefficient_i;
     logic signed [11:0] data_i;
     logic signed [11:0] data_q;
+    logic               idle;
 
-    // Idle slots load zeros, so that their products add nothing.
-    always_ff @(posedge clk) begin
+    // Select the tap of this phase
+    always_comb begin
+      idle = 1'b0;
       if (stage[0]) begin
-        if (TAP0 >= 0) begin
-          coefficient_r <= accumulator[2*WORD0][31:16];
-          coefficient_i <= accumulator[2*WORD0+1][31:16];
-          data_i <= line_i[LINE0];
-          data_q <= line_q[LINE0];
-        end else begin
-          coefficient_r <= 16'sd0;
-          coefficient_i <= 16'sd0;
-          data_i <= 12'sd0;
-          data_q <= 12'sd0;
-        end
+        idle = (TAP0 < 0);
+        coefficient_r = accumulator[2*SAFE0][31:16];
+        coefficient_i = accumulator[2*SAFE0+1][31:16];
+        data_i = line_i[SAFE0-2];
+        data_q = line_q[SAFE0-2];
       end else if (stage[1]) begin
-        coefficient_r <= accumulator[2*TAP1][31:16];
-        coefficient_i <= accumulator[2*TAP1+1][31:16];
-        data_i <= line_i[TAP1-2];
-        data_q <= line_q[TAP1-2];
-      end else if (stage[2]) begin
-        coefficient_r <= accumulator[2*TAP2][31:16];
-        coefficient_i <= accumulator[2*TAP2+1][31:16];
-        data_i <= line_i[TAP2-1];
-        data_q <= line_q[TAP2-1];
+        coefficient_r = accumulator[2*TAP1][31:16];
+        coefficient_i = accumulator[2*TAP1+1][31:16];
+        data_i = line_i[TAP1-2];
+        data_q = line_q[TAP1-2];
+      end else begin
+        coefficient_r = accumulator[2*TAP2][31:16];
+        coefficient_i = accumulator[2*TAP2+1][31:16];
+        data_i = line_i[TAP2-1];
+        data_q = line_q[TAP2-1];
+      end
+    end
+
+    // Pre-add the operands, so that the complex product takes three multipliers.
+    // Idle slots load zeros and add nothing.
+    logic signed [16:0] coefficient_sum;
+    logic signed [15:0] coefficient_real;
+    logic signed [15:0] coefficient_imaginary;
+    logic signed [11:0] data_real;
+    logic signed [12:0] data_difference;
+    logic signed [12:0] data_sum;
+
+    always_ff @(posedge clk) begin
+      if (stage[0] || stage[1] || stage[2]) begin
+        coefficient_sum <= idle ? 17'sd0 : 17'(coefficient_r) + 17'(coefficient_i);
+        coefficient_real <= idle ? 16'sd0 : coefficient_r;
+        coefficient_imaginary <= idle ? 16'sd0 : coefficient_i;
+        data_real <= data_i;
+        data_difference <= 13'(data_q) - 13'(data_i);
+        data_sum <= 13'(data_i) + 13'(data_q);
       end
     end
 
     always_ff @(posedge clk) begin
-      fir_rr[unit] <= coefficient_r * data_i;
-      fir_ii[unit] <= coefficient_i * data_q;
-      fir_rq[unit] <= coefficient_r * data_q;
-      fir_ir[unit] <= coefficient_i * data_i;
+      fir_sum_product[unit] <= coefficient_sum * data_real;
+      fir_real_product[unit] <= coefficient_real * data_difference;
+      fir_imaginary_product[unit] <= coefficient_imaginary * data_sum;
     end
   end
 
@@ -195,8 +207,8 @@ module hsa_equalizer
     group_i = 32'sd0;
     group_q = 32'sd0;
     for (int unit = 0; unit < FIR_UNITS; unit++) begin
-      group_i = group_i + 32'(fir_rr[unit]) - 32'(fir_ii[unit]);
-      group_q = group_q + 32'(fir_rq[unit]) + 32'(fir_ir[unit]);
+      group_i = group_i + 32'(fir_sum_product[unit]) - 32'(fir_imaginary_product[unit]);
+      group_q = group_q + 32'(fir_sum_product[unit]) + 32'(fir_real_product[unit]);
     end
   end
 
@@ -306,32 +318,28 @@ module hsa_equalizer
     localparam int SAFE1 = (TAP1 >= 0) ? TAP1 : 0;
     localparam int SAFE2 = (TAP2 >= 0) ? TAP2 : 0;
 
-    logic signed [11:0] data_i;
-    logic signed [11:0] data_q;
+    logic signed [7:0] data_i;
+    logic signed [7:0] data_q;
 
     always_ff @(posedge clk) begin
       if (stage[0] && TAP0 >= 0) begin
-        data_i <= line_i[SAFE0+1];
-        data_q <= line_q[SAFE0+1];
+        data_i <= line_i[SAFE0+1][11:4];
+        data_q <= line_q[SAFE0+1][11:4];
       end else if (stage[1] && TAP1 >= 0) begin
-        data_i <= line_i[SAFE1+1];
-        data_q <= line_q[SAFE1+1];
+        data_i <= line_i[SAFE1+1][11:4];
+        data_q <= line_q[SAFE1+1][11:4];
       end else if (stage[2] && TAP2 >= 0) begin
-        data_i <= line_i[SAFE2+2];
-        data_q <= line_q[SAFE2+2];
+        data_i <= line_i[SAFE2+2][11:4];
+        data_q <= line_q[SAFE2+2][11:4];
       end
     end
 
-    logic signed [19:0] product_ii;
-    logic signed [19:0] product_qq;
-    logic signed [19:0] product_qi;
-    logic signed [19:0] product_iq;
+    logic signed [16:0] product_real;
+    logic signed [16:0] product_imaginary;
 
     always_ff @(posedge clk) begin
-      product_ii <= operand_i * data_i;
-      product_qq <= operand_q * data_q;
-      product_qi <= operand_q * data_i;
-      product_iq <= operand_i * data_q;
+      product_real <= 17'(operand_i * data_i) + 17'(operand_q * data_q);
+      product_imaginary <= 17'(operand_q * data_i) - 17'(operand_i * data_q);
     end
 
     // Select the accumulators of this phase
@@ -353,18 +361,14 @@ module hsa_equalizer
       end
     end
 
-    // Scale each product by the step size
-    logic signed [31:0] step_ii;
-    logic signed [31:0] step_qq;
-    logic signed [31:0] step_qi;
-    logic signed [31:0] step_iq;
+    // Scale by the step size and accumulate
+    logic signed [31:0] step_real;
+    logic signed [31:0] step_imaginary;
 
-    assign step_ii = (32'(product_ii) <<< 11) >>> lms_shift;
-    assign step_qq = (32'(product_qq) <<< 11) >>> lms_shift;
-    assign step_qi = (32'(product_qi) <<< 11) >>> lms_shift;
-    assign step_iq = (32'(product_iq) <<< 11) >>> lms_shift;
-    assign lms_real[unit] = saturate32(34'(current_real) + 34'(step_ii) + 34'(step_qq));
-    assign lms_imaginary[unit] = saturate32(34'(current_imaginary) + 34'(step_qi) - 34'(step_iq));
+    assign step_real = (32'(product_real) <<< 15) >>> lms_shift;
+    assign step_imaginary = (32'(product_imaginary) <<< 15) >>> lms_shift;
+    assign lms_real[unit] = saturate32(33'(current_real) + 33'(step_real));
+    assign lms_imaginary[unit] = saturate32(33'(current_imaginary) + 33'(step_imaginary));
   end
 
   // Route each unit's result to its taps
@@ -388,11 +392,11 @@ module hsa_equalizer
     return 12'(value);
   endfunction
 
-  function automatic logic signed [31:0] saturate32(input logic signed [33:0] value);
-    if (value > 34'sh0_7FFF_FFFF) begin
+  function automatic logic signed [31:0] saturate32(input logic signed [32:0] value);
+    if (value > 33'sh0_7FFF_FFFF) begin
       return 32'sh7FFF_FFFF;
     end
-    if (value < -34'sh0_8000_0000) begin
+    if (value < -33'sh0_8000_0000) begin
       return -32'sh8000_0000;
     end
     return 32'(value);

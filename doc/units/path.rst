@@ -149,17 +149,19 @@ LMS update
 ----------
 
 The slicer gives the error ``e[n]`` = 128 ``d[n]`` - ``z[n]`` for each of I and Q, which
-always lies between -1,919 and 1,920. The LMS uses it cut to 8 bits, ``g`` = ``e`` >> 4.
-With the window ``y[n-k]`` of output ``z[n]`` and ``s`` = ``cfg.lms_shift``, every tap
-``k`` from 0 to ``N`` - 1 is updated by
+always lies between -1,919 and 1,920. The LMS uses the error and the data cut to 8 bits,
+``g`` = ``e`` >> 4 and ``h`` = ``y`` >> 4. With the window ``y[n-k]`` of output ``z[n]``
+and ``s`` = ``cfg.lms_shift``, every tap ``k`` from 0 to ``N`` - 1 is updated by
 
 .. code-block:: text
 
-   real word:      acc = sat32(acc + ((g_I * y_I[n-k]) << 11 >> s) + ((g_Q * y_Q[n-k]) << 11 >> s))
-   imaginary word: acc = sat32(acc + ((g_Q * y_I[n-k]) << 11 >> s) - ((g_I * y_Q[n-k]) << 11 >> s))
+   real word:      acc = sat32(acc + (((g_I * h_I[n-k] + g_Q * h_Q[n-k]) << 15) >> s))
+   imaginary word: acc = sat32(acc + (((g_Q * h_I[n-k] - g_I * h_Q[n-k]) << 15) >> s))
 
 which is ``c`` += mu ``e`` conj(``y``) with mu = 2\ :sup:`-23-s` per squared soft
-unit. Each product is shifted separately, as written.
+unit. The shifted sum always fits in 32 bits. The cut operands keep the twelve LMS
+multipliers at 8 x 8 bits, and their rounding moves a converged tap by less than
+0.001.
 
 The update of ``e[n]`` runs while symbol ``n`` + 2 passes through the chain, on
 ``ceil(N / 3)`` time-shared complex multipliers. Phase ``q`` loads the operands in cycle

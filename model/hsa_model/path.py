@@ -150,8 +150,10 @@ class PathBackEnd:
         updates = []
         for tap in self.lms_phase_taps[phase]:
             y_i, y_q, _ = self.line[tap + offset]
-            real = ((g_i * y_i) << 11 >> shift) + ((g_q * y_q) << 11 >> shift)
-            imaginary = ((g_q * y_i) << 11 >> shift) - ((g_i * y_q) << 11 >> shift)
+            h_i = y_i >> 4
+            h_q = y_q >> 4
+            real = ((g_i * h_i + g_q * h_q) << 15) >> shift
+            imaginary = ((g_q * h_i - g_i * h_q) << 15) >> shift
             updates.append((tap, real, imaginary))
         return updates
 
