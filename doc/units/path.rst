@@ -20,6 +20,11 @@ A QAM level ``L`` (an odd integer) is the soft value 128 ``L``. Symbols, derotat
 symbols and equalizer outputs are 12-bit signed soft values, so the corners of 256-QAM
 sit at +-1,920.
 
+Before derotation a 256-QAM corner can lie anywhere on a circle of radius 2,715, which
+the 12-bit samples cannot hold. For 256-QAM you should therefore set the input gain so
+that a level arrives near 90 and program the cursor tap to 128/90 (0x5B05_B05B), so
+that the equalizer restores the scale. The smaller constellations fit at 128 per level.
+
 Symbol schedule
 ---------------
 
@@ -125,7 +130,9 @@ of the cursor tap is 0x4000_0000 in its real word. With ``y[n-k]`` the symbol in
 where ``cr`` and ``ci`` are the 16-bit coefficient values. The sums are exact (they fit
 in 32 bits for every size). Tap 0 has its own four 12 x 16 multipliers, which run in
 ``E`` + 2. The other taps form a partial sum ahead, for the next output, on
-``U`` = ceil((``N`` - 1) / 3) time-shared complex multipliers. Phase ``p`` of symbol
+``U`` = ceil((``N`` - 1) / 3) time-shared units. Each unit forms a complex product with
+three multipliers from operands pre-added in its operand register, and the sum is the
+same exact value. Phase ``p`` of symbol
 ``n`` loads the operands in cycle ``E`` + ``p``, multiplies in the next cycle and adds
 in the one after, so the partial sum of ``z[n+1]`` is ready at the end of ``E`` + 4.
 
@@ -283,8 +290,9 @@ Outputs
      - ``STATE_BITS``
      - the same words with the carrier and timing phases wound back
 
-Every output is driven from a register. The symbol on the outputs in a cycle with a load
-is not changed by it, because it has already left the equalizer.
+Every output comes from registers, with no path from an input. The symbol on the
+outputs in a cycle with a load is not changed by it, because it has already left the
+equalizer.
 
 State, loads and wind-back
 --------------------------
@@ -402,6 +410,35 @@ that uses the phase corrected by ``z[n]``, at the nominal spacing of 4 cycles.
 
 At the shortest spacing of 3 cycles the loop is 11 cycles. The unit bench measures the
 loop on the RTL.
+
+Size
+----
+
+These counts come from Yosys (``synth -booth``, then ABC mapping onto the sky130hd
+typical library) at 8 taps. They are estimates, and the flow's synthesis replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+   * - ``hsa_equalizer``
+     - 21,246
+   * - ``hsa_derotator`` with two sine tables
+     - 2,956
+   * - ``hsa_carrier_loop``
+     - 1,702
+   * - ``hsa_slicer``
+     - 130
+   * - ``hsa_farrow`` and ``hsa_gardner``
+     - 7,722
+   * - ``hsa_path``, flat, with skid buffer, lock detector and sequence check
+     - 34,540 (2,909 flip-flops)
+
+Most of the back end is multipliers: 4 of 12 x 12 bits in the derotator, 4 of 12 x 16
+bits for tap 0, 9 of about 12 x 17 bits in the time-shared FIR units and 12 of 8 x 8
+bits in the LMS units, besides the 512 accumulator flip-flops. Each added tap adds a
+third of a FIR unit and of an LMS unit, 64 accumulator bits and one delay line entry.
 
 Model and unit bench
 --------------------
