@@ -2,7 +2,7 @@
 package hsa_pkg;
 
   // equalizer size, the block's sizing parameter
-  localparam int EQ_TAPS = 8;
+  localparam int EQ_TAPS = 6;
 
   // state word map of a path
   localparam int STATE_WORDS = 2 * EQ_TAPS + 4;

@@ -2,7 +2,7 @@
 
 from .fixed import saturate, to_signed
 
-EQ_TAPS = 8
+from .sizes import EQ_TAPS  # noqa: E402
 STATE_WORDS = 2 * EQ_TAPS + 4
 WORD_CARRIER_PHASE = 2 * EQ_TAPS
 WORD_CARRIER_FREQUENCY = 2 * EQ_TAPS + 1
