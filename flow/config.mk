@@ -1,0 +1,53 @@
+# COUA-HSA flow settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+KIT_DIR ?= $(REPO_DIR)/build/kit
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Design
+export DESIGN_NAME = coua_hsa
+export DESIGN_NICKNAME = coua_hsa
+export PLATFORM = sky130hd
+export VERILOG_FILES ?= $(REPO_DIR)/rtl/hsa_pkg.sv $(filter-out %/hsa_pkg.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
+export SDC_FILE = $(FLOW_DIR)/constraints/coua_hsa_func.sdc
+
+# SRAM views
+# The LEF copy carries antenna gate areas and the Liberty copy drops the 0.04 ns pin slew
+# limit, which no cell meets; the SDC sets the limit that the flow repairs to.
+export ADDITIONAL_LEFS = $(KIT_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/$(SRAM).lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Map at the slow corner. The platform would hand Yosys the typical library, and
+# override keeps its later assignment from replacing this one.
+override export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# The flow reads the period from the SDC in its own units, which are ns here.
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/macro_registers.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0

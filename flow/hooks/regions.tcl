@@ -1,0 +1,48 @@
+# Placement regions
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Find the logic band between the SRAM rows
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > $middle} {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  } else {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  }
+}
+
+# Split the band
+# The predictor takes a strip across the middle, and the shadow and main paths the halves
+# above and below it, so that each takeover wire is a short north-south hop.
+set strip_height [expr {round(120 * $dbu)}]
+set strip_bottom [expr {($band_bottom + $band_top - $strip_height) / 2}]
+set strip_top [expr {$strip_bottom + $strip_height}]
+set areas [dict create \
+  u_shadow [list [$core xMin] $strip_top [$core xMax] $band_top] \
+  u_predictor [list [$core xMin] $strip_bottom [$core xMax] $strip_top] \
+  u_main [list [$core xMin] $band_bottom [$core xMax] $strip_bottom]]
+
+# Attach each unit's cells to its area
+dict for {unit box} $areas {
+  set region [odb::dbRegion_create $block $unit]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^$unit\[./\]" [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts [format "Regions: %s %d cells in %.1f %.1f %.1f %.1f" $unit $count \
+    {*}[lmap value $box {expr {double($value) / $dbu}}]]
+}

@@ -1,0 +1,89 @@
+include = "signoff/coua_hsa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/sky130hd/coua_hsa/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/coua_hsa/base/6_final.odb"
+gds = "build/flow/results/sky130hd/coua_hsa/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/coua_hsa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/coua_hsa_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# Reset pins in shift mode come first, because scan_mode bypasses their synchronizers there
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_fec_n"]
+modes = ["shift"]
+reason = "scan_mode routes each reset pin past its synchronizer to the flops, and the tester drives the pins between shift edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_fec_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through hsa_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output.u_fifo.write_gray"]
+reason = "Gray-coded FIFO write pointer into clk_fec"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output.u_fifo.read_gray"]
+reason = "Gray-coded FIFO read pointer into clk_dsp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_fec.stage2"]
+reason = "clk_fec reset state into the FIFO write side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output.u_fifo.storage"]
+reason = "FIFO words, read only after the synchronized write pointer covers them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+
+# Clock, reset and scan control pins in functional mode
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Every port in scan shift, driven and strobed by the tester
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits addr0 and wmask0 to a 0.04 ns slew, which no cell meets at ss_100C_1v60; each pin is driven from a register within 40 um and is held to the SDC's 0.5 ns"
