@@ -4,7 +4,7 @@ from .fixed import saturate, wrap
 from .front_end import FrontEnd
 from .sine_table import sine_cosine
 
-EQ_TAPS = 8
+from .sizes import EQ_TAPS  # noqa: E402
 WORD_MASK = 0xFFFFFFFF
 CURSOR_UNITY = 0x4000_0000
 LOCK_METRIC_MAX = 0xFFFF
