@@ -16,8 +16,8 @@ module coua_hsa_tb;
   // pins
   logic                   clk_dsp = 1'b0;
   logic                   clk_fec = 1'b0;
-  logic                   rst_dsp_n = 1'b0;
-  logic                   rst_fec_n = 1'b0;
+  logic                   rst_dsp_n = 1'b1;
+  logic                   rst_fec_n = 1'b1;
   logic                   smp_valid = 1'b0;
   logic [11:0]            smp_i = '0;
   logic [11:0]            smp_q = '0;
@@ -129,7 +129,13 @@ module coua_hsa_tb;
   endfunction
 
   // start both domains
+  bit reset_done = 1'b0;
+
+  // Assert the resets a few cycles after power-up rather than at time 0, because an asynchronous
+  // reset in simulation needs a falling edge to reach the flops behind a closed clock gate.
   task automatic start_reset();
+    repeat (4) @(negedge clk_dsp);
+    #(dsp_period_ns / 8.0);
     rst_dsp_n = 1'b0;
     rst_fec_n = 1'b0;
     repeat (START_RESET_CYCLES) @(negedge clk_dsp);
@@ -138,6 +144,7 @@ module coua_hsa_tb;
     rst_dsp_n = 1'b1;
     rst_fec_n = 1'b1;
     release_cycle = 0;
+    reset_done = 1'b1;
   endtask
 
   // case files
@@ -189,7 +196,8 @@ module coua_hsa_tb;
 
     if (sample_total > SAMPLE_LIMIT || host_total > HOST_LIMIT || fec_total > FEC_LIMIT || response_total > RESPONSE_LIMIT)
       fail($sformatf("case %s is larger than the bench arrays", name));
-    if (total_cycles < start_cycle + 2 * sample_total)
+    if (start_cycle < 1) fail($sformatf("case %s starts in cycle %0d, the bench needs at least 1", name, start_cycle));
+    if (total_cycles < 2 * sample_total)
       fail($sformatf("case %s runs %0d cycles, fewer than its samples need", name, total_cycles));
 
     if (sample_total > 0) $readmemh({directory, "samples.hex"}, sample_memory, 0, sample_total - 1);
@@ -282,7 +290,7 @@ module coua_hsa_tb;
 
     // samples
     smp_valid = 1'b0;
-    if (case_mode) begin
+    if (case_mode && reset_done) begin
       if (relative >= 0 && relative[0] == 1'b0 && relative / 2 < sample_total) begin
         smp_valid = 1'b1;
         smp_i = sample_memory[relative / 2][23:12];
@@ -299,7 +307,7 @@ module coua_hsa_tb;
     last_was_sample = smp_valid;
 
     // case host words
-    if (case_mode) begin
+    if (case_mode && reset_done) begin
       if (host_cmd_valid && host_handshakes > host_next) begin
         host_cmd_valid = 1'b0;
         host_next++;
@@ -332,22 +340,22 @@ module coua_hsa_tb;
     if (!rst_dsp_n) begin
       if (host_cmd_ready !== 1'b0) fail($sformatf("host_cmd_ready is %b during the clk_dsp reset", host_cmd_ready));
       if (host_rsp_valid !== 1'b0) fail($sformatf("host_rsp_valid is %b during the clk_dsp reset", host_rsp_valid));
-    end else if (cycle > release_cycle + 2) begin
+    end else if (reset_done && cycle > release_cycle + 2) begin
       if ($isunknown({host_cmd_ready, host_rsp_valid, scan_out})) fail("a host control output is unknown after reset");
       if (host_rsp_valid && $isunknown(host_rsp_data)) fail("host_rsp_data is unknown while host_rsp_valid is high");
       if (host_rsp_valid && host_cmd_ready) fail("host_cmd_ready is high while a response waits");
     end
 
     // hold a response until taken
-    if (rst_dsp_n && host_rsp_held) begin
+    if (reset_done && rst_dsp_n && host_rsp_held) begin
       if (!host_rsp_valid) fail("host_rsp_valid fell before the response was taken");
       else if (host_rsp_data !== host_rsp_last)
         fail($sformatf("host_rsp_data changed from %08h to %08h before it was taken", host_rsp_last, host_rsp_data));
     end
-    host_rsp_held = rst_dsp_n && host_rsp_valid && !host_rsp_ready;
+    host_rsp_held = reset_done && rst_dsp_n && host_rsp_valid && !host_rsp_ready;
     host_rsp_last = host_rsp_data;
 
-    if (rst_dsp_n && host_rsp_valid && host_rsp_ready) begin
+    if (reset_done && rst_dsp_n && host_rsp_valid && host_rsp_ready) begin
       if (case_mode) begin
         if (responses_taken >= response_total)
           fail($sformatf("extra host response %0d: %08h", responses_taken, host_rsp_data));
@@ -360,7 +368,7 @@ module coua_hsa_tb;
       response_taken_cycle = cycle;
     end
 
-    if (rst_dsp_n && host_cmd_valid && host_cmd_ready) begin
+    if (reset_done && rst_dsp_n && host_cmd_valid && host_cmd_ready) begin
       host_handshakes++;
       header_taken_cycle = cycle;
     end
@@ -406,7 +414,7 @@ module coua_hsa_tb;
   always @(posedge clk_fec) begin
     if (!rst_fec_n) begin
       if (fec_valid !== 1'b0) fail($sformatf("fec_valid is %b during the clk_fec reset", fec_valid));
-    end else if (!fec_reset_since_edge) begin
+    end else if (reset_done && !fec_reset_since_edge) begin
       if ($isunknown(fec_valid)) fail("fec_valid is unknown after reset");
       if (fec_valid && $isunknown(fec_data)) fail("fec_data is unknown while fec_valid is high");
 
@@ -417,11 +425,11 @@ module coua_hsa_tb;
           fail($sformatf("fec_data changed from %08h to %08h without a transfer", fec_last, fec_data));
       end
     end
-    fec_held = rst_fec_n && fec_valid && !fec_ready;
+    fec_held = reset_done && rst_fec_n && fec_valid && !fec_ready;
     fec_last = fec_data;
     fec_reset_since_edge = !rst_fec_n;
 
-    if (rst_fec_n && fec_valid && fec_ready) begin
+    if (reset_done && rst_fec_n && fec_valid && fec_ready) begin
       if (case_mode) begin
         if (fec_taken >= fec_total)
           fail($sformatf("extra FEC word %0d: %08h", fec_taken, fec_data));
@@ -445,7 +453,7 @@ module coua_hsa_tb;
     case_mode = 1'b1;
     fork
       begin
-        #(real'(total_cycles + START_RESET_CYCLES + 2000) * dsp_period_ns);
+        #(real'(start_cycle + total_cycles + START_RESET_CYCLES + 2000) * dsp_period_ns);
         fail($sformatf("watchdog expired at cycle %0d with %0d FEC words", upcoming_cycle(), fec_taken));
       end
     join_none
@@ -464,7 +472,7 @@ module coua_hsa_tb;
       note($sformatf("rst_dsp_n released before cycle %0d", release_cycle));
     end
 
-    while (upcoming_cycle() < total_cycles) begin
+    while (upcoming_cycle() < start_cycle + total_cycles) begin
       wait_cycles(1);
       if (upcoming_cycle() % 10000 == 0) note($sformatf("cycle %0d, %0d FEC words", upcoming_cycle(), fec_taken));
     end
@@ -478,16 +486,48 @@ module coua_hsa_tb;
 
   // throughput and latency figures
   task automatic report_workload();
+    int  run_first = 0;
+    int  run_length = 0;
+    int  best_first = 0;
+    int  best_length = 0;
     int  first;
     int  last;
-    real span_cycles;
+    real mean_index = 0.0;
+    real mean_time = 0.0;
+    real covariance = 0.0;
+    real variance = 0.0;
 
-    if (fec_taken < 400) fail($sformatf("only %0d FEC words, too few to measure throughput", fec_taken));
-    first = fec_taken / 4;
-    last = fec_taken - fec_taken / 8;
-    span_cycles = (fec_times[last] - fec_times[first]) / dsp_period_ns;
-    note($sformatf("throughput measured over FEC words %0d to %0d", first, last));
-    $display("FIGURE cycles_per_symbol %0.4f", span_cycles / real'(last - first));
+    // find the longest stretch without erasures
+    for (int k = 0; k < fec_taken; k++) begin
+      if (fec_words[k][FLAG_ERASURE]) begin
+        run_length = 0;
+      end else begin
+        if (run_length == 0) run_first = k;
+        run_length++;
+        if (run_length > best_length) begin
+          best_first = run_first;
+          best_length = run_length;
+        end
+      end
+    end
+    if (best_length < 400) fail($sformatf("longest stretch without erasures is %0d FEC words, too short", best_length));
+
+    // Fit the arrival times over the middle of that stretch, because a single pair of words carries
+    // up to one clk_fec period of crossing jitter.
+    first = best_first + best_length / 10;
+    last = best_first + best_length - 1 - best_length / 10;
+    for (int k = first; k <= last; k++) begin
+      mean_index += real'(k);
+      mean_time += fec_times[k];
+    end
+    mean_index /= real'(last - first + 1);
+    mean_time /= real'(last - first + 1);
+    for (int k = first; k <= last; k++) begin
+      covariance += (real'(k) - mean_index) * (fec_times[k] - mean_time);
+      variance += (real'(k) - mean_index) * (real'(k) - mean_index);
+    end
+    note($sformatf("throughput fitted over FEC words %0d to %0d", first, last));
+    $display("FIGURE cycles_per_symbol %0.4f", covariance / variance / dsp_period_ns);
 
     if (latency_word > 0 && latency_word < fec_taken) begin
       real sample_ns = (real'(origin_edge + start_cycle + 2 * latency_sample) + 0.5) * dsp_period_ns;
