@@ -22,7 +22,7 @@ module hsa_jump_detector (
   localparam int TAG_BLOCK_FIRST = 4;
   localparam int TAG_BLOCK_LAST = 3;
   localparam logic signed [15:0] DRIFT = 16'sd6400;
-  localparam logic signed [15:0] ERROR_CLAMP = 16'sd12800;
+  localparam logic signed [15:0] ERROR_CLAMP = 16'sd19200;
   localparam logic [4:0] RESTART = 5'd1;
   localparam logic [4:0] TRACKING = 5'd26;
 

@@ -9,7 +9,7 @@ the incoming transmitter after each switch. It sits on the ungated ``clk_dsp`` b
 is reset by the synchronized ``rst_dsp_n``. ``model/hsa_model/input_stage.py`` reproduces
 it bit for bit and cycle for cycle, and ``tests/unit/input_tb.sv`` compares the two.
 
-The unit consists of four modules:
+The unit consists of five modules:
 
 .. list-table::
    :header-rows: 1
@@ -208,11 +208,11 @@ the frequency from one block difference, so the loop does not have to pull in on
 large carrier offset.
 
 The runs use a drift of 6,400 (35 degrees of the fourth-power phase) and clamp the error
-to twice that:
+to three times that, so that one noisy block cannot carry a run far:
 
 .. code-block:: text
 
-   c     = min(max(e, -12800), 12800)
+   c     = min(max(e, -19200), 19200)
    plus  = max(0, plus + c - 6400)
    minus = max(0, minus - c - 6400)
 
@@ -222,10 +222,11 @@ in units of 2\ :sup:`-14` of a turn of the fourth-power phase. If both exceed it
 ``plus`` is taken. The runs and the loop then restart as above.
 
 The switch index of a detection is the first sample of the block in which the deciding
-run started, ``{start[5:0], 7'b0}``. The detector needs four to six blocks above the
-drift to decide, so its decision comes some 500 samples after the jump, and the run
+run started, ``{start[5:0], 7'b0}``. The detector needs two to four blocks above the
+drift to decide, so its decision comes 200 to 500 samples after the jump, and the run
 start takes that delay back out. A jump that falls inside a block can start the run in
-that block or in the next one, so the index is off by up to one block.
+that block or in the next one, and noise can start it a few blocks early, so the index
+is off by about one block and occasionally more.
 
 Note that the fourth power cannot see a carrier jump near a multiple of a quarter turn.
 A jump ``d`` gives ``4d`` modulo a turn, so jumps from 20 to 70 degrees (modulo 90) are
@@ -240,8 +241,8 @@ the ones that the detector is built for.
    * - 0x1000 (reset value)
      - 90 degrees
      - fastest decision, more false decisions
-   * - 0x1400
-     - 112.5 degrees
+   * - 0x1600
+     - 124 degrees
      - recommended for 256-QAM at 30 dB SNR
 
 Switch events
@@ -302,12 +303,15 @@ squared magnitude at two samples per symbol, with the sign ``s`` = +1 for an eve
    C = sum s * (xi*xi + xq*xq)
    S = sum s * 2 * xi * xi_previous                        (23 bits each)
 
-   carrier_seed = angle(R, I) << 14
+   carrier_seed = ((angle(R, I) + 2^15) mod 2^16) << 14
    timing_seed  = angle(C, S) << 16
 
-``angle`` is the CORDIC angle in Q0.16 turns. ``carrier_seed`` is therefore the angle of
-the summed fourth power divided by four, an unsigned Q0.32 fraction of a turn below a
-quarter turn. The true carrier phase is that value plus a whole number of quarter turns.
+``angle`` is the CORDIC angle in Q0.16 turns. ``carrier_seed`` is the angle of the
+summed fourth power divided by four, an unsigned Q0.32 fraction of a turn below a
+quarter turn. Half a turn is added before the division because square QAM has a
+negative fourth moment, so the sum points away from four times the carrier phase. The
+carrier phase (``WORD_CARRIER_PHASE``, the angle that the derotator removes) is then
+the seed plus a whole number of quarter turns, averaged over the 256 samples.
 
 ``timing_seed`` has the format of the path's timing phase ``P`` (state word
 ``WORD_TIMING_PHASE``, see :doc:`front_end`). It is the value of ``P`` at every sample
@@ -316,9 +320,9 @@ with an even ``write_index``. At a sample with an odd index ``P`` is the seed pl
 For the raised-cosine pulse with roll-off 0.25 the two harmonic terms have the same
 weight, so no further scaling is needed.
 
-The carrier angle is computed first and ``carrier_seed`` changes when it is ready,
-about 15 cycles before ``timing_seed``. ``seed_valid`` pulses in the cycle after
-``timing_seed`` changes, some 37 cycles after the last seed sample was written. A new
+The carrier angle is computed first, so ``carrier_seed`` changes 15 cycles before
+``timing_seed``. ``seed_valid`` is high in the first cycle in which ``timing_seed``
+shows the new value, 37 cycles after the last seed sample was written. A new
 switch event restarts the measurement and drops a seed that is not yet published.
 
 CORDIC
@@ -357,7 +361,7 @@ Timing summary
      - 2
    * - ``write_valid`` of the last sample of a block
      - ``switch_valid`` of a decision on that block
-     - 22
+     - 24
    * - ``notice_valid``
      - ``switch_valid`` with a window of 0
      - 1
@@ -365,9 +369,105 @@ Timing summary
      - ``seed_valid``
      - 37, or 52 if a block angle comes first
 
+Note that the detector is blind for 25 blocks (3,200 samples) after each decision, so a
+swap back within that time is found only through its notice.
+
 Reset and enable
 ----------------
 
 ``rst_n`` clears every register. While it is low no sample is accepted. When
 ``cfg.enable`` is 0 no sample is accepted, the detector returns to its first block and
 its runs are cleared. Samples already in the trim pipeline are still written.
+
+Size
+----
+
+A quick Yosys synthesis to sky130_fd_sc_hd (``synth``, ``abc`` with the tt_025C_1v80
+library, no placement or timing repair) gives 6,464 cells for the flattened unit, 733 of
+them flip-flops. This is more than twice the 3,000 cells that the plan estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Flip-flops
+   * - ``hsa_jump_detector``
+     - 1,798
+     - 224
+   * - ``hsa_fourth_power``
+     - 1,248
+     - 116
+   * - ``hsa_cordic``
+     - 945
+     - 61
+   * - ``hsa_seed_estimator``
+     - 920
+     - 130
+   * - ``hsa_input`` itself (trim, counter, write register, switch), by difference
+     - about 1,550
+     - 202
+
+Verification
+------------
+
+``tests/unit/input_check.py`` writes the vectors from the model into ``build/input/`` and
+runs ``tests/unit/input_tb.sv`` in Icarus. The bench compares every output in every
+cycle and checks on its own that each written word had a sample on the pins four cycles
+earlier. The three cases use 256-QAM at 30 dB SNR from ``model/hsa_model/channel.py``,
+two samples per symbol, with a swap between transmitters that differ in carrier phase
+and timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+     - Result
+   * - ``detection``
+     - 30 degree jump with new timing at sample 9,000, no notice
+     - 32,020 cycles, one detection (index 40 samples early, decision 483 samples
+       late), seeds, no mismatch
+   * - ``notices``
+     - notice 300 samples ahead of a 25 degree jump, later a notice with no jump
+     - 36,021 cycles, one merged switch, one fallback to the notice index, two seeds,
+       no mismatch
+   * - ``rules``
+     - spacing violations, ``enable`` low and high, clipping gain, windows of 0, two
+       resets in traffic with a sample in the first cycle after each
+     - 22,421 cycles, 1,721 drops, 48 fallback switches, 8 seeds, no mismatch
+
+``tests/unit/input_check.py detector`` runs the model alone on five captures of 60,000
+samples without a jump (carrier offsets 0, +2, -5, +10 and -15 kHz) and on 24 captures
+with a jump at sample 12,000 or a little later: 12 swaps between transmitters and 12
+carrier phase steps of one transmitter, from 20 to 60 degrees either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - False decisions
+     - Jumps found
+     - Decision after the jump
+     - Index error
+   * - 0x1000
+     - 2 in 300,000 samples
+     - 23 of 24
+     - -94 to 442 samples
+     - -361 to +170 samples
+   * - 0x1600
+     - 1 in 300,000 samples
+     - 23 of 24
+     - 184 to 483 samples (mean 332)
+     - -295 to +76 samples (mean absolute 47)
+   * - 0x1800
+     - 1 in 300,000 samples
+     - 23 of 24
+     - 184 to 570 samples
+     - -295 to +76 samples
+
+At 0x1600 the missed jump is a 20 degree phase step with the sampling 0.4 of a symbol
+off the symbol centres, where the fourth power is weakest. The false decision comes
+267 samples after the runs start in one capture without carrier offset. Every 20 degree
+swap between transmitters was found. Note that the detector leaves these margins, so a
+carrier jump below 20 degrees should be announced by a notice.

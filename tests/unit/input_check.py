@@ -24,7 +24,7 @@ SOURCES = [
     "rtl/hsa_input.sv",
     "tests/unit/input_tb.sv",
 ]
-RECOMMENDED_THRESHOLD = 0x1400
+RECOMMENDED_THRESHOLD = 0x1600
 INDEX_SPAN = 1 << 13
 
 
@@ -79,6 +79,13 @@ def capture(samples, jump_degrees, at, seed, frequency=3.0e3, snr_db=30.0, qam_o
     schedule = [(0, 0), (at, 1)] if at < samples else [(0, 0)]
     return channel.generate([first, second], schedule, samples, qam_order=qam_order,
                             snr_db=snr_db, seed=seed)
+
+
+def step_capture(samples, jump_degrees, at, seed, frequency=3.0e3):
+    """One transmitter whose carrier phase steps at sample 'at'."""
+    transmitter = channel.Transmitter(carrier_phase=0.2, carrier_frequency=frequency, timing_phase=0.4,
+                                      phase_steps=((at, jump_degrees / 360.0),))
+    return channel.generate([transmitter], [(0, 0)], samples, qam_order=256, snr_db=30.0, seed=seed)
 
 
 class Run:
@@ -241,35 +248,37 @@ def detect_events(samples_i, samples_q, threshold):
     return found
 
 
-def detector_statistics(threshold, quiet_runs, jump_runs):
+def detector_statistics(threshold, quiet_runs, jump_runs, quiet_samples=60000):
     print(f"detector: threshold {threshold:#06x}, 256-QAM at 30 dB SNR")
     false_count = 0
-    quiet_samples = 0
     for seed, frequency in quiet_runs:
-        signal = capture(20000, 0.0, 10 ** 9, seed=seed, frequency=frequency)
+        signal = capture(quiet_samples, 0.0, 10 ** 9, seed=seed, frequency=frequency)
         found = detect_events(signal.samples_i, signal.samples_q, threshold)
-        quiet_samples += 20000
         false_count += len(found)
         print(f"detector: no jump, carrier offset {frequency / 1e3:+.0f} kHz, seed {seed}: "
-              f"{len(found)} detections")
+              f"{len(found)} detections in {quiet_samples} samples")
     misses = 0
     latencies = []
     errors = []
-    for seed, jump, at in jump_runs:
-        signal = capture(at + 4000, jump, at, seed=seed)
+    for seed, jump, at, kind in jump_runs:
+        if kind == "switch":
+            signal = capture(at + 4000, jump, at, seed=seed)
+        else:
+            signal = step_capture(at + 4000, jump, at, seed=seed)
         found = [event for event in detect_events(signal.samples_i, signal.samples_q, threshold)
                  if event[0] > at - 1000]
         if not found:
             misses += 1
-            print(f"detector: jump {jump:+.0f} degrees at {at}: missed")
+            print(f"detector: {kind} {jump:+.0f} degrees at {at}: missed")
             continue
         decision, index = found[0]
         error = (index - at + INDEX_SPAN // 2) % INDEX_SPAN - INDEX_SPAN // 2
         latencies.append(decision - at)
         errors.append(error)
-        print(f"detector: jump {jump:+.0f} degrees at {at}: decision {decision - at} samples later, "
+        print(f"detector: {kind} {jump:+.0f} degrees at {at}: decision {decision - at} samples later, "
               f"index error {error:+d}")
-    print(f"detector: {false_count} false detections in {quiet_samples} samples without a jump")
+    total = quiet_samples * len(quiet_runs)
+    print(f"detector: {false_count} false detections in {total} samples without a jump")
     print(f"detector: {len(jump_runs) - misses} of {len(jump_runs)} jumps found")
     if latencies:
         print(f"detector: latency {min(latencies)} to {max(latencies)} samples, "
@@ -291,8 +300,9 @@ def main():
     else:
         quiet = [(100 + number, frequency) for number, frequency in
                  enumerate((0.0, 2.0e3, -5.0e3, 10.0e3, -15.0e3))]
-        jumps = [(200 + number, jump, 12000 + 41 * number) for number, jump in
-                 enumerate((20, -20, 25, -25, 30, -30, 40, -40, 20, -20, 60, -60))]
+        angles = (20, -20, 25, -25, 30, -30, 40, -40, 20, -20, 60, -60)
+        jumps = [(200 + number, jump, 12000 + 41 * number, "switch") for number, jump in enumerate(angles)]
+        jumps += [(300 + number, jump, 12000 + 53 * number, "step") for number, jump in enumerate(angles)]
         passed = detector_statistics(args.threshold, quiet, jumps)
         print("PASS input detector" if passed else "FAIL input detector")
     sys.exit(0 if passed else 1)
