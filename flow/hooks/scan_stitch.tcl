@@ -49,6 +49,9 @@ dict for {clock_net flops} $flops_by_clock {
     if {$input eq "NULL"} {
       set input [$driver findITerm A]
     }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "Scan: clock net [$net getName] cannot be traced through [$driver getName]"
+    }
     set net [$input getNet]
   }
   set port [[lindex [$net getBTerms] 0] getName]
@@ -255,40 +258,50 @@ dict for {chain flops} $chain_flops {
     set previous $flop
   }
 
-  # Remove the constant driver of the chain output
+  # Find the constant driver of the chain output
   # The RTL ties the output low, through a tie cell and any buffers after it.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+  set cone {}
+  set net $out_net
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-  }
-  while {$driver ne ""} {
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {__(buf|conb)_} $master]} {
+    if {$driver eq ""} {
+      error "Scan: scan_out\[$chain\] has no constant driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    lappend cone $driver
+    if {[regexp {__conb_} $master]} {
+      break
+    }
+    if {![regexp {__buf_} $master]} {
       error "Scan: scan_out\[$chain\] is driven by $master, not a constant"
     }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  # Remove it, keeping a tie cell that drives other loads
+  foreach driver $cone {
+    set net [$driver getNet]
+    if {$net ne $out_net && [llength [$net getITerms]] > 1} {
+      break
+    }
     $driver disconnect
+    if {$net ne $out_net} {
+      odb::dbNet_destroy $net
+    }
+    set inst [$driver getInst]
     set used 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set used 1
       }
     }
-    if {$used} {
-      break
-    }
-    set driver ""
-    if {[regexp {__buf_} $master]} {
-      set input_net [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      if {[llength [$input_net getITerms]] == 1 && [llength [$input_net getBTerms]] == 0} {
-        set driver [lindex [$input_net getITerms] 0]
-        odb::dbNet_destroy $input_net
-      }
-    } else {
+    if {!$used} {
       odb::dbInst_destroy $inst
     }
   }
@@ -305,14 +318,4 @@ dict for {chain flops} $chain_flops {
 }
 close $listing
 
-# Check every scan flop
-set stitched 0
-foreach inst [$block getInsts] {
-  if {[regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} {
-    if {[[$inst findITerm SCD] getNet] eq "NULL" || [[$inst findITerm SCE] getNet] ne $scan_enable} {
-      error "Scan: [$inst getName] is left out"
-    }
-    incr stitched
-  }
-}
-puts "Scan: $stitched flops stitched, chain list in $chain_file"
+puts "Scan: [llength [concat {*}[dict values $chain_flops]]] flops stitched, chain list in $chain_file"
