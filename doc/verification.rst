@@ -102,6 +102,12 @@ Checks in every run
      - every FEC word and response equals the expected one, with nothing extra and
        nothing missing at the end. A difference prints its index, the word received and
        the word expected, with the soft values and flags decoded.
+   * - case outcome
+     - the words carry the takeover flag exactly twice (start-up and the switch, or the
+       start-up and the restart after the reset in ``reset_pending``), or once in
+       ``swap_back`` and ``false_event``. The last word shows the incoming transmitter
+       (transmitter 0 in those two runs) and the lock flag. This holds even when the
+       model and the RTL agree on a wrong outcome.
 
 Runs
 ----

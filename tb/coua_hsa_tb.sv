@@ -447,6 +447,36 @@ module coua_hsa_tb;
     end
   end
 
+  // Check each case against the outcome that its scenario must have, so that a model and RTL that
+  // agree on a wrong outcome still fail.
+  task automatic check_scenario(input string name);
+    int takeovers_expected;
+    int transmitter_expected;
+    int takeovers = 0;
+    int last = fec_taken - 1;
+
+    case (name)
+      "swap_back", "false_event": begin
+        takeovers_expected = 1;
+        transmitter_expected = 0;
+      end
+      default: begin
+        takeovers_expected = 2;
+        transmitter_expected = 1;
+      end
+    endcase
+
+    foreach (fec_words[k]) if (fec_words[k][FLAG_TAKEOVER]) takeovers++;
+    if (takeovers != takeovers_expected)
+      fail($sformatf("%0d FEC words carry the takeover flag, expected %0d (start-up%s)", takeovers,
+                     takeovers_expected, takeovers_expected == 2 ? " and the switch or restart" : " only"));
+    if (fec_words[last][FLAG_TRANSMITTER] != transmitter_expected[0])
+      fail($sformatf("the run ends on transmitter %0d, expected %0d", fec_words[last][FLAG_TRANSMITTER],
+                     transmitter_expected));
+    if (!fec_words[last][FLAG_LOCK]) fail("the main path is not locked at the end of the run");
+    note($sformatf("scenario outcome: %0d takeovers, transmitter %0d, locked", takeovers, transmitter_expected));
+  endtask
+
   // case runs
   task automatic run_case(input string name);
     load_case(name);
@@ -1053,8 +1083,6 @@ module coua_hsa_tb;
 
   // per-run clock phase and test dispatch
   initial begin
-    longint cycles_run;
-
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if ($value$plusargs("period_ns=%f", dsp_period_ns)) begin
       if (dsp_period_ns <= 0.0) dsp_period_ns = 12.5;
@@ -1097,6 +1125,8 @@ module coua_hsa_tb;
       "long_gap", "reset_pending", "false_event": begin
         run_case(test_name);
         if (test_name == "workload") report_workload();
+        $display("FIGURE cycles %0d", upcoming_cycle());
+        check_scenario(test_name);
       end
       "host": begin
         fork
@@ -1106,6 +1136,7 @@ module coua_hsa_tb;
           end
         join_none
         run_host();
+        $display("FIGURE cycles %0d", upcoming_cycle());
       end
       "fifo_resets": begin
         fork
@@ -1115,12 +1146,11 @@ module coua_hsa_tb;
           end
         join_none
         run_fifo_resets();
+        $display("FIGURE cycles %0d", upcoming_cycle());
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
-    cycles_run = upcoming_cycle();
-    $display("FIGURE cycles %0d", cycles_run);
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH PASS");
