@@ -2,7 +2,7 @@
 
 import importlib
 
-EQ_TAPS = 8
+from .sizes import EQ_TAPS  # noqa: E402
 STATE_WORDS = 2 * EQ_TAPS + 4
 WORD_CARRIER_FREQUENCY = 2 * EQ_TAPS + 1
 WORD_TIMING_RATE = 2 * EQ_TAPS + 3
