@@ -166,8 +166,8 @@ Runs
        dropped and counted. ``buffer_filled`` before and after 4,104 samples. A notice
        with no phase jump: the switch index equals the notice's sample, a second notice
        for the incoming transmitter merges and one for the main path's own transmitter
-       is counted as ignored, and the takeover happens (or fails and is counted) when
-       the main path reaches the index, with exactly one FEC word flagged. A
+       is counted as ignored, and the takeover happens when the main path reaches the
+       index, with exactly one FEC word flagged and the active transmitter changed. A
        ``rst_dsp_n`` pulse while a response waits: the response is lost, a READ
        presented in the first cycle after the release is taken at the fourth edge and
        returns the reset value.

@@ -845,24 +845,16 @@ module coua_hsa_tb;
     if (value[7]) fail("the shadow region is still on after the takeover");
     wait_cycles(200);
 
-    host_read(REG_TAKEOVER_DONE, value);
-    count = int'(value);
-    host_read(REG_TAKEOVER_FAILED, value);
-    if (count + int'(value) != 1) fail($sformatf("%0d takeovers done and %0d failed for one switch", count, value));
+    // The stream is clean, so the shadow path must lock and the takeover must happen.
+    expect_register(REG_TAKEOVER_DONE, 32'd1, "one switch on a clean stream");
+    expect_register(REG_TAKEOVER_FAILED, 32'h0, "one switch on a clean stream");
     expect_register(REG_TAKEOVER_CANCELLED, 32'h0, "one switch");
     expect_register(REG_SEQUENCE_ERROR, 32'h0, "one switch");
     takeover_words = 0;
     foreach (fec_words[k]) if (fec_words[k][FLAG_TAKEOVER]) takeover_words++;
+    if (takeover_words != 1) fail($sformatf("%0d FEC words carry the takeover flag", takeover_words));
     host_read(REG_STATUS, value);
-    if (count == 1) begin
-      note("takeover done");
-      if (!value[3]) fail("active transmitter did not change at the takeover");
-      if (takeover_words != 1) fail($sformatf("%0d FEC words carry the takeover flag", takeover_words));
-    end else begin
-      note("takeover skipped, shadow not locked");
-      if (value[3]) fail("active transmitter changed at a failed takeover");
-      if (takeover_words != 0) fail($sformatf("%0d FEC words carry the takeover flag", takeover_words));
-    end
+    if (!value[3]) fail("active transmitter did not change at the takeover");
     if (fec_words[fec_taken - 1][FLAG_TRANSMITTER] != value[3])
       fail($sformatf("FEC word transmitter flag %0d, STATUS active transmitter %0d",
                      fec_words[fec_taken - 1][FLAG_TRANSMITTER], value[3]));
