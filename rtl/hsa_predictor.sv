@@ -195,6 +195,26 @@ module hsa_predictor
     end
   end
 
+  // Keep sample_time[0] for three edges. A sample reaches the shadow path four cycles
+  // after the cycle in which sample_time holds its index, and preload_data takes one.
+  logic [2:0] parity_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_history <= '0;
+    end else begin
+      parity_history <= {parity_history[1:0], sample_time[0]};
+    end
+  end
+
+  // Refer the timing seed to the next sample. The seed is the phase of an even sample
+  // near the middle of its window, about 448 samples before the word loads.
+  logic [31:0] seed_advance;
+  logic [31:0] timing_word;
+
+  assign seed_advance = (second_value << 9) - (second_value << 6);
+  assign timing_word = timing_seed + seed_advance + {parity_history[2], 31'd0};
+
   // carrier phase seed and quadrant
   logic [31:0] seed_distance;
   logic [1:0]  seed_quadrant;
@@ -431,7 +451,7 @@ module hsa_predictor
               preload_data <= carrier_seed + {seed_quadrant, 30'd0};
               quadrant <= seed_quadrant;
             end else if (head == WORD_INDEX_BITS'(WORD_TIMING_PHASE)) begin
-              preload_data <= timing_seed;
+              preload_data <= timing_word;
             end else begin
               preload_data <= head_value;
             end

@@ -115,10 +115,70 @@ advanced record word on ``preload_data``, except for the two phases.
   quarter turns that brings the seed nearest ``p``. The word sent is
   ``s`` + ``q`` x 2\ :sup:`30`. ``q`` appears on ``quadrant`` in the same cycle as that
   word and holds until the next preload.
-* Timing phase: ``timing_seed``.
+* Timing phase: ``timing_seed`` carried forward to the sample at which the word loads
+  (see below).
 
 Both seeds are read in the cycle in which their word is sent. ``preload_done`` follows
 one cycle after the last word.
+
+Timing phase word
+-----------------
+
+The timing phase word must be right for the first sample that reaches the shadow path
+in or after the cycle in which the word loads. ``timing_seed`` is the phase ``P`` of a
+sample with an even index, and the phase of an odd sample is half a symbol further on
+(see :doc:`input`). The seed also belongs to the middle of its 256 samples, while the
+word loads a few hundred samples later. With ``R`` the advanced timing rate of the
+record and ``odd`` the parity of that first sample's index, the word sent is
+
+.. code-block:: text
+
+   word = timing_seed + (R << 9) - (R << 6) + (odd << 31)        modulo 2^32
+
+which adds 448 samples of rate and, for an odd sample, half a symbol. ``R`` is the ring
+entry behind the head when the timing phase word is at the head, and it is already
+advanced.
+
+The parity comes from ``sample_time``. A sample that the input stage writes in cycle
+``w``, in which ``sample_time`` equals its index, passes the four registers of
+``hsa_buffer`` (read, write and capture stages and the live output register) and is on
+``live_valid`` in cycle ``w`` + 4. The delay is therefore D = 4 cycles. Because
+``sample_time`` counts only written samples, the first sample that reaches the shadow
+path in or after cycle ``c`` + 4 has the index that ``sample_time`` shows in cycle
+``c``, whatever the gaps between samples. The word on ``preload_data`` in cycle ``L``
+is registered at the edge that ends cycle ``L`` - 1, so the predictor shifts
+``sample_time[0]`` through three flip-flops on its own clock and takes the oldest. The
+region clock runs from the acceptance of a preload to its done pulse, so the three
+stages are full long before the timing phase word is sent.
+
+The 448 samples are a fixed seed age. The predictor does not measure the age, because
+only the switch control sees ``seed_valid``. The age is the second half of the seed
+window, the 37 or 52 cycles to ``seed_valid``, the request and gate delays and the
+preload itself, and the preload's length depends on ``EQ_TAPS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EQ_TAPS``
+     - Edges from acceptance to the timing phase word
+     - Seed age at the first sample
+   * - 6
+     - 528 to 543
+     - 416.5 to 418.5 samples (model check below)
+   * - 8
+     - 800 to 819
+     - about 550 samples
+   * - 10
+     - 624 to 647
+     - about 470 samples
+
+A request that waits behind a host access adds at most about 11 samples. At the
+largest offset of 200 ppm (``R`` = 429,497), each sample of age error moves the word by
+10\ :sup:`-4` symbol, so the fixed age costs at most 0.003 symbol at 6 taps and 0.011
+symbol at 8 taps.
+
+The same rule applies to the preload of a host initialization, which uses the latest
+seeds whatever their age.
 
 Shared multiplier
 -----------------
@@ -201,3 +261,62 @@ wide (the taps drift far less than 8 LSBs per sample), which saves 256 flip-flop
 the saturating word adder and the phase adder could share one adder. The rest of the
 gap is storage that the two records need in any form, so the plan's figure for this
 unit should be raised to about 5,500 cells.
+
+The timing phase word adds 3 flip-flops and 225 cells, almost all of them the two adders
+of the rate term. In the same kind of synthesis at 6 taps the unit goes from 5,047 to
+5,272 cells.
+
+Verification
+------------
+
+``tests/unit/run_predictor.sh`` writes the vectors of each case from the model with
+``tests/unit/predictor_vectors.py``, builds ``tests/unit/predictor_tb.sv`` with Verilator
+behind a model of the region gate, and compares every output in every cycle. It then
+runs ``tests/unit/predictor_timing_check.py`` on the models alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Contents
+   * - ``host_access``
+     - every word of both records written and read back
+   * - ``drift_and_preload``
+     - 400 drift samples, a save and a sample together, a preload after a million
+       samples with a host read during it
+   * - ``quadrant_and_saturation``
+     - each quadrant of the carrier seed, saturating frequency and rate
+   * - ``phase_advance``
+     - carrier phase advanced over the elapsed samples
+   * - ``timing_parity``
+     - 16 preloads at several rates, the last 8 with irregular sample spacing, each
+       timing phase word checked against the parity of ``sample_time`` four cycles
+       before it is sent
+   * - ``reset_midway``
+     - a reset during a preload
+
+The timing check feeds a 256-QAM capture at 30 dB SNR from
+``model/hsa_model/channel.py`` through the input stage, buffer and shadow path models,
+with a swap to a transmitter at 50 to 200 ppm and a notice with a window of 0 after it.
+It preloads the shadow path through the predictor model and compares the timing phase
+that steps the first sample after the load with the true far-end timing. The limit is
+0.1 symbol for both parities.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First sample
+     - Cases
+     - Worst error
+     - Worst error with ``timing_seed`` sent unchanged
+   * - even
+     - 8
+     - 0.021 symbol
+     - 0.037 symbol
+   * - odd
+     - 8
+     - 0.054 symbol
+     - 0.499 symbol
+
+Nearly all of the remaining error is the noise of the seed itself, which is measured
+over only 256 samples.

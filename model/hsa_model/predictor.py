@@ -22,6 +22,10 @@ DRIFT_TOLERANCE = 8
 DRIFT_GAIN_SHIFT = 6
 INTERVAL_SHIFT = 10
 QUARTER_TURN = 1 << 30
+HALF_SYMBOL = 1 << 31
+PARITY_DELAY = 3
+SEED_AGE_HIGH = 9
+SEED_AGE_LOW = 6
 
 # Sequencer states
 IDLE = 0
@@ -63,6 +67,12 @@ def drift_update(drift, old, new):
     difference = to_signed(new, 32) - to_signed(old, 32)
     step = saturate(difference << (DRIFT_FRACTION - INTERVAL_SHIFT), DRIFT_BITS)
     return drift + ((step - drift) >> DRIFT_GAIN_SHIFT)
+
+
+def timing_word(seed, rate, odd):
+    """Timing phase of the next sample, from the even-sample seed advanced by 448 samples."""
+    advance = (rate << SEED_AGE_HIGH) - (rate << SEED_AGE_LOW)
+    return (seed + advance + odd * HALF_SYMBOL) & WORD_MASK
 
 
 def seed_quadrant(predicted, seed):
@@ -108,6 +118,7 @@ class HsaPredictor:
         self.record_ack = 0
         self.record_read_data = 0
         self.quadrant = 0
+        self.parity_history = [0] * PARITY_DELAY
 
     # Logical views of the rings
     def entry(self, transmitter, word):
@@ -205,7 +216,9 @@ class HsaPredictor:
                     data = (seed + (quadrant << 30)) & WORD_MASK
                     self.quadrant = quadrant
                 elif head == WORD_TIMING_PHASE:
-                    data = inputs.get("timing_seed", 0) & WORD_MASK
+                    seed = inputs.get("timing_seed", 0) & WORD_MASK
+                    rate = self.ring[t][1][0]
+                    data = timing_word(seed, rate, self.parity_history[-1])
                 self.preload_valid = 1
                 self.preload_word = head
                 self.preload_data = data
@@ -232,6 +245,11 @@ class HsaPredictor:
             self.sample_done = 0
             self.record_ack = 0
             self.state = IDLE
+
+        # Shift the sample parity history. A sample reaches the shadow path four cycles after
+        # the cycle in which sample_time holds its index, and preload_data takes one of them.
+        sample_time = inputs.get("sample_time", 0) & WORD_MASK
+        self.parity_history = [sample_time & 1] + self.parity_history[:-1]
 
         # Turn both rings by one word
         for ring_t in (0, 1):

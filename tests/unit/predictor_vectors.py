@@ -18,6 +18,7 @@ from hsa_model.predictor import (  # noqa: E402
     WORD_STAMP,
     WORD_TIMING_PHASE,
     WORD_TIMING_RATE,
+    timing_word,
 )
 
 WORD_MASK = 0xFFFFFFFF
@@ -87,6 +88,10 @@ class Bench:
         self.inputs_log = []
         self.outputs_log = []
         self.done = {"preload": 0, "save": 0, "sample": 0, "access": 0}
+        self.irregular = False
+        self.last_count = 0
+        self.times = []
+        self.timing_checks = []
 
     def main_state_at(self, slopes, bases):
         time = self.sample_time - 4096
@@ -123,8 +128,11 @@ class Bench:
         self.inputs_log.append(pack(inputs, INPUT_FIELDS))
         self.outputs_log.append(pack(out, OUTPUT_FIELDS))
 
+        self.times.append(self.sample_time)
         if out["preload_valid"]:
             self.stream.append((out["preload_word"], out["preload_data"]))
+            if out["preload_word"] == WORD_TIMING_PHASE and self.cycle >= 4:
+                self.timing_checks.append((out["preload_data"], self.timing_seed, self.times[self.cycle - 4]))
 
         # Gated edge at the end of this cycle
         clocked = self.gate_flop
@@ -167,8 +175,14 @@ class Bench:
                     self.reads.append(out["record_read_data"])
                 self.access = None
                 self.done["access"] += 1
-        if self.cycle % 2 == 1:
+        # Count a sample every other cycle, or at random at least two cycles apart
+        if self.irregular:
+            count = self.cycle - self.last_count >= 2 and self.rng.random() < 0.4
+        else:
+            count = self.cycle % 2 == 1
+        if count:
             self.sample_time = (self.sample_time + 1) & WORD_MASK
+            self.last_count = self.cycle
         self.cycle += 1
 
     def run(self, cycles):
@@ -283,7 +297,8 @@ def drift_and_preload():
     got = to_signed(preload[0], 32)
     print("drift_and_preload: tap word 0 predicted %d, linear value %d, after %d samples" % (got, int(expected), elapsed))
     check("drift_and_preload", abs(got - expected) < 0.02 * elapsed + 64, "prediction off the linear value")
-    check("drift_and_preload", preload[WORD_TIMING_PHASE] == 0x4000_0000, "timing phase is not the seed")
+    check("drift_and_preload", (preload[WORD_TIMING_PHASE] - 0x4000_0000) & 0x7FFFFFFF == (448 * preload[WORD_TIMING_RATE]) & 0x7FFFFFFF,
+          "timing phase is not the advanced seed")
     check("drift_and_preload", (preload[WORD_CARRIER_PHASE] - 0x0ABC_0000) & 0x3FFFFFFF == 0, "carrier phase is not the seed")
     check("drift_and_preload", bench.reads[-1] == bench.predictor.stamp[0], "stamp read during the preload")
     return bench
@@ -334,6 +349,29 @@ def phase_advance():
     return bench
 
 
+def timing_parity():
+    bench = started_bench(6)
+    rates = (0x0006_8DB8, -0x0003_4000, 0x7FFF_FFFF, 0)
+    for number in range(16):
+        bench.irregular = number >= 8
+        rate = rates[number % len(rates)] & WORD_MASK
+        bench.host(0, WORD_TIMING_RATE, rate)
+        bench.run(number % 5)
+        bench.timing_seed = bench.rng.getrandbits(32)
+        bench.requests["preload"] = 1
+        bench.wait_idle()
+        bench.run(4)
+        data, seed, time = bench.timing_checks[-1]
+        expected = timing_word(seed, dict(bench.preloads[-1])[WORD_TIMING_RATE], time & 1)
+        print("timing_parity: rate %08x, seed %08x, next shadow sample %d, timing word %08x, expected %08x"
+              % (rate, seed, time, data, expected))
+        check("timing_parity", data == expected, "timing word does not follow the sample parity")
+    odd = sum(time & 1 for _, _, time in bench.timing_checks)
+    print("timing_parity: %d odd and %d even next samples" % (odd, len(bench.timing_checks) - odd))
+    check("timing_parity", 0 < odd < len(bench.timing_checks), "only one parity seen")
+    return bench
+
+
 def reset_midway():
     bench = started_bench(5)
     bench.host(0, 4, 0x1234_5678)
@@ -355,6 +393,7 @@ SCENARIOS = {
     "drift_and_preload": drift_and_preload,
     "quadrant_and_saturation": quadrant_and_saturation,
     "phase_advance": phase_advance,
+    "timing_parity": timing_parity,
     "reset_midway": reset_midway,
 }
 

@@ -26,6 +26,13 @@ for vectors in $build/vectors/*.count; do
     failed=1
   fi
 done
+
+# Check the preloaded timing phase on the path models
+echo "run_predictor: checking the preloaded timing phase on the models"
+if ! python3 tests/unit/predictor_timing_check.py; then
+  echo "run_predictor: predictor_timing_check FAIL"
+  failed=1
+fi
 if [ $failed -eq 0 ]; then
   echo "run_predictor: every case passed"
 fi
