@@ -253,12 +253,12 @@ in this table are unknown.
    * - 0x03
      - ``DETECT_THRESHOLD``
      - RW
-     - 0x0000_1000
+     - 0x0000_1600
      - 15:0 ``detect_threshold``, phase-jump detector threshold
    * - 0x04
      - ``NOTICE_WINDOW``
      - RW
-     - 0x0000_1000
+     - 0x0000_0800
      - 15:0 ``notice_window``, samples for which a notice arms the detector
    * - 0x05
      - ``CARRIER_LOOP``
@@ -319,7 +319,7 @@ in this table are unknown.
      - ``EVENT_IGNORED``
      - R
      - 0x0000_0000
-     - events ignored while a takeover was pending
+     - switch events that the switch control ignores (see Counters)
    * - 0x23
      - ``TAKEOVER_DONE``
      - R
@@ -348,7 +348,9 @@ in this table are unknown.
 
 The gain, threshold and shift formats belong to the units that use them, and are
 given in :doc:`units/input` and :doc:`units/path`. You will normally program every
-register before you set ``enable``.
+register before you set ``enable``. The reset value of ``DETECT_THRESHOLD`` is the
+level that :doc:`units/input` recommends for 256-QAM, and ``NOTICE_WINDOW`` resets to
+the longest window that the same document allows.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -399,7 +401,8 @@ hands the state to the main path with a takeover (see :doc:`units/control`).
      - quadrant chosen for the last carrier phase seed
    * - 6
      - ``buffer_filled``
-     - 4,096 samples have been written since reset or enable
+     - 4,104 samples have been written since reset or enable, the 4,096 of the buffer
+       and the 8 of its read pipeline
    * - 7
      - ``shadow_on``
      - the shadow region is clocked
@@ -417,6 +420,23 @@ rising edge at which the data word is taken. An event in that same cycle is coun
 after the clear, so its counter reads 1. A counter read in the cycle of its event
 returns the value before that event. ``MALFORMED_PACKETS`` counts at the rising edge
 at which the malformed word is taken (for a WRITE, its data word).
+
+``EVENT_IGNORED`` counts every switch event from the input stage that the switch
+control neither takes as a new switch, nor merges with the switch in progress, nor uses
+to cancel the pending takeover. These are the cases:
+
+* an event while the buffer is not filled or ``enable`` is low,
+* an event whose index is less than 512 or more than 6,143 samples ahead of the main
+  path,
+* while a switch is pending, a notice without a detection that names the main path's
+  own transmitter,
+* while a switch is pending, a detected jump back to the main path's own transmitter
+  whose index is not 1 to 4,096 samples after the switch index,
+* an event that names a new transmitter during a cancel span or an initialization.
+
+An event that names the transmitter on air, such as a late notice of a detected switch,
+is merged and not counted. :doc:`units/control` gives the order in which the control
+applies the inputs of one cycle.
 
 Predictor records
 -----------------
@@ -543,8 +563,8 @@ A ``clk_dsp`` reset returns every register and counter to its reset value and
 abandons any packet or record access that was under way. It leaves the FIFO and the
 FEC port alone. Words already in the FIFO are still delivered, and a word offered on
 ``fec_data`` is never withdrawn. After the release, the main path treats the buffer as
-empty until 4,096 new samples have been written. It holds its loops and writes nothing
-to the FIFO in that time.
+empty until ``buffer_filled`` is set. It holds its loops and writes nothing to the FIFO
+in that time.
 
 A ``clk_fec`` reset drops ``fec_valid`` at once and empties the FIFO. The write side
 in the ``clk_dsp`` domain sees the reset through a two-stage synchronizer, within three
@@ -588,7 +608,7 @@ Requests that meet
        written before it
    * - NOTICE while a takeover is pending
      - starts no new switch. If it names the incoming transmitter of the pending
-       switch it is merged with it, otherwise it is counted in ``EVENT_IGNORED``
+       switch it is merged with it, otherwise it is ignored (see Counters)
    * - phase jump back to the main path's own transmitter while a takeover is pending
      - cancels the takeover and is counted in ``TAKEOVER_CANCELLED``
    * - counter clear in the cycle of that counter's event

@@ -191,8 +191,8 @@ module hsa_host
       qam_order <= 2'd0;
       init_transmitter <= 1'b0;
       gain <= 12'h400;
-      detect_threshold <= 16'h1000;
-      notice_window <= 16'h1000;
+      detect_threshold <= 16'h1600;
+      notice_window <= 16'h0800;
       carrier_kp_shift <= 5'd6;
       carrier_ki_shift <= 5'd12;
       timing_kp_shift <= 5'd8;

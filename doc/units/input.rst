@@ -238,10 +238,10 @@ the ones that the detector is built for.
    * - ``cfg.detect_threshold``
      - Level (fourth-power phase)
      - Use
-   * - 0x1000 (reset value)
+   * - 0x1000
      - 90 degrees
      - fastest decision, more false decisions
-   * - 0x1600
+   * - 0x1600 (reset value)
      - 124 degrees
      - recommended for 256-QAM at 30 dB SNR
 

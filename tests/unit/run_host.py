@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -288,6 +289,27 @@ def generate(seed, directory):
     return cycle
 
 
+def documented_resets():
+    """Reset value of each register in the register map of doc/interface.rst."""
+    with open(os.path.join(ROOT, "doc", "interface.rst")) as handle:
+        text = handle.read()
+    rows = re.findall(r"\* - (0x[0-9A-F]{2})\n\s+- ``(\w+)``\n\s+- \w+\n\s+- (\S+)", text)
+    return {int(address, 16): (name, value) for address, name, value in rows}
+
+
+def check_resets():
+    # Hold the model's reset values to the register map
+    documented = documented_resets()
+    failures = 0
+    for address, value in sorted(hm.CONFIG_RESET.items()):
+        name, text = documented.get(address, ("unknown", "missing"))
+        expected = int(text.replace("_", ""), 16) if text.startswith("0x") else None
+        state = "matches" if expected == value else "differs from"
+        print("host: reset value of %s 0x%08X %s the register map" % (name, value, state))
+        failures += expected != value
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
@@ -304,7 +326,7 @@ def main():
                    stderr=subprocess.DEVNULL)
 
     # Run each seed against its vectors
-    failures = 0
+    failures = check_resets()
     for seed in arguments.seeds:
         directory = os.path.join(arguments.build, "seed%d" % seed)
         cycles = generate(seed, directory)
