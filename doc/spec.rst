@@ -93,8 +93,8 @@ domain. Both clocks must run while either reset is low.
      - Clears the input stage, host registers, switch control, buffer control, both
        paths and the predictor. ``host_cmd_ready`` and ``host_rsp_valid`` are low and
        samples are dropped while it is low. The FIFO keeps its words and the FEC port
-       keeps delivering them. The main path then treats the buffer as empty until 4,096
-       new samples have been written.
+       keeps delivering them. The main path then treats the buffer as empty until it
+       is filled again, as described below.
    * - ``rst_fec_n``
      - 16 ``clk_dsp`` cycles and 16 ``clk_fec`` cycles
      - Clears the FIFO read side and the FEC output register at once, so ``fec_valid``
@@ -109,9 +109,10 @@ synchronous clear and the release of the local synchronizer, with margin. A rese
 ``scan_mode`` the reset pins reach the flip-flops directly.
 
 After a ``clk_dsp`` reset, or after the block is disabled and enabled again, the SRAMs
-still hold old words. The main path ignores its input until 4,096 new samples have
-been written, holds its loops and writes nothing to the FIFO. The symbols that the main
-path then makes while its pipeline still holds words from before are erased.
+still hold old words. The main path ignores its input until 4,104 new samples have
+been written, which is the 4,096 of the buffer and the 8 of its read pipeline. Until
+then it holds its loops and writes nothing to the FIFO. The symbols that the main path
+then makes while its pipeline still holds words from before are erased.
 
 Rates and ranges
 ----------------
@@ -150,7 +151,8 @@ after the switch. The switch control then turns on the shadow region, and the pr
 preloads the shadow path word by word. Frequency, timing rate and taps are predicted as
 the saved value plus the drift rate times the elapsed samples. The carrier phase is the
 fourth-power estimate with the quadrant nearest the predicted phase, and the timing
-phase is the feedforward estimate. Neither phase is predicted, because a small rate
+phase is the feedforward estimate carried forward to the sample at which it loads.
+Neither phase is predicted, because a small rate
 error over a standby period of seconds makes both random. A wrong quadrant is covered by
 the link's rotation-invariant quadrant mapping, and the quadrant is reported in status.
 
@@ -169,8 +171,9 @@ a symbol, leaves with the erasure flag. LMS and both loops pause for erased symb
 A notice and a detection of the same switch are merged. If a second jump arrives while
 a takeover is pending and returns the link to the main path's own transmitter, the
 takeover is cancelled. The main path then erases the samples between the two switches
-and freezes its loops across them. Any other event while a takeover is pending is
-counted in status.
+and freezes its loops across them. An event that the switch control neither takes as a
+new switch, nor merges, nor uses to cancel is ignored and counted in
+``EVENT_IGNORED``. The cases are listed in :doc:`units/control`.
 
 Loop and coefficient state
 --------------------------
