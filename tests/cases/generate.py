@@ -43,7 +43,7 @@ SETTINGS = {
     256: {"carrier_kp": 6, "carrier_ki": 12, "timing_kp": 14, "timing_ki": 22, "lms": 8, "lock": 4096},
     64: {"carrier_kp": 4, "carrier_ki": 10, "timing_kp": 14, "timing_ki": 22, "lms": 6, "lock": 4096},
     16: {"carrier_kp": 2, "carrier_ki": 8, "timing_kp": 14, "timing_ki": 22, "lms": 4, "lock": 4096},
-    4: {"carrier_kp": 0, "carrier_ki": 6, "timing_kp": 14, "timing_ki": 22, "lms": 2, "lock": 4096},
+    4: {"carrier_kp": 0, "carrier_ki": 6, "timing_kp": 14, "timing_ki": 22, "lms": 2, "lock": 700},
 }
 
 
@@ -121,7 +121,7 @@ def build_cases():
         Case("reset_pending", 9, 14600, (nominal_a, nominal_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), reset_sample=switch + 1200, reset_length=16),
         Case("false_event", 10, 12600, (mixed_a, replace(mixed_b, carrier_frequency=-30.0e3)),
-             hit=(switch, 20.0 / 360.0), qam_order=64),
+             hit=(switch, 20.0 / 360.0), qam_order=4),
     ]
     return {case.name: with_levels(case) for case in cases}
 
