@@ -599,7 +599,7 @@ module coua_hsa_tb;
   localparam logic [7:0] RW_ADDRESS [RW_REGISTERS] = '{REG_CONTROL, REG_GAIN, REG_DETECT_THRESHOLD, REG_NOTICE_WINDOW,
                                                       REG_CARRIER_LOOP, REG_TIMING_LOOP, REG_LMS, REG_LOCK_THRESHOLD,
                                                       REG_RECORD_ADDRESS};
-  localparam logic [31:0] RW_RESET [RW_REGISTERS] = '{32'h0, 32'h400, 32'h1000, 32'h1000, 32'h0C06, 32'h1008, 32'hA,
+  localparam logic [31:0] RW_RESET [RW_REGISTERS] = '{32'h0, 32'h400, 32'h1600, 32'h800, 32'h0C06, 32'h1008, 32'hA,
                                                       32'h800, 32'h0};
   localparam logic [31:0] RW_MASK [RW_REGISTERS] = '{32'h131, 32'hFFF, 32'hFFFF, 32'hFFFF, 32'h1F1F, 32'h1F1F, 32'h1F,
                                                      32'hFFFF, 32'h11F};
@@ -788,7 +788,7 @@ module coua_hsa_tb;
     response_random = 1'b0;
     host_rsp_ready = 1'b1;
     wait_cycles(2);
-    host_write(REG_DETECT_THRESHOLD, 32'h1000);
+    host_write(REG_DETECT_THRESHOLD, 32'h1600);
     host_write(REG_LOCK_THRESHOLD, 32'h800);
 
     note("traffic and the sample spacing rule");
