@@ -81,8 +81,6 @@ module coua_hsa_tb;
   longint dsp_edges = 0;
   longint origin_edge = 0;
   longint release_cycle = -1000;
-  int     dsp_resets_seen = 0;
-  int     fec_resets_seen = 0;
 
   function automatic longint upcoming_cycle();
     return dsp_edges - origin_edge;
@@ -393,13 +391,11 @@ module coua_hsa_tb;
 
   always @(negedge rst_fec_n) begin
     fec_reset_since_edge = 1'b1;
-    fec_resets_seen++;
     #0.001;
     if (fec_valid !== 1'b0) fail("fec_valid did not fall at once when rst_fec_n was asserted");
   end
 
   always @(negedge rst_dsp_n) begin
-    dsp_resets_seen++;
     #0.001;
     if (host_cmd_ready !== 1'b0) fail("host_cmd_ready did not fall at once when rst_dsp_n was asserted");
     if (host_rsp_valid !== 1'b0) fail("host_rsp_valid did not fall at once when rst_dsp_n was asserted");
@@ -885,8 +881,6 @@ module coua_hsa_tb;
   endtask
 
   // FIFO and reset run
-  int dropped_total = 0;
-
   task automatic symbol_drop_delta(inout int previous, output int delta);
     int now;
     read_counter(REG_SYMBOL_DROPPED, now);
@@ -1031,7 +1025,8 @@ module coua_hsa_tb;
     wait_cycles(40);
     if (fec_taken != words_before) fail("a word was taken while fec_ready was low");
     fec_ready_forced_low = 1'b0;
-    dropped = 0;
+    read_counter(REG_SYMBOL_DROPPED, delta);
+    if (delta != 0) fail($sformatf("SYMBOL_DROPPED reads %0d after rst_dsp_n", delta));
     check_refill(words_before, 9, "rst_dsp_n with a full FIFO");
     if (fec_taken - words_before < 29) fail("the full FIFO was not delivered after rst_dsp_n");
 
@@ -1068,7 +1063,8 @@ module coua_hsa_tb;
       @(negedge clk_dsp);
       release_cycle = upcoming_cycle() - 1;
       wait_cycles(4);
-      dropped = 0;
+      read_counter(REG_SYMBOL_DROPPED, delta);
+      if (delta != 0) fail($sformatf("SYMBOL_DROPPED reads %0d after rst_dsp_n", delta));
       check_refill(words_before, 0, step == 0 ? "both resets" : "both resets from a random state");
     end
   endtask
