@@ -232,7 +232,7 @@ module coua_hsa_tb;
   endfunction
 
   // Send QPSK at two samples per symbol, with each mid-point sample halfway between its neighbours,
-  // so the Gardner, carrier and LMS errors stay at zero without a channel model.
+  // so that the directed runs need no channel model.
   function automatic void drive_synth_sample(input longint cycle);
     int value_i;
     int value_q;
@@ -265,8 +265,7 @@ module coua_hsa_tb;
     samples_sent++;
   endfunction
 
-  // Restart the symbol grid on an even cycle after a clk_dsp reset, because the first sample taken
-  // after the release must be an on-time one for the timing loop to stay at rest.
+  // Restart the symbol grid on an even cycle after a clk_dsp reset, so that every refill starts alike.
   task automatic restart_synth();
     longint first = release_cycle + 2;
     if (first[0]) first++;
