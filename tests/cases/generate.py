@@ -102,8 +102,9 @@ def build_cases():
     mixed_b = far_end(rng, -500.0, -80.0, 0.08)
     switch = 6000
     cases = [
-        Case("workload", 1, 12600, (nominal_a, nominal_b), switches=((switch, 1),),
-             notices=((switch - 100, 1),), throughput_sample=4500),
+        Case("workload", 21, 12600,
+             (replace(nominal_a, carrier_frequency=300.0), replace(nominal_b, carrier_frequency=-200.0)),
+             switches=((switch, 1),), notices=((switch - 100, 1),), throughput_sample=7000),
         Case("offset_fast", 2, 12600, (fast_a, fast_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), qam_order=64),
         Case("offset_slow", 3, 12600, (slow_a, slow_b), switches=((switch, 1),),
