@@ -193,16 +193,3 @@ def generate(transmitters, schedule, sample_count, qam_order=256, snr_db=35.0,
     return Capture(samples_i, samples_q, truth["transmitter"], truth["number"],
                    truth["i"], truth["q"], truth["centre"], tuple(transmitters),
                    schedule, qam_order, snr_db, scale, clipped, seed, parameters)
-
-
-def random_transmitter(rng, frequency_range=20.0e3, rate_range_ppm=100.0, echo_level=0.1):
-    """Draw a transmitter with random phases, offsets and a mild post-cursor echo."""
-    echo = echo_level * rng.uniform(0.5, 1.0) * np.exp(2j * np.pi * rng.uniform())
-    second = 0.3 * echo_level * np.exp(2j * np.pi * rng.uniform())
-    return Transmitter(
-        carrier_phase=float(rng.uniform()),
-        carrier_frequency=float(rng.uniform(-frequency_range, frequency_range)),
-        timing_phase=float(rng.uniform()),
-        rate_offset_ppm=float(rng.uniform(-rate_range_ppm, rate_range_ppm)),
-        echoes=((0.0, 1.0 + 0.0j), (1.0, complex(echo)), (2.0, complex(second))),
-    )

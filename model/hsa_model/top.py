@@ -2,7 +2,8 @@
 
 import importlib
 
-from .sizes import EQ_TAPS  # noqa: E402
+from .sizes import EQ_TAPS
+
 STATE_WORDS = 2 * EQ_TAPS + 4
 WORD_CARRIER_FREQUENCY = 2 * EQ_TAPS + 1
 WORD_TIMING_RATE = 2 * EQ_TAPS + 3
