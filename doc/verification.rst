@@ -122,8 +122,8 @@ Runs
    * - ``workload``
      - Sustained 256-QAM traffic at the nominal rate with one switch, against the model.
        Prints ``cycles_per_symbol`` (a least-squares fit of FEC word arrival times over
-       the middle 80 % of the longest stretch without erasures), ``latency_cycles`` and
-       ``cycles``. Its activity gives the power estimate.
+       the second half of the longest stretch without erasures, after the loops have
+       settled), ``latency_cycles`` and ``cycles``. Its activity gives the power estimate.
      - throughput goal, R8, S4
    * - ``offset_fast``
      - Far ends 150 and 200 ppm fast, with a switch, against the model
@@ -228,45 +228,37 @@ Results
 -------
 
 The runs below were made with ``tests/run_bench.sh`` on the RTL and cases of commit
-7f59f80 (``EQ_TAPS`` = 6). The twelve runs took 6.3 s together.
+3e5e26a (``EQ_TAPS`` = 6). The twelve runs took 6.3 s together, and every run passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
      - Figures
    * - ``workload``
-     - fail: every FEC word and response matches the model, but only the start-up
-       word carries the takeover flag
-     - ``cycles_per_symbol`` 4.0000, ``latency_cycles`` 8,221, ``cycles`` 25,416
+     - ``cycles_per_symbol`` 4.0000 over FEC words 1,247 to 2,364, ``latency_cycles``
+       8,221, ``cycles`` 25,416
    * - ``offset_fast``, ``offset_slow``, ``notice_early``, ``notice_late``,
        ``detect_only``, ``long_gap``, ``false_event``
-     - pass
      - ``cycles`` 25,416
    * - ``swap_back``
-     - pass
      - ``cycles`` 30,216
    * - ``reset_pending``
-     - pass
      - ``cycles`` 29,416
    * - ``host``
-     - pass
      - ``cycles`` 17,163
    * - ``fifo_resets``
-     - pass
-     - ``step_latency_cycles`` 8,226, ``cycles`` 70,056
-   * - carrier loop latency
-     - pass in all four trials
+     - ``step_latency_cycles`` 8,226, ``cycles`` 70,062
+   * - carrier loop latency (all four trials)
      - 11 cycles to the phase word, 12 cycles around the loop
 
-The ``workload`` failure is in the switch sequence, and the model shows it as well. At
-256-QAM the input stage reports the switch at sample 5,894 for a swap at sample 6,022,
-so the 256 seed samples start on the outgoing transmitter, the shadow path does not
-lock, and the takeover is skipped. The main path then stays on transmitter 0, and the
-model's own count gives 1,226 wrong symbols of 1,240 after the swap. The 64-QAM cases
-get the switch index exactly. The throughput and latency figures of this run are
-measured before the outcome check and are valid.
+Over the whole ``workload`` run, from the first word to the last, the words arrive
+4.0011 cycles apart. The excess comes from the erased words at start-up and at the
+takeover and from one symbol that the timing loop slips while it acquires after
+start-up. After that the spacing is exactly 4 cycles. An earlier version of the
+``workload`` case, in which the input stage reported the 256-QAM switch 128 samples
+early and the takeover was skipped, failed the outcome check while matching the model
+word for word.
 
 Mutants, coverage and gate simulation are run by the sign-off command and are not
 reported here. The four-state check of the outputs has not been run on this bench,

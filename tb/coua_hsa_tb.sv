@@ -537,10 +537,10 @@ module coua_hsa_tb;
     end
     if (best_length < 400) fail($sformatf("longest stretch without erasures is %0d FEC words, too short", best_length));
 
-    // Fit the arrival times over the middle of that stretch, because a single pair of words carries
-    // up to one clk_fec period of crossing jitter.
-    first = best_first + best_length / 10;
-    last = best_first + best_length - 1 - best_length / 10;
+    // Fit the arrival times over the second half of that stretch, after the loops have settled, because
+    // a single pair of words carries up to one clk_fec period of crossing jitter.
+    first = best_first + best_length / 2;
+    last = best_first + best_length - 1 - best_length / 20;
     for (int k = first; k <= last; k++) begin
       mean_index += real'(k);
       mean_time += fec_times[k];
@@ -551,7 +551,8 @@ module coua_hsa_tb;
       covariance += (real'(k) - mean_index) * (fec_times[k] - mean_time);
       variance += (real'(k) - mean_index) * (real'(k) - mean_index);
     end
-    note($sformatf("throughput fitted over FEC words %0d to %0d", first, last));
+    note($sformatf("throughput fitted over FEC words %0d to %0d, %0.4f cycles per word over the whole run", first, last,
+                   (fec_times[fec_taken - 1] - fec_times[0]) / dsp_period_ns / real'(fec_taken - 1)));
     $display("FIGURE cycles_per_symbol %0.4f", covariance / variance / dsp_period_ns);
 
     if (latency_word > 0 && latency_word < fec_taken) begin
