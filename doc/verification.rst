@@ -253,9 +253,9 @@ The runs below were made with ``tests/run_bench.sh`` on the RTL and cases of com
      - 11 cycles to the phase word, 12 cycles around the loop
 
 Over the whole ``workload`` run, from the first word to the last, the words arrive
-4.0011 cycles apart. The excess comes from the erased words at start-up and at the
-takeover and from one symbol that the timing loop slips while it acquires after
-start-up. After that the spacing is exactly 4 cycles. An earlier version of the
+4.0011 cycles apart. The excess comes from the timing loop, which moves the symbol
+instants while it acquires after start-up and again after the takeover's timing load.
+Between these the spacing is exactly 4 cycles. An earlier version of the
 ``workload`` case, in which the input stage reported the 256-QAM switch 128 samples
 early and the takeover was skipped, failed the outcome check while matching the model
 word for word.
