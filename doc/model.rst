@@ -353,12 +353,12 @@ rather than avoid them.
 
 * A 256-QAM shadow path does not lock reliably from its preload. The carrier seed is
   the fourth-power phase of the 256 samples after the switch event, and it is not
-  advanced to the cycle in which the predictor sends it. At 3 kHz that is about 20
-  degrees, and the seed noise of 256-QAM over 256 samples adds several degrees. With the
-  ``workload`` far end and the channel seeds 21 to 24 (the committed case uses 21), the
-  takeover was done in 3 of 4 runs at 300 Hz and -200 Hz, and in 1 of 4 runs at 4 kHz
-  and -3 kHz. The 64-QAM cases, with
-  incoming carriers within 500 Hz, all lock.
+  advanced to the cycle in which the predictor sends it. In one run of the ``workload``
+  far end the preloaded carrier phase was 10 degrees from the true phase with the
+  incoming carrier at -3 kHz, and 4.4 degrees at -200 Hz. With the ``workload`` far end
+  and the channel seeds 21 to 24 (the committed case uses 21), the takeover was done in 3
+  of 4 runs at 300 Hz and -200 Hz, and in 1 of 4 runs at 4 kHz and -3 kHz. The 64-QAM
+  cases, with incoming carriers within 500 Hz, all lock.
 * The detector's switch index is the start of the run that decided, so it is off by one
   or more blocks of 128 samples when the run grows before the jump or starts late. The
   main path then decodes the samples between the index and the switch with the wrong
