@@ -62,7 +62,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offset_fast",
+      "+test=offset_slow",
+      "+test=notice_early",
+      "+test=notice_late",
+      "+test=detect_only",
+      "+test=swap_back",
+      "+test=long_gap",
+      "+test=reset_pending",
+      "+test=false_event",
+      "+test=host",
+      "+test=fifo_resets"
     ]
   },
   "spec": "doc/spec.rst",
