@@ -265,8 +265,13 @@ From a sample at the pins to its symbol at the FIFO input the specification limi
    * - total (limit 8,230)
      - 8,217
 
-The unit documents give the cycle of every stage, and ``scripts/latency.py`` checks
-both tables against them.
+The table is the budget. In the ``workload`` case the reference model measures 8,218
+cycles from the pins to the FIFO write, one cycle more than the budget's sum and within
+the limit. The unit documents give the cycle of every stage. The ``workload`` run of the testbench
+measures the end-to-end latency from the pins (``FIGURE latency_cycles``, which also
+counts the FIFO crossing of about three cycles, because the FIFO input cannot be seen
+from the ports), and ``tests/unit/run_carrier_loop_latency.sh`` measures the carrier
+loop on the RTL of ``hsa_path`` and fails above 13 cycles.
 
 Clock structure
 ---------------
