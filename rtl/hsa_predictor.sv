@@ -215,11 +215,19 @@ module hsa_predictor
   assign seed_advance = (second_value << 9) - (second_value << 6);
   assign timing_word = timing_seed + seed_advance + {parity_history[2], 31'd0};
 
+  // Advance the carrier seed by 224 symbols of frequency, the same age as the timing
+  // seed, before the quadrant is chosen. The frequency word is behind the phase word.
+  logic [31:0] carrier_advance;
+  logic [31:0] carrier_word;
+
+  assign carrier_advance = (second_value << 8) - (second_value << 5);
+  assign carrier_word = carrier_seed + carrier_advance;
+
   // carrier phase seed and quadrant
   logic [31:0] seed_distance;
   logic [1:0]  seed_quadrant;
 
-  assign seed_distance = head_value - carrier_seed + 32'h2000_0000;
+  assign seed_distance = head_value - carrier_word + 32'h2000_0000;
   assign seed_quadrant = seed_distance[31:30];
 
   // host access target
@@ -448,7 +456,7 @@ module hsa_predictor
           if (head_at_word) begin
             preload_word <= head;
             if (head == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
-              preload_data <= carrier_seed + {seed_quadrant, 30'd0};
+              preload_data <= carrier_word + {seed_quadrant, 30'd0};
               quadrant <= seed_quadrant;
             end else if (head == WORD_INDEX_BITS'(WORD_TIMING_PHASE)) begin
               preload_data <= timing_word;

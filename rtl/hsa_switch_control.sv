@@ -53,6 +53,11 @@ module hsa_switch_control
   localparam int INIT_SETTLE = 64;
   localparam int BUFFER_HOLD = 15;
 
+  // The detector's index can miss the jump by up to three blocks early or one block late,
+  // so samples this far around a detected index are erased rather than decoded.
+  localparam int GUARD_BEFORE = 192;
+  localparam int GUARD_AFTER = 512;
+
   typedef enum logic [1:0] {
     MODE_IDLE,
     MODE_SWITCH,
@@ -74,6 +79,9 @@ module hsa_switch_control
   logic                  save_started;
   logic                  saved;
   logic                  erasing;
+  logic                  guarded;
+  logic                  trailing;
+  logic [INDEX_BITS-1:0] tail_index;
   logic [5:0]            settle;
   logic                  active;
   logic [8:0]            symbol_count;
@@ -92,6 +100,9 @@ module hsa_switch_control
   logic                  save_started_next;
   logic                  saved_next;
   logic                  erasing_next;
+  logic                  guarded_next;
+  logic                  trailing_next;
+  logic [INDEX_BITS-1:0] tail_index_next;
   logic [5:0]            settle_next;
   logic                  active_next;
   logic [8:0]            symbol_count_next;
@@ -120,13 +131,22 @@ module hsa_switch_control
   assign switch_take = at_switch && preloaded && saved && shadow_lock;
   assign init_take = (mode == MODE_INIT) && preloaded && (settle == '0);
 
+  // guard span around a detected index
+  logic [INDEX_BITS-1:0] ahead;
+  logic                  guard_before;
+  logic                  guard_after;
+
+  assign ahead = first_index - buffered_index;
+  assign guard_before = guarded && present && (mode == MODE_SWITCH || mode == MODE_SPAN) && !erasing && (ahead != '0) && (ahead <= INDEX_BITS'(GUARD_BEFORE));
+  assign guard_after = (guarded && at_switch) || (trailing && present && (buffered_index != tail_index));
+
   always_comb begin
-    main_erase = 1'b0;
+    main_erase = guard_before || guard_after;
     if (mode == MODE_SPAN && present) begin
       if (erasing) begin
-        main_erase = buffered_index != second_index;
+        main_erase = main_erase || (buffered_index != second_index);
       end else begin
-        main_erase = buffered_index == first_index;
+        main_erase = main_erase || (buffered_index == first_index);
       end
     end
   end
@@ -160,6 +180,9 @@ module hsa_switch_control
     save_started_next = save_started;
     saved_next = saved;
     erasing_next = erasing;
+    guarded_next = guarded;
+    trailing_next = trailing;
+    tail_index_next = tail_index;
     settle_next = settle;
     active_next = active;
     symbol_count_next = symbol_count;
@@ -191,6 +214,11 @@ module hsa_switch_control
       filled_next = fill_count_next == 13'(FILL_SAMPLES);
     end
 
+    // end the guard after a detected index
+    if (trailing && present && (buffered_index == tail_index)) begin
+      trailing_next = 1'b0;
+    end
+
     // act on the main path's position
     case (mode)
       MODE_SWITCH: begin
@@ -205,6 +233,10 @@ module hsa_switch_control
         if (at_switch) begin
           mode_next = MODE_IDLE;
           shadow_on_next = 1'b0;
+          if (guarded) begin
+            trailing_next = 1'b1;
+            tail_index_next = first_index + INDEX_BITS'(GUARD_AFTER);
+          end
           if (switch_take) begin
             active_next = incoming;
             takeover_done_next = 1'b1;
@@ -222,6 +254,8 @@ module hsa_switch_control
           end else if (buffered_index == second_index) begin
             mode_next = MODE_IDLE;
             erasing_next = 1'b0;
+            trailing_next = 1'b1;
+            tail_index_next = second_index + INDEX_BITS'(GUARD_AFTER);
           end
         end
       end
@@ -277,6 +311,7 @@ module hsa_switch_control
         mode_next = MODE_SWITCH;
         incoming_next = event_transmitter;
         first_index_next = switch_index;
+        guarded_next = switch_detected;
         seeded_next = 1'b0;
         preloaded_next = 1'b0;
         save_started_next = 1'b0;
@@ -319,6 +354,9 @@ module hsa_switch_control
       shadow_on_next = 1'b0;
       erasing_next = 1'b0;
     end
+    if (!cfg.enable) begin
+      trailing_next = 1'b0;
+    end
   end
 
   // sequencer registers
@@ -337,6 +375,9 @@ module hsa_switch_control
       save_started <= 1'b0;
       saved <= 1'b0;
       erasing <= 1'b0;
+      guarded <= 1'b0;
+      trailing <= 1'b0;
+      tail_index <= '0;
       settle <= '0;
       active <= 1'b0;
       symbol_count <= '0;
@@ -365,6 +406,9 @@ module hsa_switch_control
       save_started <= save_started_next;
       saved <= saved_next;
       erasing <= erasing_next;
+      guarded <= guarded_next;
+      trailing <= trailing_next;
+      tail_index <= tail_index_next;
       settle <= settle_next;
       active <= active_next;
       symbol_count <= symbol_count_next;

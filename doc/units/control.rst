@@ -162,6 +162,34 @@ count restarts at zero when ``enable`` is low. Because no drift sample is starte
 a switch is pending, a drift sample can't overlap a save or a takeover, so a capture
 never mixes the states of two transmitters.
 
+Guard around a detected index
+-----------------------------
+
+The index of a detected switch can lie up to three detector blocks (384 samples) before
+the true switch or one block after it, so the samples on either side of it may belong to
+the wrong transmitter. When the switch was taken from an event with ``switch_detected``
+high, ``main_erase`` is high for the 192 samples before the switch index and for the
+512 samples from the switch index on, whether the takeover is done or fails. The main
+path's loops and LMS stop across these samples, and their symbols leave with the erasure
+flag instead of being decoded with the wrong state. A switch taken from a notice alone
+has no guard, because its index is the notice's own sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Covers
+   * - ``GUARD_BEFORE``
+     - 192 samples
+     - an index up to one block and a half after the true switch
+   * - ``GUARD_AFTER``
+     - 512 samples
+     - an index up to four blocks before the true switch
+
+A cancel span also ends with 511 guarded samples after the second index, because that
+index comes from the detector too. A low ``enable`` ends the guard.
+
 Swap back and cancel
 --------------------
 

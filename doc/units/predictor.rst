@@ -110,15 +110,19 @@ The second pass sends ``STATE_WORDS`` words to the shadow path on consecutive cy
 they pass the head, with ``preload_valid`` high, ``preload_word`` = 0, 1, ... and the
 advanced record word on ``preload_data``, except for the two phases.
 
-* Carrier phase: with ``p`` the advanced phase and ``s`` = ``carrier_seed``, the
-  quadrant is ``q`` = ((``p`` - ``s`` + 2\ :sup:`29`) >> 30) modulo 4, the number of
+* Carrier phase: with ``p`` the advanced phase, ``F`` the advanced carrier frequency
+  (the ring entry behind the head) and ``s`` = ``carrier_seed`` + 224 ``F`` modulo
+  2\ :sup:`32`, the quadrant is ``q`` = ((``p`` - ``s`` + 2\ :sup:`29`) >> 30) modulo 4, the number of
   quarter turns that brings the seed nearest ``p``. The word sent is
   ``s`` + ``q`` x 2\ :sup:`30`. ``q`` appears on ``quadrant`` in the same cycle as that
   word and holds until the next preload.
 * Timing phase: ``timing_seed`` carried forward to the sample at which the word loads
   (see below).
 
-Both seeds are read in the cycle in which their word is sent. ``preload_done`` follows
+The 224 symbols are the 448 samples of seed age that the timing phase word also adds
+(see below), so both seeds are referred to the sample at which the preload loads. The
+quadrant is chosen after the advance. At a carrier offset of 3 kHz the advance is about
+12 degrees. Both seeds are read in the cycle in which their word is sent. ``preload_done`` follows
 one cycle after the last word.
 
 Timing phase word

@@ -9,6 +9,8 @@ BEHIND_START = 6144
 DRIFT_SYMBOLS = 512
 INIT_SETTLE = 64
 BUFFER_HOLD = 15
+GUARD_BEFORE = 192
+GUARD_AFTER = 512
 
 # Sequencer modes
 IDLE = 0
@@ -35,6 +37,9 @@ class HsaSwitchControl:
         self.save_started = 0
         self.saved = 0
         self.erasing = 0
+        self.guarded = 0
+        self.trailing = 0
+        self.tail_index = 0
         self.settle = 0
         self.active = 0
         self.preload_request = 0
@@ -61,6 +66,14 @@ class HsaSwitchControl:
             erase = self.mode == SPAN and present and index != self.second_index
         else:
             erase = self.mode == SPAN and present and index == self.switch_index
+
+        # Guard a detected index on both sides
+        ahead = (self.switch_index - index) & INDEX_MASK
+        pending = self.mode in (SWITCH, SPAN) and not self.erasing
+        guard = self.guarded and present and pending and 1 <= ahead <= GUARD_BEFORE
+        guard = guard or (self.guarded and at_switch)
+        guard = guard or (self.trailing and present and index != self.tail_index)
+        erase = erase or guard
         return {
             "present": present,
             "index": index,
@@ -135,6 +148,10 @@ class HsaSwitchControl:
         if inputs.get("buffered_valid", 0):
             self.position = events["index"]
 
+        # End the guard after a detected index
+        if self.trailing and events["present"] and events["index"] == self.tail_index:
+            self.trailing = 0
+
         # Act on the main path's position
         if self.mode == SWITCH:
             if events["at_save"]:
@@ -146,6 +163,9 @@ class HsaSwitchControl:
             if events["at_switch"]:
                 self.mode = IDLE
                 self.shadow_on = 0
+                if self.guarded:
+                    self.trailing = 1
+                    self.tail_index = (self.switch_index + GUARD_AFTER) & INDEX_MASK
                 if events["switch_take"]:
                     self.active = self.incoming
                     self.takeover_done = 1
@@ -158,6 +178,8 @@ class HsaSwitchControl:
             elif events["index"] == self.second_index:
                 self.mode = IDLE
                 self.erasing = 0
+                self.trailing = 1
+                self.tail_index = (self.second_index + GUARD_AFTER) & INDEX_MASK
         elif self.mode == INIT and self.preloaded:
             if self.settle == 0:
                 self.active = self.incoming
@@ -226,6 +248,8 @@ class HsaSwitchControl:
             self.mode = IDLE
             self.shadow_on = 0
             self.erasing = 0
+        if not enable:
+            self.trailing = 0
 
     def _event(self, inputs, enable, filled, position):
         index = inputs.get("switch_index", 0) & INDEX_MASK
@@ -245,6 +269,7 @@ class HsaSwitchControl:
             self.mode = SWITCH
             self.incoming = transmitter
             self.switch_index = index
+            self.guarded = int(bool(inputs.get("switch_detected", 0)))
             self.seeded = 0
             self.preloaded = 0
             self.save_started = 0

@@ -26,6 +26,8 @@ HALF_SYMBOL = 1 << 31
 PARITY_DELAY = 3
 SEED_AGE_HIGH = 9
 SEED_AGE_LOW = 6
+CARRIER_AGE_HIGH = SEED_AGE_HIGH - 1
+CARRIER_AGE_LOW = SEED_AGE_LOW - 1
 
 # Sequencer states
 IDLE = 0
@@ -73,6 +75,11 @@ def timing_word(seed, rate, odd):
     """Timing phase of the next sample, from the even-sample seed advanced by 448 samples."""
     advance = (rate << SEED_AGE_HIGH) - (rate << SEED_AGE_LOW)
     return (seed + advance + odd * HALF_SYMBOL) & WORD_MASK
+
+
+def carrier_word(seed, frequency):
+    """Carrier seed advanced by 224 symbols of frequency."""
+    return (seed + (frequency << CARRIER_AGE_HIGH) - (frequency << CARRIER_AGE_LOW)) & WORD_MASK
 
 
 def seed_quadrant(predicted, seed):
@@ -211,7 +218,7 @@ class HsaPredictor:
             if head == self.word:
                 data = value
                 if head == WORD_CARRIER_PHASE:
-                    seed = inputs.get("carrier_seed", 0) & WORD_MASK
+                    seed = carrier_word(inputs.get("carrier_seed", 0) & WORD_MASK, self.ring[t][1][0])
                     quadrant = seed_quadrant(value, seed)
                     data = (seed + (quadrant << 30)) & WORD_MASK
                     self.quadrant = quadrant

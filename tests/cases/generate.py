@@ -273,7 +273,8 @@ def on_air(case, sample):
 # Far end placed so that the main path's start state fits it
 def place_far_end(case, probes):
     """The initialization passes the preload through the wind-back, so the main path starts
-    at carrier phase -(F << 11) and timing phase -(R << 12), with the quadrant at zero."""
+    at carrier phase 224 F - (F << 11) and timing phase -(R << 12), with the quadrant at
+    zero. The 224 symbols are the predictor's advance of the zero carrier seed."""
     transmitters = list(case.transmitters)
     if case.hit:
         transmitters[0] = replace(transmitters[0], phase_steps=(case.hit,))
@@ -283,7 +284,8 @@ def place_far_end(case, probes):
         pinned.add(transmitter)
         far = transmitters[transmitter]
         words = record(case, far, 0, 0, False)
-        carrier = -(words[WORD_CARRIER_FREQUENCY] << 11) % 2 ** 32 / 2 ** 32
+        frequency = words[WORD_CARRIER_FREQUENCY]
+        carrier = (224 * frequency - (frequency << 11)) % 2 ** 32 / 2 ** 32
         timing = -(words[WORD_TIMING_RATE] << 12) % 2 ** 32 / 2 ** 32
         far = replace(far, timing_phase=(first_sample / far.symbol_period() - timing) % 1.0)
         first_symbol = int(np.floor(far_end_time(far, first_sample) + 1.0e-6)) + 1

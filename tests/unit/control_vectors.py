@@ -307,9 +307,17 @@ def detection_alone():
     world.switch_at(6000, notice=0, detected=1, transmitter=0)
     world.switch_at(12000, notice=0, detected=1, transmitter=0)
     world.run(34000)
-    expect(world, "detection_alone", {"takeover_done": 2, "preload_request": 2})
+    expect(world, "detection_alone", {"takeover_done": 2, "preload_request": 2, "main_erase": 2 * (192 + 512)})
     if world.control.active != 0:
         raise SystemExit("detection_alone: second switch should return to transmitter 0")
+    return world
+
+
+def notice_only():
+    world = started_world()
+    world.switch_at(6000, notice=1, detected=0, transmitter=1)
+    world.run(22000)
+    expect(world, "notice_only", {"takeover_done": 1, "main_erase": 0})
     return world
 
 
@@ -319,7 +327,8 @@ def swap_back():
     world.switch_at(8000, notice=0, detected=1, transmitter=0)
     world.switch_at(8600, notice=0, detected=1, transmitter=0)
     world.run(26000)
-    expect(world, "swap_back", {"takeover_cancelled": 1, "takeover": 0, "main_erase": 2000, "event_ignored": 1})
+    expect(world, "swap_back", {"takeover_cancelled": 1, "takeover": 0, "main_erase": 192 + 2000 + 511,
+                                 "event_ignored": 1})
     return world
 
 
@@ -403,6 +412,7 @@ SCENARIOS = {
     "notice_early": notice_early,
     "notice_late": notice_late,
     "detection_alone": detection_alone,
+    "notice_only": notice_only,
     "swap_back": swap_back,
     "failed_takeover": failed_takeover,
     "save_before_switch": save_before_switch,

@@ -288,15 +288,66 @@ def detector_statistics(threshold, quiet_runs, jump_runs, quiet_samples=60000):
     return false_count == 0 and misses == 0
 
 
+def switch_capture(samples, jump_degrees, at, seed, qam_order, snr_db, ppm):
+    """A swap between transmitters at opposite rate offsets, with a carrier jump at the swap."""
+    turned = (300.0 + 200.0) * at / channel.SAMPLE_RATE
+    first = channel.Transmitter(carrier_phase=0.1, carrier_frequency=300.0, timing_phase=0.3,
+                                rate_offset_ppm=ppm)
+    second = channel.Transmitter(carrier_phase=0.1 + turned + jump_degrees / 360.0, carrier_frequency=-200.0,
+                                 timing_phase=0.55, rate_offset_ppm=-ppm)
+    return channel.generate([first, second], [(0, 0), (at, 1)], samples, qam_order=qam_order,
+                            snr_db=snr_db, seed=seed)
+
+
+def index_job(job):
+    seed, qam_order, snr_db, ppm, jump, at, threshold = job
+    signal = switch_capture(at + 4000, jump, at, seed, qam_order, snr_db, ppm)
+    found = [event for event in detect_events(signal.samples_i, signal.samples_q, threshold)
+             if event[0] > at - 1000]
+    if not found:
+        return job, None
+    index = found[0][1]
+    return job, (index - at + INDEX_SPAN // 2) % INDEX_SPAN - INDEX_SPAN // 2
+
+
+def index_statistics(threshold):
+    from multiprocessing import Pool
+    jobs = []
+    number = 0
+    for qam_order in (64, 256):
+        for snr_db in (40.0, 30.0):
+            for ppm in (200.0, -200.0):
+                for jump in (25.0, -35.0, 55.0):
+                    jobs.append((400 + number, qam_order, snr_db, ppm, jump, 12000 + 37 * number, threshold))
+                    number += 1
+    print(f"index: threshold {threshold:#06x}, {len(jobs)} switches")
+    errors = []
+    with Pool(3) as pool:
+        for job, error in pool.imap(index_job, jobs):
+            seed, qam_order, snr_db, ppm, jump, at, _ = job
+            text = "missed" if error is None else f"index error {error:+d}"
+            print(f"index: {qam_order}-QAM {snr_db:.0f} dB {ppm:+.0f} ppm jump {jump:+.0f} at {at}: {text}")
+            if error is not None:
+                errors.append(error)
+    if errors:
+        print(f"index: {len(errors)} of {len(jobs)} found, error {min(errors):+d} to {max(errors):+d}, "
+              f"mean absolute {np.mean(np.abs(errors)):.0f}")
+        print(f"index: sorted errors {sorted(errors)}")
+    return len(errors) == len(jobs)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=("bench", "detector"), nargs="?", default="bench")
+    parser.add_argument("mode", choices=("bench", "detector", "index"), nargs="?", default="bench")
     parser.add_argument("--case", action="append", choices=sorted(CASES))
     parser.add_argument("--threshold", type=lambda text: int(text, 0), default=RECOMMENDED_THRESHOLD)
     args = parser.parse_args()
     if args.mode == "bench":
         passed = simulate(args.case or list(CASES))
         print("PASS input unit" if passed else "FAIL input unit")
+    elif args.mode == "index":
+        passed = index_statistics(args.threshold)
+        print("PASS input index" if passed else "FAIL input index")
     else:
         quiet = [(100 + number, frequency) for number, frequency in
                  enumerate((0.0, 2.0e3, -5.0e3, 10.0e3, -15.0e3))]

@@ -299,7 +299,9 @@ def drift_and_preload():
     check("drift_and_preload", abs(got - expected) < 0.02 * elapsed + 64, "prediction off the linear value")
     check("drift_and_preload", (preload[WORD_TIMING_PHASE] - 0x4000_0000) & 0x7FFFFFFF == (448 * preload[WORD_TIMING_RATE]) & 0x7FFFFFFF,
           "timing phase is not the advanced seed")
-    check("drift_and_preload", (preload[WORD_CARRIER_PHASE] - 0x0ABC_0000) & 0x3FFFFFFF == 0, "carrier phase is not the seed")
+    carrier = (0x0ABC_0000 + 224 * preload[WORD_CARRIER_FREQUENCY]) & WORD_MASK
+    check("drift_and_preload", (preload[WORD_CARRIER_PHASE] - carrier) & 0x3FFFFFFF == 0,
+          "carrier phase is not the seed advanced by 224 symbols")
     check("drift_and_preload", bench.reads[-1] == bench.predictor.stamp[0], "stamp read during the preload")
     return bench
 
@@ -345,7 +347,12 @@ def phase_advance():
     expected = (0x0100_0000 * elapsed // 2) & WORD_MASK
     print("phase_advance: phase after %d samples %08x, expected %08x, quadrant %d" % (elapsed, advanced, expected, bench.predictor.quadrant))
     check("phase_advance", advanced == expected, "carrier phase advance wrong")
-    check("phase_advance", bench.predictor.quadrant == ((expected + (1 << 29)) >> 30) & 3, "quadrant does not follow the advanced phase")
+    seed = (224 * 0x0100_0000) & WORD_MASK
+    quadrant = ((expected - seed + (1 << 29)) >> 30) & 3
+    preload = dict(bench.preloads[-1])
+    check("phase_advance", bench.predictor.quadrant == quadrant, "quadrant does not follow the advanced phase")
+    check("phase_advance", preload[WORD_CARRIER_PHASE] == (seed + (quadrant << 30)) & WORD_MASK,
+          "carrier word is not the advanced seed in the chosen quadrant")
     return bench
 
 
