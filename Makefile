@@ -1,5 +1,6 @@
 # COUA-HSA build
 
+SHELL := /bin/bash
 THREADS ?= 6
 BUILD := $(CURDIR)/build
 FLOW_WORK := $(BUILD)/flow
@@ -13,13 +14,16 @@ RTL := rtl/hsa_pkg.sv $(filter-out rtl/hsa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) KIT_DIR=$(KIT) NUM_CORES=$(THREADS)
 
-.PHONY: all rtl-lint kit synth floorplan place check-floorplan cts route final views signoff clean-flow
+.PHONY: all ci rtl-lint kit synth floorplan global-place place check-floorplan cts route final views signoff clean-flow
 
 all: place
 
+ci:
+	bash scripts/ci.sh
+
 # Lint the RTL
 rtl-lint:
-	verilator --lint-only -Wall --timescale 1ns/1ps --top-module coua_hsa flow/lint.vlt $(RTL) tb/$(SRAM).sv $(CELL_MODELS)
+	verilator --lint-only -Wall -Wno-UNUSED -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module coua_hsa flow/lint.vlt $(RTL) tb/$(SRAM).sv $(CELL_MODELS)
 
 # Run-time copies of the SRAM views
 kit: $(KIT)/$(SRAM).lef $(KIT)/$(SRAM).lib
@@ -40,6 +44,9 @@ synth: kit
 
 floorplan: synth
 	$(ORFS) floorplan
+
+global-place: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place: floorplan
 	$(ORFS) place

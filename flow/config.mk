@@ -37,8 +37,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macros.tcl
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/hooks/scan_replace.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/hooks/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/hooks/pdn.tcl
 export MIN_ROUTING_LAYER = met1

@@ -34,13 +34,13 @@ reason = "outside pins, asserted asynchronously and released through hsa_reset_s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_output.u_fifo.write_gray"]
-reason = "Gray-coded FIFO write pointer into clk_fec"
+from = ["u_output.u_fifo.write_gray", "u_output.u_fifo.write_binary"]
+reason = "Gray-coded FIFO write pointer into clk_fec; synthesis merges its top bit with the binary pointer's"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_output.u_fifo.read_gray"]
-reason = "Gray-coded FIFO read pointer into clk_dsp"
+from = ["u_output.u_fifo.read_gray", "u_output.u_fifo.read_binary"]
+reason = "Gray-coded FIFO read pointer into clk_dsp; synthesis merges its top bit with the binary pointer's"
 
 [[crossing]]
 scheme = "synchroniser"

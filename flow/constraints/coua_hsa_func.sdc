@@ -73,18 +73,19 @@ set_false_path -hold -from $reset_pins
 # Output FIFO crossings
 # The clocks are asynchronous. Each crossing is bounded by one clk_fec period and has no
 # hold check. The Gray pointers change one bit at a time, and a stored word is read only
-# after the write pointer that covers it has passed its synchronizer.
+# after the write pointer that covers it has passed its synchronizer. Each synchronizer is
+# named by its first stage and the clock that launches into it, because synthesis merges
+# the top Gray bit with the top bit of the binary pointer.
+
 # Write pointer into clk_fec
-set write_pointer [get_cells -hierarchical *u_fifo*write_gray*]
 set write_pointer_sync [get_cells -hierarchical *u_write_pointer_sync*meta*]
-set_max_delay 10.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
-set_false_path -hold -from $write_pointer -to $write_pointer_sync
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks clk_dsp] -to $write_pointer_sync
 
 # Read pointer into clk_dsp
-set read_pointer [get_cells -hierarchical *u_fifo*read_gray*]
 set read_pointer_sync [get_cells -hierarchical *u_read_pointer_sync*meta*]
-set_max_delay 10.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
-set_false_path -hold -from $read_pointer -to $read_pointer_sync
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fec] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks clk_fec] -to $read_pointer_sync
 
 # Stored words into the FEC output register
 set storage [get_cells -hierarchical *u_fifo*storage*]
@@ -94,7 +95,6 @@ set_false_path -hold -from $storage -to $read_data
 
 # Reset-state synchronizer
 # The write side sees a clk_fec reset through its own two-flop synchronizer.
-set fec_reset [get_cells -hierarchical *u_rst_fec*stage2*]
 set fec_reset_sync [get_cells -hierarchical *u_read_reset_sync*meta*]
-set_max_delay 10.0 -ignore_clock_latency -from $fec_reset -to $fec_reset_sync
-set_false_path -hold -from $fec_reset -to $fec_reset_sync
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fec] -to $fec_reset_sync
+set_false_path -hold -from [get_clocks clk_fec] -to $fec_reset_sync

@@ -69,17 +69,16 @@ set_false_path -hold -from $reset_pins
 # Output FIFO crossings
 # The clocks stay asynchronous in shift mode. Each crossing is bounded by one clk_fec
 # shift period and has no hold check, as in functional mode.
+
 # Write pointer into clk_fec
-set write_pointer [get_cells -hierarchical *u_fifo*write_gray*]
 set write_pointer_sync [get_cells -hierarchical *u_write_pointer_sync*meta*]
-set_max_delay 50.0 -ignore_clock_latency -from $write_pointer -to $write_pointer_sync
-set_false_path -hold -from $write_pointer -to $write_pointer_sync
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to $write_pointer_sync
+set_false_path -hold -from [get_clocks clk_dsp] -to $write_pointer_sync
 
 # Read pointer into clk_dsp
-set read_pointer [get_cells -hierarchical *u_fifo*read_gray*]
 set read_pointer_sync [get_cells -hierarchical *u_read_pointer_sync*meta*]
-set_max_delay 50.0 -ignore_clock_latency -from $read_pointer -to $read_pointer_sync
-set_false_path -hold -from $read_pointer -to $read_pointer_sync
+set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_fec] -to $read_pointer_sync
+set_false_path -hold -from [get_clocks clk_fec] -to $read_pointer_sync
 
 # Stored words into the FEC output register
 set storage [get_cells -hierarchical *u_fifo*storage*]

@@ -5,8 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Move a register to just outside the SRAM keep-out, beside one of its pins
 set reach [expr {round(6 * $dbu)}]
-proc move_beside {register pin_box macro_box} {
-  global reach
+proc move_beside {register pin_box macro_box reach} {
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set distances [dict create \
@@ -44,7 +43,7 @@ foreach macro [$block getInsts] {
       if {$register eq $macro || ![[$register getMaster] isSequential] || [$register isFixed]} {
         continue
       }
-      move_beside $register $pin_box $macro_box
+      move_beside $register $pin_box $macro_box $reach
       incr moved
     }
   }

@@ -26,12 +26,11 @@ set middle_right [lindex $columns 2 0]
 
 # Keep pins 10 um clear of the SRAM edges
 set clearance [expr {10 * $dbu}]
-proc span {low high} {
-  global dbu
+proc span {low high dbu} {
   return [format "%.2f-%.2f" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
 }
-set band [span [expr {$band_bottom + $clearance}] [expr {$band_top - $clearance}]]
-set middle [span [expr {$middle_left + $clearance}] [expr {$middle_right - $clearance}]]
+set band [span [expr {$band_bottom + $clearance}] [expr {$band_top - $clearance}] $dbu]
+set middle [span [expr {$middle_left + $clearance}] [expr {$middle_right - $clearance}] $dbu]
 
 # Fix clk_dsp at the middle of the south edge, on a met2 track
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]

@@ -32,14 +32,17 @@ set areas [dict create \
   u_main [list [$core xMin] $band_bottom [$core xMax] $strip_bottom]]
 
 # Attach each unit's cells to its area
+# The placer reads a region's members only through a group. The regions are inclusive,
+# so repair buffers and other units' cells may still be placed inside them.
 dict for {unit box} $areas {
   set region [odb::dbRegion_create $block $unit]
   odb::dbBox_create $region {*}$box
   $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $unit]
   set count 0
   foreach inst [$block getInsts] {
     if {[regexp "^$unit\[./\]" [$inst getName]]} {
-      $region addInst $inst
+      $group addInst $inst
       incr count
     }
   }
