@@ -23,7 +23,7 @@ module hsa_jump_detector (
   localparam int TAG_BLOCK_LAST = 3;
   localparam logic signed [15:0] DRIFT = 16'sd6400;
   localparam logic signed [15:0] ERROR_CLAMP = 16'sd19200;
-  localparam logic [4:0] RESTART = 5'd1;
+  localparam logic [4:0] RESTART = 5'd6;
   localparam logic [4:0] TRACKING = 5'd26;
 
   // block sums of x^4
@@ -87,7 +87,13 @@ module hsa_jump_detector (
     if (blocks < 5'd2) begin
       phase_shift = 4'd0;
       frequency_shift = 4'd0;
+    end else if (blocks < 5'd6) begin
+      phase_shift = 4'd0;
+      frequency_shift = 4'd2;
     end else if (blocks < 5'd10) begin
+      phase_shift = 4'd0;
+      frequency_shift = 4'd3;
+    end else if (blocks < 5'd14) begin
       phase_shift = 4'd2;
       frequency_shift = 4'd4;
     end else if (blocks < 5'd18) begin
@@ -118,16 +124,30 @@ module hsa_jump_detector (
   assign next_frequency = frequency + 25'(scaled_error >>> frequency_shift);
   assign following = job_block + 6'd1;
 
+  // Restart the opposite run on an error beyond the clamp. Near half a turn the sign of
+  // the error flips with noise, and the two runs would otherwise empty each other.
+  logic plus_fresh;
+  logic minus_fresh;
+
+  assign plus_fresh = error < -ERROR_CLAMP;
+  assign minus_fresh = error > ERROR_CLAMP;
+
   always_comb begin
     clamped = error;
-    if (error > ERROR_CLAMP) begin
+    if (minus_fresh) begin
       clamped = ERROR_CLAMP;
     end
-    if (error < -ERROR_CLAMP) begin
+    if (plus_fresh) begin
       clamped = -ERROR_CLAMP;
     end
     plus_sum = $signed({2'b00, run_plus}) + 21'(clamped) - 21'(DRIFT);
     minus_sum = $signed({2'b00, run_minus}) - 21'(clamped) - 21'(DRIFT);
+    if (plus_fresh) begin
+      plus_sum = 21'(ERROR_CLAMP) - 21'(DRIFT);
+    end
+    if (minus_fresh) begin
+      minus_sum = 21'(ERROR_CLAMP) - 21'(DRIFT);
+    end
     next_plus = (plus_sum < 0) ? '0 : plus_sum[18:0];
     next_minus = (minus_sum < 0) ? '0 : minus_sum[18:0];
   end
@@ -196,8 +216,14 @@ module hsa_jump_detector (
           if (next_plus == '0) begin
             start_plus <= following;
           end
+          if (plus_fresh) begin
+            start_plus <= job_block;
+          end
           if (next_minus == '0) begin
             start_minus <= following;
+          end
+          if (minus_fresh) begin
+            start_minus <= job_block;
           end
         end
       end

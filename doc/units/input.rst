@@ -167,8 +167,9 @@ turn (Q0.25). For each block it computes
    p         = (predicted + ((e << 9) >> phase_shift)) mod 2^25
    f         = (f + ((e << 9) >> frequency_shift)) mod 2^25
 
-After a reset, after ``enable`` was 0, and after every decision the loop acquires before
-the runs start:
+After a reset and after ``enable`` was 0 the loop acquires before the runs start. It
+first follows the block angles with a phase gain of 1 and averages the block-to-block
+rotation into ``f``, and only then closes the phase loop with falling gains:
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +186,19 @@ the runs start:
      - 0
      - 0
      - held at 0
-   * - 2 to 9
+   * - 2 to 5
+     - 0
+     - 2
+     - held at 0
+   * - 6 to 9
+     - 0
+     - 3
+     - held at 0
+   * - 10 to 13
      - 2
      - 4
      - held at 0
-   * - 10 to 17
+   * - 14 to 17
      - 3
      - 6
      - held at 0
@@ -202,10 +211,17 @@ the runs start:
      - 9
      - running
 
-After a decision the loop restarts at the row for block 1 with ``p`` = ``psi << 9`` and
-keeps ``f``, so the runs are held for 25 blocks (3,200 samples). The second row takes
-the frequency from one block difference, so the loop does not have to pull in on a
-large carrier offset.
+Block 1 takes ``f`` from one block difference, so the loop does not have to pull in on a
+large carrier offset. That difference alone is too noisy to close the loop on, because
+a weak fourth power (64-QAM, or sampling far from the symbol centres) scatters the block
+angles by tens of degrees. With a phase shift of 0, ``p`` equals the block angle
+after each block and ``e`` is the rotation from the previous block minus ``f``, so
+blocks 2 to 9 average the rotation over about eight blocks before the phase loop closes.
+
+After a decision the loop restarts at the row for block 6 with ``p`` = ``psi << 9`` and
+keeps ``f``, so the runs are held for 20 blocks (2,560 samples). The restart averages
+the rotation again because a swap between transmitters changes the carrier frequency as
+well as the phase.
 
 The runs use a drift of 6,400 (35 degrees of the fourth-power phase) and clamp the error
 to three times that, so that one noisy block cannot carry a run far:
@@ -215,15 +231,22 @@ to three times that, so that one noisy block cannot carry a run far:
    c     = min(max(e, -19200), 19200)
    plus  = max(0, plus + c - 6400)
    minus = max(0, minus - c - 6400)
+   if e < -19200:  plus  = 12800, start of plus  = this block
+   if e >  19200:  minus = 12800, start of minus = this block
 
-While a run is 0 its start is set to the number of the next block. A decision is taken
-when ``plus`` or ``minus`` exceeds ``cfg.detect_threshold << 2``, so the threshold is
+While a run is 0 its start is set to the number of the next block. An error beyond the
+clamp restarts the opposite run at 12,800 in its own block, because a jump near 45
+degrees moves ``psi`` by about half a turn and noise then flips the sign of ``e`` from
+block to block. Without the restart each block would feed one run and empty the other,
+and the old start of a run that had crept up would become the switch index.
+
+A decision is taken when ``plus`` or ``minus`` exceeds ``cfg.detect_threshold << 2``, so the threshold is
 in units of 2\ :sup:`-14` of a turn of the fourth-power phase. If both exceed it,
 ``plus`` is taken. The runs and the loop then restart as above.
 
 The switch index of a detection is the first sample of the block in which the deciding
 run started, ``{start[5:0], 7'b0}``. The detector needs two to four blocks above the
-drift to decide, so its decision comes 200 to 500 samples after the jump, and the run
+drift to decide, so its decision comes 100 to 600 samples after the jump, and the run
 start takes that delay back out. A jump that falls inside a block can start the run in
 that block or in the next one, and noise can start it a few blocks early, so the index
 is off by about one block and occasionally more.
@@ -369,7 +392,7 @@ Timing summary
      - ``seed_valid``
      - 37, or 52 if a block angle comes first
 
-Note that the detector is blind for 25 blocks (3,200 samples) after each decision, so a
+Note that the detector is blind for 20 blocks (2,560 samples) after each decision, so a
 swap back within that time is found only through its notice.
 
 Reset and enable
@@ -383,7 +406,7 @@ Size
 ----
 
 A quick Yosys synthesis to sky130_fd_sc_hd (``synth``, ``abc`` with the tt_025C_1v80
-library, no placement or timing repair) gives 6,464 cells for the flattened unit, 733 of
+library, no placement or timing repair) gives 6,504 cells for the flattened unit, 733 of
 them flip-flops. This is more than twice the 3,000 cells that the plan estimated.
 
 .. list-table::
@@ -393,7 +416,7 @@ them flip-flops. This is more than twice the 3,000 cells that the plan estimated
      - Cells
      - Flip-flops
    * - ``hsa_jump_detector``
-     - 1,798
+     - 1,854
      - 224
    * - ``hsa_fourth_power``
      - 1,248
@@ -405,7 +428,7 @@ them flip-flops. This is more than twice the 3,000 cells that the plan estimated
      - 920
      - 130
    * - ``hsa_input`` itself (trim, counter, write register, switch), by difference
-     - about 1,550
+     - about 1,530
      - 202
 
 Verification
@@ -426,7 +449,7 @@ and timing.
      - Result
    * - ``detection``
      - 30 degree jump with new timing at sample 9,000, no notice
-     - 32,020 cycles, one detection (index 40 samples early, decision 483 samples
+     - 32,020 cycles, one detection (index 40 samples early, decision 227 samples
        late), seeds, no mismatch
    * - ``notices``
      - notice 300 samples ahead of a 25 degree jump, later a notice with no jump
@@ -451,23 +474,32 @@ carrier phase steps of one transmitter, from 20 to 60 degrees either way.
      - Decision after the jump
      - Index error
    * - 0x1000
-     - 2 in 300,000 samples
-     - 23 of 24
-     - -94 to 442 samples
-     - -361 to +170 samples
-   * - 0x1600
      - 1 in 300,000 samples
-     - 23 of 24
-     - 184 to 483 samples (mean 332)
+     - 24 of 24
+     - 48 to 427 samples
+     - -295 to +76 samples
+   * - 0x1400
+     - none in 300,000 samples
+     - 24 of 24
+     - 100 to 483 samples (mean 312)
+     - -295 to +76 samples (mean absolute 47)
+   * - 0x1600
+     - none in 300,000 samples
+     - 24 of 24
+     - 100 to 570 samples (mean 328)
      - -295 to +76 samples (mean absolute 47)
    * - 0x1800
-     - 1 in 300,000 samples
-     - 23 of 24
-     - 184 to 570 samples
+     - none in 300,000 samples
+     - 24 of 24
+     - 176 to 698 samples
      - -295 to +76 samples
 
-At 0x1600 the missed jump is a 20 degree phase step with the sampling 0.4 of a symbol
-off the symbol centres, where the fourth power is weakest. The false decision comes
-267 samples after the runs start in one capture without carrier offset. Every 20 degree
-swap between transmitters was found. Note that the detector leaves these margins, so a
-carrier jump below 20 degrees should be announced by a notice.
+A loop that has not locked makes its false decisions in the first blocks after the runs
+start, which is why the acquisition averages the rotation before it closes the loop. Note
+that a carrier jump below 20 degrees should still be announced by a notice, because the
+sweep has no margin below that.
+
+``tests/unit/input_check.py index`` runs the model on 24 swaps between transmitters at
+opposite rate offsets of 200 ppm (64-QAM and 256-QAM, 30 and 40 dB SNR, jumps of 25,
+-35 and 55 degrees). At 0x1400 it finds all 24, with an index error of -270 to +97
+samples (mean absolute 67).

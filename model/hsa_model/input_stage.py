@@ -19,10 +19,10 @@ LOOP_FRACTION = LOOP_BITS - 16
 DRIFT = 6400
 ERROR_CLAMP = 3 * DRIFT
 RUN_BITS = 19
-GEARS = ((1, 0, 0), (8, 2, 4), (8, 3, 6), (8, 3, 7))
+GEARS = ((1, 0, 0), (4, 0, 2), (4, 0, 3), (4, 2, 4), (4, 3, 6), (8, 3, 7))
 TRACK_GAIN = (4, 9)
 TRACKING = 1 + sum(blocks for blocks, _, _ in GEARS)
-RESTART = 1
+RESTART = 6
 
 # CORDIC
 CORDIC_INPUT_BITS = 18
@@ -246,6 +246,14 @@ class HsaInput:
                 clamped = max(-ERROR_CLAMP, min(ERROR_CLAMP, error))
                 plus = max(0, self.run_plus + clamped - DRIFT)
                 minus = max(0, self.run_minus - clamped - DRIFT)
+
+                # Restart the opposite run beyond the clamp
+                if error < -ERROR_CLAMP:
+                    plus = ERROR_CLAMP - DRIFT
+                    self.start_plus = self.job_block
+                if error > ERROR_CLAMP:
+                    minus = ERROR_CLAMP - DRIFT
+                    self.start_minus = self.job_block
                 self.run_plus = plus
                 self.run_minus = minus
                 self.check_valid = 1
