@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at ss_100C_1v60 with ideal clocks
+unless the record says otherwise. Area is the total of standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - synth8
+     - working tree before ``4bb2c53``, ``EQ_TAPS`` 8
+     - synthesis, 94,092 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.25
+     - :doc:`sizing`
+   * - sizing
+     - ``15d86d6``, ``EQ_TAPS`` 6, 8 and 10
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see record
+     - :doc:`sizing`
+   * - floorplan-sdc
+     - ``ecc3cb2`` working tree
+     - floorplan, stopped at macro placement (STA-0560)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`floorplan_sdc`
+   * - place1
+     - ``ecc3cb2`` working tree, ``EQ_TAPS`` 6
+     - detailed placement
+     - -25.206
+     - -16,384
+     - +0.154
+     - not routed
+     - not routed
+     - 3.40
+     - :doc:`place1`

@@ -1,0 +1,27 @@
+# Layout picture with the units coloured
+
+read_db $::env(IMAGE_DB)
+puts "layout_image: read $::env(IMAGE_DB)"
+
+# Show cells and macros without power straps
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Colour each unit with its own highlight group
+set group 0
+foreach unit {u_input u_shadow u_main u_predictor u_host u_output u_buffer u_control} {
+  select -type Inst -name "$unit*" -highlight $group
+  incr group
+}
+gui::clear_selections
+
+# Save the picture
+set die [[ord::get_db_block] getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -resolution [expr {[ord::dbu_to_microns [$die dx]] / 1200.0}] $::env(IMAGE_PNG)
+puts "layout_image: wrote $::env(IMAGE_PNG)"
