@@ -1,0 +1,68 @@
+# COUA-HSA
+
+COUA-HSA is the hot-standby switch aligner of a microwave backhaul modem. It keeps a QAM
+demodulator locked while the far end swaps between its two transmitters. Every sample
+goes into a 4,096-sample lookahead buffer of eight SRAMs. A shadow path acquires the
+incoming transmitter on the live samples, starting from a predicted state, and the main
+path, 4,096 samples behind, takes over the shadow path's wound-back state in one cycle
+at the marked switch sample. The block is one flat sky130hd level, `coua_hsa`, on an
+80 MHz `clk_dsp` with an asynchronous 100 MHz `clk_fec` for the FEC decoder port.
+
+![First placement, units coloured](runs/place1.png)
+
+The first placement (`runs/place1.rst`): `u_input` green, `u_shadow` yellow, `u_main`
+cyan, `u_predictor` magenta, `u_host` red, `u_output` dark green, the SRAM rows at the
+north and south edges.
+
+## Status
+
+The design is **not signed off**. The RTL, its reference model, the testbench and the
+flow through placement are in place, and the block has been placed once at full size.
+Timing at placement is far from closed, and clock tree, routing, GDS and the whole
+sign-off run have not been made yet. RTL freeze has not been declared.
+
+| Target (specification) | Limit | Measured | Run and commit | State |
+| --- | --- | --- | --- | --- |
+| Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0000 (settled fit), 4.0011 over the whole run | sign-off bench, `workload`, `8065a4d` | met |
+| Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh`, `8065a4d` | met |
+| Sample to FIFO input | at most 8,230 cycles | 8,218 (model), 8,221 at the pins with the FIFO crossing | `workload`, `8065a4d` | met |
+| Testbench runs | all pass | 12 of 12 | sign-off bench, `8065a4d` | met |
+| Cells | about 38,000 (estimate) | 74,720 at `EQ_TAPS` = 6 | `runs/sizing.rst`, `15d86d6` | above the estimate |
+| Outline | 1.5:1 at 45 % | core 3,196.1 x 2,121.6 um (1.506:1), die 3,236.6 x 2,159.7 um | `runs/place1.rst` | met |
+| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -25.206 ns, TNS -16,384 ns | `runs/place1.rst` | open |
+| Hold, both corners | no violation | not measured with clocks | | open |
+| Insertion delay, skew, gate latency, gated share | 3.2 to 3.8 ns, 0.6 and 0.5 ns, 0.8 to 1.3 ns, 70 % | no clock tree yet | | open |
+| Static IR drop | 3 % per rail | not run | | open |
+| DRC, LVS, antennas | clean | not routed | | open |
+
+## Open items
+
+- Placed setup misses by 25 ns. The flow maps adders to ripple chains, and the
+  predictor's word update is one deep cycle (`runs/place1.rst`). The units are not yet
+  held in the plan's bands.
+- Clock tree, routing, GDS, the hand-off views (LEF, Liberty, trunk report) and the whole
+  `signoff` run are still to come.
+- The phase-jump detector's switch index is within -270 to +97 samples of the true
+  switch, so the switch control erases 192 samples before a detected index and 512
+  after it (`doc/units/control.rst`).
+- The `false_event` run no longer sees its 20-degree carrier hit on QPSK, so it no
+  longer exercises a failed takeover.
+
+## Building and testing
+
+You need the installed `signoff` command, which is the project's sign-off, and the
+tools of this machine: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A
+kit in `$PDK_ROOT`. Make `build/` a link to a folder outside the checkout if you want
+builds kept between checkouts.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: sign-off lock, design, bench and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
+| `tests/run_bench.sh` | the twelve testbench runs in Verilator |
+| `make place` | synthesis, floorplan and placement with ORFS |
+| `python3 tests/cases/generate.py` | regenerates the test cases from the reference model |
+
+The specification is `doc/spec.rst`, the ports and registers `doc/interface.rst`, the
+review table `doc/design_review.rst`, and the integration notes `doc/integration.rst`.
+Run records are in `runs/`.
