@@ -146,7 +146,7 @@ module coua_hsa_tb;
   endtask
 
   // case files
-  logic [23:0] sample_memory [SAMPLE_LIMIT];
+  logic [24:0] sample_memory [SAMPLE_LIMIT];
   logic [63:0] host_memory [HOST_LIMIT];
   logic [31:0] fec_memory [FEC_LIMIT];
   logic [31:0] response_memory [RESPONSE_LIMIT];
@@ -277,6 +277,9 @@ module coua_hsa_tb;
   int     host_handshakes = 0;
   longint host_presented_cycle = 0;
   bit     response_random = 1'b0;
+  int     case_sample = 0;
+  longint case_sample_cycle = 0;
+  real    latency_sample_ns = -1.0;
 
   always @(negedge clk_dsp) begin
     longint cycle;
@@ -285,13 +288,16 @@ module coua_hsa_tb;
     cycle = upcoming_cycle();
     relative = cycle - start_cycle;
 
-    // samples
+    // Case samples come two cycles apart, or three before a sample with bit 24 set.
     smp_valid = 1'b0;
     if (case_mode && reset_done) begin
-      if (relative >= 0 && relative[0] == 1'b0 && relative / 2 < sample_total) begin
+      if (case_sample < sample_total && relative == case_sample_cycle + sample_memory[case_sample][24]) begin
         smp_valid = 1'b1;
-        smp_i = sample_memory[relative / 2][23:12];
-        smp_q = sample_memory[relative / 2][11:0];
+        smp_i = sample_memory[case_sample][23:12];
+        smp_q = sample_memory[case_sample][11:0];
+        if (case_sample == latency_sample) latency_sample_ns = (real'(dsp_edges) + 0.5) * dsp_period_ns;
+        case_sample++;
+        case_sample_cycle = relative + 2;
       end
     end else if (synth_on) begin
       if (cycle[0] == 1'b0) begin
@@ -556,8 +562,7 @@ module coua_hsa_tb;
     $display("FIGURE cycles_per_symbol %0.4f", covariance / variance / dsp_period_ns);
 
     if (latency_word > 0 && latency_word < fec_taken) begin
-      real sample_ns = (real'(origin_edge + start_cycle + 2 * latency_sample) + 0.5) * dsp_period_ns;
-      $display("FIGURE latency_cycles %0d", int'($ceil((fec_times[latency_word] - sample_ns) / dsp_period_ns)));
+      $display("FIGURE latency_cycles %0d", int'($ceil((fec_times[latency_word] - latency_sample_ns) / dsp_period_ns)));
     end else begin
       note("the case marks no sample for the latency figure");
     end
@@ -807,6 +812,10 @@ module coua_hsa_tb;
 
     note("notice with no phase jump");
     wait_cycles(100);
+
+    // Detected indices are multiples of 128, so send the notice where the low index bits are
+    // mostly ones (110 of 128) to check that the window's own index keeps them.
+    while (samples_sent % 128 != 110) @(negedge clk_dsp);
     notice_sample = int'(samples_sent);
     host_notice(1'b1);
     wait_cycles(2 * (64 + 300));
@@ -918,17 +927,20 @@ module coua_hsa_tb;
   endtask
 
   task automatic run_fifo_resets();
-    int  dropped = 0;
-    int  delta;
-    int  words_before;
-    int  first;
-    int  gap;
-    int  lost;
-    int  held;
-    real offset_ns;
-    real window_ns;
-    int  low_limit;
-    int  high_limit;
+    int          dropped = 0;
+    int          delta;
+    int          words_before;
+    int          first;
+    int          gap;
+    int          lost;
+    int          held;
+    longint      samples_before;
+    logic [31:0] status;
+    real         enable_ns;
+    real         offset_ns;
+    real         window_ns;
+    int          low_limit;
+    int          high_limit;
 
     start_reset();
     wait_cycles(4);
@@ -1067,6 +1079,76 @@ module coua_hsa_tb;
       if (delta != 0) fail($sformatf("SYMBOL_DROPPED reads %0d after rst_dsp_n", delta));
       check_refill(words_before, 0, step == 0 ? "both resets" : "both resets from a random state");
     end
+
+    note("scan_mode with traffic running");
+    wait_fec_edge_after_word();
+    @(negedge clk_dsp);
+    words_before = fec_taken;
+    scan_mode = 1'b1;
+    wait_fec_words(40, 400, "scan_mode high");
+    check_continuous(words_before - 1, fec_taken - 1, "scan_mode high");
+
+    // Raise scan_en only while both reset pins are low, because in the netlist it shifts the chains.
+    note("both resets in scan mode");
+    host_write(REG_GAIN, 32'h3FF);
+    words_before = fec_taken;
+    #(dsp_period_ns / 8.0);
+    rst_dsp_n = 1'b0;
+    rst_fec_n = 1'b0;
+    #(dsp_period_ns / 8.0);
+    scan_en = 1'b1;
+    wait_cycles(minimum_reset_cycles());
+    scan_en = 1'b0;
+    #(dsp_period_ns / 8.0);
+    rst_dsp_n = 1'b1;
+    rst_fec_n = 1'b1;
+    release_cycle = upcoming_cycle();
+
+    // With the synchronizers bypassed the logic leaves reset at the pin, two edges before it would
+    // through the synchronizer, so a READ in the first cycle after the release is taken at edge 2.
+    host_cmd_valid = 1'b1;
+    host_cmd_data = {OPCODE_READ, 20'h0, REG_GAIN};
+    delta = host_handshakes;
+    while (host_handshakes == delta) @(negedge clk_dsp);
+    host_cmd_valid = 1'b0;
+    if (header_taken_cycle != release_cycle + 1)
+      fail($sformatf("READ presented in the first cycle after the release in scan mode was taken at edge %0d",
+                     header_taken_cycle - release_cycle + 1));
+    wait_cycles(3);
+    if (responses[responses_taken - 1] !== 32'h400) fail("GAIN kept its value through a reset in scan mode");
+    scan_mode = 1'b0;
+    check_refill(words_before, 0, "both resets in scan mode");
+
+    note("disable and enable in mid-traffic");
+    wait_fec_edge_after_word();
+    @(negedge clk_dsp);
+    words_before = fec_taken;
+    host_write(REG_CONTROL, 32'h0);
+    wait_cycles(100);
+    host_read(REG_STATUS, status);
+    if (status[6]) fail($sformatf("buffer_filled still set after the disable, STATUS %08h", status));
+    held = fec_taken;
+    check_continuous(words_before - 1, held - 1, "words after the disable");
+    enable_block();
+    enable_ns = (real'(origin_edge + header_taken_cycle + 1) + 0.5) * dsp_period_ns;
+    samples_before = samples_sent;
+    while (samples_sent < samples_before + 4000) wait_cycles(16);
+    host_read(REG_STATUS, status);
+    if (status[6]) fail($sformatf("buffer_filled set fewer than 4,104 samples after the enable, STATUS %08h", status));
+    wait_fec_words(20, 1000, "after the enable");
+    check_continuous(words_before - 1, fec_taken - 1, "across the disable");
+    host_read(REG_STATUS, status);
+    if (!status[6]) fail($sformatf("buffer_filled low after the refill, STATUS %08h", status));
+
+    // Words from before the refill and an unerased first word are both reported, with their times.
+    first = held;
+    while (first < fec_taken && fec_times[first] - enable_ns < 2.0 * 4104.0 * dsp_period_ns) first++;
+    note($sformatf("disable: %0d words drained, %0d words before the refill, first new word %08h at %0.0f cycles",
+                   held - words_before, first - held, fec_words[first], (fec_times[first] - enable_ns) / dsp_period_ns));
+    if (first > held || !fec_words[first][FLAG_ERASURE])
+      fail({$sformatf("%0d words reached the FEC port before 4,104 samples after the enable (the first %0.0f cycles after it), ",
+                      first - held, (fec_times[held] - enable_ns) / dsp_period_ns),
+            $sformatf("and the first word after the refill is %0s", fec_words[first][FLAG_ERASURE] ? "erased" : "not erased")});
   endtask
 
   // per-run clock phase and test dispatch
@@ -1129,7 +1211,7 @@ module coua_hsa_tb;
       "fifo_resets": begin
         fork
           begin
-            #(90000.0 * dsp_period_ns);
+            #(110000.0 * dsp_period_ns);
             fail("watchdog expired");
           end
         join_none

@@ -18,6 +18,7 @@ from hsa_model.top import CouaHsa  # noqa: E402
 
 START_CYCLE = 8
 DRAIN_CYCLES = 200
+READBACK_CYCLES = 32
 CYCLE_LIMIT = 40000
 CURSOR = 1
 STATE_WORDS = 2 * EQ_TAPS + 4
@@ -37,6 +38,8 @@ COUNTERS = tuple(range(0x20, 0x28))
 CHUNK_WORDS = 128
 PIPELINE_CYCLES = 8217
 FLAG_ERASURE = 1
+LATE_FLAG = 1 << 24
+RECORD_WORDS = STATE_WORDS + 3
 
 # Loop and lock settings for each QAM order
 SETTINGS = {
@@ -68,6 +71,8 @@ class Case:
     align_switches: bool = True
     jump: float = 0.125
     hit: tuple = ()
+    late: tuple = ()
+    start_rate: float = 0.0
 
 
 @dataclass
@@ -106,7 +111,7 @@ def build_cases():
              (replace(nominal_a, carrier_frequency=300.0), replace(nominal_b, carrier_frequency=-200.0)),
              switches=((switch, 1),), notices=((switch - 100, 1),), throughput_sample=7000),
         Case("offset_fast", 2, 12600, (fast_a, fast_b), switches=((switch, 1),),
-             notices=((switch - 100, 1),), qam_order=64),
+             notices=((switch - 100, 1),), qam_order=64, late=(switch + 1000, switch + 3500, 5)),
         Case("offset_slow", 3, 12600, (slow_a, slow_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), qam_order=64),
         Case("notice_early", 4, 12600, (mixed_a, mixed_b), switches=((switch, 1),),
@@ -118,7 +123,7 @@ def build_cases():
         Case("swap_back", 7, 15000, (mixed_a, mixed_b), switches=((switch, 1), (switch + 2000, 0)),
              qam_order=64),
         Case("long_gap", 8, 12600, (nominal_a, slow_b), switches=((switch, 1),),
-             notices=((switch - 100, 1),), stale_record=1, qam_order=64),
+             notices=((switch - 100, 1),), stale_record=1, qam_order=64, start_rate=0.45),
         Case("reset_pending", 9, 14600, (nominal_a, nominal_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), reset_sample=switch + 1200, reset_length=16),
         Case("false_event", 10, 12600, (mixed_a, replace(mixed_b, carrier_frequency=-30.0e3)),
@@ -232,6 +237,8 @@ def program(case, transmitters, first_cycle, initial, offset, preload_time):
         values = record(case, transmitters[number], stamp_sample, stamp_sample - offset,
                         case.stale_record == number and first_cycle == 0,
                         preload_time if number == initial else None)
+        if case.start_rate and number == initial:
+            values[WORD_TIMING_RATE] = word(2 ** 31 * case.start_rate)
         for index, value in enumerate(values):
             words += write(first_cycle, host.RECORD_ADDRESS, index | number << 8)
             words += write(first_cycle, host.RECORD_DATA, value)
@@ -245,21 +252,44 @@ def program(case, transmitters, first_cycle, initial, offset, preload_time):
 def host_schedule(case, transmitters, probes):
     offsets = list(probes.offsets) + [0, 0]
     preloads = list(probes.preloads) + [0, 0]
+    cycles = sample_cycles(case)
     words = program(case, transmitters, 0, 0, offsets[0], preloads[0])
+
+    # Notices at their samples
     for sample, transmitter in case.notices:
-        words.append(HostWord(2 * sample, host.notice_packet(transmitter)[0]))
+        words.append(HostWord(cycles[sample], host.notice_packet(transmitter)[0]))
 
     # Read status in the first cycle after a reset, then program again
     if case.reset_sample:
-        release = 2 * case.reset_sample + case.reset_length
-        words = [item for item in words if item.earliest < 2 * case.reset_sample]
+        reset_cycle = cycles[case.reset_sample]
+        release = reset_cycle + case.reset_length
+        words = [item for item in words if item.earliest < reset_cycle]
         words.append(HostWord(release, host.read_packet(host.STATUS)[0], hold=True))
         words += program(case, transmitters, release + 1, on_air(case, case.reset_sample), offsets[1], preloads[1])
 
-    end = 2 * case.samples + 20
+    # Read status, counters and every word of both records at the end
+    end = cycles[-1] + 20
     for address in (host.STATUS, host.MAIN_FREQUENCY, host.MAIN_TIMING_RATE) + COUNTERS:
         words.append(HostWord(end, host.read_packet(address)[0]))
+    for number in (0, 1):
+        for index in range(RECORD_WORDS):
+            words += write(end, host.RECORD_ADDRESS, index | number << 8)
+            words.append(HostWord(end, host.read_packet(host.RECORD_DATA)[0]))
     return words
+
+
+# Samples that come one cycle late, three cycles after the one before
+def late_samples(case):
+    flags = np.zeros(case.samples, dtype=int)
+    if case.late:
+        first, last, every = case.late
+        flags[first:last:every] = 1
+    return flags
+
+
+# Cycle of each sample after the start
+def sample_cycles(case):
+    return [int(cycle) for cycle in 2 * np.arange(case.samples) + np.cumsum(late_samples(case))]
 
 
 def on_air(case, sample):
@@ -375,8 +405,10 @@ def simulate(case, capture, words):
     top = CouaHsa()
     if not top.complete:
         raise SystemExit(f"missing unit models: {', '.join(top.missing)}")
-    total = 2 * case.samples + DRAIN_CYCLES
-    reset_start = 2 * case.reset_sample if case.reset_sample else None
+    cycles = sample_cycles(case)
+    schedule = {int(cycle): sample for sample, cycle in enumerate(cycles)}
+    total = int(cycles[-1]) + 1 + DRAIN_CYCLES + READBACK_CYCLES * 2 * RECORD_WORDS
+    reset_start = int(cycles[case.reset_sample]) if case.reset_sample else None
     queue = list(words)
     pending = None
     pending_cycle = 0
@@ -409,9 +441,9 @@ def simulate(case, capture, words):
             need_offset = True
             awaiting_init = True
 
-        # Present a sample every other cycle
-        if relative % 2 == 0 and relative // 2 < case.samples:
-            presented = relative // 2
+        # Present the samples on their schedule
+        if relative in schedule:
+            presented = schedule[relative]
             pins.update(smp_valid=1, smp_i=int(capture.samples_i[presented]) & 0xFFF,
                         smp_q=int(capture.samples_q[presented]) & 0xFFF)
 
@@ -618,9 +650,12 @@ def first_word_after(run, cycle):
 # Case files in the bench's format
 def write_case(case, capture, run, report, directory):
     directory.mkdir(parents=True, exist_ok=True)
+    flags = late_samples(case)
+    digits = 7 if case.late else 6
     with open(directory / "samples.hex", "w") as handle:
-        for sample_i, sample_q in zip(capture.samples_i, capture.samples_q):
-            handle.write(f"{int(sample_i) & 0xFFF:03x}{int(sample_q) & 0xFFF:03x}\n")
+        for sample_i, sample_q, late in zip(capture.samples_i, capture.samples_q, flags):
+            value = int(late) * LATE_FLAG | (int(sample_i) & 0xFFF) << 12 | int(sample_q) & 0xFFF
+            handle.write(f"{value:0{digits}x}\n")
     with open(directory / "host.hex", "w") as handle:
         for cycle, data in run.host_words:
             handle.write(f"{cycle & 0xFFFFFFFF:08x}{data:08x}\n")
