@@ -37,7 +37,7 @@ if [ -z "$netlist" ]; then
     netlist=$results/6_final.v
   else
     database=""
-    for stage in 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp; do
+    for stage in 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp 3_1_place_gp_skip_io; do
       if [ -f "$results/$stage.odb" ]; then
         database=$results/$stage.odb
         break
@@ -79,8 +79,10 @@ sources=("$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" tb/sky130_sram_2kbyte_1rw1
 start=$(date +%s)
 echo "scan: building with $simulator"
 if [ "$simulator" = verilator ]; then
+  # Compile the model without optimization. At the default level the C++ build of the full
+  # netlist took 30 minutes against 5, and the shift itself takes seconds either way.
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY=#1 \
-    --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift_tb "${sources[@]}" > "$work/build.log" 2>&1
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift_tb "${sources[@]}" > "$work/build.log" 2>&1
   built=$?
   run=("$work/obj/scan_shift_tb")
 else
