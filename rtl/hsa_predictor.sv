@@ -34,6 +34,9 @@ module hsa_predictor
   localparam logic [31:0] BUFFER_SAMPLES = 32'd4096;
   localparam logic [31:0] INTERVAL_LOW = 32'd5112;
   localparam logic [31:0] INTERVAL_HIGH = 32'd5128;
+  localparam int SUM_BITS = 40;
+  localparam int VALUE_ENTRY = STATE_WORDS - 2;
+  localparam int DRIFT_ENTRY = STATE_WORDS - 4;
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -68,7 +71,6 @@ module hsa_predictor
   logic [WORD_INDEX_BITS-1:0]   count;
   logic                         phase_product;
   logic [31:0]                  elapsed;
-  logic                         drift_ok;
   logic signed [33:0]           accumulator;
   logic [31:0]                  multiplier;
 
@@ -101,24 +103,57 @@ module hsa_predictor
     end
   end
 
+  // Add with a Kogge-Stone carry network. The flow builds a plain + from a ripple of
+  // full adders, which takes about 1 ns per bit at the slow corner.
+  function automatic logic [SUM_BITS-1:0] prefix_sum(
+    input logic [SUM_BITS-1:0] a,
+    input logic [SUM_BITS-1:0] b,
+    input logic                carry_in
+  );
+    logic [SUM_BITS-1:0] propagate;
+    logic [SUM_BITS-1:0] group_generate;
+    logic [SUM_BITS-1:0] group_propagate;
+    logic [SUM_BITS-1:0] next_generate;
+    logic [SUM_BITS-1:0] next_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < SUM_BITS; span = span * 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int position = span; position < SUM_BITS; position++) begin
+        next_generate[position] = group_generate[position] | (group_propagate[position] & group_generate[position - span]);
+        next_propagate[position] = group_propagate[position] & group_propagate[position - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    return propagate ^ {group_generate[SUM_BITS-2:0], carry_in};
+  endfunction
+
   // Time since the stamp, shared by the preload and the drift interval check. A capture
   // stamps sample_time - 4,096, so 1,024 samples between captures reads as 5,120 here.
   logic [31:0] since_stamp;
   logic [31:0] capture_stamp;
+  logic        drift_window;
 
-  assign since_stamp = sample_time - stamp[accept_transmitter];
-  assign capture_stamp = sample_time - BUFFER_SAMPLES;
+  assign since_stamp = 32'(prefix_sum(SUM_BITS'(sample_time), SUM_BITS'(~stamp[accept_transmitter]), 1'b1));
+  assign capture_stamp = 32'(prefix_sum(SUM_BITS'(sample_time), SUM_BITS'(~BUFFER_SAMPLES), 1'b1));
+  assign drift_window = (elapsed[31:13] == '0) && (elapsed[12:0] >= INTERVAL_LOW[12:0]) && (elapsed[12:0] <= INTERVAL_HIGH[12:0]);
 
   // entries at the head
   logic [31:0]                  head_value;
   logic signed [DRIFT_BITS-1:0] head_drift;
   logic [31:0]                  second_value;
+  logic [31:0]                  fourth_value;
   logic                         head_has_drift;
   logic                         head_at_word;
 
   assign head_value = ring_value[transmitter][0];
   assign head_drift = ring_drift[transmitter][0];
   assign second_value = ring_value[transmitter][1];
+  assign fourth_value = ring_value[transmitter][3];
   assign head_has_drift = (head < WORD_INDEX_BITS'(2 * EQ_TAPS)) || (head == WORD_INDEX_BITS'(WORD_CARRIER_FREQUENCY)) || (head == WORD_INDEX_BITS'(WORD_TIMING_RATE));
   assign head_at_word = head == word;
 
@@ -134,64 +169,163 @@ module hsa_predictor
     end
   end
 
-  // drift step from the change over 1,024 samples
-  logic signed [32:0]           difference;
+  // Captured words enter the ring one edge late at VALUE_ENTRY, and their drift rates
+  // three edges late at DRIFT_ENTRY. No operation reads a word again until it is back
+  // at the head, so the delay is never visible.
+  logic                         capture_store;
+  logic                         capture_update;
+  logic                         capture_transmitter;
+  logic [31:0]                  capture_word;
+  logic                         step_update;
+  logic                         step_transmitter;
+  logic                         step_fits;
+  logic                         step_negative;
+  logic [13:0]                  step_low;
+  logic signed [DRIFT_BITS-1:0] step_drift;
+  logic                         gain_update;
+  logic                         gain_transmitter;
+  logic signed [DRIFT_BITS-6:0] gain_registered;
+  logic signed [DRIFT_BITS-1:0] gain_drift;
+
+  // change over 1,024 samples
+  logic [31:0]                  old_value;
+  logic signed [DRIFT_BITS-1:0] old_drift;
+  logic [32:0]                  difference;
+
+  assign old_value = ring_value[capture_transmitter][STATE_WORDS-1];
+  assign old_drift = ring_drift[capture_transmitter][STATE_WORDS-1];
+  assign difference = 33'(prefix_sum(SUM_BITS'(signed'(capture_word)), ~SUM_BITS'(signed'(old_value)), 1'b1));
+
+  // saturate the step
   logic signed [DRIFT_BITS-1:0] step;
+
+  always_comb begin
+    if (step_fits) begin
+      step = {step_low, 6'd0};
+    end else if (step_negative) begin
+      step = {1'b1, {(DRIFT_BITS-1){1'b0}}};
+    end else begin
+      step = {1'b0, {(DRIFT_BITS-1){1'b1}}};
+    end
+  end
+
+  // first-order average of the step
   logic signed [DRIFT_BITS:0]   step_error;
   logic signed [DRIFT_BITS-1:0] drift_updated;
 
-  assign difference = 33'(signed'(main_word)) - 33'(signed'(head_value));
+  assign step_error = (DRIFT_BITS+1)'(prefix_sum(SUM_BITS'(step), ~SUM_BITS'(step_drift), 1'b1));
+  assign drift_updated = DRIFT_BITS'(prefix_sum(SUM_BITS'(gain_drift), SUM_BITS'(gain_registered), 1'b0));
 
-  always_comb begin
-    if (difference > 33'sd8191) begin
-      step = {1'b0, {(DRIFT_BITS-1){1'b1}}};
-    end else if (difference < -33'sd8192) begin
-      step = {1'b1, {(DRIFT_BITS-1){1'b0}}};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_store <= 1'b0;
+      capture_update <= 1'b0;
+      capture_transmitter <= 1'b0;
+      capture_word <= '0;
+      step_update <= 1'b0;
+      step_transmitter <= 1'b0;
+      step_fits <= 1'b0;
+      step_negative <= 1'b0;
+      step_low <= '0;
+      step_drift <= '0;
+      gain_update <= 1'b0;
+      gain_transmitter <= 1'b0;
+      gain_registered <= '0;
+      gain_drift <= '0;
     end else begin
-      step = DRIFT_BITS'(difference <<< 6);
+      capture_store <= state == STATE_CAPTURE;
+      capture_update <= (state == STATE_CAPTURE) && drift_window && head_has_drift;
+      capture_transmitter <= transmitter;
+      capture_word <= main_word;
+      step_update <= capture_update;
+      step_transmitter <= capture_transmitter;
+      step_fits <= (difference[32:13] == '0) || (difference[32:13] == '1);
+      step_negative <= difference[32];
+      step_low <= difference[13:0];
+      step_drift <= old_drift;
+      gain_update <= step_update;
+      gain_transmitter <= step_transmitter;
+      gain_registered <= (DRIFT_BITS-5)'(step_error >>> DRIFT_GAIN_SHIFT);
+      gain_drift <= step_drift;
     end
   end
 
-  assign step_error = (DRIFT_BITS+1)'(step) - (DRIFT_BITS+1)'(head_drift);
-  assign drift_updated = head_drift + DRIFT_BITS'(step_error >>> DRIFT_GAIN_SHIFT);
-
-  // shared multiplier step
+  // Shared multiplier step. The addend for the next step is registered, because the
+  // select from the step count would otherwise fan out to every bit of the adder.
   logic               last_step;
-  logic signed [33:0] addend;
+  logic               next_last;
+  logic               next_bit;
+  logic               subtract;
+  logic [33:0]        addend;
   logic signed [33:0] partial;
 
   assign last_step = count == (phase_product ? 5'd31 : 5'(DRIFT_BITS - 1));
+  assign next_last = count == (phase_product ? 5'd30 : 5'(DRIFT_BITS - 2));
+  assign partial = 34'(prefix_sum(SUM_BITS'(accumulator), SUM_BITS'(addend), subtract));
 
+  // pick the next addend
   always_comb begin
-    addend = '0;
-    if (multiplier[0]) begin
-      if (last_step) begin
-        addend = -$signed({2'b00, elapsed});
-      end else begin
-        addend = $signed({2'b00, elapsed});
-      end
+    if (state == STATE_SEEK) begin
+      next_bit = (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) ? second_value[0] : head_drift[0];
+    end else begin
+      next_bit = multiplier[1];
     end
   end
 
-  assign partial = accumulator + addend;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addend <= '0;
+      subtract <= 1'b0;
+    end else if (!next_bit) begin
+      addend <= '0;
+      subtract <= 1'b0;
+    end else if (state == STATE_MULTIPLY && next_last) begin
+      addend <= ~{2'b00, elapsed};
+      subtract <= 1'b1;
+    end else begin
+      addend <= {2'b00, elapsed};
+      subtract <= 1'b0;
+    end
+  end
 
-  // advanced word and phase
+  // Advance the word from operands that stay fixed while the sequencer holds, and
+  // register the result one edge before it is written back.
+  logic [31:0]        hold_value;
+  logic [31:0]        hold_result;
   logic signed [37:0] drift_term;
-  logic signed [38:0] advanced_sum;
+  logic [SUM_BITS-1:0] hold_addend;
+  logic [SUM_BITS-1:0] hold_sum;
+  logic               hold_fits;
   logic [31:0]        advanced_word;
-  logic [31:0]        advanced_phase;
 
   assign drift_term = {accumulator, multiplier[31:28]};
-  assign advanced_sum = 39'(signed'(head_value)) + 39'(drift_term);
-  assign advanced_phase = head_value + {accumulator[0], multiplier[31:1]};
 
   always_comb begin
-    if (advanced_sum > 39'sh0_7FFF_FFFF) begin
-      advanced_word = 32'h7FFF_FFFF;
-    end else if (advanced_sum < -39'sh0_8000_0000) begin
+    if (phase_product) begin
+      hold_addend = SUM_BITS'({accumulator[0], multiplier[31:1]});
+    end else begin
+      hold_addend = SUM_BITS'(drift_term);
+    end
+  end
+
+  assign hold_sum = prefix_sum(SUM_BITS'(signed'(hold_value)), hold_addend, 1'b0);
+  assign hold_fits = (hold_sum[SUM_BITS-1:31] == '0) || (hold_sum[SUM_BITS-1:31] == '1);
+
+  always_comb begin
+    if (phase_product || hold_fits) begin
+      advanced_word = hold_sum[31:0];
+    end else if (hold_sum[SUM_BITS-1]) begin
       advanced_word = 32'h8000_0000;
     end else begin
-      advanced_word = advanced_sum[31:0];
+      advanced_word = 32'h7FFF_FFFF;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_result <= '0;
+    end else begin
+      hold_result <= advanced_word;
     end
   end
 
@@ -207,27 +341,49 @@ module hsa_predictor
     end
   end
 
+  // Form the seed advance from the entry three behind the head, two edges before the
+  // phase word that needs it reaches the head. The frequency sits behind the carrier
+  // phase and the rate behind the timing phase, and the rate term is twice the other.
+  logic [31:0] advance_operand;
+  logic [31:0] seed_advance;
+  logic [31:0] phase_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_operand <= '0;
+      seed_advance <= '0;
+      phase_offset <= '0;
+    end else begin
+      advance_operand <= fourth_value;
+      seed_advance <= 32'(prefix_sum(SUM_BITS'(advance_operand << 8), ~SUM_BITS'(advance_operand << 5), 1'b1));
+      phase_offset <= {second_value[31:29] + 3'd1, second_value[28:0]};
+    end
+  end
+
   // Refer the timing seed to the next sample. The seed is the phase of an even sample
   // near the middle of its window, about 448 samples before the word loads.
-  logic [31:0] seed_advance;
+  logic [31:0] timing_sum;
   logic [31:0] timing_word;
 
-  assign seed_advance = (second_value << 9) - (second_value << 6);
-  assign timing_word = timing_seed + seed_advance + {parity_history[2], 31'd0};
+  assign timing_sum = 32'(prefix_sum(SUM_BITS'(timing_seed), SUM_BITS'({seed_advance[30:0], 1'b0}), 1'b0));
+  assign timing_word = {timing_sum[31] ^ parity_history[2], timing_sum[30:0]};
 
   // Advance the carrier seed by 224 symbols of frequency, the same age as the timing
-  // seed, before the quadrant is chosen. The frequency word is behind the phase word.
-  logic [31:0] carrier_advance;
+  // seed, before the quadrant is chosen.
   logic [31:0] carrier_word;
 
-  assign carrier_advance = (second_value << 8) - (second_value << 5);
-  assign carrier_word = carrier_seed + carrier_advance;
+  assign carrier_word = 32'(prefix_sum(SUM_BITS'(carrier_seed), SUM_BITS'(seed_advance), 1'b0));
 
-  // carrier phase seed and quadrant
+  // Take the seed distance from the phase in one carry-save step, so it does not wait
+  // for the carrier word. Both inverted operands need their carry, hence the two ones.
+  logic [31:0] distance_sum;
+  logic [31:0] distance_carry;
   logic [31:0] seed_distance;
   logic [1:0]  seed_quadrant;
 
-  assign seed_distance = head_value - carrier_word + 32'h2000_0000;
+  assign distance_sum = phase_offset ^ ~carrier_seed ^ ~seed_advance;
+  assign distance_carry = {(phase_offset[30:0] & ~carrier_seed[30:0]) | (phase_offset[30:0] & ~seed_advance[30:0]) | (~carrier_seed[30:0] & ~seed_advance[30:0]), 1'b1};
+  assign seed_distance = 32'(prefix_sum(SUM_BITS'(distance_sum), SUM_BITS'(distance_carry), 1'b1));
   assign seed_quadrant = seed_distance[31:30];
 
   // host access target
@@ -259,20 +415,9 @@ module hsa_predictor
     tail_value = head_value;
     tail_drift = head_drift;
     case (state)
-      STATE_CAPTURE: begin
-        tail_write = 1'b1;
-        tail_value = main_word;
-        if (drift_ok && head_has_drift) begin
-          tail_drift = drift_updated;
-        end
-      end
       STATE_HOLD: begin
         tail_write = head_at_word;
-        if (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
-          tail_value = advanced_phase;
-        end else begin
-          tail_value = advanced_word;
-        end
+        tail_value = hold_result;
       end
       STATE_ACCESS: begin
         tail_write = access_ready && access_in_ring && record_access.write;
@@ -295,15 +440,27 @@ module hsa_predictor
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           ring_value[t][w] <= RESET_VALUE;
-          ring_drift[t][w] <= '0;
+        end else if (w == VALUE_ENTRY && capture_store && capture_transmitter == 1'(t)) begin
+          ring_value[t][w] <= capture_word;
         end else if (w < STATE_WORDS - 1) begin
-          ring_value[t][w] <= ring_value[t][(w + 1) % STATE_WORDS];
-          ring_drift[t][w] <= ring_drift[t][(w + 1) % STATE_WORDS];
+          ring_value[t][w] <= ring_value[t][w + 1];
         end else if (tail_write && transmitter == 1'(t)) begin
           ring_value[t][w] <= tail_value;
-          ring_drift[t][w] <= tail_drift;
         end else begin
           ring_value[t][w] <= ring_value[t][0];
+        end
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ring_drift[t][w] <= '0;
+        end else if (w == DRIFT_ENTRY && gain_update && gain_transmitter == 1'(t)) begin
+          ring_drift[t][w] <= drift_updated;
+        end else if (w < STATE_WORDS - 1) begin
+          ring_drift[t][w] <= ring_drift[t][w + 1];
+        end else if (tail_write && transmitter == 1'(t)) begin
+          ring_drift[t][w] <= tail_drift;
+        end else begin
           ring_drift[t][w] <= ring_drift[t][0];
         end
       end
@@ -362,7 +519,7 @@ module hsa_predictor
       count <= '0;
       phase_product <= 1'b0;
       elapsed <= '0;
-      drift_ok <= 1'b0;
+      hold_value <= '0;
       accumulator <= '0;
       multiplier <= '0;
       preload_valid <= 1'b0;
@@ -384,7 +541,7 @@ module hsa_predictor
             end else begin
               operation <= OPERATION_SAMPLE;
             end
-            drift_ok <= (since_stamp >= INTERVAL_LOW) && (since_stamp <= INTERVAL_HIGH);
+            elapsed <= since_stamp;
             count <= '0;
             state <= STATE_CAPTURE;
           end else if (accept_preload) begin
@@ -417,6 +574,7 @@ module hsa_predictor
           if (head_at_word) begin
             accumulator <= '0;
             count <= '0;
+            hold_value <= head_value;
             if (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
               phase_product <= 1'b1;
               multiplier <= second_value;
@@ -456,7 +614,7 @@ module hsa_predictor
           if (head_at_word) begin
             preload_word <= head;
             if (head == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
-              preload_data <= carrier_word + {seed_quadrant, 30'd0};
+              preload_data <= {carrier_word[31:30] + seed_quadrant, carrier_word[29:0]};
               quadrant <= seed_quadrant;
             end else if (head == WORD_INDEX_BITS'(WORD_TIMING_PHASE)) begin
               preload_data <= timing_word;

@@ -45,10 +45,12 @@ zero.
 
 Each record is stored as a ring of ``STATE_WORDS`` entries, each holding a state word and
 its drift rate. Both rings turn by one entry at every edge of the region clock, and a
-5-bit counter tells which word is at the head. Every operation reads and rewrites the
-word at the head, so the storage needs no read multiplexer and no hold multiplexer. An
-operation that needs a particular word waits until that word comes round, which takes
-at most ``STATE_WORDS`` - 1 edges. The stamps are ordinary registers.
+5-bit counter tells which word is at the head. Every operation reads the word at the
+head and writes it back, so the storage needs no read multiplexer and no hold
+multiplexer. An operation that needs a particular word waits until that word comes
+round, which takes at most ``STATE_WORDS`` - 1 edges. The stamps are ordinary registers.
+Some results are written a few entries behind the tail, and some operands are read ahead
+of the head (see `Pipelining`_).
 
 The time stamp is the ``sample_time`` at which the record's state was valid. A capture
 from the main path stamps ``sample_time`` - 4,096, because the main path runs one buffer
@@ -236,6 +238,90 @@ started, the answer comes within 845 cycles of the request.
 The outputs are registers that hold their value while the region's clock is off. Every
 done pulse and ``record_ack`` is cleared at the edge after it is set, and
 ``preload_valid`` is low after the last word, so no pulse is ever frozen high.
+
+Pipelining
+----------
+
+Each register-to-register path must fit one 12.5 ns cycle at the slow corner
+(ss, 1.60 V, 100 C), where a full adder cell takes about 1 ns. No adder therefore
+follows another in one cycle, and every wide adder is written as a Kogge-Stone carry
+network rather than as ``+``. The outputs keep the timing given above in every cycle,
+because the ring position of each word, not the cycle in which its new value is formed,
+decides when it is read.
+
+A word that leaves the head at edge ``k`` sits in entry ``STATE_WORDS`` - 1 - ``d``
+after edge ``k`` + ``d``. A write at that entry at edge ``k`` + ``d`` therefore replaces
+the same word that a write at the tail at edge ``k`` would have replaced. No operation
+reads the word again before it returns to the head, ``STATE_WORDS`` edges after ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Formed in
+     - Written or used
+   * - captured word
+     - registered from ``main_state`` at edge ``k``
+     - entry ``STATE_WORDS`` - 2 at edge ``k`` + 1
+   * - drift step (difference, saturation flags)
+     - cycle ``k`` + 1, from the old word in entry ``STATE_WORDS`` - 1
+     - registered at edge ``k`` + 1
+   * - step minus drift, shifted
+     - cycle ``k`` + 2
+     - registered at edge ``k`` + 2
+   * - new drift rate
+     - cycle ``k`` + 3
+     - entry ``STATE_WORDS`` - 4 at edge ``k`` + 3
+   * - multiplier addend
+     - the cycle before its step
+     - registered, so the step is one adder
+   * - advanced word or phase
+     - every cycle of the hold, from the word registered at the load and the final product
+     - registered, written at the tail one edge later
+   * - seed advance ``(x << 8) - (x << 5)``
+     - entry 3 registered, then the subtraction
+     - used two edges later, when ``x`` is behind the head
+   * - phase plus 2\ :sup:`29`
+     - entry 1, one edge ahead
+     - used for the quadrant
+
+A preload writes a word at the first head match after the last multiplier step. That
+match comes at least 2 edges after the last step at every size from 6 to 10 taps (2 at
+9 taps, where ``STATE_WORDS`` is 22 and ``W`` is 20), and the advanced word needs
+exactly 2. The capture pipeline needs ``STATE_WORDS`` of at least 5, and the seed
+advance needs the frequency and the rate to stay put for the three edges before their
+phase word is sent, which holds in the stream.
+
+The seed distance for the quadrant is formed from the phase, the inverted seed and the
+inverted advance in one carry-save step and a single adder, so it does not wait for the
+carrier word. The timing seed's half-symbol term only inverts bit 31. The elapsed time
+is registered at acceptance for every operation, and the drift window (5,112 to 5,128)
+is decoded from that register.
+
+.. list-table:: Worst register-to-register path at ss_100C_1v60, 12.5 ns clock, ideal clock
+   :header-rows: 1
+
+   * - Estimate
+     - Before
+     - After
+   * - Yosys (``synth``, ``booth``, ``abc -D 12500``) and OpenSTA, no buffering
+     - -27.10 ns, 240 failing endpoints
+     - -3.99 ns, 187 failing endpoints
+   * - the same netlist after OpenROAD ``repair_design``, no parasitics
+     - -22.66 ns
+     - -2.86 ns
+   * - cells (flip-flops) from the Yosys run
+     - 5,386 (1,932)
+     - 5,948 (2,223)
+
+The first row is limited by fanout, because nothing buffers ``transmitter``, which
+selects every ring read. Its path is four cells deep, and 14.7 ns of its 15.8 ns are the
+unbuffered ``transmitter`` net and the next gate. With buffering, the worst paths are the
+seed advance (-2.86 ns), the advanced word (-1.33 ns) and the carrier word (-1.06 ns).
+In them ``abc`` has mapped the carry network back to a chain of majority or AND-OR cells,
+because its own delay model finds that the chain fits the 12.5 ns target. These three
+must still be split over two cycles or kept from that remapping, and the placed design
+must be checked at the slow corner with real parasitics.
 
 Cost
 ----
