@@ -19,6 +19,7 @@ from hsa_model.top import CouaHsa  # noqa: E402
 START_CYCLE = 8
 DRAIN_CYCLES = 200
 READBACK_CYCLES = 32
+POLL_CYCLES = 4
 CYCLE_LIMIT = 40000
 CURSOR = 1
 STATE_WORDS = 2 * EQ_TAPS + 4
@@ -73,6 +74,7 @@ class Case:
     hit: tuple = ()
     late: tuple = ()
     start_rate: float = 0.0
+    poll: tuple = ()
 
 
 @dataclass
@@ -123,7 +125,8 @@ def build_cases():
         Case("swap_back", 7, 15000, (mixed_a, mixed_b), switches=((switch, 1), (switch + 2000, 0)),
              qam_order=64),
         Case("long_gap", 8, 12600, (nominal_a, slow_b), switches=((switch, 1),),
-             notices=((switch - 100, 1),), stale_record=1, qam_order=64, start_rate=0.45),
+             notices=((switch - 100, 1),), stale_record=1, qam_order=64, start_rate=0.45,
+             poll=(switch + 540, switch + 900)),
         Case("reset_pending", 9, 14600, (nominal_a, nominal_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), reset_sample=switch + 1200, reset_length=16),
         Case("false_event", 10, 12600, (mixed_a, replace(mixed_b, carrier_frequency=-30.0e3)),
@@ -258,6 +261,12 @@ def host_schedule(case, transmitters, probes):
     # Notices at their samples
     for sample, transmitter in case.notices:
         words.append(HostWord(cycles[sample], host.notice_packet(transmitter)[0]))
+
+    # Read status through the preload, where the quadrant changes once
+    if case.poll:
+        first, last = case.poll
+        for cycle in range(cycles[first], cycles[last], POLL_CYCLES):
+            words.append(HostWord(cycle, host.read_packet(host.STATUS)[0]))
 
     # Read status in the first cycle after a reset, then program again
     if case.reset_sample:
