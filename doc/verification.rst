@@ -45,8 +45,9 @@ missing.
    * - File
      - One line holds
    * - ``samples.hex``
-     - a sample, 24 bits: I in 23:12, Q in 11:0. Sample ``n`` is presented in cycle
-       start + 2 ``n``.
+     - a sample, 25 bits: I in 23:12, Q in 11:0, and bit 24 set if the sample comes
+       three cycles after the one before instead of two. Sample 0 is presented in the
+       start cycle (one cycle later if its bit 24 is set).
    * - ``host.hex``
      - a command word, 64 bits: the cycle after the start in 63:32, the word in 31:0
    * - ``expect_fec.hex``
@@ -72,6 +73,13 @@ missing.
        with the pin low, and its length in cycles (0 for none)
    * - 8, 9
      - a sample and the FEC word of its symbol, for the latency figure (0 for none)
+
+Every case ends with reads of ``STATUS``, ``MAIN_FREQUENCY``, ``MAIN_TIMING_RATE`` and
+the eight counters, followed by every word of both predictor records (words 0 to
+``STATE_WORDS`` + 2, each selected with ``RECORD_ADDRESS`` and read through
+``RECORD_DATA``). The records hold the main path's state words from its last save or
+drift sample, so the low bits of the loop state, which rarely change a soft symbol, are
+compared with the model as well.
 
 A host word is presented in its cycle and held until it is taken. The bench fails if
 ``host_cmd_ready`` is low in that cycle, except in the four cycles after a reset
@@ -126,8 +134,11 @@ Runs
        settled), ``latency_cycles`` and ``cycles``. Its activity gives the power estimate.
      - throughput goal, R8, S4
    * - ``offset_fast``
-     - Far ends 150 and 200 ppm fast, with a switch, against the model
-     - R1
+     - Far ends 150 and 200 ppm fast, with a switch, against the model. From 1,000 to
+       3,500 samples after the switch every fifth sample comes a cycle late, while the
+       shadow path is running and again when the main path reads the same samples, so
+       each Farrow weight queue takes a new entry in the cycle in which it hands one on.
+     - R1, sample spacing
    * - ``offset_slow``
      - Far ends 150 and 200 ppm slow, 64-QAM, with a switch, against the model
      - R1
@@ -146,8 +157,13 @@ Runs
      - R4, S3
    * - ``long_gap``
      - The incoming transmitter's record is stale, so its carrier and timing phase are
-       random at the switch
-     - R5, S1
+       random at the switch. The main path starts from a record whose timing rate is
+       45 % fast, far outside the specified range, so its symbols come faster than the
+       derotator takes them, fill both entries of the skid buffer and are dropped. It
+       is unlocked until the takeover, so the save is skipped. ``STATUS`` is read every
+       4 cycles through the preload, so the quadrant must hold its old value until the
+       carrier phase word is sent and then change once.
+     - R5, S1, skid buffer, quadrant
    * - ``reset_pending``
      - A ``rst_dsp_n`` pulse of 16 cycles while a takeover is pending, with traffic
        going on, a sample and a status READ in the first cycle after the release, and
@@ -164,7 +180,9 @@ Runs
        ``host_rsp_ready`` low for 24 cycles, then sixteen reads with random
        ``host_rsp_ready``, in command order. Five samples one cycle after another,
        dropped and counted. ``buffer_filled`` before and after 4,104 samples. A notice
-       with no phase jump: the switch index equals the notice's sample, a second notice
+       with no phase jump, sent at a sample whose index ends in 110 of 128 because the
+       detector's own indices are multiples of 128: the switch index equals the notice's
+       sample within 8 samples, a second notice
        for the incoming transmitter merges and one for the main path's own transmitter
        is counted as ignored, and the takeover happens when the main path reaches the
        index, with exactly one FEC word flagged and the active transmitter changed. A
@@ -184,9 +202,17 @@ Runs
        ``rst_dsp_n`` alone in each of the four cycles after a word: the waiting words
        arrive in order, nothing new comes before 4,096 new samples, and the first new
        word carries sequence 0 and the erasure flag. Both resets together, once at a
-       fixed time and once from a random state of ``fec_ready`` and time. Prints
+       fixed time and once from a random state of ``fec_ready`` and time.
+       ``scan_mode`` raised with traffic running, which must change nothing, then both
+       resets in scan mode with ``scan_en`` high while they are low: the outputs show
+       reset values, and a READ presented in the first cycle after the release is taken
+       at the second edge, because the pins reach the flip-flops without the
+       synchronizers. A disable and enable in mid-traffic: ``buffer_filled`` falls and
+       rises again 4,104 samples after the enable, no word reaches the port before
+       then, the first new word is erased, and the sequence count continues. Prints
        ``step_latency_cycles``.
-     - R7, S5, each reset alone and both, minimum length, random start, back-pressure
+     - R7, S5, each reset alone and both, minimum length, random start, back-pressure,
+       scan-mode reset, disable
 
 A failing run stays in the list and is reported with its cause. A run is never
 replaced by one that passes.
@@ -227,30 +253,52 @@ both rotation senses.
 Results
 -------
 
-The runs below were made with ``tests/run_bench.sh`` on the RTL and cases of commit
-3e5e26a (``EQ_TAPS`` = 6). The twelve runs took 6.3 s together, and every run passed.
+The runs below were made with ``tests/run_bench.sh`` on the RTL and models of commit
+3651864 (``EQ_TAPS`` = 6), with every case regenerated from those models. The twelve
+runs took 10.2 s together. Eleven passed and ``fifo_resets`` failed.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Result
      - Figures
    * - ``workload``
-     - ``cycles_per_symbol`` 4.0000 over FEC words 1,247 to 2,364, ``latency_cycles``
-       8,221, ``cycles`` 25,416
-   * - ``offset_fast``, ``offset_slow``, ``notice_early``, ``notice_late``,
-       ``detect_only``, ``long_gap``, ``false_event``
-     - ``cycles`` 25,416
+     - pass
+     - ``cycles_per_symbol`` 4.0000, ``latency_cycles`` 8,221, ``cycles`` 26,631
+   * - ``offset_fast``
+     - pass
+     - ``cycles`` 27,131
+   * - ``offset_slow``, ``notice_early``, ``notice_late``, ``detect_only``,
+       ``long_gap``, ``false_event``
+     - pass
+     - ``cycles`` 26,631
    * - ``swap_back``
-     - ``cycles`` 30,216
+     - pass
+     - ``cycles`` 31,431
    * - ``reset_pending``
-     - ``cycles`` 29,416
+     - pass
+     - ``cycles`` 30,631
    * - ``host``
-     - ``cycles`` 17,163
+     - pass
+     - ``cycles`` 17,229
    * - ``fifo_resets``
-     - ``step_latency_cycles`` 8,226, ``cycles`` 70,062
+     - fail
+     - ``step_latency_cycles`` 8,226, and the disable check fails
    * - carrier loop latency (all four trials)
+     - pass
      - 11 cycles to the phase word, 12 cycles around the loop
+
+In ``fifo_resets`` every step before the disable passes, the scan-mode reset included.
+After the enable, two words reach the port 8 and 11 cycles later, long before 4,104 new
+samples have been written. They carry the next sequence counts, so they are the symbols
+that were inside the main path when it stopped. The first word after the refill comes
+8,226 cycles after the enable without the erasure flag, although the main path still
+holds samples and symbols from before the disable. Both go against the specification,
+which asks the same after a disable and enable as after a ``clk_dsp`` reset. Nothing is
+written to the FIFO before the refill, and the symbols made from old contents are
+erased. The case runs never disable the block, so the model has not been compared with
+the RTL there.
 
 Over the whole ``workload`` run, from the first word to the last, the words arrive
 4.0011 cycles apart. The excess comes from the timing loop, which moves the symbol
@@ -260,6 +308,7 @@ Between these the spacing is exactly 4 cycles. An earlier version of the
 early and the takeover was skipped, failed the outcome check while matching the model
 word for word.
 
-Mutants, coverage and gate simulation are run by the sign-off command and are not
-reported here. The four-state check of the outputs has not been run on this bench,
+Mutants, coverage and gate simulation are run by the sign-off command. The mutants and
+coverage checks judge nothing while a run fails with no mutant on, so they stop at
+``fifo_resets`` until the disable is fixed. The four-state check of the outputs has not been run on this bench,
 because Verilator is two-state.
