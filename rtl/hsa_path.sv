@@ -51,8 +51,12 @@ module hsa_path
   logic [11:0] recovered_q;
   logic        recovered_erase;
   logic        load_any;
+  logic        taint;
 
+  // Taint everything in flight while the input is disabled, because the main region's clock
+  // stops with symbols inside and they must not leave clean when it starts again.
   assign load_any = |load_enable;
+  assign taint = load_any || !in_enable;
 
   hsa_farrow u_farrow (
     .clk                 (clk),
@@ -61,7 +65,7 @@ module hsa_path
     .sample_i            (sample_i),
     .sample_q            (sample_q),
     .sample_erase        (sample_erase),
-    .load_any            (load_any),
+    .load_any            (taint),
     .step_valid          (step_valid),
     .step_count          (step_count),
     .step_fraction       (step_fraction),
@@ -78,7 +82,7 @@ module hsa_path
     .rst_n                 (rst_n),
     .cfg                   (cfg),
     .sample_valid          (sample_valid),
-    .load_any              (load_any),
+    .load_any              (taint),
     .load_phase_enable     (load_enable[WORD_TIMING_PHASE]),
     .load_rate_enable      (load_enable[WORD_TIMING_RATE]),
     .load_phase            (load_state[32*WORD_TIMING_PHASE +: 32]),
@@ -117,7 +121,7 @@ module hsa_path
   logic        incoming_erase;
 
   assign enter = head_valid && (gap == 2'd2);
-  assign incoming_erase = recovered_erase | load_any;
+  assign incoming_erase = recovered_erase | taint;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,13 +146,13 @@ module hsa_path
     if (enter && tail_valid) begin
       head_i <= tail_i;
       head_q <= tail_q;
-      head_erase <= tail_erase | load_any;
+      head_erase <= tail_erase | taint;
     end else if (enter || !head_valid) begin
       head_i <= recovered_i;
       head_q <= recovered_q;
       head_erase <= incoming_erase;
     end else begin
-      head_erase <= head_erase | load_any;
+      head_erase <= head_erase | taint;
     end
 
     if (enter || (head_valid && !tail_valid)) begin
@@ -156,7 +160,7 @@ module hsa_path
       tail_q <= recovered_q;
       tail_erase <= incoming_erase;
     end else begin
-      tail_erase <= tail_erase | load_any;
+      tail_erase <= tail_erase | taint;
     end
   end
 
@@ -188,7 +192,7 @@ module hsa_path
     .symbol_i      (head_i),
     .symbol_q      (head_q),
     .symbol_erase  (head_erase),
-    .load_any      (load_any),
+    .load_any      (taint),
     .rotated_i     (rotated_i),
     .rotated_q     (rotated_q),
     .rotated_erase (rotated_erase)
@@ -212,7 +216,7 @@ module hsa_path
     .rotated_i       (rotated_i),
     .rotated_q       (rotated_q),
     .rotated_erase   (rotated_erase),
-    .load_any        (load_any),
+    .load_any        (taint),
     .load_enable     (load_enable[TAP_WORDS-1:0]),
     .load_state      (load_state[32*TAP_WORDS-1:0]),
     .lms_shift       (cfg.lms_shift),
@@ -234,7 +238,7 @@ module hsa_path
     .soft_i      (equalized_i),
     .soft_q      (equalized_q),
     .soft_erase  (equalized_erase),
-    .load_any    (load_any),
+    .load_any    (taint),
     .decision_i  (decision_i),
     .decision_q  (decision_q),
     .error_i     (error_i),
@@ -256,7 +260,7 @@ module hsa_path
     .decision_i            (decision_i),
     .decision_q            (decision_q),
     .error_erase           (error_erase),
-    .load_any              (load_any),
+    .load_any              (taint),
     .load_phase_enable     (load_enable[WORD_CARRIER_PHASE]),
     .load_frequency_enable (load_enable[WORD_CARRIER_FREQUENCY]),
     .load_phase            (load_state[32*WORD_CARRIER_PHASE +: 32]),
@@ -303,7 +307,8 @@ module hsa_path
   // symbol outputs
   logic takeover_pending;
 
-  assign symbol_valid = stage[4];
+  // Gate the valid with in_enable itself, because a stopped clock can hold stage[4] high.
+  assign symbol_valid = stage[4] && in_enable;
   assign symbol_i = equalized_i;
   assign symbol_q = equalized_q;
   assign symbol_erasure = equalized_erase;

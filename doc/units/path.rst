@@ -267,7 +267,7 @@ Outputs
      - Meaning
    * - ``symbol_valid``
      - 1
-     - equalizer output ``z[n]`` in cycle ``E`` + 4
+     - equalizer output ``z[n]`` in cycle ``E`` + 4, low while ``in_enable`` is low
    * - ``symbol_i``, ``symbol_q``
      - 12
      - ``z[n]``, 0 when the symbol is erased
@@ -290,9 +290,10 @@ Outputs
      - ``STATE_BITS``
      - the same words with the carrier and timing phases wound back
 
-Every output comes from registers, with no path from an input. The symbol on the
-outputs in a cycle with a load is not changed by it, because it has already left the
-equalizer.
+Every output comes from registers, apart from the gating of ``symbol_valid`` by
+``in_enable``, which must be combinational because a stopped clock freezes the stage
+registers. The symbol on the outputs in a cycle with a load is not changed by it,
+because it has already left the equalizer.
 
 State, loads and wind-back
 --------------------------
@@ -352,6 +353,14 @@ of its taps are written.
 
 The first output without erasure after a cycle in which every ``load_enable`` bit was
 high carries ``symbol_takeover``.
+
+A cycle with ``in_enable`` low erases the path as a load does, and the front end
+sees its ``load_any`` input high in that cycle. ``symbol_valid`` is held low while
+``in_enable`` is low. This covers a disable of the block. The main region's clock stops
+with symbols still inside the path, and when it starts again ``in_enable`` stays low
+until the buffer has been refilled. The old symbols therefore drain without reaching the
+outputs, and the first ``N`` outputs after ``in_enable`` rises are erased. The lock
+detector and ``symbol_takeover`` are not reset by ``in_enable``.
 
 Marker sequence check
 ---------------------
@@ -451,4 +460,7 @@ generates ``rtl/hsa_sine_table.sv`` and gives the model the same table. Run
 
 ``tests/unit/path_test.py`` drives both the model and ``tests/unit/path_tb.sv``
 (Verilator) with the same samples, configuration and loads, compares every output and
-state word in every cycle, and prints the measured carrier loop latency.
+state word in every cycle, and prints the measured carrier loop latency. It also checks
+on the model that no symbol leaves while ``in_enable`` is low, that symbols are in
+flight when it falls, and that at least ``N`` erased symbols come before the first clean
+one after it rises.

@@ -160,6 +160,7 @@ class PathBackEnd:
     def clock(self, inputs):
         cfg = inputs["cfg"]
         load_any = inputs["load_any"]
+        taint = inputs["taint"]
         load_enable = inputs["load_enable"]
         load_state = inputs["load_state"]
         taps = self.taps
@@ -170,12 +171,12 @@ class PathBackEnd:
         next_stage = [0] + stage[:6]
 
         # Push and pop the skid buffer
-        skid = [(i, q, erase | load_any) for (i, q, erase) in self.skid]
+        skid = [(i, q, erase | taint) for (i, q, erase) in self.skid]
         head = skid[0] if enter else None
         if enter:
             skid = skid[1:]
         if inputs["symbol_valid"]:
-            incoming = (inputs["symbol_i"], inputs["symbol_q"], inputs["symbol_erase"] | load_any)
+            incoming = (inputs["symbol_i"], inputs["symbol_q"], inputs["symbol_erase"] | taint)
             if len(skid) < 2:
                 skid.append(incoming)
         next_gap = 0 if enter else min(self.gap + 1, 2)
@@ -187,15 +188,15 @@ class PathBackEnd:
             next_rotated = (
                 sat12((x_i * self.cosine + x_q * self.sine) >> 11),
                 sat12((x_q * self.cosine - x_i * self.sine) >> 11),
-                erase | load_any,
+                erase | taint,
             )
         next_sine, next_cosine = sine_cosine(self.phase)
 
         # Shift the delay line at the end of E + 1
-        line = [(i, q, erase | load_any) for (i, q, erase) in self.line]
+        line = [(i, q, erase | taint) for (i, q, erase) in self.line]
         if stage[1]:
             r_i, r_q, r_erase = self.rotated
-            line = [(r_i, r_q, r_erase | load_any)] + line[:taps]
+            line = [(r_i, r_q, r_erase | taint)] + line[:taps]
 
         # Form the partial sum of the older taps
         next_fir_sum = self.fir_sum
@@ -222,9 +223,9 @@ class PathBackEnd:
 
         # Add the final sum
         z_i, z_q, z_erase = self.z
-        next_z = (z_i, z_q, z_erase | load_any)
+        next_z = (z_i, z_q, z_erase | taint)
         if stage[3]:
-            erase = int(any(entry[2] for entry in self.line[:taps])) | load_any
+            erase = int(any(entry[2] for entry in self.line[:taps])) | taint
             if erase:
                 next_z = (0, 0, 1)
             else:
@@ -234,34 +235,34 @@ class PathBackEnd:
         # Slice the equalizer output
         e_i, e_q, e_erase = self.error
         next_decision = self.decision
-        next_error = (e_i, e_q, e_erase | load_any)
+        next_error = (e_i, e_q, e_erase | taint)
         if stage[4]:
             d_i, error_i = slice_axis(z_i, cfg["qam_order"])
             d_q, error_q = slice_axis(z_q, cfg["qam_order"])
             next_decision = (d_i, d_q)
-            next_error = (error_i, error_q, z_erase | load_any)
+            next_error = (error_i, error_q, z_erase | taint)
 
         # Queue the error for the LMS
         p_i, p_q, p_erase = self.error_previous
-        next_error_previous = (p_i, p_q, p_erase | load_any)
+        next_error_previous = (p_i, p_q, p_erase | taint)
         if stage[2]:
-            next_error_previous = (e_i >> 4, e_q >> 4, e_erase | load_any)
+            next_error_previous = (e_i >> 4, e_q >> 4, e_erase | taint)
         if stage[0]:
-            next_operand_erase = p_erase | load_any
+            next_operand_erase = p_erase | taint
         else:
-            next_operand_erase = self.error_operand_erase | load_any
+            next_operand_erase = self.error_operand_erase | taint
 
         # Start the LMS phases of the error two symbols back
-        pending = [] if load_any else [(wait - 1, updates) for wait, updates in self.lms_pending]
+        pending = [] if taint else [(wait - 1, updates) for wait, updates in self.lms_pending]
         for phase in range(3):
             usable = not p_erase if phase == 0 else not self.error_operand_erase
-            if stage[phase] and usable and not load_any:
+            if stage[phase] and usable and not taint:
                 pending.append((1, self.lms_group_updates(phase, cfg["lms_shift"])))
 
         # Write the coefficient accumulators
         accumulator = list(self.accumulator)
         for wait, updates in self.lms_pending:
-            if wait == 0 and not load_any:
+            if wait == 0 and not taint:
                 for tap, real, imaginary in updates:
                     accumulator[2 * tap] = sat32(accumulator[2 * tap] + real)
                     accumulator[2 * tap + 1] = sat32(accumulator[2 * tap + 1] + imaginary)
@@ -271,10 +272,10 @@ class PathBackEnd:
                 accumulator[word] = wrap(load_state[word], 32)
 
         # Detect the phase error
-        next_detector = (self.detector[0], self.detector[1] | load_any)
+        next_detector = (self.detector[0], self.detector[1] | taint)
         if stage[5]:
             d_i, d_q = self.decision
-            next_detector = (z_q * d_i - z_i * d_q, e_erase | load_any)
+            next_detector = (z_q * d_i - z_i * d_q, e_erase | taint)
 
         # Update the lock metric
         next_metric = self.lock_metric
@@ -286,7 +287,7 @@ class PathBackEnd:
         next_lock = int(self.lock_metric < cfg["lock_threshold"])
 
         # Filter the loop and advance the phase
-        update = stage[6] and not self.detector[1] and not load_any
+        update = stage[6] and not self.detector[1] and not taint
         phase = self.phase
         frequency = self.frequency
         if enter:
@@ -361,7 +362,7 @@ class HsaPath:
             "sample_i": signed_field(word, 31, 20),
             "sample_q": signed_field(word, 19, 8),
             "sample_erase": inputs["in_erase"],
-            "load_any": int(load_enable != 0),
+            "load_any": int(load_enable != 0 or not inputs["in_enable"]),
             "load_phase_enable": (load_enable >> timing_phase_word) & 1,
             "load_rate_enable": (load_enable >> timing_rate_word) & 1,
             "load_phase": load_state[timing_phase_word],
@@ -373,6 +374,7 @@ class HsaPath:
         back = self.back_end
         front = self.front_end.comb(self._front_end_inputs(inputs))
         outputs = back.outputs()
+        outputs["symbol_valid"] = int(bool(outputs["symbol_valid"] and inputs["in_enable"]))
         erase = outputs["symbol_erasure"]
         valid = outputs["symbol_valid"]
         outputs["symbol_takeover"] = int(bool(valid and not erase and self.takeover_pending))
@@ -390,7 +392,8 @@ class HsaPath:
         front_inputs = self._front_end_inputs(inputs)
         front = self.front_end.comb(front_inputs)
         load_enable = inputs["load_enable"]
-        load_any = front_inputs["load_any"]
+        load_any = int(load_enable != 0)
+        taint = front_inputs["load_any"]
         outputs = self.comb(inputs)
 
         # Record a load of every word for the takeover flag
@@ -416,6 +419,7 @@ class HsaPath:
         back_inputs = {
             "cfg": inputs["cfg"],
             "load_any": load_any,
+            "taint": taint,
             "load_enable": load_enable,
             "load_state": inputs["load_state"],
             "symbol_valid": front["symbol_valid"],

@@ -112,7 +112,7 @@ def build_cases():
     rng = random.Random(5)
     case.gaps = {rng.randrange(100, 9900): rng.choice((1, 2, 5)) for _ in range(60)}
     case.erase_spans = [(3000, 3040), (6100, 6101)]
-    case.disable_spans = [(4000, 4100)]
+    case.disable_spans = [(4000, 4100), (6500, 6502)]
     case.sequence_breaks = {1200, 1201, 5005, 7777}
     start = 2 * 2500
     for word in range(WORDS):
@@ -164,7 +164,9 @@ def write_case(case):
         cfg["timing_ki_shift"], cfg["lms_shift"], cfg["lock_threshold"], total))]
     expected = []
     sequence = 0
-    summary = {"symbols": 0, "erased": 0, "locked_cycles": 0}
+    summary = {"symbols": 0, "erased": 0, "locked_cycles": 0, "disable_faults": []}
+    previous_enable = 1
+    erased_after_enable = None
     for cycle in range(total):
         reset = cycle in case.resets
         index = at_cycle.get(cycle)
@@ -214,6 +216,27 @@ def write_case(case):
         if outputs["symbol_valid"]:
             summary["symbols"] += 1
             summary["erased"] += outputs["symbol_erasure"]
+
+        # Check the disable rule on the model, which the RTL must then match
+        if not reset:
+            back = model.back_end
+            if previous_enable and not enable and not (back.skid or any(back.stage)):
+                summary["disable_faults"].append(f"no symbol in flight at the disable in cycle {cycle}")
+            if not enable and outputs["symbol_valid"]:
+                summary["disable_faults"].append(f"symbol while disabled in cycle {cycle}")
+            if enable and not previous_enable:
+                erased_after_enable = 0
+            if erased_after_enable is not None and outputs["symbol_valid"]:
+                if outputs["symbol_erasure"]:
+                    erased_after_enable += 1
+                else:
+                    print(f"path_test: {case.name} {erased_after_enable} symbols erased after the enable "
+                          f"before cycle {cycle}", flush=True)
+                    if erased_after_enable < EQ_TAPS:
+                        summary["disable_faults"].append(
+                            f"clean symbol in cycle {cycle} after {erased_after_enable} erased ones")
+                    erased_after_enable = None
+            previous_enable = enable
         summary["locked_cycles"] += outputs["lock"]
         if not reset:
             model.clock(inputs)
@@ -266,6 +289,9 @@ def main():
         # Every case must lock and give clean symbols, or the comparison proves little
         if summary["locked_cycles"] == 0 or summary["symbols"] <= summary["erased"]:
             print(f"path_test: {case.name} never locks in the model")
+            ok = False
+        for fault in summary["disable_faults"]:
+            print(f"path_test: {case.name} {fault}")
             ok = False
         if latency:
             latencies.append((int(latency.group(1)), int(latency.group(2))))
