@@ -45,7 +45,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/regions.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/macro_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl

@@ -21,15 +21,21 @@ foreach inst [$block getInsts] {
 }
 
 # Split the band
-# The predictor takes a strip across the middle, and the shadow and main paths the halves
-# above and below it, so that each takeover wire is a short north-south hop.
+# The shadow and main paths take the halves above and below a strip across the middle,
+# so that each takeover wire is a short north-south hop. The predictor is left free in
+# that strip, where its links to both paths pull it, because a region as narrow as the
+# strip kept the placer from converging. The placer keeps every other cell out of the
+# regions, so the west end (input stage), the east end (output stage) and a strip along
+# each SRAM row (host, SRAM registers, repair buffers) stay outside them.
+set west_end [expr {[$core xMin] + round(500 * $dbu)}]
+set east_end [expr {[$core xMax] - round(300 * $dbu)}]
+set edge_strip [expr {round(60 * $dbu)}]
 set strip_height [expr {round(120 * $dbu)}]
 set strip_bottom [expr {($band_bottom + $band_top - $strip_height) / 2}]
 set strip_top [expr {$strip_bottom + $strip_height}]
 set areas [dict create \
-  u_shadow [list [$core xMin] $strip_top [$core xMax] $band_top] \
-  u_predictor [list [$core xMin] $strip_bottom [$core xMax] $strip_top] \
-  u_main [list [$core xMin] $band_bottom [$core xMax] $strip_bottom]]
+  u_shadow [list $west_end $strip_top $east_end [expr {$band_top - $edge_strip}]] \
+  u_main [list $west_end [expr {$band_bottom + $edge_strip}] $east_end $strip_bottom]]
 
 # Attach each unit's cells to its area
 # The placer reads a region's members only through a group. The regions are inclusive,
