@@ -43,7 +43,8 @@ step carrier_loop_latency tests/unit/run_carrier_loop_latency.sh
 step four_state_reset scripts/four_state_reset.sh
 
 # Flow through global placement
-step global_place make global-place THREADS="$threads"
+# Timing-driven placement is left to the full flow, because it triples this step
+step global_place make global-place THREADS="$threads" GPL_TIMING_DRIVEN=0
 
 # Constraints and taps on the placed database
 step signoff_early signoff_step build/signoff/ci_early --early "$results/3_3_place_gp.odb" -j "$threads"
