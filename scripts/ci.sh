@@ -35,8 +35,8 @@ signoff_step() {
   signoff run signoff/coua_hsa.toml --out "$out" "$@" || return 1
 }
 
-# Sources, bench and mutants
-step signoff_function signoff_step build/signoff/ci_function --only lock,design,bench,mutants -j "$threads"
+# Sources, bench, coverage and mutants
+step signoff_function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants -j "$threads"
 
 # Project checks on the RTL
 step carrier_loop_latency tests/unit/run_carrier_loop_latency.sh
