@@ -23,30 +23,44 @@ sign-off run have not been made yet. RTL freeze has not been declared.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
-| Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0000 (settled fit), 4.0011 over the whole run | sign-off bench, `workload`, `8065a4d` | met |
-| Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh`, `8065a4d` | met |
-| Sample to FIFO input | at most 8,230 cycles | 8,218 (model), 8,221 at the pins with the FIFO crossing | `workload`, `8065a4d` | met |
-| Testbench runs | all pass | 12 of 12 | sign-off bench, `8065a4d` | met |
+| Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0000 (settled fit), 4.0011 over the whole run | sign-off bench, `workload`, `7eb4815` | met |
+| Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh`, `7eb4815` | met |
+| Sample to FIFO input | at most 8,230 cycles | 8,218 (model), 8,221 at the pins with the FIFO crossing | `workload`, `7eb4815` | met |
+| Testbench runs | all pass | 12 of 12 | sign-off bench, `7eb4815` | met |
+| Coverage | 90 % of lines and branches | 98.0 % and 97.7 % | sign-off coverage, `7eb4815` | met |
+| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 | sign-off mutants, `7eb4815` | met |
 | Cells | about 38,000 (estimate) | 74,720 at `EQ_TAPS` = 6 | `runs/sizing.rst`, `15d86d6` | above the estimate |
 | Outline | 1.5:1 at 45 % | core 3,196.1 x 2,121.6 um (1.506:1), die 3,236.6 x 2,159.7 um | `runs/place1.rst` | met |
 | Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -25.206 ns, TNS -16,384 ns | `runs/place1.rst` | open |
 | Hold, both corners | no violation | not measured with clocks | | open |
-| Insertion delay, skew, gate latency, gated share | 3.2 to 3.8 ns, 0.6 and 0.5 ns, 0.8 to 1.3 ns, 70 % | no clock tree yet | | open |
+| Insertion delay, skew, gate latency, gated share | 3.2 to 3.8 ns, 0.6 and 0.5 ns, 0.8 to 1.3 ns, 70 % | no clock tree built in the flow yet | | open |
+| Scan shift through every chain | all chains | 8 of 8 pass on the placed block, stitched outside the flow | `doc/scan.rst`, `07e9d6b` | partly |
 | Static IR drop | 3 % per rail | not run | | open |
 | DRC, LVS, antennas | clean | not routed | | open |
+
+The coverage, mutant and bench figures come from `signoff run signoff/coua_hsa.toml
+--only design,bench,coverage,mutants` on a clean export of commit `7eb4815`. COUA-HSA
+is one level, so its flat timing is its own timing.
 
 ## Open items
 
 - Placed setup misses by 25 ns. The flow maps adders to ripple chains, and the
-  predictor's word update is one deep cycle (`runs/place1.rst`). The units are not yet
-  held in the plan's bands.
+  predictor's word update was one deep cycle (`runs/place1.rst`). The predictor has since
+  been pipelined (`1963b90`) and the band regions are built before global placement
+  (`72b26fd`), but neither has been placed yet. RTL freeze is not declared.
+- The cell count is about twice the estimate of 38,000, because each path's multipliers
+  alone come to more than the plan's 17,000 cells (`runs/sizing.rst`).
 - Clock tree, routing, GDS, the hand-off views (LEF, Liberty, trunk report) and the whole
   `signoff` run are still to come.
 - The phase-jump detector's switch index is within -270 to +97 samples of the true
   switch, so the switch control erases 192 samples before a detected index and 512
   after it (`doc/units/control.rst`).
 - The `false_event` run no longer sees its 20-degree carrier hit on QPSK, so it no
-  longer exercises a failed takeover.
+  longer exercises a failed takeover at the top level (the control unit bench does).
+- Scan chains are stitched and flushed on the placed block (`doc/scan.rst`), but the
+  stitching hook is not yet part of the flow.
+- Mutant survivor: `u_control.buffer_hold[0]` stuck at 0 changes only idle clock edges of
+  the buffer region, which no port shows.
 
 ## Building and testing
 
@@ -58,7 +72,7 @@ builds kept between checkouts.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off lock, design, bench and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
 | `tests/run_bench.sh` | the twelve testbench runs in Verilator |
 | `make place` | synthesis, floorplan and placement with ORFS |
 | `python3 tests/cases/generate.py` | regenerates the test cases from the reference model |
