@@ -57,3 +57,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 3.40
      - :doc:`place1`
+   * - place2-operators
+     - ``593a202``, wrapped operators
+     - global placement, resizer crashed (signal 11)
+     - not valid
+     - 
+     - 
+     - not routed
+     - not routed
+     - 3.15
+     - :doc:`place2_operators`
