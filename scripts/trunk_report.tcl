@@ -259,8 +259,8 @@ dict for {branch items} $fec_leaves {
 }
 lassign [window $fec_pins] fec_first fec_last
 puts [format "clk_fec: %d leaves at %.3f to %.3f ns" [llength $fec_pins] $fec_first $fec_last]
-set matching_limit [dict get {ss_100C_1v60 0.3 ff_n40C_1v95 0.15} $corner]
 if {$corner in {ss_100C_1v60 ff_n40C_1v95}} {
+  set matching_limit [dict get {ss_100C_1v60 0.3 ff_n40C_1v95 0.15} $corner]
   foreach branch $branches {
     lassign [dict get $figures $branch] gate_out count first last
     judge "$branch skew" [expr {$last - $first}] -$huge 0.6 ns

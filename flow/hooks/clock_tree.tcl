@@ -30,20 +30,26 @@ puts [format "Clock tree: middle channel %.2f to %.2f um, logic band %.2f to %.2
   [expr {double($channel_left) / $dbu}] [expr {double($channel_right) / $dbu}] \
   [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}]]
 
-# Snap a cell into the row under a point
+# Snap a cell into the row nearest a point
 proc place_clock_cell {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
-      continue
+    set dx [expr {max(0, [$box xMin] - $x, $x + $width - [$box xMax])}]
+    set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax] + 1)}]
+    if {$best eq "" || $dx + $dy < $best_distance} {
+      set best $row
+      set best_distance [expr {$dx + $dy}]
     }
-    set site [[$row getSite] getWidth]
-    $inst setOrient [$row getOrient]
-    $inst setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
-    $inst setPlacementStatus PLACED
-    return
   }
-  error "Clock tree: no row under [$inst getName]"
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
+  $inst setPlacementStatus PLACED
 }
 
 # Make a clock net
@@ -98,7 +104,6 @@ dict for {region gate} $gates {
 # predictor and buffer rows, mirror each other about the centre line.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set root_y [expr {[$core yMin] + (($band_bottom + $band_top) / 2 - [$core yMin]) / $row_height * $row_height}]
-set root_x [expr {($channel_left + $channel_right) / 2}]
 set rows [dict create sram 3 shadow 2 predictor 1 trunk 0 ungated -1 buffer -2 main -3]
 proc root_row {rows name root_y row_height} {
   return [expr {$root_y + [dict get $rows $name] * $row_height + $row_height / 2}]
@@ -131,12 +136,12 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
   lappend clock_cells $buffer
   set input_net $output_net
 }
-puts [format "Clock tree: %d trunk buffers from %.2f to %.2f um at x %.2f um" $trunk_count \
+puts [format "Clock tree: %d trunk buffers, line from %.2f to %.2f um at x %.2f um" $trunk_count \
   [expr {double($trunk_start) / $dbu}] [expr {double($trunk_end) / $dbu}] [expr {double($trunk_x) / $dbu}]]
 
 # Split off the ungated branch
 set gate_clocks [lmap gate [dict values $gates] {$gate findITerm CLK}]
-set ungated_net [add_clock_net clk_ungated_source]
+set ungated_net [add_clock_net clk_ungated_tree]
 move_loads $root_net $ungated_net $gate_clocks
 set ungated_driver [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 clk_ungated_driver $root_net $ungated_net]
 lappend clock_cells $ungated_driver
@@ -155,31 +160,41 @@ dict for {region gate} $gates {
   lappend clock_cells $gate
 }
 
-# Give every branch a head buffer in front of its tree
-# The delay section goes between the branch source and this head, so the tree's
-# root net keeps a strong driver whatever the section holds. The SRAM clock pins get a
-# branch of their own behind the buffer gate, because in one tree with the registers
-# their large pin load left them up to 0.7 ns late.
-dict set sources sram [dict get $gates buffer]
-set heads {}
-set tree_nets {}
-dict for {branch source} $sources {
+# Give the branches head buffers in front of their trees
+# A head drives the long net out to its tree, so its gate sees a light load, and the delay
+# section goes in front of it. The buffer tree reaches all eight SRAMs and comes out the
+# latest, so its gate drives that tree itself and acts as the head. The ungated driver is
+# that branch's head.
+set heads [dict create ungated $ungated_driver buffer [dict get $gates buffer]]
+set tree_nets [dict create ungated $ungated_net buffer [[[dict get $gates buffer] findITerm GCLK] getNet]]
+foreach branch {shadow main predictor} {
+  set source [dict get $sources $branch]
   set source_net [[$source getFirstOutput] getNet]
   set tree_net [add_clock_net clk_${branch}_tree]
-  set keep [lmap head [dict values $heads] {$head findITerm A}]
-  foreach iterm [$source_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] != ($branch eq "sram")} {
-      lappend keep $iterm
-    }
-  }
-  move_loads $source_net $tree_net $keep
+  move_loads $source_net $tree_net
   set head [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 clk_${branch}_head $source_net $tree_net]
-  set head_x [expr {[[$source getBBox] xMax] + $gap}]
-  place_clock_cell $head $head_x [root_row $rows $branch $root_y $row_height]
+  place_clock_cell $head [expr {[[$source getBBox] xMax] + $gap}] [root_row $rows $branch $root_y $row_height]
   dict set heads $branch $head
-  lappend tree_nets [$tree_net getName]
+  dict set tree_nets $branch $tree_net
   lappend clock_cells $head
 }
+
+# Give the SRAM clock pins a branch of their own
+# In one tree with the buffer registers they came out up to 0.7 ns late. Their head hangs
+# on the root net while the trees are built and moves behind the buffer gate afterwards,
+# so the buffer tree does not take it for a sink.
+set sram_net [add_clock_net clk_sram_tree]
+foreach iterm [[dict get $tree_nets buffer] getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm disconnect
+    $iterm connect $sram_net
+  }
+}
+set sram_head [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 clk_sram_head $root_net $sram_net]
+place_clock_cell $sram_head $branch_x [root_row $rows sram $root_y $row_height]
+dict set heads sram $sram_head
+dict set tree_nets sram $sram_net
+lappend clock_cells $sram_head
 
 # Hold the root cells where they are while the trees are built
 # The tree builder moves an unfixed driver of a listed net over to its tree.
@@ -187,15 +202,13 @@ foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Build the five trees
+# Build the six trees
 # Listing the nets keeps the trunk and the gates as placed. Every branch gets the same
-# options, and the delay sections balance the branches afterwards. The SRAM clock pins
-# join the buffer tree as plain sinks, because a separate macro tree left them up to
-# 1.6 ns apart from the registers. Dummy loads are left out because the tree builder
-# takes their cell from the fast library, which has no physical master in a two-corner
-# session (CTS-0118).
+# options, and the leaf stages and delay sections balance them afterwards. Dummy loads
+# are left out because the tree builder takes their cell from the fast library, which
+# has no physical master in a two-corner session (CTS-0118).
 clock_tree_synthesis \
-  -clk_nets $tree_nets \
+  -clk_nets [lmap net [dict values $tree_nets] {$net getName}] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
@@ -203,10 +216,17 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
-estimate_parasitics -placement
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
+[$sram_head findITerm A] disconnect
+[$sram_head findITerm A] connect [dict get $tree_nets buffer]
+
+# Legalize the new buffers before measuring
+# The tree builder leaves some buffers over the SRAMs, and a stage put beside one of those
+# would land in a row far away.
+detailed_placement
+estimate_parasitics -placement
 
 # List buffer and inverter masters
 set buffer_masters {}
@@ -219,26 +239,27 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
-# Collect the clock pins that a net reaches through buffers
-proc clock_leaves {net buffer_masters} {
-  set leaves {}
+# Group the clock pins below a net by the buffer that drives them
+proc leaf_groups {net buffer_masters heads} {
+  set groups {}
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
+    set driver [[$net getFirstOutput] getInst]
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst in $heads} {
         continue
       }
-      set inst [$iterm getInst]
       set output [$inst getFirstOutput]
       if {[[$inst getMaster] getName] in $buffer_masters && $output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
       } else {
-        lappend leaves [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        dict lappend groups $driver [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
     }
   }
-  return $leaves
+  return $groups
 }
 
 # Rising clock arrival at the slowest corner, midway between early and late, in ns
@@ -263,52 +284,266 @@ proc slow_arrival {pin} {
   return [expr {$slowest * 1e9}]
 }
 
-# Middle of the leaf window of a branch
-proc leaf_middle {leaves} {
-  sta::worst_slack_cmd max
-  set times [lmap pin $leaves {slow_arrival $pin}]
-  set early [tcl::mathfunc::min {*}$times]
-  set late [tcl::mathfunc::max {*}$times]
-  return [list [expr {($early + $late) / 2}] $early $late]
+# Earliest and latest arrival over a list of pins
+proc window {pins} {
+  set times [lmap pin $pins {slow_arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# Measure each tree from its head input
+# Find the clock input of a buffer or gate
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# Put a stage in front of a cell's clock input
+proc add_stage {inst master name} {
+  set input [clock_input $inst]
+  set net [add_clock_net $name]
+  set stage [add_clock_buffer $master $name [$input getNet] $net]
+  $input disconnect
+  $input connect $net
+  set box [$inst getBBox]
+  place_clock_cell $stage [expr {[$box xMin] - [[$stage getMaster] getWidth]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  return $stage
+}
+
+# Put stages between a leaf buffer and its clock pins
+# A buffer that drives further buffers as well as clock pins gets its stages behind it,
+# in front of those pins only, so the rest of its subtree keeps its timing. A clkbuf_16
+# then drives the pins, and the chosen stages go in front of it.
+proc add_leaf_stages {driver pins masters name buffer_masters} {
+  set mixed 0
+  foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $buffer_masters} {
+      set mixed 1
+    }
+  }
+  set stages {}
+  if {$mixed} {
+    set masters [linsert $masters 0 sky130_fd_sc_hd__clkbuf_16]
+  }
+  foreach master $masters {
+    if {$mixed && ![llength $stages]} {
+      set net [add_clock_net $name[llength $stages]]
+      set stage [add_clock_buffer $master $name[llength $stages] [[$driver getFirstOutput] getNet] $net]
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set box [$driver getBBox]
+      place_clock_cell $stage [expr {[$box xMax]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {[llength $stages]} {
+      set stage [add_stage [lindex $stages 0] $master $name[llength $stages]]
+    } else {
+      set stage [add_stage $driver $master $name[llength $stages]]
+    }
+    set stages [linsert $stages 0 $stage]
+  }
+  return $stages
+}
+
+# Take a stage out again
+proc remove_stage {stage} {
+  set output_net [[$stage findITerm X] getNet]
+  set input_net [[$stage findITerm A] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output_net
+}
+
+# Group each branch's clock pins by leaf buffer
+set groups {}
+dict for {branch net} $tree_nets {
+  dict set groups $branch [leaf_groups $net $buffer_masters [dict values $heads]]
+}
+
+# Measure the stage cells in front of one leaf buffer
+# A stage also sharpens the slew into the leaf buffer, so it adds less than its own delay.
+# The figures from one leaf buffer of the main tree stand for every leaf buffer.
+set stage_masters {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__dlymetal6s2s_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set sample [lindex [dict keys [dict get $groups main]] 0]
+set sample_pin [lindex [dict get $groups main $sample] 0]
+sta::worst_slack_cmd max
+set bare [slow_arrival $sample_pin]
+set stage_delays {}
+foreach master $stage_masters {
+  set stage [add_stage $sample $master clk_sample_stage]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict set stage_delays $master [expr {[slow_arrival $sample_pin] - $bare}]
+  remove_stage $stage
+}
+estimate_parasitics -placement
+puts "Clock tree: stage delays [join [lmap {master delay} $stage_delays {format %.3f $delay}] { }] ns"
+
+# List one- and two-stage choices
+set choices [list [list 0.0]]
+foreach first $stage_masters {
+  lappend choices [list [dict get $stage_delays $first] $first]
+  foreach second [lrange $stage_masters [lsearch $stage_masters $first] end] {
+    lappend choices [list [expr {[dict get $stage_delays $first] + [dict get $stage_delays $second]}] $first $second]
+  }
+}
+
+# Bring every leaf buffer up to the latest of its tree
+# Each early leaf buffer gets the one or two stages that land it nearest 50 ps under the
+# latest leaf without passing it.
+sta::worst_slack_cmd max
+set leaf_count 0
+set leaf_stages {}
+set leaf_plans {}
+set latests {}
+dict for {branch branch_groups} $groups {
+  set lates {}
+  dict for {driver pins} $branch_groups {
+    if {[[$driver getMaster] getName] in $buffer_masters && $driver ni $clock_cells} {
+      dict set lates $driver [lindex [window $pins] 1]
+    }
+  }
+  if {![dict size $lates]} {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $lates]]
+  set added 0
+  dict for {driver late} $lates {
+    set pins [dict get $branch_groups $driver]
+    set best {0.0}
+    set best_miss [expr {abs($latest - 0.05 - $late)}]
+    foreach choice $choices {
+      set arrival [expr {$late + [lindex $choice 0]}]
+      if {$arrival <= $latest + 0.02 && abs($latest - 0.05 - $arrival) < $best_miss} {
+        set best $choice
+        set best_miss [expr {abs($latest - 0.05 - $arrival)}]
+      }
+    }
+    if {[llength $best] > 1} {
+      set stages [add_leaf_stages $driver $pins [lrange $best 1 end] clk_${branch}_leaf_[incr leaf_count]_ $buffer_masters]
+      dict set leaf_stages $driver $stages
+      dict set leaf_plans $driver [list $branch $late [lindex $best 0]]
+      incr added [llength $stages]
+    }
+  }
+  dict set latests $branch $latest
+  puts [format "Clock tree: %-9s %d leaf stages for %d leaf buffers up to %.3f ns" $branch $added \
+    [dict size $lates] $latest]
+}
+estimate_parasitics -placement
+
+# Choose the stages again where they missed
+# A stage adds a little more or less behind one leaf buffer than behind the sample,
+# depending on the slew into it. Each leaf buffer that lands outside 120 ps under to
+# 20 ps over its tree's latest leaf gets its stages chosen again from the table, scaled
+# by what its own stages added.
+sta::worst_slack_cmd max
+set retuned 0
+dict for {driver stages} $leaf_stages {
+  lassign [dict get $leaf_plans $driver] branch late planned
+  set latest [dict get $latests $branch]
+  set pins [dict get $groups $branch $driver]
+  set actual [expr {[lindex [window $pins] 1] - $late}]
+  if {abs($late + $actual - ($latest - 0.05)) < 0.07} {
+    continue
+  }
+  set scale [expr {$actual / $planned}]
+  set best {0.0}
+  set best_miss [expr {abs($latest - 0.05 - $late)}]
+  foreach choice $choices {
+    set arrival [expr {$late + $scale * [lindex $choice 0]}]
+    if {$arrival <= $latest + 0.02 && abs($latest - 0.05 - $arrival) < $best_miss} {
+      set best $choice
+      set best_miss [expr {abs($latest - 0.05 - $arrival)}]
+    }
+  }
+  foreach stage [lreverse $stages] {
+    remove_stage $stage
+  }
+  dict set leaf_stages $driver {}
+  if {[llength $best] > 1} {
+    dict set leaf_stages $driver \
+      [add_leaf_stages $driver $pins [lrange $best 1 end] clk_${branch}_leaf_[incr leaf_count]_ $buffer_masters]
+  }
+  incr retuned
+}
+puts "Clock tree: stages chosen again for $retuned leaf buffers"
+estimate_parasitics -placement
+
+# Take stages out where a leaf buffer still passes its tree's latest leaf
+set trimmed 0
+dict for {driver stages} $leaf_stages {
+  lassign [dict get $leaf_plans $driver] branch late planned
+  set latest [dict get $latests $branch]
+  set pins [dict get $groups $branch $driver]
+  foreach stage $stages {
+    sta::worst_slack_cmd max
+    if {[lindex [window $pins] 1] <= $latest + 0.03} {
+      break
+    }
+    remove_stage $stage
+    incr trimmed
+  }
+}
+puts "Clock tree: $trimmed leaf stages taken out again"
+estimate_parasitics -placement
+
+# Measure each tree from its head input to its leaves
 set target 3.5
+sta::worst_slack_cmd max
 set leaves {}
 set tree_delays {}
+set centres {}
 dict for {branch head} $heads {
-  dict set leaves $branch [clock_leaves [[$head getFirstOutput] getNet] $buffer_masters]
-  lassign [leaf_middle [dict get $leaves $branch]] middle early late
-  set head_input [get_pins [$head getName]/A]
-  dict set tree_delays $branch [expr {$middle - [slow_arrival $head_input]}]
-  puts [format "Clock tree: %-9s %5d leaves, %.3f to %.3f ns before delay, tree %.3f ns" $branch \
-    [llength [dict get $leaves $branch]] $early $late [dict get $tree_delays $branch]]
+  dict set leaves $branch [concat {*}[dict values [dict get $groups $branch]]]
+  lassign [window [dict get $leaves $branch]] early late
+  set input [clock_input $head]
+  dict set tree_delays $branch [expr {($early + $late) / 2 - [slow_arrival [get_pins "[$head getName]/[[$input getMTerm] getName]"]]}]
+  dict set centres $branch [expr {($early + $late) / 2}]
+  puts [format "Clock tree: %-9s %5d leaves at %.3f to %.3f ns before its delay section" $branch \
+    [llength [dict get $leaves $branch]] $early $late]
+}
+
+# Set each branch's goal
+# Sections only add delay, so the shadow, main and predictor trees, whose leaves must match,
+# all aim at the latest of their three centres when that lies beyond 3.5 ns.
+set targets {}
+set matched_target [tcl::mathfunc::max $target {*}[lmap branch {shadow main predictor} {dict get $centres $branch}]]
+dict for {branch head} $heads {
+  dict set targets $branch [expr {$branch in {shadow main predictor} ? $matched_target : $target}]
 }
 
 # Fill each delay section
-# Stages go in front of the head while one of them brings the head input closer to its goal,
-# and then each stage is swapped for whichever cell lands nearest. The delay cells and the
-# smaller buffers give steps from about 0.24 to 1.06 ns at the slow corner.
-set stage_masters {
-  sky130_fd_sc_hd__clkdlybuf4s50_2
-  sky130_fd_sc_hd__clkdlybuf4s25_1
-  sky130_fd_sc_hd__clkdlybuf4s18_1
-  sky130_fd_sc_hd__dlymetal6s2s_1
-  sky130_fd_sc_hd__clkbuf_2
-  sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkbuf_16
-}
-proc head_miss {head goal} {
+# Stages go in front of the head while one of them brings the tree closer to its goal,
+# and each is then swapped for whichever cell lands nearest.
+proc section_miss {head goal} {
   sta::worst_slack_cmd max
-  return [expr {$goal - [slow_arrival [get_pins [$head getName]/A]]}]
+  set input [clock_input $head]
+  return [expr {$goal - [slow_arrival [get_pins "[$head getName]/[[$input getMTerm] getName]"]]}]
 }
-proc best_master {stage head goal stage_masters} {
+proc best_master {stage head goal masters} {
   set best_master ""
   set best_miss 1e9
-  foreach master $stage_masters {
+  foreach master $masters {
     $stage swapMaster [[ord::get_db] findMaster $master]
-    set miss [head_miss $head $goal]
+    set miss [section_miss $head $goal]
     if {abs($miss) < abs($best_miss)} {
       set best_master $master
       set best_miss $miss
@@ -319,65 +554,80 @@ proc best_master {stage head goal stage_masters} {
 }
 set sections {}
 dict for {branch head} $heads {
-  set goal [expr {$target - [dict get $tree_delays $branch]}]
+  set goal [expr {[dict get $targets $branch] - [dict get $tree_delays $branch]}]
   set stages {}
-  set miss [head_miss $head $goal]
-  set stage_x [expr {[[$head getBBox] xMax] + $gap}]
-  set stage_y [root_row $rows $branch $root_y $row_height]
+  set miss [section_miss $head $goal]
+  set box [$head getBBox]
   while {$miss > 0 && [llength $stages] < 12} {
-    set index [expr {[llength $stages] + 1}]
-    set input_net [[$head findITerm A] getNet]
-    set stage_net [add_clock_net clk_${branch}_delay_$index]
-    set stage [add_clock_buffer [lindex $stage_masters end] clk_${branch}_delay_$index $input_net $stage_net]
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $stage_net
-    place_clock_cell $stage $stage_x $stage_y
+    set stage [add_stage $head [lindex $stage_masters 0] clk_${branch}_delay_[expr {[llength $stages] + 1}]]
+    place_clock_cell $stage [expr {[$box xMax] + $gap * 3 * ([llength $stages] + 1)}] [expr {([$box yMin] + [$box yMax]) / 2}]
     set new_miss [best_master $stage $head $goal $stage_masters]
     if {abs($new_miss) >= abs($miss)} {
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect $input_net
-      odb::dbInst_destroy $stage
-      odb::dbNet_destroy $stage_net
+      remove_stage $stage
       break
     }
     set miss $new_miss
     lappend stages $stage
-    set stage_x [expr {$stage_x + [[$stage getMaster] getWidth] + $gap}]
   }
   dict set sections $branch $stages
   set clock_cells [concat $clock_cells $stages]
 }
 
-# Retune each stage once the new nets have parasitics
+# Retune each section against its leaves
+# Once the new nets have parasitics, every stage is swapped for the cell that brings the
+# middle of the leaf window nearest the goal, judged on the earliest and latest leaf.
+# The heads stay clkbuf_16, because after a swap on a long net the timer kept the old
+# driver's view of the net and put a clkbuf_4 head 0.4 ns early.
+proc extremes {pins} {
+  sta::worst_slack_cmd max
+  set timed [lsort -real -index 0 [lmap pin $pins {list [slow_arrival $pin] $pin}]]
+  return [list [lindex $timed 0 1] [lindex $timed end 1]]
+}
+proc centre_miss {cell masters pins target} {
+  set best_master [[$cell getMaster] getName]
+  set best_miss 1e9
+  foreach master $masters {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    sta::worst_slack_cmd max
+    set miss [expr {([slow_arrival [lindex $pins 0]] + [slow_arrival [lindex $pins 1]]) / 2 - $target}]
+    if {abs($miss) < abs($best_miss)} {
+      set best_master $master
+      set best_miss $miss
+    }
+  }
+  $cell swapMaster [[ord::get_db] findMaster $best_master]
+  return $best_miss
+}
 estimate_parasitics -placement
 dict for {branch head} $heads {
-  set goal [expr {$target - [dict get $tree_delays $branch]}]
+  set pins [extremes [dict get $leaves $branch]]
   set stages [dict get $sections $branch]
-  set miss [head_miss $head $goal]
+  set miss 0.0
   foreach stage $stages {
-    set miss [best_master $stage $head $goal $stage_masters]
+    set miss [centre_miss $stage $stage_masters $pins [dict get $targets $branch]]
   }
-  puts [format "Clock tree: %-9s delay section of %d stages (%s), %.3f ns from its goal" $branch \
+  puts [format "Clock tree: %-9s delay section of %d stages (%s), centre %.3f ns from its goal" $branch \
     [llength $stages] [join [lmap stage $stages {regsub {^sky130_fd_sc_hd__} [[$stage getMaster] getName] {}}] " "] \
-    [expr {-$miss}]]
+    $miss]
 }
 
 # Report the gate outputs and leaf windows
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 dict for {region gate} $gates {
-  puts [format "Clock tree: %-9s gate output at %.3f ns" $region [slow_arrival [get_pins [$gate getName]/GCLK]]]
+  puts [format "Clock tree: %-9s gate output at %.3f ns" $region [slow_arrival [get_pins "[$gate getName]/GCLK"]]]
 }
-dict for {branch head} $heads {
-  lassign [leaf_middle [dict get $leaves $branch]] middle early late
+dict for {branch pins} $leaves {
+  lassign [window $pins] early late
   puts [format "Clock tree: %-9s leaves at %.3f to %.3f ns" $branch $early $late]
 }
 
 # Keep the placed clock cells as built
+# Cells marked dont_touch are skipped by global_connect, so their supplies go on first.
+global_connect
 foreach inst $clock_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
-global_connect
 
 # Leave clk_fec to the stage's own tree command
 # The stage calls clock_tree_synthesis once more after this hook. Restricted to clk_fec,
