@@ -67,3 +67,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 3.15
      - :doc:`place2_operators`
+   * - ci
+     - ``9f1a848``
+     - global placement, not timing-driven, 75,590 cells
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 3.08 (synthesis)
+     - :doc:`ci_9f1a848`

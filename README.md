@@ -29,9 +29,9 @@ sign-off run have not been made yet. RTL freeze has not been declared.
 | Testbench runs | all pass | 12 of 12 | sign-off bench, `7eb4815` | met |
 | Coverage | 90 % of lines and branches | 98.0 % and 97.7 % | sign-off coverage, `7eb4815` | met |
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 | sign-off mutants, `7eb4815` | met |
-| Cells | about 38,000 (estimate) | 74,720 at `EQ_TAPS` = 6 | `runs/sizing.rst`, `15d86d6` | above the estimate |
-| Outline | 1.5:1 at 45 % | core 3,196.1 x 2,121.6 um (1.506:1), die 3,236.6 x 2,159.7 um | `runs/place1.rst` | met |
-| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -25.206 ns, TNS -16,384 ns | `runs/place1.rst` | open |
+| Cells | about 38,000 (estimate) | 75,590 at `EQ_TAPS` = 6 | `runs/ci_9f1a848.rst`, `9f1a848` | above the estimate |
+| Outline | 1.5:1 at 45 % | core 3,202.98 x 2,135.20 um (1.500:1) at 45.00 %, die 3,243.46 x 2,173.28 um | `runs/ci_9f1a848.rst`, `9f1a848` | met |
+| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -25.206 ns, TNS -16,384 ns (RTL of `ecc3cb2`) | `runs/place1.rst` | open |
 | Hold, both corners | no violation | not measured with clocks | | open |
 | Insertion delay, skew, gate latency, gated share | 3.2 to 3.8 ns, 0.6 and 0.5 ns, 0.8 to 1.3 ns, 70 % | no clock tree built in the flow yet | | open |
 | Scan shift through every chain | all chains | 8 of 8 pass on the placed block, stitched outside the flow | `doc/scan.rst`, `07e9d6b` | partly |
@@ -72,7 +72,7 @@ builds kept between checkouts.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
+| `make ci` | the test command (`.ci/run` calls it; about an hour): sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
 | `tests/run_bench.sh` | the twelve testbench runs in Verilator |
 | `make place` | synthesis, floorplan and placement with ORFS |
 | `python3 tests/cases/generate.py` | regenerates the test cases from the reference model |
