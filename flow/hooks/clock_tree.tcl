@@ -510,24 +510,31 @@ set target 3.5
 sta::worst_slack_cmd max
 set leaves {}
 set tree_delays {}
-set centres {}
+set natural {}
+set centred {}
 dict for {branch head} $heads {
   dict set leaves $branch [concat {*}[dict values [dict get $groups $branch]]]
   lassign [window [dict get $leaves $branch]] early late
   set input [clock_input $head]
-  dict set tree_delays $branch [expr {($early + $late) / 2 - [slow_arrival [get_pins "[$head getName]/[[$input getMTerm] getName]"]]}]
-  dict set centres $branch [expr {($early + $late) / 2}]
+  dict set tree_delays $branch [expr {$late - [slow_arrival [get_pins "[$head getName]/[[$input getMTerm] getName]"]]}]
+  dict set natural $branch $late
+  dict set centred $branch [expr {$target + ($late - $early) / 2}]
   puts [format "Clock tree: %-9s %5d leaves at %.3f to %.3f ns before its delay section" $branch \
     [llength [dict get $leaves $branch]] $early $late]
 }
 
-# Set each branch's goal
-# Sections only add delay, so the shadow, main and predictor trees, whose leaves must match,
-# all aim at the latest of their three centres when that lies beyond 3.5 ns.
+# Set each branch's goal for its latest leaf
+# Each branch aims to centre its leaves on 3.5 ns. The shadow, main and predictor leaves
+# must match, and sections only add delay, so these three aim their latest leaves at the
+# latest of their goals and of their latest leaves as the trees left them.
 set targets {}
-set matched_target [tcl::mathfunc::max $target {*}[lmap branch {shadow main predictor} {dict get $centres $branch}]]
+set matched {}
+foreach branch {shadow main predictor} {
+  lappend matched [dict get $centred $branch] [dict get $natural $branch]
+}
+set matched_target [tcl::mathfunc::max {*}$matched]
 dict for {branch head} $heads {
-  dict set targets $branch [expr {$branch in {shadow main predictor} ? $matched_target : $target}]
+  dict set targets $branch [expr {$branch in {shadow main predictor} ? $matched_target : [dict get $centred $branch]}]
 }
 
 # Fill each delay section
@@ -575,7 +582,7 @@ dict for {branch head} $heads {
 
 # Retune each section against its leaves
 # Once the new nets have parasitics, every stage is swapped for the cell that brings the
-# middle of the leaf window nearest the goal, judged on the earliest and latest leaf.
+# latest leaf nearest the goal.
 # The heads stay clkbuf_16, because after a swap on a long net the timer kept the old
 # driver's view of the net and put a clkbuf_4 head 0.4 ns early.
 proc extremes {pins} {
@@ -583,13 +590,13 @@ proc extremes {pins} {
   set timed [lsort -real -index 0 [lmap pin $pins {list [slow_arrival $pin] $pin}]]
   return [list [lindex $timed 0 1] [lindex $timed end 1]]
 }
-proc centre_miss {cell masters pins target} {
+proc latest_miss {cell masters pins target} {
   set best_master [[$cell getMaster] getName]
   set best_miss 1e9
   foreach master $masters {
     $cell swapMaster [[ord::get_db] findMaster $master]
     sta::worst_slack_cmd max
-    set miss [expr {([slow_arrival [lindex $pins 0]] + [slow_arrival [lindex $pins 1]]) / 2 - $target}]
+    set miss [expr {[slow_arrival [lindex $pins 1]] - $target}]
     if {abs($miss) < abs($best_miss)} {
       set best_master $master
       set best_miss $miss
@@ -604,9 +611,9 @@ dict for {branch head} $heads {
   set stages [dict get $sections $branch]
   set miss 0.0
   foreach stage $stages {
-    set miss [centre_miss $stage $stage_masters $pins [dict get $targets $branch]]
+    set miss [latest_miss $stage $stage_masters $pins [dict get $targets $branch]]
   }
-  puts [format "Clock tree: %-9s delay section of %d stages (%s), centre %.3f ns from its goal" $branch \
+  puts [format "Clock tree: %-9s delay section of %d stages (%s), latest leaf %.3f ns from its goal" $branch \
     [llength $stages] [join [lmap stage $stages {regsub {^sky130_fd_sc_hd__} [[$stage getMaster] getName] {}}] " "] \
     $miss]
 }

@@ -1,0 +1,236 @@
+Clocking
+========
+
+``clk_dsp`` reaches every register of the block through one placed trunk, four regional
+clock gates and an ungated driver at the root, and one tree for each region. The
+structure is built by ``flow/hooks/clock_tree.tcl`` in the clock tree stage of the flow.
+The script finds the pins, SRAMs, gates and enable flip-flops by query, so it follows the
+floorplan and the netlist without edits. ``clk_fec`` has a small tree of its own.
+
+Trunk and root
+--------------
+
+``clk_dsp`` enters on met2 at the middle of the south edge, in the middle channel between
+the south SRAMs. One ``sky130_fd_sc_hd__clkbuf_16`` sits in the first row above the pin
+and drives the line north through the channel to the root at the centre of the logic
+band, about 1,060 um away. A buffer stage costs about 0.4 ns at the slow corner, while the
+line itself costs about 20 ps, so a further trunk buffer is added only for every
+1,200 um beyond the first.
+
+The root cells stand in rows counted from the centre line of the band. The shadow and
+main rows mirror each other about that line, so the two regions see the same root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cells
+   * - +3
+     - head of the SRAM clock pins
+   * - +2
+     - ``u_cg_shadow`` gate, its enable flip-flop and head
+   * - +1
+     - ``u_cg_predictor`` gate, its enable flip-flop and head
+   * - -1
+     - ungated driver
+   * - -2
+     - ``u_cg_buffer`` gate and its enable flip-flop
+   * - -3
+     - ``u_cg_main`` gate, its enable flip-flop and head
+
+Gates and enables
+-----------------
+
+Each gate is the ``sky130_fd_sc_hd__sdlclkp_4`` inside its ``hsa_clock_gate`` wrapper.
+Its clock input is on the trunk, so the gate outputs are reached at about 1 ns. The
+enable flip-flop of each gate is placed right beside it, west of the trunk line, and is
+clocked from the ungated tree. It therefore launches at the leaf latency, about 3.5 ns,
+and the gate samples it about 10 ns later, at its next rising edge. The logic in front
+of the enable flip-flop keeps the full period, and the hop from the flip-flop to the gate
+has about 7.6 ns of setup slack at the slow corner.
+
+Trees, leaf stages and delay sections
+-------------------------------------
+
+Every branch starts with a head. The shadow, main and predictor gates each drive a
+``clkbuf_16`` head, which drives the long net out to the region's tree, so each gate sees
+the same light load. The SRAM clock pins have their own head behind the buffer gate,
+because in one tree with the buffer registers they came out up to 0.7 ns late. The
+buffer tree reaches all eight SRAMs and is the deepest, so the buffer gate drives that
+tree itself. The ungated driver is the head of the ungated branch.
+
+The clock tree builder then makes the six trees in one call, restricted to the six
+branch nets, with the same options for every branch. The trunk, the gates and the heads
+are held in place while it runs. Its trees are balanced only within themselves, and
+their leaf buffers differ by up to about 0.6 ns, so the script evens them out. Every leaf
+buffer that is early against the latest leaf of its tree gets one or two stages in front
+of it, chosen to land it about 50 ps under that latest leaf. The stages are clock buffers
+and clock delay cells whose delays are measured on the design first. Where a leaf buffer
+also drives further buffers, its stages go in front of its own clock pins only. Leaf
+buffers that miss get their stages chosen again, and stages that push a leaf buffer past
+the latest leaf are taken out.
+
+Finally a delay section in front of each head sets the branch latency. Stages are added
+while they bring the branch's latest leaf nearer its goal, and every stage is then
+swapped for the cell that lands nearest. The heads stay ``clkbuf_16``. The goal centres
+the branch's leaves on 3.5 ns at the slow corner. The shadow, main and predictor leaves
+must match, and a section can only add delay, so these three branches aim their latest
+leaves at the latest of their goals and of their latest leaves as the trees left them.
+
+The latency of a gated branch is built up as follows at ss_100C_1v60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay (ns)
+   * - input port and trunk buffer with the 1,060 um line
+     - 0.5
+   * - regional gate, output reached at
+     - 0.45, 0.95 to 1.04
+   * - head
+     - 0.27
+   * - tree, five or six levels of ``clkbuf_16``, to its latest leaf
+     - 2.0 to 2.6
+   * - leaf stages in front of early leaf buffers
+     - 0.2 to 1.1
+   * - delay section
+     - the rest, up to 1.1
+
+clk_fec
+-------
+
+``clk_fec`` enters on the east edge and clocks only the read side of the output FIFO and
+the FEC port, about 50 registers near that edge. Its tree is built by the clock tree
+stage's own call of the tree builder, which the script restricts to the ``clk_fec`` net.
+Without that restriction the call would buffer the ``clk_dsp`` trunk again.
+
+Using the script in the flow
+----------------------------
+
+The script runs as the clock tree stage's ``PRE_CTS_TCL`` hook, in the stage's own
+session with both corners loaded. It sets ``CTS_ARGS`` for the stage's own call, so any
+``CTS_ARGS`` given in the configuration is replaced. A second call of the tree builder in
+one session stops with CTS-0065 unless it is given its own ``-wire_unit``, which the
+script does. Dummy loads are left out of both calls, because the tree builder takes
+their cell from the fast library, which has no physical master in a two-corner session
+(CTS-0118). The placed clock cells are marked ``dont_touch`` after their supplies are
+connected. The script prints its progress and figures on lines that begin with
+``Clock tree:``.
+
+Reading the trunk report
+------------------------
+
+``scripts/trunk_report.tcl`` measures the tree on any database after the tree stage.
+You run it with the database in ``CLOCK_DB``:
+
+.. code-block:: text
+
+   CLOCK_DB=build/flow/results/sky130hd/coua_hsa/base/4_cts.odb \
+     openroad -no_init -no_splash -exit scripts/trunk_report.tcl
+
+It starts one openroad session for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+because latencies from several corners loaded in one session can mix. To run one corner,
+you set ``CLOCK_CORNER``. With ``CLOCK_SPEF`` set, the report reads that file for the
+parasitics, and a ``{corner}`` in the name is replaced by the corner. Without it, the
+parasitics are estimated from the placement. ``CLOCK_SDC`` replaces the functional-mode
+constraints ``flow/constraints/coua_hsa_func.sdc``.
+
+Each arrival is the rising clock edge at the pin, midway between the early and late
+analysis, so the 5 % derates cancel. The report traces ``clk_dsp`` from its port and
+labels each register clock pin and SRAM clock pin with the gate above it, or
+``ungated``. For each branch it gives the gate output latency, the number of leaves, the
+first and last leaf, the skew and the depth in buffers, then each SRAM clock pin, the
+``clk_fec`` window and the count of gated registers. A line for every check follows,
+marked ``PASS``, ``FAIL`` or, for figures without a limit at that corner, ``INFO``. The
+report exits with a non-zero status if any check fails or a corner cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corners
+     - Limit
+   * - tree depth of every branch
+     - all
+     - at least one buffer
+   * - gate output latency
+     - ss
+     - 0.8 to 1.3 ns
+   * - first and last leaf of every branch, every SRAM clock pin
+     - ss
+     - 3.2 to 3.8 ns
+   * - skew of every branch and of all ``clk_dsp`` leaves
+     - ss, ff
+     - 0.6 ns
+   * - spread of the shadow, main and predictor leaves together
+     - ss, ff
+     - 0.3 ns at ss, 0.15 ns at ff
+   * - ``clk_fec`` skew
+     - ss, ff
+     - 0.5 ns
+   * - ``clk_dsp`` registers behind a regional gate
+     - all
+     - at least 70 %
+   * - setup slack at each gate's enable pin
+     - ss
+     - at least 0 ns
+
+The matching figure is the spread of all shadow, main and predictor leaves taken
+together. It bounds the clock difference across every takeover, preload and save wire,
+whichever two registers it joins.
+
+Measured tree
+-------------
+
+These figures come from the clock tree stage run with this script on the team's first
+placed database (``3_place.odb`` of the flow build, about 9,200 ``clk_dsp`` registers).
+The parasitics are estimated from the placement, since the database is not routed, and
+the SRAM clock pins rest on the SRAM's typical-only view, so every figure is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate output (ns)
+     - Leaves at ss (ns)
+     - Skew at ss (ns)
+     - Skew at ff (ns)
+   * - shadow
+     - 0.951
+     - 3.591 to 3.806
+     - 0.215
+     - 0.083
+   * - main
+     - 0.975
+     - 3.594 to 3.793
+     - 0.199
+     - 0.081
+   * - predictor
+     - 0.956
+     - 3.646 to 3.846
+     - 0.200
+     - 0.079
+   * - buffer, SRAM clock pins included
+     - 1.040
+     - 3.550 to 4.080
+     - 0.530
+     - 0.183
+   * - ungated
+     - none
+     - 3.327 to 3.946
+     - 0.619
+     - 0.225
+
+The eight SRAM clock pins land at 3.550 to 3.554 ns. The shadow, main and predictor
+leaves match within 0.255 ns at ss and 0.084 ns at ff. ``clk_fec`` has 0.032 ns of skew
+at ss, and 82.9 % of the ``clk_dsp`` registers are behind a regional gate. Every gate
+enable has at least 7.57 ns of setup slack at ss.
+
+At ss the latest leaves of four branches lie beyond 3.8 ns (shadow 3.806, predictor
+3.846, ungated 3.946 and buffer 4.080 ns), the ungated skew is 0.619 ns and the skew over
+all ``clk_dsp`` leaves is 0.753 ns, so the trunk report fails at ss. The latest buffer
+leaves are on a leaf buffer that received no stage but came out about 0.3 ns later once
+the stages were in. The report has not yet been run on a routed
+database with extracted parasitics.
