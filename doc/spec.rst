@@ -282,8 +282,9 @@ the logic band. The four regional gates (``u_cg_shadow``, ``u_cg_main``,
 ``u_cg_buffer`` and ``u_cg_predictor``, each a ``sky130_fd_sc_hd__sdlclkp_4`` behind
 ``hsa_clock_gate``) and the driver of the ungated branch sit at the root. Each gate's
 enable comes straight from a flip-flop inside its wrapper, placed beside the gate, with
-no logic between. A gate near the root leaves about 2.5 ns less of the period to the
-logic in front of that flip-flop. The clock tree builder makes each region's tree from
+no logic between. The enable flip-flop is clocked from the ungated tree, about 2.5 ns
+after the gate's own clock, so the wire from the flip-flop to the gate has about 2.5 ns
+less of the period, and the logic in front of the flip-flop keeps the whole period. The clock tree builder makes each region's tree from
 its gate output, behind a placed delay section that sets the region's latency.
 The input stage, host, switch control and the FIFO write side are on the ungated branch.
 

@@ -77,3 +77,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 3.08 (synthesis)
      - :doc:`ci_9f1a848`
+   * - cts-trial
+     - ``fcab560`` hook on the place1 database
+     - clock tree, 6 of 40 trunk checks missed at ss
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - :doc:`cts_trial`

@@ -33,7 +33,11 @@ sign-off run have not been made yet. RTL freeze has not been declared.
 | Outline | 1.5:1 at 45 % | core 3,202.98 x 2,135.20 um (1.500:1) at 45.00 %, die 3,243.46 x 2,173.28 um | `runs/ci_9f1a848.rst`, `9f1a848` | met |
 | Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -25.206 ns, TNS -16,384 ns (RTL of `ecc3cb2`) | `runs/place1.rst` | open |
 | Hold, both corners | no violation | not measured with clocks | | open |
-| Insertion delay, skew, gate latency, gated share | 3.2 to 3.8 ns, 0.6 and 0.5 ns, 0.8 to 1.3 ns, 70 % | no clock tree built in the flow yet | | open |
+| Gate-output latency | 0.8 to 1.3 ns | 0.951 to 1.040 ns | `runs/cts_trial.rst`, `fcab560` | met (estimate) |
+| Insertion delay at ss | 3.2 to 3.8 ns | 3.327 to 4.080 ns, four branches late | `runs/cts_trial.rst` | open |
+| Skew at ss | 0.6 ns on clk_dsp, 0.5 ns on clk_fec | 0.753 ns over all clk_dsp leaves, 0.032 ns on clk_fec | `runs/cts_trial.rst` | open |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.255 and 0.084 ns | `runs/cts_trial.rst` | met (estimate) |
+| Flip-flops behind a regional gate | at least 70 % | 82.9 % | `runs/cts_trial.rst` | met |
 | Scan shift through every chain | all chains | 8 of 8 pass on the placed block, stitched outside the flow | `doc/scan.rst`, `07e9d6b` | partly |
 | Static IR drop | 3 % per rail | not run | | open |
 | DRC, LVS, antennas | clean | not routed | | open |
@@ -50,7 +54,9 @@ is one level, so its flat timing is its own timing.
   (`72b26fd`), but neither has been placed yet. RTL freeze is not declared.
 - The cell count is about twice the estimate of 38,000, because each path's multipliers
   alone come to more than the plan's 17,000 cells (`runs/sizing.rst`).
-- Clock tree, routing, GDS, the hand-off views (LEF, Liberty, trunk report) and the whole
+- The clock-tree hook runs in the CTS stage but is not yet wired into `flow/config.mk`, and its
+  trial misses the 3.8 ns and 0.6 ns targets at ss (`runs/cts_trial.rst`).
+- Routing, GDS, the hand-off views (LEF, Liberty, trunk report) and the whole
   `signoff` run are still to come.
 - The phase-jump detector's switch index is within -270 to +97 samples of the true
   switch, so the switch control erases 192 samples before a detected index and 512
