@@ -80,6 +80,17 @@ the address, control and clock pins of port 0 all lie within that distance. Repa
 buffers may still be placed there. The registers that drive each SRAM's inputs and
 catch its read data are moved beside its pins after global placement.
 
+Placement regions
+-----------------
+
+The shadow path is placed in the north half of the logic band and the main path in the
+south half, so that each wire of the takeover bus is a short north-south hop. Both
+regions run from 500 um inside the west core edge to 300 um inside the east core edge
+and stop 60 um short of the SRAM rows, with a 120 um strip between them. The placer keeps
+other cells out of the two regions. The predictor therefore settles in the middle strip,
+the input stage at the west end beside the ``smp_`` pins, the output stage at the east
+end, and the host and the SRAM registers in the strips along the SRAM rows.
+
 Pins
 ----
 

@@ -48,6 +48,6 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/macro_registers.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/legalize.tcl
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0

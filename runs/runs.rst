@@ -87,3 +87,23 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`cts_trial`
+   * - synth-mapping
+     - working tree before ``4bb2c53``, ``EQ_TAPS`` 8
+     - synthesis, three mappings (223,868, 109,490 and 94,092 cells)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3.53, 3.25 and 3.25
+     - :doc:`synth_mapping`
+   * - regions
+     - ``e772619`` and the region hooks that followed, on the place1 netlist
+     - global placement with regions, detailed placement failed
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - :doc:`regions`

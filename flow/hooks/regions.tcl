@@ -33,13 +33,34 @@ set edge_strip [expr {round(60 * $dbu)}]
 set strip_height [expr {round(120 * $dbu)}]
 set strip_bottom [expr {($band_bottom + $band_top - $strip_height) / 2}]
 set strip_top [expr {$strip_bottom + $strip_height}]
+set north_edge [expr {$band_top - $edge_strip}]
+set south_edge [expr {$band_bottom + $edge_strip}]
+
+# Snap the edges inwards to whole sites and rows
+# A region edge between sites let the legalizer leave a member cell straddling it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc snap {value origin step direction} {
+  set steps [expr {double($value - $origin) / $step}]
+  if {$direction eq "up"} {
+    set steps [expr {ceil($steps)}]
+  } else {
+    set steps [expr {floor($steps)}]
+  }
+  return [expr {$origin + $step * int($steps)}]
+}
+set west_end [snap $west_end [$core xMin] $site_width up]
+set east_end [snap $east_end [$core xMin] $site_width down]
+set north_edge [snap $north_edge [$core yMin] $row_height down]
+set strip_top [snap $strip_top [$core yMin] $row_height up]
+set strip_bottom [snap $strip_bottom [$core yMin] $row_height down]
+set south_edge [snap $south_edge [$core yMin] $row_height up]
 set areas [dict create \
-  u_shadow [list $west_end $strip_top $east_end [expr {$band_top - $edge_strip}]] \
-  u_main [list $west_end [expr {$band_bottom + $edge_strip}] $east_end $strip_bottom]]
+  u_shadow [list $west_end $strip_top $east_end $north_edge] \
+  u_main [list $west_end $south_edge $east_end $strip_bottom]]
 
 # Attach each unit's cells to its area
-# The placer reads a region's members only through a group. The regions are inclusive,
-# so repair buffers and other units' cells may still be placed inside them.
+# The placer reads a region's members only through a group.
 dict for {unit box} $areas {
   set region [odb::dbRegion_create $block $unit]
   odb::dbBox_create $region {*}$box
