@@ -48,6 +48,44 @@ inside a region to its group (``flow/hooks/legalize.tcl``). Two detailed placeme
 on a copy whose region boxes had been replaced by hand stopped with ``DPL-0017`` (cannot
 place instance) and are not counted here.
 
-Global placement with the two regions took 37 min 45 s on 6 threads, against 30 min 25 s
-without them. It stays the longest step of the flow, and with synthesis and the
+With these hooks the placement ran through detailed placement (run place2, the place1
+netlist). Global placement took 32 min 57 s on 6 threads, against 30 min 25 s without
+regions. It stays the longest step of the flow, and with synthesis and the
 floorplan it takes CI's placement past its 20-minute aim.
+
+.. list-table:: place1 against place2 (medians of cell origins, um)
+   :header-rows: 1
+
+   * - Figure
+     - place1
+     - place2
+   * - ``u_shadow`` median y
+     - 895
+     - 1,436
+   * - ``u_main`` median y
+     - 1,148
+     - 762
+   * - ``u_predictor`` median y
+     - 1,550
+     - 1,085
+   * - SRAM input pins driven from more than 40 um
+     - 54 of 344 (worst 255.1 um)
+     - 0 of 344 (worst 35.3 um)
+   * - WNS and TNS at ss_100C_1v60 (ideal clocks)
+     - -25.206 ns and -16,384 ns
+     - -25.83 ns and -18,163 ns
+   * - worst hold slack (ideal clocks)
+     - +0.154 ns
+     - +0.15 ns
+   * - utilization after placement
+     - 50.1 %
+     - 50 %
+
+The band now follows the plan: shadow north of the middle strip, main south of it, and
+the predictor between them. Timing is still set by the RTL's single-cycle adder chains
+(:doc:`place1`). The worst path is still the predictor's, which no region holds, and it
+moved from -25.21 to -25.83 ns. The host settled at x = 816 um
+rather than near its pins at the band centre, because it has no region of its own.
+place2 read the SDC copied at synthesis, in which the FIFO write pointer's top bit was
+not yet bounded. Read with the current ``flow/constraints/coua_hsa_func.sdc``, the same
+database gives the same WNS and TNS, with that crossing bounded.

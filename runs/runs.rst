@@ -107,3 +107,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`regions`
+   * - place2
+     - ``b20f4df`` hooks, place1 netlist, ``EQ_TAPS`` 6
+     - detailed placement, with regions
+     - -25.83
+     - -18,163
+     - +0.15
+     - not routed
+     - not routed
+     - 3.42
+     - :doc:`regions`
