@@ -50,8 +50,10 @@ is one level, so its flat timing is its own timing.
 
 - Placed setup misses by 25 ns. The flow maps adders to ripple chains, and the
   predictor's word update was one deep cycle (`runs/place1.rst`). The predictor has since
-  been pipelined (`1963b90`) and the band regions are built before global placement
-  (`72b26fd`), but neither has been placed yet. RTL freeze is not declared.
+  been pipelined (`1963b90`) but not placed again. With the band regions (`b20f4df`) the
+  shadow and main paths sit north and south of the predictor strip, and WNS stays at
+  -25.8 ns on the old predictor's adder chain (`runs/regions.rst`). RTL freeze is not
+  declared.
 - The cell count is about twice the estimate of 38,000, because each path's multipliers
   alone come to more than the plan's 17,000 cells (`runs/sizing.rst`).
 - The clock-tree hook runs in the CTS stage but is not yet wired into `flow/config.mk`, and its
