@@ -1,17 +1,50 @@
 # Timing repair after detailed placement
 
+# Replace the resize step's wire repeaters
+# The resize step's slew repair strings buf_2 to buf_6 repeaters about 85 um apart along
+# every long net, and each costs 0.22 to 0.33 ns at ss_100C_1v60, so a 600 um net took
+# seven of them and about 2 ns. Those repeaters are taken out here and the long nets are
+# buffered again with at most 600 um between repeaters, which leaves repair_timing free to
+# choose the cells. On r8b's placement that took the worst slack after repair from -1.01
+# to -0.61 ns (runs/place_r10.rst). The resizer names these repeaters wire<number>.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set repeaters {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)wire[0-9]+$} [$inst getName]] \
+      && [string match "sky130_fd_sc_hd__buf_*" [[$inst getMaster] getName]]} {
+    lappend repeaters [$inst getName]
+  }
+}
+utl::info FLW 13 "Removing [llength $repeaters] wire repeaters of the resize step."
+# remove_buffers with no argument would take out every buffer, so it runs only on a list.
+if {[llength $repeaters] > 0} {
+  remove_buffers {*}$repeaters
+}
+estimate_parasitics -placement
+repair_design -max_wire_length 600 -verbose
+
 # Repair setup on the placed cells
 # Most misses here are a gate too weak or a long wire without a repeater. The resizer
-# fixes them at this stage in about 18 minutes, where after the clock tree the same work
-# comes with hold and clock latency in the way.
+# fixes them at this stage, where after the clock tree the same work comes with hold and
+# clock latency in the way.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization 80
 
 # Legalize the new and resized cells
 source $::env(FLOW_HOOKS)/legalize.tcl
 detailed_placement
+
+# Repair again on the legal placement
+# Legalizing moves the new and upsized cells, which cost 0.42 ns of worst slack in the
+# probe on r8b's placement, so a second round repairs what it broke.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 80
+source $::env(FLOW_HOOKS)/legalize.tcl
+detailed_placement
 optimize_mirroring
 utl::info FLW 12 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_tns -digits 1
