@@ -128,7 +128,7 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
   if {$index == $trunk_count} {
     set output_net $root_net
   } else {
-    set output_net [add_clock_net clk_dsp_trunk_$index]
+    set output_net [add_clock_net clk_dsp_trunk_${index}_net]
   }
   set buffer [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 clk_dsp_trunk_$index $input_net $output_net]
   set y [expr {$trunk_start + ($index - 1) * ($trunk_end - $trunk_start) / $trunk_count}]
@@ -331,9 +331,11 @@ proc clock_input {inst} {
 }
 
 # Put a stage in front of a cell's clock input
+# The output net is named apart from the stage, because nets and instances share one name
+# space in the written Verilog, and Verilator rejected 721 such pairs in r8b's netlist.
 proc add_stage {inst master name} {
   set input [clock_input $inst]
-  set net [add_clock_net $name]
+  set net [add_clock_net ${name}_net]
   set stage [add_clock_buffer $master $name [$input getNet] $net]
   $input disconnect
   $input connect $net
@@ -359,7 +361,7 @@ proc add_leaf_stages {driver pins masters name buffer_masters} {
   }
   foreach master $masters {
     if {$mixed && ![llength $stages]} {
-      set net [add_clock_net $name[llength $stages]]
+      set net [add_clock_net $name[llength $stages]_net]
       set stage [add_clock_buffer $master $name[llength $stages] [[$driver getFirstOutput] getNet] $net]
       foreach pin $pins {
         set iterm [sta::sta_to_db_pin $pin]
