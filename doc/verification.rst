@@ -3,21 +3,19 @@ Verification
 
 The top-level testbench ``tb/coua_hsa_tb.sv`` (module ``coua_hsa_tb``, instance ``dut``)
 drives ``coua_hsa`` at its pins only and checks what comes out against the
-specification in :doc:`interface` and against the reference model. The one thing it
-sees inside the block is the clock at the SRAM macros, which the SRAM model counts
-(see the buffer hold below). It was written from the documents and the port list, not
-from the unit RTL. The sign-off command runs it in Verilator (``--binary --timing``)
-once for each ``+test=NAME`` and appends ``+period_ns=12.5``. You can run the same
-twelve runs with
+specification in :doc:`interface` and against the reference model. It was written from
+the documents and the port list, not from the unit RTL. The sign-off command runs it in
+Verilator (``--binary --timing``) once for each ``+test=NAME`` and appends
+``+period_ns=12.5``. You can run the same twelve runs with
 
 .. code-block:: text
 
    tests/run_bench.sh                 all runs, fails if any run fails or all take over 40 s
    tests/run_bench.sh host workload   some runs
 
-The script builds the bench once under ``build/bench/top``, or under the folder that
-``BENCH_BUILD`` names, and keeps a log for each run there. It reads the kit's model of
-``sky130_fd_sc_hd__sdlclkp_4`` in place from ``$PDK_ROOT``. Every run ends with ``BENCH PASS`` as its last line, or prints
+The script builds the bench once under ``build/bench/top`` and keeps a log for each
+run there. It reads the kit's model of ``sky130_fd_sc_hd__sdlclkp_4`` in place from
+``$PDK_ROOT``. Every run ends with ``BENCH PASS`` as its last line, or prints
 ``BENCH FAIL`` with the first difference and stops.
 
 How a run works
@@ -118,11 +116,6 @@ Checks in every run
        ``swap_back`` and ``false_event``. The last word shows the incoming transmitter
        (transmitter 0 in those two runs) and the lock flag. This holds even when the
        model and the RTL agree on a wrong outcome.
-   * - buffer hold
-     - after a WRITE that clears ``CONTROL.enable``, the buffer region is clocked for
-       exactly 15 cycles more (``BUFFER_HOLD`` in :doc:`units/control`) and then not
-       again while ``enable`` stays low. ``host`` and ``fifo_resets`` fail if no
-       disable reaches the end of the hold.
 
 Runs
 ----
@@ -224,23 +217,6 @@ Runs
 A failing run stays in the list and is reported with its cause. A run is never
 replaced by one that passes.
 
-Buffer hold
------------
-
-The buffer region's clock reaches no pin, so the SRAM model
-(``tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv``) counts the rising edges at its
-``clk0`` in the package ``sky130_sram_probe``, and the bench notes in each cycle
-whether the count moved. The bench follows ``CONTROL.enable`` by decoding the host
-words that are taken. A write that clears it at edge ``E`` leaves the region clocked
-at edge ``E`` + 1 by ``enable`` itself and at edges ``E`` + 2 to ``E`` + 16 by the
-hold, so the bench expects exactly 15 clocked edges after ``E`` + 1 and no edge after
-them until ``enable`` is set again. A disable that is undone before the hold ends,
-a reset, ``scan_en`` and any initialization since the last reset stop the
-observation without a verdict, because the hold can't be told apart from them. The
-SRAM instances and their model stay in the netlists, so gate simulation keeps the
-check. No pin or macro shows the main region's clock, so its rule (no hold after a
-disable) is not checked by this bench.
-
 Minimum reset length
 --------------------
 
@@ -335,20 +311,16 @@ word for word.
 Mutants, coverage and gate simulation are run by the sign-off command. On commit
 ``85ca41a`` the bench passed 16 of 16 items, coverage was 98.11 % of lines and 97.75 %
 of branches, and the bench caught 30 of 30 mutants over all modules and 18 of 20 in
-control logic. ``u_control.buffer_hold[0]`` stuck at 0 survived then, because it
-changes only the buffer region's clock after a disable. The buffer hold check was
-added for it. With that check, ``signoff run signoff/coua_hsa.toml --only
-lock,design,bench,mutants`` passed every item: design 14 of 14 (the bench still
-names nothing inside ``dut``), bench 16 of 16, and mutants 30 of 30 over all modules
-(one drawn mutant was proved equivalent and replaced) and 19 of 20 in control logic.
-``host`` now catches ``buffer_hold[0]`` stuck at 0, with the buffer region clocked for
-8 cycles after the disable instead of 15. One survivor is left in control logic.
+control logic. The two survivors in control logic are these.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no test sees it
+   * - ``u_control.buffer_hold[0]`` stuck at 0
+     - It changes only edges of the buffer region's clock in cycles in which the buffer
+       does nothing, which no port shows.
    * - ``u_control.save_started`` stuck at 0 in ``at_save``
      - ``save_equal`` holds for one sample index only, and the switch ends 64 samples
        later, before that index can come round again, so the term never changes

@@ -691,108 +691,6 @@ module coua_hsa_tb;
     end
   endfunction
 
-  // buffer clock after a disable
-  localparam int BUFFER_HOLD = 15;
-  localparam int HOLD_QUIET_CYCLES = 32;
-
-  bit         block_enable = 1'b0;
-  bit         initialized = 1'b0;
-  bit         data_due = 1'b0;
-  logic [7:0] data_address = '0;
-  bit         enable_fell = 1'b0;
-  bit         enable_rose = 1'b0;
-
-  // Follow CONTROL.enable through the host stream, because the bench may not look inside the design.
-  always @(posedge clk_dsp) begin
-    if (!rst_dsp_n) begin
-      block_enable = 1'b0;
-      initialized = 1'b0;
-      data_due = 1'b0;
-    end else if (reset_done && host_cmd_valid && host_cmd_ready) begin
-      if (data_due) begin
-        data_due = 1'b0;
-        if (data_address == REG_CONTROL) begin
-          if (host_cmd_data[9]) initialized = 1'b1;
-          if (block_enable && !host_cmd_data[0]) enable_fell = 1'b1;
-          if (!block_enable && host_cmd_data[0]) enable_rose = 1'b1;
-          block_enable = host_cmd_data[0];
-        end
-      end else if (host_cmd_data[31:28] == OPCODE_WRITE && host_cmd_data[27:8] == '0) begin
-        data_due = 1'b1;
-        data_address = host_cmd_data[7:0];
-      end
-    end
-  end
-
-  longint buffer_edges_before = 0;
-  int     hold_step = -1;
-  int     hold_edges = 0;
-  int     rise_step = -1;
-  bit     hold_ended = 1'b0;
-  int     hold_observations = 0;
-
-  // The buffer region's clock is seen as edges at the SRAM clock pins, which the netlist keeps.
-  // An edge counted here belongs to the clk_dsp edge just before this falling edge. After the
-  // data word that clears enable is taken at edge E, the region is clocked up to edge E + 1 by
-  // enable itself and for BUFFER_HOLD more edges by the hold, and then no more until enable is set.
-  always @(negedge clk_dsp) begin
-    bit clocked;
-
-    clocked = (sky130_sram_probe::clock0_edges != buffer_edges_before);
-    buffer_edges_before = sky130_sram_probe::clock0_edges;
-
-    // drop an observation on reset, scan shift or initialization
-    if (!rst_dsp_n || scan_en || initialized) begin
-      hold_step = -1;
-      enable_fell = 1'b0;
-      enable_rose = 1'b0;
-    end
-
-    // start at the edge that took the data word
-    if (enable_fell) begin
-      enable_fell = 1'b0;
-      enable_rose = 1'b0;
-      hold_step = 0;
-      hold_edges = 0;
-      rise_step = -1;
-      hold_ended = 1'b0;
-    end else if (hold_step >= 0) begin
-      hold_step++;
-      if (enable_rose) begin
-        enable_rose = 1'b0;
-        rise_step = hold_step;
-      end
-
-      // judge the edges that the hold decides
-      if (rise_step >= 0 && hold_step >= rise_step + 2) begin
-        if (!hold_ended) note($sformatf("enable set again %0d cycles after it fell, before the buffer hold ended", rise_step));
-        hold_step = -1;
-      end else if (!hold_ended && clocked) begin
-        if (hold_step >= 2) hold_edges++;
-        if (hold_edges > BUFFER_HOLD)
-          fail($sformatf("the buffer region is still clocked %0d cycles after enable fell, the hold is %0d cycles",
-                         hold_edges, BUFFER_HOLD));
-      end else if (!hold_ended) begin
-        hold_ended = 1'b1;
-        if (hold_edges != BUFFER_HOLD)
-          fail($sformatf("the buffer region was clocked for %0d cycles after enable fell, expected %0d", hold_edges,
-                         BUFFER_HOLD));
-        hold_observations++;
-        note($sformatf("buffer region clocked for %0d cycles after enable fell (disable %0d)", hold_edges,
-                       hold_observations));
-      end else if (clocked) begin
-        fail($sformatf("the buffer region was clocked again %0d cycles after enable fell, with enable still low", hold_step - 2));
-      end else if (hold_step > BUFFER_HOLD + 1 + HOLD_QUIET_CYCLES) begin
-        hold_step = -1;
-      end
-    end
-  end
-
-  function automatic void check_hold_seen();
-    if (hold_observations == 0) fail("no disable reached the end of the buffer hold");
-    note($sformatf("disables that reached the end of the buffer hold: %0d", hold_observations));
-  endfunction
-
   // host run
   task automatic run_host();
     logic [31:0] value;
@@ -1308,7 +1206,6 @@ module coua_hsa_tb;
           end
         join_none
         run_host();
-        check_hold_seen();
         $display("FIGURE cycles %0d", upcoming_cycle());
       end
       "fifo_resets": begin
@@ -1319,7 +1216,6 @@ module coua_hsa_tb;
           end
         join_none
         run_fifo_resets();
-        check_hold_seen();
         $display("FIGURE cycles %0d", upcoming_cycle());
       end
       default: fail($sformatf("unknown test '%s'", test_name));

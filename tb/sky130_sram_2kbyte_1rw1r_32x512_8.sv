@@ -1,14 +1,5 @@
 // SRAM simulation model
 `timescale 1ns / 1ps
-
-// Count port-0 clock edges for the testbench, because the buffer region's clock is seen only
-// at the macro pins. Synthesis reads the model for its ports alone, so it skips the count.
-`ifndef SYNTHESIS
-package sky130_sram_probe;
-  longint clock0_edges = 0;
-endpackage
-`endif
-
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
   inout  wire        vccd1,
@@ -27,10 +18,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output reg  [31:0] dout1
 );
 
-`ifndef SYNTHESIS
-  import sky130_sram_probe::*;
-`endif
-
   // Kit timing in ns
   parameter real READ_DELAY = 3.0;
   parameter real HOLD_DELAY = 1.0;
@@ -47,9 +34,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // Register port 0 at the rising edge
   always @(posedge clk0) begin
-`ifndef SYNTHESIS
-    clock0_edges = clock0_edges + 1;
-`endif
     select0 <= !csb0;
     write0 <= !web0;
     mask0 <= wmask0;

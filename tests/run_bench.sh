@@ -9,8 +9,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# BENCH_BUILD moves the build, for example out of a shared tree
-build=${BENCH_BUILD:-build/bench/top}
+build=build/bench/top
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 
