@@ -319,8 +319,10 @@ control logic. The two survivors in control logic are these.
    * - Mutant
      - Why no test sees it
    * - ``u_control.buffer_hold[0]`` stuck at 0
-     - It changes only edges of the buffer region's clock in cycles in which the buffer
-       does nothing, which no port shows.
+     - It shortens the buffer region's 15-cycle clock hold after a disable to 8 cycles,
+       in which the buffer does nothing, and no port shows it. A count of the edges at the
+       SRAM model's clock pin caught it in the ``host`` run, but that count reads a clock
+       inside the design, which the sign-off bench must not, so it was withdrawn.
    * - ``u_control.save_started`` stuck at 0 in ``at_save``
      - ``save_equal`` holds for one sample index only, and the switch ends 64 samples
        later, before that index can come round again, so the term never changes
