@@ -207,54 +207,55 @@ whichever two registers it joins.
 Measured tree
 -------------
 
-These figures come from the clock tree stage run with this script on the team's first
-placed database (``3_place.odb`` of the flow build, about 9,200 ``clk_dsp`` registers).
-The parasitics are estimated from the placement, since the database is not routed, and
-the SRAM clock pins rest on the SRAM's typical-only view, so every figure is an
-estimate.
+These figures come from the clock tree stage of the route pass on r8b's placement (flow
+of ``7ff0578``, 9,703 ``clk_dsp`` registers), read from ``4_cts.odb`` by the trunk report.
+The parasitics are estimated from the placement and the SRAM clock pins rest on the
+SRAM's typical-only view, so every figure is an estimate until the report runs on the
+extracted database.
 
 .. list-table::
    :header-rows: 1
 
    * - Branch
      - Gate output (ns)
+     - Leaves
      - Leaves at ss (ns)
      - Skew at ss (ns)
      - Skew at ff (ns)
    * - shadow
      - 0.951
-     - 3.591 to 3.806
-     - 0.215
+     - 2,591
+     - 3.416 to 3.645
+     - 0.229
      - 0.083
    * - main
-     - 0.975
-     - 3.594 to 3.793
-     - 0.199
-     - 0.081
-   * - predictor
      - 0.956
-     - 3.646 to 3.846
-     - 0.200
-     - 0.079
-   * - buffer, SRAM clock pins included
-     - 1.040
-     - 3.550 to 4.080
-     - 0.530
-     - 0.183
+     - 2,535
+     - 3.397 to 3.632
+     - 0.234
+     - 0.087
+   * - predictor
+     - 0.954
+     - 2,224
+     - 3.369 to 3.667
+     - 0.298
+     - 0.111
+   * - buffer
+     - 0.997
+     - 765
+     - 3.438 to 3.622
+     - 0.184
+     - 0.088
    * - ungated
      - none
-     - 3.327 to 3.946
-     - 0.619
-     - 0.225
+     - 1,596
+     - 3.360 to 3.527
+     - 0.166
+     - 0.079
 
-The eight SRAM clock pins land at 3.550 to 3.554 ns. The shadow, main and predictor
-leaves match within 0.255 ns at ss and 0.084 ns at ff. ``clk_fec`` has 0.032 ns of skew
-at ss, and 82.9 % of the ``clk_dsp`` registers are behind a regional gate. Every gate
-enable has at least 7.57 ns of setup slack at ss.
-
-At ss the latest leaves of four branches lie beyond 3.8 ns (shadow 3.806, predictor
-3.846, ungated 3.946 and buffer 4.080 ns), the ungated skew is 0.619 ns and the skew over
-all ``clk_dsp`` leaves is 0.753 ns, so the trunk report fails at ss. The latest buffer
-leaves are on a leaf buffer that received no stage but came out about 0.3 ns later once
-the stages were in. The report has not yet been run on a routed
-database with extracted parasitics.
+The eight SRAM clock pins land at 3.517 to 3.521 ns. Over all ``clk_dsp`` leaves the skew
+is 0.307 ns at ss and 0.118 ns at ff, and the shadow, main and predictor leaves match
+within 0.298 ns at ss (limit 0.3) and 0.111 ns at ff (limit 0.15). ``clk_fec`` has
+0.041 ns of skew at ss, 83.6 % of the ``clk_dsp`` registers are behind a regional gate,
+and every gate enable has at least 7.619 ns of setup slack at ss. The report passed all
+40 checks at ss, 6 at tt and 14 at ff.

@@ -187,6 +187,16 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`place_r6`
+   * - r10
+     - ``1af6107`` RTL, r8's netlist, placement repair of ``11eac53``
+     - detailed placement, repeaters replaced, two setup repair rounds
+     - -0.401
+     - -32.1
+     - +0.125
+     - not routed
+     - not routed
+     - 
+     - :doc:`place_r10`
    * - hookdev to hookdev5, r2route
      - hooks of ``5fec68e`` to ``21e6f3b`` on the place2 and r2c databases
      - clock tree and global route

@@ -1,12 +1,12 @@
 # Timing repair after detailed placement
 
 # Replace the resize step's wire repeaters
-# The resize step's slew repair strings buf_2 to buf_6 repeaters about 85 um apart along
-# every long net, and each costs 0.22 to 0.33 ns at ss_100C_1v60, so a 600 um net took
-# seven of them and about 2 ns. Those repeaters are taken out here and the long nets are
-# buffered again with at most 600 um between repeaters, which leaves repair_timing free to
-# choose the cells. On r8b's placement that took the worst slack after repair from -1.01
-# to -0.61 ns (runs/place_r10.rst). The resizer names these repeaters wire<number>.
+# The resize step's slew repair strings buf_2 to buf_6 repeaters about 75 um apart along
+# long nets, at 0.22 to 0.34 ns each at ss_100C_1v60, so a 600 um net took nine of them
+# and 2.35 ns. They are taken out here, and the long nets are buffered again with up to
+# 600 um between repeaters, which leaves repair_timing free to choose the cells. The
+# resizer names these repeaters wire<number>. Run r10 reads -0.40 ns after this step,
+# against -1.01 ns for r8b (runs/place_r10.rst).
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set repeaters {}

@@ -8,21 +8,23 @@ path, 4,096 samples behind, takes over the shadow path's wound-back state in one
 at the marked switch sample. The block is one flat sky130hd level, `coua_hsa`, on an
 80 MHz `clk_dsp` with an asynchronous 100 MHz `clk_fec` for the FEC decoder port.
 
-![Placement r6, units coloured](runs/place_r6.png)
+![Placement r10, units coloured](runs/place_r10.png)
 
-Placement r6 (`runs/place_r6.rst`, resize step): `u_input` green, `u_shadow` yellow, `u_main` cyan,
-`u_predictor` magenta, `u_host` red, `u_control` blue, `u_output` dark green, the SRAM
-rows at the north and south edges.
+Placement r10 (`runs/place_r10.rst`, after detailed placement and setup repair): `u_input`
+green, `u_shadow` yellow, `u_main` cyan, `u_predictor` magenta, `u_host` red, `u_control`
+blue, `u_output` dark green, the SRAM rows at the north and south edges.
 
 ## Status
 
 The design is **not signed off**, and RTL freeze has not been declared. The RTL,
 reference model, testbench and the flow through placement are complete, and the scan,
-clock-tree and global-route hooks are wired into the flow. Arithmetic is now mapped for
-speed, each path is synthesized as one module, and the placed worst slack at the slow
-corner has come from -25.2 ns to -1.01 ns with the flow's repair after detailed
-placement, still short of -0.63 ns. The netlist is 1.5 % over its cell ceiling. Detailed routing, GDS, the hand-off views and a whole `signoff`
-run have not been made yet.
+clock-tree and global-route hooks are wired into the flow. Arithmetic is mapped for
+speed, each path is synthesized as one module, and with the resize step's wire repeaters
+replaced before setup repair the placed worst slack at the slow corner is -0.401 ns
+(run r10), inside the -0.63 ns bar. The synthesized netlist passes the sign-off size
+check with 110,949 logic cells. The first route pass, on r8b's placement, has built the
+clock trees and is in global routing. GDS, the hand-off views and a whole `signoff` run
+have not been made yet.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
@@ -32,15 +34,15 @@ run have not been made yet.
 | Testbench runs | all pass | 12 of 12 (16 of 16 sign-off items) | sign-off bench, in CI of `fb1a014` | met |
 | Coverage | 90 % of lines and branches | 98.11 % and 97.76 % | sign-off coverage, in CI of `fb1a014` | met |
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 | sign-off mutants, in CI of `fb1a014` | met |
-| Cells (sign-off `size`) | at most 114,000 (1.5 x 76,000) | 115,719 at `EQ_TAPS` = 6 | run r8, `1af6107` (`runs/place_r6.rst`) | open |
+| Cells (sign-off `size`) | at most 114,000 (1.5 x 76,000), buffers and ties aside | 110,949 logic cells (115,719 in all) at `EQ_TAPS` = 6 | `signoff --only size` on r8's netlist, `1af6107` (`runs/place_r10.rst`) | met |
 | Outline | 1.5:1 at 45 % | core 3,196.08 x 2,121.60 um (1.506:1) at 45.2 %, die 3,236.56 x 2,159.68 um | run r8, `1af6107` | met |
-| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -1.013 ns, TNS -320 ns after the placement repair step (-3.010 ns, TNS -1,143 ns before it) | runs r8b and r8, `1af6107`, settings of `9637af9` | open |
-| Hold, both corners | no violation | +0.125 ns at ss with ideal clocks; not measured with clocks | run r8b | open |
-| Gate-output latency | 0.8 to 1.3 ns | 0.94 to 0.99 ns | clock tree on r2c's placement, `b07a0ac` | met (estimate) |
-| Insertion delay at ss | 3.2 to 3.8 ns | 3.21 to 3.65 ns | same | met (estimate) |
-| Skew at ss | 0.6 ns on clk_dsp | 0.434 ns | same | met (estimate) |
-| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.434 and 0.168 ns | same | open |
-| Scan shift through every chain | all chains | chains stitched in the flow (9,565 flops, 8 chains, 4 lockup latches); shift simulation not yet run on this netlist | r2c, `5fec68e` | open |
+| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -0.401 ns, TNS -32.1 ns | run r10, RTL of `1af6107`, flow of `11eac53` (`runs/place_r10.rst`) | met |
+| Hold, both corners | no violation | +0.125 ns at ss with ideal clocks (r10); +0.149 ns after the clock tree of the r8b route pass; not yet measured routed | runs r10 and r8b route | open |
+| Gate-output latency | 0.8 to 1.3 ns | 0.951 to 0.997 ns | trunk report on the tree of the r8b route pass, flow of `7ff0578` (`doc/clocking.rst`) | met (estimate) |
+| Insertion delay at ss | 3.2 to 3.8 ns | 3.360 to 3.667 ns at the flops, 3.517 to 3.521 ns at the SRAM clock pins | same | met (estimate) |
+| Skew at ss | 0.6 ns on clk_dsp | 0.307 ns | same | met (estimate) |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.298 and 0.111 ns | same | met (estimate) |
+| Scan shift through every chain | all chains | 8 chains of 50 to 1,386 flops (9,739 in all) shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on the tree netlist of the r8b route pass, nets renamed by `scripts/unique_net_names.tcl` | met (not yet on the final netlist) |
 | Static IR drop | 3 % per rail | not run | | open |
 | DRC, LVS, antennas | clean | not routed | | open |
 
@@ -56,35 +58,28 @@ level, so its flat timing is its own timing.
 
 ## Open items
 
-- Placed setup misses by 1.01 ns after the flow's placement repair (run r8b), 3.01 ns
-  before it (run r8).
-  The host stream's inputs spend half the
-  period outside the block and reach the host in the middle strip through about 4 ns of
-  repeaters. A region for the host under the north channel made global placement
-  diverge twice. Registering every host input at the port passes the unit check (+7.44
-  ns) but was not committed: it doubles command latency, and with the regenerated cases
-  the `workload` run found the jump detector making two false decisions when the start
-  moved 85 samples, and the `fifo_resets` bench check counting a drop of exactly 32
-  symbols wrongly, because the 4-bit sequence count wraps. The other misses in r8 are
-  the equalizers' one-cycle products (-2.65 and -1.90 ns), which the equalizer alone maps
-  at +2.6 ns but the whole-path module maps slower, so they need a second stage, and the
-  slicer-to-carrier path (-1.70 ns).
-- The synthesized netlist has 115,719 cells against the sign-off ceiling of 114,000.
-  ABC's delay-driven mapping writes arithmetic as two-input gates, which costs about
-  40 % more cells than the platform's adder map, and the adder map's ripple chains
-  missed the clock by 6 to 14 ns (`runs/synth_mapping.rst`). `EQ_TAPS` is already at its
-  minimum of 6. Three-product complex multipliers saved cells only in the newest tap.
-- Detailed routing, GDS, LEF, Liberty views, the trunk report on the final tree, the
-  scan shift simulation on the final netlist and the whole `signoff` run in both modes
-  are still to come. The Makefile's `cts`, `route`, `final`, `views` and `signoff`
-  targets are written but have not yet run to a routed database. The clock tree and
-  global route have run on the older r2c placement (run r2route): after the tree and its
-  repair WNS was -1.890 ns and hold +0.141 ns, and global route ended with no overflow
-  and 3 antenna violations left after repair (`runs/flow_hooks.rst`).
+- Placed setup is met at -0.401 ns (run r10), but the host's port paths still lead
+  (52 endpoints to -0.401 ns). The host stream's inputs spend half the period outside
+  the block and cross to the host in the middle strip. A region for the host under the
+  north channel made global placement diverge twice, and registering every host input
+  was not committed, because it changes the response timing that `doc/interface.rst`
+  gives and, with regenerated cases, showed the detector and bench weaknesses below.
+- The first route pass runs on r8b's placement (placed WNS -1.01 ns) with the flow of
+  `7ff0578`. After the clock tree and its repair WNS was -1.015 ns and hold +0.149 ns,
+  and global route ended with no overflow, but with global-route parasitics WNS read
+  -2.29 ns and TNS -2,030 ns, and 711 antenna violations took 1,711 diodes. Detailed
+  routing, GDS, LEF and Liberty views, the trunk report on the extracted tree, the scan
+  shift simulation on the final netlist and the whole `signoff` run in both modes are
+  still to come. The Makefile's `cts`, `route`, `final`, `views` and `signoff` targets
+  have not yet run through in one build.
+- The clock-tree hook of `7ff0578` gave 721 leaf and delay stages the name of their own
+  output net, which the written Verilog cannot hold. The hook names the nets apart from
+  `6d9e2d5` on, and `scripts/unique_net_names.tcl` renames them in databases built before.
 - The phase-jump detector's switch index is within -270 to +97 samples of the true
   switch, so the switch control erases 192 samples before a detected index and 512 after
-  it (`doc/units/control.rst`). A start shifted by 85 samples gave two false decisions in
-  the `workload` capture (above), which the detector's document does not allow for.
+  it (`doc/units/control.rst`). A start shifted by 85 samples gave two false decisions in the
+  `workload` capture of the host-register trial, which the detector's document does
+  not allow for.
 - The `false_event` run no longer sees its 20-degree carrier hit on QPSK, so it no
   longer exercises a failed takeover at the top level (the control unit bench does).
 - The bench's full-FIFO check infers drops from the 4-bit sequence count, so a drop of a
