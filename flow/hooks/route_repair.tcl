@@ -18,6 +18,10 @@ report_tns -digits 3
 
 # Repair antennas
 # The 30 % ratio margin leaves room for the wire that detailed routing adds to each net.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# On r8b's route pass the reroute after the first 1,711 diodes ran for over an hour in
+# one thread, so GRT_ANTENNA_REPAIR = 0 leaves antennas to the detailed-route stage.
+if {![info exists ::env(GRT_ANTENNA_REPAIR)] || $::env(GRT_ANTENNA_REPAIR)} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
