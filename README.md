@@ -47,14 +47,14 @@ have not been made yet.
 | DRC, LVS, antennas | clean | not routed | | open |
 
 The function figures come from `signoff run signoff/coua_hsa.toml --only
-lock,design,bench,coverage,mutants`, run by CI on a fresh clone of commit `fb1a014`. The sign-off
-gate simulation ran all twelve runs on the synthesized netlist of `0e83919`, from three
-random starts and from all ones, and every one passed. The clock
-figures are from the flow's clock-tree hook on the placement of run r2c (older netlist),
-at ss with placement parasitics and the SRAM's typical view. CI (`.ci/run`) passed on a
-fresh clone of `fb1a014` (6 steps passed, 0 failed, in 24 min 32 s) and again on
-`4ee6fc7` (6 passed, 0 failed, 19 min 12 s). COUA-HSA is one
-level, so its flat timing is its own timing.
+lock,design,bench,coverage,mutants`, run by CI on a fresh clone of commit `fb1a014`; the
+RTL and bench have not changed since. The sign-off gate simulation ran all twelve runs
+on the synthesized netlist of `0e83919`, from three random starts and from all ones, and
+every one passed. The clock figures are from the trunk report on the tree of the r8b
+route pass, at ss with placement parasitics and the SRAM's typical view. CI
+(`.ci/run`) passed on a fresh clone of `0aee7aa` with `THREADS=4` (6 steps passed, 0
+failed, in 20 min 19 s), as it did on `fb1a014` and `4ee6fc7`. COUA-HSA is one level, so
+its flat timing is its own timing.
 
 ## Open items
 
