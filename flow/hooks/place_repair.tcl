@@ -1,5 +1,10 @@
 # Timing repair after detailed placement
 
+# Keep the platform's excluded cells out
+# The detailed placement stage sets no dont_use of its own, and without this the repairs
+# below took 616 probe_p_8 and probec_p_8 cells in r10, whose pins global routing rejects.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Replace the resize step's wire repeaters
 # The resize step's slew repair strings buf_2 to buf_6 repeaters about 75 um apart along
 # long nets, at 0.22 to 0.34 ns each at ss_100C_1v60, so a 600 um net took nine of them
