@@ -85,7 +85,7 @@ export GPL_TIMING_DRIVEN = 0
 # Repair setup after detailed placement
 # The hook replaces the resize step's wire repeaters, then sizes and buffers the placed
 # cells and legalizes them, twice. On r8's netlist it took WNS from -3.01 to -0.40 ns in
-# 55 minutes (runs/place_r10.rst).
+# 58 minutes (run r10b, runs/place_r10.rst).
 export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/place_repair.tcl
 
 # Scan chains

@@ -1,5 +1,5 @@
-Placement r10: repeaters replaced before setup repair
-=====================================================
+Placements r10 and r10b: repeaters replaced before setup repair
+===============================================================
 
 Run r10 placed the netlist of r8 (RTL of ``1af6107``, which is unchanged up to this run,
 115,719 synthesized cells) with the placement repair of ``11eac53``. It started from r8's
@@ -76,8 +76,7 @@ the shorter, faster choice here, not the resizer's. In r10 the second round help
    tns max -32.1
    Took 3326 seconds: source /work/r10/flow/hooks/place_repair.tcl
 
-With the functional SDC r10 reads WNS -0.401 ns, TNS -32.1 ns and hold +0.125 ns, inside
-the -0.63 ns bar::
+With the functional SDC r10 read WNS -0.401 ns, TNS -32.1 ns and hold +0.125 ns::
 
    unit u_host                                 52 failing endpoints, worst   -0.401 ns
    unit u_main.u_carrier                        4 failing endpoints, worst   -0.369 ns
@@ -105,12 +104,52 @@ the -0.63 ns bar::
      - -320
      - +0.125
    * - r10
-     - repeaters replaced, two rounds
+     - repeaters replaced, two rounds, platform dont_use list not applied
      - -0.401
      - -32.1
      - +0.125
+   * - r10b
+     - as r10, with the platform's dont_use list
+     - -0.399
+     - -52.2
+     - +0.125
 
-The detailed placement step now takes 64 minutes against 32 for r8b.
+The detailed placement step took 64 minutes against 32 for r8b.
+
+Run r10b
+--------
+
+r10 could not be routed. Its global route stopped on a repair buffer::
+
+   [ERROR GRT-0029] Pin wire11893/X does not have geometries below the max routing layer (met4).
+
+That buffer is a ``probe_p_8``. The detailed placement stage sets no dont_use list, so
+the hook's ``repair_design`` and ``repair_timing`` had taken 597 ``probe_p_8`` and 19
+``probec_p_8`` cells, which the platform excludes. r10's figures therefore do not stand
+for the flow. The hook now applies the platform's list first (``dd7701e``), and r10b
+repeated r10 from the same resize step at four threads::
+
+   [INFO FLW-0013] Removing 5944 wire repeaters of the resize step.
+   [INFO RSZ-0038] Inserted 3767 buffers in 2095 nets.
+       final |      52 |     642 |      211 |      2 |   199 |    +0.1% |   -0.590 |      -98.0 |     -168.5 |    750 | u_main/u_equalizer.g_lms\[0\].product_imaginary\[16\]$_DFF_P_/D
+       final |      59 |     571 |      302 |      2 |   310 |    +0.1% |   -0.420 |      -27.7 |      -66.5 |    570 | u_main/u_farrow.far_i\[19\]$_DFF_P_/D
+   [INFO FLW-0012] Placement violations .
+   worst slack max -0.399
+   worst slack min 0.125
+   tns max -52.2
+   Took 3499 seconds: source /work/r10/flow/hooks/place_repair.tcl
+
+r10b holds no cell from the platform's dont_use list. With the functional SDC it reads
+WNS -0.399 ns, TNS -52.2 ns and hold +0.125 ns, inside the -0.63 ns bar::
+
+   unit u_host                                 61 failing endpoints, worst   -0.399 ns
+   unit u_main.u_farrow                         3 failing endpoints, worst   -0.371 ns
+   unit u_main.u_equalizer                    253 failing endpoints, worst   -0.348 ns
+   unit u_shadow.u_gardner                     10 failing endpoints, worst   -0.317 ns
+   unit u_shadow.u_carrier                     17 failing endpoints, worst   -0.316 ns
+   unit u_shadow.u_farrow                       5 failing endpoints, worst   -0.301 ns
+
+The detailed placement step took 67 minutes.
 
 Cell count
 ----------
@@ -134,5 +173,5 @@ shown the cause. Clock trees, routing and the fast corner are not judged here.
 
 .. image:: place_r10.png
 
-Colours as in :doc:`place1`. Drawn by ``scripts/layout_image.tcl`` from r10's
+Colours as in :doc:`place1`. Drawn by ``scripts/layout_image.tcl`` from r10b's
 ``3_place.odb``.

@@ -189,14 +189,34 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - :doc:`place_r6`
    * - r10
      - ``1af6107`` RTL, r8's netlist, placement repair of ``11eac53``
-     - detailed placement, repeaters replaced, two setup repair rounds
+     - detailed placement, repeaters replaced, two setup repair rounds, 616 probe cells from outside the platform's list (global route stopped on one)
      - -0.401
      - -32.1
+     - +0.125
+     - GRT-0029
+     - not routed
+     - 
+     - :doc:`place_r10`
+   * - r10b
+     - ``1af6107`` RTL, r8's netlist, placement repair of ``dd7701e``
+     - detailed placement, as r10 with the platform's dont_use list
+     - -0.399
+     - -52.2
      - +0.125
      - not routed
      - not routed
      - 
      - :doc:`place_r10`
+   * - r8b route
+     - r8b's placement, flow of ``7ff0578``, variant ``na`` from global route (``f007a2d``)
+     - clock tree, global route, detailed route running
+     - -2.291 (global route)
+     - -2,030
+     - -0.144
+     - 0
+     - see record
+     - 
+     - :doc:`route_r8b`
    * - hookdev to hookdev5, r2route
      - hooks of ``5fec68e`` to ``21e6f3b`` on the place2 and r2c databases
      - clock tree and global route

@@ -2,7 +2,7 @@
 
 # Keep the platform's excluded cells out
 # The detailed placement stage sets no dont_use of its own, and without this the repairs
-# below took 616 probe_p_8 and probec_p_8 cells in r10, whose pins global routing rejects.
+# below took 616 probe_p_8 and probec_p_8 cells in r10, and global routing rejected one.
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Replace the resize step's wire repeaters
@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # long nets, at 0.22 to 0.34 ns each at ss_100C_1v60, so a 600 um net took nine of them
 # and 2.35 ns. They are taken out here, and the long nets are buffered again with up to
 # 600 um between repeaters, which leaves repair_timing free to choose the cells. The
-# resizer names these repeaters wire<number>. Run r10 reads -0.40 ns after this step,
+# resizer names these repeaters wire<number>. Run r10b reads -0.40 ns after this step,
 # against -1.01 ns for r8b (runs/place_r10.rst).
 estimate_parasitics -placement
 set block [ord::get_db_block]

@@ -8,9 +8,9 @@ path, 4,096 samples behind, takes over the shadow path's wound-back state in one
 at the marked switch sample. The block is one flat sky130hd level, `coua_hsa`, on an
 80 MHz `clk_dsp` with an asynchronous 100 MHz `clk_fec` for the FEC decoder port.
 
-![Placement r10, units coloured](runs/place_r10.png)
+![Placement r10b, units coloured](runs/place_r10.png)
 
-Placement r10 (`runs/place_r10.rst`, after detailed placement and setup repair): `u_input`
+Placement r10b (`runs/place_r10.rst`, after detailed placement and setup repair): `u_input`
 green, `u_shadow` yellow, `u_main` cyan, `u_predictor` magenta, `u_host` red, `u_control`
 blue, `u_output` dark green, the SRAM rows at the north and south edges.
 
@@ -20,11 +20,11 @@ The design is **not signed off**, and RTL freeze has not been declared. The RTL,
 reference model, testbench and the flow through placement are complete, and the scan,
 clock-tree and global-route hooks are wired into the flow. Arithmetic is mapped for
 speed, each path is synthesized as one module, and with the resize step's wire repeaters
-replaced before setup repair the placed worst slack at the slow corner is -0.401 ns
-(run r10), inside the -0.63 ns bar. The synthesized netlist passes the sign-off size
+replaced before setup repair the placed worst slack at the slow corner is -0.399 ns
+(run r10b), inside the -0.63 ns bar. The synthesized netlist passes the sign-off size
 check with 110,949 logic cells. The first route pass, on r8b's placement, has built the
-clock trees and is in global routing. GDS, the hand-off views and a whole `signoff` run
-have not been made yet.
+clock trees, routed globally without overflow and is in detailed routing. GDS, the
+hand-off views and a whole `signoff` run have not been made yet.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
@@ -36,8 +36,8 @@ have not been made yet.
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 | sign-off mutants, in CI of `fb1a014` | met |
 | Cells (sign-off `size`) | at most 114,000 (1.5 x 76,000), buffers and ties aside | 110,949 logic cells (115,719 in all) at `EQ_TAPS` = 6 | `signoff --only size` on r8's netlist, `1af6107` (`runs/place_r10.rst`) | met |
 | Outline | 1.5:1 at 45 % | core 3,196.08 x 2,121.60 um (1.506:1) at 45.2 %, die 3,236.56 x 2,159.68 um | run r8, `1af6107` | met |
-| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -0.401 ns, TNS -32.1 ns | run r10, RTL of `1af6107`, flow of `11eac53` (`runs/place_r10.rst`) | met |
-| Hold, both corners | no violation | +0.125 ns at ss with ideal clocks (r10); +0.149 ns after the clock tree of the r8b route pass; not yet measured routed | runs r10 and r8b route | open |
+| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -0.399 ns, TNS -52.2 ns | run r10b, RTL of `1af6107`, flow of `dd7701e` (`runs/place_r10.rst`) | met |
+| Hold, both corners | no violation | +0.125 ns at ss with ideal clocks (r10b); +0.149 ns after the clock tree of the r8b route pass; not yet measured routed | runs r10b and r8b route | open |
 | Gate-output latency | 0.8 to 1.3 ns | 0.951 to 0.997 ns | trunk report on the tree of the r8b route pass, flow of `7ff0578` (`doc/clocking.rst`) | met (estimate) |
 | Insertion delay at ss | 3.2 to 3.8 ns | 3.360 to 3.667 ns at the flops, 3.517 to 3.521 ns at the SRAM clock pins | same | met (estimate) |
 | Skew at ss | 0.6 ns on clk_dsp | 0.307 ns | same | met (estimate) |
@@ -58,20 +58,27 @@ its flat timing is its own timing.
 
 ## Open items
 
-- Placed setup is met at -0.401 ns (run r10), but the host's port paths still lead
-  (52 endpoints to -0.401 ns). The host stream's inputs spend half the period outside
-  the block and cross to the host in the middle strip. A region for the host under the
-  north channel made global placement diverge twice, and registering every host input
-  was not committed, because it changes the response timing that `doc/interface.rst`
-  gives and, with regenerated cases, showed the detector and bench weaknesses below.
+- Placed setup is met at -0.399 ns (run r10b), but the host's port paths still lead
+  (61 endpoints to -0.399 ns), and after r10's clock tree they read -0.97 ns. The host
+  stream's inputs spend half the period outside the block and cross to the host in the
+  middle strip. A region for the host under the north channel made global placement
+  diverge twice, and registering every host input was not committed, because it changes
+  the response timing that `doc/interface.rst` gives and, with regenerated cases, showed
+  the detector and bench weaknesses below.
 - The first route pass runs on r8b's placement (placed WNS -1.01 ns) with the flow of
-  `7ff0578`. After the clock tree and its repair WNS was -1.015 ns and hold +0.149 ns,
-  and global route ended with no overflow, but with global-route parasitics WNS read
-  -2.29 ns and TNS -2,030 ns, and 711 antenna violations took 1,711 diodes. Detailed
-  routing, GDS, LEF and Liberty views, the trunk report on the extracted tree, the scan
-  shift simulation on the final netlist and the whole `signoff` run in both modes are
-  still to come. The Makefile's `cts`, `route`, `final`, `views` and `signoff` targets
-  have not yet run through in one build.
+  `7ff0578` (`runs/route_r8b.rst`). After the clock tree and its repair WNS was -1.015 ns
+  and hold +0.149 ns. Global route ended with no overflow, but with global-route
+  parasitics WNS read -2.29 ns, TNS -2,030 ns and hold -0.144 ns, because long nets that
+  the placement estimate had not shown now load single gates, and setup is not yet
+  repaired at global route. Antenna repair at global route ran for over two hours in one
+  thread and was stopped, so the pass goes on without it (547 net violations left), with
+  detailed routing limited to 20 iterations. Its GDS, the LEF and Liberty views, the
+  trunk report on the extracted tree, the scan shift simulation on the final netlist and
+  the whole `signoff` run in both modes are still to come. The Makefile's `cts`,
+  `route`, `final`, `views` and `signoff` targets have not yet run through in one build.
+- The placement repair of r8b put nine `probec_p_8` cells, which the platform excludes,
+  into its placement, and they remain in the route pass. The hook applies the platform's
+  dont_use list from `dd7701e` on.
 - The clock-tree hook of `7ff0578` gave 721 leaf and delay stages the name of their own
   output net, which the written Verilog cannot hold. The hook names the nets apart from
   `6d9e2d5` on, and `scripts/unique_net_names.tcl` renames them in databases built before.
