@@ -1,13 +1,14 @@
 # Repair on the global routes
 
-# Repair slew, capacitance and hold with routed parasitics
-# Setup repair is left out here to bound the stage while the RTL still misses setup by
-# nanoseconds. Hold is repaired in every run.
+# Repair slew, capacitance, setup and hold with routed parasitics
+# Global routes load some gates with long nets that the placement estimate did not show,
+# which took the r8b route pass from -1.02 to -2.29 ns, so setup is repaired here too.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design_helper
+repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
