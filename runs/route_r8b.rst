@@ -77,12 +77,30 @@ ended with the same slack and with the violations left standing::
    [INFO ANT-0002] Found 547 net violations.
    [INFO ANT-0001] Found 631 pin violations.
 
+Detailed routing
+----------------
+
 Detailed routing ran at eleven threads with ``DETAILED_ROUTE_END_ITERATION = 20`` and
-``SKIP_ANTENNA_REPAIR_POST_DRT = 1``, to reach a GDS in this pass::
+``SKIP_ANTENNA_REPAIR_POST_DRT = 1``, to reach a GDS in this pass. It did not converge::
 
    [INFO DRT-0199]   Number of violations = 99506.
+   [INFO DRT-0199]   Number of violations = 67100.
+   [INFO DRT-0199]   Number of violations = 63432.
 
-after the first iteration (16 minutes).
+Each iteration took 15 to 20 minutes, and after three of them 43,161 of the violations
+were met1 shorts and 10,020 met1 spacing::
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   met4
+   Cut Spacing        170      0      4      0      1      0      0
+   Metal Spacing        0  10020      0   2269      0   1111      5
+   Short                0  43161     14   5279      0   1245    135
+
+The first iteration put 1,896,563 um of the 4,973,676 um of wire on met1 (38 %) and
+445,104 um on met4. The global route's adjustments (0.3, 0.25, 0.05 and 0.05 on met1 to
+met4) left too much of met1 to signals, so the run was stopped after the third
+iteration, and no GDS was written. The global-route hook now reserves 0.6, 0.45, 0.2 and
+0.15 and repairs setup on the global routes (``c5db572``), to be judged at global route
+on r10b's placement before the next detailed route.
 
 Cells outside the platform's list
 ---------------------------------

@@ -209,12 +209,12 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - :doc:`place_r10`
    * - r8b route
      - r8b's placement, flow of ``7ff0578``, variant ``na`` from global route (``f007a2d``)
-     - clock tree, global route, detailed route running
+     - clock tree, global route, detailed route stopped after three iterations
      - -2.291 (global route)
      - -2,030
      - -0.144
      - 0
-     - see record
+     - 63,432 router violations
      - 
      - :doc:`route_r8b`
    * - hookdev to hookdev5, r2route

@@ -16,15 +16,17 @@ blue, `u_output` dark green, the SRAM rows at the north and south edges.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. The RTL,
+The design is **not signed off**, and RTL freeze has not been declared (the RTL last
+changed in `1af6107`). The RTL,
 reference model, testbench and the flow through placement are complete, and the scan,
 clock-tree and global-route hooks are wired into the flow. Arithmetic is mapped for
 speed, each path is synthesized as one module, and with the resize step's wire repeaters
 replaced before setup repair the placed worst slack at the slow corner is -0.399 ns
 (run r10b), inside the -0.63 ns bar. The synthesized netlist passes the sign-off size
-check with 110,949 logic cells. The first route pass, on r8b's placement, has built the
-clock trees, routed globally without overflow and is in detailed routing. GDS, the
-hand-off views and a whole `signoff` run have not been made yet.
+check with 110,949 logic cells. The first route pass, on r8b's placement, built the
+clock trees and routed globally without overflow, but its detailed routing did not
+converge and was stopped. GDS, the hand-off views and a whole `signoff` run have not
+been made yet.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
@@ -65,19 +67,23 @@ its flat timing is its own timing.
   diverge twice, and registering every host input was not committed, because it changes
   the response timing that `doc/interface.rst` gives and, with regenerated cases, showed
   the detector and bench weaknesses below.
-- The first route pass runs on r8b's placement (placed WNS -1.01 ns) with the flow of
+- The first route pass ran on r8b's placement (placed WNS -1.01 ns) with the flow of
   `7ff0578` (`runs/route_r8b.rst`). After the clock tree and its repair WNS was -1.015 ns
   and hold +0.149 ns. Global route ended with no overflow, but with global-route
   parasitics WNS read -2.29 ns, TNS -2,030 ns and hold -0.144 ns, because long nets that
   the placement estimate had not shown now load single gates, and setup is not yet
   repaired at global route. Antenna repair at global route ran for over two hours in one
-  thread and was stopped, so the pass goes on without it (547 net violations left), with
-  detailed routing limited to 20 iterations. Its GDS, the LEF and Liberty views, the
-  trunk report on the extracted tree, the scan shift simulation on the final netlist and
-  the whole `signoff` run in both modes are still to come. The Makefile's `cts`,
-  `route`, `final`, `views` and `signoff` targets have not yet run through in one build.
+  thread and was stopped, and the pass went on without it (547 net violations left).
+  Detailed routing did not converge: after three iterations 63,432 violations stood,
+  43,161 of them met1 shorts, with 38 % of the wire on met1, so it was stopped and no
+  GDS was written. The global-route hook now reserves more of met1 to met4 and repairs
+  setup on the global routes (`c5db572`), still to be judged at global route on r10b's
+  placement. GDS, the LEF and Liberty views, the trunk report on the extracted tree, the
+  scan shift simulation on the final netlist and the whole `signoff` run in both modes
+  are still to come, and the Makefile's `cts`, `route`, `final`, `views` and `signoff`
+  targets have not yet run through in one build.
 - The placement repair of r8b put nine `probec_p_8` cells, which the platform excludes,
-  into its placement, and they remain in the route pass. The hook applies the platform's
+  into its placement, and they remained in the route pass. The hook applies the platform's
   dont_use list from `dd7701e` on.
 - The clock-tree hook of `7ff0578` gave 721 leaf and delay stages the name of their own
   output net, which the written Verilog cannot hold. The hook names the nets apart from
