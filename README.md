@@ -17,16 +17,15 @@ blue, `u_output` dark green, the SRAM rows at the north and south edges.
 ## Status
 
 The design is **not signed off**, and RTL freeze has not been declared (the RTL last
-changed in `1af6107`). The RTL,
-reference model, testbench and the flow through placement are complete, and the scan,
-clock-tree and global-route hooks are wired into the flow. Arithmetic is mapped for
-speed, each path is synthesized as one module, and with the resize step's wire repeaters
-replaced before setup repair the placed worst slack at the slow corner is -0.399 ns
-(run r10b), inside the -0.63 ns bar. The synthesized netlist passes the sign-off size
-check with 110,949 logic cells. The first route pass, on r8b's placement, built the
-clock trees and routed globally without overflow, but its detailed routing did not
-converge and was stopped. GDS, the hand-off views and a whole `signoff` run have not
-been made yet.
+changed in `1af6107`). The RTL, reference model, testbench and the flow through
+placement are complete, and the scan, clock-tree and global-route hooks are wired into
+the flow. Arithmetic is mapped for speed, each path is synthesized as one module, and
+with the resize step's wire repeaters replaced before setup repair the placed worst
+slack at the slow corner is -0.399 ns (run r10b), inside the -0.63 ns bar. The
+synthesized netlist passes the sign-off size check with 110,949 logic cells. The first
+route pass, on r8b's placement, built the clock trees and routed globally without
+overflow, but its detailed routing did not converge and was stopped. GDS, the hand-off
+views and a whole `signoff` run have not been made yet.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
