@@ -149,7 +149,14 @@ WNS -0.399 ns, TNS -52.2 ns and hold +0.125 ns, inside the -0.63 ns bar::
    unit u_shadow.u_carrier                     17 failing endpoints, worst   -0.316 ns
    unit u_shadow.u_farrow                       5 failing endpoints, worst   -0.301 ns
 
-The detailed placement step took 67 minutes.
+The detailed placement step took 67 minutes. The clock tree stage on r10b (flow of
+``dd7701e``, four threads, 41 minutes) ended at::
+
+   worst slack max -0.882
+   worst slack min 0.128
+   tns max -151.049
+
+A global route of r10b with the hooks of ``c5db572`` was started and is not judged here.
 
 Cell count
 ----------

@@ -53,14 +53,16 @@ RTL and bench have not changed since. The sign-off gate simulation ran all twelv
 on the synthesized netlist of `0e83919`, from three random starts and from all ones, and
 every one passed. The clock figures are from the trunk report on the tree of the r8b
 route pass, at ss with placement parasitics and the SRAM's typical view. CI
-(`.ci/run`) passed on a fresh clone of `0aee7aa` with `THREADS=4` (6 steps passed, 0
-failed, in 20 min 19 s), as it did on `fb1a014` and `4ee6fc7`. COUA-HSA is one level, so
+(`.ci/run`) passed on a fresh clone of `f8ae73b` with `THREADS=4` (6 steps passed, 0
+failed, in 23 min 53 s, beside layout runs), as it did on `0aee7aa`, `65726b8`, `fb1a014`
+and `4ee6fc7`. COUA-HSA is one level, so
 its flat timing is its own timing.
 
 ## Open items
 
 - Placed setup is met at -0.399 ns (run r10b), but the host's port paths still lead
-  (61 endpoints to -0.399 ns), and after r10's clock tree they read -0.97 ns. The host
+  (61 endpoints to -0.399 ns). After r10b's clock tree and its repair WNS is -0.882 ns,
+  TNS -151 ns and hold +0.128 ns with placement parasitics. The host
   stream's inputs spend half the period outside the block and cross to the host in the
   middle strip. A region for the host under the north channel made global placement
   diverge twice, and registering every host input was not committed, because it changes
