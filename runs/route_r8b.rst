@@ -98,9 +98,27 @@ were met1 shorts and 10,020 met1 spacing::
 The first iteration put 1,896,563 um of the 4,973,676 um of wire on met1 (38 %) and
 445,104 um on met4. The global route's adjustments (0.3, 0.25, 0.05 and 0.05 on met1 to
 met4) left too much of met1 to signals, so the run was stopped after the third
-iteration, and no GDS was written. The global-route hook now reserves 0.6, 0.45, 0.2 and
-0.15 and repairs setup on the global routes (``c5db572``), to be judged at global route
-on r10b's placement before the next detailed route.
+iteration, and no GDS was written.
+
+Global route of r10b with more reserved
+---------------------------------------
+
+The global-route hook of ``c5db572`` reserved 0.6, 0.45, 0.2 and 0.15 on met1 to met4
+and repaired setup on the global routes. On r10b's tree (eight threads,
+``GRT_ANTENNA_REPAIR = 0``) 30 extra iterations did not clear the overflow, and the
+stage stopped after 70 minutes, before the repair::
+
+   met1            511242        233321           45.64%             5 /  2 / 1884
+   met2            669116        289908           43.33%             2 /  8 / 3111
+   met3            729575        245424           33.64%            10 /  2 / 4138
+   met4            479817        119655           24.94%             1 /  6 / 2415
+   Total          2389750        888308           37.17%            18 / 18 / 11548
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The hook is back at 0.3, 0.25, 0.05 and 0.05, with which global routing passes. Neither
+setting gives a routable block, so the pin density of the placement (density 0.7 in the
+paths) has to come down before the next detailed route. The setup repair on the global
+routes stays in the hook and has not yet run to its end.
 
 Cells outside the platform's list
 ---------------------------------

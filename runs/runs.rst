@@ -217,6 +217,16 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 63,432 router violations
      - 
      - :doc:`route_r8b`
+   * - r10b global route
+     - r10b's tree, global-route hooks of ``c5db572`` (0.6, 0.45, 0.2, 0.15)
+     - global route stopped with congestion (GRT-0116)
+     - 
+     - 
+     - 
+     - 11,548
+     - not routed
+     - 
+     - :doc:`route_r8b`
    * - hookdev to hookdev5, r2route
      - hooks of ``5fec68e`` to ``21e6f3b`` on the place2 and r2c databases
      - clock tree and global route

@@ -3,6 +3,7 @@
 # Repair slew, capacitance, setup and hold with routed parasitics
 # Global routes load some gates with long nets that the placement estimate did not show,
 # which took the r8b route pass from -1.02 to -2.29 ns, so setup is repaired here too.
+# No global route has yet finished with this repair in place.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

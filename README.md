@@ -77,9 +77,10 @@ its flat timing is its own timing.
   thread and was stopped, and the pass went on without it (547 net violations left).
   Detailed routing did not converge: after three iterations 63,432 violations stood,
   43,161 of them met1 shorts, with 38 % of the wire on met1, so it was stopped and no
-  GDS was written. The global-route hook now reserves more of met1 to met4 and repairs
-  setup on the global routes (`c5db572`), still to be judged at global route on r10b's
-  placement. GDS, the LEF and Liberty views, the trunk report on the extracted tree, the
+  GDS was written. Reserving more of met1 to met4 (0.6, 0.45, 0.2, 0.15) made the
+  global route of r10b end with 11,548 overflowing tracks, so the hook is back at its
+  old values and the placement's pin density has to come down next. Setup repair on the
+  global routes is in the hook but has not yet run to its end. GDS, the LEF and Liberty views, the trunk report on the extracted tree, the
   scan shift simulation on the final netlist and the whole `signoff` run in both modes
   are still to come, and the Makefile's `cts`, `route`, `final`, `views` and `signoff`
   targets have not yet run through in one build.
