@@ -52,11 +52,11 @@ lock,design,bench,coverage,mutants`, run by CI on a fresh clone of commit `fb1a0
 RTL and bench have not changed since. The sign-off gate simulation ran all twelve runs
 on the synthesized netlist of `0e83919`, from three random starts and from all ones, and
 every one passed. The clock figures are from the trunk report on the tree of the r8b
-route pass, at ss with placement parasitics and the SRAM's typical view. CI
-(`.ci/run`) passed on a fresh clone of `f8ae73b` with `THREADS=4` (6 steps passed, 0
-failed, in 23 min 53 s, beside layout runs), as it did on `0aee7aa`, `65726b8`, `fb1a014`
-and `4ee6fc7`. COUA-HSA is one level, so
-its flat timing is its own timing.
+route pass, at ss with placement parasitics and the SRAM's typical view. CI (`.ci/run`)
+passed on a fresh clone of `ec019bc` (6 steps passed, 0 failed, in 27 min 10 s), and on
+`f8ae73b` with `THREADS=4` (6 steps passed, 0 failed, in 23 min 53 s, beside layout
+runs), as it did on `0aee7aa`, `65726b8`, `fb1a014` and `4ee6fc7`. COUA-HSA is one
+level, so its flat timing is its own timing.
 
 ## Open items
 
