@@ -71,11 +71,20 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/macro_registers.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/legalize.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Pack each path closer
-# Standard cells fill a quarter of the core, so at 0.5 each path spread over 1,700 um and
-# its selects and loads crossed it through chains of 15 repeaters. At 0.7 the worst slack
-# at placement moved from -5.2 to -4.3 ns on the same netlist (runs/place_r6.rst).
-export PLACE_DENSITY = 0.70
+# Spread the cells for routing
+# At 0.7 each path packed into clusters that left most of the logic band empty (runs
+# r8b and r10b), and the r8b route pass stood at 63,432 detailed-routing violations
+# after three iterations, 43,161 of them met1 shorts (runs/route_r8b.rst). At 0.5 with
+# two sites of padding on each side in global placement and one in detailed placement,
+# global routing of the global placement took 26 s where 0.7 took 8 min 51 s (probes
+# with 0.45, 0.35, 0.1 and 0.1 reserved), and the placed database routes without
+# overflow in about 30 s. The cost is timing:
+# the placed worst slack moved from -0.40 ns (r10b) to -3.04 ns, led by the host's
+# command-to-response paths, with the datapath units at -0.9 to -1.35 ns
+# (runs/route_p.rst).
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Place without timing
 # Timing-driven placement inserted 91,551 buffers in its second pass and diverged on the

@@ -3,15 +3,17 @@
 # Reserve capacity on the lower layers
 # Cell pins crowd met1 and their escapes met2. These adjustments replace the floorplan's
 # 0.2 on every layer, here rather than at the floorplan, because the placer reads them too.
-# With these values the r8b route pass routed globally without overflow, but put 38 % of
-# its wire on met1, and detailed routing was left with 63,432 violations after three
-# iterations, 43,161 of them met1 shorts. With 0.6, 0.45, 0.2 and 0.15 the global route
-# of r10b ended with 11,548 overflowing tracks (runs/route_r8b.rst), so the placement's
-# pin density, not these values, has to change next.
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# With 0.3, 0.25, 0.05 and 0.05 the r8b route pass put 38 % of its wire on met1, and
+# detailed routing stood at 63,432 violations after three iterations, 43,161 of them
+# met1 shorts (runs/route_r8b.rst). On the spread placements pA and pB (density 0.55
+# and 0.5, two sites of padding) global routing had no overflow in about 30 s with 0.5,
+# 0.3, 0.1 and 0.1 and with 0.65, 0.3, 0.1 and 0.1, which cut met1's demand from 304,460
+# to 217,233 tracks; 0.75 and 0.35 left one overflowing gcell after four minutes
+# (scripts/grt_probe.tcl, runs/route_p.rst).
+set_global_routing_layer_adjustment met1 0.65
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 
 # Keep a site free on each side of a tie cell
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
