@@ -8,7 +8,13 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# The clock gates are dont_touch, which stops the resizer on the scan enable net that
+# reaches their SCE pins (RSZ-3006 on net205 in the pB route pass), so they are released
+# while it runs, as in the clock tree hook.
+set gates [get_cells {u_cg_shadow.u_gate u_cg_main.u_gate u_cg_buffer.u_gate u_cg_predictor.u_gate}]
+unset_dont_touch $gates
 repair_design_helper
+set_dont_touch $gates
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -1,0 +1,183 @@
+Route pass p: spread placement to GDS
+=====================================
+
+This pass rebuilt the block from the committed sources on a new machine (RTL of
+``1af6107``, unchanged), judged placement density with a global-route probe, and took
+the spread placement pB through the clock tree and routing. Stage runs used
+``SKIP_REPORT_METRICS = 1``; thread counts are given with each stage.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis gave 115,727 cells (r8: 115,719 from the same RTL and flow settings), and the
+floorplan hook gave the same outline as r8::
+
+   Outline: core 3196.08 x 2121.60 um, aspect 1.506, utilization 45.2 %
+
+Global-route probes
+-------------------
+
+``scripts/grt_probe.tcl`` routes a placement globally with chosen adjustments on met1 to
+met4 and maps the overflowing gcells over the core. On the global placements (stage
+``3_3``, no repair buffers yet), with 0.45, 0.35, 0.1 and 0.1 reserved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Density, padding (global, detailed)
+     - Routing time
+     - Overflowing gcells
+     - met1 demand (tracks)
+   * - pC
+     - 0.7, none (the committed settings of r10b)
+     - 8 min 51 s
+     - 118
+     - 119,970
+   * - pA
+     - 0.55, 2 and 1 sites
+     - 26 s
+     - 271
+     - 172,316
+   * - pB
+     - 0.5, 2 and 1 sites
+     - 26 s
+     - 84
+     - 170,823
+
+In pA and pB every overflowing gcell lies over an SRAM row. The eight nets read there (pB) tie the
+outer SRAMs' unused port-1 pins, whose tie cells the global placement left over the
+macros; the logic band had none. The 0.7 placement also overflowed in the band's
+middle (19 gcells in one tenth of the core). With 0.5, 0.25, 0.1 and 0.1 pB kept the
+same 84.
+
+On the placed databases (``3_place.odb``, with the repair buffers) both spread variants
+routed without overflow. On pA the met1 share was then set by the adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments on met1 to met4
+     - Routing time
+     - Overflow
+     - met1 demand
+     - met3 demand
+   * - 0.5, 0.3, 0.1, 0.1
+     - 31 s
+     - 0
+     - 304,460
+     - 207,636
+   * - 0.65, 0.3, 0.1, 0.1
+     - 36 s
+     - 0
+     - 217,233
+     - 292,218
+   * - 0.75, 0.35, 0.1, 0.1
+     - 4 min 5 s
+     - 1 gcell
+     - 161,165
+     - 348,683
+
+The global-route hook now reserves 0.65, 0.3, 0.1 and 0.1 (``a65ba77``).
+
+Placement
+---------
+
+pA and pB ran the committed placement hooks at six threads from the shared floorplan.
+The detailed placement step with the repair hook took 38 min 33 s (pA) and 45 min
+26 s (pB). With the functional SDC (``scripts/placed_timing.tcl``, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Worst datapath unit (ns)
+   * - r10b (0.7)
+     - -0.399
+     - -52.2
+     - +0.125
+     - -0.369 (``u_main.u_carrier``)
+   * - pA (0.55)
+     - -2.730
+     - -1,120.8
+     - +0.130
+     - -1.857 (``u_main.u_equalizer``)
+   * - pB (0.5)
+     - -3.040
+     - -676.4
+     - +0.136
+     - -1.349 (``u_main.u_carrier``)
+
+Both are led by the host, whose command input runs through the address decode and the
+read multiplexer into ``host_rsp_data`` within the 6.25 ns that the input budget leaves.
+In pB that path crosses the spread middle strip through eleven ``wire`` repeaters of
+the long-net repair (2.6 ns)::
+
+   Startpoint: host_cmd_data[0] (input port clocked by clk_dsp)
+   Endpoint: u_host/host_rsp_data[3]$_DFFE_PN0P_
+         6.250    6.250 ^ input external delay
+         0.120   14.455 v u_host/_4982_/Y (sky130_fd_sc_hd__o31ai_1)
+                 -3.040   slack (VIOLATED)
+
+A variant pD moved the registers behind each output pin to the pin, on the reading
+that the output paths led. They do not: the worst host endpoints are these registers'
+D inputs, and pD's first repair step read -6.72 ns on them, so it was stopped and the
+change was not kept.
+
+Clock tree
+----------
+
+The clock tree stage of pB (six threads) built the trunk and the regional trees, and
+then stopped with signal 11 inside the post-tree ``repair_design``
+(``rsz::RepairDesign::repairDriver``, ``sta::dbNetwork::findFlatDbNet``). The tree was
+saved before the repair (``4_1_cts_tree.odb``), and ``scripts/cts_repair_rerun.tcl``
+ran the same repair on it at four threads without a fault::
+
+   worst slack max -3.284
+   worst slack min -0.045
+   [INFO RSZ-0032] Inserted 439 hold buffers.
+   worst slack max -3.300
+   worst slack min 0.149
+   tns max -774.767
+
+pA's tree stage ran through in 31 min 46 s and ended at WNS -3.360 ns, TNS -1,322 ns
+and hold +0.143 ns, so the pass went on with pB.
+
+The trunk report on pB's ``4_cts.odb`` (placement parasitics) missed four of its
+checks; the spread leaves made the shadow and predictor trees longer than the delay
+sections allow for::
+
+   FAIL  shadow last leaf                            3.889 ns  (target 3.2 to 3.8)
+   FAIL  predictor last leaf                         3.886 ns  (target 3.2 to 3.8)
+   FAIL  shadow, main and predictor matching         0.460 ns  (target at most 0.3)
+   Trunk report: ss_100C_1v60 FAIL, 3 of 40 checks missed
+   Trunk report: tt_025C_1v80 PASS, 6 checks
+   FAIL  shadow, main and predictor matching         0.171 ns  (target at most 0.15)
+   Trunk report: ff_n40C_1v95 FAIL, 1 of 14 checks missed
+
+Global route
+------------
+
+Global routing of pB (eight threads) had no overflow, and the global-route parasitics
+moved the worst slack from the tree stage's -3.300 ns to -3.262 ns::
+
+   met1            446293        224972           50.41%             0 /  0 /  0
+   met2            822375        296706           36.08%             0 /  0 /  0
+   met3            828179        309478           37.37%             0 /  0 /  0
+   met4            524089         80307           15.32%             0 /  0 /  0
+   Total          2620936        911463           34.78%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 8489470 um
+   worst slack max -3.262
+   worst slack min -0.162
+
+The repair hook then stopped in ``repair_design``::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_cg_buffer.u_gate/SCE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net205
+
+The clock gates are dont_touch, and the scan enable reaches their SCE pins. The clock
+tree hook already released them around its ``repair_design``; the global-route hook now
+does the same.
