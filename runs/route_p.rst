@@ -181,3 +181,18 @@ The repair hook then stopped in ``repair_design``::
 The clock gates are dont_touch, and the scan enable reaches their SCE pins. The clock
 tree hook already released them around its ``repair_design``; the global-route hook now
 does the same.
+
+With the gates released, repair ran to the setup step in both global routes (pB with
+antenna repair to follow, ``pBna`` without), fixed 4,432 slew and 20 capacitance
+violations (894 buffers, 3,980 cells resized) and took setup from -3.262 to -2.279 ns,
+and then both stopped at the same move, 1,981 setup moves in::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (212, 97) usage=65535 limit=2200
+
+The usage of 65535 is a wrapped count. The hook had run every repair inside one
+incremental route, so that the router rerouted each changed net at once. It now repairs
+on the global routes as they stand and runs only the legalization after each repair
+inside an incremental route, as the stock global-route step does. Both variants were
+started again from ``4_cts.odb``: pB with setup repair and antenna repair, and
+``pBna`` with hold repair alone (``GRT_SETUP_REPAIR = 0``, ``GRT_ANTENNA_REPAIR = 0``),
+the shorter way to a detailed route.

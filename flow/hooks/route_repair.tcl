@@ -2,12 +2,23 @@
 
 # Repair slew, capacitance, setup and hold with routed parasitics
 # Global routes load some gates with long nets that the placement estimate did not show,
-# which took the r8b route pass from -1.02 to -2.29 ns, so setup is repaired here too.
-# No global route has yet finished with this repair in place.
-global_route -start_incremental
+# which took the r8b route pass from -1.02 to -2.29 ns, so setup is repaired here too
+# unless GRT_SETUP_REPAIR is 0. Each repair runs on the global routes as they stand, and
+# only the legalization after it runs inside an incremental route: with every repair
+# inside one incremental route, the router's edge usage wrapped in both global routes of
+# the pB pass, 1,981 setup moves in (GRT-0229, usage 65535; runs/route_p.rst).
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+proc legalize_and_reroute {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # The clock gates are dont_touch, which stops the resizer on the scan enable net that
 # reaches their SCE pins (RSZ-3006 on net205 in the pB route pass), so they are released
 # while it runs, as in the clock tree hook.
@@ -15,13 +26,12 @@ set gates [get_cells {u_cg_shadow.u_gate u_cg_main.u_gate u_cg_buffer.u_gate u_c
 unset_dont_touch $gates
 repair_design_helper
 set_dont_touch $gates
-repair_timing_helper -setup
+legalize_and_reroute congestion_post_repair_design.rpt
+if {![info exists ::env(GRT_SETUP_REPAIR)] || $::env(GRT_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+legalize_and_reroute congestion_post_repair.rpt
 report_tns -digits 3
 
 # Repair antennas
