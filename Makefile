@@ -84,12 +84,14 @@ views: final
 	  || echo "views: the trunk report has misses, see $(VIEWS)/trunk_report.txt"
 
 # Sign-off and the project's own checks
-# Every check runs, and the target fails if any of them fails.
+# Every check runs, and the target fails if any of them fails. SIGNOFF_ARGS passes more
+# options to the signoff command, such as --record after a run that moves its figures.
 CHECKS := $(BUILD)/checks
+SIGNOFF_ARGS ?=
 signoff: views
 	mkdir -p $(CHECKS)
 	failed=""; \
-	signoff run signoff/coua_hsa.toml -D variant=$(VARIANT) --out build/signoff/full || failed="$$failed signoff"; \
+	signoff run signoff/coua_hsa.toml -D variant=$(VARIANT) --out build/signoff/full $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	bash scripts/scan_shift_sim.sh --results $(RESULTS) --netlist $(RESULTS)/6_final.v \
 	  > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
 	bash scripts/four_state_reset.sh > $(CHECKS)/four_state_reset.log 2>&1 || failed="$$failed four_state_reset"; \

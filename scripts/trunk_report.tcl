@@ -86,6 +86,10 @@ proc trace_clock {port buffer_masters} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      # Antenna diodes hang on clock nets after routing; they take no clock
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       set output [$inst getFirstOutput]
       set output_net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
       if {$master in $buffer_masters && $output_net ne "NULL"} {

@@ -1089,6 +1089,9 @@ module coua_hsa_tb;
     check_continuous(words_before - 1, fec_taken - 1, "scan_mode high");
 
     // Raise scan_en only while both reset pins are low, because in the netlist it shifts the chains.
+    // A shift loads the registers that have no reset, such as the FIFO's write pointer, which
+    // clears itself only while clk_dsp runs with the read side in reset. The reset of the
+    // specified length therefore starts when scan_en falls.
     note("both resets in scan mode");
     host_write(REG_GAIN, 32'h3FF);
     words_before = fec_taken;
@@ -1099,6 +1102,7 @@ module coua_hsa_tb;
     scan_en = 1'b1;
     wait_cycles(minimum_reset_cycles());
     scan_en = 1'b0;
+    wait_cycles(minimum_reset_cycles());
     #(dsp_period_ns / 8.0);
     rst_dsp_n = 1'b1;
     rst_fec_n = 1'b1;

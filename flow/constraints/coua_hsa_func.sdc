@@ -98,3 +98,19 @@ set_false_path -hold -from $storage -to $read_data
 set fec_reset_sync [get_cells -hierarchical *u_read_reset_sync*meta*]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fec] -to $fec_reset_sync
 set_false_path -hold -from [get_clocks clk_fec] -to $fec_reset_sync
+
+# Scan ports
+# With scan_en held low, scan_in reaches only the unselected inputs of the scan
+# multiplexers, and scan_out follows the last flop of its chain. Chains 0 to 6 are on
+# clk_dsp and chain 7 on clk_fec, and each port gets half its clock's period, as the host
+# stream does, so that every port has a budget.
+set dsp_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set dsp_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$dsp_arrival -max 6.25 $dsp_scan_inputs
+set_input_delay {*}$dsp_arrival -min 0.0 $dsp_scan_inputs
+set_output_delay {*}$dsp_arrival -max 6.25 $dsp_scan_outputs
+set_output_delay {*}$dsp_arrival -min 0.0 $dsp_scan_outputs
+set_input_delay {*}$fec_arrival -max 5.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fec_arrival -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fec_arrival -max 5.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fec_arrival -min 0.0 [get_ports {scan_out[7]}]
