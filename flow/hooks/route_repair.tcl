@@ -35,10 +35,13 @@ legalize_and_reroute congestion_post_repair.rpt
 report_tns -digits 3
 
 # Repair antennas
-# The 30 % ratio margin leaves room for the wire that detailed routing adds to each net.
-# On r8b's route pass the reroute after the first 1,711 diodes ran for over an hour in
-# one thread, so GRT_ANTENNA_REPAIR = 0 leaves antennas to the detailed-route stage.
-if {![info exists ::env(GRT_ANTENNA_REPAIR)] || $::env(GRT_ANTENNA_REPAIR)} {
+# Antennas are left to the detailed-route stage, whose repair after routing cleared them
+# in the pBna pass (1,215, 49 and 2 diodes in three rounds, no violation left). Here,
+# after setup repair, the pB pass inserted 376 jumpers and 2,631 diodes and its reroute
+# then stopped on congestion (GRT-0232), and in the r8b pass the reroute after 1,711
+# diodes ran for over two hours in one thread (runs/route_p.rst, runs/route_r8b.rst).
+# GRT_ANTENNA_REPAIR = 1 repairs here as well.
+if {[info exists ::env(GRT_ANTENNA_REPAIR)] && $::env(GRT_ANTENNA_REPAIR)} {
   repair_antennas -iterations 5 -ratio_margin 30
   check_placement -verbose
 }
