@@ -79,9 +79,12 @@ name = "rst_*"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_4"
 
+# Scan ports in functional mode: half the period of the chain's clock, as the host stream
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
