@@ -259,3 +259,59 @@ within 0.298 ns at ss (limit 0.3) and 0.111 ns at ff (limit 0.15). ``clk_fec`` h
 0.041 ns of skew at ss, 83.6 % of the ``clk_dsp`` registers are behind a regional gate,
 and every gate enable has at least 7.619 ns of setup slack at ss. The report passed all
 40 checks at ss, 6 at tt and 14 at ff.
+
+Extracted tree of run pBna
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed block of run pBna (placement density 0.5, ``runs/route_p.rst``) was read by
+the trunk report from ``6_final.odb`` with the flow's extracted ``6_final.spef``. The SRAM
+clock pins still rest on the typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate output (ns)
+     - Leaves
+     - Leaves at ss (ns)
+     - Skew at ss (ns)
+     - Skew at ff (ns)
+   * - shadow
+     - 0.835
+     - 2,591
+     - 3.487 to 3.762
+     - 0.276
+     - 0.107
+   * - main
+     - 0.839
+     - 2,535
+     - 3.367 to 3.694
+     - 0.327
+     - 0.155
+   * - predictor
+     - 0.845
+     - 2,224
+     - 3.445 to 3.770
+     - 0.325
+     - 0.137
+   * - buffer
+     - 0.881
+     - 765
+     - 3.488 to 3.825
+     - 0.337
+     - 0.189
+   * - ungated
+     - none
+     - 1,596
+     - 3.456 to 4.432
+     - 0.975
+     - 0.510
+
+The SRAM clock pins land at 3.699 to 3.825 ns. Over all ``clk_dsp`` leaves the skew is
+1.064 ns at ss and 0.548 ns at ff, and the shadow, main and predictor leaves match
+within 0.403 ns at ss and 0.155 ns at ff, so the report missed 7 of its 40 checks at ss
+and 1 of 14 at ff, and passed the 6 at tt. The spread placement lengthened the ungated
+tree's farthest leaves and the buffer tree's, and the delay sections chosen before
+routing no longer hold the shadow, main and predictor leaves within 0.3 ns.
+``clk_fec`` has 0.011 ns of skew at ss, and 83.6 % of the ``clk_dsp`` registers are
+behind a regional gate.

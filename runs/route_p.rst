@@ -196,3 +196,172 @@ inside an incremental route, as the stock global-route step does. Both variants 
 started again from ``4_cts.odb``: pB with setup repair and antenna repair, and
 ``pBna`` with hold repair alone (``GRT_SETUP_REPAIR = 0``, ``GRT_ANTENNA_REPAIR = 0``),
 the shorter way to a detailed route.
+
+Second global routes
+--------------------
+
+With the repairs outside the incremental route, both global routes ran through their
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Repair at global route
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - End
+   * - pBna
+     - slew and capacitance (782 to 811 s), hold (132 buffers)
+     - -3.116
+     - -2,909
+     - +0.140
+     - written, 20 min in all at six threads; 728 net antenna violations left to detailed routing
+   * - pB
+     - as pBna, then setup (1,151 s) and hold (59 buffers)
+     - -2.075
+     - -2,204
+     - +0.148
+     - antenna repair inserted 376 jumpers and 2,631 diodes, and its reroute stopped: ``[ERROR GRT-0232] Routing congestion too high``
+
+The hook now leaves antennas to the detailed-route stage unless ``GRT_ANTENNA_REPAIR``
+is 1 (``310c552``), and keeps setup repair at global route.
+
+Detailed route and GDS (pBna)
+-----------------------------
+
+``pBna`` was routed at twelve threads with ``DETAILED_ROUTE_END_ITERATION = 40``. The
+first detailed route converged in 866 s::
+
+   [INFO DRT-0199]   Number of violations = 44841.
+   [INFO DRT-0199]   Number of violations = 9627.
+   [INFO DRT-0199]   Number of violations = 7574.
+   [INFO DRT-0199]   Number of violations = 275.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its first iteration put 1,752,957 um of the 6,452,210 um of wire on met1 (27 %, against
+38 % in the r8b pass). The stage's antenna repair then inserted 1,215, 49 and 2 diodes
+in three rounds, each followed by an incremental detailed route that ended with no
+violation, and ended with::
+
+   [INFO ANT-0002] Found 0 net violations.
+
+The stage took 26 min 38 s. Fill, the final report with extraction and the GDS merge
+took 4 min 35 s. The command that built ``pBna`` from pB's tree is::
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/flow \
+     KIT_DIR=$PWD/build/kit FLOW_VARIANT=pBna NUM_CORES=12 SKIP_REPORT_METRICS=1 \
+     GRT_ANTENNA_REPAIR=0 GRT_SETUP_REPAIR=0 DETAILED_ROUTE_END_ITERATION=40 final
+
+The layout after the clock tree (``runs/route_p_cts.png``, colours as in
+:doc:`place1`) shows the host (red) at the west end of the middle strip, about 1,100 um
+west of its pins over the north channel.
+
+.. image:: route_p_final.png
+
+The routed block (``6_final.odb`` of ``pBna``), drawn by ``scripts/layout_image.tcl``
+with fill cells in grey.
+
+Sign-off run on pBna
+--------------------
+
+``signoff run signoff/coua_hsa.toml -D variant=pBna --out build/signoff/full --record``
+on the flow of ``6eb84b4`` and the bench of ``6eb84b4`` (before ``a50ac27``) took
+42 minutes and ended::
+
+   SIGNOFF FAIL coua_hsa (not signed off): 23 passed; failed: gatesim, rtl, slack, clocks, electrical, constrained; not applicable: frozen, rebuilt, levels, faults, record
+
+Layout: ``routing`` 0 router violations, 0 opens and 0 shorts on 129,918 signal nets,
+no net above met4; ``antenna`` passed; ``drc`` 0 markers from 236 KLayout rules (the
+SRAMs are black boxes, density not checked); ``lvs`` compared 707,794 instances,
+137,784 nets and 151 ports with no fault; ``placement``, ``macros`` and ``grid``
+passed. ``ir`` read 0.025 % (0.443 mV) on VDD and 0.017 % on VSS, fed over the 234
+met5 pin shapes of each net, and ``power`` 116.3 mW at tt_025C_1v80 on the workload
+(40.8 mW of it the SRAMs' Liberty power, so both are estimates).
+
+Timing, with parasitics extracted by the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func
+     - ss_100C_1v60
+     - -3.117 (1,886 of 22,027 endpoints, -1,800 in all)
+     - +0.420
+   * - func
+     - tt_025C_1v80
+     - +1.156
+     - +0.194
+   * - func
+     - ff_n40C_1v95
+     - +2.810
+     - +0.092
+   * - shift
+     - ss_100C_1v60
+     - +19.701
+     - +0.420
+   * - shift
+     - tt_025C_1v80
+     - +22.018
+     - +0.194
+   * - shift
+     - ff_n40C_1v95
+     - +22.978
+     - +0.092
+
+The worst setup path runs from ``host_cmd_data[0]`` to ``u_host/host_rsp_data[17]``.
+Every miss stands in ``signoff/pending`` with its figure and cause. Three failures were
+mended after this run and checked with ``--only`` runs of their own:
+
+- ``gatesim``: the routed netlist failed ``fifo_resets`` in "both resets in scan mode"
+  (16 words delivered after the reset, where none may wait). The bench raised
+  ``scan_en`` while both resets were low and released them 1.56 ns after it fell; in the
+  netlist the shift loads the FIFO's write pointer, which has no reset and clears only
+  while clk_dsp runs with the read side in reset, so the reset after the shift was far
+  shorter than the specified minimum. The bench now holds both resets the minimum length
+  after ``scan_en`` falls (``a50ac27``): ``--only bench,gatesim`` passed 16 of 16 and
+  24 of 24.
+- ``constrained``: the functional SDC gave the scan ports no delays. It now gives them
+  half their chain clock's period, and the configuration names that budget
+  (``a50ac27``, ``7bd9c54``): ``--only constrained,sdc`` passed 19 of 19 and 21 of 21.
+
+Project checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/scan_shift_sim.sh`` on ``6_final.v``
+     - SCAN PASS, 8 chains of 50 to 1,386 flops
+   * - ``scripts/four_state_reset.sh``
+     - PASS, no control output unknown in 400 cycles after reset
+   * - ``scripts/check_floorplan.tcl`` on ``6_final.odb``
+     - all checks passed: utilization 45.19 % of 3,196.08 x 2,121.60 um, aspect 1.506, 9,749 scan flops and no plain flop
+   * - ``tests/unit/run_carrier_loop_latency.sh``
+     - PASS, 12 cycles (limit 13)
+   * - ``scripts/trunk_report.tcl`` on ``6_final.odb`` with ``6_final.spef``
+     - FAIL: 7 of 40 checks missed at ss, tt passed, 1 of 14 missed at ff
+
+The trunk report first read leaves as early as 1.39 ns, because it counted the
+antenna diodes on clock nets as leaves; it now leaves them out (``a50ac27``). On the
+extracted tree at ss::
+
+   branch      gate out   leaves    first     last     skew  depth
+   shadow         0.835     2591    3.487    3.762    0.276      8
+   main           0.839     2535    3.367    3.694    0.327      7
+   predictor      0.845     2224    3.445    3.770    0.325      8
+   buffer         0.881      765    3.488    3.825    0.337      8
+   ungated            -     1596    3.456    4.432    0.975      9
+   FAIL  clk_dsp skew                                1.064 ns  (target at most 0.6)
+   FAIL  shadow, main and predictor matching         0.403 ns  (target at most 0.3)
+   PASS  clk_dsp registers behind a gate            83.551 %  (target at least 70.0)
+
+The SRAM clock pins read 3.699 to 3.825 ns, and clk_fec's skew 0.011 ns.
+``make views VARIANT=pBna`` wrote the GDS, the abstract LEF, the Liberty models at the
+three corners, the netlist, the SPEF and both SDC files.

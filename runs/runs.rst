@@ -237,3 +237,43 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`flow_hooks`
+   * - pC, pA, pB (global-route probes)
+     - ``1af6107`` RTL, flow of ``a0c216c``, density 0.7, 0.55 and 0.5
+     - global placement, probe global route (0.45, 0.35, 0.1, 0.1)
+     - 
+     - 
+     - 
+     - 118, 271, 84 (over the SRAM rows in pA and pB)
+     - not routed
+     - 
+     - :doc:`route_p`
+   * - pA
+     - ``1af6107`` RTL, density 0.55, padding 2 and 1
+     - clock tree
+     - -3.360 (after the tree)
+     - -1,322
+     - +0.143
+     - 0 (probe of the placement)
+     - not routed
+     - 
+     - :doc:`route_p`
+   * - pB
+     - ``1af6107`` RTL, flow of ``a65ba77`` (density 0.5, padding 2 and 1)
+     - global route with setup repair; antenna reroute stopped (GRT-0232)
+     - -2.075 (global route)
+     - -2,204
+     - +0.148
+     - GRT-0232 after 2,631 diodes
+     - not routed
+     - 
+     - :doc:`route_p`
+   * - pBna
+     - pB's tree, global-route hook of ``6eb84b4`` without setup and antenna repair
+     - GDS, views, whole sign-off run (SIGNOFF FAIL, 23 passed)
+     - -3.117 (sign-off, func ss)
+     - -1,800
+     - +0.092 (ff)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - 3.44
+     - :doc:`route_p`

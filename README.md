@@ -8,92 +8,88 @@ path, 4,096 samples behind, takes over the shadow path's wound-back state in one
 at the marked switch sample. The block is one flat sky130hd level, `coua_hsa`, on an
 80 MHz `clk_dsp` with an asynchronous 100 MHz `clk_fec` for the FEC decoder port.
 
-![Placement r10b, units coloured](runs/place_r10.png)
+![Routed block pBna, units coloured](runs/route_p_final.png)
 
-Placement r10b (`runs/place_r10.rst`, after detailed placement and setup repair): `u_input`
-green, `u_shadow` yellow, `u_main` cyan, `u_predictor` magenta, `u_host` red, `u_control`
-blue, `u_output` dark green, the SRAM rows at the north and south edges.
+The routed block, run pBna (`runs/route_p.rst`): `u_input` green, `u_shadow` yellow,
+`u_main` cyan, `u_predictor` magenta, `u_host` red, `u_control` blue, `u_output` dark
+green, the SRAM rows at the north and south edges, fill cells grey.
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared (the RTL last
-changed in `1af6107`). The RTL, reference model, testbench and the flow through
-placement are complete, and the scan, clock-tree and global-route hooks are wired into
-the flow. Arithmetic is mapped for speed, each path is synthesized as one module, and
-with the resize step's wire repeaters replaced before setup repair the placed worst
-slack at the slow corner is -0.399 ns (run r10b), inside the -0.63 ns bar. The
-synthesized netlist passes the sign-off size check with 110,949 logic cells. The first
-route pass, on r8b's placement, built the clock trees and routed globally without
-overflow, but its detailed routing did not converge and was stopped. GDS, the hand-off
-views and a whole `signoff` run have not been made yet.
+The design is **not signed off**. **RTL freeze is declared at `1af6107`**, the last
+commit that changed `rtl/`; after it, an RTL change needs a reason from a report, a
+review finding or a failing test. For the frozen netlist, 45 % starting utilization
+and 1.5:1 give a core of 3,196.08 x 2,121.60 um (1.506:1, 45.2 %) and a die of
+3,236.56 x 2,159.68 um.
+
+The block has been taken to GDS (run pBna: placement density 0.5, clock tree, global
+route with hold repair, detailed route with antenna repair, fill), and a whole
+`signoff run` in both modes was made on that GDS: 23 checks passed, 6 failed
+(`SIGNOFF FAIL`). DRC, LVS, routing, antennas, IR drop, power, crossings, equivalence
+and hold at every corner pass. Setup at ss_100C_1v60 misses by 3.117 ns, and slew,
+port skew, clock slew and the RTL proof fail; each stands in `signoff/pending` with its
+figure and cause. The gate-simulation and port-constraint failures of that run were
+mended afterwards and pass in `--only` runs of their own. The figures below come from
+that run (`runs/route_p.rst`), on the RTL of `1af6107` and the flow of `6eb84b4`, with
+the sign-off bench of `a50ac27` for gate simulation. COUA-HSA is one level, so its
+flat timing is its own timing.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
-| Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0 | sign-off bench, `workload`, in CI of `fb1a014` | met |
-| Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh` in CI, `fb1a014` | met |
-| Sample to FIFO input | at most 8,230 cycles | 8,221 at the pins | sign-off bench, in CI of `fb1a014` | met |
-| Testbench runs | all pass | 12 of 12 (16 of 16 sign-off items) | sign-off bench, in CI of `fb1a014` | met |
-| Coverage | 90 % of lines and branches | 98.11 % and 97.76 % | sign-off coverage, in CI of `fb1a014` | met |
-| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 | sign-off mutants, in CI of `fb1a014` | met |
-| Cells (sign-off `size`) | at most 114,000 (1.5 x 76,000), buffers and ties aside | 110,949 logic cells (115,719 in all) at `EQ_TAPS` = 6 | `signoff --only size` on r8's netlist, `1af6107` (`runs/place_r10.rst`) | met |
-| Outline | 1.5:1 at 45 % | core 3,196.08 x 2,121.60 um (1.506:1) at 45.2 %, die 3,236.56 x 2,159.68 um | run r8, `1af6107` | met |
-| Setup at ss_100C_1v60, placed | WNS no worse than -0.63 ns | -0.399 ns, TNS -52.2 ns | run r10b, RTL of `1af6107`, flow of `dd7701e` (`runs/place_r10.rst`) | met |
-| Hold, both corners | no violation | +0.125 ns at ss with ideal clocks (r10b); +0.149 ns after the clock tree of the r8b route pass; not yet measured routed | runs r10b and r8b route | open |
-| Gate-output latency | 0.8 to 1.3 ns | 0.951 to 0.997 ns | trunk report on the tree of the r8b route pass, flow of `7ff0578` (`doc/clocking.rst`) | met (estimate) |
-| Insertion delay at ss | 3.2 to 3.8 ns | 3.360 to 3.667 ns at the flops, 3.517 to 3.521 ns at the SRAM clock pins | same | met (estimate) |
-| Skew at ss | 0.6 ns on clk_dsp | 0.307 ns | same | met (estimate) |
-| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.298 and 0.111 ns | same | met (estimate) |
-| Scan shift through every chain | all chains | 8 chains of 50 to 1,386 flops (9,739 in all) shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on the tree netlist of the r8b route pass, nets renamed by `scripts/unique_net_names.tcl` | met (not yet on the final netlist) |
-| Static IR drop | 3 % per rail | not run | | open |
-| DRC, LVS, antennas | clean | not routed | | open |
+| Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0 | whole sign-off run on pBna | met |
+| Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh`, pBna checks | met |
+| Sample to FIFO input | at most 8,230 cycles | 8,221 at the pins | whole sign-off run on pBna | met |
+| Testbench runs | all pass | 16 of 16 sign-off items; gate simulation 24 of 24 on the synthesized and routed netlists | `--only bench,gatesim` on pBna, bench of `a50ac27` | met |
+| Coverage | 90 % of lines and branches | 98.11 % and 97.76 % | whole sign-off run on pBna; in CI | met |
+| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 (survivors `buffer_hold[0]` and `save_started`) | whole sign-off run on pBna; in CI | met |
+| Cells (sign-off `size`) | at most 114,000 (1.5 x 76,000), buffers and ties aside | 110,949 logic cells (115,719 in all, 9,881 registers) | whole sign-off run on pBna | met |
+| Outline | 1.5:1 at 45 % | core 3,196.08 x 2,121.60 um (1.506:1) at 45.19 %, die 3,236.56 x 2,159.68 um | `scripts/check_floorplan.tcl` on pBna | met |
+| Setup, func | WNS 0 at every corner | ss -3.117 ns (TNS -1,800 ns, 1,886 of 22,027 endpoints), tt +1.156 ns, ff +2.810 ns | whole sign-off run on pBna | open |
+| Setup, shift | WNS 0 at every corner | ss +19.701 ns, tt +22.018 ns, ff +22.978 ns | same | met |
+| Hold, func and shift | WNS 0 at every corner | ss +0.420 ns, tt +0.194 ns, ff +0.092 ns in both modes | same | met |
+| Slew, capacitance | Liberty and SDC limits | 2,352 pins over the 0.5 ns slew limit at ss, 83 at tt, 24 at ff; one pin 0.4 fF over its capacitance | same | open |
+| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | 0.958 ns at ss, 0.553 ns at tt; six pins at 162 ps | same | open |
+| Gate-output latency | 0.8 to 1.3 ns | 0.835 to 0.881 ns | `scripts/trunk_report.tcl` on pBna's extracted tree | met |
+| Insertion delay at ss | 3.2 to 3.8 ns | 3.367 to 4.432 ns at the flops (ungated last leaf 4.432 ns, buffer 3.825 ns), 3.699 to 3.825 ns at the SRAM clock pins | same | open |
+| Skew at ss | 0.6 ns on clk_dsp | 1.064 ns (regions 0.276 to 0.337 ns, ungated 0.975 ns); clk_fec 0.011 ns | same | open |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.403 and 0.155 ns | same | open |
+| Gated share of clk_dsp flops | at least 70 % | 83.6 % | same | met |
+| Scan shift through every chain | all chains | 8 chains of 50 to 1,386 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on pBna's `6_final.v` | met |
+| RTL proof | final netlist matches the RTL | 2,806 of 9,656 register next states and 82 of 472 SRAM inputs unproved around registers that synthesis merged; routed netlist proved equal to the synthesized one | whole sign-off run on pBna | open |
+| Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) | same | met |
+| Power | reported | 116.3 mW at tt on the workload, 40.8 mW of it SRAM (estimate) | same | reported |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean (707,794 instances, 137,784 nets, 151 ports), 0 router violations, 0 opens, 0 shorts, antennas clean | same | met |
 
-The function figures come from `signoff run signoff/coua_hsa.toml --only
-lock,design,bench,coverage,mutants`, run by CI on a fresh clone of commit `fb1a014`; the
-RTL and bench have not changed since. The sign-off gate simulation ran all twelve runs
-on the synthesized netlist of `0e83919`, from three random starts and from all ones, and
-every one passed. The clock figures are from the trunk report on the tree of the r8b
-route pass, at ss with placement parasitics and the SRAM's typical view. CI (`.ci/run`)
-passed on a fresh clone of `ec019bc` (6 steps passed, 0 failed, in 27 min 10 s), and on
-`f8ae73b` with `THREADS=4` (6 steps passed, 0 failed, in 23 min 53 s, beside layout
-runs), as it did on `0aee7aa`, `65726b8`, `fb1a014` and `4ee6fc7`. COUA-HSA is one
-level, so its flat timing is its own timing.
+The SRAMs have typical timing views only, so paths through them, their power and the
+IR drop are estimates. CI (`.ci/run`) passed on fresh clones of `a65ba77` (6 of 6 steps
+in 14 min 39 s) and `a50ac27` (6 of 6 in 13 min 22 s), with `THREADS=4` beside layout runs.
 
 ## Open items
 
-- Placed setup is met at -0.399 ns (run r10b), but the host's port paths still lead
-  (61 endpoints to -0.399 ns). After r10b's clock tree and its repair WNS is -0.882 ns,
-  TNS -151 ns and hold +0.128 ns with placement parasitics. The host
-  stream's inputs spend half the period outside the block and cross to the host in the
-  middle strip. A region for the host under the north channel made global placement
-  diverge twice, and registering every host input was not committed, because it changes
-  the response timing that `doc/interface.rst` gives and, with regenerated cases, showed
-  the detector and bench weaknesses below.
-- The first route pass ran on r8b's placement (placed WNS -1.01 ns) with the flow of
-  `7ff0578` (`runs/route_r8b.rst`). After the clock tree and its repair WNS was -1.015 ns
-  and hold +0.149 ns. Global route ended with no overflow, but with global-route
-  parasitics WNS read -2.29 ns, TNS -2,030 ns and hold -0.144 ns, because long nets that
-  the placement estimate had not shown now load single gates, and setup is not yet
-  repaired at global route. Antenna repair at global route ran for over two hours in one
-  thread and was stopped, and the pass went on without it (547 net violations left).
-  Detailed routing did not converge: after three iterations 63,432 violations stood,
-  43,161 of them met1 shorts, with 38 % of the wire on met1, so it was stopped and no
-  GDS was written. Reserving more of met1 to met4 (0.6, 0.45, 0.2, 0.15) made the
-  global route of r10b end with 11,548 overflowing tracks, so the hook is back at its
-  old values and the placement's pin density has to come down next. Setup repair on the
-  global routes is in the hook but has not yet run to its end. GDS, the LEF and Liberty views, the trunk report on the extracted tree, the
-  scan shift simulation on the final netlist and the whole `signoff` run in both modes
-  are still to come, and the Makefile's `cts`, `route`, `final`, `views` and `signoff`
-  targets have not yet run through in one build.
-- The placement repair of r8b put nine `probec_p_8` cells, which the platform excludes,
-  into its placement, and they remained in the route pass. The hook applies the platform's
-  dont_use list from `dd7701e` on.
-- The clock-tree hook of `7ff0578` gave 721 leaf and delay stages the name of their own
-  output net, which the written Verilog cannot hold. The hook names the nets apart from
-  `6d9e2d5` on, and `scripts/unique_net_names.tcl` renames them in databases built before.
+- Setup at ss_100C_1v60: -3.117 ns. Placement density went from 0.7 to 0.5 so that the
+  block routes (the r8b pass at 0.7 stood at 63,432 detailed-routing violations; pBna
+  routed with none), and the paths grew: the host's command-to-response paths lead,
+  because the host sits at the west end of the middle strip, about 1,100 um from its
+  pins over the north channel, and the datapath units follow at about -1 to -2 ns.
+  pBna had no setup repair at global route. The default hook now repairs setup there
+  (pB read -2.075 ns after it) and leaves antennas to detailed routing, since pB's
+  antenna reroute after setup repair stopped on congestion (GRT-0232).
+- Slew: the scan_mode pin's net runs about 1,700 um to the clk_fec reset bypass with no
+  repeater (1.80 ns at ss), because the resizer skips nets under case analysis, and no
+  repair ran after detailed routing and its 1,266 antenna diodes.
+- Clock tree: the ungated tree's last leaves (4.432 ns), the buffer tree's last leaves
+  and SRAM banks 6 and 7 are late, skew on clk_dsp is 1.064 ns and the path matching
+  0.403 ns at ss; the host's port registers are on those late ungated leaves.
+- RTL proof: synthesis merges equal registers (171 RTL registers have no partner, such
+  as `macro_address[1]` to `[7]` into `[0]`), and the sign-off proof cannot pair the
+  logic around them. The routed netlist is proved equal to the synthesized one.
+- `make signoff` has not yet run from a clean checkout in one invocation; its steps
+  were run one by one on pBna (`runs/route_p.rst`). The clock-tree stage of pB stopped
+  once with signal 11 inside `repair_design` and passed when rerun from the saved tree.
 - The phase-jump detector's switch index is within -270 to +97 samples of the true
   switch, so the switch control erases 192 samples before a detected index and 512 after
-  it (`doc/units/control.rst`). A start shifted by 85 samples gave two false decisions in the
-  `workload` capture of the host-register trial, which the detector's document does
+  it (`doc/units/control.rst`). A start shifted by 85 samples gave two false decisions in
+  the `workload` capture of the host-register trial, which the detector's document does
   not allow for.
 - The `false_event` run no longer sees its 20-degree carrier hit on QPSK, so it no
   longer exercises a failed takeover at the top level (the control unit bench does).
@@ -120,7 +116,7 @@ builds kept between checkouts.
 | `tests/run_bench.sh` | the twelve testbench runs in Verilator |
 | `scripts/unit_timing.sh UNIT` | one RTL unit synthesized alone with the block's mapping and timed at ss_100C_1v60 without wires |
 | `make place` | synthesis, floorplan, placement and setup repair with ORFS |
-| `make signoff` | the flow through clock tree, routing and GDS, the hand-off views, the whole `signoff` run in both modes and the project's own checks (written, not yet run through) |
+| `make signoff` | the flow through clock tree, routing and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, trunk report), the whole `signoff` run in both modes and the project's own checks; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (its steps were run one by one on pBna, not yet in one invocation) |
 | `python3 tests/cases/generate.py` | regenerates the test cases from the reference model |
 
 The specification is `doc/spec.rst`, the ports and registers `doc/interface.rst`, the
