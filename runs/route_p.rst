@@ -365,3 +365,36 @@ extracted tree at ss::
 The SRAM clock pins read 3.699 to 3.825 ns, and clk_fec's skew 0.011 ns.
 ``make views VARIANT=pBna`` wrote the GDS, the abstract LEF, the Liberty models at the
 three corners, the netlist, the SPEF and both SDC files.
+
+Worst paths
+-----------
+
+From the sign-off command's ``timing/func/ss_100C_1v60/setup.rpt`` (abridged). The
+host's command input crosses to the host at the west end of the middle strip and back
+to its response registers through chains of ``wire`` repeaters, nine of them
+(``wire15908`` to ``wire15900``) in 2.4 ns::
+
+   Startpoint: host_cmd_data[0] (input port clocked by clk_dsp)
+   Endpoint: u_host/host_rsp_data[17]$_DFFE_PN0P_
+                              6.2500   10.1657 ^ input external delay
+        1   75.8394    0.3414    0.2721   10.4378 ^ host_cmd_data[0] (in)
+        1   15.2389    0.1440    0.3706   14.5657 ^ u_host/wire25012/X (sky130_fd_sc_hd__clkbuf_2)
+        1   25.8135    0.0996    0.2334   16.9510 ^ u_host/wire15900/X (sky130_fd_sc_hd__buf_6)
+        1    2.3192    0.1086    0.1591   18.9882 v u_host/_4701_/Y (sky130_fd_sc_hd__o21ai_0)
+                                          18.9883   data arrival time
+
+The ungated tree's late leaves come from one overloaded stage: in the reset
+synchronizer's clock path ``clkbuf_4_12_0_clk_ungated_tree`` drives 519 fF with a
+0.788 ns slew and takes 1.007 ns::
+
+        8  519.2900    0.7878    1.0072    4.2017 ^ clkbuf_4_12_0_clk_ungated_tree/X (sky130_fd_sc_hd__clkbuf_16)
+        2    7.4478    0.0649    0.5883    4.7900 ^ clkbuf_leaf_174_clk_ungated_tree/X (sky130_fd_sc_hd__clkbuf_16)
+                       0.0649    0.0002    4.7902 ^ u_rst_dsp.stage2$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrbp_2)
+
+Next
+----
+
+The default flow of ``310c552`` (setup repair at global route, antennas at detailed
+routing) is running on pB's tree as variant pB2. After it, the placement has to bring
+the host to its pins and the scan_mode net needs a buffer tree; the ungated tree's
+overloaded stage needs splitting once routed parasitics are known.
