@@ -62,7 +62,7 @@ flat timing is its own timing.
 
 The SRAMs have typical timing views only, so paths through them, their power and the
 IR drop are estimates. CI (`.ci/run`) passed on fresh clones of `a65ba77` (6 of 6 steps
-in 14 min 39 s) and `a50ac27` (6 of 6 in 13 min 22 s), with `THREADS=4` beside layout runs.
+in 14 min 39 s), `a50ac27` (6 of 6 in 13 min 22 s) and `5d6b575` (6 of 6 in 13 min 1 s), with `THREADS=4` beside layout runs.
 
 ## Open items
 
