@@ -398,3 +398,62 @@ The default flow of ``310c552`` (setup repair at global route, antennas at detai
 routing) is running on pB's tree as variant pB2. After it, the placement has to bring
 the host to its pins and the scan_mode net needs a buffer tree; the ungated tree's
 overloaded stage needs splitting once routed parasitics are known.
+
+Run pB2: the default flow
+-------------------------
+
+pB2 took pB's tree through the committed flow of ``310c552`` at eight threads
+(``make final VARIANT=pB2 DETAILED_ROUTE_END_ITERATION=40``): global route with slew,
+setup and hold repair outside the incremental route (35 min; WNS -2.075 ns, TNS
+-2,204 ns, hold +0.148 ns with global-route parasitics), and detailed route with
+antenna repair (35 min; 44,963, 9,248, 7,386, 251, 10, 4, 2, 2, 0 violations in
+1,188 s, then 1,211, 68 and 9 diodes, no antenna violation left).
+
+The whole sign-off run (``-D variant=pB2 --out build/signoff/full_pB2 --record``, on
+``7bd9c54`` with the pending rows of pBna) ended::
+
+   SIGNOFF FAIL coua_hsa (not signed off): 25 passed; failed: electrical; open: rtl, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+``electrical`` failed on its slew items and because pBna's capacitance row had nothing
+left under it; the rows now carry pB2's figures and that row is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - func
+     - ss_100C_1v60
+     - -2.040 (1,817 of 22,035 endpoints, -1,247 in all)
+     - +0.371
+   * - func
+     - tt_025C_1v80
+     - +1.720
+     - +0.156
+   * - func
+     - ff_n40C_1v95
+     - +3.210
+     - +0.081
+   * - shift
+     - ss_100C_1v60
+     - +19.678
+     - +0.371
+   * - shift
+     - tt_025C_1v80
+     - +22.006
+     - +0.156
+   * - shift
+     - ff_n40C_1v95
+     - +22.973
+     - +0.081
+
+DRC 0 markers, LVS clean (707,416 instances, 138,110 nets, 151 ports), routing 0
+violations, opens and shorts, antennas clean, gate simulation 24 of 24, IR drop
+0.025 % on VDD, power 116.6 mW at tt (SRAM figures are estimates). Scan shift on its
+``6_final.v`` passed on all eight chains and the floorplan check passed. The trunk
+report on its extracted tree missed 9 of 40 checks at ss (clk_dsp skew 1.050 ns,
+matching 0.417 ns, ungated last leaf 4.431 ns, buffer last leaf and SRAM banks 2, 3,
+6 and 7 at 3.828 to 3.912 ns), passed at tt, and missed the matching at ff (0.165 ns).
+``runs/signoff.csv`` holds this run's figures.

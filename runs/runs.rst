@@ -277,3 +277,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations, 0 DRC markers, LVS clean
      - 3.44
      - :doc:`route_p`
+   * - pB2
+     - pB's tree, flow of ``310c552`` (setup and hold repair at global route, antennas at detailed route)
+     - GDS, views, whole sign-off run (SIGNOFF FAIL, 25 passed, electrical failed, rtl, slack and clocks open)
+     - -2.040 (sign-off, func ss)
+     - -1,247
+     - +0.081 (ff)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - 3.45
+     - :doc:`route_p`
