@@ -325,7 +325,11 @@ the standard cells and macros of the synthesized netlist fill 45 % of the core. 
    W = \sqrt{1.5\,(2.276\ \mathrm{mm^2} + A) / 0.45}, \qquad H = W / 1.5
 
 and the die adds a 20 um margin on every side for the tie-off routes of each macro's
-port-1 pins. The figures for the frozen netlist are in the README.
+port-1 pins. For the netlist at RTL freeze (``A`` = 0.788 mm2) this gives a core of
+3,196.08 x 2,121.60 um (1.506:1, 45.2 %) and a die of 3,236.56 x 2,159.68 um
+(6.99 mm2). The floorplan holds these figures from then on, so a later netlist cannot
+move the macros, pins or regions, and it prints what the derivation would give beside
+them.
 
 .. list-table::
    :header-rows: 1

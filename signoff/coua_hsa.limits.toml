@@ -3,8 +3,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# Ceiling at twice the planned 38,000 cells
-cells = 76000
+# Ceiling at twice the planned size, corrected to 75,000 cells at six taps by the first synthesis
+cells = 150000
 
 # Functional clocks
 [[timing.clock]]
@@ -75,3 +75,8 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 4.0
+
+# Outline at RTL freeze: 1.5:1 at 45 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6990000

@@ -63,7 +63,14 @@ for {set rows [expr {$target_rows - 3}]} {$rows <= $target_rows + 3} {incr rows}
 }
 set core_height [expr {$best_rows * $row_height}]
 
-# Hand the areas to the floorplan
+# Hold the outline of RTL freeze
+# The derivation above ran on the netlist at RTL freeze (cells 788,070 um2, 45.2 %) and
+# gave the core below. A later netlist keeps that outline, so that a synthesis change
+# cannot move the SRAMs, pins or regions. The derived figures are printed beside it.
+puts [format "Outline: derived core %.2f x %.2f um, utilization %.1f %%" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set core_width 3196.08
+set core_height 2121.60
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y $core_right $core_top]
