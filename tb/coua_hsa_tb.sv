@@ -13,6 +13,33 @@ module coua_hsa_tb;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_GRACE_CYCLES = 4;
 
+  // host packets
+  localparam logic [3:0] OPCODE_WRITE = 4'h1;
+  localparam logic [3:0] OPCODE_READ = 4'h2;
+  localparam logic [3:0] OPCODE_NOTICE = 4'h3;
+
+  localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_COUNTER_CLEAR = 8'h01;
+  localparam logic [7:0] REG_GAIN = 8'h02;
+  localparam logic [7:0] REG_DETECT_THRESHOLD = 8'h03;
+  localparam logic [7:0] REG_NOTICE_WINDOW = 8'h04;
+  localparam logic [7:0] REG_CARRIER_LOOP = 8'h05;
+  localparam logic [7:0] REG_TIMING_LOOP = 8'h06;
+  localparam logic [7:0] REG_LMS = 8'h07;
+  localparam logic [7:0] REG_LOCK_THRESHOLD = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_MAIN_FREQUENCY = 8'h11;
+  localparam logic [7:0] REG_MAIN_TIMING_RATE = 8'h12;
+  localparam logic [7:0] REG_RECORD_ADDRESS = 8'h18;
+  localparam logic [7:0] REG_SAMPLE_DROPPED = 8'h20;
+  localparam logic [7:0] REG_SYMBOL_DROPPED = 8'h21;
+  localparam logic [7:0] REG_EVENT_IGNORED = 8'h22;
+  localparam logic [7:0] REG_TAKEOVER_DONE = 8'h23;
+  localparam logic [7:0] REG_TAKEOVER_FAILED = 8'h24;
+  localparam logic [7:0] REG_TAKEOVER_CANCELLED = 8'h25;
+  localparam logic [7:0] REG_SEQUENCE_ERROR = 8'h26;
+  localparam logic [7:0] REG_MALFORMED_PACKETS = 8'h27;
+
   // pins
   logic                   clk_dsp = 1'b0;
   logic                   clk_fec = 1'b0;
@@ -328,6 +355,9 @@ module coua_hsa_tb;
 
   // host side checks
   logic [31:0] responses[$];
+  logic [7:0]  read_addresses[$];
+  logic [31:0] last_read[logic [7:0]];
+  bit          data_word_due = 1'b0;
   int          responses_taken = 0;
   longint      header_taken_cycle = 0;
   longint      response_taken_cycle = 0;
@@ -359,6 +389,8 @@ module coua_hsa_tb;
     host_rsp_last = host_rsp_data;
 
     if (reset_done && rst_dsp_n && host_rsp_valid && host_rsp_ready) begin
+      if (read_addresses.size() == 0) fail($sformatf("response %08h with no READ outstanding", host_rsp_data));
+      else last_read[read_addresses.pop_front()] = host_rsp_data;
       if (case_mode) begin
         if (responses_taken >= response_total)
           fail($sformatf("extra host response %0d: %08h", responses_taken, host_rsp_data));
@@ -374,6 +406,14 @@ module coua_hsa_tb;
     if (reset_done && rst_dsp_n && host_cmd_valid && host_cmd_ready) begin
       host_handshakes++;
       header_taken_cycle = cycle;
+
+      // parse the packet to know which register each response holds
+      if (data_word_due) begin
+        data_word_due = 1'b0;
+      end else if (host_cmd_data[27:8] == '0) begin
+        if (host_cmd_data[31:28] == OPCODE_WRITE) data_word_due = 1'b1;
+        if (host_cmd_data[31:28] == OPCODE_READ) read_addresses.push_back(host_cmd_data[7:0]);
+      end
     end
 
     // The scheduled cycle must find the port ready, except just after a reset release.
@@ -401,6 +441,8 @@ module coua_hsa_tb;
   end
 
   always @(negedge rst_dsp_n) begin
+    read_addresses.delete();
+    data_word_due = 1'b0;
     #0.001;
     if (host_cmd_ready !== 1'b0) fail("host_cmd_ready did not fall at once when rst_dsp_n was asserted");
     if (host_rsp_valid !== 1'b0) fail("host_rsp_valid did not fall at once when rst_dsp_n was asserted");
@@ -450,32 +492,70 @@ module coua_hsa_tb;
 
   // Check each case against the outcome that its scenario must have, so that a model and RTL that
   // agree on a wrong outcome still fail.
+  int scenario_misses = 0;
+
+  function automatic void expect_scenario(input bit ok, input string what);
+    if (!ok) begin
+      scenario_misses++;
+      note({"scenario miss: ", what});
+    end
+  endfunction
+
+  function automatic void expect_final_count(input logic [7:0] address, input string counter, input int expected);
+    if (!last_read.exists(address)) begin
+      expect_scenario(1'b0, $sformatf("%s was never read", counter));
+    end else begin
+      expect_scenario(last_read[address] == 32'(expected),
+                      $sformatf("%s reads %0d at the end, expected %0d", counter, last_read[address], expected));
+    end
+  endfunction
+
   task automatic check_scenario(input string name);
-    int takeovers_expected;
-    int transmitter_expected;
+    int takeovers_expected = 2;
+    int transmitter_expected = 1;
+    int done_expected = 2;
+    int failed_expected = 0;
+    int cancelled_expected = 0;
     int takeovers = 0;
     int last = fec_taken - 1;
 
     case (name)
-      "swap_back", "false_event": begin
+      "swap_back": begin
         takeovers_expected = 1;
         transmitter_expected = 0;
+        done_expected = 1;
+        cancelled_expected = 1;
       end
-      default: begin
-        takeovers_expected = 2;
-        transmitter_expected = 1;
+      "false_event": begin
+        takeovers_expected = 1;
+        transmitter_expected = 0;
+        done_expected = 1;
       end
+      "reset_pending": done_expected = 1;
+      default: ;
     endcase
 
     foreach (fec_words[k]) if (fec_words[k][FLAG_TAKEOVER]) takeovers++;
-    if (takeovers != takeovers_expected)
-      fail($sformatf("%0d FEC words carry the takeover flag, expected %0d (start-up%s)", takeovers,
-                     takeovers_expected, takeovers_expected == 2 ? " and the switch or restart" : " only"));
-    if (fec_words[last][FLAG_TRANSMITTER] != transmitter_expected[0])
-      fail($sformatf("the run ends on transmitter %0d, expected %0d", fec_words[last][FLAG_TRANSMITTER],
-                     transmitter_expected));
-    if (!fec_words[last][FLAG_LOCK]) fail("the main path is not locked at the end of the run");
-    note($sformatf("scenario outcome: %0d takeovers, transmitter %0d, locked", takeovers, transmitter_expected));
+    expect_scenario(takeovers == takeovers_expected,
+                    $sformatf("%0d FEC words carry the takeover flag, expected %0d", takeovers, takeovers_expected));
+    expect_scenario(fec_words[last][FLAG_TRANSMITTER] == transmitter_expected[0],
+                    $sformatf("the run ends on transmitter %0d, expected %0d", fec_words[last][FLAG_TRANSMITTER],
+                              transmitter_expected));
+    expect_scenario(fec_words[last][FLAG_LOCK], "the main path is not locked at the end of the run");
+
+    // A clean scenario drops nothing and ignores no event.
+    expect_final_count(REG_SAMPLE_DROPPED, "SAMPLE_DROPPED", 0);
+    expect_final_count(REG_SYMBOL_DROPPED, "SYMBOL_DROPPED", 0);
+    expect_final_count(REG_EVENT_IGNORED, "EVENT_IGNORED", 0);
+    expect_final_count(REG_TAKEOVER_DONE, "TAKEOVER_DONE", done_expected);
+    expect_final_count(REG_TAKEOVER_FAILED, "TAKEOVER_FAILED", failed_expected);
+    expect_final_count(REG_TAKEOVER_CANCELLED, "TAKEOVER_CANCELLED", cancelled_expected);
+    expect_final_count(REG_SEQUENCE_ERROR, "SEQUENCE_ERROR", 0);
+    expect_final_count(REG_MALFORMED_PACKETS, "MALFORMED_PACKETS", 0);
+
+    if (scenario_misses > 0) fail($sformatf("%0d scenario misses, listed above", scenario_misses));
+    note($sformatf("scenario outcome: %0d takeover flags, transmitter %0d, locked, %0d takeovers done, %0d failed, %0d cancelled",
+                   takeovers, transmitter_expected, done_expected, failed_expected, cancelled_expected));
   endtask
 
   // case runs
@@ -567,33 +647,6 @@ module coua_hsa_tb;
       note("the case marks no sample for the latency figure");
     end
   endtask
-
-  // host packets
-  localparam logic [3:0] OPCODE_WRITE = 4'h1;
-  localparam logic [3:0] OPCODE_READ = 4'h2;
-  localparam logic [3:0] OPCODE_NOTICE = 4'h3;
-
-  localparam logic [7:0] REG_CONTROL = 8'h00;
-  localparam logic [7:0] REG_COUNTER_CLEAR = 8'h01;
-  localparam logic [7:0] REG_GAIN = 8'h02;
-  localparam logic [7:0] REG_DETECT_THRESHOLD = 8'h03;
-  localparam logic [7:0] REG_NOTICE_WINDOW = 8'h04;
-  localparam logic [7:0] REG_CARRIER_LOOP = 8'h05;
-  localparam logic [7:0] REG_TIMING_LOOP = 8'h06;
-  localparam logic [7:0] REG_LMS = 8'h07;
-  localparam logic [7:0] REG_LOCK_THRESHOLD = 8'h08;
-  localparam logic [7:0] REG_STATUS = 8'h10;
-  localparam logic [7:0] REG_MAIN_FREQUENCY = 8'h11;
-  localparam logic [7:0] REG_MAIN_TIMING_RATE = 8'h12;
-  localparam logic [7:0] REG_RECORD_ADDRESS = 8'h18;
-  localparam logic [7:0] REG_SAMPLE_DROPPED = 8'h20;
-  localparam logic [7:0] REG_SYMBOL_DROPPED = 8'h21;
-  localparam logic [7:0] REG_EVENT_IGNORED = 8'h22;
-  localparam logic [7:0] REG_TAKEOVER_DONE = 8'h23;
-  localparam logic [7:0] REG_TAKEOVER_FAILED = 8'h24;
-  localparam logic [7:0] REG_TAKEOVER_CANCELLED = 8'h25;
-  localparam logic [7:0] REG_SEQUENCE_ERROR = 8'h26;
-  localparam logic [7:0] REG_MALFORMED_PACKETS = 8'h27;
 
   // register table: address, reset value, defined bits
   localparam int RW_REGISTERS = 9;
@@ -1173,6 +1226,7 @@ module coua_hsa_tb;
       "long_gap":      fec_phase_ns = 2.6;
       "reset_pending": fec_phase_ns = 6.2;
       "false_event":   fec_phase_ns = 9.4;
+      "start_shift":   fec_phase_ns = 3.7;
       "host":          fec_phase_ns = 0.3;
       "fifo_resets":   fec_phase_ns = 5.0;
       default:         fec_phase_ns = 0.0;
@@ -1196,7 +1250,7 @@ module coua_hsa_tb;
 
     case (test_name)
       "workload", "offset_fast", "offset_slow", "notice_early", "notice_late", "detect_only", "swap_back",
-      "long_gap", "reset_pending", "false_event": begin
+      "long_gap", "reset_pending", "false_event", "start_shift": begin
         run_case(test_name);
         if (test_name == "workload") report_workload();
         $display("FIGURE cycles %0d", upcoming_cycle());

@@ -75,6 +75,7 @@ class Case:
     late: tuple = ()
     start_rate: float = 0.0
     poll: tuple = ()
+    program_delay: int = 0
 
 
 @dataclass
@@ -129,6 +130,9 @@ def build_cases():
              poll=(switch + 540, switch + 900)),
         Case("reset_pending", 9, 14600, (nominal_a, nominal_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), reset_sample=switch + 1200, reset_length=16),
+        Case("start_shift", 21, 12600,
+             (replace(nominal_a, carrier_frequency=300.0), replace(nominal_b, carrier_frequency=-200.0)),
+             switches=((switch, 1),), notices=((switch - 100, 1),), program_delay=170),
         Case("false_event", 10, 12600, (mixed_a, replace(mixed_b, carrier_frequency=-30.0e3)),
              hit=(switch, 20.0 / 360.0), qam_order=4),
     ]
@@ -256,7 +260,8 @@ def host_schedule(case, transmitters, probes):
     offsets = list(probes.offsets) + [0, 0]
     preloads = list(probes.preloads) + [0, 0]
     cycles = sample_cycles(case)
-    words = program(case, transmitters, 0, 0, offsets[0], preloads[0])
+    words = [replace(item, earliest=item.earliest + case.program_delay)
+             for item in program(case, transmitters, 0, 0, offsets[0], preloads[0])]
 
     # Notices at their samples
     for sample, transmitter in case.notices:
