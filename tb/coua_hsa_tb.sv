@@ -530,6 +530,7 @@ module coua_hsa_tb;
         takeovers_expected = 1;
         transmitter_expected = 0;
         done_expected = 1;
+        failed_expected = 1;
       end
       "reset_pending": done_expected = 1;
       default: ;

@@ -134,7 +134,7 @@ def build_cases():
              (replace(nominal_a, carrier_frequency=300.0), replace(nominal_b, carrier_frequency=-200.0)),
              switches=((switch, 1),), notices=((switch - 100, 1),), program_delay=170),
         Case("false_event", 10, 12600, (mixed_a, replace(mixed_b, carrier_frequency=-30.0e3)),
-             hit=(switch, 20.0 / 360.0), qam_order=4),
+             hit=(switch, 25.0 / 360.0), qam_order=4, adc_level=400.0, path_level=480.0),
     ]
     return {case.name: with_levels(case) for case in cases}
 
