@@ -951,6 +951,62 @@ module coua_hsa_tb;
     previous = now;
   endtask
 
+  // Hold fec_ready low until the FIFO is full, and check SYMBOL_DROPPED against the symbols that
+  // the main path made and the decoder did not get. Symbols are made exactly four cycles apart, so
+  // the arrival times of two words in steady flow give that number, and the sequence count fixes it
+  // modulo 16. The plusarg +drop_error=N adds N to the counter value, to show that the check fails.
+  int drop_error = 0;
+
+  task automatic check_full_fifo(input int stall_cycles, input int release_at, inout int dropped, output int counted);
+    int    words_before = fec_taken;
+    int    reference = fec_taken - 1;
+    int    last;
+    int    delivered;
+    int    first_gap = 0;
+    int    dropped_made;
+    int    now;
+    longint stall_end;
+    real   made;
+    string outcome;
+
+    // Stall for a number of cycles, or until SYMBOL_DROPPED has risen by release_at.
+    fec_ready_forced_low = 1'b1;
+    stall_end = upcoming_cycle() + stall_cycles;
+    now = dropped;
+    if (release_at == 0) wait_cycles(stall_cycles);
+    while (upcoming_cycle() < stall_end && now < dropped + release_at) read_counter(REG_SYMBOL_DROPPED, now);
+    fec_ready_forced_low = 1'b0;
+    wait_cycles(80);
+    symbol_drop_delta(dropped, counted);
+    counted += drop_error;
+
+    // count the symbols made during the stall
+    last = fec_taken - 1;
+    delivered = last - reference;
+    made = (fec_times[last] - fec_times[reference]) / (4.0 * dsp_period_ns);
+    dropped_made = int'(made) - delivered;
+    if (((sequence_of(last) - sequence_of(reference) - delivered - dropped_made) & 15) != 0)
+      fail($sformatf("full FIFO: %0.2f symbols made over %0d delivered words, which the sequence count %0d to %0d does not fit",
+                     made, delivered, sequence_of(reference), sequence_of(last)));
+
+    // Every word up to the first gap comes from the full FIFO. With a multiple of 16 dropped there is no gap.
+    for (int index = words_before; index <= last && first_gap == 0; index++) begin
+      if (sequence_gap(index) != 1) first_gap = index;
+    end
+    if (dropped_made % 16 != 0 && first_gap - words_before != 9)
+      fail($sformatf("full FIFO: %0d words delivered before the gap, expected 8 and the output register",
+                     first_gap - words_before));
+    if (first_gap > 0) check_continuous(first_gap, last, "after the full FIFO");
+    if (dropped_made < 20)
+      fail($sformatf("full FIFO: only %0d symbols dropped with the FIFO full", dropped_made));
+    if (counted != dropped_made)
+      fail($sformatf("full FIFO: SYMBOL_DROPPED counts %0d, but %0d symbols were made and %0d delivered, so %0d were dropped",
+                     counted, int'(made), delivered, dropped_made));
+    outcome = (dropped_made % 16 == 0) ? "with no gap in the sequence count" : "9 words held";
+    note($sformatf("full FIFO: %0.2f symbols made, %0d delivered, %0d dropped and counted, %s", made, delivered,
+                   counted, outcome));
+  endtask
+
   task automatic wait_fec_edge_after_word();
     int target = fec_taken + 1;
     while (fec_taken < target) @(posedge clk_fec);
@@ -1027,22 +1083,11 @@ module coua_hsa_tb;
     if (delta != 0) fail($sformatf("%0d symbols dropped with fec_ready high half the time", delta));
 
     note("fec_ready low until the FIFO is full");
-    words_before = fec_taken;
-    fec_ready_forced_low = 1'b1;
-    wait_cycles(160);
-    fec_ready_forced_low = 1'b0;
-    wait_cycles(60);
-    symbol_drop_delta(dropped, delta);
-    held = 0;
-    while (words_before + held + 1 < fec_taken && sequence_gap(words_before + held + 1) == 1) held++;
-    check_continuous(words_before - 1, words_before + held, "full FIFO");
-    first = words_before + held + 1;
-    if (held + 1 != 9) fail($sformatf("%0d words delivered from a full FIFO, expected 8 and the output register", held + 1));
-    if (delta < 20) fail($sformatf("only %0d symbols dropped in 160 cycles with the FIFO full", delta));
-    if (sequence_gap(first) != ((delta + 1) & 15))
-      fail($sformatf("sequence skips %0d after the full FIFO, but %0d drops were counted", sequence_gap(first) - 1, delta));
-    check_continuous(first, fec_taken - 1, "after the full FIFO");
-    note($sformatf("full FIFO: 9 words held, %0d dropped and counted", delta));
+    check_full_fifo(160, 0, dropped, delta);
+
+    // Aim the second stall at 32 drops, where the 4-bit sequence count shows no gap at all.
+    check_full_fifo(400, 31, dropped, delta);
+    if (delta % 16 != 0) note($sformatf("the second stall dropped %0d symbols, not a multiple of 16", delta));
 
     note("rst_fec_n in each cycle of a transfer");
     for (int step = 0; step < 20; step++) begin
@@ -1212,6 +1257,7 @@ module coua_hsa_tb;
   // per-run clock phase and test dispatch
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("drop_error=%d", drop_error)) drop_error = 0;
     if ($value$plusargs("period_ns=%f", dsp_period_ns)) begin
       if (dsp_period_ns <= 0.0) dsp_period_ns = 12.5;
     end
