@@ -72,7 +72,59 @@ module hsa_host
   logic                       record_write;
   logic [31:0]                record_data;
 
-  // Decode the word on the port
+  // Port registers
+  // Command inputs go straight into flip-flops with no logic in front, and the decode
+  // works on these copies a cycle later.
+  logic        port_valid;
+  logic [31:0] port_data;
+  logic        port_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid <= host_cmd_valid;
+      port_ready <= host_cmd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= host_cmd_data;
+  end
+
+  // Skid register
+  // host_cmd_ready is decided a cycle before the word taken under it is decoded, so a
+  // word taken in the cycle in which the block turns busy is held here until it is free.
+  logic        port_taken;
+  logic        busy;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        command_valid;
+  logic [31:0] command;
+  logic        skid_valid_next;
+
+  assign port_taken = port_valid && port_ready;
+  assign busy = host_rsp_valid || record_request;
+  assign command_valid = skid_valid || port_taken;
+  assign command = skid_valid ? skid_data : port_data;
+  assign skid_valid_next = command_valid && busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_taken && busy) begin
+      skid_data <= port_data;
+    end
+  end
+
+  // Decode the command word
   logic       take;
   logic [3:0] opcode;
   logic [7:0] address;
@@ -84,15 +136,15 @@ module hsa_host
   logic       header_notice;
   logic       header_malformed;
 
-  assign take = host_cmd_valid && host_cmd_ready;
-  assign opcode = host_cmd_data[31:28];
-  assign address = host_cmd_data[7:0];
-  assign reserved_clear = host_cmd_data[27:8] == '0;
+  assign take = command_valid && !busy;
+  assign opcode = command[31:28];
+  assign address = command[7:0];
+  assign reserved_clear = command[27:8] == '0;
   assign take_header = take && !expect_data;
   assign take_data = take && expect_data;
   assign header_write = opcode == OPCODE_WRITE && reserved_clear;
   assign header_read = opcode == OPCODE_READ && reserved_clear;
-  assign header_notice = opcode == OPCODE_NOTICE && host_cmd_data[27:1] == '0;
+  assign header_notice = opcode == OPCODE_NOTICE && command[27:1] == '0;
   assign header_malformed = !header_write && !header_read && !header_notice;
 
   // Writable registers
@@ -203,36 +255,36 @@ module hsa_host
       record_word <= '0;
     end else begin
       if (write_control) begin
-        enable <= host_cmd_data[0];
-        qam_order <= host_cmd_data[5:4];
-        init_transmitter <= host_cmd_data[8];
+        enable <= command[0];
+        qam_order <= command[5:4];
+        init_transmitter <= command[8];
       end
       if (write_gain) begin
-        gain <= host_cmd_data[11:0];
+        gain <= command[11:0];
       end
       if (write_detect_threshold) begin
-        detect_threshold <= host_cmd_data[15:0];
+        detect_threshold <= command[15:0];
       end
       if (write_notice_window) begin
-        notice_window <= host_cmd_data[15:0];
+        notice_window <= command[15:0];
       end
       if (write_carrier_loop) begin
-        carrier_kp_shift <= host_cmd_data[4:0];
-        carrier_ki_shift <= host_cmd_data[12:8];
+        carrier_kp_shift <= command[4:0];
+        carrier_ki_shift <= command[12:8];
       end
       if (write_timing_loop) begin
-        timing_kp_shift <= host_cmd_data[4:0];
-        timing_ki_shift <= host_cmd_data[12:8];
+        timing_kp_shift <= command[4:0];
+        timing_ki_shift <= command[12:8];
       end
       if (write_lms) begin
-        lms_shift <= host_cmd_data[4:0];
+        lms_shift <= command[4:0];
       end
       if (write_lock_threshold) begin
-        lock_threshold <= host_cmd_data[15:0];
+        lock_threshold <= command[15:0];
       end
       if (write_record_address) begin
-        record_word <= host_cmd_data[WORD_INDEX_BITS-1:0];
-        record_transmitter <= host_cmd_data[8];
+        record_word <= command[WORD_INDEX_BITS-1:0];
+        record_transmitter <= command[8];
       end
     end
   end
@@ -244,10 +296,10 @@ module hsa_host
       notice_valid <= 1'b0;
       notice_transmitter <= 1'b0;
     end else begin
-      init_request <= write_control && host_cmd_data[9];
+      init_request <= write_control && command[9];
       notice_valid <= take_header && header_notice;
       if (take_header && header_notice) begin
-        notice_transmitter <= host_cmd_data[0];
+        notice_transmitter <= command[0];
       end
     end
   end
@@ -289,34 +341,43 @@ module hsa_host
 
   always_ff @(posedge clk) begin
     if (write_record_data) begin
-      record_data <= host_cmd_data;
+      record_data <= command;
     end
   end
 
   // Response register
   logic load_register_response;
   logic load_record_response;
-  logic rsp_valid_next;
+  logic load_response;
 
   assign load_register_response = take_header && header_read && address != ADDRESS_RECORD_DATA;
   assign load_record_response = record_done && !record_write;
-  assign rsp_valid_next = load_register_response || load_record_response || (host_rsp_valid && !host_rsp_ready);
+  assign load_response = load_register_response || load_record_response;
 
+  // A response is loaded only while host_rsp_valid is low, so host_rsp_ready reaches the
+  // valid register through this one mux and through no other logic. host_rsp_ready cannot
+  // be registered first, because the valid must fall at the edge after the take.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rsp_valid <= 1'b0;
-      host_rsp_data <= '0;
     end else begin
-      host_rsp_valid <= rsp_valid_next;
-      if (load_register_response) begin
-        host_rsp_data <= read_value;
-      end else if (load_record_response) begin
-        host_rsp_data <= record_read_data;
-      end
+      host_rsp_valid <= host_rsp_valid ? !host_rsp_ready : load_response;
     end
   end
 
-  // Hold commands while a response or a record access is outstanding
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rsp_data <= '0;
+    end else if (load_register_response) begin
+      host_rsp_data <= read_value;
+    end else if (load_record_response) begin
+      host_rsp_data <= record_read_data;
+    end
+  end
+
+  // Command ready
+  // Decide ready from registers only. The cycle after a response is taken is therefore
+  // also a busy cycle, which keeps host_rsp_ready out of this path.
   logic record_request_next;
 
   assign record_request_next = write_record_data || record_start_read || (record_request && !record_ack);
@@ -325,7 +386,7 @@ module hsa_host
     if (!rst_n) begin
       host_cmd_ready <= 1'b0;
     end else begin
-      host_cmd_ready <= !rsp_valid_next && !record_request_next;
+      host_cmd_ready <= !skid_valid_next && !record_request_next && !load_response && !host_rsp_valid;
     end
   end
 
@@ -335,7 +396,7 @@ module hsa_host
   logic                counter_clear;
 
   assign malformed = (take_header && header_malformed) || write_unknown || (load_register_response && !read_known);
-  assign counter_clear = write_counter_clear && host_cmd_data[0];
+  assign counter_clear = write_counter_clear && command[0];
   assign event_pulse = {
     malformed,
     counts.sequence_error,
