@@ -68,10 +68,14 @@ module hsa_buffer
   // Macro input registers
   logic [BANKS-1:0] macro_csb;
   logic [BANKS-1:0] macro_web;
-  logic [ROW_BITS-1:0] macro_address [BANKS];
-  logic [31:0] macro_data [BANKS];
   logic [31:0] macro_dout [BANKS];
   logic [31:0] macro_read_data [BANKS];
+
+  // Declare the per-bank address and write-data registers as packed vectors. As unpacked
+  // arrays they were inferred as memories and their words widened, which renamed the
+  // registers beside each SRAM and left the RTL comparison without partners for them.
+  logic [BANKS-1:0][ROW_BITS-1:0] macro_address;
+  logic [BANKS-1:0][31:0] macro_data;
 
   // Samples come at least two cycles apart, so a write command never meets a read command.
   // Should they meet, the write wins and the read returns a stale word. Only the selected

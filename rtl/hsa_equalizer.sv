@@ -73,6 +73,8 @@ module hsa_equalizer
   // every operand select starts at a local flip-flop.
   logic [4:0] stage;
 
+  // Keep this register apart from the select copies below, which hold the same bits.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
