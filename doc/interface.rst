@@ -205,20 +205,36 @@ is counted as malformed. A READ of an unknown address returns zero and is also c
 as malformed. Bits of a data word that a register does not define are ignored, and they
 read as zero.
 
-A write takes effect at the rising edge at which its data word is taken, and every
-unit sees the new value from the next cycle. A read returns the value that the
-register held at the rising edge at which the READ header was taken, and
-``host_rsp_valid`` rises in the next cycle. For ``RECORD_DATA`` the response comes
-after the predictor has answered.
+The host inputs go into registers at the pins, so a command word is decoded in the
+cycle after the one in which it is taken. A word taken at rising edge n is executed at
+edge n + 1. A write takes effect at its execution edge, and every unit sees the new
+value from the next cycle. A read returns the value that the register held just before
+the execution edge of its header, and ``host_rsp_valid`` rises after that edge, so the
+response can be taken at edge n + 2 at the earliest. The response latency is therefore
+2 cycles, counted from the edge at which the READ header is taken to the first edge at
+which its response can be taken. For ``RECORD_DATA`` the response comes after the
+predictor has answered.
 
-``host_cmd_ready`` is low in every cycle in which ``host_rsp_valid`` is high and in
-every cycle in which a record access waits for the predictor, and it is high in every
-other cycle outside reset. A READ therefore holds the command stream until its
-response has been taken. With ``host_rsp_ready`` held high, a READ of any register but
-``RECORD_DATA`` takes two cycles and a WRITE or NOTICE header takes one cycle per word.
+``host_cmd_ready`` is a register output, decided a cycle before the block has decoded
+the word taken under it. It is therefore still high in the cycle right after a READ
+header, or the data word of a ``RECORD_DATA`` write, is taken (unless that word was
+itself held), and a word taken at the end of that cycle is held inside the block. A
+held word is never lost or repeated. It stays held until the block becomes free, at the
+edge at which the response is taken or at which the predictor's answer to a record
+write arrives, and it is executed at the next edge.
 
-A NOTICE is passed to the input stage and the switch control in the cycle after it is
-taken. It only arms the phase-jump detector for ``notice_window`` samples, and it
+``host_cmd_ready`` is low in every cycle in which ``host_rsp_valid`` is high, in the
+cycle right after the one in which a response is taken, in every cycle in which a
+record access waits for the predictor, and in every cycle in which a word is held. It
+is high in every other cycle outside reset. A READ therefore holds the command stream,
+apart from the one word taken right after it, until its response has been taken. With
+``host_rsp_ready`` held high and a word offered in every cycle, a READ of any register
+but ``RECORD_DATA`` taken at edge n is followed by one word taken at edge n + 1, which
+is held and executed at edge n + 3, and by the next word at edge n + 4. WRITE and
+NOTICE words are taken one per cycle.
+
+A NOTICE is passed to the input stage and the switch control in the cycle after its
+execution edge. It only arms the phase-jump detector for ``notice_window`` samples, and it
 starts no preload. The switch sequence is described in :doc:`spec`.
 
 Register map
@@ -372,7 +388,7 @@ the longest window that the same document allows.
      - writing 1 starts an initialization, reads as zero
 
 ``init_request`` is high inside the block for exactly one cycle, the cycle after the
-data word is taken, and ``init_transmitter`` already holds the value of the same write
+execution edge of the data word, and ``init_transmitter`` already holds the value of the same write
 in that cycle. You can therefore select the transmitter and start the initialization
 with one WRITE. The switch control acts on the request only while ``enable`` is low or
 the main path has not yet started. It preloads the shadow path from the record and then
@@ -416,10 +432,10 @@ Counters
 There is one 32-bit counter for each event in the table above. A counter adds one at
 the end of every cycle in which its event occurs, and it stays at 0xFFFF_FFFF once it
 gets there. Writing 1 to bit 0 of ``COUNTER_CLEAR`` clears all eight counters at the
-rising edge at which the data word is taken. An event in that same cycle is counted
+execution edge of the data word. An event in that same cycle is counted
 after the clear, so its counter reads 1. A counter read in the cycle of its event
-returns the value before that event. ``MALFORMED_PACKETS`` counts at the rising edge
-at which the malformed word is taken (for a WRITE, its data word).
+returns the value before that event. ``MALFORMED_PACKETS`` counts at the execution
+edge of the malformed word (for a WRITE, its data word).
 
 ``EVENT_IGNORED`` counts every switch event from the input stage that the switch
 control neither takes as a new switch, nor merges with the switch in progress, nor uses
@@ -455,8 +471,8 @@ Each ``RECORD_DATA`` access is handed to the predictor, which can be busy with a
 preload, a save or a drift sample. While the access waits for the predictor to answer,
 ``host_cmd_ready`` stays low, so a later packet of any kind, a change of
 ``RECORD_ADDRESS`` included, waits behind it. For a read, the response word comes in
-the cycle after the predictor answers, and ``host_cmd_ready`` stays low until it has
-been taken. The predictor's answer time is given in :doc:`units/predictor`.
+the cycle after the predictor answers, and ``host_cmd_ready`` stays low until the cycle
+after the one in which it is taken. The predictor's answer time is given in :doc:`units/predictor`.
 Inside the block, ``hsa_host`` holds ``record_access.request`` high with steady fields
 until the predictor pulses ``record_ack`` for one cycle, and it takes the read data in
 that cycle. The request is low in the cycle after the acknowledge. A record
@@ -576,7 +592,8 @@ After that, every symbol that reaches the FIFO is dropped and counted in
 
 Count the rising edges of a clock from the first one at which its reset pin is high.
 The logic of the domain leaves reset after edge 2. The first sample is taken at edge 3,
-``host_cmd_ready`` rises after edge 3, and the first command word is taken at edge 4.
+``host_cmd_ready`` rises after edge 3, the first command word is taken at edge 4, and
+it is executed at edge 5.
 ``fec_ready`` is looked at from ``clk_fec`` edge 3 on. In ``scan_mode`` the reset pins
 reach the flip-flops directly.
 
@@ -590,12 +607,16 @@ Requests that meet
      - Outcome
    * - READ while ``host_rsp_ready`` is low
      - the response stays on ``host_rsp_data``, unchanged, and ``host_cmd_ready`` stays
-       low until it is taken
+       low until the cycle after the one in which it is taken
+   * - word offered in the cycle after a READ header is taken
+     - taken at the end of that cycle and held, then executed at the edge after the one
+       at which the response is taken
    * - two READs in a row
-     - the second header waits until the first response has been taken, and the
+     - the second header is held until the first response has been taken, and the
        responses come in command order
    * - READ right after a WRITE to the same register
-     - returns the written value
+     - returns the written value, because the data word is executed one edge before
+       the header
    * - register write while a takeover is pending or happening
      - no interlock, the new value is used from the next cycle by every unit, including
        in the takeover cycle

@@ -107,6 +107,11 @@ class HsaHost:
 
     def reset(self):
         self.cmd_ready = 0
+        self.port_valid = 0
+        self.port_data = 0
+        self.port_ready = 0
+        self.skid_valid = 0
+        self.skid_data = 0
         self.expect_data = 0
         self.write_address = 0
         self.rsp_valid = 0
@@ -175,8 +180,16 @@ class HsaHost:
         return 0, False
 
     def clock(self, inputs):
-        take = inputs.get("host_cmd_valid", 0) and self.cmd_ready
-        word = inputs.get("host_cmd_data", 0) & WORD_MASK
+        # Command word from the port registers, or the one held in the skid register
+        port_taken = self.port_valid and self.port_ready
+        busy = self.rsp_valid or self.record_request
+        busy_response = self.rsp_valid
+        command_valid = self.skid_valid or port_taken
+        word = self.skid_data if self.skid_valid else self.port_data
+        take = command_valid and not busy
+        skid_valid = int(bool(command_valid and busy))
+        skid_data = self.port_data if port_taken and busy else self.skid_data
+
         events = dict(inputs.get("counts", {}))
         malformed = 0
         clear = 0
@@ -192,6 +205,7 @@ class HsaHost:
         notice_valid = 0
         notice_transmitter = self.notice_transmitter
         init_request = 0
+        loaded = 0
 
         # Response taken
         if self.rsp_valid and inputs.get("host_rsp_ready", 0):
@@ -203,6 +217,7 @@ class HsaHost:
             if not self.record_write:
                 rsp_valid = 1
                 rsp_data = inputs.get("record_read_data", 0) & WORD_MASK
+                loaded = 1
 
         # Command word
         if take and self.expect_data:
@@ -235,6 +250,7 @@ class HsaHost:
                     value, known = self.read_value(address, inputs)
                     rsp_valid = 1
                     rsp_data = value
+                    loaded = 1
                     malformed = int(not known)
             elif opcode == OPCODE_NOTICE and field(word, 27, 1) == 0:
                 notice_valid = 1
@@ -262,4 +278,11 @@ class HsaHost:
         self.notice_valid = notice_valid
         self.notice_transmitter = notice_transmitter
         self.init_request = init_request
-        self.cmd_ready = int(not (rsp_valid or record_request))
+
+        # Decide ready from registers only, which keeps it low in the cycle after a response is taken
+        self.port_ready = self.cmd_ready
+        self.cmd_ready = int(not (skid_valid or record_request or loaded or busy_response))
+        self.skid_valid = skid_valid
+        self.skid_data = skid_data
+        self.port_valid = 1 if inputs.get("host_cmd_valid", 0) else 0
+        self.port_data = inputs.get("host_cmd_data", 0) & WORD_MASK
