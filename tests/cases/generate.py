@@ -76,6 +76,7 @@ class Case:
     start_rate: float = 0.0
     poll: tuple = ()
     program_delay: int = 0
+    retune: tuple = ()
 
 
 @dataclass
@@ -116,7 +117,7 @@ def build_cases():
         Case("offset_fast", 2, 12600, (fast_a, fast_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), qam_order=64, late=(switch + 1000, switch + 3500, 5)),
         Case("offset_slow", 3, 12600, (slow_a, slow_b), switches=((switch, 1),),
-             notices=((switch - 100, 1),), qam_order=64),
+             notices=((switch - 100, 1),), qam_order=64, retune=(10000, 24000, 301)),
         Case("notice_early", 4, 12600, (mixed_a, mixed_b), switches=((switch, 1),),
              notices=((switch - 1200, 1),), qam_order=64),
         Case("notice_late", 5, 12600, (mixed_a, mixed_b), switches=((switch, 1),),
@@ -264,8 +265,20 @@ def host_schedule(case, transmitters, probes):
              for item in program(case, transmitters, 0, 0, offsets[0], preloads[0])]
 
     # Notices at their samples
+    timed = []
     for sample, transmitter in case.notices:
-        words.append(HostWord(cycles[sample], host.notice_packet(transmitter)[0]))
+        timed.append(HostWord(cycles[sample], host.notice_packet(transmitter)[0]))
+
+    # Rewrite the carrier-loop gains and the LMS step in mid-traffic, at every phase of the symbol
+    if case.retune:
+        first, last, spacing = case.retune
+        settings = SETTINGS[case.qam_order]
+        for number, cycle in enumerate(range(first, last, spacing)):
+            change = 1 - number % 2
+            gains = (settings["carrier_kp"] + change) | (settings["carrier_ki"] + change) << 8
+            timed += write(cycle, host.CARRIER_LOOP, gains)
+            timed += write(cycle + spacing // 2, host.LMS, settings["lms"] + change)
+    words += sorted(timed, key=lambda item: item.earliest)
 
     # Read status through the preload, where the quadrant changes once
     if case.poll:
