@@ -12,6 +12,7 @@ module coua_hsa_tb;
   localparam int START_RESET_CYCLES = 20;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_GRACE_CYCLES = 4;
+  localparam int RESPONSE_LATENCY = 2;
 
   // host packets
   localparam logic [3:0] OPCODE_WRITE = 4'h1;
@@ -362,6 +363,7 @@ module coua_hsa_tb;
   longint      header_taken_cycle = 0;
   longint      response_taken_cycle = 0;
   bit          host_rsp_held = 1'b0;
+  bit          response_just_taken = 1'b0;
   logic [31:0] host_rsp_last = '0;
 
   always @(posedge clk_dsp) begin
@@ -377,7 +379,9 @@ module coua_hsa_tb;
       if ($isunknown({host_cmd_ready, host_rsp_valid, scan_out})) fail("a host control output is unknown after reset");
       if (host_rsp_valid && $isunknown(host_rsp_data)) fail("host_rsp_data is unknown while host_rsp_valid is high");
       if (host_rsp_valid && host_cmd_ready) fail("host_cmd_ready is high while a response waits");
+      if (response_just_taken && host_cmd_ready) fail("host_cmd_ready is high in the cycle after a response was taken");
     end
+    response_just_taken = reset_done && rst_dsp_n && host_rsp_valid && host_rsp_ready;
 
     // hold a response until taken
     if (reset_done && rst_dsp_n && host_rsp_held) begin
@@ -682,9 +686,9 @@ module coua_hsa_tb;
       waited++;
       if (waited > 200) fail($sformatf("no response to the READ of register %02h", address));
     end
-    if (!response_random && response_taken_cycle != header_taken_cycle + 1)
-      fail($sformatf("READ of register %02h answered %0d cycles after its header", address,
-                     response_taken_cycle - header_taken_cycle));
+    if (!response_random && response_taken_cycle != header_taken_cycle + RESPONSE_LATENCY)
+      fail($sformatf("READ of register %02h answered %0d cycles after its header, expected %0d", address,
+                     response_taken_cycle - header_taken_cycle, RESPONSE_LATENCY));
     data = responses[earlier];
   endtask
 
@@ -754,6 +758,7 @@ module coua_hsa_tb;
     int          notice_sample;
     int          index;
     int          takeover_words;
+    longint      first_taken;
 
     start_reset();
     wait_cycles(4);
@@ -812,25 +817,51 @@ module coua_hsa_tb;
     host_write(REG_COUNTER_CLEAR, 32'h1);
     expect_register(REG_MALFORMED_PACKETS, 32'h0, "after counter clear");
 
+    note("a READ with a word offered in every cycle after it");
+    earlier = responses_taken;
+    host_send({OPCODE_READ, 20'h0, REG_GAIN});
+    first_taken = header_taken_cycle;
+    host_send({OPCODE_WRITE, 20'h0, REG_GAIN});
+    if (header_taken_cycle != first_taken + 1)
+      fail($sformatf("the WRITE header after a READ was taken %0d edges after it, expected 1", header_taken_cycle - first_taken));
+    host_send(32'h155);
+    if (header_taken_cycle != first_taken + 4)
+      fail($sformatf("the word after the held WRITE header was taken %0d edges after the READ, expected 4",
+                     header_taken_cycle - first_taken));
+    host_send({OPCODE_READ, 20'h0, REG_GAIN});
+    wait_cycles(6);
+    if (responses_taken != earlier + 2) fail($sformatf("%0d responses to two READs", responses_taken - earlier));
+    if (responses[earlier] !== 32'h400 || responses[earlier + 1] !== 32'h155)
+      fail($sformatf("READ, WRITE, READ of GAIN returned %08h, %08h, expected 00000400, 00000155", responses[earlier],
+                     responses[earlier + 1]));
+    host_write(REG_GAIN, 32'h400);
+
     note("reads with host_rsp_ready low");
     host_write(REG_DETECT_THRESHOLD, 32'h0000_1234);
     host_rsp_ready = 1'b0;
     earlier = responses_taken;
     host_send({OPCODE_READ, 20'h0, REG_GAIN});
+    first_taken = header_taken_cycle;
+    host_send({OPCODE_READ, 20'h0, REG_DETECT_THRESHOLD});
+    if (header_taken_cycle != first_taken + 1)
+      fail($sformatf("the second READ header was taken %0d edges after the first, expected 1", header_taken_cycle - first_taken));
     count = host_handshakes;
     host_cmd_valid = 1'b1;
-    host_cmd_data = {OPCODE_READ, 20'h0, REG_DETECT_THRESHOLD};
+    host_cmd_data = {OPCODE_WRITE, 20'h0, REG_LOCK_THRESHOLD};
     wait_cycles(24);
-    if (host_handshakes != count) fail("a second READ header was taken while the first response waited");
+    if (host_handshakes != count) fail("a word was taken while a response waited and a word was held");
     if (responses_taken != earlier) fail("a response was taken while host_rsp_ready was low");
     if (host_rsp_valid !== 1'b1) fail("no response waits while host_rsp_ready is low");
     host_rsp_ready = 1'b1;
     while (host_handshakes == count) @(negedge clk_dsp);
-    host_cmd_valid = 1'b0;
+    if (responses_taken != earlier + 2)
+      fail($sformatf("the word after two READs was taken with %0d of their responses taken", responses_taken - earlier));
+    host_send(32'h321);
     wait_cycles(4);
     if (responses_taken != earlier + 2) fail($sformatf("%0d responses to two READs", responses_taken - earlier));
     if (responses[earlier] !== 32'h400 || responses[earlier + 1] !== 32'h1234)
       fail($sformatf("responses %08h, %08h, expected 00000400, 00001234", responses[earlier], responses[earlier + 1]));
+    expect_register(REG_LOCK_THRESHOLD, 32'h321, "WRITE held behind two READs");
 
     // Read with random host_rsp_ready and check the command order.
     response_random = 1'b1;
@@ -938,6 +969,8 @@ module coua_hsa_tb;
       fail($sformatf("READ presented in the first cycle after the reset was taken %0d cycles later",
                      header_taken_cycle - release_cycle));
     wait_cycles(4);
+    if (response_taken_cycle != header_taken_cycle + RESPONSE_LATENCY)
+      fail($sformatf("READ after the reset answered %0d cycles after its header", response_taken_cycle - header_taken_cycle));
     if (responses_taken != earlier + 1) fail($sformatf("%0d responses, expected only the one after the reset",
                                                       responses_taken - earlier));
     if (responses[earlier] !== 32'h400) fail($sformatf("GAIN reads %08h after the reset", responses[earlier]));

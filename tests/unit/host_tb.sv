@@ -39,6 +39,21 @@ module host_tb;
   int                       responses;
   int                       notices;
 
+  // documented port timing, kept apart from the model
+  localparam logic [7:0] ADDRESS_RECORD_DATA = 8'h19;
+  bit                       data_word_due;
+  logic [7:0]               write_address;
+  bit                       previous_taken;
+  bit                       previous_starts_wait;
+  bit                       previous_held;
+  bit                       word_held;
+  bit                       response_taken;
+  bit                       ack_for_read;
+  int                       response_due;
+  int                       timing_errors;
+  int                       latency_checks;
+  int                       held_words;
+
   // Clock at 80 MHz
   initial begin
     clk = 1'b0;
@@ -71,6 +86,18 @@ module host_tb;
     record_read_data = '0;
     status = '0;
     counts = '0;
+    data_word_due = 1'b0;
+    write_address = '0;
+    previous_taken = 1'b0;
+    previous_starts_wait = 1'b0;
+    previous_held = 1'b0;
+    word_held = 1'b0;
+    response_taken = 1'b0;
+    ack_for_read = 1'b0;
+    response_due = -1;
+    timing_errors = 0;
+    latency_checks = 0;
+    held_words = 0;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
@@ -104,6 +131,33 @@ module host_tb;
         $display("cycle %0d: host port active in reset", cycle);
       end
 
+      // Check the documented response latency and ready rules
+      if (rst_n) begin
+        if (response_taken && host_cmd_ready) begin
+          timing_errors++;
+          $display("cycle %0d: host_cmd_ready high in the cycle after a response was taken", cycle);
+        end
+        if (word_held && host_cmd_ready) begin
+          timing_errors++;
+          $display("cycle %0d: host_cmd_ready high while a word is held", cycle);
+        end
+        if (response_due == cycle + 1 && host_rsp_valid) begin
+          timing_errors++;
+          $display("cycle %0d: response one cycle early", cycle);
+        end
+        if (response_due == cycle) begin
+          latency_checks++;
+          if (!host_rsp_valid) begin
+            timing_errors++;
+            $display("cycle %0d: no response 2 cycles after a READ header", cycle);
+          end
+        end
+        if (ack_for_read && !host_rsp_valid) begin
+          timing_errors++;
+          $display("cycle %0d: no response in the cycle after the predictor answered a record read", cycle);
+        end
+      end
+
       // Drive this cycle's inputs
       {rst_n, host_cmd_valid, host_cmd_data, host_rsp_ready, record_ack, record_read_data, status, counts} =
         {stimulus[cycle][160], stimulus[cycle][158:0]};
@@ -115,16 +169,50 @@ module host_tb;
       if (host_rsp_valid && host_rsp_ready) begin
         responses++;
       end
+
+      // Follow the packets taken at this edge. A word taken right after a READ header or a
+      // RECORD_DATA write data word is held until the response is taken or the predictor answers.
+      response_taken = rst_n && host_rsp_valid && host_rsp_ready;
+      ack_for_read = rst_n && record_access.request && !record_access.write && record_ack;
+      if (word_held && (response_taken || (record_access.request && record_access.write && record_ack))) word_held = 1'b0;
+      if (!rst_n) begin
+        data_word_due = 1'b0;
+        previous_taken = 1'b0;
+        word_held = 1'b0;
+        response_due = -1;
+      end else if (host_cmd_valid && host_cmd_ready) begin
+        previous_held = previous_taken && previous_starts_wait && !previous_held;
+        if (previous_held) begin
+          word_held = 1'b1;
+          held_words++;
+        end
+        previous_starts_wait = 1'b0;
+        if (data_word_due) begin
+          data_word_due = 1'b0;
+          previous_starts_wait = write_address == ADDRESS_RECORD_DATA;
+        end else if (host_cmd_data[27:8] == '0 && host_cmd_data[31:28] == 4'h1) begin
+          data_word_due = 1'b1;
+          write_address = host_cmd_data[7:0];
+        end else if (host_cmd_data[27:8] == '0 && host_cmd_data[31:28] == 4'h2) begin
+          previous_starts_wait = 1'b1;
+          if (!previous_held && host_cmd_data[7:0] != ADDRESS_RECORD_DATA) response_due = cycle + 2;
+        end
+        previous_taken = 1'b1;
+      end else begin
+        previous_taken = 1'b0;
+      end
       if (cycle % 1000 == 0) begin
         $display("host: cycle %0d of %0d, %0d mismatches", cycle, cycles, errors);
       end
     end
 
-    if (errors == 0 && checks > 0 && responses > 0) begin
-      $display("host: %0d cycles checked, %0d responses, %0d notices", checks, responses, notices);
+    if (errors == 0 && timing_errors == 0 && checks > 0 && responses > 0 && latency_checks > 0 && held_words > 0) begin
+      $display("host: %0d cycles checked, %0d responses, %0d notices, %0d response latencies, %0d held words",
+               checks, responses, notices, latency_checks, held_words);
       $display("PASS host");
     end else begin
-      $display("FAIL host: %0d mismatches in %0d cycles, %0d responses", errors, checks, responses);
+      $display("FAIL host: %0d mismatches in %0d cycles, %0d timing errors, %0d responses, %0d latencies, %0d held words",
+               errors, checks, timing_errors, responses, latency_checks, held_words);
     end
     $finish;
   end
