@@ -990,24 +990,22 @@ module coua_hsa_tb;
   // modulo 16. The plusarg +drop_error=N adds N to the counter value, to show that the check fails.
   int drop_error = 0;
 
-  task automatic check_full_fifo(input int stall_cycles, input int release_at, inout int dropped, output int counted);
-    int    words_before = fec_taken;
-    int    reference = fec_taken - 1;
+  task automatic check_full_fifo(input int stall_cycles, inout int dropped, output int counted);
+    int    words_before;
+    int    reference;
     int    last;
     int    delivered;
     int    first_gap = 0;
     int    dropped_made;
-    int    now;
-    longint stall_end;
     real   made;
     string outcome;
 
-    // Stall for a number of cycles, or until SYMBOL_DROPPED has risen by release_at.
+    // Start every stall at the same point of the symbol stream, so that its length sets the drops.
+    wait_fec_edge_after_word();
+    words_before = fec_taken;
+    reference = fec_taken - 1;
     fec_ready_forced_low = 1'b1;
-    stall_end = upcoming_cycle() + stall_cycles;
-    now = dropped;
-    if (release_at == 0) wait_cycles(stall_cycles);
-    while (upcoming_cycle() < stall_end && now < dropped + release_at) read_counter(REG_SYMBOL_DROPPED, now);
+    wait_cycles(stall_cycles);
     fec_ready_forced_low = 1'b0;
     wait_cycles(80);
     symbol_drop_delta(dropped, counted);
@@ -1043,6 +1041,30 @@ module coua_hsa_tb;
   task automatic wait_fec_edge_after_word();
     int target = fec_taken + 1;
     while (fec_taken < target) @(posedge clk_fec);
+  endtask
+
+  // Present a READ at once after a reset release and check the edge that takes it, counted from the
+  // first rising edge with the pin high, and the response.
+  task automatic read_after_release(input logic [7:0] address, input logic [31:0] expected, input int edge_number,
+                                    input string what);
+    int earlier_words = host_handshakes;
+    int earlier_responses = responses_taken;
+    longint first_edge = upcoming_cycle();
+
+    host_cmd_valid = 1'b1;
+    host_cmd_data = {OPCODE_READ, 20'h0, address};
+    while (host_handshakes == earlier_words) @(negedge clk_dsp);
+    host_cmd_valid = 1'b0;
+    if (header_taken_cycle != first_edge + edge_number - 1)
+      fail($sformatf("%s: READ presented in the first cycle after the release was taken at edge %0d, expected %0d", what,
+                     header_taken_cycle - first_edge + 1, edge_number));
+    while (responses_taken == earlier_responses) @(negedge clk_dsp);
+    if (response_taken_cycle != header_taken_cycle + RESPONSE_LATENCY)
+      fail($sformatf("%s: READ after the release answered %0d cycles after its header", what,
+                     response_taken_cycle - header_taken_cycle));
+    if (responses[earlier_responses] !== expected)
+      fail($sformatf("%s: register %02h reads %08h after the release, expected %08h", what, address,
+                     responses[earlier_responses], expected));
   endtask
 
   // Reprogram after a clk_dsp reset and check that nothing reaches the port until the buffer has refilled.
@@ -1084,6 +1106,8 @@ module coua_hsa_tb;
     real         window_ns;
     int          low_limit;
     int          high_limit;
+    int          reference;
+    real         made;
 
     start_reset();
     wait_cycles(4);
@@ -1116,10 +1140,10 @@ module coua_hsa_tb;
     if (delta != 0) fail($sformatf("%0d symbols dropped with fec_ready high half the time", delta));
 
     note("fec_ready low until the FIFO is full");
-    check_full_fifo(160, 0, dropped, delta);
+    check_full_fifo(148, dropped, delta);
 
     // Aim the second stall at 32 drops, where the 4-bit sequence count shows no gap at all.
-    check_full_fifo(400, 31, dropped, delta);
+    check_full_fifo(148 + 4 * (32 - delta), dropped, delta);
     if (delta % 16 != 0) note($sformatf("the second stall dropped %0d symbols, not a multiple of 16", delta));
 
     note("rst_fec_n in each cycle of a transfer");
@@ -1149,6 +1173,37 @@ module coua_hsa_tb;
       note($sformatf("rst_fec_n %0.1f ns after a word: %0d dropped and counted, %0d lost in the FIFO", offset_ns, delta, lost));
     end
     note("rst_fec_n sweep done");
+
+    // Count the words lost in the FIFO from the arrival times of two words in steady flow, because
+    // with back-pressure the FIFO can hold more words than the 4-bit sequence count can tell apart.
+    wait_cycles(60);
+    reference = fec_taken - 1;
+    held = $urandom_range(600, 100);
+    backpressure_percent = $urandom_range(50, 10);
+    offset_ns = real'($urandom_range(99)) * fec_period_ns / 100.0 + 0.3;
+    note($sformatf("rst_fec_n alone from a random state: %0d cycles at %0d %% fec_ready low, then %0.1f ns", held,
+                   backpressure_percent, offset_ns));
+    backpressure_on = 1'b1;
+    wait_cycles(held);
+    hold_reset_fec(offset_ns, minimum_reset_ns());
+    backpressure_on = 1'b0;
+    read_after_release(REG_GAIN, 32'h400, 1, "rst_fec_n from a random state");
+    wait_cycles(80);
+    symbol_drop_delta(dropped, delta);
+    made = (fec_times[fec_taken - 1] - fec_times[reference]) / (4.0 * dsp_period_ns);
+    lost = int'(made) - (fec_taken - 1 - reference) - delta;
+    if (((sequence_of(fec_taken - 1) - sequence_of(reference) - int'(made)) & 15) != 0)
+      fail($sformatf("rst_fec_n from a random state: %0.2f symbols made, which the sequence count %0d to %0d does not fit",
+                     made, sequence_of(reference), sequence_of(fec_taken - 1)));
+    if (delta < low_limit || delta > high_limit)
+      fail($sformatf("rst_fec_n from a random state: %0d symbols counted as dropped, expected %0d to %0d", delta, low_limit,
+                     high_limit));
+    if (lost < 0 || lost > 10)
+      fail($sformatf("rst_fec_n from a random state: %0d words lost, the FIFO, the output register and one write hold at most 10",
+                     lost));
+    check_continuous(words_at_reset, fec_taken - 1, "after rst_fec_n from a random state");
+    note($sformatf("rst_fec_n from a random state: %0.2f symbols made, %0d dropped and counted, %0d lost in the FIFO", made,
+                   delta, lost));
 
     note("rst_dsp_n alone with a full FIFO, READ in the first cycle after");
     host_write(REG_GAIN, 32'h3FF);
@@ -1184,18 +1239,41 @@ module coua_hsa_tb;
       check_refill(words_before, 3, $sformatf("rst_dsp_n step %0d", step));
     end
 
-    for (int step = 0; step < 2; step++) begin
-      if (step == 0) begin
-        note("both resets together");
+    host_write(REG_GAIN, 32'h3FF);
+    held = $urandom_range(600, 100);
+    backpressure_percent = $urandom_range(90, 10);
+    offset_ns = real'($urandom_range(99)) * dsp_period_ns / 100.0 + 0.3;
+    note($sformatf("rst_dsp_n alone from a random state: %0d cycles at %0d %% fec_ready low, then %0.1f ns", held,
+                   backpressure_percent, offset_ns));
+    backpressure_on = 1'b1;
+    wait_cycles(held);
+    #(offset_ns);
+    words_before = fec_taken;
+    rst_dsp_n = 1'b0;
+    #(minimum_reset_ns());
+    rst_dsp_n = 1'b1;
+    release_cycle = upcoming_cycle();
+    read_after_release(REG_GAIN, 32'h400, 4, "rst_dsp_n from a random state");
+    backpressure_on = 1'b0;
+    check_refill(words_before, 9, "rst_dsp_n from a random state");
+
+    // Step the release of both resets through a word's transfer, 6.25 ns at a time over the 50 ns
+    // of one symbol, then take both from a random state.
+    for (int step = 0; step < 9; step++) begin
+      host_write(REG_GAIN, 32'h3FF);
+      if (step < 8) begin
+        offset_ns = 6.25 * step + 0.3;
+        note($sformatf("both resets together, %0.2f ns after a word", offset_ns));
+        wait_fec_edge_after_word();
       end else begin
         held = $urandom_range(600, 100);
         backpressure_percent = $urandom_range(90, 10);
-        note($sformatf("both resets together from a random state: %0d cycles at %0d %% fec_ready low", held,
-                       backpressure_percent));
+        offset_ns = real'($urandom_range(99)) * dsp_period_ns / 100.0 + 0.3;
+        note($sformatf("both resets together from a random state: %0d cycles at %0d %% fec_ready low, then %0.1f ns", held,
+                       backpressure_percent, offset_ns));
         backpressure_on = 1'b1;
         wait_cycles(held);
       end
-      offset_ns = (step == 0) ? 0.0 : real'($urandom_range(99)) * dsp_period_ns / 100.0;
       #(offset_ns);
       words_before = fec_taken;
       rst_dsp_n = 1'b0;
@@ -1203,13 +1281,12 @@ module coua_hsa_tb;
       #(minimum_reset_ns());
       rst_dsp_n = 1'b1;
       rst_fec_n = 1'b1;
+      release_cycle = upcoming_cycle();
       backpressure_on = 1'b0;
-      @(negedge clk_dsp);
-      release_cycle = upcoming_cycle() - 1;
-      wait_cycles(4);
+      read_after_release(REG_GAIN, 32'h400, 4, "both resets");
       read_counter(REG_SYMBOL_DROPPED, delta);
-      if (delta != 0) fail($sformatf("SYMBOL_DROPPED reads %0d after rst_dsp_n", delta));
-      check_refill(words_before, 0, step == 0 ? "both resets" : "both resets from a random state");
+      if (delta != 0) fail($sformatf("SYMBOL_DROPPED reads %0d after both resets", delta));
+      check_refill(words_before, 0, step < 8 ? $sformatf("both resets at %0.2f ns", offset_ns) : "both resets from a random state");
     end
 
     note("scan_mode with traffic running");
@@ -1349,7 +1426,7 @@ module coua_hsa_tb;
       "fifo_resets": begin
         fork
           begin
-            #(110000.0 * dsp_period_ns);
+            #(200000.0 * dsp_period_ns);
             fail("watchdog expired");
           end
         join_none
