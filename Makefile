@@ -72,14 +72,13 @@ final: route
 VIEWS := $(BUILD)/views
 views: final
 	mkdir -p $(VIEWS)
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) \
 	  openroad -no_init -no_splash -exit scripts/write_views.tcl | tee $(VIEWS)/views.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	cp $(RESULTS)/6_final.gds $(VIEWS)/coua_hsa.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/coua_hsa.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/coua_hsa.spef
 	cp flow/constraints/coua_hsa_func.sdc flow/constraints/coua_hsa_shift.sdc $(VIEWS)/
-	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
+	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF='$(VIEWS)/coua_hsa_{corner}.spef' \
 	  openroad -no_init -no_splash -exit scripts/trunk_report.tcl > $(VIEWS)/trunk_report.txt 2>&1 \
 	  || echo "views: the trunk report has misses, see $(VIEWS)/trunk_report.txt"
 
