@@ -81,6 +81,9 @@ views: final
 	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF='$(VIEWS)/coua_hsa_{corner}.spef' \
 	  openroad -no_init -no_splash -exit scripts/trunk_report.tcl > $(VIEWS)/trunk_report.txt 2>&1 \
 	  || echo "views: the trunk report has misses, see $(VIEWS)/trunk_report.txt"
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) \
+	  openroad -no_init -no_splash -exit scripts/port_timing_check.tcl > $(VIEWS)/port_timing.log 2>&1 \
+	  || echo "views: the model misses the block's port timing, see $(VIEWS)/port_timing.log"
 
 # Sign-off and the project's own checks
 # Every check runs, and the target fails if any of them fails. SIGNOFF_ARGS passes more
