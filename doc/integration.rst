@@ -1,258 +1,409 @@
 COUA-HSA integration notes
 ==========================
 
-COUA-HSA is delivered as one flat sky130hd block with eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. This page gives what you need to place
-it in a chip: its outline and pins, its supplies, and the constraints it was built and
-signed off with in each mode. Ports and registers are in :doc:`interface`.
+COUA-HSA is one flat sky130hd block, ``coua_hsa``, with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside it. You place it as a hard macro
+from its abstract LEF and time it from its Liberty model. It has one supply pair, two
+clock pins (``clk_dsp`` at 80 MHz and ``clk_fec`` at 100 MHz, asynchronous to each
+other) and registered ports on all four edges. Ports, packets and registers are
+specified in :doc:`interface`.
 
-Outline
--------
+The block is not signed off. Every figure on this page comes from run pB2, the routed
+database whose sign-off figures the README gives, unless another source is named. The
+open items at the end apply to that database.
 
-The core is sized so that the standard cells and macros of the synthesized netlist
-fill 45 % of it, at a width of 1.5 times its height. With ``A`` the cell and macro area
-of that netlist,
-
-.. math::
-
-   W = \sqrt{1.5\,A / 0.45}, \qquad H = W / 1.5
-
-The floorplan then snaps ``W`` to whole sites (0.46 um) and ``H`` to whole rows
-(2.72 um). Global routing works in cells of 6.9 um from the die origin, and an SRAM
-edge that ends just inside such a cell costs the least routing capacity. The core top
-is therefore chosen within three rows of ``H`` so that the north SRAMs end about
-0.8 um into a routing cell. The die adds 44 sites (20.24 um) on the west and east and
-7 rows (19.04 um) on the south and north, where the port-1 tie-offs on the outer sides
-of the SRAMs are routed.
-
-.. list-table:: Outline of the first full synthesis (``EQ_TAPS`` = 6)
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - cell area of the synthesized netlist
-     - 788,285 um2
-   * - SRAM area
-     - 2,276,308 um2
-   * - core
-     - 3,196.08 x 2,121.60 um (20.24, 19.04 to 3,216.32, 2,140.64)
-   * - die
-     - 3,236.56 x 2,159.68 um
-   * - utilization and aspect ratio at the floorplan
-     - 45.2 % and 1.506
-   * - pair channels
-     - 59.80 um
-   * - middle channel
-     - 344.08 um
-   * - logic band between the SRAM rows
-     - 1,288.52 um
-
-The pair channels take 60 um, rounded down to whole sites, and the middle channel takes
-the rest of the width, ``W`` - 2,732.4 um - 2 x 59.80 um. A pair channel must be at
-least 40 um and the middle channel at least 100 um wide, so the flow stops when the
-core comes out narrower than 2,912.4 um. The macros are then rearranged, and the
-utilization is not changed.
-
-SRAM placement
---------------
-
-Banks 0 to 3 form the north row and banks 4 to 7 the south row, each from west to
-east. The rows are flush with the north and south core edges, and the outer macros of
-each row are flush with the west and east core edges, so that no short row without a
-tap is left beside them.
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Row
-     - Orientations, west to east
-     - Port-0 pins face
+   * - Item
+     - Value
+   * - die (macro size in the LEF)
+     - 3,236.56 x 2,159.68 um, origin at the lower left corner
+   * - core
+     - 3,196.08 x 2,121.60 um, from (20.24, 19.04)
+   * - SRAM rows
+     - four macros along the north core edge and four along the south core edge,
+       683.1 x 416.54 um each
+   * - signal routing inside the block
+     - met1 to met4
+   * - supply straps
+     - met4 north-south and met5 east-west
+
+Every signal pin lies on the die edge. North and south pins are on met2, west and east
+pins on met3. Positions are pin centres in um from the die origin, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - west
+     - met3
+     - ``smp_valid``, ``smp_i[11:0]``, ``smp_q[11:0]``
+     - y 542.98 to 593.30
    * - north
-     - MY, R0, MY, R0
-     - south, and each pair's address pins face the channel between them
+     - met2
+     - ``host_cmd_valid``, ``host_cmd_ready``, ``host_cmd_data[31:0]``,
+       ``host_rsp_valid``, ``host_rsp_ready``, ``host_rsp_data[31:0]``
+     - x 1,456.59 to 1,730.75, in the channel between the two middle SRAMs
+   * - east
+     - met3
+     - ``clk_fec``, ``rst_fec_n``, ``fec_valid``, ``fec_ready``, ``fec_data[31:0]``
+     - y 802.74 to 908.82
    * - south
-     - R180, MX, R180, MX
-     - north, and each pair's address pins face the channel between them
+     - met2
+     - ``clk_dsp``
+     - x 1,618.05
+   * - south
+     - met2
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 1,456.59 to 1,471.31
+   * - south
+     - met2
+     - ``rst_dsp_n``, ``scan_mode``
+     - x 1,778.59 and 1,779.51
 
-The rows of standard cells stop 5 um short of every SRAM. Soft blockages keep logic out
-of the middle channels and out of each pair channel beyond 200 um from its mouth, and
-the address, control and clock pins of port 0 all lie within that distance. Repair
-buffers may still be placed there. The registers that drive each SRAM's inputs and
-catch its read data are moved beside its pins after global placement.
+The abstract obstructs li1 and met1 to met4 over the whole outline. On met5 it
+obstructs the eight SRAM footprints, and elsewhere on met5 only the supply straps are
+occupied. You can route over the block on met5 between the straps, outside the SRAMs.
 
-Placement regions
------------------
+Supplies and IR drop
+--------------------
 
-The shadow path is placed in the north half of the logic band and the main path in the
-south half, so that each wire of the takeover bus is a short north-south hop. Both
-regions run from 500 um inside the west core edge to 300 um inside the east core edge
-and stop 60 um short of the SRAM rows, with a 120 um strip between them. The placer keeps
-other cells out of the two regions. The predictor therefore settles in the middle strip,
-the input stage at the west end beside the ``smp_`` pins, the output stage at the east
-end, and the host and the SRAM registers in the strips along the SRAM rows.
+The supply pins are ``VDD`` and ``VSS``, 78 met5 straps each, 1.6 um wide, running
+east-west across the whole die at a pitch of 27.2 um, with ``VDD`` and ``VSS``
+alternating every 13.6 um. The straps run over the SRAMs and join the met4 rings of
+their ``vccd1`` and ``vssd1`` pins. Met5 is the top metal of sky130, so your grid
+connects to each strap at the die edge on met5.
 
-Pins
-----
+The block's share of the static IR drop is 3 % of the supply on each rail. The drop in
+the block must be added to the drop of your grid at the strap ends, because the two
+are in series.
+
+.. list-table:: Static IR drop of run pB2
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+   * - ``VDD``
+     - 0.025 % (0.443 mV)
+     - 3 %
+   * - ``VSS``
+     - 0.017 %
+     - 3 %
+
+This drop was computed at tt_025C_1v80 with the power of the workload (116.6 mW) and
+3 mW added to each SRAM, and with every met5 strap held at the supply along its whole
+length. It is an estimate, because the SRAM power rests on the typical-only view.
+Note that it leaves out the resistance of the straps themselves. A strap fed only at
+its two ends has about 58 ohm end to end (0.0178 ohm/um over 3,236.56 um). With the
+current spread evenly over 78 straps (0.83 mA each), the middle of a strap lies about
+6 mV (0.33 %) below its ends. That figure is derived, not measured, and you must add it
+to the block's drop.
+
+Clocks
+------
+
+``clk_dsp`` enters at the middle of the south edge and ``clk_fec`` on the east edge.
+Each drives one placed trunk inside the block, described in :doc:`clocking`. The
+insertion delay below is the rising-edge arrival from the clock pin to every register
+clock pin and, on ``clk_dsp``, every SRAM clock pin (9,727 sinks on ``clk_dsp`` and 50
+on ``clk_fec``), with extracted parasitics, without derates and with an ideal edge at
+the pin. Your own clock driver adds its delay in front of it.
+
+.. list-table:: Insertion delay in ns, run pB2
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_dsp`` min
+     - ``clk_dsp`` max
+     - ``clk_dsp`` mean
+     - ``clk_fec`` min
+     - ``clk_fec`` max
+     - ``clk_fec`` mean
+   * - ss_100C_1v60
+     - 3.392
+     - 4.662
+     - 3.656
+     - 0.510
+     - 0.522
+     - 0.514
+   * - tt_025C_1v80
+     - 1.880
+     - 2.616
+     - 2.026
+     - 0.291
+     - 0.299
+     - 0.294
+   * - ff_n40C_1v95
+     - 1.234
+     - 1.690
+     - 1.331
+     - 0.201
+     - 0.208
+     - 0.203
+
+The specification's window for ``clk_dsp`` is 3.2 to 3.8 ns at ss_100C_1v60, and the
+neighbours are built to 3.5 ns. Run pB2 misses the window at its late end (see Open
+items). The latest sinks are registers of the ungated tree, such as the switch control
+and the enable flip-flops of the regional gates, and the host port registers are on
+that tree too.
+
+The Liberty model states the minimum and maximum of each corner as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, which a tree
+builder at the top can use as the sink latency of the macro. The latency is already
+folded into every setup, hold and clock-to-output arc of the model, so you must not add
+it again as a clock latency on the pin. The mean is given in the side file of each
+corner (``coua_hsa_CORNER_clock.txt``), because it is the point from which the port
+budgets count.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of the port's clock at the block's registers.
+An input budget of 5.0 ns means that the data must be stable at the pin at most 5.0 ns
+after the clock edge reaches the block's registers, and the block then owns the rest of
+the period up to its port register. An output budget of 6.25 ns means that the block
+delivers the data at the pin in time for the neighbour to have 6.25 ns before the next
+edge. The neighbour owns the external part of each budget, the block owns the part
+inside the pin. Inputs are assumed to be driven by ``sky130_fd_sc_hd__buf_4`` and
+outputs to drive 10 fF, and every minimum delay is 0 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Span
+     - Clock
+     - Input delay
+     - Output delay
    * - ``smp_*``
      - west
-     - the logic band, 10 um clear of the SRAMs
-   * - ``host_*``
-     - north
-     - the middle channel, 10 um clear of the SRAMs
-   * - ``fec_*``, ``clk_fec``, ``rst_fec_n``
-     - east
-     - the logic band, 10 um clear of the SRAMs
-   * - ``clk_dsp``
-     - south
-     - the middle of the edge, on the met2 track nearest it
-   * - ``rst_dsp_n``, ``scan_*``
-     - south
-     - the middle channel, 10 um clear of the SRAMs
-
-Signal pins are on met2 (north and south) and met3 (west and east). Signals route on
-met1 to met4.
-
-Supplies
---------
-
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are met5 straps
-running east-west across the whole die, 1.6 um wide at a 27.2 um pitch, including over
-the SRAMs. Met4 straps (1.6 um at 27.14 um) run north-south over the standard cells and
-join the met1 rails. Each SRAM's own ``vccd1`` and ``vssd1`` ring on met4 is joined to
-the met5 straps that cross it. You connect the block from met5 or above.
-
-Modes
------
-
-The block is timed in two modes, set by case analysis on the scan controls.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - ``scan_en``
-     - ``scan_mode``
-     - ``clk_dsp``
-     - ``clk_fec``
-     - SDC
-   * - ``func``
-     - 0
-     - 0
-     - 12.5 ns
-     - 10.0 ns
-     - ``flow/constraints/coua_hsa_func.sdc``
-   * - ``shift``
-     - 1
-     - 1
-     - 50 ns
-     - 50 ns
-     - ``flow/constraints/coua_hsa_shift.sdc``
-
-Setup uncertainty is 0.4 ns on ``clk_dsp`` and 0.3 ns on ``clk_fec``, and hold
-uncertainty is 0.05 ns, in both modes. Delays are derated by 5 % early and late on cells
-and nets, and the SRAM's own delays by 10 %, because it has only a typical view.
-
-Port budgets
-------------
-
-Every budget counts from the mean clock arrival at the port registers. Inputs are
-driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF. Minimum delays are 0 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - ``func`` maximum delay
-     - ``shift`` maximum delay
-   * - ``smp_*`` inputs
      - ``clk_dsp``
      - 5.0 ns
-     - 20 ns
-   * - ``host_*`` inputs and outputs
+     -
+   * - ``host_*``
+     - north
      - ``clk_dsp``
      - 6.25 ns
-     - 20 ns
-   * - ``fec_*`` inputs and outputs
+     - 6.25 ns
+   * - ``fec_*``
+     - east
      - ``clk_fec``
+     - 4.5 ns (``fec_ready``)
      - 4.5 ns
-     - 20 ns
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - south
      - ``clk_dsp``
-     - not timed
-     - 20 ns
+     - 6.25 ns
+     - 6.25 ns
    * - ``scan_in[7]``, ``scan_out[7]``
+     - south
      - ``clk_fec``
-     - not timed
-     - 20 ns
+     - 5.0 ns
+     - 5.0 ns
 
-In shift mode the tester drives every input 20 ns after a shift edge and strobes every
-output 20 ns before the next one, which leaves 30 ns of the 50 ns shift period to the
-block on each side. Chains 0 to 6 shift on ``clk_dsp`` and chain 7 on ``clk_fec``.
+The scan budgets apply in functional mode only, where ``scan_in`` reaches no capture
+path. The reset pins are asynchronous. Each is bounded inside the block by one
+``clk_fec`` period (10 ns) to its synchronizer and has no hold check. The pin
+capacitances in the model range from 4 fF (``smp_*``) to 106 fF (``host_cmd_data``) at
+ss_100C_1v60, and ``scan_mode`` has 384 fF, because its net crosses the block without a
+repeater.
 
-Exceptions
-----------
+The host interface is being changed to registered ports on the block side, which adds
+one cycle of read latency. :doc:`interface` gives the protocol, and it takes precedence
+over any cycle count in this page.
 
-``clk_dsp`` and ``clk_fec`` are asynchronous in both modes. Each path between them is
-bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk_fec`` period (10 ns in
-``func``, 50 ns in ``shift``) and has its hold check removed. No clock groups or full
-false paths are used, so that every crossing keeps a bound.
+The Liberty model
+-----------------
+
+The model was written by OpenROAD's ``write_timing_model`` in one session for each
+corner, with only that corner's cell library and the SRAM's typical view loaded. It was
+written from the functional SDC with ``set_driving_cell`` removed, so that no arc
+carries a driver, and without derates, so that your own OCV derates apply to it once.
+It describes functional mode only. ``VDD`` and ``VSS`` appear as plain input pins
+without timing.
+
+``scripts/port_timing_check.tcl`` compares the model with the block's own timing. For
+each corner it times the flat routed block with its functional SDC and extracted
+parasitics, and it times a small top that holds the model, the same SDC and one
+register for each clock, clocked at the mean insertion delay of the side file in place
+of a neighbour. The slack of every signal port, except the reset pins, must agree
+within 75 ps for setup and for hold. Differences up to that margin come from the scalar
+checks of the model, which are characterized with an ideal edge at each input, and from
+its lumped output loads. A wrong clock latency in the model or in the side file shifts
+every port of that clock by the error. A side file whose ``clk_dsp`` mean was moved by
+0.2 ns failed the check at tt_025C_1v80. ``make views`` runs the check after writing the
+views, and you can run it alone on any set of views, for some corners only with
+``PORT_CORNERS``:
+
+.. code-block:: text
+
+   VIEW_DB=build/flow/results/sky130hd/coua_hsa/base/6_final.odb VIEW_DIR=build/views \
+     openroad -no_init -no_splash -exit scripts/port_timing_check.tcl
+
+It ends with ``PORT TIMING PASS`` or ``PORT TIMING FAIL`` and a non-zero exit on a
+miss, and writes a table for each corner into ``port_timing/`` beside the views.
+
+.. list-table:: Port slack, model against the routed block, run pB2
+   :header-rows: 1
+
+   * - Corner
+     - Ports compared
+     - Largest difference
+     - Ports over 75 ps
+   * - ss_100C_1v60
+     - 145
+     - 151 ps (``host_cmd_data[16]``)
+     - 58 (``host_cmd_data``, ``fec_data``, ``fec_valid``)
+   * - tt_025C_1v80
+     - 145
+     - 66 ps (``fec_data[6]``)
+     - 0
+   * - ff_n40C_1v95
+     - 145
+     - 50 ps (``fec_data[6]``)
+     - 0
+
+At ss_100C_1v60 the model is up to 103 ps optimistic for setup and up to 151 ps
+pessimistic for hold at the ``host_cmd_data`` inputs, whose pins drive up to 106 fF of
+wire. At the FEC outputs it is up to 106 ps pessimistic for setup and up to 106 ps
+optimistic for hold. When you time the top from the model, keep 110 ps of setup margin
+at ``host_cmd_data`` and 110 ps of hold margin at ``fec_valid`` and ``fec_data``.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_dsp_n`` and ``rst_fec_n``. A
+reset is asserted asynchronously and released through a two-stage synchronizer in its
+domain. Hold each reset low for at least 16 ``clk_dsp`` cycles and 16 ``clk_fec``
+cycles (200 ns at the functional clocks), with both clocks running. You can assert
+either reset at any time, alone or together with the other.
 
 .. list-table::
    :header-rows: 1
 
-   * - From
-     - To
-     - Reason
-   * - ``u_output.u_fifo.write_gray``
-     - ``u_write_pointer_sync.meta``
-     - Gray-coded write pointer into ``clk_fec``
-   * - ``u_output.u_fifo.read_gray``
-     - ``u_read_pointer_sync.meta``
-     - Gray-coded read pointer into ``clk_dsp``
-   * - ``u_output.u_fifo.storage``
-     - ``u_output.u_fifo.read_data``
-     - a stored word is read only after the write pointer that covers it has been
-       synchronized
-   * - ``u_rst_fec.stage2``
-     - ``u_read_reset_sync.meta``
-     - the FIFO write side sees a ``clk_fec`` reset through its own synchronizer
-       (``func`` only, because ``scan_mode`` bypasses ``u_rst_fec`` in ``shift``)
-   * - ``rst_dsp_n``, ``rst_fec_n``
-     - every path
-     - asynchronous reset pins, released through ``hsa_reset_sync``
+   * - Reset alone
+     - Effect
+   * - ``rst_dsp_n``
+     - clears the input stage, the host registers, the switch control, the buffer
+       control, both paths and the predictor. ``host_cmd_ready`` and ``host_rsp_valid``
+       stay low and samples are ignored. The FIFO and the FEC port keep delivering the
+       words that they hold
+   * - ``rst_fec_n``
+     - drops ``fec_valid`` at once and empties the FIFO. The ``clk_dsp`` side sees the
+       reset within three cycles and drops and counts every symbol until it sees the
+       release
 
-SRAM pin slew
--------------
+After the release, the first sample is taken at the third rising edge of ``clk_dsp``
+and the first command word at the fourth, and ``fec_ready`` is looked at from the
+third ``clk_fec`` edge on. Until 4,104 new samples have been written after a
+``clk_dsp`` reset, the main path writes nothing to the FIFO. :doc:`interface` gives the
+full sequence.
 
-The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns slew, which no cell meets at
-ss_100C_1v60. OpenSTA takes no slew limit on a single pin, so both SDCs set 0.5 ns on
-the whole design, which is the SRAM library's own default. Sign-off holds the listed
-SRAM pins to that limit. The flow reads a copy of the SRAM Liberty without the 0.04 ns
-limit, and a copy of its LEF with an antenna gate area of 0.06 um2 on every input.
+Scan
+----
 
-Each ``addr0`` pin is driven by a register placed beside it. A ``dfxtp_4`` driving the
-pin through 40 um of met3 (about 16 fF) gives about 0.11 ns at ss_100C_1v60, and a
-``buf_8`` about 0.07 ns. These figures rest on the SRAM's typical-only view and are
-estimates. ``wmask0`` is tied high.
+The block has full scan in eight chains. Chains 0 to 6 shift on ``clk_dsp`` and chain 7
+on ``clk_fec``, so that no chain mixes the clocks. Where a chain passes from one
+regional clock gate to another, a lockup latch (``sky130_fd_sc_hd__dlxtn_1``, named
+``scan_lockup_*``) holds the bit through the high phase of the clock.
+
+.. list-table:: Chains of run pB2
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Lockup latches
+   * - 0
+     - ``clk_dsp``
+     - 1,386
+     - 0
+   * - 1
+     - ``clk_dsp``
+     - 1,386
+     - 1
+   * - 2
+     - ``clk_dsp``
+     - 1,385
+     - 1
+   * - 3
+     - ``clk_dsp``
+     - 1,386
+     - 1
+   * - 4
+     - ``clk_dsp``
+     - 1,385
+     - 0
+   * - 5
+     - ``clk_dsp``
+     - 1,386
+     - 1
+   * - 6
+     - ``clk_dsp``
+     - 1,385
+     - 0
+   * - 7
+     - ``clk_fec``
+     - 50
+     - 0
+
+In functional mode you must hold ``scan_en`` and ``scan_mode`` low. For shift, drive
+both high. ``scan_en`` selects the scan input of every flip-flop and opens the four
+regional clock gates, and ``scan_mode`` routes each reset pin past its synchronizer
+straight to the flip-flops, so hold both resets high while you shift. Shift both clocks
+at 20 MHz (50 ns), at any phase to each other. The tester budgets are 20 ns on every
+input after a shift edge and 20 ns on every output before the next one, which leaves the
+block 30 ns of each period. A bit applied to ``scan_in[k]`` before rising edge 1 appears
+on ``scan_out[k]`` after edge L, where L is the length of chain k. Chain order and
+test details are in :doc:`scan`.
+
+Power
+-----
+
+On the workload run of the testbench at tt_025C_1v80, run pB2 takes 116.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - SRAMs (estimate)
+     - 40.8 mW
+   * - clock network
+     - 24.7 mW
+   * - sequential cells
+     - 23.9 mW
+   * - combinational cells
+     - 27.1 mW
+   * - leakage
+     - 0.14 mW
+
+Estimates
+---------
+
+The SRAM has a timing and power view at tt_025C_1v80 only, and the block reads that
+view at every corner with its delays derated by 10 %. The following figures rest on it
+and are therefore estimates: every path into or out of an SRAM, the SRAM power and the
+total power, and the IR drop. No port path passes through an SRAM, so the arcs of the
+Liberty model do not depend on it.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views``. Each Liberty
-view is written in an openroad session of its own, with only that corner's cell library
-loaded, because a session with several corners can give the fast view the slow corner's
-clock-to-output delays. The views start at the pins: the SDC's driving cell is left out
-while it is read, so that no arc carries the neighbour's driver, and the clock source
-latency is zero. The ``clk_dsp`` and ``clk_fec`` pin latencies of the built tree are in
-the arcs.
+``make views`` writes the views from the closing database into ``build/views``, and
+``VIEWS=DIR`` writes them elsewhere. Each corner is written in an openroad session of
+its own, because a session with several corners loaded gives the fast view the slow
+corner's clock-to-output delays. The parasitics of each corner are extracted with the
+kit's OpenRCX rules (maximum RC at ss, nominal at tt, minimum at ff). ``VIEW_SPEF``,
+with ``{corner}`` standing for the corner name, takes them from existing files instead.
 
 .. list-table::
    :header-rows: 1
@@ -262,17 +413,57 @@ the arcs.
    * - ``coua_hsa.gds``
      - the final layout, SRAM layouts included
    * - ``coua_hsa.lef``
-     - abstract with pins and obstructions, from ``write_abstract_lef``
-   * - ``coua_hsa_ss_100C_1v60.lib``, ``coua_hsa_tt_025C_1v80.lib``, ``coua_hsa_ff_n40C_1v95.lib``
-     - timing model of the ports at each corner
+     - abstract with pins, supply straps and obstructions
+   * - ``coua_hsa_CORNER.lib``
+     - timing model of the ports at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``coua_hsa_CORNER_clock.txt``
+     - insertion delay of each clock pin at that corner
    * - ``coua_hsa.v``
      - final netlist without physical-only cells
-   * - ``coua_hsa.spef``
-     - parasitics extracted by the flow with its single set of RC rules
+   * - ``coua_hsa_CORNER.spef``
+     - extracted parasitics at that corner
    * - ``coua_hsa_func.sdc``, ``coua_hsa_shift.sdc``
      - the constraints of each mode
+   * - ``coua_hsa_func_model.sdc``
+     - the functional SDC without driving cells, from which the models were written
    * - ``trunk_report.txt``
-     - the trunk report at ss, tt and ff (see :doc:`clocking`)
+     - the trunk report at every corner, on the extracted parasitics (see :doc:`clocking`)
+   * - ``port_timing/``
+     - the tables of the port timing check, one for each corner
 
-The SRAM has a typical view only, and the flow extracts one set of parasitics, so the
-slow and fast views are estimates for every path through an SRAM and for wire delay.
+Both SDC files source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, so they read
+only where that file is installed.
+
+Open items
+----------
+
+Each item below was measured on run pB2. The README lists them with their state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup at ss_100C_1v60
+     - -2.040 ns worst slack, 1,817 of 22,035 endpoints, led by paths from
+       ``host_cmd_data`` to the host's response registers, so the host input budget is
+       not met at the slow corner
+   * - ``clk_dsp`` insertion delay at ss_100C_1v60
+     - trunk report on the maximum-RC extraction: ungated last leaf 4.734 ns, buffer
+       last leaf 4.118 ns, all eight SRAM clock pins at 3.907 to 4.118 ns, against 3.2 to
+       3.8 ns, with 15 of 40 checks missed (4.431 ns and 9 of 40 on the flow's own parasitics)
+   * - ``clk_dsp`` skew at ss_100C_1v60
+     - 1.270 ns against 0.6 ns on the maximum-RC extraction, and the shadow, main and
+       predictor leaves match within 0.442 ns against 0.3 ns
+   * - port register spread
+     - 0.991 ns from the mean at ss_100C_1v60 and 0.580 ns at tt_025C_1v80, against
+       0.5 ns, led by the host port registers on the ungated tree
+   * - slew
+     - 2,900 pins over 0.5 ns at ss_100C_1v60, worst 1.83 ns on the ``scan_mode`` net
+   * - clock pin slew
+     - six clock pins at 164 ps against 150 ps at tt_025C_1v80
+   * - RTL proof
+     - 2,808 of 9,656 register next states and 82 of 472 SRAM inputs unproved around
+       registers that synthesis merged
+   * - port timing check at ss_100C_1v60
+     - 58 of 145 ports differ from the block by more than 75 ps, worst 151 ps
