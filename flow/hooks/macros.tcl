@@ -85,12 +85,9 @@ foreach left $pair_left {
     [expr {round($right * $dbu)}] [expr {round(($core_bottom + $sram_height - $pin_reach) * $dbu)}]]
   $blockage setSoft
 }
+# The north middle channel is left open, because the host is placed there under its pins.
 set middle_left [expr {$core_left + 2 * $sram_width + $pair_channel}]
 set middle_right [expr {$middle_left + $middle_channel}]
-set blockage [odb::dbBlockage_create $block \
-  [expr {round($middle_left * $dbu)}] [expr {round($north_y * $dbu)}] \
-  [expr {round($middle_right * $dbu)}] [expr {round($core_top * $dbu)}]]
-$blockage setSoft
 set blockage [odb::dbBlockage_create $block \
   [expr {round($middle_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($middle_right * $dbu)}] [expr {round(($core_bottom + $sram_height) * $dbu)}]]

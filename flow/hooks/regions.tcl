@@ -56,14 +56,38 @@ set strip_top [snap $strip_top [$core yMin] $row_height up]
 set strip_bottom [snap $strip_bottom [$core yMin] $row_height down]
 set south_edge [snap $south_edge [$core yMin] $row_height up]
 set areas [dict create \
-  u_shadow [list $west_end $strip_top $east_end $north_edge] \
-  u_main [list $west_end $south_edge $east_end $strip_bottom]]
+  u_shadow [list [list $west_end $strip_top $east_end $north_edge]] \
+  u_main [list [list $west_end $south_edge $east_end $strip_bottom]]]
+
+# Put the host under its pins
+# The host's pins lie on the north edge over the middle channel between the second and
+# third north SRAMs. Its 3,610 cells (38,800 um2 placed in run pB, about 57,000 um2 with
+# the placement padding) take the channel and the edge strip below it, about 175,000 um2,
+# which holds them at a third of the area. A 500 x 200 um region overflowed.
+set north_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > $middle} {
+    lappend north_columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set north_columns [lsort -integer -index 0 $north_columns]
+set channel_left [snap [lindex $north_columns 1 1] [$core xMin] $site_width up]
+set channel_right [snap [lindex $north_columns 2 0] [$core xMin] $site_width down]
+set strip_left [snap [expr {$channel_left - round(100 * $dbu)}] [$core xMin] $site_width up]
+set strip_right [snap [expr {$channel_right + round(100 * $dbu)}] [$core xMin] $site_width down]
+set channel_bottom [snap $band_top [$core yMin] $row_height down]
+set channel_top [snap [$core yMax] [$core yMin] $row_height down]
+dict set areas u_host [list \
+  [list $channel_left $channel_bottom $channel_right $channel_top] \
+  [list $strip_left $north_edge $strip_right $channel_bottom]]
 
 # Attach each unit's cells to its area
 # The placer reads a region's members only through a group.
-dict for {unit box} $areas {
+dict for {unit boxes} $areas {
   set region [odb::dbRegion_create $block $unit]
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $unit]
   set count 0
@@ -73,6 +97,8 @@ dict for {unit box} $areas {
       incr count
     }
   }
-  puts [format "Regions: %s %d cells in %.1f %.1f %.1f %.1f" $unit $count \
-    {*}[lmap value $box {expr {double($value) / $dbu}}]]
+  foreach box $boxes {
+    puts [format "Regions: %s %d cells in %.1f %.1f %.1f %.1f" $unit $count \
+      {*}[lmap value $box {expr {double($value) / $dbu}}]]
+  }
 }
