@@ -1,9 +1,9 @@
 # COUA-HSA scan shift mode
 
 # Mode
-# Shift mode holds both scan controls high. Every regional gate is then open, and the
-# reset pins reach the flops directly, past their synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_mode high, so the reset pins reach the flops directly, past their
+# synchronizers. scan_en is left free and timed as a tester input, because its tree to the
+# SCE pin of every scan flop and regional gate must settle within a shift period.
 set_case_analysis 1 [get_ports scan_mode]
 
 # clk_dsp, shifting at 20 MHz
@@ -58,6 +58,15 @@ set_input_delay {*}$fec_arrival -max 20.0 $fec_inputs
 set_input_delay {*}$fec_arrival -min 0.0 $fec_inputs
 set_output_delay {*}$fec_arrival -max 20.0 $fec_outputs
 set_output_delay {*}$fec_arrival -min 0.0 $fec_outputs
+
+# Scan enable
+# scan_en takes the tester budget from the clk_dsp shift edge alone, and its paths into
+# the clk_fec flops are timed between the two 50 ns clocks. An added input delay on
+# clk_fec would also time it into every clk_dsp flop from the earlier clk_fec edge, and
+# fail hold there by the difference in tree latency.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$dsp_arrival -max 20.0 $scan_enable
+set_input_delay {*}$dsp_arrival -min 0.0 $scan_enable
 
 # Reset pins
 # In shift mode each reset pin drives its domain's flops directly. It stays asynchronous,
