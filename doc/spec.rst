@@ -312,6 +312,148 @@ trees matching, so they are built alike: the same gate, the same delay section a
 mirrored placement. ``clk_fec`` enters on the east edge and clocks only the FIFO read
 side and the FEC port, with a small tree of its own.
 
+Timing constraints
+------------------
+
+Each mode has its own SDC file, ``flow/constraints/coua_hsa_func.sdc`` and
+``flow/constraints/coua_hsa_shift.sdc``. Both set the clocks and uncertainty above, 5 %
+derates on cells and nets (10 % on the SRAM, which has only a typical view), a
+``sky130_fd_sc_hd__buf_4`` driver and a 10 fF load on every port, and a 0.5 ns slew
+limit. Every port budget counts from the mean clock arrival at the port registers.
+
+In ``func`` both scan controls are held low by case analysis. Each port has its
+neighbour's budget, as given in :doc:`interface`, and the scan ports get half the period
+of their chain's clock. In ``shift`` only ``scan_mode`` is held high. The tester drives
+every input 20 ns after a shift edge and strobes every output 20 ns before the next one.
+``scan_en`` is one of those inputs, timed from the ``clk_dsp`` edge, so its buffer tree
+to the ``SCE`` pin of every scan flip-flop and regional gate (9,753 pins) is checked at
+the 50 ns shift period. Its paths into the ``clk_fec`` flip-flops are timed between the
+two clocks, which have the same period in shift.
+
+The flow reads the functional file through ``flow/constraints/coua_hsa_flow.sdc``, which
+leaves ``scan_en`` free so that the shift paths get hold repair. That file is not read
+at sign-off.
+
+The table lists every timing exception. The endpoint counts are taken on the routed
+netlist of run pB2. For a path exception the count is the number of endpoints that it
+matches, as sign-off records it (10,934 in all). For case analysis it is the number of
+register pins that the held port reaches through combinational logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 10 40
+
+   * - Mode
+     - Command
+     - Endpoints
+     - Reason
+   * - ``func``
+     - ``set_case_analysis 0`` on ``scan_en``
+     - 9,753
+     - Scan is off in functional operation. Every ``SCE`` pin is constant, and each
+       regional gate follows its enable flip-flop.
+   * - ``func``
+     - ``set_case_analysis 0`` on ``scan_mode``
+     - 5,366
+     - Every reset and set pin is driven from its domain's reset synchronizer.
+   * - ``func``
+     - ``set_max_delay 10.0 -ignore_clock_latency -from`` the reset pins
+     - 7
+     - ``rst_dsp_n`` and ``rst_fec_n`` are asynchronous and reach only the reset
+       synchronizers, so each is bounded by one ``clk_fec`` period.
+   * - ``func``
+     - ``set_false_path -hold -from`` the reset pins
+     - 7
+     - An asynchronous pin has no hold relation to either clock.
+   * - ``func``
+     - ``set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_dsp]`` to the
+       write-pointer synchronizer
+     - 4
+     - Gray-coded pointer into ``clk_fec``. One bit changes at a time, and the crossing
+       is bounded by one ``clk_fec`` period.
+   * - ``func``
+     - ``set_false_path -hold`` on the same crossing
+     - 4
+     - The clocks are asynchronous.
+   * - ``func``
+     - ``set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fec]`` to the
+       read-pointer synchronizer
+     - 4
+     - Gray-coded pointer into ``clk_dsp``, bounded as above.
+   * - ``func``
+     - ``set_false_path -hold`` on the same crossing
+     - 4
+     - The clocks are asynchronous.
+   * - ``func``
+     - ``set_max_delay 10.0 -ignore_clock_latency`` from the FIFO storage to the FEC
+       output register
+     - 32
+     - A stored word is read only after the write pointer that covers it has passed its
+       synchronizer, so it is stable when it is read.
+   * - ``func``
+     - ``set_false_path -hold`` on the same paths
+     - 32
+     - The clocks are asynchronous.
+   * - ``func``
+     - ``set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_fec]`` to the
+       reset-state synchronizer
+     - 1
+     - The ``clk_fec`` reset state enters the write side through a two-stage
+       synchronizer.
+   * - ``func``
+     - ``set_false_path -hold`` on the same crossing
+     - 1
+     - The clocks are asynchronous.
+   * - ``shift``
+     - ``set_case_analysis 1`` on ``scan_mode``
+     - 5,366
+     - Every reset and set pin is driven from its reset pin directly, past the
+       synchronizers.
+   * - ``shift``
+     - ``set_max_delay 50.0 -ignore_clock_latency -from`` the reset pins
+     - 5,375
+     - The tester changes the reset pins between shift edges, and each pin is bounded
+       by one shift period.
+   * - ``shift``
+     - ``set_false_path -hold -from`` the reset pins
+     - 5,375
+     - An asynchronous pin has no hold relation to either clock.
+   * - ``shift``
+     - ``set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_dsp]`` to the
+       write-pointer synchronizer
+     - 8
+     - As in ``func``, at the shift period. Because ``scan_en`` is timed on
+       ``clk_dsp``, the bound also covers its paths into the four ``SCE`` pins of the
+       synchronizer's first stage.
+   * - ``shift``
+     - ``set_false_path -hold`` on the same crossing
+     - 8
+     - The clocks are asynchronous.
+   * - ``shift``
+     - ``set_max_delay 50.0 -ignore_clock_latency -from [get_clocks clk_fec]`` to the
+       read-pointer synchronizer
+     - 4
+     - As in ``func``, at the shift period.
+   * - ``shift``
+     - ``set_false_path -hold`` on the same crossing
+     - 4
+     - The clocks are asynchronous.
+   * - ``shift``
+     - ``set_max_delay 50.0 -ignore_clock_latency`` from the FIFO storage to the FEC
+       output register
+     - 32
+     - As in ``func``, at the shift period.
+   * - ``shift``
+     - ``set_false_path -hold`` on the same paths
+     - 32
+     - The clocks are asynchronous.
+
+No exception covers a register path inside one clock. Every register endpoint that a
+bound or a hold cut covers is captured by one clock from a register or port of the
+other, or from an asynchronous reset pin, so no exception rests on a property of the
+logic that a proof or a testbench assertion would have to show. A new exception that
+covers a path inside one clock needs such a proof before it is added.
+
 Floorplan
 ---------
 
