@@ -145,6 +145,16 @@ as its decision index minus its fixed latency, so a late decision still marks th
 sample. A detection without a notice names the other transmitter as incoming. If the
 window ends with no jump, the notice's own sample is taken.
 
+The detector must know the carrier frequency of the signal that it watches, because a
+frequency error looks like a slow phase drift and can be taken for a jump. After
+``enable`` and after each of its decisions it therefore estimates the frequency over 16
+blocks of 128 samples and lets its loop settle for 8 more before it decides again, so
+it is blind for 3,072 samples after a decision (one block more after ``enable``). A switch within that time is found through its notice.
+Without a notice it can still be decided from its change of carrier frequency when the
+runs start again, and the index of such a decision is the first sample of the new
+runs, not the switch.
+:doc:`units/input` gives the estimate and the false-decision rate that remains.
+
 Once the switch index is fixed, the input stage measures a fourth-power carrier phase
 estimate and a feedforward timing phase estimate on the next 256 samples, all of them
 after the switch. The switch control then turns on the shadow region, and the predictor

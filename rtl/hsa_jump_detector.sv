@@ -23,8 +23,9 @@ module hsa_jump_detector (
   localparam int TAG_BLOCK_LAST = 3;
   localparam logic signed [15:0] DRIFT = 16'sd6400;
   localparam logic signed [15:0] ERROR_CLAMP = 16'sd19200;
-  localparam logic [4:0] RESTART = 5'd6;
-  localparam logic [4:0] TRACKING = 5'd26;
+  localparam logic [4:0] ESTIMATE_HALF = 5'd8;
+  localparam logic [4:0] ESTIMATE_LAST = 5'd16;
+  localparam logic [4:0] TRACKING = 5'd25;
 
   // block sums of x^4
   logic signed [17:0] power_doubled;
@@ -74,6 +75,8 @@ module hsa_jump_detector (
   logic [18:0]  run_minus;
   logic [5:0]   start_plus;
   logic [5:0]   start_minus;
+  logic signed [21:0] unwrapped;
+  logic signed [21:0] estimate_sum;
   logic signed [15:0] error;
   logic [15:0]  held_angle;
   logic         error_valid;
@@ -84,29 +87,25 @@ module hsa_jump_detector (
   logic [3:0] frequency_shift;
 
   always_comb begin
-    if (blocks < 5'd2) begin
-      phase_shift = 4'd0;
-      frequency_shift = 4'd0;
-    end else if (blocks < 5'd6) begin
-      phase_shift = 4'd0;
-      frequency_shift = 4'd2;
-    end else if (blocks < 5'd10) begin
-      phase_shift = 4'd0;
-      frequency_shift = 4'd3;
-    end else if (blocks < 5'd14) begin
+    if (blocks < 5'd21) begin
       phase_shift = 4'd2;
-      frequency_shift = 4'd4;
-    end else if (blocks < 5'd18) begin
-      phase_shift = 4'd3;
       frequency_shift = 4'd6;
     end else if (blocks < TRACKING) begin
       phase_shift = 4'd3;
       frequency_shift = 4'd7;
     end else begin
       phase_shift = 4'd4;
-      frequency_shift = 4'd9;
+      frequency_shift = 4'd8;
     end
   end
+
+  // Sum the unwrapped block angles, negated over the first eight estimate blocks. The sum
+  // over 64 is the rotation per block, because the means of the two halves are eight blocks apart.
+  logic signed [21:0] next_unwrapped;
+  logic signed [21:0] next_sum;
+
+  assign next_unwrapped = unwrapped + 22'(error);
+  assign next_sum = (blocks > ESTIMATE_HALF) ? estimate_sum + next_unwrapped : estimate_sum - next_unwrapped;
 
   // step the loop and the runs with the error
   logic signed [24:0] scaled_error;
@@ -173,6 +172,8 @@ module hsa_jump_detector (
       run_minus <= '0;
       start_plus <= '0;
       start_minus <= '0;
+      unwrapped <= '0;
+      estimate_sum <= '0;
       error <= '0;
       held_angle <= '0;
       error_valid <= 1'b0;
@@ -193,15 +194,32 @@ module hsa_jump_detector (
         run_plus <= '0;
         run_minus <= '0;
         error_valid <= 1'b0;
-      end else if (decision) begin
+      end else if (decision || (error_valid && (blocks == 5'd0))) begin
         run_plus <= '0;
         run_minus <= '0;
         phase <= {held_angle, 9'd0};
-        blocks <= RESTART;
-      end else if (error_valid && (blocks == 5'd0)) begin
-        phase <= {held_angle, 9'd0};
         frequency <= '0;
+        unwrapped <= '0;
+        estimate_sum <= '0;
         blocks <= 5'd1;
+      end else if (error_valid && (blocks <= ESTIMATE_LAST)) begin
+        phase <= {held_angle, 9'd0};
+        start_plus <= following;
+        start_minus <= following;
+
+        // restart the estimate after a step beyond the clamp
+        if (plus_fresh || minus_fresh) begin
+          unwrapped <= '0;
+          estimate_sum <= '0;
+          blocks <= 5'd1;
+        end else begin
+          unwrapped <= next_unwrapped;
+          estimate_sum <= next_sum;
+          blocks <= blocks + 5'd1;
+          if (blocks == ESTIMATE_LAST) begin
+            frequency <= {next_sum, 3'd0};
+          end
+        end
       end else if (error_valid) begin
         phase <= next_phase;
         frequency <= next_frequency;

@@ -167,9 +167,22 @@ turn (Q0.25). For each block it computes
    p         = (predicted + ((e << 9) >> phase_shift)) mod 2^25
    f         = (f + ((e << 9) >> frequency_shift)) mod 2^25
 
-After a reset and after ``enable`` was 0 the loop acquires before the runs start. It
-first follows the block angles with a phase gain of 1 and averages the block-to-block
-rotation into ``f``, and only then closes the phase loop with falling gains:
+After a reset, after ``enable`` was 0 and after each decision, the loop measures the
+carrier frequency before it closes, and the runs start only after that. For 16 blocks
+``p`` follows the block angle (``p`` = ``psi << 9``) and ``f`` stays 0, so ``e`` is the
+rotation from the previous block. The rotations are summed into an unwrapped angle
+``u``, and ``u`` is added to a sum ``s``, negated over the first eight blocks. Both are
+22-bit registers that wrap, and the sixteenth block sets ``f`` from ``s``:
+
+.. code-block:: text
+
+   u = u + e                      (every estimate block)
+   s = s - u   (blocks 1 to 8)    s = s + u   (blocks 9 to 16)
+   f = (s << 3) mod 2^25          (block 16)
+
+``s`` is eight times the difference of the mean angles of the two halves, whose centres
+are eight blocks apart, so ``s / 64`` is the rotation per block in Q0.16 turns. The loop
+then closes with falling gains:
 
 .. list-table::
    :header-rows: 1
@@ -179,49 +192,50 @@ rotation into ``f``, and only then closes the phase loop with falling gains:
      - ``frequency_shift``
      - Runs
    * - first block
-     - the block only sets ``p`` = ``psi << 9`` and ``f`` = 0
+     - the block sets ``p`` = ``psi << 9`` and clears ``f``, ``u`` and ``s``
      -
      - held at 0
-   * - 1
-     - 0
-     - 0
+   * - 1 to 16
+     - ``p`` = ``psi << 9``, ``u`` and ``s`` summed, ``f`` set at block 16
+     -
      - held at 0
-   * - 2 to 5
-     - 0
+   * - 17 to 20
      - 2
-     - held at 0
-   * - 6 to 9
-     - 0
-     - 3
-     - held at 0
-   * - 10 to 13
-     - 2
-     - 4
-     - held at 0
-   * - 14 to 17
-     - 3
      - 6
      - held at 0
-   * - 18 to 25
+   * - 21 to 24
      - 3
      - 7
      - held at 0
-   * - from 26
+   * - from 25
      - 4
-     - 9
+     - 8
      - running
 
-Block 1 takes ``f`` from one block difference, so the loop does not have to pull in on a
-large carrier offset. That difference alone is too noisy to close the loop on, because
-a weak fourth power (64-QAM, or sampling far from the symbol centres) scatters the block
-angles by tens of degrees. With a phase shift of 0, ``p`` equals the block angle
-after each block and ``e`` is the rotation from the previous block minus ``f``, so
-blocks 2 to 9 average the rotation over about eight blocks before the phase loop closes.
+An error beyond the clamp (19,200) in blocks 1 to 16 starts the estimate again at
+block 1 from that block. A jump of about 26 to 64 degrees therefore never enters the
+estimate, and neither does a rare noise outlier.
 
-After a decision the loop restarts at the row for block 6 with ``p`` = ``psi << 9`` and
-keeps ``f``, so the runs are held for 20 blocks (2,560 samples). The restart averages
-the rotation again because a swap between transmitters changes the carrier frequency as
-well as the phase.
+The estimate must be accurate because the tracking loop turns a frequency error into a
+lasting prediction error. With a phase gain of 1/16, a frequency error of ``df`` per
+block holds ``e`` near ``16 * df`` until the frequency gain has pulled ``f`` in, which
+takes tens of blocks. An error of about 400 units per block (about 480 Hz of carrier)
+is enough for a run to grow past the drift and reach the threshold. The block angles
+of 64- and 256-QAM scatter by about 4,500 units (25 degrees) about their line, and the
+two-half estimate scatters by about 1/16 of that. The tracking frequency gain is 1/256,
+so that what is left of the error is pulled in twice as fast as with 1/512.
+
+Note that the earlier acquisition averaged single block differences with gains of 1/4
+and 1/8. In the sweep under Verification it left more than 400 units of frequency
+error after 31 % of the 64- and 256-QAM acquisitions, and the two-half estimate after
+13 %. Two top-level cases, ``start_shift`` and ``reset_pending``, started their runs
+about 900 units off and decided falsely soon after (``start_shift`` at index 4,718,
+1,280 samples before the real swap, and again at index 7,918 after the swap had fallen
+into the restart).
+
+A decision restarts the loop as at the first block, with ``p`` taken from the deciding
+block and ``f`` cleared, because a swap between transmitters changes the carrier
+frequency as well as the phase. The runs are then held for 24 blocks (3,072 samples).
 
 The runs use a drift of 6,400 (35 degrees of the fourth-power phase) and clamp the error
 to three times that, so that one noisy block cannot carry a run far:
@@ -246,7 +260,7 @@ in units of 2\ :sup:`-14` of a turn of the fourth-power phase. If both exceed it
 
 The switch index of a detection is the first sample of the block in which the deciding
 run started, ``{start[5:0], 7'b0}``. The detector needs two to four blocks above the
-drift to decide, so its decision comes 100 to 600 samples after the jump, and the run
+drift to decide, so its decision comes about 150 to 700 samples after the jump, and the run
 start takes that delay back out. A jump that falls inside a block can start the run in
 that block or in the next one, and noise can start it a few blocks early, so the index
 is off by about one block and occasionally more.
@@ -392,8 +406,12 @@ Timing summary
      - ``seed_valid``
      - 37, or 52 if a block angle comes first
 
-Note that the detector is blind for 20 blocks (2,560 samples) after each decision, so a
-swap back within that time is found only through its notice.
+Note that the detector is blind for 24 blocks (3,072 samples) after each decision. A
+second switch within that time is found through its notice, or through its change of
+carrier frequency once the runs start again. Such a late decision takes the first
+block of the new runs as its index. In the top-level ``swap_back`` case the swap back
+at sample 8,041 is decided this way with index 9,369, which still cancels the pending
+takeover because it comes 237 cycles before the takeover.
 
 Reset and enable
 ----------------
@@ -406,8 +424,9 @@ Size
 ----
 
 A quick Yosys synthesis to sky130_fd_sc_hd (``synth``, ``abc`` with the tt_025C_1v80
-library, no placement or timing repair) gives 6,504 cells for the flattened unit, 733 of
-them flip-flops. This is more than twice the 3,000 cells that the plan estimated.
+library, no placement or timing repair) gives 6,877 cells for the flattened unit, 775 of
+them flip-flops. This is more than twice the 3,000 cells that the plan estimated. The
+frequency estimate of the detector adds 274 cells and 44 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -416,20 +435,24 @@ them flip-flops. This is more than twice the 3,000 cells that the plan estimated
      - Cells
      - Flip-flops
    * - ``hsa_jump_detector``
-     - 1,854
-     - 224
+     - 2,128
+     - 268
    * - ``hsa_fourth_power``
-     - 1,248
+     - 1,249
      - 116
    * - ``hsa_cordic``
-     - 945
+     - 949
      - 61
    * - ``hsa_seed_estimator``
-     - 920
+     - 911
      - 130
    * - ``hsa_input`` itself (trim, counter, write register, switch), by difference
-     - about 1,530
-     - 202
+     - about 1,640
+     - 200
+
+With the block's own mapping, ``scripts/unit_timing.sh hsa_input`` gives 9,923 cells and
+a worst setup slack of +2.992 ns at ss_100C_1v60 without wires (in the gain trim). The
+detector's worst path, into ``phase``, has +3.826 ns.
 
 Verification
 ------------
@@ -476,30 +499,56 @@ carrier phase steps of one transmitter, from 20 to 60 degrees either way.
    * - 0x1000
      - 1 in 300,000 samples
      - 24 of 24
-     - 48 to 427 samples
-     - -295 to +76 samples
+     - 48 to 442 samples (mean 259)
+     - -295 to +76 samples (mean absolute 52)
    * - 0x1400
      - none in 300,000 samples
      - 24 of 24
-     - 100 to 483 samples (mean 312)
+     - 176 to 570 samples (mean 328)
      - -295 to +76 samples (mean absolute 47)
    * - 0x1600
      - none in 300,000 samples
      - 24 of 24
-     - 100 to 570 samples (mean 328)
+     - 176 to 698 samples (mean 350)
      - -295 to +76 samples (mean absolute 47)
    * - 0x1800
      - none in 300,000 samples
      - 24 of 24
-     - 176 to 698 samples
-     - -295 to +76 samples
+     - 176 to 698 samples (mean 366)
+     - -295 to +76 samples (mean absolute 47)
 
-A loop that has not locked makes its false decisions in the first blocks after the runs
-start, which is why the acquisition averages the rotation before it closes the loop. Note
-that a carrier jump below 20 degrees should still be announced by a notice, because the
-sweep has no margin below that.
+These captures hold only 29 acquisitions, too few to show a false decision that follows
+one acquisition in ten or more. A wider sweep was therefore run on the detector alone
+(a block-level copy of it, which gives the model's decisions on every top-level case):
+1,800 captures of 12,600 samples from ``model/hsa_model/channel.py``, 4- to 256-QAM at
+28 to 40 dB SNR, carrier offsets up to 5 kHz either way, rate offsets up to 200 ppm and
+a random block alignment. Half have no jump, and half swap at sample 5,500 to 6,500 to a
+transmitter at another offset with a jump of 20 to 70 degrees either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detector at 0x1400
+     - Captures without a jump that decide falsely
+     - Swaps found within 1,500 samples
+     - False decisions in the swap captures
+   * - single-difference acquisition, tracking gain 1/512
+     - 123 of 900 (16-QAM 16 of 153, 64-QAM 48 of 283, 256-QAM 59 of 324)
+     - 844 of 900
+     - 399
+   * - two-half estimate, tracking gain 1/256
+     - 11 of 900 (16-QAM 0 of 153, 64-QAM 6 of 283, 256-QAM 5 of 324)
+     - 877 of 900
+     - 35
+
+Of the 11 false decisions left, eight follow an estimate more than 400 units per block
+off and three come from noise alone. You should therefore still expect about one false
+decision in a hundred acquisitions of 64- or 256-QAM, and a false decision after a
+decision of its own can hide a real swap for the 24 blocks of the restart. Note that a
+carrier jump below 20 degrees should still be announced by a notice, because the sweep
+has no margin below that.
 
 ``tests/unit/input_check.py index`` runs the model on 24 swaps between transmitters at
 opposite rate offsets of 200 ppm (64-QAM and 256-QAM, 30 and 40 dB SNR, jumps of 25,
--35 and 55 degrees). At 0x1400 it finds all 24, with an index error of -270 to +97
-samples (mean absolute 67).
+-35 and 55 degrees). At 0x1400 it finds all 24, with an index error of -233 to +97
+samples (mean absolute 51).

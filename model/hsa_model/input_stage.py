@@ -19,10 +19,12 @@ LOOP_FRACTION = LOOP_BITS - 16
 DRIFT = 6400
 ERROR_CLAMP = 3 * DRIFT
 RUN_BITS = 19
-GEARS = ((1, 0, 0), (4, 0, 2), (4, 0, 3), (4, 2, 4), (4, 3, 6), (8, 3, 7))
-TRACK_GAIN = (4, 9)
-TRACKING = 1 + sum(blocks for blocks, _, _ in GEARS)
-RESTART = 6
+ESTIMATE_HALF = 8
+ESTIMATE_LAST = 2 * ESTIMATE_HALF
+ESTIMATE_BITS = 22
+GEARS = ((4, 2, 6), (4, 3, 7))
+TRACK_GAIN = (4, 8)
+TRACKING = ESTIMATE_LAST + 1 + sum(blocks for blocks, _, _ in GEARS)
 
 # CORDIC
 CORDIC_INPUT_BITS = 18
@@ -72,8 +74,8 @@ def angle(x, y):
 
 
 def loop_gains(blocks):
-    """Phase and frequency shifts of the detector loop after a number of blocks."""
-    total = 1
+    """Phase and frequency shifts of the detector loop after the frequency estimate."""
+    total = ESTIMATE_LAST + 1
     for count, phase_shift, frequency_shift in GEARS:
         total += count
         if blocks < total:
@@ -156,6 +158,8 @@ class HsaInput:
         self.detector_blocks = 0
         self.detector_phase = 0
         self.detector_frequency = 0
+        self.unwrapped = 0
+        self.estimate_sum = 0
         self.run_plus = 0
         self.run_minus = 0
         self.start_plus = 0
@@ -223,15 +227,33 @@ class HsaInput:
             self.run_plus = 0
             self.run_minus = 0
             self.error_valid = 0
-        elif decision is not None:
+        elif decision is not None or (error_valid and blocks == 0):
             self.run_plus = 0
             self.run_minus = 0
             self.detector_phase = held_angle << LOOP_FRACTION
-            self.detector_blocks = RESTART
-        elif error_valid and blocks == 0:
-            self.detector_phase = held_angle << LOOP_FRACTION
             self.detector_frequency = 0
+            self.unwrapped = 0
+            self.estimate_sum = 0
             self.detector_blocks = 1
+        elif error_valid and blocks <= ESTIMATE_LAST:
+            following = (self.job_block + 1) & BLOCK_NUMBER_MASK
+            self.detector_phase = held_angle << LOOP_FRACTION
+            self.start_plus = following
+            self.start_minus = following
+
+            # Start the estimate again after a step beyond the clamp
+            if abs(error) > ERROR_CLAMP:
+                self.unwrapped = 0
+                self.estimate_sum = 0
+                self.detector_blocks = 1
+            else:
+                unwrapped = wrap(self.unwrapped + error, ESTIMATE_BITS)
+                signed = unwrapped if blocks > ESTIMATE_HALF else -unwrapped
+                self.unwrapped = unwrapped
+                self.estimate_sum = wrap(self.estimate_sum + signed, ESTIMATE_BITS)
+                self.detector_blocks = blocks + 1
+                if blocks == ESTIMATE_LAST:
+                    self.detector_frequency = (self.estimate_sum << 3) & LOOP_MASK
         elif error_valid:
             phase_shift, frequency_shift = loop_gains(blocks)
             scaled = error << LOOP_FRACTION
