@@ -253,7 +253,9 @@ if {$corner eq "ss_100C_1v60"} {
 # Judge skew and matching
 set matched {}
 foreach branch {shadow main predictor} {
-  set matched [concat $matched [lmap leaf [dict get $leaves $branch] {lindex $leaf 0}]]
+  if {[dict exists $leaves $branch]} {
+    set matched [concat $matched [lmap leaf [dict get $leaves $branch] {lindex $leaf 0}]]
+  }
 }
 lassign [window $matched] matched_first matched_last
 lassign [window $all_pins] dsp_first dsp_last
