@@ -276,7 +276,7 @@ Runs
    * - ``start_shift``
      - The ``workload`` case with the host programme 170 cycles later, so that the main
        path starts 85 samples later and the far end is placed again. Run by
-       ``tests/run_bench.sh`` only. It fails, as listed below.
+       ``tests/run_bench.sh`` only.
      - phase-jump detector
 
 A failing run stays in the list and is reported with its cause. A run is never
@@ -361,10 +361,9 @@ both rotation senses.
 Results
 -------
 
-The runs below were made with ``tests/run_bench.sh`` on the RTL of 3511a78 and the
-models of 79ca4d4 (``EQ_TAPS`` = 6, host ports registered), with every case written
-again from those models. The twelve sign-off runs pass and took 5.9 s together.
-``start_shift`` fails.
+The runs below were made with ``tests/run_bench.sh`` on the RTL and models of db2beec
+(``EQ_TAPS`` = 6, host ports registered), with every case written again from those
+models. All thirteen runs pass, and the twelve sign-off runs took 6.7 s together.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +378,7 @@ again from those models. The twelve sign-off runs pass and took 5.9 s together.
      - pass
      - ``cycles`` 27,131
    * - ``offset_slow``, ``notice_early``, ``notice_late``, ``detect_only``,
-       ``long_gap``, ``false_event``
+       ``long_gap``, ``false_event``, ``start_shift``
      - pass
      - ``cycles`` 26,631
    * - ``swap_back``
@@ -395,17 +394,14 @@ again from those models. The twelve sign-off runs pass and took 5.9 s together.
      - pass
      - ``step_latency_cycles`` 8,226, ``cycles`` 154,833; full FIFO 29 and 32 symbols
        dropped and counted; eight ``$urandom`` seeds pass
-   * - ``start_shift``
-     - fail
-     - 5 scenario misses, listed below
    * - host unit bench, seeds 1 to 3
      - pass
      - 0 mismatches in 3,123, 3,203 and 3,149 cycles, 265, 269 and 280 response
        latencies checked, 239, 251 and 265 words held
 
 ``signoff run --only bench,coverage,mutants`` on the same files passed the bench with
-16 of 16 items, covered 97.99 % of lines and 97.68 % of branches, and caught 29 of 30
-mutants over all modules (one more proved equivalent) and 18 of 20 in control logic.
+16 of 16 items, covered 98.09 % of lines and 97.79 % of branches, and caught 30 of 30
+mutants over all modules (two more proved equivalent) and 18 of 20 in control logic.
 
 With ``+drop_error=16`` the full-FIFO check of ``fifo_resets`` fails as it should::
 
@@ -422,9 +418,8 @@ Between these the spacing is exactly 4 cycles.
 Misses and gaps
 ---------------
 
-``start_shift`` matches the model word for word (3,680 FEC words and 49 responses),
-and it fails its scenario because the phase-jump detector decides falsely twice. These
-are the bench's lines:
+On the detector before db2beec, ``start_shift`` matched the model word for word (3,680
+FEC words and 49 responses) and failed its scenario with these lines:
 
 .. code-block:: text
 
@@ -435,21 +430,22 @@ are the bench's lines:
    scenario miss: TAKEOVER_CANCELLED reads 1 at the end, expected 0
    BENCH FAIL start_shift: 5 scenario misses, listed above
 
-The model shows the cause. The detector reports a jump at sample 4,718, within three
-blocks of the start of its runs, where the link has none, and the control takes it as
-a swap to transmitter 1. The real swap at sample 5,998 comes while the runs are held
-after that decision (2,560 samples), so the detector cannot see it, and the notice at
-sample 5,898 names transmitter 1 as well and is merged. A second false decision at
-sample 7,918, in the first blocks after the runs restart, names transmitter 0 and
-cancels the takeover, and words 1,691 to 3,649 are erased. Before the host ports were
-registered the same case gave false decisions at samples 4,443 (ignored) and 7,643 (a
-cancel). The detector's own document allows no false decision at the threshold that
-the case uses (0x1400). The run is kept out of the sign-off bench, because the mutant
-check needs every run to pass.
+The detector reported a jump at sample 4,718, within three blocks of the start of its
+runs, where the link has none, and the control took it as a swap to transmitter 1. The
+real swap at sample 5,998 came while the runs were held after that decision, and a
+second false decision at sample 7,918 cancelled the takeover. Before the host ports
+were registered, the same case gave false decisions at samples 4,443 and 7,643. With the
+detector of db2beec the case gives one decision at sample 5,998, merged with its notice,
+and the takeover.
 
-The model also shows a false decision in ``reset_pending``, at sample 4,377 in the first
-block of the detector's runs, before the reset. The switch control ignores it, and the ``rst_dsp_n`` pulse clears
-``EVENT_IGNORED`` before the case reads its counters, so the run cannot see it.
+The model finds the 20.5-degree swap of ``reset_pending`` at index 6,297, 256 samples
+after the swap at sample 6,041. That is later than the +97 samples that :doc:`units/input`
+gives, and the guard, which erases the 192 samples before a detected index, would leave
+the 64 samples after the swap unerased. The run cannot show it, because its ``rst_dsp_n`` pulse comes before the main
+path reaches the index.
+
+``start_shift`` is not yet in the sign-off configuration, so it counts for neither the
+coverage nor the mutant check.
 
 The mutants that survive are these.
 
@@ -458,17 +454,11 @@ The mutants that survive are these.
 
    * - Mutant
      - Why no sign-off run sees it
-   * - ``u_input.u_detector.frequency_shift``, the constant 0 of the first acquisition
-       row (blocks 0 and 1) read as 1
-     - It halves the frequency that the detector takes from one block difference, and
-       the averaging of the next blocks makes up for it before any jump of the sign-off
-       cases. ``start_shift`` sees it, because it changes the first false decision
-       there. A copy of the RTL with this change passes the twelve sign-off runs.
    * - ``u_control.buffer_hold[0]`` stuck at 0
      - It shortens the buffer region's clock hold after a disable from 15 cycles to 7.
-       The input stage writes nothing while ``enable`` is low, so the last write
-       reaches the SRAMs two edges after the disable, and the edges that the mutant
-       removes clock only empty registers. After the next enable the main path ignores
+       The input stage writes nothing while ``enable`` is low, and a write reaches its
+       SRAM through the macro input register at the second edge, so the edges that the
+       mutant removes clock only empty registers. After the next enable the main path ignores
        the buffer until 4,104 new samples have been written, so no port can show the
        shorter hold. Counting the edges at the SRAM clock pin catches it, but the
        sign-off bench must not read a clock inside the design.
