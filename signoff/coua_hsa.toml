@@ -100,3 +100,40 @@ load_ff = 10
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits addr0 and wmask0 to a 0.04 ns slew, which no cell meets at ss_100C_1v60; each pin is driven from a register within 40 um and is held to the SDC's 0.5 ns"
+
+# Faults for the project's own scripts, on the variant's routed results
+[[fault]]
+name = "scan_link_skipped"
+build = "tclsh tests/faults/skip_scan_flop.tcl build/flow/results/sky130hd/coua_hsa/$variant"
+command = "scripts/scan_shift_sim.sh --results build/flow/results/sky130hd/coua_hsa/$variant --work build/scan/fault"
+says = "bits wrong"
+needs = ["build/flow/results/sky130hd/coua_hsa/$variant/6_final.v", "build/flow/results/sky130hd/coua_hsa/$variant/scan_chains.txt"]
+
+[[fault]]
+name = "control_output_unknown"
+patch = "tests/faults/record_request_no_reset.patch"
+command = "scripts/four_state_reset.sh"
+says = "with an unknown control output"
+
+# At ss and ff the extracted tree of the routed block misses its latency and matching
+# targets, so the fault is judged at tt, where the tree depth and the gated share are
+# held.
+[[fault]]
+name = "shadow_gate_bypassed"
+build = "env FAULT_DB=build/flow/results/sky130hd/coua_hsa/$variant/6_final.odb openroad -no_init -no_splash -exit tests/faults/bypass_clock_gate.tcl"
+command = "env CLOCK_CORNER=tt_025C_1v80 CLOCK_DB=build/flow/results/sky130hd/coua_hsa/$variant/6_final.odb CLOCK_SPEF=build/flow/results/sky130hd/coua_hsa/$variant/6_final.spef openroad -no_init -no_splash -exit -threads 2 scripts/trunk_report.tcl"
+says = "tt_025C_1v80 FAIL"
+needs = ["build/flow/results/sky130hd/coua_hsa/$variant/6_final.odb", "build/flow/results/sky130hd/coua_hsa/$variant/6_final.spef"]
+
+[[fault]]
+name = "sram_off_edge"
+build = "env FAULT_DB=build/flow/results/sky130hd/coua_hsa/$variant/3_place.odb openroad -no_init -no_splash -exit tests/faults/move_sram.tcl"
+command = "env CHECK_DB=build/flow/results/sky130hd/coua_hsa/$variant/3_place.odb SYNTH_DB=build/flow/results/sky130hd/coua_hsa/$variant/1_synth.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL edges north"
+needs = ["build/flow/results/sky130hd/coua_hsa/$variant/3_place.odb", "build/flow/results/sky130hd/coua_hsa/$variant/1_synth.odb"]
+
+[[fault]]
+name = "carrier_loop_extra_registers"
+patch = "tests/faults/carrier_loop_extra_registers.patch"
+command = "tests/unit/run_carrier_loop_latency.sh"
+says = "above 13"
