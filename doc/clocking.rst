@@ -2,8 +2,10 @@ Clocking
 ========
 
 ``clk_dsp`` reaches every register of the block through one placed trunk, four regional
-clock gates and an ungated driver at the root, and one tree for each region. The
-structure is built by ``flow/hooks/clock_tree.tcl`` in the clock tree stage of the flow.
+clock gates and one head for each cluster of ungated registers at the root, and one tree
+for each of these branches. The SRAM clock pins have a small branch of their own behind
+the buffer gate. The structure is built by ``flow/hooks/clock_tree.tcl`` in the clock tree
+stage of the flow, and ``flow/hooks/clock_eco.tcl`` trims it on the routed block.
 The script finds the pins, SRAMs, gates and enable flip-flops by query, so it follows the
 floorplan and the netlist without edits. ``clk_fec`` has a small tree of its own.
 
@@ -32,7 +34,7 @@ main rows mirror each other about that line, so the two regions see the same roo
    * - +1
      - ``u_cg_predictor`` gate, its enable flip-flop and head
    * - -1
-     - ungated driver
+     - heads of the ungated clusters, 40 um apart
    * - -2
      - ``u_cg_buffer`` gate, its enable flip-flop and head
    * - -3
@@ -49,23 +51,83 @@ and the gate samples it about 10 ns later, at its next rising edge. The logic in
 of the enable flip-flop keeps the full period, and the hop from the flip-flop to the gate
 has about 7.6 ns of setup slack at the slow corner.
 
+Ungated clusters
+----------------
+
+The ungated registers belong to the input stage at the west end of the band, the host
+under the north pins, the control logic and the output stage at the east end, with the
+gate enable flip-flops and the reset synchronizers beside them. One tree over all of them
+spanned the whole band, and after routing its farthest leaves came 0.7 ns later than
+estimated (run pB2). The script therefore splits them into clusters by location. Every
+unit that holds at least a twentieth of the ungated registers seeds a cluster at its
+median cell, and up to ten rounds then assign each register to the nearest cluster
+centre and move each centre to the median of its registers. A unit that is placed
+elsewhere takes its cluster along, and a register far from its own unit joins the
+cluster beside it. Each cluster is named after the unit that seeded it, and its branch
+(``ungated_input``, ``ungated_host``, ``ungated_control``, ``ungated_output``) gets its
+own head in the ungated row, its own tree and its own delay section.
+
+On the placement of run pB the clusters came out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Centre (um)
+   * - ``ungated_input``
+     - 395
+     - 378, 646
+   * - ``ungated_host``
+     - 476
+     - 316, 1,098
+   * - ``ungated_control``
+     - 414
+     - 1,126, 1,078
+   * - ``ungated_output``
+     - 311
+     - 3,023, 804
+
+SRAM branch
+-----------
+
+The SRAM clock pins have their own head beside the buffer head, on the buffer gate's
+output, because in one tree with the buffer registers they came out up to 0.7 ns late.
+The branch below that head is placed by the script, not by the tree builder, which gave
+the eight pins two leaf buffers, each with a net running between the SRAM rows. Banks 2,
+3, 6 and 7 then came out about 0.3 ns later after routing than estimated (run pB2). Now
+each SRAM pair gets a ``clkbuf_16`` at the band edge under its shared channel, and each
+row gets a ``clkbuf_16`` in the middle channel at the band edge, which drives the row's two
+pair buffers. The head drives the two row buffers.
+
 Trees, leaf stages and delay sections
 -------------------------------------
 
 Every branch starts with a head. Each of the four gates drives a ``clkbuf_16`` head,
 which drives the long net out to the region's tree, so every gate sees the same light
-load and its output is reached at the same latency. The SRAM clock pins have their own
-head beside the buffer head, on the buffer gate's output, because in one tree with the
-buffer registers they came out up to 0.7 ns late. The ungated driver is the head of the
-ungated branch.
+load and its output is reached at the same latency.
 
-The clock tree builder then makes the six trees in one call, restricted to the six
-branch nets, with the same options for every branch. The trunk, the gates and the heads
-are held in place while it runs. The builder puts a root buffer of its own in the middle
-of each region, one long wire away from the head. At the slow corner each level of
-``clkbuf_16`` costs 0.35 to 0.45 ns, and with that extra level the latest leaves of the
-first trees lay past 3.8 ns. The script therefore takes the root buffer of every branch
-out again, and the head drives the wire and the first level of the tree itself.
+The clock tree builder then makes the trees in one call, restricted to the branch nets
+other than the SRAM branch, with the same options for every branch. The trunk, the gates,
+the heads and the SRAM branch are held in place while it runs. The builder puts a root
+buffer of its own in the middle of each region, one long wire away from the head. At the
+slow corner each level of ``clkbuf_16`` costs 0.35 to 0.45 ns, and with that extra level
+the latest leaves of the first gated trees lay past 3.8 ns. The script therefore takes
+the root buffer of every gated branch out again, and the head drives the wire and the
+first level of the tree itself. The ungated clusters keep it, because they have no gate
+stage, and there it repeats the long net out to the cluster.
+
+A few stages of the tree builder drive too much. Buffers that drive 15 to 17 leaf
+buffers had 0.4 ns of slew at ss, and their leaves were the latest of the main tree by
+0.2 ns. A leaf net in ``u_input`` that spanned 220 um had 86 ps of slew at tt before
+routing and 164 ps after it, over the 150 ps limit. Every buffer of the tree builder
+below the first level whose output slew passes 0.35 ns, or whose clock pins span more
+than 200 um (half perimeter), therefore gets a twin on the same input net. The two share
+the loads across the longer side of their bounding box and each is placed at the centre
+of its half, so no level is added. Every twin loads the net above it, so this is done
+once. With twins for every stage over 0.3 ns and every leaf net over 120 um, in two
+rounds, the nets above grew heavy in turn and the gated trees came out 0.2 to 0.3 ns
+later.
 
 The trees are balanced only within themselves, and their leaf buffers differ by up to
 about 0.6 ns, so the script evens them out. Every leaf buffer that is early against the
@@ -74,21 +136,30 @@ latest leaf of its tree gets one or two stages in front of it, chosen to land it
 delays are measured on the design first. Where a leaf buffer also drives further
 buffers, its stages go in front of its own clock pins only. Leaf buffers that miss get
 their stages chosen again, stages that push a leaf buffer past the latest leaf are taken
-out. Once the stages are in, a tree's latest leaf lies later than planned, so up to
-three rounds then add one more stage to every leaf buffer that is still more than 100 ps
-early against that new latest leaf. Each round starts from freshly estimated
-parasitics, because a stage changes the load of the net in front of it.
+out. Up to three rounds then add one more stage to every leaf buffer that is still more
+than 100 ps early against the tree's first latest leaf, less 50 ps. Each round starts
+from freshly estimated parasitics, because a stage changes the load of the net in front
+of it. The goal stays where the first pass put it, because a goal taken again from each
+round's latest leaf crept up by 0.19 ns in the predictor tree.
 
 A delay section in front of each head then sets the branch latency. Stages are added
 while they bring the branch's latest leaf nearer its goal, and every stage is then
 swapped for the cell that lands nearest. The swaps go through the timer
 (``replace_cell``), because after a ``swapMaster`` on the database the timer kept the old
 cell's delay, and sections chosen that way came out up to 0.4 ns late. The heads stay
-``clkbuf_16``. The goal centres the branch's leaves on 3.5 ns at the slow corner. The
-shadow, main and predictor leaves must match, and a section can only add delay, so these
-three branches aim their latest leaves at the latest of their goals and of their latest
-leaves as the trees left them. Last, up to four rounds take the outermost stage off
-every leaf buffer whose clock pins still pass its branch's goal by more than 30 ps.
+``clkbuf_16``. The goal centres the branch's leaves on 3.5 ns at the slow corner, the
+middle of the window, which leaves room for the tree to move after routing, but no
+latest leaf is aimed past 3.7 ns. The shadow, main and predictor leaves must match, and a
+section can only add delay, so these three branches aim their latest leaves at the
+latest of their goals and of their latest leaves as the trees left them, but not past
+3.75 ns. Then up to four
+rounds take the outermost stage off every leaf buffer whose clock pins still pass its
+branch's goal by more than 30 ps. A stage that drives clock pins itself is only taken
+out, never swapped, so that no delay cell drives a leaf net.
+
+The smallest stage adds about 0.2 ns, which can leave a branch up to that much early.
+Last, each head is tried as ``clkbuf_8`` and ``clkbuf_4``, and the size that brings the
+branch's latest leaf nearest its goal without passing it by more than 20 ps is kept.
 
 The latency of a gated branch is built up as follows at ss_100C_1v60.
 
@@ -100,7 +171,7 @@ The latency of a gated branch is built up as follows at ss_100C_1v60.
    * - input port and trunk buffer with the 1,060 um line
      - 0.5
    * - regional gate, output reached at
-     - 0.4, 0.94 to 0.97
+     - 0.4, 1.00 to 1.05
    * - head, driving the first level
      - 0.45 to 0.5
    * - tree, three or four levels of ``clkbuf_16``, to its latest leaf
@@ -207,10 +278,10 @@ whichever two registers it joins.
 Measured tree
 -------------
 
-These figures come from the clock tree stage of the route pass on r8b's placement (flow
-of ``7ff0578``, 9,703 ``clk_dsp`` registers), read from ``4_cts.odb`` by the trunk report.
-The parasitics are estimated from the placement and the SRAM clock pins rest on the
-SRAM's typical-only view, so every figure is an estimate until the report runs on the
+These figures come from the clock tree stage on the placement of run pB (variant
+``h_clk5``, 9,703 ``clk_dsp`` registers), read from ``4_1_cts_tree.odb`` by the trunk
+report. The parasitics are estimated from the placement and the SRAM clock pins rest on
+the SRAM's typical-only view, so every figure is an estimate until the report runs on the
 extracted database.
 
 .. list-table::
@@ -223,47 +294,49 @@ extracted database.
      - Skew at ss (ns)
      - Skew at ff (ns)
    * - shadow
-     - 0.951
+     - 1.005
      - 2,591
-     - 3.416 to 3.645
-     - 0.229
-     - 0.083
+     - 3.487 to 3.772
+     - 0.285
+     - 0.090
    * - main
-     - 0.956
+     - 1.026
      - 2,535
-     - 3.397 to 3.632
-     - 0.234
-     - 0.087
+     - 3.539 to 3.769
+     - 0.230
+     - 0.074
    * - predictor
-     - 0.954
+     - 1.010
      - 2,224
-     - 3.369 to 3.667
-     - 0.298
-     - 0.111
+     - 3.511 to 3.795
+     - 0.283
+     - 0.086
    * - buffer
-     - 0.997
+     - 1.046
      - 765
-     - 3.438 to 3.622
-     - 0.184
-     - 0.088
+     - 3.379 to 3.734
+     - 0.356
+     - 0.140
    * - ungated
      - none
      - 1,596
-     - 3.360 to 3.527
-     - 0.166
-     - 0.079
+     - 3.394 to 3.656
+     - 0.261
+     - 0.112
 
-The eight SRAM clock pins land at 3.517 to 3.521 ns. Over all ``clk_dsp`` leaves the skew
-is 0.307 ns at ss and 0.118 ns at ff, and the shadow, main and predictor leaves match
-within 0.298 ns at ss (limit 0.3) and 0.111 ns at ff (limit 0.15). ``clk_fec`` has
-0.041 ns of skew at ss, 83.6 % of the ``clk_dsp`` registers are behind a regional gate,
-and every gate enable has at least 7.619 ns of setup slack at ss. The report passed all
-40 checks at ss, 6 at tt and 14 at ff.
+The eight SRAM clock pins land at 3.516 ns. Over all ``clk_dsp`` leaves the skew is
+0.416 ns at ss and 0.144 ns at ff. The shadow, main and predictor leaves match within
+0.307 ns at ss, which misses the 0.3 ns limit, and within 0.090 ns at ff. ``clk_fec`` has
+0.008 ns of skew at ss, 83.6 % of the ``clk_dsp`` registers are behind a regional gate,
+and every gate enable has at least 6.636 ns of setup slack at ss. The report passed 39 of
+its 40 checks at ss, 6 of 6 at tt and 14 of 14 at ff. The same stage with the single
+ungated tree and the tree builder's SRAM branch (run pB) missed three checks at ss: the
+shadow and predictor last leaves at 3.889 and 3.886 ns and the matching at 0.460 ns.
 
 Extracted tree of run pBna
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed block of run pBna (placement density 0.5, ``runs/route_p.rst``) was read by
+The routed block of run pBna (placement density 0.5, single ungated tree) was read by
 the trunk report from ``6_final.odb`` with the flow's extracted ``6_final.spef``. The SRAM
 clock pins still rest on the typical-only view.
 

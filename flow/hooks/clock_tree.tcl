@@ -113,7 +113,7 @@ proc root_row {rows name root_y row_height} {
 # A buffer stage costs about 0.4 ns at the slow corner and 1,000 um of met3 only about
 # 20 ps, and the trees below the gates need about 2.6 ns of the 3.5 ns. One buffer just
 # inside the core above the pin therefore drives the whole line to the four gates and the
-# ungated driver, and one more goes in for every further 1,200 um.
+# ungated heads, and one more goes in for every further 1,200 um.
 set port_net [[$block findBTerm clk_dsp] getNet]
 set pin_box [[$block findBTerm clk_dsp] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -139,18 +139,10 @@ for {set index 1} {$index <= $trunk_count} {incr index} {
 puts [format "Clock tree: %d trunk buffers, line from %.2f to %.2f um at x %.2f um" $trunk_count \
   [expr {double($trunk_start) / $dbu}] [expr {double($trunk_end) / $dbu}] [expr {double($trunk_x) / $dbu}]]
 
-# Split off the ungated branch
-set gate_clocks [lmap gate [dict values $gates] {$gate findITerm CLK}]
-set ungated_net [add_clock_net clk_ungated_tree]
-move_loads $root_net $ungated_net $gate_clocks
-set ungated_driver [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 clk_ungated_driver $root_net $ungated_net]
-lappend clock_cells $ungated_driver
-
-# Place the gates, their enable flops and the ungated driver at the root
+# Place the gates and their enable flops at the root
 set gap [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set branch_x [expr {$trunk_x + $gap}]
-set sources [dict create ungated $ungated_driver]
-place_clock_cell $ungated_driver $branch_x [root_row $rows ungated $root_y $row_height]
+set sources {}
 dict for {region gate} $gates {
   set y [root_row $rows $region $root_y $row_height]
   place_clock_cell $gate $branch_x $y
@@ -160,12 +152,11 @@ dict for {region gate} $gates {
   lappend clock_cells $gate
 }
 
-# Give the branches head buffers in front of their trees
+# Give the gated branches head buffers in front of their trees
 # A head drives the long net out to its tree, so its gate sees a light load, and the delay
-# section goes in front of it, which keeps every gate output at the same latency. The
-# ungated driver is that branch's head.
-set heads [dict create ungated $ungated_driver]
-set tree_nets [dict create ungated $ungated_net]
+# section goes in front of it, which keeps every gate output at the same latency.
+set heads {}
+set tree_nets {}
 foreach branch {shadow main predictor buffer} {
   set source [dict get $sources $branch]
   set source_net [[$source getFirstOutput] getNet]
@@ -176,6 +167,86 @@ foreach branch {shadow main predictor buffer} {
   dict set heads $branch $head
   dict set tree_nets $branch $tree_net
   lappend clock_cells $head
+}
+
+# Find the ungated clusters
+# One tree over the input, host, control and output stages spanned the whole band, and
+# after routing its farthest leaves came 0.7 ns later than estimated. Every unit that holds
+# at least a twentieth of the ungated loads seeds a cluster at its median cell, and
+# nearest-centre rounds then settle the clusters on the placement as it stands.
+proc cell_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc median_point {points} {
+  set middle [expr {[llength $points] / 2}]
+  return [list [lindex [lsort -integer [lmap point $points {lindex $point 0}]] $middle] \
+    [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $middle]]
+}
+set gate_clocks [lmap gate [dict values $gates] {$gate findITerm CLK}]
+set ungated_loads {}
+set unit_points {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal] || $iterm in $gate_clocks} {
+    continue
+  }
+  lappend ungated_loads $iterm
+  regexp {^([^./]+)} [[$iterm getInst] getName] -> unit
+  dict lappend unit_points [regsub {^u_} $unit {}] [cell_centre $iterm]
+}
+set centres {}
+dict for {unit points} $unit_points {
+  if {20 * [llength $points] >= [llength $ungated_loads]} {
+    dict set centres $unit [median_point $points]
+  }
+}
+for {set round 1} {$round <= 10} {incr round} {
+  set members {}
+  foreach iterm $ungated_loads {
+    lassign [cell_centre $iterm] x y
+    set nearest ""
+    dict for {name centre} $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $name
+        set nearest_distance $distance
+      }
+    }
+    dict lappend members $nearest $iterm
+  }
+  set moved [dict create]
+  dict for {name iterms} $members {
+    dict set moved $name [median_point [lmap iterm $iterms {cell_centre $iterm}]]
+  }
+  if {$moved eq $centres} {
+    break
+  }
+  set centres $moved
+}
+
+# Give every ungated cluster its own head at the root
+# The heads stand side by side in the ungated row. Their trees keep the tree builder's own
+# root buffer, which repeats the long net out to the cluster, and the ungated branches can
+# afford it because they have no gate stage. A single ungated driver in front of the heads
+# brought the gate outputs about 0.05 ns earlier but widened the ungated leaves from 0.26 to
+# 0.42 ns and the shadow, main and predictor spread from 0.307 to 0.326 ns.
+set index 0
+dict for {name iterms} $members {
+  set branch ungated_$name
+  set tree_net [add_clock_net clk_${branch}_tree]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set head [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 clk_${branch}_head $root_net $tree_net]
+  place_clock_cell $head [expr {$branch_x + $index * 40 * $dbu}] [root_row $rows ungated $root_y $row_height]
+  lassign [dict get $centres $name] x y
+  puts [format "Clock tree: %-16s %4d loads around %.0f, %.0f um" $branch [llength $iterms] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict set heads $branch $head
+  dict set tree_nets $branch $tree_net
+  lappend clock_cells $head
+  incr index
 }
 
 # Give the SRAM clock pins a branch of their own
@@ -195,19 +266,63 @@ dict set heads sram $sram_head
 dict set tree_nets sram $sram_net
 lappend clock_cells $sram_head
 
+# Build the SRAM branch by hand
+# The tree builder gave the eight SRAMs two leaf buffers, each driving four clock pins in
+# both rows, and after routing the pins of banks 2, 3, 6 and 7 came about 0.3 ns later
+# than estimated. Each pair of SRAMs now gets a clkbuf_16 at its shared channel, and each
+# row a clkbuf_16 in the middle channel at the band edge that drives the row's pairs.
+set pairs {}
+foreach iterm [$sram_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set side [expr {[$box yMin] > ($band_bottom + $band_top) / 2 ? "north" : "south"}]
+  dict lappend pairs $side [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {side pins} $pairs {
+  set row_net [add_clock_net clk_sram_${side}_net]
+  set row_y [expr {$side eq "north" ? $band_top - $row_height : $band_bottom}]
+  set row_buffer [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 clk_sram_$side $sram_net $row_net]
+  place_clock_cell $row_buffer $trunk_x $row_y
+  lappend clock_cells $row_buffer
+  set pins [lsort -integer -index 1 $pins]
+  set index 0
+  while {[llength $pins]} {
+    set first [lindex $pins 0 1]
+    set pair {}
+    while {[llength $pins] && [lindex $pins 0 1] - $first < 200 * $dbu} {
+      set pins [lassign $pins pin]
+      lappend pair $pin
+    }
+    set name clk_sram_${side}_[incr index]
+    set pair_net [add_clock_net ${name}_net]
+    set pair_buffer [add_clock_buffer sky130_fd_sc_hd__clkbuf_16 $name $row_net $pair_net]
+    foreach pin $pair {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $pair_net
+    }
+    set x [expr {[::tcl::mathop::+ {*}[lmap pin $pair {lindex $pin 1}]] / [llength $pair]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap pin $pair {lindex $pin 2}]] / [llength $pair]}]
+    place_clock_cell $pair_buffer $x [expr {min(max($y, $band_bottom), $band_top - $row_height)}]
+    lappend clock_cells $pair_buffer
+  }
+  puts "Clock tree: SRAM row $side gets $index pair buffers"
+}
+
 # Hold the root cells where they are while the trees are built
 # The tree builder moves an unfixed driver of a listed net over to its tree.
 foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Build the six trees
+# Build the trees
 # Listing the nets keeps the trunk and the gates as placed. Every branch gets the same
 # options, and the leaf stages and delay sections balance them afterwards. Dummy loads
 # are left out because the tree builder takes their cell from the fast library, which
 # has no physical master in a two-corner session (CTS-0118).
 clock_tree_synthesis \
-  -clk_nets [lmap net [dict values $tree_nets] {$net getName}] \
+  -clk_nets [lmap net [dict values [dict remove $tree_nets sram]] {$net getName}] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
@@ -221,12 +336,12 @@ foreach inst $clock_cells {
 [$sram_head findITerm A] disconnect
 [$sram_head findITerm A] connect [[[dict get $gates buffer] findITerm GCLK] getNet]
 
-# Let each head drive the first level of its tree
+# Let each gated head drive the first level of its tree
 # The tree builder puts a root buffer of its own in the middle of each region, one long
 # wire away from the head. Each stage costs 0.35 to 0.45 ns at the slow corner, and that
-# extra stage put the latest leaves of the first trees past 3.8 ns, so the head now
-# drives the wire and the first level itself.
-foreach branch {shadow main predictor buffer ungated} {
+# extra stage put the latest leaves of the first gated trees past 3.8 ns, so the head
+# now drives the wire and the first level itself.
+foreach branch {shadow main predictor buffer} {
   set net [dict get $tree_nets $branch]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -269,6 +384,100 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
+
+# Share out the loads of heavy tree stages
+# Some buffers of the tree builder drive 15 to 17 leaf buffers with 0.4 ns of slew at ss,
+# and their leaves were the latest of the main tree by 0.2 ns. One leaf net in u_input
+# spanned 220 um and reached 164 ps of slew at tt after routing, against 86 ps estimated.
+# Each buffer of the tree builder below the first level whose output slew passes 0.35 ns,
+# or whose clock pins span more than 200 um (half perimeter), gets a twin on the same
+# input net, and the two split its loads across the longer side of their bounding box, so
+# that no level is added. Every twin loads the net above it. With twins for every stage
+# over 0.3 ns and every leaf net over 120 um, in two rounds, the nets above grew heavy in
+# turn and the gated trees came out 0.2 to 0.3 ns later, so this is done once.
+proc load_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+proc heavy_stages {tree_nets buffer_masters limit} {
+  set heavy {}
+  dict for {branch net} $tree_nets {
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      set loads 0
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {[[$inst getMaster] getName] in $buffer_masters && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        } else {
+          set leaf 1
+        }
+      }
+      set output [$net getFirstOutput]
+      if {$loads < 2 || $output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
+        continue
+      }
+      set driver [$output getInst]
+      if {[[$driver findITerm A] getNet] in [dict values $tree_nets]} {
+        continue
+      }
+      if {($loads >= 4 && [get_property [get_pins [$driver getName]/X] slew_max] > $limit) \
+          || ($leaf && [load_span $net] > 200)} {
+        lappend heavy $driver
+      }
+    }
+  }
+  return $heavy
+}
+sta::find_timing
+set heavy [heavy_stages $tree_nets $buffer_masters 0.35]
+foreach driver $heavy {
+  set net [[$driver findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set twin_net [add_clock_net [$driver getName]_twin_net]
+  set twin [add_clock_buffer [[$driver getMaster] getName] [$driver getName]_twin \
+    [[$driver findITerm A] getNet] $twin_net]
+  foreach load [lrange $loads $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+  }
+  foreach inst [list $driver $twin] part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    place_clock_cell $inst $x $y
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Clock tree: [llength $heavy] heavy tree stages got a twin"
 
 # Group the clock pins below a net by the buffer that drives them
 proc leaf_groups {net buffer_masters heads} {
@@ -540,11 +749,12 @@ puts "Clock tree: $trimmed leaf stages taken out again"
 estimate_parasitics -placement
 
 # Top up leaf buffers that stay early
-# Once the stages are in, a tree's latest leaf usually lies later than planned. A leaf
-# buffer whose clock pins still land more than 100 ps under that new latest leaf, less
-# 50 ps, gets one more stage in front, the one whose measured delay fills the gap best.
-# Each round starts from estimated parasitics, so that the stages of one round load the
-# nets of the next.
+# A leaf buffer whose clock pins still land more than 100 ps under its tree's first
+# latest leaf, less 50 ps, gets one more stage in front, the one whose measured delay
+# fills the gap best. Each round starts from estimated parasitics, so that the stages of
+# one round load the nets of the next. The goal stays where the first pass put it,
+# because a goal taken again from each round's latest leaf crept up by 0.19 ns in the
+# predictor tree and took the shadow and main trees along.
 for {set round 1} {$round <= 3} {incr round} {
   sta::worst_slack_cmd max
   set added 0
@@ -558,7 +768,7 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set lates $driver [lindex [window $pins] 1]
       }
     }
-    set goal [expr {[tcl::mathfunc::max {*}[dict values $lates]] - 0.05}]
+    set goal [expr {[dict get $latests $branch] - 0.05}]
     dict for {driver late} $lates {
       set pins [dict get $branch_groups $driver]
       set shortfall [expr {$goal - $late}]
@@ -615,21 +825,24 @@ dict for {branch head} $heads {
   set input [clock_input $head]
   dict set tree_delays $branch [expr {$late - [slow_arrival [get_pins "[$head getName]/[[$input getMTerm] getName]"]]}]
   dict set natural $branch $late
-  dict set centred $branch [expr {$target + ($late - $early) / 2}]
+  dict set centred $branch [expr {min($target + ($late - $early) / 2, 3.7)}]
   puts [format "Clock tree: %-9s %5d leaves at %.3f to %.3f ns before its delay section" $branch \
     [llength [dict get $leaves $branch]] $early $late]
 }
 
 # Set each branch's goal for its latest leaf
-# Each branch aims to centre its leaves on 3.5 ns. The shadow, main and predictor leaves
-# must match, and sections only add delay, so these three aim their latest leaves at the
-# latest of their goals and of their latest leaves as the trees left them.
+# Each branch aims to centre its leaves on 3.5 ns, the middle of the window, which leaves
+# room for the trees to move after routing. No latest leaf is aimed past 3.7 ns, so a
+# wide tree is trimmed from above rather than pushed out of the window. The shadow, main
+# and predictor leaves must match, and sections only add delay, so these three aim their
+# latest leaves at the latest of their goals and of their latest leaves as the trees left
+# them, but not past 3.75 ns.
 set targets {}
 set matched {}
 foreach branch {shadow main predictor} {
   lappend matched [dict get $centred $branch] [dict get $natural $branch]
 }
-set matched_target [tcl::mathfunc::max {*}$matched]
+set matched_target [expr {min([tcl::mathfunc::max {*}$matched], 3.75)}]
 dict for {branch head} $heads {
   dict set targets $branch [expr {$branch in {shadow main predictor} ? $matched_target : [dict get $centred $branch]}]
 }
@@ -720,7 +933,8 @@ dict for {branch head} $heads {
 # first, gives the outermost stage of every leaf buffer whose clock pins pass its
 # branch's goal by more than 30 ps the cell that takes out just that excess, or takes the
 # stage out where no cell is short enough. Taking whole stages out can leave a leaf buffer
-# 0.2 ns or more early.
+# 0.2 ns or more early. A stage that drives clock pins itself is only taken out, never
+# swapped, so that no delay cell ends up driving a leaf net.
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -739,6 +953,11 @@ for {set round 1} {$round <= 4} {incr round} {
     set stage [lindex $stages 0]
     set current [dict get $stage_delays [[$stage getMaster] getName]]
     set wanted [expr {$current - $excess - 0.02}]
+    foreach iterm [[[$stage findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $buffer_masters} {
+        set wanted -1.0
+      }
+    }
     set best ""
     dict for {master delay} $stage_delays {
       if {$delay <= $wanted && ($best eq "" || $delay > [dict get $stage_delays $best])} {
@@ -760,6 +979,30 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# Trim each branch with the size of its head
+# The smallest delay stage adds 0.2 ns, which leaves a branch up to that much early. A
+# clkbuf_8 or clkbuf_4 head, driving the same long net, fills part of the gap.
+estimate_parasitics -placement
+dict for {branch head} $heads {
+  set goal [dict get $targets $branch]
+  sta::worst_slack_cmd max
+  set best sky130_fd_sc_hd__clkbuf_16
+  set best_miss [expr {abs($goal - [lindex [window [dict get $leaves $branch]] 1])}]
+  foreach master {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4} {
+    replace_cell [get_cells [$head getName]] [lindex [get_lib_cells */$master] 0]
+    sta::find_timing
+    set late [lindex [window [dict get $leaves $branch]] 1]
+    if {$late <= $goal + 0.02 && abs($goal - $late) < $best_miss} {
+      set best $master
+      set best_miss [expr {abs($goal - $late)}]
+    }
+  }
+  replace_cell [get_cells [$head getName]] [lindex [get_lib_cells */$best] 0]
+  if {$best ne "sky130_fd_sc_hd__clkbuf_16"} {
+    puts "Clock tree: $branch head is now [regsub {^sky130_fd_sc_hd__} $best {}]"
+  }
+}
+
 # Report the gate outputs and leaf windows
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -768,7 +1011,34 @@ dict for {region gate} $gates {
 }
 dict for {branch pins} $leaves {
   lassign [window $pins] early late
-  puts [format "Clock tree: %-9s leaves at %.3f to %.3f ns" $branch $early $late]
+  puts [format "Clock tree: %-16s leaves at %.3f to %.3f ns" $branch $early $late]
+}
+
+# Report the slowest stage of each branch
+dict for {branch net} $tree_nets {
+  set pending [list $net]
+  set worst 0.0
+  set worst_name ""
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $buffer_masters} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend pending [$output getNet]
+      set slew [get_property [get_pins "[$inst getName]/[[$output getMTerm] getName]"] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_name [$inst getName]
+      }
+    }
+  }
+  puts [format "Clock tree: %-16s slowest stage %s, %.3f ns slew" $branch $worst_name $worst]
 }
 
 # Keep the placed clock cells as built
