@@ -137,3 +137,18 @@ name = "carrier_loop_extra_registers"
 patch = "tests/faults/carrier_loop_extra_registers.patch"
 command = "tests/unit/run_carrier_loop_latency.sh"
 says = "above 13"
+
+# The port model is judged at tt, where its clean copy passes. At ss the model's scalar
+# checks miss the routed block's port timing by up to 151 ps (run pB2).
+[[fault]]
+name = "views_clock_latency"
+build = "awk '$1 == \"clk_dsp\" { $5 += 0.2 } 1' build/views/coua_hsa_tt_025C_1v80_clock.txt > build/views/latency.tmp && mv build/views/latency.tmp build/views/coua_hsa_tt_025C_1v80_clock.txt"
+command = "env PORT_CORNERS=tt_025C_1v80 VIEW_DB=build/flow/results/sky130hd/coua_hsa/$variant/6_final.odb VIEW_DIR=build/views openroad -no_init -no_splash -exit scripts/port_timing_check.tcl"
+says = "PORT TIMING FAIL"
+needs = ["build/flow/results/sky130hd/coua_hsa/$variant/6_final.odb", "build/views/coua_hsa_tt_025C_1v80.spef", "build/views/coua_hsa_tt_025C_1v80.lib", "build/views/coua_hsa_tt_025C_1v80_clock.txt", "build/views/coua_hsa.v", "build/views/coua_hsa.lef"]
+
+# Runs beyond the twelve of design.json
+[[extra_bench]]
+top = "coua_hsa_tb"
+files = ["tb/coua_hsa_tb.sv"]
+plusargs = ["+test=start_shift"]
