@@ -162,7 +162,8 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-judge channel_blockages [expr {$soft >= 6}] "$soft soft blockages (two pair channels and the middle channel in each row)"
+# The north middle channel holds the host under its pins, so it has none.
+judge channel_blockages [expr {$soft >= 5}] "$soft soft blockages (two pair channels in each row and the south middle channel)"
 
 # Pin sides per prefix
 set sides [dict create smp_* west host_* north fec_* east clk_fec east rst_fec_n east \
