@@ -213,6 +213,125 @@ tree, and then repairs setup and hold and legalizes. Setup repair is bounded by
 ``TNS_END_PERCENT`` = 5, and hold is repaired with a margin of 0.15 ns
 (``HOLD_SLACK_MARGIN``) at both corners.
 
+Clock ECO on the routed block
+-----------------------------
+
+Routing moves the leaves. The placement estimate takes met3 for every clock wire, and in
+run pB2 the routed gate outputs came 0.12 ns earlier and the ungated tree's last leaf
+0.71 ns later than at the tree stage. ``flow/hooks/clock_eco.tcl`` measures every leaf with
+the extracted parasitics and trims the tree on the routed database. You run it in
+OpenROAD with its inputs and outputs in the environment:
+
+.. code-block:: text
+
+   ECO_DB=build/flow/results/sky130hd/coua_hsa/VARIANT/6_final.odb \
+   ECO_SPEF=build/flow/results/sky130hd/coua_hsa/VARIANT/6_final.spef \
+   ECO_OUTPUT=build/flow/results/sky130hd/coua_hsa/VARIANT/6_eco.odb ECO_THREADS=4 \
+     openroad -no_init -no_splash -exit flow/hooks/clock_eco.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``ECO_DB``
+     - routed database
+     - required
+   * - ``ECO_SPEF``
+     - its extracted parasitics
+     - required
+   * - ``ECO_OUTPUT``
+     - database to write
+     - required
+   * - ``ECO_OUTPUT_SPEF``
+     - parasitics extracted from the new database
+     - ``ECO_OUTPUT`` with ``.spef``
+   * - ``ECO_SDC``
+     - constraints
+     - ``flow/constraints/coua_hsa_func.sdc``
+   * - ``ECO_THREADS``
+     - threads
+     - 4
+
+The script loads the slow corner only and groups the ``clk_dsp`` clock pins by the cell
+that drives them. Each branch is centred on 3.5 ns, unless a group that cannot be made
+earlier (a ``clkbuf_16`` leaf buffer with no leaf stage in front) lies later. The latest
+such group then sets the branch's centre, up to 3.7 ns, and the shadow, main and predictor
+branches share the latest of their three centres. Every group whose pins are centred more
+than 40 ps away from its branch's centre is trimmed. First the cells in front of it are
+resized: the leaf buffer between ``clkbuf_8`` and ``clkbuf_16``, and its leaf stages
+(cells named ``clk_*_leaf_*``) among the clock buffers and delay cells, and the size that
+centres the group best is kept. Note that a resize drops the parasitics of the cell's
+nets, so each trial is timed without their wire, and only the extraction after the
+reroute shows what the choice gave. A group that is still off then gets a new stage
+in front of its leaf buffer, or loses the leaf stage whose own measured delay comes
+nearest its excess. A tree buffer whose output slew passes 0.5 ns gets a twin on the same
+input net that takes half of its loads, and the groups below it are left for the next
+round.
+
+Only the changed cells are legalized. The fillers are removed, every other cell is locked
+while ``detailed_placement`` runs and placed again afterwards, the wires of every net
+whose pins changed or moved are destroyed, and the global route (opened with
+``-start_incremental`` before the edits) and the detailed route reroute just those nets.
+Rerouted clock nets can break the antenna rules again, so up to three rounds of
+``repair_antennas`` and detailed routing follow. The script then places fillers, connects
+supplies, writes the database, extracts it with ``extract_parasitics`` and the platform's
+``rcx_patterns.rules``, writes that SPEF and prints each branch's leaves before and after
+on lines that begin with ``Clock ECO:``. You judge the result with the trunk report on the
+new database and SPEF. A second run on the script's own output trims the groups below
+split stages, and new cells are named so that rounds never meet.
+
+On the routed block of run pB2 (variant ``h_clk2``) two rounds were run, the second on
+the first one's output. The first round still centred every branch on 3.5 ns and had no
+antenna repair. The trunk report read each database with its own extracted SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss_100C_1v60
+     - pB2
+     - Round 1
+     - Round 2
+   * - checks missed at ss, ff
+     - 9 of 40, 1 of 14
+     - 5 of 40, 1 of 14
+     - 4 of 40, 0 of 14
+   * - ungated leaves (ns)
+     - 3.487 to 4.431
+     - 3.424 to 4.308
+     - 3.529 to 4.323
+   * - buffer leaves (ns)
+     - 3.491 to 3.912
+     - 3.321 to 3.806
+     - 3.531 to 3.786
+   * - SRAM clock pins (ns)
+     - up to 3.912
+     - 3.610 to 3.729
+     - 3.610 to 3.732
+   * - shadow, main and predictor matching (ns)
+     - 0.417
+     - 0.377
+     - 0.308
+   * - matching at ff (ns)
+     - 0.165
+     - 0.181
+     - 0.133
+   * - ``clk_dsp`` skew (ns)
+     - 1.050
+     - 0.986
+     - 0.885
+
+Round 1 resized 937 cells, took out 144 leaf stages, added 1 and split 6 stages, and
+rerouted 1,177 nets with no routing violation left. Round 2 resized 1,236 cells, added
+187 leaf stages, split 1 stage and rerouted 1,746 nets, and its antenna rounds cleared 8
+nets with 16 diodes. The ungated tree stays late, because its latest leaves sit 800 um
+from the stage above them (``clkbuf_4_13_0_clk_ungated_tree``, 14 loads, 0.474 ns of slew,
+under the split limit), which only the clustered ungated tree of the clock tree stage
+removes. A round whose trials estimated the resized cells' nets again gave predictor
+leaves up to 4.019 ns on the same block, so that variant was dropped. Setup, hold and the
+sign-off run were not repeated on these databases.
+
 Reading the trunk report
 ------------------------
 

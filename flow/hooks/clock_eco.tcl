@@ -1,0 +1,534 @@
+# clk_dsp leaf trim on the routed block
+
+foreach name {ECO_DB ECO_SPEF ECO_OUTPUT} {
+  if {![info exists ::env($name)]} {
+    puts "Clock ECO: set $name"
+    exit 2
+  }
+}
+set repository [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
+set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "$repository/flow/constraints/coua_hsa_func.sdc"}]
+set output_spef [expr {[info exists ::env(ECO_OUTPUT_SPEF)] ? $::env(ECO_OUTPUT_SPEF) : "[file rootname $::env(ECO_OUTPUT)].spef"}]
+set target 3.5
+set tolerance 0.04
+set_thread_count $threads
+
+# Load the routed block at the slow corner
+# The leaves are judged at ss_100C_1v60, and one corner a session keeps the latencies of
+# different corners apart.
+puts "Clock ECO: reading $::env(ECO_DB) and $::env(ECO_SPEF)"
+read_db $::env(ECO_DB)
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# List buffer and inverter masters
+set buffer_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      lappend buffer_masters [$master getName]
+    }
+  }
+}
+set stage_masters {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__dlymetal6s2s_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# Rising clock arrival, midway between early and late, in ns
+proc arrival {pin} {
+  set times {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      lappend times [[$paths next] arrival]
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return -1.0
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
+proc window {pins} {
+  sta::find_timing
+  set times [lmap pin $pins {arrival $pin}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Group the clk_dsp clock pins by the cell that drives them
+# Each group carries the regional gate above it, or "ungated", and the buffers above it
+# up to that gate or the root, nearest first.
+proc trace_groups {buffer_masters} {
+  set groups {}
+  set pending [list [list [[[ord::get_db_block] findBTerm clk_dsp] getNet] ungated {}]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net branch path
+    set driver [$net getFirstOutput]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      set output_net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      if {[$master getName] in $buffer_masters && $output_net ne "NULL"} {
+        lappend pending [list $output_net $branch [linsert $path 0 $inst]]
+      } elseif {[string match *__sdlclkp_* [$master getName]] && [regexp {u_cg_([a-z]+)} [$inst getName] -> region]} {
+        lappend pending [list $output_net $region {}]
+      } elseif {$driver ne "NULL"} {
+        set key [[$driver getInst] getName]
+        if {![dict exists $groups $key]} {
+          dict set groups $key [dict create branch $branch path [lrange $path 1 end] pins {}]
+        }
+        dict with groups $key {
+          lappend pins [sta_pin $iterm]
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+# Measure every leaf group
+puts "Clock ECO: tracing clk_dsp"
+sta::worst_slack_cmd max
+set groups [trace_groups $buffer_masters]
+proc branch_windows {groups} {
+  set windows {}
+  dict for {key group} $groups {
+    set branch [dict get $group branch]
+    lassign [window [dict get $group pins]] early late
+    if {[dict exists $windows $branch]} {
+      lassign [dict get $windows $branch] first last
+      set early [expr {min($early, $first)}]
+      set late [expr {max($late, $last)}]
+    }
+    dict set windows $branch [list $early $late]
+  }
+  return $windows
+}
+set before [branch_windows $groups]
+dict for {branch span} $before {
+  puts [format "Clock ECO: %-9s leaves at %.3f to %.3f ns before the ECO" $branch {*}$span]
+}
+
+# Measure the stage cells in place
+# Each leaf stage's own delay, from its input to its output pin with the extracted
+# wiring, is collected by master, and the median stands for a new stage of that master.
+set measured {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $stage_masters || ![regexp {^clk_.*_leaf_} [$inst getName]]} {
+    continue
+  }
+  set delay [expr {[arrival [get_pins [$inst getName]/X]] - [arrival [get_pins [$inst getName]/A]]}]
+  dict lappend measured $master $delay
+}
+set stage_delays {}
+foreach master $stage_masters {
+  if {[dict exists $measured $master]} {
+    set delays [lsort -real [dict get $measured $master]]
+    dict set stage_delays $master [lindex $delays [expr {[llength $delays] / 2}]]
+  }
+}
+puts "Clock ECO: stage delays [join [lmap {master delay} $stage_delays {format "%s %.3f" [regsub {^sky130_fd_sc_hd__} $master {}] $delay}] {, }] ns"
+
+# Find the overloaded stages
+# A buffer of the tree builder's whose output slew passes 0.5 ns at ss drives too much
+# wire. The worst in the routed block of pB2 drove 519 fF with a 0.79 ns slew and took
+# 1.0 ns. The placed heads, sections and leaf stages (named clk_*) are left alone, because
+# a head drives the long net out to its region by design and a split there would delay
+# the whole branch.
+set slew_limit 0.5
+set overloaded {}
+dict for {key group} $groups {
+  foreach inst [dict get $group path] {
+    if {[string match clk_* [$inst getName]]} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/X] slew_max]
+    if {$slew > $slew_limit && $inst ni $overloaded} {
+      lappend overloaded $inst
+      puts [format "Clock ECO: %s drives its net with %.3f ns slew" [$inst getName] $slew]
+    }
+  }
+}
+
+# Set each branch's centre
+# A group under a clkbuf_16 with no leaf stage in front cannot be made earlier here, so
+# the latest such group sets its branch's centre where it lies past 3.5 ns, up to 3.7 ns.
+# The shadow, main and predictor branches take the latest of their three centres, because
+# the takeover bus needs them matched.
+proc below_overloaded {group overloaded} {
+  foreach inst [dict get $group path] {
+    if {$inst in $overloaded} {
+      return 1
+    }
+  }
+  return 0
+}
+set anchors {}
+dict for {key group} $groups {
+  set path [dict get $group path]
+  if {[[[$block findInst $key] getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16" \
+      || ([llength $path] && [regexp {^clk_.*_leaf_} [[lindex $path 0] getName]]) \
+      || [below_overloaded $group $overloaded]} {
+    continue
+  }
+  lassign [window [dict get $group pins]] early late
+  set branch [dict get $group branch]
+  set centre [expr {($early + $late) / 2}]
+  if {![dict exists $anchors $branch] || $centre > [dict get $anchors $branch]} {
+    dict set anchors $branch $centre
+  }
+}
+set centres {}
+dict for {branch span} $before {
+  set anchor [expr {[dict exists $anchors $branch] ? [dict get $anchors $branch] : $target}]
+  dict set centres $branch [expr {min(max($target, $anchor), 3.7)}]
+}
+set matched [tcl::mathfunc::max {*}[lmap branch {shadow main predictor} {dict get $centres $branch}]]
+foreach branch {shadow main predictor} {
+  dict set centres $branch $matched
+}
+dict for {branch centre} $centres {
+  puts [format "Clock ECO: %-9s leaf groups aimed at %.3f ns" $branch $centre]
+}
+
+# Trim the leaf groups by resizing
+# Each trial is timed at once. Note that replace_cell drops the parasitics of the resized
+# cell's nets, so a trial is timed without their wire, and only the extraction after the
+# reroute confirms the choice. Estimating those nets again for every trial made the
+# result worse on pB2 (predictor leaves up to 4.019 ns). The leaf stages in front of a
+# group may take any stage cell, while a cell that drives clock pins stays a clkbuf_8 or
+# clkbuf_16 to hold the pin slew. Groups below an overloaded stage wait for the split
+# further down.
+set changed_insts {}
+set changed_nets {}
+set resized 0
+set pending_groups {}
+set visited 0
+dict for {key group} $groups {
+  if {[incr visited] % 200 == 0} {
+    puts "Clock ECO: $visited of [dict size $groups] leaf groups visited, $resized cells resized"
+  }
+  if {[below_overloaded $group $overloaded]} {
+    continue
+  }
+  set pins [dict get $group pins]
+  set centre [dict get $centres [dict get $group branch]]
+  lassign [window $pins] early late
+  set error [expr {$centre - ($early + $late) / 2}]
+  if {abs($error) <= $tolerance} {
+    continue
+  }
+  set driver [$block findInst $key]
+  set candidates {}
+  if {[string match *__clkbuf_* [[$driver getMaster] getName]]} {
+    lappend candidates $driver {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  }
+  foreach inst [dict get $group path] {
+    if {![regexp {^clk_.*_leaf_} [$inst getName]]} {
+      break
+    }
+    lappend candidates $inst $stage_masters
+  }
+  set best_error $error
+  foreach {inst masters} $candidates {
+    set original [[$inst getMaster] getName]
+    set best_master $original
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach master $masters {
+      if {$master eq $original} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+      lassign [window $pins] early late
+      set trial [expr {$centre - ($early + $late) / 2}]
+      if {abs($trial) < abs($best_error)} {
+        set best_error $trial
+        set best_master $master
+      }
+    }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$best_master] 0]
+    $inst setDoNotTouch $held
+    if {$best_master ne $original} {
+      lappend changed_insts $inst
+      incr resized
+    }
+    if {abs($best_error) <= $tolerance} {
+      break
+    }
+  }
+  if {abs($best_error) > $tolerance} {
+    dict set pending_groups $key $best_error
+  }
+}
+puts "Clock ECO: $resized cells resized, [dict size $pending_groups] leaf groups still off by more than $tolerance ns"
+
+# Plan stage changes where resizing fell short
+# An early group gets the stage cell whose measured delay fills the gap best in front of
+# its driver. A late group loses the leaf stage whose own delay, measured in place, comes
+# nearest the excess. The timer measures these before any net changes.
+set additions {}
+set removals {}
+dict for {key error} $pending_groups {
+  set group [dict get $groups $key]
+  set driver [$block findInst $key]
+  if {$error > 0} {
+    if {[$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set best ""
+    set best_miss $error
+    dict for {master delay} $stage_delays {
+      if {abs($error - $delay) < $best_miss} {
+        set best $master
+        set best_miss [expr {abs($error - $delay)}]
+      }
+    }
+    if {$best ne ""} {
+      dict set additions $key $best
+    }
+  } else {
+    set best ""
+    set best_miss [expr {abs($error)}]
+    foreach inst [dict get $group path] {
+      if {![regexp {^clk_.*_leaf_} [$inst getName]]} {
+        break
+      }
+      set delay [expr {[arrival [get_pins [$inst getName]/X]] - [arrival [get_pins [$inst getName]/A]]}]
+      if {abs($error + $delay) < $best_miss} {
+        set best $inst
+        set best_miss [expr {abs($error + $delay)}]
+      }
+    }
+    if {$best ne "" && $best ni $removals} {
+      lappend removals $best
+    }
+  }
+}
+puts "Clock ECO: [dict size $additions] leaf stages to add, [llength $removals] to take out"
+
+# Open the incremental route
+# The global router keeps the routes of every net that these edits leave alone.
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_global_routing_layer_adjustment met1 0.65
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+remove_fillers
+global_route -start_incremental
+
+# Snap a new cell into the row nearest a point
+proc place_near {inst x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+# Make a clock buffer between two nets
+proc add_clock_buffer {master name input_net output_net} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  return $inst
+}
+# Find a name that no cell or net has yet
+# A later round on this script's own output must not meet the names of an earlier one.
+proc fresh_name {prefix} {
+  set block [ord::get_db_block]
+  set index 1
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_${index}_net] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Split each overloaded stage
+# The stage gets a twin on its own input net, and the two share its loads across the
+# longer side of their bounding box, each placed at the centre of its half, so no level is
+# added. The leaves below are measured again after extraction and trimmed by another round.
+set split 0
+foreach stage $overloaded {
+  set net [[$stage findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set input_net [[$stage findITerm A] getNet]
+  set name [fresh_name [$stage getName]_twin]
+  set twin_net [add_clock_net ${name}_net]
+  set twin [add_clock_buffer [[$stage getMaster] getName] $name $input_net $twin_net]
+  foreach load [lrange $loads $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+  }
+  foreach inst [list $stage $twin] part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    place_near $inst $x $y
+    lappend changed_insts $inst
+  }
+  lappend changed_nets $input_net $net $twin_net
+  incr split
+}
+puts "Clock ECO: $split overloaded stages split"
+
+# Add and take out the planned leaf stages
+set added 0
+dict for {key master} $additions {
+  set driver [$block findInst $key]
+  set input [$driver findITerm A]
+  set input_net [$input getNet]
+  set name [fresh_name clk_eco_leaf]
+  incr added
+  set stage_net [add_clock_net ${name}_net]
+  set stage [add_clock_buffer $master $name $input_net $stage_net]
+  $input disconnect
+  $input connect $stage_net
+  set box [$driver getBBox]
+  place_near $stage [expr {[$box xMin] - [[$stage getMaster] getWidth]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend changed_insts $stage
+  lappend changed_nets $input_net $stage_net
+}
+foreach stage $removals {
+  set input_net [[$stage findITerm A] getNet]
+  set output_net [[$stage findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output_net
+  lappend changed_nets $input_net
+}
+puts "Clock ECO: $added leaf stages added, [llength $removals] taken out"
+
+# Legalize only the changed cells
+# Every other cell is locked while the legalizer runs, so only new and resized cells move.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_insts} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Check the placement
+# The routed block already holds a few tie cells closer to their neighbours than the
+# padding asks for, so a failed check is reported and the ECO goes on.
+if {[catch {check_placement -verbose} message]} {
+  puts "Clock ECO: placement check reports $message"
+}
+
+# Reroute the changed nets
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend changed_nets [$iterm getNet]
+    }
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Clock ECO: rerouting [llength $changed_nets] nets"
+global_route -end_incremental
+set output_dir [file dirname $::env(ECO_OUTPUT)]
+detailed_route -output_drc $output_dir/clock_eco_drc.rpt -droute_end_iter 40 -verbose 1
+
+# Repair antennas on the rerouted nets
+# Rerouted long clock nets can break the antenna rules again (3 nets in the first round on
+# pB2), so diodes go in and the router runs again, up to three times.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $output_dir/clock_eco_drc.rpt -droute_end_iter 40 -verbose 1
+}
+puts "Clock ECO: [check_antennas] nets break the antenna rules after rerouting"
+
+# Fill and write the database
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+write_db $::env(ECO_OUTPUT)
+puts "Clock ECO: wrote $::env(ECO_OUTPUT)"
+
+# Extract the new wiring
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $output_spef
+puts "Clock ECO: wrote $output_spef"
+
+# Measure the leaves again
+read_spef $output_spef
+sta::worst_slack_cmd max
+set after [branch_windows [trace_groups $buffer_masters]]
+dict for {branch span} $after {
+  lassign [dict get $before $branch] early late
+  puts [format "Clock ECO: %-9s leaves at %.3f to %.3f ns, were %.3f to %.3f ns" $branch {*}$span $early $late]
+}
