@@ -15,7 +15,7 @@ RTL := rtl/hsa_pkg.sv $(filter-out rtl/hsa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) KIT_DIR=$(KIT) NUM_CORES=$(THREADS) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: all ci rtl-lint kit synth floorplan global-place place check-floorplan cts route final views signoff clean-flow
+.PHONY: all ci rtl-lint kit synth floorplan global-place place check-floorplan cts route eco final views signoff clean-flow
 
 all: place
 
@@ -64,7 +64,18 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
+# Repair slew, setup and hold on the routed database
+# The stage reads the filled route, repairs with extracted wires, routes the changed nets
+# again and hands its database to the final stage as 5_route.odb. It runs again only when
+# its input is newer than its output.
+eco: route
+	if [ ! $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
+	  rm -f $(RESULTS)/5_4_eco.odb && \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  test -s $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	fi
+
+final: eco
 	$(ORFS) final
 
 # Hand-off views
@@ -97,9 +108,11 @@ signoff: views
 	bash scripts/scan_shift_sim.sh --results $(RESULTS) --netlist $(RESULTS)/6_final.v \
 	  > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
 	bash scripts/four_state_reset.sh > $(CHECKS)/four_state_reset.log 2>&1 || failed="$$failed four_state_reset"; \
-	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef \
+	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF='$(VIEWS)/coua_hsa_{corner}.spef' \
 	  openroad -no_init -no_splash -exit scripts/trunk_report.tcl > $(CHECKS)/trunk_report.log 2>&1 \
 	  || failed="$$failed trunk_report"; \
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -exit scripts/port_timing_check.tcl \
+	  > $(CHECKS)/port_timing.log 2>&1 || failed="$$failed port_timing"; \
 	CHECK_DB=$(RESULTS)/6_final.odb SYNTH_DB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
 	  > $(CHECKS)/check_floorplan.log 2>&1 || failed="$$failed check_floorplan"; \
 	bash tests/unit/run_carrier_loop_latency.sh > $(CHECKS)/carrier_loop_latency.log 2>&1 \

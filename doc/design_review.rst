@@ -115,8 +115,9 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
      - serious
      - The takeover happens only if the shadow path reports lock at the switch index.
        Otherwise the main path keeps its state and the failed takeover is counted.
-     - ``tests/unit/run_control.sh`` (failed takeover case); the top-level ``false_event``
-       run no longer detects its carrier hit, so it does not reach the takeover
+     - ``false_event`` (the detector finds the 25-degree carrier hit at sample 6,022, the
+       takeover is skipped and ``TAKEOVER_FAILED`` counts 1) and
+       ``tests/unit/run_control.sh`` (failed takeover case)
    * - S3
      - A word-serial save at the switch read most words after the takeover, so the
        outgoing record mixed two transmitters.
