@@ -64,15 +64,22 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# Repair slew, setup and hold on the routed database
-# The stage reads the filled route, repairs with extracted wires, routes the changed nets
-# again and hands its database to the final stage as 5_route.odb. It runs again only when
-# its input is newer than its output.
+# Repair slew, setup and hold on the routed database, then trim the clock leaves
+# The stage reads the filled route, repairs with extracted wires and routes again. The
+# clock ECO then trims the leaves from the extracted tree and reroutes the changed nets,
+# and its database goes to the final stage as 5_route.odb. The stage runs again only
+# when its input is newer than its output.
 eco: route
-	if [ ! $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
-	  rm -f $(RESULTS)/5_4_eco.odb && \
+	if [ ! $(RESULTS)/5_5_clock_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
+	  rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_clock_eco.odb && \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	  test -s $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	  test -s $(RESULTS)/5_4_eco.odb && \
+	  ECO_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef \
+	    ECO_OUTPUT=$(RESULTS)/5_5_clock_eco.odb ECO_THREADS=$(THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/hooks/clock_eco.tcl \
+	    | tee $(FLOW_WORK)/logs/sky130hd/coua_hsa/$(VARIANT)/5_5_clock_eco.log && \
+	  test $${PIPESTATUS[0]} -eq 0 && test -s $(RESULTS)/5_5_clock_eco.odb && \
+	  cp $(RESULTS)/5_5_clock_eco.odb $(RESULTS)/5_route.odb; \
 	fi
 
 final: eco

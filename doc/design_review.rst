@@ -86,21 +86,23 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        0.3 ns at the slow corner.
      - moderate
      - Time-shared multipliers take registered operands and two stages.
-     - placed timing at ss_100C_1v60 (``runs/``)
+     - placed timing at ss_100C_1v60, last in run c2 (``runs/closure_c.rst``)
    * - R11
      - Hold on the takeover bus at ff closes only if the shadow and main trees differ by
        about 0.2 ns or less. The preload and save buses have the same exposure.
      - moderate
      - Shadow, main and predictor leaves matched within 0.15 ns at ff and 0.3 ns at ss.
        Preload and save are word-serial.
-     - trunk report (``scripts/trunk_report.tcl``) and sign-off hold at ff
+     - trunk report (``scripts/trunk_report.tcl``) and sign-off hold at ff; in run c2 hold
+       at ff is met (+0.130 ns) but the matching after routing is not (0.838 ns at ss,
+       0.276 ns at ff, ``runs/closure_c.rst``)
    * - R12
      - The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns slew that no cell meets
        at the slow corner.
      - moderate
      - A strong driver within 40 um of each pin, the achievable limit in the SDC, and the
        pins listed under ``[[timing.macro_pin]]``.
-     - sign-off electrical check
+     - sign-off electrical check (run c2, ``runs/closure_c.rst``)
    * - S1
      - A timing phase predicted over a standby period of 60 s is random. Near half a
        symbol off, the Gardner detector gives almost no correction, and LMS adapts on

@@ -218,6 +218,7 @@ Results
    * - the same, with the ``SCD`` pin of position 20 of chain 3 left open
      - chain 3 fails, the other seven pass
 
-The checks have not been run on a netlist with a clock tree or on the routed block. Shift
-timing is checked by sign-off in the ``shift`` mode, and capture and pattern generation
-are not covered here.
+The flush also passes on the routed netlist of run c2 (``6_final.v``, eight chains of
+50 to 1,403 flip-flops). Shift timing is checked by sign-off in the ``shift`` mode,
+where ``scan_en`` is timed as a tester input 20 ns after the ``clk_dsp`` shift edge into
+every SE and SCE pin. Capture and pattern generation are not covered here.

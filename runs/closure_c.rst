@@ -167,5 +167,131 @@ whose ports are now registered.
 Detailed routing left 13 met1 shorts of one net (``net20900``) with SRAM bank 1's
 obstruction, 5 after the first routing and 13 after the antenna round. The stage now
 drops the wires of every net that the router's report names and routes again, twice at
-most; that step has not yet run. The sign-off run of c2 below does not include this
-stage.
+most; that step has not yet run on pB2. The sign-off run of c2 below does not include
+this stage.
+
+Routing of c2
+-------------
+
+Global routing had no overflow (met1 51.5 %, met2 38.5 %, met3 37.6 %, met4 17.5 % of
+their capacity after the hook's reservations). The congestion stays on met1 and met2
+near the cell pins, while met4 carries a sixth of the demand. No layer overflows, so
+neither the reservations nor the met4 strap pitch were changed. The global-route stage
+took 78 min: 399 s of routing, repair_design 1,049 s (1,121 buffers, 4,060 cells
+resized for 4,563 slew violations) and setup repair 1,796 s, which took the
+global-route estimate from -2.880 to -2.161 ns (TNS -1,923 ns) with 702 buffers and
+2,956 upsized cells. Detailed routing converged to 0 violations in 30 min 16 s at eight
+threads, with no antenna violation left.
+
+Sign-off of c2
+--------------
+
+``make -o final signoff VARIANT=c2 SIGNOFF_ARGS=--record THREADS=6`` on the GDS of c2
+(sign-off configuration of ``39025a9``)::
+
+   PASS  faults       6 of 6 items passed, 314 s
+   SIGNOFF FAIL coua_hsa (not signed off): 26 passed; failed: rtl, clocks, electrical;
+   open: slack; not applicable: frozen, rebuilt, levels, record
+   signoff: failed: signoff trunk_report port_timing (logs in build/checks)
+
+``rtl`` and ``clocks`` failed only on ``nothing fails under the pending row``: the RTL
+proof (register next states and SRAM inputs), the port-register spread (0.398 ns at
+ss) and the clock-pin slew (133 ps at tt) now pass, and their rows are gone.
+``electrical`` failed on three pins over their capacitance limit at ss
+(``u_shadow/_84720_/X`` 428.8 fF against 353.4 fF) besides the listed slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pB2
+     - c2
+   * - setup func ss
+     - -2.040 ns (1,817 endpoints, TNS -1,247 ns)
+     - -2.071 ns (1,453 endpoints, TNS -1,059 ns)
+   * - setup func tt, ff
+     - +1.720, +3.210 ns
+     - +3.025, +3.619 ns
+   * - hold ss, tt, ff
+     - +0.371, +0.156, +0.081 ns
+     - +0.441, +0.217, +0.130 ns
+   * - slew over 0.5 ns at ss
+     - 2,900 pins
+     - 2,917 pins
+   * - port-register spread at ss
+     - 0.991 ns
+     - 0.398 ns
+   * - RTL proof
+     - 2,808 next states and 82 SRAM inputs unproved
+     - passes
+   * - trunk report misses at ss, ff (per-corner parasitics)
+     - 15 of 40, 1 of 14
+     - 11 of 40, 1 of 14
+
+The worst path now starts in the predictor::
+
+   Startpoint: u_predictor/step_fits$_DFF_PN0_
+   Endpoint: u_predictor/gain_registered[13]$_DFF_PN0_/D
+      3.7491 ^ u_predictor/step_fits$_DFF_PN0_/CLK
+     10.6618 ^ u_predictor/wire23187/X (sky130_fd_sc_hd__clkbuf_4)
+     14.2942 ^ u_predictor/wire23120/X (sky130_fd_sc_hd__clkbuf_4)
+     16.9381 v u_predictor/gain_registered[13]$_DFF_PN0_/D
+     15.8125 ^ u_predictor/gain_registered[13]$_DFF_PN0_/CLK
+     -2.0713   slack (VIOLATED)
+
+The predictor lies in a strip 2,400 um long between the two paths, and this path
+crosses much of it. The launch leaf is 0.44 ns later than the capture leaf, because
+the predictor tree moved in routing (last leaf 4.287 ns at ss against 3.631 ns at the
+tree stage).
+
+The project checks of the same target: scan shift passed on all 8 chains (50 to 1,403
+flops), four-state reset passed, the floorplan check passed (45.24 %, 1.506:1), the
+loop latency is 12 cycles, the trunk report missed 11 of 40 checks at ss and 1 of 14
+at ff, and the port model missed 32 of 145 ports at ss by up to 0.104 ns.
+
+ECO and clock ECO on c2 (c2e)
+-----------------------------
+
+The ECO stage of ``39025a9`` ran on c2's filled route at eight threads in 39 min. With
+the flow's RCX extraction it took setup at ss from -1.886 to -1.698 ns (TNS -749.3 to
+-476.5 ns), hold from +0.106 to +0.091 ns and slew and capacitance violations from
+1,756 to 258; detailed routing ended with 0 violations, so the step that routes
+reported nets again found none, and no antenna violation was left.
+
+The clock ECO (``flow/hooks/clock_eco.tcl``) then stopped on its first run with
+``ODB-0370`` (reconnecting the input of the dont_touch SRAM branch buffer
+``clk_sram_south_2``). It now releases the held clock cells while it edits and holds
+them again before it writes. Its second run added 351 leaf stages, took out 23, split
+2 overloaded stages and rerouted 1,565 nets to 0 violations. Its own measure with the
+flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - leaves before (ns)
+     - leaves after (ns)
+   * - shadow
+     - 3.264 to 3.609
+     - 3.415 to 3.694
+   * - main
+     - 3.355 to 3.627
+     - 3.368 to 3.691
+   * - predictor
+     - 3.289 to 3.975
+     - 3.360 to 3.684
+   * - buffer
+     - 3.530 to 4.367
+     - 3.610 to 4.227
+   * - ungated
+     - 3.056 to 3.527
+     - 3.284 to 3.595
+
+The buffer branch keeps leaves past 3.8 ns. The final stage and the GDS of c2e are
+built; its sign-off run was under way when this record was written.
+
+Not done in this round
+----------------------
+
+Timing-driven global placement was not tried again, and the ECO stages have not run
+inside one ``make signoff`` from a clean checkout.

@@ -287,3 +287,53 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations, 0 DRC markers, LVS clean
      - 3.45
      - :doc:`route_p`
+   * - hA
+     - frozen netlist, host region over the north middle channel
+     - global placement (108 s), every host cell in the channel
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_c`
+   * - c1
+     - RTL of ``79ca4d4`` (host ports registered, duplicates kept), host region
+     - stopped in detailed placement (DPL-0036); legalized after the region's release
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_c`
+   * - pB2e
+     - pB2's routed database, ``flow/eco.tcl`` (four versions)
+     - ECO to a routed database (13 met1 shorts on one net)
+     - -1.753 (flow RCX, was -1.896)
+     - -524.8
+     - +0.055
+     - 
+     - 13 router violations
+     - 3.45
+     - :doc:`closure_c`
+   * - c2
+     - RTL of ``db2beec``, flow of ``f27b00c`` without the ECO stage
+     - placed -1.079 ns; GDS, views, whole sign-off run (SIGNOFF FAIL, 26 passed)
+     - -2.071 (sign-off, func ss)
+     - -1,059
+     - +0.130 (ff)
+     - 0
+     - 0 router violations, 0 DRC markers, LVS clean
+     - 3.46
+     - :doc:`closure_c`
+   * - c2e
+     - c2's routed database, ECO stage of ``39025a9``, then the clock ECO
+     - GDS; sign-off run under way at the time of this record
+     - -1.698 (flow RCX after the ECO stage, was -1.886)
+     - -476.5
+     - +0.091
+     - 
+     - 0 router violations
+     - 
+     - :doc:`closure_c`

@@ -337,6 +337,18 @@ dict for {key error} $pending_groups {
 }
 puts "Clock ECO: [dict size $additions] leaf stages to add, [llength $removals] to take out"
 
+# Release the held clock cells while their pins are reconnected
+# The SRAM branch buffers of the tree hook are dont_touch, and reconnecting the input of
+# one stopped the ECO on run c2 with ODB-0370. They are held again before the database
+# is written.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells [$inst getName]
+    $inst setDoNotTouch 0
+  }
+}
+
 # Open the incremental route
 # The global router keeps the routes of every net that these edits leave alone.
 set_routing_layers -signal met1-met4 -clock met1-met4
@@ -515,6 +527,12 @@ puts "Clock ECO: [check_antennas] nets break the antenna rules after rerouting"
 # Fill and write the database
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 global_connect
+foreach name $held_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
 write_db $::env(ECO_OUTPUT)
 puts "Clock ECO: wrote $::env(ECO_OUTPUT)"
 

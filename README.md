@@ -8,99 +8,111 @@ path, 4,096 samples behind, takes over the shadow path's wound-back state in one
 at the marked switch sample. The block is one flat sky130hd level, `coua_hsa`, on an
 80 MHz `clk_dsp` with an asynchronous 100 MHz `clk_fec` for the FEC decoder port.
 
-![Routed block pBna, units coloured](runs/route_p_final.png)
+![Routed block c2, units coloured](runs/closure_c2.png)
 
-The routed block, run pBna (`runs/route_p.rst`): `u_input` green, `u_shadow` yellow,
-`u_main` cyan, `u_predictor` magenta, `u_host` red, `u_control` blue, `u_output` dark
-green, the SRAM rows at the north and south edges, fill cells grey.
+The routed block, run c2 (`runs/closure_c.rst`): `u_input` green, `u_shadow` yellow,
+`u_main` cyan, `u_predictor` magenta, `u_host` red (under its pins in the north middle
+channel), `u_control` blue, `u_output` dark green, the SRAM rows at the north and south
+edges, fill cells grey.
 
 ## Status
 
-The design is **not signed off**. **RTL freeze is declared at `1af6107`**, the last
-commit that changed `rtl/`; after it, an RTL change needs a reason from a report, a
-review finding or a failing test. For the frozen netlist, 45 % starting utilization
-and 1.5:1 give a core of 3,196.08 x 2,121.60 um (1.506:1, 45.2 %) and a die of
-3,236.56 x 2,159.68 um.
+The design is **not signed off**. RTL freeze was declared at `1af6107`. After it, one
+change set went in, each change with its reason from a report or a failing run: the
+host's ports are registered at the pins (`f9f3be9`, for pB2's worst path from
+`host_cmd_data` to `host_rsp_data`; a READ is answered two cycles after its header),
+the equalizer's and the buffer's duplicate registers are kept through synthesis
+(`3511a78`, for the RTL proof), and the phase-jump detector estimates its frequency over
+16 blocks before its runs start (`db2beec`, for the false decisions of the `start_shift`
+run). The floorplan holds the outline of RTL freeze as fixed numbers: core 3,196.08 x
+2,121.60 um (1.506:1, 45.2 %) and die 3,236.56 x 2,159.68 um (6.99 mm2).
 
-The block has been taken to GDS twice from the same clock tree, and a whole
-`signoff run` in both modes was made on each GDS. Run pB2 uses the committed default
-flow of `310c552` (setup and hold repair at global route, antenna repair at detailed
-route): 25 checks passed, and the only failure left is `electrical` (slew); setup at
-ss_100C_1v60 (-2.040 ns), port skew, clock-pin slew and the RTL proof are open rows in
-`signoff/pending` with their figures and causes, and the trunk report misses 9 of 40
-checks at ss. DRC, LVS, routing, antennas, IR drop, power, crossings, equivalence, gate
-simulation and hold at every corner pass. Run pBna (the same tree with hold repair only
-at global route) gave setup -3.117 ns. The figures below come from pB2
-(`runs/route_p.rst`), on the RTL of `1af6107`, the flow of `310c552` and the sign-off
-configuration and bench of `7bd9c54`. COUA-HSA is one level, so its flat timing is its
-own timing.
+Run c2 took the RTL of `db2beec` to GDS with the flow of `f27b00c`: the host placed
+under its pins, the split ungated clock tree, setup and hold repair at global route and
+antenna repair at detailed route, but not the ECO stage, which came after it. A whole
+`signoff run` in both modes on its GDS, with `--record`, gave SIGNOFF FAIL with 26 checks passed. Of the
+three failed checks, `rtl` and `clocks` failed only because their rows in
+`signoff/pending` had nothing left under them (the RTL proof, port skew and clock-pin
+slew now pass, and the rows are gone), and `electrical` failed on three pins over their
+capacitance limit, which now have a row of their own. `slack` is open. The project's
+own checks in the same `make signoff` target passed for scan shift, four-state reset,
+floorplan and loop latency, and failed for the trunk report and the port model. The
+figures below come from that run, on the sign-off configuration and bench of `39025a9`.
+COUA-HSA is one level, so its flat timing is its own timing.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
-| Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0 | whole sign-off run on pB2 | met |
-| Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh` | met |
-| Sample to FIFO input | at most 8,230 cycles | 8,221 at the pins | whole sign-off run on pB2 | met |
-| Testbench runs | all pass | 16 of 16 sign-off items; gate simulation 24 of 24 on the synthesized and routed netlists | whole sign-off run on pB2 | met |
-| Coverage | 90 % of lines and branches | 98.11 % and 97.76 % | whole sign-off run on pB2; in CI | met |
-| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 (survivors `buffer_hold[0]` and `save_started`) | whole sign-off run on pB2; in CI | met |
-| Cells (sign-off `size`) | at most 114,000 (1.5 x 76,000), buffers and ties aside | 110,949 logic cells (115,719 in all, 9,881 registers) | whole sign-off run on pB2 | met |
-| Outline | 1.5:1 at 45 % | core 3,196.08 x 2,121.60 um (1.506:1) at 45.19 %, die 3,236.56 x 2,159.68 um | `scripts/check_floorplan.tcl` on pB2 | met |
-| Setup, func | WNS 0 at every corner | ss -2.040 ns (TNS -1,247 ns, 1,817 of 22,035 endpoints), tt +1.720 ns, ff +3.210 ns; pBna: ss -3.117 ns | whole sign-off run on pB2 | open |
-| Setup, shift | WNS 0 at every corner | ss +19.678 ns, tt +22.006 ns, ff +22.973 ns | same | met |
-| Hold, func and shift | WNS 0 at every corner | ss +0.371 ns, tt +0.156 ns, ff +0.081 ns in both modes | same | met |
-| Slew, capacitance | Liberty and SDC limits | 2,900 pins over the 0.5 ns slew limit at ss, 103 at tt, 45 at ff (worst 1.83 ns on the scan_mode net); capacitance met | same | open |
-| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | 0.991 ns at ss, 0.580 ns at tt; six pins at 164 ps | same | open |
-| Gate-output latency | 0.8 to 1.3 ns | 0.839 to 0.881 ns | `scripts/trunk_report.tcl` on pB2's extracted tree | met |
-| Insertion delay at ss | 3.2 to 3.8 ns | 3.381 to 4.431 ns at the flops (ungated last leaf 4.431 ns, buffer 3.912 ns), up to 3.912 ns at the SRAM clock pins (banks 2, 3, 6 and 7 over 3.8 ns) | same | open |
-| Skew at ss | 0.6 ns on clk_dsp | 1.050 ns (regions 0.267 to 0.421 ns, ungated 0.944 ns) | same | open |
-| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.417 and 0.165 ns | same | open |
-| Gated share of clk_dsp flops | at least 70 % | 83.6 % | same | met |
-| Scan shift through every chain | all chains | 8 chains of 50 to 1,386 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on the `6_final.v` of pBna and of pB2 | met |
-| RTL proof | final netlist matches the RTL | 2,808 of 9,656 register next states and 82 of 472 SRAM inputs unproved around registers that synthesis merged; routed netlist proved equal to the synthesized one | whole sign-off run on pB2 | open |
+| Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0 | whole sign-off run on c2 | met |
+| Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh` in the c2 sign-off target | met |
+| Sample to FIFO input | at most 8,230 cycles | 8,221 at the pins | whole sign-off run on c2 | met |
+| Testbench runs | all pass | 16 of 16 sign-off items (12 runs and `start_shift`); gate simulation 24 of 24 on the synthesized and routed netlists | whole sign-off run on c2 | met |
+| Coverage | 90 % of lines and branches | 98.33 % and 97.99 % | whole sign-off run on c2; in CI | met |
+| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 (survivors `buffer_hold[0]` and `save_started`) | whole sign-off run on c2; in CI | met |
+| Cells (sign-off `size`) | at most 225,000 (1.5 x 150,000), buffers and ties aside | 111,393 logic cells (116,203 in all, 10,000 registers) | whole sign-off run on c2 | met |
+| Outline | 1.5:1 at 45 %, die at most 6.99 mm2 | core 3,196.08 x 2,121.60 um (1.506:1) at 45.24 %, die 6,989,934 um2 | `scripts/check_floorplan.tcl` and sign-off `goals` on c2 | met |
+| Setup, func | WNS 0 at every corner | ss -2.071 ns (TNS -1,059 ns, 1,453 of 22,305 endpoints), tt +3.025 ns, ff +3.619 ns | whole sign-off run on c2 | open |
+| Setup, shift | WNS 0 at every corner | ss +19.506 ns, tt +21.840 ns, ff +22.817 ns (`scan_en` now timed) | same | met |
+| Hold, func and shift | WNS 0 at every corner | func: ss +0.441 ns, tt +0.217 ns, ff +0.130 ns; shift: +0.506, +0.250, +0.138 ns | same | met |
+| Slew, capacitance | Liberty and SDC limits | 2,917 pins over the 0.5 ns slew limit at ss, 54 at tt, 25 at ff; 3 pins over their capacitance limit at ss | same | open |
+| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | 0.398 ns at ss, 0.208 ns at tt; 133 ps | same | met |
+| Insertion delay at ss | 3.2 to 3.8 ns | 3.237 to 4.581 ns at the flops (predictor last leaf 4.287 ns, buffer 4.581 ns), SRAM clock pins of banks 0 to 3 at 3.854 to 3.867 ns | `scripts/trunk_report.tcl` on c2's extracted tree | open |
+| Skew at ss | 0.6 ns on clk_dsp | 1.344 ns (shadow 0.347, main 0.280, predictor 0.803, buffer 0.857, ungated 0.448 ns) | same | open |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.838 and 0.276 ns | same | open |
+| Gate-output latency | 0.8 to 1.3 ns | 1.076 to 1.119 ns | same | met |
+| Gated share of clk_dsp flops | at least 70 % | 82.6 % | same | met |
+| Scan shift through every chain | all chains | 8 chains of 50 to 1,403 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on c2's `6_final.v` | met |
+| RTL proof | final netlist matches the RTL | every register next state and SRAM input proved (the failures of pB2 are gone); 1,124 of 30,206 compare points rest on 20,000 random cycles | whole sign-off run on c2 | met |
 | Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) | same | met |
-| Power | reported | 116.6 mW at tt on the workload, 40.8 mW of it SRAM (estimate) | same | reported |
-| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean (707,416 instances, 138,110 nets, 151 ports), 0 router violations, 0 opens, 0 shorts, antennas clean | same | met |
+| Power | reported | 117.1 mW at tt on the workload, 40.8 mW of it SRAM (estimate) | same | reported |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean (706,826 instances, 138,602 nets, 151 ports), 0 router violations, 0 opens, 0 shorts, antennas clean | same | met |
+| Port model | within 75 ps of the block | tt and ff within 0.065 ns; ss 32 of 145 ports up to 0.104 ns off | `scripts/port_timing_check.tcl` on c2's views | open |
+| Project-script faults | each script fails on its planted fault | 6 of 6 | whole sign-off run on c2 | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed on fresh clones of `a65ba77` (6 of 6 steps
-in 14 min 39 s), `a50ac27` (6 of 6 in 13 min 22 s) and `5d6b575` (6 of 6 in 13 min 1 s), with `THREADS=4` beside layout runs.
+IR drop are estimates. CI (`.ci/run`) passed on fresh clones of `ce35d8d` (6 of 6 steps)
+and `a4a81e4` (6 of 6 in 9 min 45 s), with `THREADS=4` or 8 beside layout runs.
+
+The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as variant c2e
+after the sign-off run: with the flow's own extraction it took setup at ss from -1.886
+to -1.698 ns (TNS -749.3 to -476.5 ns), hold +0.106 to +0.091 ns and slew and
+capacitance violations from 1,756 to 258, and detailed routing ended with 0 violations
+and no antenna violation. The clock ECO followed it (`runs/closure_c.rst`). That
+database has not yet been through a sign-off run.
 
 ## Open items
 
-- Setup at ss_100C_1v60: -2.040 ns (pB2). Placement density went from 0.7 to 0.5 so
-  that the block routes (the r8b pass at 0.7 stood at 63,432 detailed-routing
-  violations; pBna and pB2 routed with none), and the paths grew: the host's
-  command-to-response paths lead, because the host sits at the west end of the middle
-  strip, about 1,100 um from its pins over the north channel, and the datapath units
-  follow.
-- Slew: the scan_mode pin's net runs about 1,700 um to the clk_fec reset bypass with no
-  repeater (1.80 ns at ss), because the resizer skips nets under case analysis, and no
-  repair ran after detailed routing and its antenna diodes.
-- Clock tree: the ungated tree's last leaves (4.431 ns), the buffer tree's last leaves
-  and four SRAM clock pins are late, skew on clk_dsp is 1.050 ns and the path matching
-  0.417 ns at ss (pB2); one ungated stage drives 519 fF after routing, and the host's
-  port registers are on those late ungated leaves.
-- RTL proof: synthesis merges equal registers (171 RTL registers have no partner, such
-  as `macro_address[1]` to `[7]` into `[0]`), and the sign-off proof cannot pair the
-  logic around them. The routed netlist is proved equal to the synthesized one.
-- `make signoff` has not yet run from a clean checkout in one invocation; its steps
-  were run one by one on pBna and pB2 (`runs/route_p.rst`). The clock-tree stage of pB stopped
-  once with signal 11 inside `repair_design` and passed when rerun from the saved tree.
-- The phase-jump detector's switch index is within -270 to +97 samples of the true
-  switch, so the switch control erases 192 samples before a detected index and 512 after
-  it (`doc/units/control.rst`). A start shifted by 85 samples gave two false decisions in
-  the `workload` capture of the host-register trial, which the detector's document does
-  not allow for.
-- The `false_event` run no longer sees its 20-degree carrier hit on QPSK, so it no
-  longer exercises a failed takeover at the top level (the control unit bench does).
-- The bench's full-FIFO check infers drops from the 4-bit sequence count, so a drop of a
-  multiple of 16 symbols is counted wrongly.
-- Nothing at the top level tests that the carrier-loop gains are taken in cycle E+5 or
-  the LMS step size in the operand cycle. The path unit bench holds the configuration
-  constant.
-- Mutant survivors in control logic: `u_control.buffer_hold[0]` stuck at 0 changes only
-  idle clock edges of the buffer region, which no port shows, and
-  `u_control.save_started` stuck at 0 in `at_save` is equivalent (`doc/verification.rst`).
+- Setup at ss_100C_1v60: -2.071 ns in c2 (1,453 endpoints, TNS -1,059 ns). The
+  host's paths are gone. The worst paths are now the predictor's (from `step_fits` to
+  `gain_registered`, 12.1 ns of logic and wire along its 2,400 um strip between the two
+  paths), and the datapath units follow at -0.5 to -1.3 ns, because density 0.5 spreads
+  each unit across the band. Placed, c2 read -1.079 ns against the milestone's -0.63 ns.
+  The ECO stage recovers about 0.2 ns. Not yet tried this round: timing-driven global
+  placement, and a region that packs the predictor nearer its square.
+- Slew and capacitance: c2 ran no repair after detailed routing (2,917 pins over 0.5 ns
+  at ss, 3 pins over their capacitance limit). The ECO stage now does that repair and
+  cut the flow's own count from 1,756 to 258 on c2's database (c2e); what remains are
+  the SRAM clock pins, which are clock nets, and a few long nets.
+- Clock tree after routing: the tree of c2 missed 3 of 40 trunk-report checks at the
+  tree stage, but 11 of 40 at ss on the extracted block (predictor last leaf 4.287 ns,
+  buffer last leaf 4.581 ns, skew 1.344 ns, matching 0.838 ns) and 1 of 14 at ff. The
+  clock ECO (`flow/hooks/clock_eco.tcl`) trims leaves on the routed database; on pB2 it
+  took the misses from 9 to 4 at ss, and on c2 after the ECO stage (c2e) it brought the
+  predictor's leaves from up to 3.975 ns to 3.360 to 3.684 ns by the flow's own
+  extraction, while the buffer branch's last leaf stayed at 4.227 ns. It now runs in
+  the ECO stage, after the repair.
+- Port model: at ss the Liberty model of the ports differs from the routed block by up
+  to 0.104 ns on 32 of 145 ports (`scripts/port_timing_check.tcl`, tolerance 75 ps);
+  tt and ff pass.
+- `make signoff` has not yet run from a clean checkout in one invocation. c2's stages
+  ran one by one, and the ECO stage came after them. Release 1.0 waits for that run.
+- The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
+  a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
+  finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
+  that run cannot show it, because its reset comes first (`doc/verification.rst`).
+- Mutant survivors in control logic: `u_control.buffer_hold[0]` stuck at 0 changes
+  only idle clock edges of the buffer region, which no port shows, and
+  `u_control.save_started` stuck at 0 in `at_save` is equivalent
+  (`doc/verification.rst`).
 
 ## Building and testing
 
@@ -112,11 +124,11 @@ builds kept between checkouts.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (`.ci/run` calls it; about 25 minutes): sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
-| `tests/run_bench.sh` | the twelve testbench runs in Verilator |
+| `make ci` | the test command (`.ci/run` calls it; about 15 minutes): sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
+| `tests/run_bench.sh` | the twelve sign-off testbench runs and `start_shift` in Verilator |
 | `scripts/unit_timing.sh UNIT` | one RTL unit synthesized alone with the block's mapping and timed at ss_100C_1v60 without wires |
 | `make place` | synthesis, floorplan, placement and setup repair with ORFS |
-| `make signoff` | the flow through clock tree, routing and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, trunk report), the whole `signoff` run in both modes and the project's own checks; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (its steps were run one by one on pBna and pB2, not yet in one invocation) |
+| `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database and routing again, then the clock ECO) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), the whole `signoff` run in both modes and the project's own checks; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (its steps were run one by one on c2, not yet in one invocation) |
 | `python3 tests/cases/generate.py` | regenerates the test cases from the reference model |
 
 The specification is `doc/spec.rst`, the ports and registers `doc/interface.rst`, the
