@@ -85,7 +85,7 @@ database has not yet been through a sign-off run.
   host's paths are gone. The worst paths are now the predictor's (from `step_fits` to
   `gain_registered`, 12.1 ns of logic and wire along its 2,400 um strip between the two
   paths), and the datapath units follow at -0.5 to -1.3 ns, because density 0.5 spreads
-  each unit across the band. Placed, c2 read -1.079 ns against the milestone's -0.63 ns.
+  each unit across the band. Placed, c2 read -1.079 ns against the placement target of -0.63 ns.
   The ECO stage recovers about 0.2 ns. Not yet tried this round: timing-driven global
   placement, and a region that packs the predictor nearer its square.
 - Slew and capacitance: c2 ran no repair after detailed routing (2,917 pins over 0.5 ns
