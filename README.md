@@ -69,8 +69,8 @@ COUA-HSA is one level, so its flat timing is its own timing.
 | Project-script faults | each script fails on its planted fault | 6 of 6 | whole sign-off run on c2 | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed on fresh clones of `ce35d8d` (6 of 6 steps)
-and `a4a81e4` (6 of 6 in 9 min 45 s), with `THREADS=4` or 8 beside layout runs.
+IR drop are estimates. CI (`.ci/run`) passed on a fresh clone of `46db640` (6 of 6 steps in 12 min 46 s of
+steps) and of `ce35d8d` (6 of 6), with `THREADS=4` beside layout runs.
 
 The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as variant c2e
 after the sign-off run: with the flow's own extraction it took setup at ss from -1.886
