@@ -290,6 +290,48 @@ flow's extraction:
 The buffer branch keeps leaves past 3.8 ns. The final stage and the GDS of c2e are
 built; its sign-off run was under way when this record was written.
 
+SRAM address pins of c2
+-----------------------
+
+The ``[[timing.macro_pin]]`` reason says that each ``addr0`` pin is driven from a
+register within 40 um. On c2's routed database with sign-off's ss parasitics
+(measured by hand in an OpenROAD session; the script is not committed), the farthest driver of
+any ``addr0`` pin and the worst ``addr0`` slew at ss_100C_1v60 per bank are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - farthest driver (um)
+     - worst slew (ns)
+   * - 0
+     - 18.0 (``macro_address[1]``)
+     - 0.350
+   * - 1
+     - 28.1 (``macro_address[13]``)
+     - 0.394
+   * - 2
+     - 18.0 (``macro_address[19]``)
+     - 0.361
+   * - 3
+     - 27.9 (``macro_address[35]``)
+     - 0.372
+   * - 4
+     - 25.9 (``macro_address[36]``)
+     - 0.356
+   * - 5
+     - 28.0 (a repair buffer, ``load_slew24082``)
+     - 0.357
+   * - 6
+     - 20.1 (``macro_address[54]``)
+     - 0.378
+   * - 7
+     - 24.9 (``macro_address[64]``)
+     - 0.356
+
+Every pin is within 40 um of its driver and under the SDC's 0.5 ns. Bank 5 has a
+repair buffer between the register and one pin. The write-mask pins were not measured.
+
 Not done in this round
 ----------------------
 
