@@ -206,6 +206,21 @@ for {set round 0} {$round < 2} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# Stop on a net that the router left without a wire
+# On c2's database (c2e) the router reported no violation but left 275 new nets of the
+# repair without a wire, which sign-off found as opens. The stage now fails instead of
+# handing such a database on.
+set unwired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  error "ECO: [llength $unwired] signal nets have no wire after routing, such as [lrange $unwired 0 4]"
+}
+
 # Fill and reconnect
 filler_placement $::env(FILL_CELLS)
 check_placement

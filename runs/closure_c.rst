@@ -287,8 +287,36 @@ flow's extraction:
      - 3.056 to 3.527
      - 3.284 to 3.595
 
-The buffer branch keeps leaves past 3.8 ns. The final stage and the GDS of c2e are
-built; its sign-off run was under way when this record was written.
+The buffer branch keeps leaves past 3.8 ns.
+
+Sign-off of c2e
+---------------
+
+``make -o final signoff VARIANT=c2e`` on the GDS after both ECOs gave these changes
+against c2::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail ss_100C_1v60: 275 of 131383 loaded nets have no or partial parasitics
+   FAIL  routing      5 of 6 items passed
+         fail opens: 275 of 131415 signal nets open
+   FAIL  lvs          9 of 10 items passed
+   OPEN  slack        fail setup/func/ss_100C_1v60: -1.8452 ns ... 1379 of 22305
+                      endpoints miss, by 721.6 ns in all
+   FAIL  clocks       fail slew/func/tt_025C_1v80: 182.71 ps (at most 150),
+                      u_predictor/record_read_data[3]$_DFFE_PN0P_/CLK; 9 of 9872 pins over
+   FAIL  electrical   slew/func/ss_100C_1v60: 428 pins over (2,917 in c2); the
+                      capacitance misses are gone
+
+The 275 open nets already had no wire in the ECO stage's output (``5_4_eco.odb``), so
+the clock ECO did not cause them. They are new nets of the repair (``net25282`` to
+``net25746``) that the detailed router left unrouted while it reported no violation,
+most likely because they got no guides from the incremental global route. The stage
+now fails when a signal net has no wire after routing, so that such a database is not
+handed to the final stage; the cause itself is not yet fixed. The nine clock pins over
+150 ps at tt are leaves that the clock ECO loaded with new stages. c2e is therefore not
+a candidate for hand-off, and the README keeps c2's figures. Its setup figure (-1.845 ns,
+TNS -722 ns) and slew count (428 pins) show what the ECO stages recover once the opens
+are closed.
 
 SRAM address pins of c2
 -----------------------

@@ -329,11 +329,11 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - :doc:`closure_c`
    * - c2e
      - c2's routed database, ECO stage of ``39025a9``, then the clock ECO
-     - GDS; sign-off run under way at the time of this record
-     - -1.698 (flow RCX after the ECO stage, was -1.886)
-     - -476.5
-     - +0.091
+     - GDS, whole sign-off run (275 open nets from the ECO stage; routing, lvs, parasitics, clocks and electrical failed)
+     - -1.845 (sign-off, func ss; -1.698 by the flow's RCX after the ECO stage)
+     - -721.6
+     - +0.091 (flow RCX)
      - 
-     - 0 router violations
+     - 0 router violations, 275 open nets
      - 
      - :doc:`closure_c`

@@ -76,8 +76,11 @@ The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as varian
 after the sign-off run: with the flow's own extraction it took setup at ss from -1.886
 to -1.698 ns (TNS -749.3 to -476.5 ns), hold +0.106 to +0.091 ns and slew and
 capacitance violations from 1,756 to 258, and detailed routing ended with 0 violations
-and no antenna violation. The clock ECO followed it (`runs/closure_c.rst`). That
-database has not yet been through a sign-off run.
+and no antenna violation. The clock ECO followed it (`runs/closure_c.rst`). A sign-off
+run on that database (c2e) read setup -1.845 ns at ss and 428 slew pins, but found 275
+nets of the repair left without a wire by the ECO stage's routing (routing, LVS and
+parasitics failed), so c2e is not used for hand-off; the stage now stops on such nets,
+and their cause is open.
 
 ## Open items
 
@@ -89,9 +92,9 @@ database has not yet been through a sign-off run.
   The ECO stage recovers about 0.2 ns. Not yet tried this round: timing-driven global
   placement, and a region that packs the predictor nearer its square.
 - Slew and capacitance: c2 ran no repair after detailed routing (2,917 pins over 0.5 ns
-  at ss, 3 pins over their capacitance limit). The ECO stage now does that repair and
-  cut the flow's own count from 1,756 to 258 on c2's database (c2e); what remains are
-  the SRAM clock pins, which are clock nets, and a few long nets.
+  at ss, 3 pins over their capacitance limit). The ECO stage now does that repair; on
+  c2's database (c2e) sign-off counted 428 slew pins at ss and no capacitance miss, but
+  the stage's routing left 275 new nets without a wire, which is open.
 - Clock tree after routing: the tree of c2 missed 3 of 40 trunk-report checks at the
   tree stage, but 11 of 40 at ss on the extracted block (predictor last leaf 4.287 ns,
   buffer last leaf 4.581 ns, skew 1.344 ns, matching 0.838 ns) and 1 of 14 at ff. The
