@@ -107,8 +107,7 @@ puts "ECO: [llength $changed] new or changed cells"
 # no overflow. A whole new global route of pB2's repaired database left 102 overflowing
 # gcells at the south SRAM row's edge, and the detailed router then refused the congested
 # guides once antenna repair had rerouted them (DRT-0352). The repair itself runs before
-# the incremental route, because inside it repair_timing stopped on GRT-0703. The router
-# learns of each changed net when one of its pins is reconnected.
+# the incremental route, because inside it repair_timing stopped on GRT-0703.
 global_route -start_incremental
 detailed_placement
 foreach inst [$block getInsts] {
@@ -118,33 +117,66 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-set dirty 0
+# Give the router every net that the repair made or changed as a new net
+# The incremental route reroutes a dirty net only when its pins have moved since the route
+# began. Nets that the repair made before it began, on cells that legalization left in
+# place, therefore kept no guide, and the detailed router skips a net without one: on
+# c2's database (c2e) 275 such nets had no wire, and reconnecting one of their pins did
+# not change that. A net that is destroyed and made again under its own name is routed
+# as new. Ports' nets, clock nets and nets with a routing rule are left as they are and
+# are caught by the check that follows.
+set remake {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK" ||
+      [$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]} {
     continue
   }
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-      incr dirty
-    }
+    dict set remake $name $net
   }
 }
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $iterm disconnect
-      $iterm connect $net
-      incr dirty
+    if {$net ne "NULL" && ![$net isSpecial] && ![llength [$net getBTerms]] &&
+        [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![$net isDoNotTouch]} {
+      dict set remake [$net getName] $net
     }
   }
 }
-puts "ECO: $dirty pins reconnected for the incremental route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+dict for {name net} $remake {
+  set iterms [$net getITerms]
+  set type [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+puts "ECO: [dict size $remake] nets made again for the incremental route"
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Stop on a net without a guide
+proc unguided_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        ![llength [$net getGuides]]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unguided [unguided_nets $block]
+if {[llength $unguided]} {
+  error "ECO: [llength $unguided] signal nets have no guide after the incremental route, such as [lrange $unguided 0 4]"
+}
+puts "ECO: every signal net has a guide"
 
 # Drop every signal wire
 # Rerouting only the nets of changed cells stopped detailed routing with DRT-1010 on the
