@@ -145,10 +145,18 @@ foreach inst $changed {
     }
   }
 }
+# A held cell, such as a regional clock gate, is released while its pin is reconnected
+# (ODB-0370) and held again after.
 dict for {name net} $remake {
   set iterms [$net getITerms]
   set type [$net getSigType]
+  set held {}
   foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
     $iterm disconnect
   }
   odb::dbNet_destroy $net
@@ -156,6 +164,9 @@ dict for {name net} $remake {
   $net setSigType $type
   foreach iterm $iterms {
     $iterm connect $net
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
   }
 }
 puts "ECO: [dict size $remake] nets made again for the incremental route"

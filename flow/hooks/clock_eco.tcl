@@ -229,6 +229,29 @@ dict for {branch centre} $centres {
 # group may take any stage cell, while a cell that drives clock pins stays a clkbuf_8 or
 # clkbuf_16 to hold the pin slew. Groups below an overloaded stage wait for the split
 # further down.
+# A leaf net wider than this keeps a clkbuf_16 driver
+# On c2e the ECO took clkbuf_leaf_50_clk_predictor_tree from clkbuf_16 to clkbuf_8, whose
+# four flops lie 274 um apart, and their clock pins reached 182.7 ps at tt against 150.
+# A trial here is timed without the net's wire, so the span of the net's cells decides.
+set small_leaf_span 100.0
+proc leaf_span {driver} {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set block [ord::get_db_block]
+  return [expr {[$block dbuToMicrons [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] +
+                [$block dbuToMicrons [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+}
+
 set changed_insts {}
 set changed_nets {}
 set resized 0
@@ -251,7 +274,11 @@ dict for {key group} $groups {
   set driver [$block findInst $key]
   set candidates {}
   if {[string match *__clkbuf_* [[$driver getMaster] getName]]} {
-    lappend candidates $driver {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    if {[leaf_span $driver] > $small_leaf_span} {
+      lappend candidates $driver {sky130_fd_sc_hd__clkbuf_16}
+    } else {
+      lappend candidates $driver {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    }
   }
   foreach inst [dict get $group path] {
     if {![regexp {^clk_.*_leaf_} [$inst getName]]} {
