@@ -168,11 +168,15 @@ if {$role eq "block"} {
 set means {}
 set channel [open $view_dir/coua_hsa_${corner}_clock.txt]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^(clk_\S+)\s+\d+\s+\S+\s+\S+\s+(\S+)$} $line -> clock mean]} {
+  if {[regexp {^(clk_\S+)\s+\d+\s+\S+\s+\S+\s+(\S+)\s+\S+$} $line -> clock mean]} {
     dict set means $clock $mean
   }
 }
 close $channel
+if {[lsort [dict keys $means]] ne {clk_dsp clk_fec}} {
+  puts "Port timing: no mean arrival of clk_dsp and clk_fec in coua_hsa_${corner}_clock.txt"
+  exit 1
+}
 
 # Build a small top around the model
 # The top holds one register for each clock, clocked through a buffer whose delay is set
