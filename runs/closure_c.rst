@@ -360,8 +360,91 @@ any ``addr0`` pin and the worst ``addr0`` slew at ss_100C_1v60 per bank are:
 Every pin is within 40 um of its driver and under the SDC's 0.5 ns. Bank 5 has a
 repair buffer between the register and one pin. The write-mask pins were not measured.
 
+ECO stage on c2 with remade nets (c2f)
+--------------------------------------
+
+Cause of c2e's 275 open nets. In c2e's ``5_4_eco_repaired.odb``, written after the
+incremental global route, the same 275 nets already had no guide, while every other
+signal net had one (an OpenROAD session that counted ``getGuides`` per net). They were
+new nets of the repair (``rebuffer``, ``wire``, ``load_slew`` and ``max_cap`` drivers)
+on cells that legalization left in place. A second incremental route on that database,
+with one pin of each such net reconnected as the stage did, reported ``rerouting 0
+nets`` (GRT-0009): the incremental route reroutes a dirty net only when its pins have
+moved since the route began. With each of the 275 nets destroyed and made again under
+its own name inside the incremental route, the router reported ``rerouting 275 nets``
+and every net had a guide afterwards, in 13 s.
+
+Fix (``4535ae9``, ``0c6d390``): inside the incremental route, every net that the repair
+made, whose pin count changed, or that touches a new or changed cell is made again
+(ports' nets, clock nets and nets with a rule or dont_touch are left alone; held cells
+are released while their pins are reconnected, after ODB-0370 on the first attempt),
+and the stage stops before detailed routing if any signal net has no guide.
+
+Run c2f: c2's ``5_3_fillcell.odb``, ECO stage of ``0c6d390`` at 6 threads:
+
+* 2,584 new or changed cells, 7,119 nets made again, ``rerouting 7120 nets``, and
+  ``ECO: every signal net has a guide``.
+* Detailed routing: the first pass started at 74,658 violations (c2e: 43,837) and
+  ended at 0 after 30 iterations (about 80 minutes); three antenna rounds inserted 378,
+  38 and 15 diodes, each followed by a detailed route (12,010, 1,083 and fewer
+  violations at their first iteration); the stage ended with ``ECO: 0 nets with
+  routing violations`` and no unwired net. The stage took 3 h 16 min (10:20 to 13:36),
+  against 39 min for c2e, because the 7,119 remade nets start without a wire and the
+  antenna rounds repeat the long passes.
+* By the flow's extraction (``report_eco_state``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before (c2)
+     - after (c2f)
+   * - setup WNS at ss
+     - -1.886 ns
+     - -1.703 ns
+   * - setup TNS at ss
+     - -749.3 ns
+     - -422.9 ns
+   * - hold WNS
+     - +0.106 ns
+     - +0.122 ns
+   * - slew and capacitance violations
+     - 1,756
+     - 218
+
+Per unit after the stage, worst setup at ss: ``u_main.u_carrier`` -1.316 ns,
+``u_predictor`` -1.387 ns, ``u_shadow.u_equalizer`` -1.123 ns, ``u_input`` -0.943 ns,
+``u_shadow.u_farrow`` -0.955 ns, ``u_input.u_cordic`` -0.346 ns.
+
+The clock ECO of ``0c6d390`` keeps a clkbuf_16 on any leaf driver whose net spans more
+than 100 um (c2e's ``clkbuf_leaf_50_clk_predictor_tree`` had been taken to clkbuf_8
+with four flops 274 um apart, which gave the 182.7 ps clock pins at tt; 499 of c2's
+1,042 leaf drivers span more). It runs on c2f after the ECO stage, followed by the final
+stage, the views and a sign-off run.
+
+Port model
+----------
+
+On c2's views the port-model check failed at ss on 32 of 145 ports (up to 0.104 ns).
+The reports of ``fec_valid`` in both sessions showed two parts: the top's neighbour
+register was clocked at the side file's clk_fec mean of 0.538 ns, taken with an ideal
+edge at the clock pin, while the block's reference register sat at 0.601 ns from the
+pin with the SDC's ``buf_4`` driver (0.055 ns of the error), and the model's
+clock-to-output arc was 0.039 ns slower than the block's own path. ``8811762`` takes the
+side file with the SDC's driver on the clock ports and counts it from the clock pin
+(clk_dsp 3.603 ns and clk_fec 0.601 ns at ss, were 3.574 and 0.538 ns). Rerun on c2's
+views (``scripts/write_views.tcl`` per corner with c2's SPEF, then
+``scripts/port_timing_check.tcl``): ``PORT TIMING PASS`` at all three corners, worst
+0.068 ns at ss (``scan_out[7]``), 0.034 ns at tt and 0.020 ns at ff, within 0.075 ns.
+The c2 sign-off run predates this change, so its row in ``signoff/pending`` stands until
+a sign-off run with the new views.
+
 Not done in this round
 ----------------------
 
-Timing-driven global placement was not tried again, and the ECO stages have not run
-inside one ``make signoff`` from a clean checkout.
+Timing-driven global placement was not tried again. ``make signoff`` from a clean checkout
+of ``0c6d390`` (``THREADS=8``) was started at 10:26: synthesis, placement (11:15), the
+tree (11:33) and routing (13:15) reproduced c2 exactly (the ECO stage's first report read
+-1.886 ns, +0.106 ns and -749.331 ns, as in c2), and its ECO stage was still in detailed
+routing at 14:37. At the pace of c2f the whole target takes about seven hours, more than
+one session, so the ECO stage's routing has to get shorter before the clean run can end.

@@ -337,3 +337,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations, 275 open nets
      - 
      - :doc:`closure_c`
+   * - c2f
+     - c2's routed database, ECO stage of ``0c6d390`` (repair nets made again inside the incremental route) at 6 threads
+     - every signal net guided and wired, 218 slew and capacitance violations (was 1,756); 3 h 16 min; clock ECO, final stage and sign-off run follow
+     - -1.703 (flow RCX, was -1.886)
+     - -422.9
+     - +0.122 (flow RCX)
+     - none (incremental route)
+     - 0 router violations
+     - 
+     - :doc:`closure_c`
