@@ -73,14 +73,18 @@ IR drop are estimates. CI (`.ci/run`) passed on a fresh clone of `46db640` (6 of
 steps) and of `ce35d8d` (6 of 6), with `THREADS=4` beside layout runs.
 
 The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as variant c2e
-after the sign-off run: with the flow's own extraction it took setup at ss from -1.886
-to -1.698 ns (TNS -749.3 to -476.5 ns), hold +0.106 to +0.091 ns and slew and
-capacitance violations from 1,756 to 258, and detailed routing ended with 0 violations
-and no antenna violation. The clock ECO followed it (`runs/closure_c.rst`). A sign-off
-run on that database (c2e) read setup -1.845 ns at ss and 428 slew pins, but found 275
-nets of the repair left without a wire by the ECO stage's routing (routing, LVS and
-parasitics failed), so c2e is not used for hand-off; the stage now stops on such nets,
-and their cause is open.
+after the sign-off run, and a sign-off run on that database found 275 nets of the repair
+without a wire. Their cause was that the incremental global route gave them no guide: it
+reroutes a dirty net only when its pins have moved. Since `0c6d390` the stage makes every
+net that the repair made or changed again inside the incremental route and stops if any
+signal net has no guide. On c2's database (c2f) every signal net was then guided and
+wired with 0 router violations, and by the flow's own extraction setup at ss went from
+-1.886 to -1.703 ns (TNS -749 to -423 ns), hold from +0.106 to +0.122 ns and slew and
+capacitance violations from 1,756 to 218; the stage took 3 h 16 min at 6 threads
+(`runs/closure_c.rst`). Since `8811762` the views' clock latency is taken with the SDC's
+clock driver and counted from the clock pin; on c2's views the port-model check then
+passes at all three corners (worst 0.068 ns at ss, from 32 ports over 75 ps), which no
+sign-off run has yet repeated. The figures in the table are still c2's.
 
 ## Open items
 
@@ -89,12 +93,11 @@ and their cause is open.
   `gain_registered`, 12.1 ns of logic and wire along its 2,400 um strip between the two
   paths), and the datapath units follow at -0.5 to -1.3 ns, because density 0.5 spreads
   each unit across the band. Placed, c2 read -1.079 ns against the placement target of -0.63 ns.
-  The ECO stage recovers about 0.2 ns. Not yet tried this round: timing-driven global
+  The ECO stage recovers about 0.2 ns (c2f: -1.703 ns by the flow's extraction). Not yet tried this round: timing-driven global
   placement, and a region that packs the predictor nearer its square.
 - Slew and capacitance: c2 ran no repair after detailed routing (2,917 pins over 0.5 ns
-  at ss, 3 pins over their capacitance limit). The ECO stage now does that repair; on
-  c2's database (c2e) sign-off counted 428 slew pins at ss and no capacitance miss, but
-  the stage's routing left 275 new nets without a wire, which is open.
+  at ss, 3 pins over their capacitance limit). The ECO stage now does that repair (c2f:
+  218 violations left by the flow's count); its sign-off run is pending.
 - Clock tree after routing: the tree of c2 missed 3 of 40 trunk-report checks at the
   tree stage, but 11 of 40 at ss on the extracted block (predictor last leaf 4.287 ns,
   buffer last leaf 4.581 ns, skew 1.344 ns, matching 0.838 ns) and 1 of 14 at ff. The
@@ -103,11 +106,15 @@ and their cause is open.
   predictor's leaves from up to 3.975 ns to 3.360 to 3.684 ns by the flow's own
   extraction, while the buffer branch's last leaf stayed at 4.227 ns. It now runs in
   the ECO stage, after the repair.
-- Port model: at ss the Liberty model of the ports differs from the routed block by up
-  to 0.104 ns on 32 of 145 ports (`scripts/port_timing_check.tcl`, tolerance 75 ps);
-  tt and ff pass.
-- `make signoff` has not yet run from a clean checkout in one invocation. c2's stages
-  ran one by one, and the ECO stage came after them. Release 1.0 waits for that run.
+- Port model: in c2's sign-off run the Liberty model of the ports differed from the
+  routed block by up to 0.104 ns on 32 of 145 ports at ss (tolerance 75 ps); with the
+  clock latency of `8811762` the check passes on c2's views, not yet in a sign-off run.
+- `make signoff` has not yet run from a clean checkout to its end. A clean checkout of
+  `0c6d390` with `THREADS=8` reproduced c2 exactly through routing (10:26 to 13:15) and
+  was in the ECO stage's routing more than an hour later; at c2f's pace the whole target
+  takes about seven hours, more than one session, so the ECO stage's routing (remade nets
+  start without a wire, and each antenna round repeats a long pass) has to get shorter
+  first. Release 1.0 waits for that run.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
