@@ -8,9 +8,9 @@ clock pins (``clk_dsp`` at 80 MHz and ``clk_fec`` at 100 MHz, asynchronous to ea
 other) and registered ports on all four edges. Ports, packets and registers are
 specified in :doc:`interface`.
 
-The block is not signed off. Every figure on this page comes from run pB2, the routed
-database whose sign-off figures the README gives, unless another source is named. The
-open items at the end apply to that database.
+The block is not signed off. Every figure on this page comes from run c2, the routed
+database whose sign-off figures the README gives (sign-off run recorded at ``46db640``),
+unless another source is named. The open items at the end apply to that database.
 
 Outline and pins
 ----------------
@@ -85,7 +85,7 @@ The block's share of the static IR drop is 3 % of the supply on each rail. The d
 the block must be added to the drop of your grid at the strap ends, because the two
 are in series.
 
-.. list-table:: Static IR drop of run pB2
+.. list-table:: Static IR drop of run c2
    :header-rows: 1
 
    * - Rail
@@ -98,7 +98,7 @@ are in series.
      - 0.017 %
      - 3 %
 
-This drop was computed at tt_025C_1v80 with the power of the workload (116.6 mW) and
+This drop was computed at tt_025C_1v80 with the power of the workload (117.1 mW) and
 3 mW added to each SRAM, and with every met5 strap held at the supply along its whole
 length. It is an estimate, because the SRAM power rests on the typical-only view.
 Note that it leaves out the resistance of the straps themselves. A strap fed only at
@@ -113,11 +113,16 @@ Clocks
 ``clk_dsp`` enters at the middle of the south edge and ``clk_fec`` on the east edge.
 Each drives one placed trunk inside the block, described in :doc:`clocking`. The
 insertion delay below is the rising-edge arrival from the clock pin to every register
-clock pin and, on ``clk_dsp``, every SRAM clock pin (9,727 sinks on ``clk_dsp`` and 50
-on ``clk_fec``), with extracted parasitics, without derates and with an ideal edge at
-the pin. Your own clock driver adds its delay in front of it.
+clock pin and, on ``clk_dsp``, every SRAM clock pin (9,846 sinks on ``clk_dsp`` and 50
+on ``clk_fec``), with extracted parasitics and without derates. The pin is driven by the
+SDC's ``sky130_fd_sc_hd__buf_4`` (a slew of about 0.15 ns at the clock pin at
+ss_100C_1v60), and the figures count from the pin's own arrival, so your clock driver
+adds its delay in front of them. The figures are those of run c2's routed database,
+written by ``scripts/write_views.tcl`` of ``8811762`` with c2's sign-off parasitics; the
+views of c2's sign-off run were written before that change with an ideal edge at the pin,
+which put the ``clk_fec`` mean 0.063 ns early at ss.
 
-.. list-table:: Insertion delay in ns, run pB2
+.. list-table:: Insertion delay in ns, run c2
    :header-rows: 1
 
    * - Corner
@@ -128,29 +133,29 @@ the pin. Your own clock driver adds its delay in front of it.
      - ``clk_fec`` max
      - ``clk_fec`` mean
    * - ss_100C_1v60
-     - 3.392
-     - 4.662
-     - 3.656
-     - 0.510
-     - 0.522
-     - 0.514
+     - 3.194
+     - 4.538
+     - 3.603
+     - 0.587
+     - 0.620
+     - 0.601
    * - tt_025C_1v80
-     - 1.880
-     - 2.616
-     - 2.026
-     - 0.291
-     - 0.299
-     - 0.294
+     - 1.793
+     - 2.523
+     - 2.008
+     - 0.329
+     - 0.351
+     - 0.339
    * - ff_n40C_1v95
-     - 1.234
-     - 1.690
-     - 1.331
-     - 0.201
-     - 0.208
-     - 0.203
+     - 1.183
+     - 1.614
+     - 1.309
+     - 0.222
+     - 0.239
+     - 0.230
 
 The specification's window for ``clk_dsp`` is 3.2 to 3.8 ns at ss_100C_1v60, and the
-neighbours are built to 3.5 ns. Run pB2 misses the window at its late end (see Open
+neighbours are built to 3.5 ns. Run c2 misses the window at its late end (see Open
 items). The latest sinks are registers of the ungated tree, such as the switch control
 and the enable flip-flops of the regional gates, and the host port registers are on
 that tree too.
@@ -237,7 +242,10 @@ register for each clock, clocked at the mean insertion delay of the side file in
 of a neighbour. The slack of every signal port, except the reset pins, must agree
 within 75 ps for setup and for hold. Differences up to that margin come from the scalar
 checks of the model, which are characterized with an ideal edge at each input, and from
-its lumped output loads. A wrong clock latency in the model or in the side file shifts
+its lumped output loads. On c2's views of ``8811762`` the worst differences were 0.068 ns
+at ss_100C_1v60 (``scan_out[7]``), 0.034 ns at tt_025C_1v80 and 0.020 ns at
+ff_n40C_1v95; with the side file of c2's sign-off run, taken with an ideal edge, 32 of
+145 ports missed by up to 0.104 ns at ss. A wrong clock latency in the model or in the side file shifts
 every port of that clock by the error. A side file whose ``clk_dsp`` mean was moved by
 0.2 ns failed the check at tt_025C_1v80. ``make views`` runs the check after writing the
 views, and you can run it alone on any set of views, for some corners only with
@@ -251,7 +259,7 @@ views, and you can run it alone on any set of views, for some corners only with
 It ends with ``PORT TIMING PASS`` or ``PORT TIMING FAIL`` and a non-zero exit on a
 miss, and writes a table for each corner into ``port_timing/`` beside the views.
 
-.. list-table:: Port slack, model against the routed block, run pB2
+.. list-table:: Port slack, model against the routed block, run c2, views of ``8811762``
    :header-rows: 1
 
    * - Corner
@@ -260,22 +268,21 @@ miss, and writes a table for each corner into ``port_timing/`` beside the views.
      - Ports over 75 ps
    * - ss_100C_1v60
      - 145
-     - 151 ps (``host_cmd_data[16]``)
-     - 58 (``host_cmd_data``, ``fec_data``, ``fec_valid``)
+     - 68 ps (``scan_out[7]``)
+     - 0
    * - tt_025C_1v80
      - 145
-     - 66 ps (``fec_data[6]``)
+     - 34 ps (``scan_out[7]``)
      - 0
    * - ff_n40C_1v95
      - 145
-     - 50 ps (``fec_data[6]``)
+     - 20 ps (``scan_out[7]``)
      - 0
 
-At ss_100C_1v60 the model is up to 103 ps optimistic for setup and up to 151 ps
-pessimistic for hold at the ``host_cmd_data`` inputs, whose pins drive up to 106 fF of
-wire. At the FEC outputs it is up to 106 ps pessimistic for setup and up to 106 ps
-optimistic for hold. When you time the top from the model, keep 110 ps of setup margin
-at ``host_cmd_data`` and 110 ps of hold margin at ``fec_valid`` and ``fec_data``.
+The views of c2's sign-off run, written with an ideal edge at the clock pins, missed at
+ss_100C_1v60 on 32 ports by up to 104 ps (``fec_valid``, ``fec_data``,
+``host_cmd_ready``, ``host_rsp_valid``). With the views of ``8811762`` no extra margin is
+needed beyond the 75 ps of the check.
 
 Resets
 ------
@@ -315,7 +322,7 @@ on ``clk_fec``, so that no chain mixes the clocks. Where a chain passes from one
 regional clock gate to another, a lockup latch (``sky130_fd_sc_hd__dlxtn_1``, named
 ``scan_lockup_*``) holds the bit through the high phase of the clock.
 
-.. list-table:: Chains of run pB2
+.. list-table:: Chains of run c2 (``scan_chains.txt``; shifted by ``scripts/scan_shift_sim.sh`` on ``6_final.v``)
    :header-rows: 1
 
    * - Chain
@@ -324,31 +331,31 @@ regional clock gate to another, a lockup latch (``sky130_fd_sc_hd__dlxtn_1``, na
      - Lockup latches
    * - 0
      - ``clk_dsp``
-     - 1,386
+     - 1,403
      - 0
    * - 1
      - ``clk_dsp``
-     - 1,386
+     - 1,403
      - 1
    * - 2
      - ``clk_dsp``
-     - 1,385
-     - 1
+     - 1,402
+     - 0
    * - 3
      - ``clk_dsp``
-     - 1,386
-     - 1
+     - 1,403
+     - 2
    * - 4
      - ``clk_dsp``
-     - 1,385
+     - 1,402
      - 0
    * - 5
      - ``clk_dsp``
-     - 1,386
+     - 1,403
      - 1
    * - 6
      - ``clk_dsp``
-     - 1,385
+     - 1,402
      - 0
    * - 7
      - ``clk_fec``
@@ -368,7 +375,7 @@ test details are in :doc:`scan`.
 Power
 -----
 
-On the workload run of the testbench at tt_025C_1v80, run pB2 takes 116.6 mW.
+On the workload run of the testbench at tt_025C_1v80, run c2 takes 117.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -378,11 +385,11 @@ On the workload run of the testbench at tt_025C_1v80, run pB2 takes 116.6 mW.
    * - SRAMs (estimate)
      - 40.8 mW
    * - clock network
-     - 24.7 mW
+     - 25.3 mW
    * - sequential cells
-     - 23.9 mW
+     - 24.2 mW
    * - combinational cells
-     - 27.1 mW
+     - 26.8 mW
    * - leakage
      - 0.14 mW
 
@@ -437,7 +444,7 @@ only where that file is installed.
 Open items
 ----------
 
-Each item below was measured on run pB2. The README lists them with their state.
+Each item below was measured on run c2. The README lists them with their state.
 
 .. list-table::
    :header-rows: 1
@@ -445,25 +452,21 @@ Each item below was measured on run pB2. The README lists them with their state.
    * - Item
      - Figure
    * - setup at ss_100C_1v60
-     - -2.040 ns worst slack, 1,817 of 22,035 endpoints, led by paths from
-       ``host_cmd_data`` to the host's response registers, so the host input budget is
-       not met at the slow corner
+     - -2.071 ns worst slack, 1,453 of 22,305 endpoints, led by the predictor's paths
+       along its strip and the datapath units; no port path misses (the host ports are
+       registered at the pins). The ECO stage took the flow's figure from -1.886 to
+       -1.703 ns on c2's database (c2f), not yet through sign-off
    * - ``clk_dsp`` insertion delay at ss_100C_1v60
-     - trunk report on the maximum-RC extraction: ungated last leaf 4.734 ns, buffer
-       last leaf 4.118 ns, all eight SRAM clock pins at 3.907 to 4.118 ns, against 3.2 to
-       3.8 ns, with 15 of 40 checks missed (4.431 ns and 9 of 40 on the flow's own parasitics)
+     - trunk report on the extracted tree: predictor last leaf 4.287 ns, buffer last
+       leaf 4.581 ns, SRAM clock pins of banks 0 to 3 at 3.854 to 3.867 ns, against 3.2
+       to 3.8 ns (11 of 40 checks missed)
    * - ``clk_dsp`` skew at ss_100C_1v60
-     - 1.270 ns against 0.6 ns on the maximum-RC extraction, and the shadow, main and
-       predictor leaves match within 0.442 ns against 0.3 ns
-   * - port register spread
-     - 0.991 ns from the mean at ss_100C_1v60 and 0.580 ns at tt_025C_1v80, against
-       0.5 ns, led by the host port registers on the ungated tree
-   * - slew
-     - 2,900 pins over 0.5 ns at ss_100C_1v60, worst 1.83 ns on the ``scan_mode`` net
-   * - clock pin slew
-     - six clock pins at 164 ps against 150 ps at tt_025C_1v80
-   * - RTL proof
-     - 2,808 of 9,656 register next states and 82 of 472 SRAM inputs unproved around
-       registers that synthesis merged
+     - 1.344 ns against 0.6 ns, and the shadow, main and predictor leaves match within
+       0.838 ns against 0.3 ns (0.276 ns against 0.15 ns at ff_n40C_1v95)
+   * - slew and capacitance
+     - 2,917 pins over 0.5 ns at ss_100C_1v60 and 3 pins over their capacitance limit,
+       since c2 ran no repair after detailed routing (the ECO stage left 218 by the
+       flow's count on c2f)
    * - port timing check at ss_100C_1v60
-     - 58 of 145 ports differ from the block by more than 75 ps, worst 151 ps
+     - 32 of 145 ports over 75 ps with the views of c2's sign-off run; passes with the
+       views of ``8811762``
