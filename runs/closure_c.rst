@@ -422,6 +422,46 @@ with four flops 274 um apart, which gave the 182.7 ps clock pins at tt; 499 of c
 1,042 leaf drivers span more). It runs on c2f after the ECO stage, followed by the final
 stage, the views and a sign-off run.
 
+On c2f the clock ECO (6 threads) resized 709 cells, added 347 leaf stages, split 2
+overloaded stages and rerouted 1,202 nets, with 0 antenna violations after. By the
+flow's extraction its leaves moved as follows (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - before
+     - after
+   * - ungated
+     - 2.995 to 3.431
+     - 3.239 to 3.575
+   * - buffer
+     - 3.254 to 3.769
+     - 3.212 to 4.047
+   * - predictor
+     - 3.241 to 3.549
+     - 3.395 to 3.653
+   * - main
+     - 3.308 to 3.556
+     - 3.343 to 3.556
+   * - shadow
+     - 3.203 to 3.520
+     - 3.319 to 3.580
+
+The views of c2f's GDS (``make -o final views VARIANT=c2f`` inside ``make -o final
+signoff``, scripts of ``8811762``), with the views' own per-corner extraction:
+
+* Trunk report: 4 of 40 checks missed at ss_100C_1v60 (c2: 11), namely buffer last
+  leaf 4.163 ns, buffer and clk_dsp skew 0.825 ns, and shadow, main and predictor
+  matching 0.328 ns against 0.3 ns; every SRAM clock pin at 3.554 to 3.634 ns, the
+  predictor's last leaf at 3.756 ns and the ungated branch at 3.347 to 3.672 ns pass.
+  tt passes, and ff passes its 14 checks (matching 0.096 ns against 0.15 ns; c2: 0.276
+  ns). The buffer branch's late leaves sit below the two stages that the clock ECO split
+  for their slew (0.576 and 0.696 ns), whose groups it leaves untrimmed.
+* Port model: ``PORT TIMING PASS`` at all three corners, worst 0.069 ns at ss, 0.034 ns
+  at tt and 0.019 ns at ff.
+* clk_dsp insertion delay at ss 3.295 to 4.120 ns, mean 3.536 ns from the pin.
+
 Port model
 ----------
 
