@@ -456,8 +456,10 @@ signoff``, scripts of ``8811762``), with the views' own per-corner extraction:
   matching 0.328 ns against 0.3 ns; every SRAM clock pin at 3.554 to 3.634 ns, the
   predictor's last leaf at 3.756 ns and the ungated branch at 3.347 to 3.672 ns pass.
   tt passes, and ff passes its 14 checks (matching 0.096 ns against 0.15 ns; c2: 0.276
-  ns). The buffer branch's late leaves sit below the two stages that the clock ECO split
-  for their slew (0.576 and 0.696 ns), whose groups it leaves untrimmed.
+  ns). Which buffer-branch leaves are late, and why the clock ECO moved that branch's
+  last leaf later (3.769 to 4.047 ns by the flow's extraction), has not been traced;
+  the clock ECO also split two of that branch's tree buffers for their slew (0.576 and
+  0.696 ns) and leaves the groups below them untrimmed.
 * Port model: ``PORT TIMING PASS`` at all three corners, worst 0.069 ns at ss, 0.034 ns
   at tt and 0.019 ns at ff.
 * clk_dsp insertion delay at ss 3.295 to 4.120 ns, mean 3.536 ns from the pin.
