@@ -464,6 +464,25 @@ signoff``, scripts of ``8811762``), with the views' own per-corner extraction:
   at tt and 0.019 ns at ff.
 * clk_dsp insertion delay at ss 3.295 to 4.120 ns, mean 3.536 ns from the pin.
 
+Keeping the unchanged nets' wires (c2g, not committed)
+------------------------------------------------------
+
+To shorten the ECO stage, two variants kept the wires of every net that was not made
+again, on c2's database at 8 threads:
+
+* With every such wire kept, detailed routing stopped at once with DRT-1010
+  ("Unsupported non-orthogonal wire") on ``fec_data[5]``, ``net6915`` and ``net6916``
+  near the east edge. A wire decoder over c2's ``5_3_fillcell.odb`` found no
+  non-orthogonal segment in the stored wires; 2,419 nets hold an extended point
+  (POINT_EXT), these three among them, and the router's reader joins such a point with
+  the next path's first point.
+* With the wires of the 2,212 nets that hold an extended point also removed, the
+  router read the database, but its first iterations counted 494,712, 663,905 and
+  626,909 violations (c2f: 74,658, 38,960, 35,101), and the run was stopped after
+  about 35 minutes of routing.
+
+The stage therefore still reroutes every signal net, and its length stays open.
+
 Port model
 ----------
 
