@@ -456,10 +456,15 @@ signoff``, scripts of ``8811762``), with the views' own per-corner extraction:
   matching 0.328 ns against 0.3 ns; every SRAM clock pin at 3.554 to 3.634 ns, the
   predictor's last leaf at 3.756 ns and the ungated branch at 3.347 to 3.672 ns pass.
   tt passes, and ff passes its 14 checks (matching 0.096 ns against 0.15 ns; c2: 0.276
-  ns). Which buffer-branch leaves are late, and why the clock ECO moved that branch's
-  last leaf later (3.769 to 4.047 ns by the flow's extraction), has not been traced;
-  the clock ECO also split two of that branch's tree buffers for their slew (0.576 and
-  0.696 ns) and leaves the groups below them untrimmed.
+  ns). The latest buffer-branch leaf is ``u_buffer.macro_data[78]`` at 4.163 ns
+  (``report_checks`` with the views' ss SPEF, no derates): its clock passes
+  ``clkbuf_1_1_0_clk_buffer_tree``, which drives 0.420 pF with a 0.640 ns slew and takes
+  0.750 ns, and ``clkbuf_2_3_0_clk_buffer_tree`` behind it takes 0.775 ns on that slew,
+  then a leaf stage that the clock ECO added (``clk_buffer_leaf_624_0``, 0.397 ns). The
+  clock ECO splits a tree buffer only where the flow's extraction reads more than 0.5 ns
+  of slew, and it split two others of this branch (0.576 and 0.696 ns); on the flow's
+  extraction ``clkbuf_1_1_0`` stayed under that limit. The early side of the branch runs
+  through ``clkbuf_1_0_0`` (0.537 ns) at 3.338 ns.
 * Port model: ``PORT TIMING PASS`` at all three corners, worst 0.069 ns at ss, 0.034 ns
   at tt and 0.019 ns at ff.
 * clk_dsp insertion delay at ss 3.295 to 4.120 ns, mean 3.536 ns from the pin.
