@@ -29,16 +29,19 @@ run). The floorplan holds the outline of RTL freeze as fixed numbers: core 3,196
 
 Run c2 took the RTL of `db2beec` to GDS with the flow of `f27b00c`: the host placed
 under its pins, the split ungated clock tree, setup and hold repair at global route and
-antenna repair at detailed route, but not the ECO stage, which came after it. A whole
-`signoff run` in both modes on its GDS, with `--record`, gave SIGNOFF FAIL with 26 checks passed. Of the
-three failed checks, `rtl` and `clocks` failed only because their rows in
-`signoff/pending` had nothing left under them (the RTL proof, port skew and clock-pin
-slew now pass, and the rows are gone), and `electrical` failed on three pins over their
-capacitance limit, which now have a row of their own. `slack` is open. The project's
-own checks in the same `make signoff` target passed for scan shift, four-state reset,
-floorplan and loop latency, and failed for the trunk report and the port model. The
-figures below come from that run, on the sign-off configuration and bench of `39025a9`.
-COUA-HSA is one level, so its flat timing is its own timing.
+antenna repair at detailed route. Run c2f is c2's routed database after the ECO stage
+and the clock ECO of `0c6d390`, with the views and project checks of `8811762`. A whole
+`signoff run` in both modes on c2f's GDS (`make -o final signoff VARIANT=c2f`, without
+`--record`; `runs/signoff_c2f.txt`) gave SIGNOFF FAIL with 28 checks passed: `slack`
+is open (setup at ss), `electrical` failed on slew (418 pins at ss and 13 and 8 SRAM
+`addr1` pins at tt and ff, listed) and on the capacitance row that nothing fails under
+any more (removed), and `record` failed because `runs/signoff.csv` still holds c2's
+recorded figures (wire length and excepted endpoints moved). The project's own checks
+passed for scan shift, four-state reset, port model, floorplan and loop latency, and
+failed for the trunk report (4 of 40 at ss). The table gives c2f's figures where the
+row says so and c2's otherwise (c2's whole sign-off run was recorded at `46db640`, on
+the sign-off configuration and bench of `39025a9`). COUA-HSA is one level, so its flat
+timing is its own timing.
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
@@ -50,22 +53,22 @@ COUA-HSA is one level, so its flat timing is its own timing.
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 (survivors `buffer_hold[0]` and `save_started`) | whole sign-off run on c2; in CI | met |
 | Cells (sign-off `size`) | at most 225,000 (1.5 x 150,000), buffers and ties aside | 111,393 logic cells (116,203 in all, 10,000 registers) | whole sign-off run on c2 | met |
 | Outline | 1.5:1 at 45 %, die at most 6.99 mm2 | core 3,196.08 x 2,121.60 um (1.506:1) at 45.24 %, die 6,989,934 um2 | `scripts/check_floorplan.tcl` and sign-off `goals` on c2 | met |
-| Setup, func | WNS 0 at every corner | ss -2.071 ns (TNS -1,059 ns, 1,453 of 22,305 endpoints), tt +3.025 ns, ff +3.619 ns | whole sign-off run on c2 | open |
-| Setup, shift | WNS 0 at every corner | ss +19.506 ns, tt +21.840 ns, ff +22.817 ns (`scan_en` now timed) | same | met |
-| Hold, func and shift | WNS 0 at every corner | func: ss +0.441 ns, tt +0.217 ns, ff +0.130 ns; shift: +0.506, +0.250, +0.138 ns | same | met |
-| Slew, capacitance | Liberty and SDC limits | 2,917 pins over the 0.5 ns slew limit at ss, 54 at tt, 25 at ff; 3 pins over their capacitance limit at ss | same | open |
-| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | 0.398 ns at ss, 0.208 ns at tt; 133 ps | same | met |
-| Insertion delay at ss | 3.2 to 3.8 ns | 3.237 to 4.581 ns at the flops (predictor last leaf 4.287 ns, buffer 4.581 ns), SRAM clock pins of banks 0 to 3 at 3.854 to 3.867 ns | `scripts/trunk_report.tcl` on c2's extracted tree | open |
-| Skew at ss | 0.6 ns on clk_dsp | 1.344 ns (shadow 0.347, main 0.280, predictor 0.803, buffer 0.857, ungated 0.448 ns) | same | open |
-| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.838 and 0.276 ns | same | open |
-| Gate-output latency | 0.8 to 1.3 ns | 1.076 to 1.119 ns | same | met |
+| Setup, func | WNS 0 at every corner | ss -1.831 ns (TNS -646.5 ns, 1,319 of 22,305 endpoints), tt +3.059 ns, ff +3.639 ns (c2: ss -2.071 ns) | whole sign-off run on c2f | open |
+| Setup, shift | WNS 0 at every corner | ss +19.904 ns, tt +22.105 ns, ff +22.983 ns (`scan_en` timed) | whole sign-off run on c2f | met |
+| Hold, func and shift | WNS 0 at every corner | ss +0.229 ns, tt +0.108 ns, ff +0.076 ns in both modes | whole sign-off run on c2f | met |
+| Slew, capacitance | Liberty and SDC limits | 418 pins over the 0.5 ns slew limit at ss; 13 SRAM `addr1` pins over 0.04 ns at tt and 8 at ff; no capacitance miss (c2: 2,917 slew pins at ss and 3 capacitance pins) | whole sign-off run on c2f | open |
+| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | all 16 items pass | whole sign-off run on c2f | met |
+| Insertion delay at ss | 3.2 to 3.8 ns | buffer branch last leaf 4.163 ns; every other branch and all SRAM clock pins (3.554 to 3.634 ns) inside (c2: 4.581 ns and banks 0 to 3 at 3.854 to 3.867 ns) | `scripts/trunk_report.tcl` on c2f's extracted tree | open |
+| Skew at ss | 0.6 ns on clk_dsp | 0.825 ns, all in the buffer branch (c2: 1.344 ns) | same | open |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.328 and 0.096 ns (c2: 0.838 and 0.276 ns) | same | open at ss |
+| Gate-output latency | 0.8 to 1.3 ns | 0.951 to 0.995 ns at ss | same | met |
 | Gated share of clk_dsp flops | at least 70 % | 82.6 % | same | met |
-| Scan shift through every chain | all chains | 8 chains of 50 to 1,403 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on c2's `6_final.v` | met |
+| Scan shift through every chain | all chains | 8 chains of 50 to 1,403 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on c2f's `6_final.v` | met |
 | RTL proof | final netlist matches the RTL | every register next state and SRAM input proved (the failures of pB2 are gone); 1,124 of 30,206 compare points rest on 20,000 random cycles | whole sign-off run on c2 | met |
-| Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) | same | met |
-| Power | reported | 117.1 mW at tt on the workload, 40.8 mW of it SRAM (estimate) | same | reported |
-| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean (706,826 instances, 138,602 nets, 151 ports), 0 router violations, 0 opens, 0 shorts, antennas clean | same | met |
-| Port model | within 75 ps of the block | tt and ff within 0.065 ns; ss 32 of 145 ports up to 0.104 ns off | `scripts/port_timing_check.tcl` on c2's views | open |
+| Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) | whole sign-off run on c2f | met |
+| Power | reported | 117.5 mW at tt on the workload on c2f (c2: 117.1 mW, 40.8 mW of it SRAM; estimates) | whole sign-off run on c2f | reported |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean, 0 router violations, 0 of 131,434 nets open, 0 shorts, antennas clean | whole sign-off run on c2f | met |
+| Port model | within 75 ps of the block | 0.069, 0.034 and 0.019 ns at ss, tt and ff (c2's views before `8811762`: 32 ports up to 0.104 ns at ss) | `scripts/port_timing_check.tcl` on c2f's views | met |
 | Project-script faults | each script fails on its planted fault | 6 of 6 | whole sign-off run on c2 | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
@@ -88,33 +91,29 @@ sign-off run has yet repeated. The figures in the table are still c2's.
 
 ## Open items
 
-- Setup at ss_100C_1v60: -2.071 ns in c2 (1,453 endpoints, TNS -1,059 ns). The
-  host's paths are gone. The worst paths are now the predictor's (from `step_fits` to
-  `gain_registered`, 12.1 ns of logic and wire along its 2,400 um strip between the two
-  paths), and the datapath units follow at -0.5 to -1.3 ns, because density 0.5 spreads
-  each unit across the band. Placed, c2 read -1.079 ns against the placement target of -0.63 ns.
-  The ECO stage recovers about 0.2 ns (c2f: -1.703 ns by the flow's extraction). Not yet tried this round: timing-driven global
-  placement, and a region that packs the predictor nearer its square.
-- Slew and capacitance: c2 ran no repair after detailed routing (2,917 pins over 0.5 ns
-  at ss, 3 pins over their capacitance limit). The ECO stage now does that repair (c2f:
-  218 violations left by the flow's count); its sign-off run is pending.
-- Clock tree after routing: the tree of c2 missed 3 of 40 trunk-report checks at the
-  tree stage, but 11 of 40 at ss on the extracted block (predictor last leaf 4.287 ns,
-  buffer last leaf 4.581 ns, skew 1.344 ns, matching 0.838 ns) and 1 of 14 at ff. The
-  clock ECO (`flow/hooks/clock_eco.tcl`) trims leaves on the routed database; on pB2 it
-  took the misses from 9 to 4 at ss, and on c2 after the ECO stage (c2e) it brought the
-  predictor's leaves from up to 3.975 ns to 3.360 to 3.684 ns by the flow's own
-  extraction, while the buffer branch's last leaf stayed at 4.227 ns. It now runs in
-  the ECO stage, after the repair.
-- Port model: in c2's sign-off run the Liberty model of the ports differed from the
-  routed block by up to 0.104 ns on 32 of 145 ports at ss (tolerance 75 ps); with the
-  clock latency of `8811762` the check passes on c2's views, not yet in a sign-off run.
-- `make signoff` has not yet run from a clean checkout to its end. A clean checkout of
-  `0c6d390` with `THREADS=8` reproduced c2 exactly through routing (10:26 to 13:15) and
-  was in the ECO stage's routing more than an hour later; at c2f's pace the whole target
-  takes about seven hours, more than one session, so the ECO stage's routing (remade nets
-  start without a wire, and each antenna round repeats a long pass) has to get shorter
-  first. Release 1.0 waits for that run.
+- Setup at ss_100C_1v60: -1.831 ns in c2f (1,319 endpoints, TNS -646.5 ns; c2 before
+  the ECO stage -2.071 ns). The host's paths are gone. The worst paths are the
+  datapath units' (the main equalizer's FIR products lead) and the predictor's, along
+  its 2,400 um strip between the two paths, because density 0.5 spreads each unit across
+  the band. Placed, c2 read -1.079 ns against the placement target of -0.63 ns. Not yet
+  tried this round: timing-driven global placement, and a region that packs the
+  predictor nearer its square.
+- Slew: 418 pins over 0.5 ns at ss in c2f after the ECO stage's repair, and 13 SRAM
+  `addr1` pins at tt (8 at ff) over the SRAM's 0.04 ns, on port-1 address nets from tie
+  cells that the ECO stage routed again; not yet repaired.
+- Clock tree: c2f misses 4 of 40 trunk-report checks at ss (buffer branch last leaf
+  4.163 ns, skew 0.825 ns, shadow, main and predictor matching 0.328 ns against 0.3 ns)
+  and passes at tt and ff; the late leaf runs through a tree buffer at 0.640 ns slew that
+  the clock ECO did not split, because the flow's extraction read it under 0.5 ns.
+- The ECO stage reroutes every signal net and took 3 h 16 min on c2f at 6 threads;
+  keeping the unchanged nets' wires failed (DRT-1010, then no convergence;
+  `runs/closure_c.rst`).
+- `make signoff` has not yet run from a clean checkout to its end, and release 1.0 waits
+  for it. A clean checkout of `0c6d390` with `THREADS=8` reproduced c2 exactly through
+  routing (10:26 to 13:15) and was stopped in the ECO stage, since at c2f's pace the whole
+  target takes about seven hours, more than one session.
+- `runs/signoff.csv` holds c2's recorded figures; a sign-off run with `--record` on the
+  next closing database renews it.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
