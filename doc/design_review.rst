@@ -93,16 +93,19 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
      - moderate
      - Shadow, main and predictor leaves matched within 0.15 ns at ff and 0.3 ns at ss.
        Preload and save are word-serial.
-     - trunk report (``scripts/trunk_report.tcl``) and sign-off hold at ff; in run c2 hold
-       at ff is met (+0.130 ns) but the matching after routing is not (0.838 ns at ss,
-       0.276 ns at ff, ``runs/closure_c.rst``)
+     - trunk report (``scripts/trunk_report.tcl``) and sign-off hold at ff; in run c2f
+       (c2 after the ECO stage and clock ECO) hold at ff is met (+0.076 ns) and the
+       matching is 0.096 ns at ff (met) and 0.328 ns at ss (missed;
+       ``runs/closure_c.rst``, ``runs/signoff_c2f.txt``)
    * - R12
      - The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns slew that no cell meets
        at the slow corner.
      - moderate
      - A strong driver within 40 um of each pin, the achievable limit in the SDC, and the
        pins listed under ``[[timing.macro_pin]]``.
-     - sign-off electrical check (run c2, ``runs/closure_c.rst``)
+     - sign-off electrical check (run c2, ``runs/closure_c.rst``: every ``addr0`` pin
+       within 40 um of its driver and under 0.5 ns at ss); in run c2f the port-1
+       ``addr1`` pins, tied low, reach 0.184 ns at tt against 0.04 ns (listed)
    * - S1
      - A timing phase predicted over a standby period of 60 s is random. Near half a
        symbol off, the Gardner detector gives almost no correction, and LMS adapts on
