@@ -339,11 +339,11 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - :doc:`closure_c`
    * - c2f
      - c2's routed database, ECO stage of ``0c6d390`` (repair nets made again inside the incremental route) at 6 threads
-     - every signal net guided and wired, 218 slew and capacitance violations (was 1,756); 3 h 16 min; clock ECO, final stage and sign-off run follow
-     - -1.703 (flow RCX, was -1.886)
-     - -422.9
-     - +0.122 (flow RCX)
+     - every signal net guided and wired (ECO stage 3 h 16 min), clock ECO, GDS, views, whole sign-off run (SIGNOFF FAIL, 28 passed; ``runs/signoff_c2f.txt``)
+     - -1.831 (sign-off, func ss; -1.703 by the flow's RCX after the ECO stage)
+     - -646.5
+     - +0.076 (ff)
      - none (incremental route)
-     - 0 router violations
+     - 0 router violations, 0 DRC markers, LVS clean
      - 
      - :doc:`closure_c`

@@ -86,8 +86,8 @@ wired with 0 router violations, and by the flow's own extraction setup at ss wen
 capacitance violations from 1,756 to 218; the stage took 3 h 16 min at 6 threads
 (`runs/closure_c.rst`). Since `8811762` the views' clock latency is taken with the SDC's
 clock driver and counted from the clock pin; on c2's views the port-model check then
-passes at all three corners (worst 0.068 ns at ss, from 32 ports over 75 ps), which no
-sign-off run has yet repeated. The figures in the table are still c2's.
+passes at all three corners (worst 0.068 ns at ss, from 32 ports over 75 ps), and on
+c2f's views in its sign-off target too (worst 0.069 ns).
 
 ## Open items
 
