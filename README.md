@@ -72,8 +72,8 @@ timing is its own timing.
 | Project-script faults | each script fails on its planted fault | 6 of 6 | whole sign-off run on c2 | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed on a fresh clone of `46db640` (6 of 6 steps in 12 min 46 s of
-steps) and of `ce35d8d` (6 of 6), with `THREADS=4` beside layout runs.
+IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `3b49db6` with an empty HOME and
+`THREADS=4` (15 min 40 s); the commits after it change only records and documents.
 
 The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as variant c2e
 after the sign-off run, and a sign-off run on that database found 275 nets of the repair
