@@ -101,6 +101,12 @@ load_ff = 10
 name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits addr0 and wmask0 to a 0.04 ns slew, which no cell meets at ss_100C_1v60; each pin is driven from a register within 40 um and is held to the SDC's 0.5 ns"
 
+# Port 1 of every SRAM is unused and tied (rtl/hsa_sram.sv). Its pins lie on the SRAM's
+# outer edge, flush with the core's edge, where no row can take a tie cell.
+[[timing.macro_pin]]
+name = ["*u_macro/addr1*", "*u_macro/csb1*"]
+reason = "the SRAM view limits the unused port 1's addr1 and csb1 to a 0.04 ns slew at every corner; they are tied by conb_1 cells, which stand in the rows inside the SRAM row, up to 425 um of wire from pins on the core's edge (0.18 ns at tt_025C_1v80 on c2f); a tied pin never switches, and each is held to the SDC's 0.5 ns"
+
 # Faults for the project's own scripts, on the variant's routed results
 [[fault]]
 name = "scan_link_skipped"
