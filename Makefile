@@ -74,7 +74,7 @@ eco: route
 	  rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_clock_eco.odb && \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  test -s $(RESULTS)/5_4_eco.odb && \
-	  ECO_DB=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef \
+	  ECO_DB=$(RESULTS)/5_4_eco.odb \
 	    ECO_OUTPUT=$(RESULTS)/5_5_clock_eco.odb ECO_THREADS=$(THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/hooks/clock_eco.tcl \
 	    | tee $(FLOW_WORK)/logs/sky130hd/coua_hsa/$(VARIANT)/5_5_clock_eco.log && \

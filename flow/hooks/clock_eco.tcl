@@ -1,6 +1,6 @@
 # clk_dsp leaf trim on the routed block
 
-foreach name {ECO_DB ECO_SPEF ECO_OUTPUT} {
+foreach name {ECO_DB ECO_OUTPUT} {
   if {![info exists ::env($name)]} {
     puts "Clock ECO: set $name"
     exit 2
@@ -17,7 +17,12 @@ set_thread_count $threads
 # Load the routed block at the slow corner
 # The leaves are judged at ss_100C_1v60, and one corner a session keeps the latencies of
 # different corners apart.
-puts "Clock ECO: reading $::env(ECO_DB) and $::env(ECO_SPEF)"
+# The wires are extracted with the kit's maximum rules, which the views and the trunk
+# report use at ss_100C_1v60. The flow's own rules read the buffer branch of c2h
+# 0.1 ns earlier (3.079 to 3.773 ns against 3.183 to 3.867 ns), so that leaves trimmed
+# into the window by them missed it in the trunk report. ECO_SPEF, if set, is read
+# instead.
+puts "Clock ECO: reading $::env(ECO_DB)"
 read_db $::env(ECO_DB)
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -25,7 +30,33 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# The platform's technology LEF gives the cuts no resistance; these are the kit's.
+set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+# Extract in a session of its own
+# A block extracted in this session and then rerouted stopped the detailed router with
+# DRT-1010 (non-orthogonal met1 to met3 wires on nets that no edit touched; run c2i), so
+# the wires that the router reads must come from a database that was never extracted.
+proc extract_apart {db spef rules cut_ohms threads} {
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db {$db}"
+  puts $file "foreach {layer ohms} {$cut_ohms} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file {$rules}"
+  puts $file "write_spef {$spef}"
+  close $file
+  exec openroad -no_init -no_splash -exit -threads $threads $script >@ stdout 2>@ stderr
+}
+if {[info exists ::env(ECO_SPEF)]} {
+  puts "Clock ECO: parasitics from $::env(ECO_SPEF)"
+  read_spef $::env(ECO_SPEF)
+} else {
+  set input_spef [file rootname $::env(ECO_OUTPUT)]_input.spef
+  puts "Clock ECO: extracting with [file tail $rcx_rules] into $input_spef"
+  extract_apart $::env(ECO_DB) $input_spef $rcx_rules $cut_ohms $threads
+  read_spef $input_spef
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -430,8 +461,12 @@ proc add_clock_net {name} {
 
 # Split each overloaded stage
 # The stage gets a twin on its own input net, and the two share its loads across the
-# longer side of their bounding box, each placed at the centre of its half, so no level is
-# added. The leaves below are measured again after extraction and trimmed by another round.
+# longer side of their bounding box, so no level is added. The twin stands beside the
+# stage, which stays where it is: on c2f both went to the centres of their halves, and the
+# input net then ran out to two far points, so that the parent of the split
+# clkbuf_2_2_0_clk_buffer_tree went from 0.199 to 0.63 ns of slew and made the buffer
+# branch's last leaf late (4.163 ns). The leaves below are measured again after
+# extraction and trimmed by another round.
 set split 0
 foreach stage $overloaded {
   set net [[$stage findITerm X] getNet]
@@ -458,12 +493,9 @@ foreach stage $overloaded {
     [lindex $load 0] disconnect
     [lindex $load 0] connect $twin_net
   }
-  foreach inst [list $stage $twin] part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-    set x [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
-    set y [expr {[::tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
-    place_near $inst $x $y
-    lappend changed_insts $inst
-  }
+  set box [$stage getBBox]
+  place_near $twin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend changed_insts $stage $twin
   lappend changed_nets $input_net $net $twin_net
   incr split
 }
@@ -564,9 +596,7 @@ write_db $::env(ECO_OUTPUT)
 puts "Clock ECO: wrote $::env(ECO_OUTPUT)"
 
 # Extract the new wiring
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $output_spef
+extract_apart $::env(ECO_OUTPUT) $output_spef $rcx_rules $cut_ohms $threads
 puts "Clock ECO: wrote $output_spef"
 
 # Measure the leaves again
