@@ -51,9 +51,20 @@ proc report_eco_state {title} {
 # Placement estimates go in first and the extracted wires over them, so that a net that
 # the repair changes gets an estimate. Without one the resizer fell back to wire-load
 # models, which put 36 ns on a reset net of 5,300 pins and sent setup repair after it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+# The extraction runs in a session of its own: wires that a session had extracted
+# stopped the detailed router with DRT-1010 (non-orthogonal met1 to met3 segments on nets
+# that no edit touched) on pB2e, c2g and in the clock ECO of c2i.
+proc extract_apart {db spef} {
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db {$db}"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+  puts $file "write_spef {$spef}"
+  close $file
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+}
+extract_apart $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_input.spef
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
 report_eco_state before
@@ -86,6 +97,13 @@ set_case_analysis 0 [get_ports scan_mode]
 # Repair setup, then hold
 repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Repair slew and capacitance again
+# Setup repair removes buffers. On c2f it took out u_main/load_slew2485, which the flow
+# had put behind u_main/_82492_ (nor2_4), and the gate then drove 284 um of wire to four
+# loads at 0.905 ns, the worst slew of the sign-off run. The scan_mode net keeps its case
+# analysis here, since nothing above removes its buffers.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Legalize only the new and changed cells
 set changed {}
@@ -190,10 +208,12 @@ if {[llength $unguided]} {
 puts "ECO: every signal net has a guide"
 
 # Drop every signal wire
-# Rerouting only the nets of changed cells stopped detailed routing with DRT-1010 on the
-# pB2 database: nets whose cells stayed in place kept wires that the router would not
-# read back (non-orthogonal met1 and met2 segments near the west edge). Every signal
-# net is therefore routed again in detail on its guides.
+# Rerouting only the nets of changed cells failed three times: on pB2 and c2g with
+# DRT-1010 on kept wires that the session had extracted, and on c2j, with the extraction
+# apart, with DRT-0206 (checkConnectivity: 13 kept nets with a pin not visited) after
+# three routing iterations that counted 62,437, 30,836 and 28,336 violations against a
+# whole reroute's 74,658, 38,960 and 35,101 (runs/closure_d.rst). Every signal net is
+# therefore routed again in detail on its guides.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -271,7 +291,6 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # Measure the result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+extract_apart $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 report_eco_state after
