@@ -69,16 +69,24 @@ route: cts
 # clock ECO then trims the leaves from the extracted tree and reroutes the changed nets,
 # and its database goes to the final stage as 5_route.odb. The stage runs again only
 # when its input is newer than its output.
+# Each clock ECO round leaves the groups below a stage that it splits for the next round:
+# on c2's routed block the buffer branch met the trunk report's window after the third
+# round (runs c2h, c2i, c2k in runs/closure_d.rst).
+CLOCK_ECO_ROUNDS ?= 3
 eco: route
 	if [ ! $(RESULTS)/5_5_clock_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
 	  rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_clock_eco.odb && \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  test -s $(RESULTS)/5_4_eco.odb && \
-	  ECO_DB=$(RESULTS)/5_4_eco.odb \
-	    ECO_OUTPUT=$(RESULTS)/5_5_clock_eco.odb ECO_THREADS=$(THREADS) \
-	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/hooks/clock_eco.tcl \
-	    | tee $(FLOW_WORK)/logs/sky130hd/coua_hsa/$(VARIANT)/5_5_clock_eco.log && \
-	  test $${PIPESTATUS[0]} -eq 0 && test -s $(RESULTS)/5_5_clock_eco.odb && \
+	  input=$(RESULTS)/5_4_eco.odb && \
+	  for round in $$(seq 1 $(CLOCK_ECO_ROUNDS)); do \
+	    ECO_DB=$$input ECO_OUTPUT=$(RESULTS)/5_5_clock_eco_$$round.odb ECO_THREADS=$(THREADS) \
+	      openroad -no_init -no_splash -exit -threads $(THREADS) flow/hooks/clock_eco.tcl \
+	      | tee $(FLOW_WORK)/logs/sky130hd/coua_hsa/$(VARIANT)/5_5_clock_eco_$$round.log && \
+	    test $${PIPESTATUS[0]} -eq 0 && test -s $(RESULTS)/5_5_clock_eco_$$round.odb || exit 1; \
+	    input=$(RESULTS)/5_5_clock_eco_$$round.odb; \
+	  done && \
+	  cp $$input $(RESULTS)/5_5_clock_eco.odb && \
 	  cp $(RESULTS)/5_5_clock_eco.odb $(RESULTS)/5_route.odb; \
 	fi
 
