@@ -96,7 +96,10 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
      - trunk report (``scripts/trunk_report.tcl``) and sign-off hold at ff; in run c2f
        (c2 after the ECO stage and clock ECO) hold at ff is met (+0.076 ns) and the
        matching is 0.096 ns at ff (met) and 0.328 ns at ss (missed;
-       ``runs/closure_c.rst``, ``runs/signoff_c2f.txt``)
+       ``runs/closure_c.rst``, ``runs/signoff_c2f.txt``); in run c2i (c2f's ECO
+       stage followed by two clock ECO rounds, the second with the script of
+       ``9c2da1f``; trunk report only, no sign-off run) 0.225 ns at ss and 0.090 ns
+       at ff, both met (``runs/closure_d.rst``)
    * - R12
      - The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns slew that no cell meets
        at the slow corner.
@@ -105,7 +108,9 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        pins listed under ``[[timing.macro_pin]]``.
      - sign-off electrical check (run c2, ``runs/closure_c.rst``: every ``addr0`` pin
        within 40 um of its driver and under 0.5 ns at ss); in run c2f the port-1
-       ``addr1`` pins, tied low, reach 0.184 ns at tt against 0.04 ns (listed)
+       ``addr1`` pins, tied low, reach 0.184 ns at tt against 0.04 ns; since
+       ``c412a8c`` the tied port-1 pins are listed too, and on run c2h the electrical
+       check finds none of them (``runs/closure_d.rst``)
    * - S1
      - A timing phase predicted over a standby period of 60 s is random. Near half a
        symbol off, the Gardner detector gives almost no correction, and LMS adapts on

@@ -444,7 +444,9 @@ only where that file is installed.
 Open items
 ----------
 
-Each item below was measured on run c2. The README lists them with their state.
+Each item below was measured on run c2f (c2's routed database after the ECO stage and
+the clock ECO, with a whole sign-off run) unless it names another run. The README lists
+them with their state.
 
 .. list-table::
    :header-rows: 1
@@ -452,21 +454,19 @@ Each item below was measured on run c2. The README lists them with their state.
    * - Item
      - Figure
    * - setup at ss_100C_1v60
-     - -2.071 ns worst slack, 1,453 of 22,305 endpoints, led by the predictor's paths
-       along its strip and the datapath units; no port path misses (the host ports are
-       registered at the pins). The ECO stage took the flow's figure from -1.886 to
-       -1.703 ns on c2's database (c2f), not yet through sign-off
+     - -1.831 ns worst slack, 1,319 of 22,305 endpoints, TNS -646.5 ns, led by the main
+       equalizer's FIR products and the predictor's paths along its strip; no port path
+       misses (the host ports are registered at the pins). tt +3.059 ns, ff +3.639 ns
    * - ``clk_dsp`` insertion delay at ss_100C_1v60
-     - trunk report on the extracted tree: predictor last leaf 4.287 ns, buffer last
-       leaf 4.581 ns, SRAM clock pins of banks 0 to 3 at 3.854 to 3.867 ns, against 3.2
-       to 3.8 ns (11 of 40 checks missed)
+     - trunk report on the extracted tree: buffer branch last leaf 4.163 ns against 3.2
+       to 3.8 ns; every SRAM clock pin inside (3.554 to 3.634 ns). Run c2i (c2f's ECO
+       stage, then two rounds of the revised clock ECO; no sign-off run): buffer branch 3.098 to 3.779 ns, first leaf
+       under 3.2 ns
    * - ``clk_dsp`` skew at ss_100C_1v60
-     - 1.344 ns against 0.6 ns, and the shadow, main and predictor leaves match within
-       0.838 ns against 0.3 ns (0.276 ns against 0.15 ns at ff_n40C_1v95)
-   * - slew and capacitance
-     - 2,917 pins over 0.5 ns at ss_100C_1v60 and 3 pins over their capacitance limit,
-       since c2 ran no repair after detailed routing (the ECO stage left 218 by the
-       flow's count on c2f)
-   * - port timing check at ss_100C_1v60
-     - 32 of 145 ports over 75 ps with the views of c2's sign-off run; passes with the
-       views of ``8811762``
+     - 0.825 ns against 0.6 ns, all in the buffer branch, and the shadow, main and
+       predictor leaves match within 0.328 ns against 0.3 ns (0.096 ns against 0.15 ns
+       at ff_n40C_1v95). Run c2i: skew 0.681 ns, matching 0.225 ns at ss and 0.090 ns
+       at ff
+   * - slew
+     - 418 pins over 0.5 ns at ss_100C_1v60 (run c2h: 406, and 5 at tt_025C_1v80); the
+       SRAM port-1 pins, which are tied, are held to 0.5 ns

@@ -95,25 +95,35 @@ c2f's views in its sign-off target too (worst 0.069 ns).
   the ECO stage -2.071 ns). The host's paths are gone. The worst paths are the
   datapath units' (the main equalizer's FIR products lead) and the predictor's, along
   its 2,400 um strip between the two paths, because density 0.5 spreads each unit across
-  the band. Placed, c2 read -1.079 ns against the placement target of -0.63 ns. Not yet
-  tried this round: timing-driven global placement, and a region that packs the
-  predictor nearer its square.
-- Slew: 418 pins over 0.5 ns at ss in c2f after the ECO stage's repair, and 13 SRAM
-  `addr1` pins at tt (8 at ff) over the SRAM's 0.04 ns, on port-1 address nets from tie
-  cells that the ECO stage routed again; not yet repaired.
-- Clock tree: c2f misses 4 of 40 trunk-report checks at ss (buffer branch last leaf
-  4.163 ns, skew 0.825 ns, shadow, main and predictor matching 0.328 ns against 0.3 ns)
-  and passes at tt and ff; the late leaf runs through a tree buffer at 0.640 ns slew that
-  the clock ECO did not split, because the flow's extraction read it under 0.5 ns.
-- The ECO stage reroutes every signal net and took 3 h 16 min on c2f at 6 threads;
-  keeping the unchanged nets' wires failed (DRT-1010, then no convergence;
-  `runs/closure_c.rst`).
-- `make signoff` has not yet run from a clean checkout to its end, and release 1.0 waits
-  for it. A clean checkout of `0c6d390` with `THREADS=8` reproduced c2 exactly through
-  routing (10:26 to 13:15) and was stopped in the ECO stage, since at c2f's pace the whole
-  target takes about seven hours, more than one session.
+  the band. Placed, c2 read -1.079 ns against the placement target of -0.63 ns.
+  Timing-driven global placement was tried twice more on c2's netlist and came out worse
+  at placement (`runs/closure_d.rst`): with the placer's resizing kept (c3td) it
+  diverged, grew the area by a fifth and could not be legalized; with virtual resizing
+  (c3tv) it converged and read -2.553 ns after the placement repair. Not yet tried: a
+  region that packs the predictor nearer its square, and a second product stage in the
+  equalizers.
+- Slew: 418 pins over 0.5 ns at ss in c2f (406 in c2h, and 5 at tt). The worst pin's
+  buffer was removed by the ECO stage's setup repair, after which no slew repair ran;
+  the stage now repairs slew again after timing repair (`bc10687`; 165 violations found
+  and fixed in c2j), not yet through a whole ECO stage and sign-off. The SRAM port-1
+  pins that c2f missed at tt and ff are tied constants and are listed under
+  `[[timing.macro_pin]]` since `c412a8c`.
+- Clock tree: c2f misses 4 of 40 trunk-report checks at ss. With the clock ECO's split
+  stage kept in place, the kit's extraction and three rounds (c2h, c2i, c2k;
+  `9c2da1f`, `8c47aac`) the trunk report on c2k passes all checks at ss, tt and ff;
+  `make eco` has not yet run the three rounds itself.
+- The ECO stage reroutes every signal net: keeping the unchanged nets' wires failed a
+  third time (c2j, DRT-0206 after three routing iterations), after DRT-1010 on pB2e and
+  c2g, whose cause was extraction in the routing session (the stage now extracts in a
+  session of its own).
+- Release 1.0 has not been made, and `make signoff` has not run from a clean checkout to
+  its end. A clean clone of `dcfc898` at `THREADS=12` reproduced c2 and c2f figure for
+  figure through the ECO stage's first antenna round (17:14 to 22:41) and was stopped,
+  because the whole target takes about eight hours at this pace, as long as a session:
+  the global-route repair takes 79 min, mostly on one thread, and the ECO stage's whole
+  reroute with its antenna rounds about 2 h 45 min (`runs/closure_d.rst`).
 - `runs/signoff.csv` holds c2's recorded figures; a sign-off run with `--record` on the
-  next closing database renews it.
+  closing database renews it.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
@@ -122,6 +132,16 @@ c2f's views in its sign-off target too (worst 0.069 ns).
   only idle clock edges of the buffer region, which no port shows, and
   `u_control.save_started` stuck at 0 in `at_save` is equivalent
   (`doc/verification.rst`).
+
+## Release 1.0
+
+Release 1.0 has not been made, and no commit is tagged `v1.0`. A release is the commit
+from whose clean checkout one `make signoff` run, followed by `signoff run
+signoff/coua_hsa.toml --release`, gives the README's figures; it would hand over the
+views that `make views` writes (GDS, LEF, Liberty at ss, tt and ff with the clock
+latency, netlist, SPEF, SDC of both modes, the trunk report) and `doc/integration.rst`.
+The attempt on `dcfc898` could not end within a session (see Open items), and the block
+is not signed off in any case: setup at ss and slew are open.
 
 ## Building and testing
 
@@ -137,7 +157,7 @@ builds kept between checkouts.
 | `tests/run_bench.sh` | the twelve sign-off testbench runs and `start_shift` in Verilator |
 | `scripts/unit_timing.sh UNIT` | one RTL unit synthesized alone with the block's mapping and timed at ss_100C_1v60 without wires |
 | `make place` | synthesis, floorplan, placement and setup repair with ORFS |
-| `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database and routing again, then the clock ECO) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), the whole `signoff` run in both modes and the project's own checks; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (its steps were run one by one on c2, not yet in one invocation) |
+| `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database and routing again, then three clock ECO rounds) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), the whole `signoff` run in both modes and the project's own checks; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (its steps were run one by one on c2 and its variants; a clean run of `dcfc898` was stopped in the ECO stage after 5 h 27 min at 12 threads) |
 | `python3 tests/cases/generate.py` | regenerates the test cases from the reference model |
 
 The specification is `doc/spec.rst`, the ports and registers `doc/interface.rst`, the
