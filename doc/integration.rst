@@ -117,12 +117,12 @@ clock pin and, on ``clk_dsp``, every SRAM clock pin (9,846 sinks on ``clk_dsp`` 
 on ``clk_fec``), with extracted parasitics and without derates. The pin is driven by the
 SDC's ``sky130_fd_sc_hd__buf_4`` (a slew of about 0.15 ns at the clock pin at
 ss_100C_1v60), and the figures count from the pin's own arrival, so your clock driver
-adds its delay in front of them. The figures are those of run c2's routed database,
-written by ``scripts/write_views.tcl`` of ``8811762`` with c2's sign-off parasitics; the
-views of c2's sign-off run were written before that change with an ideal edge at the pin,
-which put the ``clk_fec`` mean 0.063 ns early at ss.
+adds its delay in front of them. The figures are those of run c2k (c2's routed
+database after the ECO stage and three clock ECO rounds, ``runs/closure_d.rst``), written
+by ``scripts/write_views.tcl`` with the views' own extraction (the kit's maximum,
+nominal and minimum rules at ss, tt and ff).
 
-.. list-table:: Insertion delay in ns, run c2
+.. list-table:: Insertion delay in ns, run c2k
    :header-rows: 1
 
    * - Corner
@@ -133,32 +133,30 @@ which put the ``clk_fec`` mean 0.063 ns early at ss.
      - ``clk_fec`` max
      - ``clk_fec`` mean
    * - ss_100C_1v60
-     - 3.194
-     - 4.538
-     - 3.603
+     - 3.382
+     - 3.737
+     - 3.528
      - 0.587
-     - 0.620
+     - 0.619
      - 0.601
    * - tt_025C_1v80
-     - 1.793
-     - 2.523
-     - 2.008
+     - 1.875
+     - 2.088
+     - 1.960
      - 0.329
-     - 0.351
-     - 0.339
+     - 0.350
+     - 0.338
    * - ff_n40C_1v95
-     - 1.183
-     - 1.614
-     - 1.309
+     - 1.217
+     - 1.355
+     - 1.286
      - 0.222
-     - 0.239
-     - 0.230
+     - 0.238
+     - 0.229
 
 The specification's window for ``clk_dsp`` is 3.2 to 3.8 ns at ss_100C_1v60, and the
-neighbours are built to 3.5 ns. Run c2 misses the window at its late end (see Open
-items). The latest sinks are registers of the ungated tree, such as the switch control
-and the enable flip-flops of the regional gates, and the host port registers are on
-that tree too.
+neighbours are built to 3.5 ns. Run c2k is inside it at every sink; run c2 missed it at
+its late end (4.538 ns), and c2f at 4.120 ns in the buffer branch.
 
 The Liberty model states the minimum and maximum of each corner as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, which a tree
@@ -242,9 +240,9 @@ register for each clock, clocked at the mean insertion delay of the side file in
 of a neighbour. The slack of every signal port, except the reset pins, must agree
 within 75 ps for setup and for hold. Differences up to that margin come from the scalar
 checks of the model, which are characterized with an ideal edge at each input, and from
-its lumped output loads. On c2's views of ``8811762`` the worst differences were 0.068 ns
-at ss_100C_1v60 (``scan_out[7]``), 0.034 ns at tt_025C_1v80 and 0.020 ns at
-ff_n40C_1v95; with the side file of c2's sign-off run, taken with an ideal edge, 32 of
+its lumped output loads. On c2k's views the worst differences were 0.069 ns
+at ss_100C_1v60 (``scan_out[7]``), 0.034 ns at tt_025C_1v80 and 0.019 ns at
+ff_n40C_1v95 (c2's views of ``8811762``: 0.068, 0.034 and 0.020 ns); with the side file of c2's sign-off run, taken with an ideal edge, 32 of
 145 ports missed by up to 0.104 ns at ss. A wrong clock latency in the model or in the side file shifts
 every port of that clock by the error. A side file whose ``clk_dsp`` mean was moved by
 0.2 ns failed the check at tt_025C_1v80. ``make views`` runs the check after writing the
@@ -444,9 +442,9 @@ only where that file is installed.
 Open items
 ----------
 
-Each item below was measured on run c2f (c2's routed database after the ECO stage and
-the clock ECO, with a whole sign-off run) unless it names another run. The README lists
-them with their state.
+Each item below was measured on run c2k (c2's routed database after the ECO stage and
+three clock ECO rounds, with a whole sign-off run; ``runs/signoff_c2k.txt``). The README
+lists them with their state.
 
 .. list-table::
    :header-rows: 1
@@ -454,19 +452,12 @@ them with their state.
    * - Item
      - Figure
    * - setup at ss_100C_1v60
-     - -1.831 ns worst slack, 1,319 of 22,305 endpoints, TNS -646.5 ns, led by the main
+     - -1.832 ns worst slack, 1,388 of 22,305 endpoints, TNS -739.3 ns, led by the main
        equalizer's FIR products and the predictor's paths along its strip; no port path
-       misses (the host ports are registered at the pins). tt +3.059 ns, ff +3.639 ns
-   * - ``clk_dsp`` insertion delay at ss_100C_1v60
-     - trunk report on the extracted tree: buffer branch last leaf 4.163 ns against 3.2
-       to 3.8 ns; every SRAM clock pin inside (3.554 to 3.634 ns). Run c2i (c2f's ECO
-       stage, then two rounds of the revised clock ECO; no sign-off run): buffer branch 3.098 to 3.779 ns, first leaf
-       under 3.2 ns
-   * - ``clk_dsp`` skew at ss_100C_1v60
-     - 0.825 ns against 0.6 ns, all in the buffer branch, and the shadow, main and
-       predictor leaves match within 0.328 ns against 0.3 ns (0.096 ns against 0.15 ns
-       at ff_n40C_1v95). Run c2i: skew 0.681 ns, matching 0.225 ns at ss and 0.090 ns
-       at ff
+       misses (the host ports are registered at the pins). tt +3.057 ns, ff +3.638 ns
    * - slew
-     - 418 pins over 0.5 ns at ss_100C_1v60 (run c2h: 406, and 5 at tt_025C_1v80); the
-       SRAM port-1 pins, which are tied, are held to 0.5 ns
+     - 404 pins over 0.5 ns at ss_100C_1v60 and 5 at tt_025C_1v80; the SRAM port-1
+       pins, which are tied, are held to 0.5 ns
+
+The clock tree of c2k meets the insertion window, the skew and the matching at every
+corner (trunk report); c2f, the previous sign-off run, missed them in its buffer branch.

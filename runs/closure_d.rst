@@ -191,6 +191,48 @@ clk_dsp skew 0.354 ns, shadow, main and predictor matching 0.209 ns at ss, 0.122
 tt and 0.087 ns at ff. ``make eco`` now runs three rounds (``8c47aac``); the loop has
 only been checked with ``make -n``.
 
+Sign-off of c2k
+---------------
+
+A whole ``signoff run`` in both modes on c2k's GDS, with the views, the trunk report,
+the port-model check and the other project checks (``runs/signoff_c2k.txt``): SIGNOFF
+FAIL with 28 checks passed, failed only on ``record`` (``runs/signoff.csv`` holds c2's
+figures), open on setup at ss and slew under their pending rows. Against c2f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c2f
+     - c2k
+   * - setup at ss (func)
+     - -1.831 ns, 1,319 endpoints, TNS -646.5 ns
+     - -1.832 ns, 1,388 endpoints, TNS -739.3 ns
+   * - hold at ss, tt, ff
+     - +0.229, +0.108, +0.076 ns
+     - +0.301, +0.161, +0.071 ns
+   * - slew pins over the limit
+     - 418 at ss, 13 at tt, 8 at ff
+     - 404 at ss, 5 at tt, 0 at ff (port-1 pins listed)
+   * - clock-pin slew at tt
+     - met
+     - 129.4 ps
+   * - trunk report
+     - 4 of 40 missed at ss
+     - all pass at ss, tt and ff
+   * - clk_dsp insertion at ss (views)
+     - 3.295 to 4.120 ns, mean 3.536 ns
+     - 3.382 to 3.737 ns, mean 3.528 ns
+   * - port model, worst difference at ss
+     - 0.069 ns
+     - 0.069 ns
+   * - DRC, LVS, routing, antennas, IR drop
+     - clean, 0.0246 %
+     - clean, 0.0246 %
+
+The setup endpoints grew by 69 and TNS by 93 ns where the third round moved leaves
+later toward the branches' common aim of 3.598 ns; the worst path did not move.
+
 ECO stage with kept wires (c2j)
 -------------------------------
 

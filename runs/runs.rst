@@ -347,3 +347,53 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations, 0 DRC markers, LVS clean
      - 
      - :doc:`closure_c`
+   * - c3td
+     - c2's floorplan, ``GPL_TIMING_DRIVEN=1`` (placer's resizing kept)
+     - global placement diverged (reverted at overflow 0.195, area +20.85 %), detailed placement stopped (DPL-0033)
+     - -2.945 (placement estimates before the repair hook; c2 -6.007 there)
+     - -1,073.1
+     - 
+     - not routed
+     - not routed
+     - 
+     - :doc:`closure_d`
+   * - c3tv
+     - c2's floorplan, ``GPL_TIMING_DRIVEN=1``, ``GPL_KEEP_OVERFLOW=0`` (virtual)
+     - detailed placement with the repair hook
+     - -2.553 (placed; c2 -1.079)
+     - -1,482.0
+     - +0.126
+     - not routed
+     - not routed
+     - 
+     - :doc:`closure_d`
+   * - c2h, c2i, c2k
+     - c2f's ECO-stage database, one, two and three rounds of the revised clock ECO
+     - GDS, views and trunk report each; whole sign-off run on c2k (SIGNOFF FAIL, 28 passed, failed record only; ``runs/signoff_c2k.txt``)
+     - -1.832 (sign-off c2k, func ss)
+     - -739.3
+     - +0.071 (ff)
+     - none (incremental route)
+     - 0 router violations, 0 DRC markers, LVS clean; trunk report 5, 3 and 0 misses
+     - 
+     - :doc:`closure_d`
+   * - c2j
+     - c2's routed database, ECO stage keeping unchanged wires, 2 threads
+     - stopped in detailed routing after three iterations (DRT-0206)
+     - 
+     - 
+     - 
+     - 
+     - 17,775 violations when stopped
+     - 
+     - :doc:`closure_d`
+   * - release attempt
+     - clean clone of ``dcfc898``, ``make signoff THREADS=12 SIGNOFF_ARGS=--record``
+     - stopped at 22:41 in the ECO stage's second antenna round (5 h 27 min), figures equal to c2 and c2f so far
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure_d`

@@ -38,10 +38,18 @@ is open (setup at ss), `electrical` failed on slew (418 pins at ss and 13 and 8 
 any more (removed), and `record` failed because `runs/signoff.csv` still holds c2's
 recorded figures (wire length and excepted endpoints moved). The project's own checks
 passed for scan shift, four-state reset, port model, floorplan and loop latency, and
-failed for the trunk report (4 of 40 at ss). The table gives c2f's figures where the
+failed for the trunk report (4 of 40 at ss). The table gives c2k's or c2f's figures where the
 row says so and c2's otherwise (c2's whole sign-off run was recorded at `46db640`, on
 the sign-off configuration and bench of `39025a9`). COUA-HSA is one level, so its flat
 timing is its own timing.
+
+Run c2k is c2f's ECO-stage database after three rounds of the revised clock ECO (the
+split stage kept in place, the kit's extraction in a session of its own; `9c2da1f`,
+`8c47aac`). Its whole `signoff run` (`runs/signoff_c2k.txt`, flow and configuration of
+`efce7f4`, without `--record`) gave SIGNOFF FAIL with 28 checks passed, failing only
+`record` (c2's `runs/signoff.csv`), with setup at ss and slew open under their pending
+rows; every project check passed, the trunk report at all three corners. Rows marked
+c2k in the table come from that run (`runs/closure_d.rst`).
 
 | Target (specification) | Limit | Measured | Run and commit | State |
 | --- | --- | --- | --- | --- |
@@ -53,27 +61,27 @@ timing is its own timing.
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 (survivors `buffer_hold[0]` and `save_started`) | whole sign-off run on c2; in CI | met |
 | Cells (sign-off `size`) | at most 225,000 (1.5 x 150,000), buffers and ties aside | 111,393 logic cells (116,203 in all, 10,000 registers) | whole sign-off run on c2 | met |
 | Outline | 1.5:1 at 45 %, die at most 6.99 mm2 | core 3,196.08 x 2,121.60 um (1.506:1) at 45.24 %, die 6,989,934 um2 | `scripts/check_floorplan.tcl` and sign-off `goals` on c2 | met |
-| Setup, func | WNS 0 at every corner | ss -1.831 ns (TNS -646.5 ns, 1,319 of 22,305 endpoints), tt +3.059 ns, ff +3.639 ns (c2: ss -2.071 ns) | whole sign-off run on c2f | open |
-| Setup, shift | WNS 0 at every corner | ss +19.904 ns, tt +22.105 ns, ff +22.983 ns (`scan_en` timed) | whole sign-off run on c2f | met |
-| Hold, func and shift | WNS 0 at every corner | ss +0.229 ns, tt +0.108 ns, ff +0.076 ns in both modes | whole sign-off run on c2f | met |
-| Slew, capacitance | Liberty and SDC limits | 418 pins over the 0.5 ns slew limit at ss; 13 SRAM `addr1` pins over 0.04 ns at tt and 8 at ff; no capacitance miss (c2: 2,917 slew pins at ss and 3 capacitance pins) | whole sign-off run on c2f | open |
-| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | all 16 items pass | whole sign-off run on c2f | met |
-| Insertion delay at ss | 3.2 to 3.8 ns | buffer branch last leaf 4.163 ns; every other branch and all SRAM clock pins (3.554 to 3.634 ns) inside (c2: 4.581 ns and banks 0 to 3 at 3.854 to 3.867 ns) | `scripts/trunk_report.tcl` on c2f's extracted tree | open |
-| Skew at ss | 0.6 ns on clk_dsp | 0.825 ns, all in the buffer branch (c2: 1.344 ns) | same | open |
-| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.328 and 0.096 ns (c2: 0.838 and 0.276 ns) | same | open at ss |
+| Setup, func | WNS 0 at every corner | ss -1.832 ns (TNS -739.3 ns, 1,388 of 22,305 endpoints), tt +3.057 ns, ff +3.638 ns (c2f: ss -1.831 ns, TNS -646.5 ns; c2: -2.071 ns) | whole sign-off run on c2k | open |
+| Setup, shift | WNS 0 at every corner | ss +19.955 ns, tt +22.133 ns, ff +23.003 ns (`scan_en` timed) | whole sign-off run on c2k | met |
+| Hold, func and shift | WNS 0 at every corner | ss +0.301 ns, tt +0.161 ns, ff +0.071 ns in both modes | whole sign-off run on c2k | met |
+| Slew, capacitance | Liberty and SDC limits | 404 pins over the 0.5 ns slew limit at ss and 5 at tt; no capacitance miss; the tied SRAM port-1 pins are held to 0.5 ns (c2f: 418 at ss, 13 and 8 port-1 pins at tt and ff) | whole sign-off run on c2k | open |
+| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | all 16 items pass (port spread 0.121 ns at ss, clock-pin slew 129.4 ps) | whole sign-off run on c2k | met |
+| Insertion delay at ss | 3.2 to 3.8 ns | 3.425 to 3.779 ns on every branch, SRAM clock pins inside (c2f: buffer branch last leaf 4.163 ns) | `scripts/trunk_report.tcl` on c2k's extracted tree | met |
+| Skew at ss | 0.6 ns on clk_dsp | 0.354 ns (c2f: 0.825 ns) | same | met |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.209 and 0.087 ns (c2f: 0.328 and 0.096 ns) | same | met |
 | Gate-output latency | 0.8 to 1.3 ns | 0.951 to 0.995 ns at ss | same | met |
 | Gated share of clk_dsp flops | at least 70 % | 82.6 % | same | met |
-| Scan shift through every chain | all chains | 8 chains of 50 to 1,403 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on c2f's `6_final.v` | met |
+| Scan shift through every chain | all chains | 8 chains of up to 1,403 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on c2k's `6_final.v` | met |
 | RTL proof | final netlist matches the RTL | every register next state and SRAM input proved (the failures of pB2 are gone); 1,124 of 30,206 compare points rest on 20,000 random cycles | whole sign-off run on c2 | met |
-| Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) | whole sign-off run on c2f | met |
-| Power | reported | 117.5 mW at tt on the workload on c2f (c2: 117.1 mW, 40.8 mW of it SRAM; estimates) | whole sign-off run on c2f | reported |
-| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean, 0 router violations, 0 of 131,434 nets open, 0 shorts, antennas clean | whole sign-off run on c2f | met |
-| Port model | within 75 ps of the block | 0.069, 0.034 and 0.019 ns at ss, tt and ff (c2's views before `8811762`: 32 ports up to 0.104 ns at ss) | `scripts/port_timing_check.tcl` on c2f's views | met |
-| Project-script faults | each script fails on its planted fault | 6 of 6 | whole sign-off run on c2 | met |
+| Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) | whole sign-off run on c2k | met |
+| Power | reported | 117.7 mW at tt on the workload on c2k (c2: 117.1 mW, 40.8 mW of it SRAM; estimates) | whole sign-off run on c2k | reported |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean, 0 router violations, 0 of 131,494 nets open, 0 shorts, antennas clean | whole sign-off run on c2k | met |
+| Port model | within 75 ps of the block | 0.069, 0.034 and 0.019 ns at ss, tt and ff | `scripts/port_timing_check.tcl` on c2k's views | met |
+| Project-script faults | each script fails on its planted fault | 6 of 6 | whole sign-off run on c2k | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `3b49db6` with an empty HOME and
-`THREADS=4` (15 min 40 s); the commits after it change only records and documents.
+IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `efce7f4` with an empty HOME and
+`THREADS=4` (14 min 5 s).
 
 The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as variant c2e
 after the sign-off run, and a sign-off run on that database found 275 nets of the repair
@@ -91,8 +99,8 @@ c2f's views in its sign-off target too (worst 0.069 ns).
 
 ## Open items
 
-- Setup at ss_100C_1v60: -1.831 ns in c2f (1,319 endpoints, TNS -646.5 ns; c2 before
-  the ECO stage -2.071 ns). The host's paths are gone. The worst paths are the
+- Setup at ss_100C_1v60: -1.832 ns in c2k (1,388 endpoints, TNS -739.3 ns; c2f -1.831
+  ns; c2 before the ECO stage -2.071 ns). The host's paths are gone. The worst paths are the
   datapath units' (the main equalizer's FIR products lead) and the predictor's, along
   its 2,400 um strip between the two paths, because density 0.5 spreads each unit across
   the band. Placed, c2 read -1.079 ns against the placement target of -0.63 ns.
@@ -102,16 +110,14 @@ c2f's views in its sign-off target too (worst 0.069 ns).
   (c3tv) it converged and read -2.553 ns after the placement repair. Not yet tried: a
   region that packs the predictor nearer its square, and a second product stage in the
   equalizers.
-- Slew: 418 pins over 0.5 ns at ss in c2f (406 in c2h, and 5 at tt). The worst pin's
+- Slew: 404 pins over 0.5 ns at ss and 5 at tt in c2k (418 at ss in c2f). The worst pin's
   buffer was removed by the ECO stage's setup repair, after which no slew repair ran;
   the stage now repairs slew again after timing repair (`bc10687`; 165 violations found
   and fixed in c2j), not yet through a whole ECO stage and sign-off. The SRAM port-1
   pins that c2f missed at tt and ff are tied constants and are listed under
   `[[timing.macro_pin]]` since `c412a8c`.
-- Clock tree: c2f misses 4 of 40 trunk-report checks at ss. With the clock ECO's split
-  stage kept in place, the kit's extraction and three rounds (c2h, c2i, c2k;
-  `9c2da1f`, `8c47aac`) the trunk report on c2k passes all checks at ss, tt and ff;
-  `make eco` has not yet run the three rounds itself.
+- Clock tree: the trunk report passes on c2k at every corner, after three clock ECO rounds
+  run by hand; `make eco` has not yet run the three rounds itself (`8c47aac`).
 - The ECO stage reroutes every signal net: keeping the unchanged nets' wires failed a
   third time (c2j, DRT-0206 after three routing iterations), after DRT-1010 on pB2e and
   c2g, whose cause was extraction in the routing session (the stage now extracts in a
@@ -122,8 +128,8 @@ c2f's views in its sign-off target too (worst 0.069 ns).
   because the whole target takes about eight hours at this pace, as long as a session:
   the global-route repair takes 79 min, mostly on one thread, and the ECO stage's whole
   reroute with its antenna rounds about 2 h 45 min (`runs/closure_d.rst`).
-- `runs/signoff.csv` holds c2's recorded figures; a sign-off run with `--record` on the
-  closing database renews it.
+- `runs/signoff.csv` holds c2's recorded figures, so the `record` check fails on c2f and
+  c2k; a sign-off run with `--record` on the closing database renews it.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
