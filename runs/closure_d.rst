@@ -230,6 +230,11 @@ figures), open on setup at ss and slew under their pending rows. Against c2f:
      - clean, 0.0246 %
      - clean, 0.0246 %
 
+.. figure:: clocks_c2k.png
+
+   The clock nets of c2k (the flow's final-stage picture, ``final_clocks.webp.png``):
+   ``clk_dsp`` enters at the middle of the south edge and ``clk_fec`` on the east edge.
+
 The setup endpoints grew by 69 and TNS by 93 ns where the third round moved leaves
 later toward the branches' common aim of 3.598 ns; the worst path did not move.
 

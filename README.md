@@ -81,7 +81,8 @@ c2k in the table come from that run (`runs/closure_d.rst`).
 
 The SRAMs have typical timing views only, so paths through them, their power and the
 IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `efce7f4` with an empty HOME and
-`THREADS=4` (14 min 5 s).
+`THREADS=4` (14 min 5 s); the commits after it change only records, documents and the
+pending list.
 
 The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as variant c2e
 after the sign-off run, and a sign-off run on that database found 275 nets of the repair
