@@ -112,26 +112,33 @@ views: final
 	  || echo "views: the model misses the block's port timing, see $(VIEWS)/port_timing.log"
 
 # Sign-off and the project's own checks
-# Every check runs, and the target fails if any of them fails. SIGNOFF_ARGS passes more
-# options to the signoff command, such as --record after a run that moves its figures.
+# Every check runs, and the target fails if any of them fails. The project's checks run
+# beside the signoff command, each writing its log and exit status to build/checks; a
+# check without a status counts as failed. SIGNOFF_ARGS passes more options to the
+# signoff command, such as --record after a run that moves its figures.
 CHECKS := $(BUILD)/checks
+SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
+PROJECT_CHECKS := scan_shift four_state_reset trunk_report port_timing check_floorplan carrier_loop_latency
 signoff: views
 	mkdir -p $(CHECKS)
+	rm -f $(addprefix $(CHECKS)/,$(addsuffix .status,$(PROJECT_CHECKS)))
+	check() { name=$$1; shift; ( "$$@" > $(CHECKS)/$$name.log 2>&1; echo $$? > $(CHECKS)/$$name.status ) & }; \
+	check scan_shift bash scripts/scan_shift_sim.sh --results $(RESULTS) --netlist $(RESULTS)/6_final.v; \
+	check four_state_reset bash scripts/four_state_reset.sh; \
+	check trunk_report env CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF='$(VIEWS)/coua_hsa_{corner}.spef' \
+	  openroad -no_init -no_splash -exit scripts/trunk_report.tcl; \
+	check port_timing env VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) \
+	  openroad -no_init -no_splash -exit scripts/port_timing_check.tcl; \
+	check check_floorplan env CHECK_DB=$(RESULTS)/6_final.odb SYNTH_DB=$(RESULTS)/1_synth.odb \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl; \
+	check carrier_loop_latency bash tests/unit/run_carrier_loop_latency.sh; \
 	failed=""; \
-	signoff run signoff/coua_hsa.toml -D variant=$(VARIANT) --out build/signoff/full $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	bash scripts/scan_shift_sim.sh --results $(RESULTS) --netlist $(RESULTS)/6_final.v \
-	  > $(CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	bash scripts/four_state_reset.sh > $(CHECKS)/four_state_reset.log 2>&1 || failed="$$failed four_state_reset"; \
-	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF='$(VIEWS)/coua_hsa_{corner}.spef' \
-	  openroad -no_init -no_splash -exit scripts/trunk_report.tcl > $(CHECKS)/trunk_report.log 2>&1 \
-	  || failed="$$failed trunk_report"; \
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) openroad -no_init -no_splash -exit scripts/port_timing_check.tcl \
-	  > $(CHECKS)/port_timing.log 2>&1 || failed="$$failed port_timing"; \
-	CHECK_DB=$(RESULTS)/6_final.odb SYNTH_DB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
-	  > $(CHECKS)/check_floorplan.log 2>&1 || failed="$$failed check_floorplan"; \
-	bash tests/unit/run_carrier_loop_latency.sh > $(CHECKS)/carrier_loop_latency.log 2>&1 \
-	  || failed="$$failed carrier_loop_latency"; \
+	$(SIGNOFF) run signoff/coua_hsa.toml -D variant=$(VARIANT) --out build/signoff/full $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait; \
+	for name in $(PROJECT_CHECKS); do \
+	  test "$$(cat $(CHECKS)/$$name.status 2>/dev/null)" = 0 || failed="$$failed $$name"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed (logs in $(CHECKS))"; exit 1; fi; \
 	echo "signoff: every check passed"
 

@@ -75,12 +75,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Record every net's pin count
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
 # Take the fill out before the repair
 remove_fillers
 
@@ -105,7 +99,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # analysis here, since nothing above removes its buffers.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# Legalize only the new and changed cells
+# Hold every cell that the repair left alone
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -120,13 +114,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] new or changed cells"
 
-# Legalize and route globally inside an incremental route
-# The incremental route starts from the guides of the flow's own global route, which had
-# no overflow. A whole new global route of pB2's repaired database left 102 overflowing
-# gcells at the south SRAM row's edge, and the detailed router then refused the congested
-# guides once antenna repair had rerouted them (DRT-0352). The repair itself runs before
-# the incremental route, because inside it repair_timing stopped on GRT-0703.
-global_route -start_incremental
+# Legalize the new and changed cells
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -135,60 +123,35 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Give the router every net that the repair made or changed as a new net
-# The incremental route reroutes a dirty net only when its pins have moved since the route
-# began. Nets that the repair made before it began, on cells that legalization left in
-# place, therefore kept no guide, and the detailed router skips a net without one: on
-# c2's database (c2e) 275 such nets had no wire, and reconnecting one of their pins did
-# not change that. A net that is destroyed and made again under its own name is routed
-# as new. Ports' nets, clock nets and nets with a routing rule are left as they are and
-# are caught by the check that follows.
-set remake {}
+# Route the whole block again, as the route stage does
+# The stage used to route the repaired nets in an incremental global route of this
+# session, which kept the flow's guides for the other nets and ran without the route
+# stage's layer adjustments (they live in the global-route hook, not in the database).
+# Its detailed route then started from 74,658 violations and took 29 iterations and
+# three antenna rounds: 68 min for the route and about 40 min for each antenna round at
+# 12 threads in the clean run of dcfc898, where the route stage itself, on the guides of
+# a global route with the adjustments, started from 45,276 violations and ended with its
+# antenna rounds in 30 min at 8 threads (c2, 5_2_route.log). Keeping the unchanged wires
+# did not help (c2j: 62,437 violations first, then DRT-0206; runs/closure_d.rst).
+# Every signal wire is therefore dropped and the block is routed with the route stage's
+# settings: the hook's layer adjustments, the flow's global-route arguments, its
+# detailed-route arguments and its antenna rounds.
+set destroyed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK" ||
-      [$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]} {
+  if {[$net isSpecial]} {
     continue
   }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set remake $name $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![llength [$net getBTerms]] &&
-        [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL" && ![$net isDoNotTouch]} {
-      dict set remake [$net getName] $net
-    }
-  }
-}
-# A held cell, such as a regional clock gate, is released while its pin is reconnected
-# (ODB-0370) and held again after.
-dict for {name net} $remake {
-  set iterms [$net getITerms]
-  set type [$net getSigType]
-  set held {}
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held $inst
-    }
-    $iterm disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-}
-puts "ECO: [dict size $remake] nets made again for the incremental route"
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "ECO: wires of $destroyed nets removed for rerouting"
+source $::env(FLOW_HOOKS)/global_route.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Stop on a net without a guide
 proc unguided_nets {block} {
@@ -203,40 +166,21 @@ proc unguided_nets {block} {
 }
 set unguided [unguided_nets $block]
 if {[llength $unguided]} {
-  error "ECO: [llength $unguided] signal nets have no guide after the incremental route, such as [lrange $unguided 0 4]"
+  error "ECO: [llength $unguided] signal nets have no guide after the global route, such as [lrange $unguided 0 4]"
 }
 puts "ECO: every signal net has a guide"
-
-# Drop every signal wire
-# Rerouting only the nets of changed cells failed three times: on pB2 and c2g with
-# DRT-1010 on kept wires that the session had extracted, and on c2j, with the extraction
-# apart, with DRT-0206 (checkConnectivity: 13 kept nets with a pin not visited) after
-# three routing iterations that counted 62,437, 30,836 and 28,336 violations against a
-# whole reroute's 74,658, 38,960 and 35,101 (runs/closure_d.rst). Every signal net is
-# therefore routed again in detail on its guides.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO: wires of $destroyed nets removed for rerouting"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
-# Route every net in detail
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# Route every net in detail, then repair antennas as the route stage does
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < 5} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
 }
+puts "ECO: $rounds antenna rounds"
 
 # Route the nets that still carry violations again
 # On pB2's database the rounds above left 13 met1 shorts of one net (net20900) with SRAM
