@@ -185,11 +185,14 @@ puts "ECO: every signal net has a guide"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 # Route every net in detail, then repair antennas as the route stage does
+# The antenna repair reroutes its nets globally, and without -allow_congestion it marks
+# the guides through the congested gcells above, which the detailed router then refuses:
+# c2m stopped so (DRT-0352) after its first detailed route had ended with 0 violations.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }

@@ -570,7 +570,10 @@ foreach net $changed_nets {
   }
 }
 puts "Clock ECO: rerouting [llength $changed_nets] nets"
-global_route -end_incremental
+# The ECO stage's whole global route may leave a few congested gcells (it stops on more
+# than ten). Without -allow_congestion here and in the antenna repair, guides through them
+# would be marked congested and the detailed router would refuse them (DRT-0352, c2m).
+global_route -end_incremental -allow_congestion
 set output_dir [file dirname $::env(ECO_OUTPUT)]
 detailed_route -output_drc $output_dir/clock_eco_drc.rpt -droute_end_iter 40 -verbose 1
 
@@ -578,7 +581,7 @@ detailed_route -output_drc $output_dir/clock_eco_drc.rpt -droute_end_iter 40 -ve
 # Rerouted long clock nets can break the antenna rules again (3 nets in the first round on
 # pB2), so diodes go in and the router runs again, up to three times.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $output_dir/clock_eco_drc.rpt -droute_end_iter 40 -verbose 1
 }
 puts "Clock ECO: [check_antennas] nets break the antenna rules after rerouting"
