@@ -397,3 +397,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 
      - 
      - :doc:`closure_d`
+   * - c2m
+     - c2's routed database, ECO stage routing the whole block as the route stage does (``072ad75``, ``247f645``, ``a30a0b5``), then ``make eco``'s three clock ECO rounds, 5 and 3 threads
+     - first try GRT-0116 (2 gcells over), second DRT-0352 after the first antenna repair, third through the ECO stage (detailed route 0 violations after 6 iterations, 27 min at 5 threads) and three clock ECO rounds by ``make``
+     - -1.763 (flow extraction after the ECO stage; c2f -1.703)
+     - -539.3
+     - +0.036 (flow extraction)
+     - 2 congested gcells, allowed
+     - 0 router violations; 615 slew and capacitance violations by the flow's extraction (c2f 218), 862 at ss by the kit's maximum rules; clock ECO left the buffer branch at 3.580 to 4.156 ns and main at 3.552 to 3.835 ns
+     - 
+     - :doc:`release_1_0`

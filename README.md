@@ -80,9 +80,9 @@ c2k in the table come from that run (`runs/closure_d.rst`).
 | Project-script faults | each script fails on its planted fault | 6 of 6 | whole sign-off run on c2k | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `efce7f4` with an empty HOME and
-`THREADS=4` (14 min 5 s); the commits after it change only records, documents and the
-pending list.
+IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `247f645`
+with an empty HOME and `THREADS=3` (896 s); the commits after it change the ECO stage's
+routing options, records and documents, which CI does not run.
 
 The ECO stage (`flow/eco.tcl`, `make eco`) ran on c2's routed database as variant c2e
 after the sign-off run, and a sign-off run on that database found 275 nets of the repair
@@ -118,17 +118,24 @@ c2f's views in its sign-off target too (worst 0.069 ns).
   pins that c2f missed at tt and ff are tied constants and are listed under
   `[[timing.macro_pin]]` since `c412a8c`.
 - Clock tree: the trunk report passes on c2k at every corner, after three clock ECO rounds
-  run by hand; `make eco` has not yet run the three rounds itself (`8c47aac`).
-- The ECO stage reroutes every signal net: keeping the unchanged nets' wires failed a
-  third time (c2j, DRT-0206 after three routing iterations), after DRT-1010 on pB2e and
-  c2g, whose cause was extraction in the routing session (the stage now extracts in a
-  session of its own).
-- Release 1.0 has not been made, and `make signoff` has not run from a clean checkout to
-  its end. A clean clone of `dcfc898` at `THREADS=12` reproduced c2 and c2f figure for
-  figure through the ECO stage's first antenna round (17:14 to 22:41) and was stopped,
-  because the whole target takes about eight hours at this pace, as long as a session:
-  the global-route repair takes 79 min, mostly on one thread, and the ECO stage's whole
-  reroute with its antenna rounds about 2 h 45 min (`runs/closure_d.rst`).
+  run by hand on c2f's incrementally routed ECO database. `make eco` ran the three rounds
+  itself for the first time on c2m, whose ECO stage routes the whole block anew; there the
+  clock nets were laid anew too, and after the third round the buffer branch's last leaf
+  stood at 4.156 ns and main's at 3.835 ns against 3.8 ns (clock ECO's own extraction at
+  ss; `runs/release_1_0.rst`).
+- The ECO stage now routes the whole block as the route stage does (`072ad75`, `247f645`,
+  `a30a0b5`): on c2's database (c2m) its detailed route ended with 0 violations after six
+  iterations in 27 min at 5 threads, against 30 iterations and 1 h 25 min at 6 threads
+  with the incremental route of c2f, because the incremental route ran without the route
+  stage's layer adjustments. The whole route costs slew: 615 slew and capacitance
+  violations after the stage by the flow's extraction (c2f 218), 862 at ss by the kit's
+  maximum rules. A slew round on the routed block with an incremental route of the
+  changed nets (`flow/hooks/slew_eco.tcl`) is being tried on c2m and is not part of the
+  flow.
+- Release 1.0: a clean clone of `a30a0b5` runs `make signoff THREADS=13
+  SIGNOFF_ARGS=--record` since 01:26; the earlier clean run of `dcfc898` was stopped in
+  its ECO stage because the whole target would have taken about eight hours
+  (`runs/closure_d.rst`).
 - `runs/signoff.csv` holds c2's recorded figures, so the `record` check fails on c2f and
   c2k; a sign-off run with `--record` on the closing database renews it.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
