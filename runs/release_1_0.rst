@@ -253,3 +253,43 @@ stage in the equalizers' products and LMS update (each output is due 4 cycles af
 symbol enters, and the older taps' partial sum has two cycles to spare at four cycles a
 symbol), which touches the RTL, the reference model and the latency tables; it has not
 been made.
+
+Slew round on the routed block (``flow/hooks/slew_eco.tcl``), tried on c2m
+--------------------------------------------------------------------------
+
+The script reads a routed database at ss (the flow's SRAM view copy, the route stage's
+SDC), extracts it apart with the kit's maximum rules and cut resistances, repairs slew
+and capacitance inside an incremental global route, legalizes only the new and changed
+cells, drops the wires of their nets and of every net whose pins changed, routes those
+in detail and repairs antennas. On c2m's ``5_4_eco.odb`` at 3 and 2 threads:
+
+* 862 slew and capacitance violations at ss before it; worst setup -1.914 ns and TNS
+  -808.8 ns by these parasitics.
+* The first try stopped in ``repair_design`` with ``EST-0104`` (inconsistent
+  parasitics state) once the incremental route had been opened; the parasitics are now
+  set up again after ``global_route -start_incremental``.
+* The repair found 1,514 slew violations at its 10 % margin, resized 1,161 cells and
+  inserted 172 buffers: 1,333 new or changed cells, 4,033 nets to reroute.
+* The detailed route went from 11,842 to 1,472 violations and stopped with
+  ``[ERROR DRT-1231] Pin u_main/u_farrow.line_i\[2\]$_DFFE_PN0P_/RESET_B does not have
+  access point``, a pin of an unchanged cell whose net kept its wire. The script now
+  captures the router's output (``tee -variable``), drops the wire of that pin's net
+  (``fanout_rst_dsp_sync_n_120_111_net``) and routes again; the second route started at
+  13,090 violations and stood at 1,247 from its fifth iteration to its fortieth.
+
+The run was stopped there. The round is not part of the flow, and the slew class stays
+open; the next attempt is to keep the route stage's guides and the clock wires in the
+ECO stage's route, so that fewer wires change after the repair.
+
+Removing setup repair's rebuffer chains (probe)
+-----------------------------------------------
+
+c2k's worst path carries four ``rebuffer`` cells in a row, each driving one load
+(0.81 ns). A probe session on c2's ``5_3_fillcell.odb`` with placement estimates only
+found 131 ``rebuffer`` cells driven by another ``rebuffer`` cell that drives nothing
+else, and removed them (``remove_buffers`` with the names as separate arguments; with
+the names as one list argument it removed every buffer, the reset tree too, and the
+worst slack fell to -80.8 ns). Worst setup stayed at -1.369 ns and TNS went from -570.0 to
+-566.0 ns by those estimates. Its timing repair after the removal had not ended after
+about three hours at 2 threads and was stopped, so the probe shows no gain to carry into
+the flow.

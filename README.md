@@ -130,8 +130,9 @@ c2f's views in its sign-off target too (worst 0.069 ns).
   stage's layer adjustments. The whole route costs slew: 615 slew and capacitance
   violations after the stage by the flow's extraction (c2f 218), 862 at ss by the kit's
   maximum rules. A slew round on the routed block with an incremental route of the
-  changed nets (`flow/hooks/slew_eco.tcl`) is being tried on c2m and is not part of the
-  flow.
+  changed nets (`flow/hooks/slew_eco.tcl`) was tried on c2m: after DRT-1231 on a pin of
+  an unchanged cell and the reroute of that pin's net, its detailed route stood at 1,247
+  violations from the fifth to the fortieth iteration, and it is not part of the flow.
 - Release 1.0: a clean clone of `a30a0b5` runs `make signoff THREADS=13
   SIGNOFF_ARGS=--record` since 01:26; the earlier clean run of `dcfc898` was stopped in
   its ECO stage because the whole target would have taken about eight hours
