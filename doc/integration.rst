@@ -117,12 +117,13 @@ clock pin and, on ``clk_dsp``, every SRAM clock pin (9,846 sinks on ``clk_dsp`` 
 on ``clk_fec``), with extracted parasitics and without derates. The pin is driven by the
 SDC's ``sky130_fd_sc_hd__buf_4`` (a slew of about 0.15 ns at the clock pin at
 ss_100C_1v60), and the figures count from the pin's own arrival, so your clock driver
-adds its delay in front of them. The figures are those of run c2k (c2's routed
-database after the ECO stage and three clock ECO rounds, ``runs/closure_d.rst``), written
-by ``scripts/write_views.tcl`` with the views' own extraction (the kit's maximum,
-nominal and minimum rules at ss, tt and ff).
+adds its delay in front of them. The figures are those of release 1.0 (the clean
+``make signoff`` of ``a30a0b5``, ``runs/release_1_0.rst``), written by
+``scripts/write_views.tcl`` with the views' own extraction (the kit's maximum, nominal
+and minimum rules at ss, tt and ff); run c2k's, the earlier hand-run database, are
+given beside them.
 
-.. list-table:: Insertion delay in ns, run c2k
+.. list-table:: Insertion delay in ns, release 1.0 (c2k in brackets)
    :header-rows: 1
 
    * - Corner
@@ -133,30 +134,34 @@ nominal and minimum rules at ss, tt and ff).
      - ``clk_fec`` max
      - ``clk_fec`` mean
    * - ss_100C_1v60
-     - 3.382
-     - 3.737
-     - 3.528
-     - 0.587
-     - 0.619
-     - 0.601
+     - 3.424 (3.382)
+     - 4.113 (3.737)
+     - 3.642 (3.528)
+     - 0.584 (0.587)
+     - 0.618 (0.619)
+     - 0.599 (0.601)
    * - tt_025C_1v80
-     - 1.875
-     - 2.088
-     - 1.960
-     - 0.329
-     - 0.350
-     - 0.338
+     - 1.926 (1.875)
+     - 2.285 (2.088)
+     - 2.016 (1.960)
+     - 0.326 (0.329)
+     - 0.350 (0.350)
+     - 0.337 (0.338)
    * - ff_n40C_1v95
-     - 1.217
-     - 1.355
-     - 1.286
-     - 0.222
-     - 0.238
-     - 0.229
+     - 1.258 (1.217)
+     - 1.473 (1.355)
+     - 1.319 (1.286)
+     - 0.220 (0.222)
+     - 0.238 (0.238)
+     - 0.229 (0.229)
 
 The specification's window for ``clk_dsp`` is 3.2 to 3.8 ns at ss_100C_1v60, and the
-neighbours are built to 3.5 ns. Run c2k is inside it at every sink; run c2 missed it at
-its late end (4.538 ns), and c2f at 4.120 ns in the buffer branch.
+neighbours are built to 3.5 ns. Release 1.0 misses it at its late end: the buffer
+branch's last leaf is at 4.156 ns by the trunk report, the SRAM clock pins of banks 0 to
+3 at 3.897 to 3.911 ns and main's last leaf at 3.835 ns. These sinks are inside the
+block; the port registers sit on the ungated branch, whose leaves are at 3.466 to 3.667
+ns, and the Liberty model carries their arrivals into its port arcs. Run c2k was inside the window at every sink; c2 missed it at 4.538 ns and c2f
+at 4.120 ns, both in the buffer branch.
 
 The Liberty model states the minimum and maximum of each corner as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pin, which a tree
