@@ -99,7 +99,9 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        ``runs/closure_c.rst``, ``runs/signoff_c2f.txt``); in run c2i (c2f's ECO
        stage followed by two clock ECO rounds, the second with the script of
        ``9c2da1f``; trunk report only, no sign-off run) 0.225 ns at ss and 0.090 ns
-       at ff, both met (``runs/closure_d.rst``)
+       at ff, both met (``runs/closure_d.rst``); in release 1.0 (clean run of
+       ``a30a0b5``, whole sign-off run and trunk report) hold at ff +0.076 ns and the
+       matching 0.283 ns at ss and 0.104 ns at ff, both met (``runs/release_1_0.rst``)
    * - R12
      - The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns slew that no cell meets
        at the slow corner.
@@ -110,7 +112,11 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        within 40 um of its driver and under 0.5 ns at ss); in run c2f the port-1
        ``addr1`` pins, tied low, reach 0.184 ns at tt against 0.04 ns; since
        ``c412a8c`` the tied port-1 pins are listed too, and on run c2h the electrical
-       check finds none of them (``runs/closure_d.rst``)
+       check finds none of them (``runs/closure_d.rst``); in release 1.0 no ``addr0``,
+       ``wmask0`` or port-1 pin is over 0.5 ns at ss, but some ``din0`` pins are among
+       the slew misses (bank 7's ``din0[14]`` at 1.838 ns), and one SRAM output pin
+       (``dout0[8]`` of bank 4) misses its capacitance limit at tt
+       (``runs/release_1_0.rst``)
    * - S1
      - A timing phase predicted over a standby period of 60 s is random. Near half a
        symbol off, the Gardner detector gives almost no correction, and LMS adapts on

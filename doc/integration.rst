@@ -85,7 +85,7 @@ The block's share of the static IR drop is 3 % of the supply on each rail. The d
 the block must be added to the drop of your grid at the strap ends, because the two
 are in series.
 
-.. list-table:: Static IR drop of run c2
+.. list-table:: Static IR drop of release 1.0 (run c2 gave the same figures)
    :header-rows: 1
 
    * - Rail
@@ -95,10 +95,10 @@ are in series.
      - 0.025 % (0.443 mV)
      - 3 %
    * - ``VSS``
-     - 0.017 %
+     - 0.017 % (0.309 mV)
      - 3 %
 
-This drop was computed at tt_025C_1v80 with the power of the workload (117.1 mW) and
+This drop was computed at tt_025C_1v80 with the power of the workload (117.4 mW) and
 3 mW added to each SRAM, and with every met5 strap held at the supply along its whole
 length. It is an estimate, because the SRAM power rests on the typical-only view.
 Note that it leaves out the resistance of the straps themselves. A strap fed only at
@@ -245,7 +245,9 @@ register for each clock, clocked at the mean insertion delay of the side file in
 of a neighbour. The slack of every signal port, except the reset pins, must agree
 within 75 ps for setup and for hold. Differences up to that margin come from the scalar
 checks of the model, which are characterized with an ideal edge at each input, and from
-its lumped output loads. On c2k's views the worst differences were 0.069 ns
+its lumped output loads. On release 1.0's views the worst differences were 0.071 ns at
+ss_100C_1v60, 0.036 ns at tt_025C_1v80 and 0.021 ns at ff_n40C_1v95 (all at
+``scan_out[7]``); on c2k's views they were 0.069 ns
 at ss_100C_1v60 (``scan_out[7]``), 0.034 ns at tt_025C_1v80 and 0.019 ns at
 ff_n40C_1v95 (c2's views of ``8811762``: 0.068, 0.034 and 0.020 ns); with the side file of c2's sign-off run, taken with an ideal edge, 32 of
 145 ports missed by up to 0.104 ns at ss. A wrong clock latency in the model or in the side file shifts
@@ -378,7 +380,8 @@ test details are in :doc:`scan`.
 Power
 -----
 
-On the workload run of the testbench at tt_025C_1v80, run c2 takes 117.1 mW.
+On the workload run of the testbench at tt_025C_1v80, release 1.0 takes 117.4 mW (run c2:
+117.1 mW).
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +391,11 @@ On the workload run of the testbench at tt_025C_1v80, run c2 takes 117.1 mW.
    * - SRAMs (estimate)
      - 40.8 mW
    * - clock network
-     - 25.3 mW
+     - 25.2 mW
    * - sequential cells
      - 24.2 mW
    * - combinational cells
-     - 26.8 mW
+     - 27.2 mW
    * - leakage
      - 0.14 mW
 
@@ -447,9 +450,9 @@ only where that file is installed.
 Open items
 ----------
 
-Each item below was measured on run c2k (c2's routed database after the ECO stage and
-three clock ECO rounds, with a whole sign-off run; ``runs/signoff_c2k.txt``). The README
-lists them with their state.
+Each item below was measured on release 1.0 (the clean run of ``a30a0b5``, with a whole
+sign-off run and the trunk report; ``runs/release_1_0.rst``), with run c2k's figure
+beside it. The README lists them with their state.
 
 .. list-table::
    :header-rows: 1
@@ -457,12 +460,17 @@ lists them with their state.
    * - Item
      - Figure
    * - setup at ss_100C_1v60
-     - -1.832 ns worst slack, 1,388 of 22,305 endpoints, TNS -739.3 ns, led by the main
-       equalizer's FIR products and the predictor's paths along its strip; no port path
-       misses (the host ports are registered at the pins). tt +3.057 ns, ff +3.638 ns
+     - -1.910 ns worst slack, 1,405 of 22,305 endpoints, TNS -798.3 ns (c2k -1.832 ns),
+       led by the equalizers' FIR products and LMS update; no port path misses (the host
+       ports are registered at the pins). tt +3.094 ns, ff +3.666 ns
    * - slew
-     - 404 pins over 0.5 ns at ss_100C_1v60 and 5 at tt_025C_1v80; the SRAM port-1
-       pins, which are tied, are held to 0.5 ns
-
-The clock tree of c2k meets the insertion window, the skew and the matching at every
-corner (trunk report); c2f, the previous sign-off run, missed them in its buffer branch.
+     - 844 pins over 0.5 ns at ss_100C_1v60, 60 at tt_025C_1v80 and 24 at ff_n40C_1v95
+       (c2k: 404 and 5), some SRAM ``din0`` pins among them
+   * - capacitance
+     - 4 pins over at ss_100C_1v60 and one SRAM ``dout0`` pin at tt_025C_1v80 (c2k: none)
+   * - clock tree
+     - at ss the buffer branch's last leaf is at 4.156 ns, SRAM banks 0 to 3 at 3.897 to
+       3.911 ns and main's last leaf at 3.835 ns, against the window of 3.2 to 3.8 ns;
+       clk_dsp skew 0.689 ns against 0.6 ns. The port registers are inside the window
+       (ungated branch 3.466 to 3.667 ns) and the sign-off port-register spread is
+       0.190 ns. c2k met the window, the skew and the matching at every corner.

@@ -293,3 +293,119 @@ worst slack fell to -80.8 ns). Worst setup stayed at -1.369 ns and TNS went from
 -566.0 ns by those estimates. Its timing repair after the removal had not ended after
 about three hours at 2 threads and was stopped, so the probe shows no gain to carry into
 the flow.
+
+Clean ``make signoff`` of ``a30a0b5`` (release 1.0)
+---------------------------------------------------
+
+A fresh clone of ``a30a0b5`` (``/work/release``, ``build/`` a link to an empty folder)
+ran ``make signoff THREADS=13 SIGNOFF_ARGS=--record`` from 01:26:48. Two earlier clean
+starts, of ``072ad75`` at 00:23 and of ``247f645`` at 00:32, were stopped in placement and
+in the clock tree stage when c2m showed the ECO stage's GRT-0116 and DRT-0352; neither
+had reached the changed script. Stage ends from the logs' and results' file times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ended
+     - took
+   * - synthesis
+     - 01:29
+     - 2 min 31 s
+   * - floorplan
+     - 01:30
+     - 1 min 27 s
+   * - placement with the repair hook
+     - 02:18
+     - 47 min 46 s
+   * - clock tree
+     - 02:35
+     - 17 min 22 s
+   * - global route with its repair hook
+     - 03:44
+     - 68 min 57 s
+   * - detailed route and fill
+     - 04:08
+     - 24 min 1 s
+   * - ECO stage (repair, whole route, two antenna rounds)
+     - 04:43
+     - 35 min 1 s
+   * - three clock ECO rounds
+     - 05:23
+     - 14 min 15 s, 13 min 54 s, 11 min 26 s
+   * - final report and GDS
+     - 05:30
+     - 6 min 24 s
+   * - views, trunk report and port-model check
+     - 05:43
+     - 13 min 37 s
+   * - signoff command and project checks
+     - 06:02, killed
+     - 18 min 35 s
+
+Every stage to the views took 4 h 17 min. Every figure that the ECO stage and the clock
+ECO print equals c2m's: the repair (2,618 new or changed cells), the 2 congested gcells,
+615 slew and capacitance violations by the flow's extraction after the stage, and the
+leaves after each clock ECO round.
+
+At 05:44, to save time, a second whole sign-off run with the release bars was started
+by hand beside the target's own (``signoff run signoff/coua_hsa.toml --release -D
+variant=base --out build/signoff/release``, niced). With both running, the kernel's
+out-of-memory killer ended the target's signoff command at 06:02 (``Out of memory:
+Killed process 18837 (python3) ... anon-rss:12182104kB``), after it had printed 24 of its
+34 checks. The target then failed with ``signoff: failed: signoff trunk_report``. The
+project checks beside it had all ended: scan shift, four-state reset, port model,
+floorplan and carrier loop latency passed, and the trunk report failed at ss.
+
+The run with the release bars (``--release``, 05:44 to 06:31,
+``runs/signoff_release_1_0.txt``)::
+
+   SIGNOFF FAIL coua_hsa (not signed off): 28 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, levels
+
+With ``--release`` nothing may stand open, so the pending rows of ``a30a0b5`` (setup at
+ss and slew) count as failures. ``electrical`` also fails on capacitance, which had no
+pending row: 4 pins at ss (worst ``u_shadow/_84803_/X`` 507.8 fF of 353.4 fF) and one at
+tt (``u_buffer.g_bank[4].u_sram/u_macro/dout0[8]`` 30.56 fF of 27.56 fF). ``record``
+compared with c2's ``runs/signoff.csv`` and failed only on the excepted endpoints
+(11,062 against 11,050). The figures, against c2k's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0
+     - c2k
+   * - setup, func, ss / tt / ff
+     - -1.910 (1,405 endpoints, TNS -798.3) / +3.094 / +3.666 ns
+     - -1.832 (1,388, -739.3) / +3.057 / +3.638 ns
+   * - hold, ss / tt / ff
+     - +0.189 / +0.112 / +0.076 ns
+     - +0.301 / +0.161 / +0.071 ns
+   * - setup, shift, ss / tt / ff
+     - +19.940 / +22.121 / +22.991 ns
+     - +19.955 / +22.133 / +23.003 ns
+   * - slew pins over 0.5 ns, ss / tt / ff
+     - 844 (worst ``u_main/_82367_/A2`` 2.533 ns) / 60 / 24
+     - 404 (0.912 ns) / 5 / 0
+   * - capacitance pins over, ss / tt
+     - 4 / 1
+     - 0 / 0
+   * - clocks (sign-off): port spread at ss, clock-pin slew at tt
+     - 0.190 ns, 140.2 ps (16 of 16 pass)
+     - 0.121 ns, 129.4 ps
+   * - routing, DRC, LVS
+     - 0 of 131,328 nets open, 0 violations, 0 DRC markers, LVS clean
+     - 0 of 131,494 open, 0, 0, clean
+   * - IR drop VDD / VSS, power
+     - 0.0246 % / 0.0172 %, 117.4 mW
+     - 0.0246 % / 0.0172 %, 117.7 mW
+   * - wire length
+     - 6.6134e6 um
+     - 6.4325e6 um
+
+Trunk report on the release views (``make views``), ss: 9 of 40 checks missed (main last
+leaf 3.835 ns, buffer last leaf 4.156 ns, SRAM clock pins of banks 0 to 3 at 3.897 to
+3.911 ns and of banks 6 and 7 at 3.800 ns, clk_dsp skew 0.689 ns); matching 0.283 ns,
+gate outputs 0.952 to 0.996 ns, 82.6 % of clk_dsp flops gated; tt passes its 6 checks
+and ff its 14 (matching 0.104 ns, skew 0.215 ns). Views' clk_dsp insertion at ss 3.424 to
+4.113 ns, mean 3.642 ns. Port model within 0.071, 0.036 and 0.021 ns at ss, tt and ff.
