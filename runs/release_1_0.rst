@@ -409,3 +409,20 @@ leaf 3.835 ns, buffer last leaf 4.156 ns, SRAM clock pins of banks 0 to 3 at 3.8
 gate outputs 0.952 to 0.996 ns, 82.6 % of clk_dsp flops gated; tt passes its 6 checks
 and ff its 14 (matching 0.104 ns, skew 0.215 ns). Views' clk_dsp insertion at ss 3.424 to
 4.113 ns, mean 3.642 ns. Port model within 0.071, 0.036 and 0.021 ns at ss, tt and ff.
+
+The target again (06:30 to 07:27)
+---------------------------------
+
+``make signoff THREADS=13 SIGNOFF_ARGS=--record`` in the same clone, alone on the
+machine: every flow stage was up to date, the views target wrote the views again (same
+trunk report and port-model figures), and the sign-off step ran to its end::
+
+   SIGNOFF FAIL coua_hsa (not signed off): 28 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, record
+   signoff: failed: signoff trunk_report (logs in /work/release/build/checks)
+
+``slack`` is open under its pending row; ``electrical`` fails because its capacitance
+items had no pending row at ``a30a0b5`` (the slew items are under theirs); ``record``
+wrote the 17 recorded figures to ``runs/signoff.csv``, which is committed from this run.
+The project checks gave the same results as before: all pass except the trunk report
+at ss. This was the first time the target's sign-off step ran to its end from a clean
+clone, but not in the same invocation as the flow stages.

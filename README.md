@@ -26,9 +26,16 @@ and `signoff run signoff/coua_hsa.toml --release` on those outputs gave
 
 with setup at ss and slew and capacitance failing, and `record` failing on the
 excepted-endpoint count (11,062 against c2's recorded 11,050). The target's own signoff
-command was killed by the out-of-memory killer while that second run was going beside
-it (`runs/release_1_0.rst`), and the target's signoff step is being run again from the
-same clone at the time of this commit. The project checks of the target passed for scan shift,
+command was killed by the out-of-memory killer at 06:02, because that second run had
+been started by hand beside it to save time and the two did not fit in memory
+(`runs/release_1_0.rst`). The target was then run again in the same clone (06:30 to
+07:27; it found every stage up to date, wrote the views again and ran the sign-off step
+alone), and gave
+
+    SIGNOFF FAIL coua_hsa (not signed off): 28 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels, record
+
+with the same figures, `electrical` failing on capacitance, which had no pending row,
+and `record` writing `runs/signoff.csv` from release 1.0. The project checks of the target passed for scan shift,
 four-state reset, port model, floorplan and carrier loop latency, and the trunk report
 failed at ss (9 of 40: the buffer branch's last leaf at 4.156 ns, SRAM banks 0 to 3 at
 3.897 to 3.911 ns, main's last leaf 3.835 ns, clk_dsp skew 0.689 ns).
@@ -110,8 +117,9 @@ Each item names its best figure, where that figure was measured, and what was tr
   branch's last leaf is at 4.156 ns, the SRAM clock pins of banks 0 to 3 at 3.897 to
   3.911 ns and main's last leaf at 3.835 ns at ss; clk_dsp skew 0.689 ns. Keeping the
   clock wires through the ECO stage's route has not been tried.
-- `runs/signoff.csv` still holds c2's recorded figures; the target's signoff step with
-  `--record` on release 1.0's outputs renews it once it has run to its end.
+- `runs/signoff.csv` holds release 1.0's figures (written by the target's rerun with
+  `--record`); no sign-off run has been made at HEAD, whose pending list adds a
+  capacitance row.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
