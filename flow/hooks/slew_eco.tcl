@@ -153,7 +153,10 @@ set drc_report [file rootname $::env(ECO_OUTPUT)]_drc.rpt
 proc route_freeing_pins {block drc_report} {
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     set ::route_log ""
-    if {![catch {tee -variable ::route_log {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1}} message]} {
+    # tee runs its command without this procedure's variables, so the command is built here
+    # (on c2m the braced form wrote the router's report to a file named "$drc_report").
+    set command [list detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1]
+    if {![catch {tee -variable ::route_log $command} message]} {
       return
     }
     if {![regexp {Pin (\S+) does not have access point} "$message\n$::route_log" -> pin]} {
