@@ -46,27 +46,42 @@ proc report_eco_state {title} {
   puts "ECO: $title, $slew_pins slew and capacitance violations (eco_$title.rpt)"
 }
 
-# Extract the routed wires
-# The flow's extraction rules give slack within about 50 ps of sign-off's on this kit.
+# Extract the routed wires at each corner with the sign-off rules
+# Each analysis corner gets the rules that sign-off uses there: the kit's maximum rules at
+# the slow corner and its minimum rules at the fast one, with the same cut resistances.
+# The stage used the flow's single rule file for both, and on release 1.0 it counted 615
+# slew and capacitance misses after its route where sign-off, at ss with the maximum
+# rules, counted 848; half of sign-off's slew misses there were within 52 ps of the limit.
 # Placement estimates go in first and the extracted wires over them, so that a net that
 # the repair changes gets an estimate. Without one the resizer fell back to wire-load
 # models, which put 36 ns on a reset net of 5,300 pins and sent setup repair after it.
 # The extraction runs in a session of its own: wires that a session had extracted
 # stopped the detailed router with DRT-1010 (non-orthogonal met1 to met3 segments on nets
 # that no edit touched) on pB2e, c2g and in the clock ECO of c2i.
-proc extract_apart {db spef} {
+set rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rules [dict create slow $rule_dir/rules.openrcx.sky130A.max.calibre \
+  fast $rule_dir/rules.openrcx.sky130A.min.calibre]
+set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc extract_apart {db spef rules cut_ohms} {
   set script [file rootname $spef]_extract.tcl
   set file [open $script w]
   puts $file "read_db {$db}"
+  puts $file "foreach {layer ohms} {$cut_ohms} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
   puts $file "define_process_corner -ext_model_index 0 X"
-  puts $file "extract_parasitics -ext_model_file {$::env(RCX_RULES)}"
+  puts $file "extract_parasitics -ext_model_file {$rules}"
   puts $file "write_spef {$spef}"
   close $file
   exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
 }
-extract_apart $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_input.spef
+proc read_corner_wires {db stem} {
+  dict for {corner rules} $::corner_rules {
+    set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+    extract_apart $db $spef $rules $::cut_ohms
+    read_spef -corner $corner $spef
+  }
+}
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+read_corner_wires $::env(RESULTS_DIR)/5_3_fillcell.odb 5_4_eco_input
 report_eco_state before
 
 # Record every cell's master and place
@@ -148,22 +163,164 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: wires of $destroyed nets removed for rerouting"
+
+# Take out the antenna diodes of the earlier route
+# Their places answered the route stage's wires, which are gone. Kept, they stay loads of
+# their nets, so the new route runs out to them: on release 1.0 the clock ECO's splits left
+# two diodes on clknet_2_2_0_clk_buffer_tree at the places of loads that had moved to a
+# twin, 316 fF of wire for one load, and the stage's own antenna repair skipped nets that
+# had diodes (GRT-0243) and put 661 diodes on top of the route stage's 1,114. The antenna
+# rounds after the detailed route below insert the diodes that the new wires need.
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+puts "ECO: $diodes antenna diodes of the earlier route taken out"
 source $::env(FLOW_HOOKS)/global_route.tcl
 pin_access
+
+# Count the congested gcells in a global route's final report
+# The router writes that report only when congestion remains (the route stage's clean
+# global route left none), so the file is removed before each route and a missing file
+# counts as none.
+proc congested_gcells {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all {violation type} [read $file]]
+  close $file
+  return $count
+}
 
 # Allow a few congested gcells, and stop on more
 # On c2's repaired block (c2m) the whole route ended with two overflowing gcells, both on
 # the south SRAM row's top edge where a vertical edge has no capacity (one a repair
 # buffer's net), which the router's first passes can resolve. More than a handful would
 # mean that the repair crowded a region, and the stage stops.
+file delete $::env(REPORTS_DIR)/congestion_eco.rpt
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
   -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-set file [open $::env(REPORTS_DIR)/congestion_eco.rpt]
-set congested [regexp -all {violation type} [read $file]]
-close $file
+set congested [congested_gcells $::env(REPORTS_DIR)/congestion_eco.rpt]
 puts "ECO: $congested congested gcells after the global route"
 if {$congested > 10} {
   error "ECO: $congested congested gcells after the global route (congestion_eco.rpt)"
+}
+
+# Repair slew and capacitance again on the new global routes
+# The whole route detours nets around the congested middle of the core, between the
+# shadow and main strips, where the route's first passes found 560 congested gcells on
+# release 1.0. There the takeover bus from u_shadow to u_main, 340 um straight, came out
+# of the route with up to 470 fF of wire (shadow_windback[374], 65 fF before), and its
+# buf_4 drivers gave 2.5 ns of slew at ss, the worst misses of sign-off. The route stage
+# repairs such detours on its global routes (route_repair.tcl); this stage repaired
+# before its route and not after. The repair here runs on the global routes as they
+# stand, with a wider margin, since these estimates fall short of the extracted wires,
+# and only the new and changed cells are legalized inside an incremental route.
+estimate_parasitics -global_routing
+report_eco_state routed_estimate
+# A whole repair_design on global-route parasitics walked every net at about 1,500 nets a
+# minute here (about 90 minutes for the block), and the resizer's repair of one net took
+# about 4 s a call (285 nets on release 1.0's block), so the other nets are held with
+# dont_touch, which the repair checks first, and one repair_design call repairs only the
+# nets that break a slew or capacitance limit on the global routes. These are the nets
+# that the route made longer: the repair before the route worked on the extracted wires
+# with sign-off's rules. The repair works to 20 % under both limits. Taking every net past
+# 80 % of the slew limit instead would have taken 38,356 pins at the slow corner, most of
+# them on nets that the extracted wires had passed.
+proc nets_over_limits {} {
+  set report $::env(REPORTS_DIR)/eco_routed_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets [dict create]
+  set unknown {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    # A name is a cell pin or a port, whose net carries the port's name
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      lappend unknown $name
+      continue
+    }
+    # Clock nets are left to the clock ECO, as repair_design leaves them
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      dict set nets [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+  close $file
+  if {[llength $unknown]} {
+    error "ECO: [llength $unknown] pins of $report not found, such as [lrange $unknown 0 4]"
+  }
+  return $nets
+}
+# The round runs again while nets remain over a limit, three times at most: on release
+# 1.0's block the first round left 153 pins over a limit on the new global routes, some
+# of them on the repair's own repeaters, whose nets the incremental route laid longer
+# than the repair had estimated.
+for {set round 1} {$round <= 3} {incr round} {
+  set before_route_repair [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_route_repair [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set over [nets_over_limits]
+  puts "ECO: round $round, [dict size $over] nets over a slew or capacitance limit on the global routes"
+  if {![dict size $over]} {
+    break
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $over [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  unset_dont_touch $gates
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_dont_touch $gates
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_route_repair $name] && [dict get $before_route_repair $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      incr moved
+    }
+  }
+  puts "ECO: $moved new or changed cells in the repair on the global routes"
+  file delete $::env(REPORTS_DIR)/congestion_eco_repair_$round.rpt
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair_$round.rpt
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set congested [congested_gcells $::env(REPORTS_DIR)/congestion_eco_repair_$round.rpt]
+  puts "ECO: $congested congested gcells after the repair on the global routes"
+  if {$congested > 10} {
+    error "ECO: $congested congested gcells after the repair on the global routes (congestion_eco_repair_$round.rpt)"
+  }
+  estimate_parasitics -global_routing
+  report_eco_state routed_repaired_$round
 }
 
 # Stop on a net without a guide
@@ -251,6 +408,5 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # Measure the result
-extract_apart $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_corner_wires $::env(RESULTS_DIR)/5_4_eco.odb 5_4_eco
 report_eco_state after

@@ -211,6 +211,86 @@ dict for {key group} $groups {
   }
 }
 
+# Cells and nets that the ECO changes, for legalization and rerouting
+set changed_insts {}
+set changed_nets {}
+
+# Trim the SRAM branch's delay section
+# The SRAM clock pins hang on a branch of their own (clock_tree.tcl) whose delay section
+# was chosen on placement estimates, and no leaf stage stands in front of their pair
+# buffers, so the leaf trim below cannot move them. On release 1.0 the routed and
+# extracted branch put banks 0 to 3 at 3.897 to 3.911 ns and banks 4 to 7 at 3.798 to
+# 3.800 ns at ss, against the window of 3.2 to 3.8 ns, with a clkbuf_2 and a
+# clkdlybuf4s15_1 (0.446 ns in place) in the section. Every choice of stage cells for the
+# section is timed, and the one that brings the pins' centre nearest the target while
+# keeping them inside the window with the tolerance to spare is kept.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend sram_pins [sta_pin $iterm]
+    }
+  }
+}
+set section {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_sram_delay_} [$inst getName]]} {
+    lappend section $inst
+  }
+}
+if {[llength $sram_pins] && [llength $section]} {
+  lassign [window $sram_pins] early late
+  set originals [lmap inst $section {[$inst getMaster] getName}]
+  set held [lmap inst $section {$inst isDoNotTouch}]
+  foreach inst $section {
+    $inst setDoNotTouch 0
+  }
+  # Every combination of stage masters over the section's cells
+  set choices [list {}]
+  foreach inst $section {
+    set longer {}
+    foreach choice $choices {
+      foreach master $stage_masters {
+        lappend longer [linsert $choice end $master]
+      }
+    }
+    set choices $longer
+  }
+  proc section_score {pins target tolerance} {
+    lassign [window $pins] early late
+    set inside [expr {$early >= 3.2 + $tolerance && $late <= 3.8 - $tolerance}]
+    return [list $inside [expr {abs($target - ($early + $late) / 2)}] $early $late]
+  }
+  set best $originals
+  set best_score [section_score $sram_pins $target $tolerance]
+  foreach choice $choices {
+    foreach inst $section master $choice {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+    }
+    set score [section_score $sram_pins $target $tolerance]
+    if {[lindex $score 0] > [lindex $best_score 0] ||
+        ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
+      set best $choice
+      set best_score $score
+    }
+  }
+  foreach inst $section master $best original $originals hold $held {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+    $inst setDoNotTouch $hold
+    if {$master ne $original} {
+      lappend changed_insts $inst
+    }
+  }
+  puts [format "Clock ECO: SRAM clock pins at %.3f to %.3f ns, section %s; now %.3f to %.3f ns with %s" \
+    $early $late [join [lmap m $originals {regsub {^sky130_fd_sc_hd__} $m {}}] " + "] \
+    [lindex $best_score 2] [lindex $best_score 3] [join [lmap m $best {regsub {^sky130_fd_sc_hd__} $m {}}] " + "]]
+} else {
+  error "Clock ECO: found [llength $sram_pins] SRAM clock pins and [llength $section] SRAM delay section cells"
+}
+
 # Set each branch's centre
 # A group under a clkbuf_16 with no leaf stage in front cannot be made earlier here, so
 # the latest such group sets its branch's centre where it lies past 3.5 ns, up to 3.7 ns.
@@ -283,8 +363,6 @@ proc leaf_span {driver} {
                 [$block dbuToMicrons [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
 }
 
-set changed_insts {}
-set changed_nets {}
 set resized 0
 set pending_groups {}
 set visited 0
@@ -477,6 +555,30 @@ foreach stage $overloaded {
       lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  # A stage with one load moves halfway between its driver and that load
+  # On release 1.0, clkbuf_2_2_0_clk_buffer_tree stood at (2310, 1036) um after two splits
+  # with one load left, clkbuf_3_4_0_clk_buffer_tree at (1513, 484) um: 1,349 um of wire
+  # at a 0.574 ns slew, and the leaves below reached 4.156 ns, the buffer branch's last.
+  # Its driver stands at (1970, 1077) um, so halfway the two nets span about 525 um each
+  # and the path is about 700 um shorter.
+  if {[llength $loads] == 1} {
+    set input_net [[$stage findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    lassign [lindex $loads 0] iterm x y
+    set x [expr {(([$box xMin] + [$box xMax]) / 2 + $x) / 2}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2 + $y) / 2}]
+    place_near $stage $x $y
+    puts [format "Clock ECO: %s moved halfway to its one load, to %.0f, %.0f um" [$stage getName] \
+      [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+    lappend changed_insts $stage
+    lappend changed_nets $input_net $net
+    incr split
+    continue
+  }
   if {[llength $loads] < 2} {
     continue
   }
@@ -499,7 +601,7 @@ foreach stage $overloaded {
   lappend changed_nets $input_net $net $twin_net
   incr split
 }
-puts "Clock ECO: $split overloaded stages split"
+puts "Clock ECO: $split overloaded stages split or moved"
 
 # Add and take out the planned leaf stages
 set added 0
@@ -564,6 +666,24 @@ foreach inst $changed_insts {
   }
 }
 set changed_nets [lsort -unique $changed_nets]
+
+# Take the antenna diodes off the rerouted nets
+# A diode stays a load of its net where the antenna repair put it. After a split moved the
+# loads of clkbuf_2_2_0_clk_buffer_tree to its twins, two diodes at their old places
+# (2188, 453 and 2852, 447 um) kept its net running there: 316 fF of wire for one load in
+# the fourth round on release 1.0. The antenna rounds below put back what the new wires
+# need.
+set diodes 0
+foreach net $changed_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      odb::dbInst_destroy $inst
+      incr diodes
+    }
+  }
+}
+puts "Clock ECO: $diodes antenna diodes taken off the rerouted nets"
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
