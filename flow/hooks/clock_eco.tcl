@@ -667,23 +667,10 @@ foreach inst $changed_insts {
 }
 set changed_nets [lsort -unique $changed_nets]
 
-# Take the antenna diodes off the rerouted nets
-# A diode stays a load of its net where the antenna repair put it. After a split moved the
-# loads of clkbuf_2_2_0_clk_buffer_tree to its twins, two diodes at their old places
-# (2188, 453 and 2852, 447 um) kept its net running there: 316 fF of wire for one load in
-# the fourth round on release 1.0. The antenna rounds below put back what the new wires
-# need.
-set diodes 0
-foreach net $changed_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      odb::dbInst_destroy $inst
-      incr diodes
-    }
-  }
-}
-puts "Clock ECO: $diodes antenna diodes taken off the rerouted nets"
+# The antenna diodes of the rerouted nets stay
+# Taking them off here, inside the incremental route, crashed the antenna repair that
+# followed (signal 11 in grt::RepairAntennas::setDiodeLoc on dbInst::getBBox, run e1's
+# first round). The ECO stage takes every diode out before its whole route instead.
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,0 +1,174 @@
+Run e1: slew, capacitance and clock tree after the ECO stage's whole route
+=========================================================================
+
+Release 1.0 failed sign-off on slew (844 pins over 0.5 ns at ss, 60 at tt, 24 at ff) and
+capacitance (4 pins at ss, 1 at tt), and its trunk report missed 9 of 40 checks at ss
+(``runs/release_1_0.rst``). This record reads the causes from release 1.0's own
+databases, lists the changes of ``9098692``, and gives run e1, which repeats the ECO stage
+and the three clock ECO rounds of that commit on release 1.0's routed database
+(``5_3_fillcell.odb`` of the clean run of ``a30a0b5``; the stages before the ECO stage are
+the same in both commits) at 13 threads, then the final stage, the views and the whole
+``signoff`` run.
+
+Causes
+------
+
+**The stage repaired on the wrong extraction.** The ECO stage extracted with the flow's
+own rule file (``rcx_patterns.rules``) for every corner, while sign-off extracts ss with
+the kit's maximum rules and cut resistances and ff with the minimum rules. The stage's
+own count after its route was 615 slew and capacitance misses; sign-off counted 848 on
+the same block. Half of sign-off's slew misses were within 52 ps of the 0.5 ns limit
+(median -0.052 ns, 90th percentile -0.0046 ns of 925 lines in ``max_slew.rpt`` at ss),
+which is the size of that difference.
+
+**The whole route detoured nets after the repair.** The stage repairs, then drops every
+signal wire and routes the block again. Its global route found 560 congested gcells after
+five iterations, 348 of them horizontal, most between x = 1,600 and 2,200 um and
+y = 900 and 1,200 um, the band between the shadow and main strips
+(``congestion_eco-5.rpt``), and removed them in 30 iterations by detours. The worst
+misses of sign-off were such detours, on the takeover bus from ``u_shadow`` to
+``u_main``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (one buf_4 driver, one load)
+     - Driver to load
+     - Wire before the ECO stage
+     - Wire after it
+     - Sign-off at ss
+   * - ``shadow_windback[374]``
+     - (1908, 1266) to (1908, 929) um
+     - 65 fF
+     - 470 fF
+     - 2.533 ns at ``u_main/_82367_/A2``, 507.8 fF at the driver
+   * - ``shadow_windback[343]``
+     - (1808, 1280) to (1805, 937) um
+     - 68 fF
+     - 406 fF
+     - 2.091 ns
+   * - ``shadow_windback[294]``
+     - (2017, 1193) to (2012, 970) um
+     - 41 fF
+     - 394 fF
+     - 2.083 ns
+   * - ``shadow_windback[242]``
+     - (1755, 1204) to (1747, 964) um
+     - 50 fF
+     - 330 fF
+     - 1.588 ns
+
+(``report_net`` on ``5_3_fillcell.odb`` with the stage's input extraction and on
+``5_4_eco.odb`` with its output extraction.) None of these pins was in the stage's
+list of misses before its repair; the route made them. The route stage repairs such
+detours on its global routes (``route_repair.tcl``); the ECO stage did not.
+
+**Stale antenna diodes.** A diode stays a load of the net that the antenna repair put it
+on. The ECO stage kept the route stage's 1,114 diodes through its whole route, so every
+new route still ran out to them, and its own antenna repair skipped nets that had diodes
+(``[WARNING GRT-0243] Unable to repair antennas on net with diodes.``) and added 661. In
+the clock ECO, a split moves loads to a twin and the diodes stay: on release 1.0
+``clknet_2_2_0_clk_buffer_tree`` kept two diodes at (2188, 453) and (2852, 447) um, the
+places of loads that had moved, and carried 316 fF of wire for its one remaining load
+(``report_net`` on a fourth clock ECO round of release 1.0's database).
+
+**No trim for the SRAM clock pins.** The SRAM pins hang on a branch of their own with a
+delay section chosen on placement estimates (``clkbuf_2`` and ``clkdlybuf4s15_1``). The
+clock ECO trims leaf groups only, and the SRAM pair buffers have no leaf stage in front,
+so banks 0 to 3 stayed at 3.897 to 3.911 ns and banks 4 to 7 at 3.798 to 3.800 ns.
+
+**A one-load stage far from its load.** After two splits ``clkbuf_2_2_0_clk_buffer_tree``
+stood at (2310, 1036) um with one load, ``clkbuf_3_4_0_clk_buffer_tree`` at (1513, 484)
+um, and drove it with a 0.574 ns slew; the leaves below reached 4.156 ns, the buffer
+branch's last. The split does nothing for a stage with one load.
+
+Changes (``9098692``)
+---------------------
+
+- ``flow/eco.tcl`` extracts the slow corner with the kit's maximum rules and the fast
+  corner with the minimum rules, with sign-off's cut resistances, and reads each with
+  ``read_spef -corner``.
+- It takes out every antenna diode before the whole route; the antenna rounds after the
+  detailed route put in what the new wires need.
+- After the whole global route it estimates parasitics from the global routes, takes the
+  nets that break a slew or capacitance limit there (clock nets aside), holds every other
+  net with dont_touch and runs ``repair_design -slew_margin 20 -cap_margin 20``, then
+  legalizes the new and changed cells (the rest locked) inside an incremental global
+  route; up to three rounds while nets remain. A whole ``repair_design`` on global-route
+  parasitics walked about 1,500 nets a minute (about 90 min for the block), and the
+  resizer's one-net repair took about 4 s a call, so both were stopped and replaced.
+- ``flow/hooks/clock_eco.tcl`` times every choice of stage cells for the SRAM branch's
+  delay section and keeps the one that brings the SRAM pins' centre nearest 3.5 ns inside
+  the window; it moves an overloaded stage with one load halfway between its driver and
+  that load; and it takes the diodes off every net that it reroutes before the antenna
+  rounds.
+
+A fourth clock ECO round with the new script on release 1.0's routed block (ct1, two
+threads) moved the SRAM pins from 3.798-3.911 ns to 3.487-3.624 ns and the buffer branch's
+last leaf from 4.156 to 4.099 ns, and left 4 of 40 trunk-report checks missed at ss
+(buffer last leaf, buffer skew 0.612 ns, clk_dsp skew 0.620 ns, main last leaf
+3.832 ns).
+
+Run e1, ECO stage
+-----------------
+
+``9098692``'s ``flow/eco.tcl`` with ``42777c1``'s fill check, on release 1.0's
+``5_3_fillcell.odb``, 13 threads, 11:11 to 12:15 (64 min; release 1.0's stage took 35
+min). Figures are the stage's own, from its extraction with sign-off's rules (maximum at
+the slow corner, minimum at the fast one); slew and capacitance counts are the lines of
+``report_check_types -violators`` over both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Slew and capacitance
+   * - before the repair (route stage's wires)
+     - -2.071
+     - -1,059.4
+     - +0.130
+     - 2,912
+   * - after the whole global route (global-route estimates)
+     - -2.271
+     - -1,689.1
+     - +0.096
+     - 818
+   * - after round 1 (279 nets repaired, 475 cells new or changed)
+     - -2.344
+     - -1,714.6
+     - +0.096
+     - 153
+   * - after round 2 (55 nets, 104 cells)
+     - -2.344
+     - -1,717.4
+     - +0.096
+     - 70
+   * - after round 3 (23 nets, 45 cells)
+     - -2.344
+     - -1,720.3
+     - +0.096
+     - 60
+   * - after the detailed route and antenna rounds (extracted)
+     - -2.056
+     - -708.3
+     - +0.084
+     - 446
+
+Global-route estimates read setup about 0.6 ns worse than the extracted wires, as
+before; the repair rounds cost 31 ns of TNS by them. The first repair changed 3,501 cells; 1,114 diodes of the route stage came out and the
+antenna rounds put in 1,054, 49 and 9 (release 1.0's stage: 1,114 kept and 663 added).
+The whole global route ended with 3 congested gcells, the repair rounds with none. The
+detailed route went 43,238, 9,311, 7,408, 216, 1, 0 violations, and each antenna round
+ended at 0. The stage's placement check after the fill reported DPL-0033 (tie-cell
+padding), as the commit expects.
+
+The 446 lines after the stage are small misses: the worst is 0.74 ns
+(``u_predictor/_10288_/Y``), the median 0.02 ns over the limit and the 90th percentile
+0.004 ns; 32 are clock pins, which the clock ECO reroutes. Release 1.0's stage left 862 by
+the same rules (c2m) and sign-off found pins up to 2.533 ns. The remaining misses are
+nets that the first repair, with its 10 % margin, left just under the limit and that the
+new route made a little longer; the rounds on global-route estimates do not see them,
+because those estimates fall short of the extracted wires.
