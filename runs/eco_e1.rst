@@ -99,9 +99,12 @@ Changes (``9098692``)
   resizer's one-net repair took about 4 s a call, so both were stopped and replaced.
 - ``flow/hooks/clock_eco.tcl`` times every choice of stage cells for the SRAM branch's
   delay section and keeps the one that brings the SRAM pins' centre nearest 3.5 ns inside
-  the window; it moves an overloaded stage with one load halfway between its driver and
-  that load; and it takes the diodes off every net that it reroutes before the antenna
-  rounds.
+  the window, and it moves an overloaded stage with one load halfway between its driver
+  and that load. ``9098692`` also took the diodes off every net that the clock ECO
+  reroutes; inside the incremental route that crashed the antenna repair that followed in
+  e1's first clock ECO round (``Signal 11 received`` in
+  ``grt::RepairAntennas::setDiodeLoc`` on ``odb::dbInst::getBBox``), so ``6ff6ae0``
+  leaves them, and the ECO stage's removal before its whole route stands.
 
 A fourth clock ECO round with the new script on release 1.0's routed block (ct1, two
 threads) moved the SRAM pins from 3.798-3.911 ns to 3.487-3.624 ns and the buffer branch's
