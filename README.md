@@ -40,6 +40,22 @@ four-state reset, port model, floorplan and carrier loop latency, and the trunk 
 failed at ss (9 of 40: the buffer branch's last leaf at 4.156 ns, SRAM banks 0 to 3 at
 3.897 to 3.911 ns, main's last leaf 3.835 ns, clk_dsp skew 0.689 ns).
 
+After release 1.0 the ECO stage and the clock ECO were changed at the causes that
+release 1.0's databases show (`9098692`, `42777c1`, `6ff6ae0`; `runs/eco_e1.rst`): the
+stage now extracts with sign-off's rules at each corner, takes out the route stage's
+antenna diodes before its whole route, and repairs the nets that the whole route made
+too long on the new global routes before the detailed route; the clock ECO trims the
+SRAM branch's delay section and moves a one-load stage towards its load. Run e1 repeats
+the ECO stage and the three clock ECO rounds of those commits on release 1.0's routed
+database at 13 threads (the stages before them are the same). Its ECO stage left 446
+slew and capacitance lines by sign-off's rules (worst 0.74 ns; release 1.0's stage 862,
+worst 2.533 ns at sign-off), setup -2.056 ns and hold +0.084 ns by its own extraction.
+Its clock ECO rounds put the SRAM clock pins inside the window (3.478 to 3.586 ns after
+the first round, from 3.759 to 3.866 ns), but did not settle the buffer branch (last leaf
+4.156, 3.958 and 3.998 ns before and after the first two rounds). No `make signoff` from
+a clean checkout has been run on these commits; the figures in the table below stay
+release 1.0's until one has.
+
 Release 1.0 is worse than run c2k, the database that was built step by step on
 2026-12-24 from c2's routed block with the ECO stage's earlier incremental route and
 three clock ECO rounds: the whole route of the ECO stage, which made the clean run fit a
@@ -105,18 +121,30 @@ Each item names its best figure, where that figure was measured, and what was tr
   model and the latency tables.
 - Slew and capacitance: best 404 pins over 0.5 ns at ss and 5 at tt with no capacitance
   miss (c2k); release 1.0 844 at ss, 60 at tt and 24 at ff, and capacitance 4 at ss and 1
-  SRAM output pin at tt. The ECO stage now routes the whole block anew after its repair,
-  so its slew repair ran before wires that it did not see (615 violations by the flow's
-  extraction after the stage on c2m, against 218 on c2f). Tried: repair in the route
-  stage and twice in the ECO stage, and a slew round on the routed block with an
-  incremental route (`flow/hooks/slew_eco.tcl`), which stopped on DRT-1231 and then stood
-  at 1,247 router violations (`runs/release_1_0.rst`).
+  SRAM output pin at tt. Causes read on release 1.0's databases (`runs/eco_e1.rst`): the
+  ECO stage repaired on the flow's nominal extraction where sign-off uses the kit's
+  maximum rules at ss, its whole route then detoured nets around the congested band
+  between the shadow and main strips (the takeover bus `shadow_windback[374]` from 65 to
+  470 fF of wire, 2.533 ns at ss), and the route stage's diodes stayed loads of their
+  nets. Tried: repair in the route stage and twice in the ECO stage, a slew round on the
+  routed block with an incremental route (`flow/hooks/slew_eco.tcl`, stopped at 1,247
+  router violations; `runs/release_1_0.rst`), and the ECO stage of `9098692` with sign-off's
+  extraction, diode removal and repair on the new global routes (run e1: 446 lines by the
+  stage's own count, worst 0.74 ns, median 0.02 ns over; sign-off of e1 pending at the
+  time of writing). Most of e1's remaining misses are nets that the first repair's 10 %
+  margin left just under the limit; a 20 % margin is being tried (e2).
 - Clock tree: the trunk report passed at every corner on c2k, after three clock ECO
-  rounds on c2f's incrementally routed ECO database. In release 1.0 the ECO stage's
-  whole route laid the clock nets anew, and after `make eco`'s three rounds the buffer
-  branch's last leaf is at 4.156 ns, the SRAM clock pins of banks 0 to 3 at 3.897 to
-  3.911 ns and main's last leaf at 3.835 ns at ss; clk_dsp skew 0.689 ns. Keeping the
-  clock wires through the ECO stage's route has not been tried.
+  rounds on c2f's incrementally routed ECO database. In release 1.0 the buffer branch's
+  last leaf is at 4.156 ns, the SRAM clock pins of banks 0 to 3 at 3.897 to 3.911 ns and
+  main's last leaf at 3.835 ns at ss; clk_dsp skew 0.689 ns. The route stage's own tree
+  is no better (buffer last leaf 4.581 ns, predictor 4.287 ns on release 1.0's
+  `5_3_fillcell.odb`), so keeping its clock wires through the ECO stage would not help.
+  The buffer branch's upper stages are slow because their nets are long: the head's net
+  `clk_buffer_tree` carries 391 fF of wire for two loads 710 um apart, and each clkbuf_16
+  level takes 0.5 to 0.8 ns at ss (`runs/eco_e1.rst`). With `6ff6ae0` the clock ECO trims
+  the SRAM branch's section (e1: SRAM pins 3.478 to 3.767 ns over its rounds) and moves a
+  one-load stage; the rounds still leave the buffer branch at up to 3.998 ns and do not
+  converge from round to round.
 - `runs/signoff.csv` holds release 1.0's figures (written by the target's rerun with
   `--record`); no sign-off run has been made at HEAD, whose pending list adds a
   capacitance row.
