@@ -175,3 +175,62 @@ the same rules (c2m) and sign-off found pins up to 2.533 ns. The remaining misse
 nets that the first repair, with its 10 % margin, left just under the limit and that the
 new route made a little longer; the rounds on global-route estimates do not see them,
 because those estimates fall short of the extracted wires.
+
+Run e1, clock ECO rounds
+------------------------
+
+``6ff6ae0``'s ``flow/hooks/clock_eco.tcl``, three rounds on e1's ``5_4_eco.odb`` as
+``make eco`` runs them, 13 threads, 12:36 to 13:15. Leaf windows in ns at ss from each
+round's own extraction with the kit's maximum rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - before
+     - after round 1
+     - after round 2
+     - after round 3
+   * - ungated
+     - 3.111 to 3.650
+     - 3.104 to 3.602
+     - 3.361 to 3.590
+     - 3.387 to 3.602
+   * - buffer
+     - 3.639 to 4.156
+     - 3.484 to 3.958
+     - 3.308 to 3.998
+     - 3.580 to 3.942
+   * - predictor
+     - 3.488 to 4.033
+     - 3.503 to 3.805
+     - 3.580 to 3.853
+     - 3.573 to 3.853
+   * - main
+     - 3.446 to 3.753
+     - 3.521 to 3.786
+     - 3.616 to 3.817
+     - 3.629 to 3.817
+   * - shadow
+     - 3.353 to 3.690
+     - 3.495 to 3.779
+     - 3.535 to 3.797
+     - 3.611 to 3.775
+   * - SRAM clock pins
+     - 3.759 to 3.866
+     - 3.478 to 3.586 (predicted by the trim)
+     - 3.488 to 3.767
+     - 3.570 to 3.757
+
+The first round resized 673 cells, added 305 leaf stages, took out 30, and split or
+moved 3 overloaded stages; the second 371, 73 and 1; the third 97, 17 and 1. No round
+left an antenna violation, so the antenna repair, which had crashed with the diode
+removal, did not run.
+
+The trunk report on the result (``runs/trunk_e1_ss.txt``) misses 3 of 40 checks at ss,
+against 9 on release 1.0: main's last leaf 3.817 ns, predictor's 3.853 ns and the buffer
+branch's 3.942 ns, all over 3.8 ns. The clk_dsp skew, the SRAM clock pins, the
+matching (0.3 ns) and the gate outputs pass. The rounds do not settle: every round aims
+the shadow, main and predictor groups at 3.7 ns, the latest that its cap allows, and
+each round's reroute moves groups that an earlier round had trimmed, so the late ends
+creep up from round to round (main 3.753, 3.786, 3.817, 3.817 ns).

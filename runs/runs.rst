@@ -407,3 +407,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations; 615 slew and capacitance violations by the flow's extraction (c2f 218), 862 at ss by the kit's maximum rules; clock ECO left the buffer branch at 3.580 to 4.156 ns and main at 3.552 to 3.835 ns
      - 
      - :doc:`release_1_0`
+   * - e1
+     - release 1.0's routed database (clean run of ``a30a0b5``), ECO stage of ``9098692`` with ``42777c1``'s fill check, three clock ECO rounds of ``6ff6ae0``, 13 threads
+     - ECO stage (64 min; detailed route 0 violations after 5 iterations, three antenna rounds) and three clock ECO rounds
+     - -2.056 (the stage's extraction with sign-off's rules)
+     - -708.3
+     - +0.084
+     - 3 congested gcells after the whole global route, 0 after the repair rounds
+     - 0 router violations; 446 slew and capacitance lines by sign-off's rules after the stage (worst 0.74 ns); SRAM clock pins 3.478 to 3.586 ns after the first clock ECO round
+     - 
+     - :doc:`eco_e1`
