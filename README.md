@@ -50,9 +50,10 @@ the ECO stage and the three clock ECO rounds of those commits on release 1.0's r
 database at 13 threads (the stages before them are the same). Its ECO stage left 446
 slew and capacitance lines by sign-off's rules (worst 0.74 ns; release 1.0's stage 862,
 worst 2.533 ns at sign-off), setup -2.056 ns and hold +0.084 ns by its own extraction.
-Its clock ECO rounds put the SRAM clock pins inside the window (3.478 to 3.586 ns after
-the first round, from 3.759 to 3.866 ns), but did not settle the buffer branch (last leaf
-4.156, 3.958 and 3.998 ns before and after the first two rounds). No `make signoff` from
+After its three clock ECO rounds the trunk report at ss misses 3 of 40 checks (release
+1.0: 9): the last leaves of main, predictor and the buffer branch at 3.817, 3.853 and
+3.942 ns, over the 3.8 ns bound; the SRAM clock pins (3.570 to 3.757 ns), the skew and
+the matching pass. No `make signoff` from
 a clean checkout has been run on these commits; the figures in the table below stay
 release 1.0's until one has.
 
@@ -142,9 +143,12 @@ Each item names its best figure, where that figure was measured, and what was tr
   The buffer branch's upper stages are slow because their nets are long: the head's net
   `clk_buffer_tree` carries 391 fF of wire for two loads 710 um apart, and each clkbuf_16
   level takes 0.5 to 0.8 ns at ss (`runs/eco_e1.rst`). With `6ff6ae0` the clock ECO trims
-  the SRAM branch's section (e1: SRAM pins 3.478 to 3.767 ns over its rounds) and moves a
-  one-load stage; the rounds still leave the buffer branch at up to 3.998 ns and do not
-  converge from round to round.
+  the SRAM branch's section and moves a one-load stage. After e1's three rounds the trunk
+  report at ss misses 3 of 40 checks (release 1.0: 9): main's last leaf 3.817 ns,
+  predictor's 3.853 ns and the buffer branch's 3.942 ns; the SRAM pins (3.570 to
+  3.757 ns), the clk_dsp skew and the matching pass (`runs/trunk_e1_ss.txt`). The rounds
+  do not settle: each aims the gated groups at 3.7 ns and each reroute moves groups that
+  an earlier round had trimmed (main's last leaf 3.753, 3.786, 3.817, 3.817 ns).
 - `runs/signoff.csv` holds release 1.0's figures (written by the target's rerun with
   `--record`); no sign-off run has been made at HEAD, whose pending list adds a
   capacitance row.
