@@ -234,3 +234,68 @@ matching (0.3 ns) and the gate outputs pass. The rounds do not settle: every rou
 the shadow, main and predictor groups at 3.7 ns, the latest that its cap allows, and
 each round's reroute moves groups that an earlier round had trimmed, so the late ends
 creep up from round to round (main 3.753, 3.786, 3.817, 3.817 ns).
+
+Run e1, sign-off
+----------------
+
+``make -o final signoff VARIANT=e1 THREADS=13`` (final stage, GDS, views, the whole
+``signoff`` run in both modes and the project checks), 13:16 to 14:24
+(``runs/signoff_e1.txt``)::
+
+    SIGNOFF FAIL coua_hsa (not signed off): 28 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, levels
+
+``record`` fails on the excepted-endpoint count against ``runs/signoff.csv``, which holds
+release 1.0's figures (11,052 against 11,062); ``electrical`` and ``slack`` fail only on
+items that ``signoff/pending`` lists. Of the project checks, scan shift, four-state
+reset, port model, floorplan and carrier loop latency pass; the trunk report fails at ss
+(3 of 40, the same three last leaves as after the clock ECO) and passes at tt and ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - e1
+   * - Setup, func, ss / tt / ff (ns)
+     - -1.910 (1,405 endpoints, TNS -798.3) / +3.094 / +3.666
+     - -2.036 (1,341 endpoints, TNS -735.4; worst ``u_predictor/step_fits`` to ``gain_registered[13]``) / +1.337 / +2.794
+   * - Setup, shift, ss / tt / ff (ns)
+     - +19.940 / +22.121 / +22.991
+     - +16.732 / +20.087 / +21.544
+   * - Hold, both modes, ss / tt / ff (ns)
+     - +0.189 / +0.112 / +0.076
+     - +0.389 / +0.210 / +0.110
+   * - Slew over 0.5 ns, ss / tt / ff (pins)
+     - 844 (worst 2.533 ns) / 60 / 24
+     - 430 (worst 0.784 ns at ``ANTENNA_310/DIODE`` on a buffer-tree net, then 0.739 ns at ``u_predictor/_10288_/Y``) / 1 / 0
+   * - Capacitance over the Liberty limit, ss / tt / ff (pins)
+     - 4 (worst 507.8 fF of 353.4) / 1 / 0
+     - 2 / 1 / 1, all SRAM ``dout0`` pins (worst ``g_bank[5]`` ``dout0[28]`` 35.34 fF of 27.56 at ss)
+   * - Trunk report at ss
+     - 9 of 40 missed
+     - 3 of 40 missed
+   * - Clocks (sign-off)
+     - 16 of 16, port spread 0.190 ns, clock-pin slew 140.2 ps
+     - 16 of 16, port spread 0.256 ns, clock-pin slew 133.5 ps
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean: 0 DRC markers (236 rules), LVS 704,682 instances, 0 of 131,993 nets open
+   * - IR drop, power
+     - 0.0246 / 0.0172 %, 117.4 mW
+     - 0.0246 / 0.0172 %, 118 mW
+   * - Coverage, faults
+     - 98.09 / 97.79 %, 6 of 6
+     - 98.33 / 97.99 %, 6 of 6
+
+The setup margins are worse than release 1.0's at every corner: the worst path at ss
+moved into the predictor, and at tt and ff the worst path is now an SRAM read path,
++1.337 ns at tt against release 1.0's +3.094 ns. Its report at tt
+(``timing/func/tt_025C_1v80/setup.rpt``) shows the cause: between
+``g_bank[6]`` ``dout0[23]`` (launched on the falling edge at 8.273 ns) and
+``macro_read_data[6][23]`` stand 24 wire repeaters in a row (``wire26230`` to
+``wire26223``, ``wire26178`` to ``wire26175``, ``wire26096`` to ``wire26091`` and
+``wire24105`` to ``wire24102``), 3.9 ns of them; the numbers from ``wire26xxx`` up are
+the repair rounds' on the global routes. The rounds buffered a net that the whole route
+had laid far round instead of shortening it. The capacitance misses are SRAM output pins
+too (``g_bank[5]`` ``dout0[28]``, ``g_bank[6]`` ``dout0[15]``); their nets have not been
+read yet. Both are open (README).
