@@ -294,8 +294,9 @@ moved into the predictor, and at tt and ff the worst path is now an SRAM read pa
 ``g_bank[6]`` ``dout0[23]`` (launched on the falling edge at 8.273 ns) and
 ``macro_read_data[6][23]`` stand 24 wire repeaters in a row (``wire26230`` to
 ``wire26223``, ``wire26178`` to ``wire26175``, ``wire26096`` to ``wire26091`` and
-``wire24105`` to ``wire24102``), 3.9 ns of them; the numbers from ``wire26xxx`` up are
-the repair rounds' on the global routes. The rounds buffered a net that the whole route
-had laid far round instead of shortening it. The capacitance misses are SRAM output pins
+``wire24105`` to ``wire24102``), 3.9 ns of them. None of the ``wire26xxx`` repeaters is
+in release 1.0's netlist (its highest is ``wire25764``), so e1's ECO stage inserted
+those 20; whether its first repair or its rounds on the global routes did, and how the
+net runs, has not been read yet. The capacitance misses are SRAM output pins
 too (``g_bank[5]`` ``dout0[28]``, ``g_bank[6]`` ``dout0[15]``); their nets have not been
 read yet. Both are open (README).

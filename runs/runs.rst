@@ -414,6 +414,6 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - -708.3
      - +0.084
      - 3 congested gcells after the whole global route, 0 after the repair rounds
-     - 0 router violations; 446 slew and capacitance lines by sign-off's rules after the stage (worst 0.74 ns); SRAM clock pins 3.478 to 3.586 ns after the first clock ECO round
-     - 
+     - 0 router violations; 446 slew and capacitance lines by sign-off's rules after the stage (worst 0.74 ns); after the clock ECO and the final stage, sign-off: SIGNOFF FAIL on ``record`` only, setup ss -2.036 ns, slew 430/1/0 pins, capacitance 2/1/1 SRAM pins, DRC, LVS and routing clean, trunk report 3 of 40 missed at ss
+     - 1.206 (cells)
      - :doc:`eco_e1`

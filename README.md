@@ -53,9 +53,17 @@ worst 2.533 ns at sign-off), setup -2.056 ns and hold +0.084 ns by its own extra
 After its three clock ECO rounds the trunk report at ss misses 3 of 40 checks (release
 1.0: 9): the last leaves of main, predictor and the buffer branch at 3.817, 3.853 and
 3.942 ns, over the 3.8 ns bound; the SRAM clock pins (3.570 to 3.757 ns), the skew and
-the matching pass. No `make signoff` from
-a clean checkout has been run on these commits; the figures in the table below stay
-release 1.0's until one has.
+the matching pass. `make -o final signoff VARIANT=e1` on it gave
+
+    SIGNOFF FAIL coua_hsa (not signed off): 28 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, levels
+
+with `record` failing only on the excepted-endpoint count against release 1.0's record
+(11,052 against 11,062), slew at 430 pins at ss, 1 at tt and none at ff (worst 0.784 ns),
+capacitance on SRAM `dout0` pins (2, 1 and 1), setup at ss -2.036 ns (1,341 endpoints,
+TNS -735.4 ns), hold +0.389, +0.210 and +0.110 ns, DRC, LVS and routing clean
+(`runs/eco_e1.rst`, `runs/signoff_e1.txt`). e1 is not a clean checkout's run; no
+`make signoff` from a clean checkout has been run on these commits, so the table below
+stays release 1.0's until one has.
 
 Release 1.0 is worse than run c2k, the database that was built step by step on
 2026-12-24 from c2's routed block with the ECO stage's earlier incremental route and
@@ -109,7 +117,8 @@ not run.
 Each item names its best figure, where that figure was measured, and what was tried.
 
 - Setup at ss_100C_1v60: best -1.831 ns (c2f), -1.832 ns in c2k, -1.910 ns in release
-  1.0 (1,405 endpoints, TNS -798.3 ns). Of c2k's 1,388 failing endpoints 887 are in the
+  1.0 (1,405 endpoints, TNS -798.3 ns), -2.036 ns in e1 (a predictor path; 1,341
+  endpoints, TNS -735.4 ns). Of c2k's 1,388 failing endpoints 887 are in the
   two equalizers, 690 of them on the LMS update of the coefficients; the worst path is a
   shared FIR product whose 38 logic gates fit the cycle at ss and whose 2.7 ns of
   buffers (a chain of four `rebuffer` cells, four wire repeaters in a row) do not
@@ -130,10 +139,15 @@ Each item names its best figure, where that figure was measured, and what was tr
   nets. Tried: repair in the route stage and twice in the ECO stage, a slew round on the
   routed block with an incremental route (`flow/hooks/slew_eco.tcl`, stopped at 1,247
   router violations; `runs/release_1_0.rst`), and the ECO stage of `9098692` with sign-off's
-  extraction, diode removal and repair on the new global routes (run e1: 446 lines by the
-  stage's own count, worst 0.74 ns, median 0.02 ns over; sign-off of e1 pending at the
-  time of writing). Most of e1's remaining misses are nets that the first repair's 10 %
-  margin left just under the limit; a 20 % margin is being tried (e2).
+  extraction, diode removal and repair on the new global routes (run e1: 430 pins at ss,
+  1 at tt, none at ff by sign-off, worst 0.784 ns; `runs/eco_e1.rst`). Most of e1's
+  remaining misses are nets that the first repair's 10 % margin left just under the
+  limit (median 0.02 ns over); run e2, with 20 % margins, is recorded there as far as it
+  went. Capacitance: e1 leaves 2 SRAM `dout0` pins at ss, 1 at tt and 1 at ff.
+- SRAM read paths after e1: the worst setup path at tt and ff is now `g_bank[6]`
+  `dout0[23]` to `macro_read_data[6][23]` (+1.337 ns at tt, release 1.0 +3.094 ns), with
+  24 wire repeaters in a row, 20 of which e1's ECO stage inserted (none of them is in
+  release 1.0's netlist); the net has not yet been read against its route.
 - Clock tree: the trunk report passed at every corner on c2k, after three clock ECO
   rounds on c2f's incrementally routed ECO database. In release 1.0 the buffer branch's
   last leaf is at 4.156 ns, the SRAM clock pins of banks 0 to 3 at 3.897 to 3.911 ns and
@@ -150,8 +164,8 @@ Each item names its best figure, where that figure was measured, and what was tr
   do not settle: each aims the gated groups at 3.7 ns and each reroute moves groups that
   an earlier round had trimmed (main's last leaf 3.753, 3.786, 3.817, 3.817 ns).
 - `runs/signoff.csv` holds release 1.0's figures (written by the target's rerun with
-  `--record`); no sign-off run has been made at HEAD, whose pending list adds a
-  capacitance row.
+  `--record`); e1's sign-off run fails `record` on the excepted-endpoint count against
+  them (11,052 against 11,062). The closing run's `--record` renews it.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
