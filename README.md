@@ -107,10 +107,9 @@ COUA-HSA is one level, so its flat timing is its own timing.
 | Project-script faults | each script fails on its planted fault | 6 of 6 | sign-off `faults` | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `247f645`
-with an empty HOME and `THREADS=3` (896 s); the commits after it change the ECO stage's
-routing options, the clock ECO's antenna repair, records and documents, which CI does
-not run.
+IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `c7d6e11`
+with an empty HOME and `THREADS=4` (853 s of steps); CI does not run the ECO stage or
+the clock ECO, which the commits since release 1.0 change.
 
 ## Open items
 
@@ -204,7 +203,7 @@ builds kept between checkouts.
 | `tests/run_bench.sh` | the twelve sign-off testbench runs and `start_shift` in Verilator |
 | `scripts/unit_timing.sh UNIT` | one RTL unit synthesized alone with the block's mapping and timed at ss_100C_1v60 without wires |
 | `make place` | synthesis, floorplan, placement and setup repair with ORFS |
-| `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database, a whole new route, then three clock ECO rounds) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), then the whole `signoff` run in both modes with the project's own checks beside it; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From a clean checkout of `a30a0b5` at `THREADS=13` every stage to the views took 4 h 17 min; the sign-off run takes about 45 min and needs about 25 GB of memory, so run only one at a time |
+| `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database, a whole new route, then three clock ECO rounds) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), then the whole `signoff` run in both modes with the project's own checks beside it; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From a clean checkout of `a30a0b5` at `THREADS=13` every stage to the views took 4 h 17 min (its ECO stage 35 min; the ECO stage since `9098692` took 64 min on run e1, so expect about 4 h 50 min); the sign-off run takes about 45 min and needs about 25 GB of memory, so run only one at a time |
 | `python3 tests/cases/generate.py` | regenerates the test cases from the reference model |
 
 The specification is `doc/spec.rst`, the ports and registers `doc/interface.rst`, the
