@@ -300,3 +300,42 @@ those 20; whether its first repair or its rounds on the global routes did, and h
 net runs, has not been read yet. The capacitance misses are SRAM output pins
 too (``g_bank[5]`` ``dout0[28]``, ``g_bank[6]`` ``dout0[15]``); their nets have not been
 read yet. Both are open (README).
+
+Run e2: the first repair at 20 % margins
+----------------------------------------
+
+e2 repeats e1's ECO stage (``f9a32bc``, with the placement check that forgives only the
+tie-cell padding) with both of its first ``repair_design`` calls at 20 % slew and
+capacitance margins in place of 10 %, on the same database, at 4 threads (6 threads in a
+first try that stopped on the placement check), beside e1's sign-off run; 13:36 to 15:08.
+Only the ECO stage ran; no clock ECO, final stage or sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - e1 (10 %)
+     - e2 (20 %)
+   * - cells changed by the first repair
+     - 3,501
+     - 11,457
+   * - slew and capacitance lines on the new global routes, before the rounds
+     - 818
+     - 354
+   * - nets repaired in rounds 1, 2, 3
+     - 279, 55, 23
+     - 134, 35, 23
+   * - slew and capacitance lines after the stage (sign-off's rules)
+     - 446
+     - 344
+   * - setup WNS and TNS after the stage (ns)
+     - -2.056, -708.3
+     - -2.129, -856.0
+   * - hold WNS after the stage (ns)
+     - +0.084
+     - +0.123
+
+The wider margin took a quarter of the misses off at the cost of three times the
+changed cells and 148 ns of TNS, and e2 ran at another thread count, so the flow keeps
+10 %. The placement check failed on the tie-cell padding alone after each repair round
+and after the fill, and passed without it each time.

@@ -141,8 +141,9 @@ Each item names its best figure, where that figure was measured, and what was tr
   extraction, diode removal and repair on the new global routes (run e1: 430 pins at ss,
   1 at tt, none at ff by sign-off, worst 0.784 ns; `runs/eco_e1.rst`). Most of e1's
   remaining misses are nets that the first repair's 10 % margin left just under the
-  limit (median 0.02 ns over); run e2, with 20 % margins, is recorded there as far as it
-  went. Capacitance: e1 leaves 2 SRAM `dout0` pins at ss, 1 at tt and 1 at ff.
+  limit (median 0.02 ns over); run e2, the same stage with 20 % margins in the first
+  repair, left 344 lines by the stage's own count against e1's 446, with three times the
+  changed cells and setup TNS -856 ns against -708 ns, so the flow keeps 10 %. Capacitance: e1 leaves 2 SRAM `dout0` pins at ss, 1 at tt and 1 at ff.
 - SRAM read paths after e1: the worst setup path at tt and ff is now `g_bank[6]`
   `dout0[23]` to `macro_read_data[6][23]` (+1.337 ns at tt, release 1.0 +3.094 ns), with
   24 wire repeaters in a row, 20 of which e1's ECO stage inserted (none of them is in
