@@ -93,6 +93,115 @@ foreach inst [$block getInsts] {
 # Take the fill out before the repair
 remove_fillers
 
+# Keep each SRAM port-0 net direct between its pin and its register
+# The placement hook puts every port-0 register beside its SRAM pin (macro_registers.tcl),
+# and on release 1.0's routed block each of them stood within 23 um of its pin. The
+# global routes of these nets leave the crowded pin rows along the SRAM edges, so the
+# repair on global routes counted them over the 27.56 fF output limit of dout0 and
+# buffered them; the legalizer then found room for the buffers only 100 to 200 um away,
+# so the next round saw the new wires over the limit and put further buffers in front.
+# On run e1 the dout0 nets carried 233 such buffers (50 before the stage), up to 22 on
+# one net: g_bank[6] dout0[23], 10.8 um from its register, ran through 22 buffers and
+# about 1,500 um of wire to the worst read path of sign-off (-2.018 ns at ss), and the
+# first buffer of g_bank[5] dout0[28] loaded the pin with 35.3 fF. Only a chain whose nets
+# each join two signal pins qualifies, so an input register whose output also feeds the
+# scan chain is left alone (on release 1.0's routed block the 224 dout0 nets with a
+# register behind them qualified, with 50 buffers, and no input net). Only buf and clkbuf
+# cells are removed, so that a delay cell put in for hold stays, and the direct net is
+# held against every repair of the stage with dont_touch. Sign-off judges the routed net.
+proc sram_port_chain {pin} {
+  set iterm $pin
+  set chain {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    # The net joins exactly two signal pins, apart from antenna diodes
+    set next {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq [$iterm getInst] ||
+          [[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      lappend next $other
+    }
+    if {[llength $next] != 1 || [llength [$net getBTerms]] ||
+        [$iterm isOutputSignal] == [[lindex $next 0] isOutputSignal]} {
+      return {}
+    }
+    set arrived [lindex $next 0]
+    set cell [$arrived getInst]
+    if {[[$cell getMaster] isSequential]} {
+      return [list $cell $chain]
+    }
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$cell getMaster] getName]] || [$cell isDoNotTouch]} {
+      return {}
+    }
+    lappend chain $cell
+    foreach term [$cell getITerms] {
+      if {([$term isInputSignal] && [$arrived isOutputSignal]) ||
+          ([$term isOutputSignal] && [$arrived isInputSignal])} {
+        set iterm $term
+      }
+    }
+  }
+  return {}
+}
+set sram_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set sram_pins {}
+set sram_buffers {}
+set sram_far 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$macro getITerms] {
+    if {![regexp {^(addr0|din0|csb0|web0|dout0)} [[$pin getMTerm] getName]]} {
+      continue
+    }
+    set found [sram_port_chain $pin]
+    if {![llength $found]} {
+      continue
+    }
+    lassign $found register chain
+    set box [$pin getBBox]
+    lassign [$register getLocation] x y
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance > $sram_reach} {
+      incr sram_far
+      continue
+    }
+    lappend sram_pins $pin
+    lappend sram_buffers {*}[lmap cell $chain {$cell getName}]
+  }
+}
+# remove_buffers removes every buffer of the block when its argument matches nothing, and
+# it did so when given the cells as one list (20,078 buffers on a first try of this
+# stage), so it gets the names as separate arguments, and the stage stops unless exactly
+# these cells went.
+if {[llength $sram_buffers]} {
+  set cells_before [llength [$block getInsts]]
+  remove_buffers {*}$sram_buffers
+  set removed [expr {$cells_before - [llength [$block getInsts]]}]
+  if {$removed != [llength $sram_buffers]} {
+    error "ECO: $removed cells removed for [llength $sram_buffers] buffers on SRAM port nets"
+  }
+}
+set left 0
+foreach pin $sram_pins {
+  lassign [sram_port_chain $pin] register chain
+  if {[llength $chain]} {
+    incr left [llength $chain]
+  }
+  [$pin getNet] setDoNotTouch 1
+}
+puts "ECO: [llength $sram_pins] SRAM port nets held direct to registers within 40 um,\
+  [llength $sram_buffers] buffers taken off them, $left left, $sram_far registers further away"
+if {$left} {
+  error "ECO: $left buffers remain between SRAM pins and their registers"
+}
+
 # Buffer scan_mode
 # Its port net runs from the south edge to the reset bypasses, and the resizer skips a net
 # under case analysis. The case is lifted while slew and capacitance are repaired.
@@ -271,8 +380,10 @@ proc nets_over_limits {} {
       lappend unknown $name
       continue
     }
-    # Clock nets are left to the clock ECO, as repair_design leaves them
-    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+    # Clock nets are left to the clock ECO, as repair_design leaves them, and the held
+    # SRAM port nets are left as they are
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" &&
+        ![[sta::sta_to_db_net $net] isDoNotTouch]} {
       dict set nets [[sta::sta_to_db_net $net] getName] 1
     }
   }

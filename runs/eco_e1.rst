@@ -292,14 +292,13 @@ moved into the predictor, and at tt and ff the worst path is now an SRAM read pa
 +1.337 ns at tt against release 1.0's +3.094 ns. Its report at tt
 (``timing/func/tt_025C_1v80/setup.rpt``) shows the cause: between
 ``g_bank[6]`` ``dout0[23]`` (launched on the falling edge at 8.273 ns) and
-``macro_read_data[6][23]`` stand 24 wire repeaters in a row (``wire26230`` to
+``macro_read_data[6][23]`` stand 22 wire repeaters in a row (``wire26230`` to
 ``wire26223``, ``wire26178`` to ``wire26175``, ``wire26096`` to ``wire26091`` and
 ``wire24105`` to ``wire24102``), 3.9 ns of them. None of the ``wire26xxx`` repeaters is
 in release 1.0's netlist (its highest is ``wire25764``), so e1's ECO stage inserted
-those 20; whether its first repair or its rounds on the global routes did, and how the
-net runs, has not been read yet. The capacitance misses are SRAM output pins
-too (``g_bank[5]`` ``dout0[28]``, ``g_bank[6]`` ``dout0[15]``); their nets have not been
-read yet. Both are open (README).
+those 18, and the route stage the other four. (An earlier version of this record counted
+24 and 20; the chain was counted again from the database for ``runs/eco_e3.rst``, which
+reads these nets and the capacitance misses on SRAM output pins.)
 
 Run e2: the first repair at 20 % margins
 ----------------------------------------
