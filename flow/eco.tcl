@@ -188,14 +188,31 @@ if {[llength $sram_buffers]} {
     error "ECO: $removed cells removed for [llength $sram_buffers] buffers on SRAM port nets"
   }
 }
+# The nets are held while the repairs before the whole route run, and released before the
+# earlier route's antenna diodes are taken out: a diode cannot leave a dont_touch net
+# (ODB-0372 stopped the first run of this change there), and the antenna rounds after
+# the detailed route may need to put one on. The repair rounds on the global routes hold
+# every net that they do not repair, and these nets are kept out of their list.
 set left 0
+set sram_nets {}
 foreach pin $sram_pins {
   lassign [sram_port_chain $pin] register chain
   if {[llength $chain]} {
     incr left [llength $chain]
   }
-  [$pin getNet] setDoNotTouch 1
+  lappend sram_nets [$pin getNet]
 }
+set ::sram_net_names [dict create]
+foreach net $sram_nets {
+  dict set ::sram_net_names [$net getName] 1
+}
+proc hold_sram_nets {hold} {
+  foreach net $::sram_nets {
+    $net setDoNotTouch $hold
+  }
+}
+set ::sram_nets $sram_nets
+hold_sram_nets 1
 puts "ECO: [llength $sram_pins] SRAM port nets held direct to registers within 40 um,\
   [llength $sram_buffers] buffers taken off them, $left left, $sram_far registers further away"
 if {$left} {
@@ -300,6 +317,7 @@ puts "ECO: wires of $destroyed nets removed for rerouting"
 # twin, 316 fF of wire for one load, and the stage's own antenna repair skipped nets that
 # had diodes (GRT-0243) and put 661 diodes on top of the route stage's 1,114. The antenna
 # rounds after the detailed route below insert the diodes that the new wires need.
+hold_sram_nets 0
 set diodes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
@@ -380,10 +398,10 @@ proc nets_over_limits {} {
       lappend unknown $name
       continue
     }
-    # Clock nets are left to the clock ECO, as repair_design leaves them, and the held
-    # SRAM port nets are left as they are
+    # Clock nets are left to the clock ECO, as repair_design leaves them, and the SRAM
+    # port nets held direct above are left as they are
     if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" &&
-        ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+        ![dict exists $::sram_net_names [[sta::sta_to_db_net $net] getName]]} {
       dict set nets [[sta::sta_to_db_net $net] getName] 1
     }
   }
