@@ -433,20 +433,12 @@ puts "Clock ECO: $resized cells resized, [dict size $pending_groups] leaf groups
 # An early group gets the stage cell whose measured delay fills the gap best in front of
 # its driver. A late group loses the leaf stage whose own delay, measured in place, comes
 # nearest the excess. The timer measures these before any net changes.
-# A group whose latest leaf lies past the window loses a stage whenever that puts every
-# leaf of it inside the window with room to spare, even where its centre then lies
-# further from the aim. On e1 the rounds judged only the centre: after round 3 the latest
-# main and predictor leaves (3.817 and 3.853 ns) sat under a clkbuf_16 leaf stage of
-# about 0.3 ns, added by an earlier round when their groups were early, and taking it out
-# (to about 3.52 and 3.58 ns) lay further from the 3.7 ns aim than the 0.11 to 0.15 ns
-# excess, so each round kept it. The room of 0.1 ns allows for the reroute, which moved
-# the predictor branch's first leaf by 0.077 ns from round 1 to round 2 on e1.
-set window_low 3.2
-set window_high 3.8
-set window_room 0.1
+# Taking a stage out of every group past 3.8 ns whenever that put the group inside the
+# window (run e1c) brought main's last leaf inside it (3.766 ns) but dropped groups to
+# 3.344 ns, so the shadow, main and predictor matching went from 0.280 to 0.458 ns against
+# 0.3; it was taken back (runs/eco_e3.rst).
 set additions {}
 set removals {}
-set window_removals 0
 dict for {key error} $pending_groups {
   set group [dict get $groups $key]
   set driver [$block findInst $key]
@@ -468,9 +460,6 @@ dict for {key error} $pending_groups {
   } else {
     set best ""
     set best_miss [expr {abs($error)}]
-    set fits ""
-    set fits_miss 0
-    lassign [window [dict get $group pins]] early late
     foreach inst [dict get $group path] {
       if {![regexp {^clk_.*_leaf_} [$inst getName]]} {
         break
@@ -480,24 +469,13 @@ dict for {key error} $pending_groups {
         set best $inst
         set best_miss [expr {abs($error + $delay)}]
       }
-      if {$late > $window_high - $tolerance && $late - $delay <= $window_high - $window_room &&
-          $early - $delay >= $window_low + $tolerance &&
-          ($fits eq "" || abs($error + $delay) < $fits_miss)} {
-        set fits $inst
-        set fits_miss [expr {abs($error + $delay)}]
-      }
-    }
-    if {$fits ne "" && $fits ne $best} {
-      set best $fits
-      incr window_removals
     }
     if {$best ne "" && $best ni $removals} {
       lappend removals $best
     }
   }
 }
-puts "Clock ECO: [dict size $additions] leaf stages to add, [llength $removals] to take out,\
-  $window_removals of them to bring a late group inside the window"
+puts "Clock ECO: [dict size $additions] leaf stages to add, [llength $removals] to take out"
 
 # Release the held clock cells while their pins are reconnected
 # The SRAM branch buffers of the tree hook are dont_touch, and reconnecting the input of
