@@ -101,7 +101,10 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        ``9c2da1f``; trunk report only, no sign-off run) 0.225 ns at ss and 0.090 ns
        at ff, both met (``runs/closure_d.rst``); in release 1.0 (clean run of
        ``a30a0b5``, whole sign-off run and trunk report) hold at ff +0.076 ns and the
-       matching 0.283 ns at ss and 0.104 ns at ff, both met (``runs/release_1_0.rst``)
+       matching 0.283 ns at ss and 0.104 ns at ff, both met (``runs/release_1_0.rst``);
+       in release 1.1 (clean run of ``0a5633a``, whole sign-off run and trunk report)
+       hold at ff +0.110 ns and the matching 0.280 ns at ss and 0.116 ns at ff, both met
+       (``runs/signoff_0a5633a.txt``, ``runs/trunk_0a5633a.txt``)
    * - R12
      - The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns slew that no cell meets
        at the slow corner.
@@ -116,7 +119,11 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        ``wmask0`` or port-1 pin is over 0.5 ns at ss, but some ``din0`` pins are among
        the slew misses (bank 7's ``din0[14]`` at 1.838 ns), and one SRAM output pin
        (``dout0[8]`` of bank 4) misses its capacitance limit at tt
-       (``runs/release_1_0.rst``)
+       (``runs/release_1_0.rst``); in release 1.1 (clean run of ``0a5633a``) the
+       capacitance misses are two ``dout0`` pins, whose read nets the ECO stage had
+       buffered although their registers stand beside the pins; ``0b6b82d`` holds those
+       nets direct, and run e3's ECO stage leaves no SRAM pin over its limit by its own
+       extraction, not yet by sign-off (``runs/eco_e3.rst``)
    * - S1
      - A timing phase predicted over a standby period of 60 s is random. Near half a
        symbol off, the Gardner detector gives almost no correction, and LMS adapts on

@@ -417,3 +417,33 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations; 446 slew and capacitance lines by sign-off's rules after the stage (worst 0.74 ns); after the clock ECO and the final stage, sign-off: SIGNOFF FAIL on ``record`` only, setup ss -2.036 ns, slew 430/1/0 pins, capacitance 2/1/1 SRAM pins, DRC, LVS and routing clean, trunk report 3 of 40 missed at ss
      - 1.206 (cells)
      - :doc:`eco_e1`
+   * - e1c
+     - e1's ECO database, three clock ECO rounds of ``f8d4167`` (late groups judged by the window), 2 threads
+     - three clock ECO rounds and the trunk report at ss; no sign-off
+     - 
+     - 
+     - 
+     - 
+     - trunk report at ss 3 of 40 missed: predictor last leaf 3.802 ns, buffer 3.942 ns, shadow, main and predictor matching 0.458 ns (e1: 0.280, met); the rule was taken back (``ae43a15``)
+     - 
+     - :doc:`eco_e3`
+   * - e3
+     - release 1.0's routed database, ECO stage of ``0b6b82d`` (SRAM read nets held direct), 2 threads
+     - ECO stage (2 h; detailed route 0 violations, three antenna rounds); no clock ECO or sign-off
+     - -1.955 (the stage's extraction with sign-off's rules; e1 -2.056)
+     - -697.2
+     - +0.089
+     - 0 congested gcells after the whole global route
+     - 0 router violations; 339 slew and capacitance lines by sign-off's rules after the stage (e1 446), none on SRAM pins; no buffer on any ``dout0`` net (e1 233)
+     - 
+     - :doc:`eco_e3`
+   * - release 1.1
+     - clean clone of ``0a5633a``, ``make signoff THREADS=13 SIGNOFF_ARGS=--record``, one invocation
+     - sign-off: SIGNOFF OPEN (28 passed; open: slack, electrical); trunk report 3 of 40 missed at ss, the other project checks pass; 4 h 49 min
+     - -2.036 (sign-off, ss; tt +1.337, ff +2.794)
+     - -735.4
+     - +0.110 (ff)
+     - 
+     - 0 DRC markers, LVS clean, 0 router violations; slew 430/1/0 pins, capacitance 2/1/1 SRAM ``dout0`` pins; the same figures as e1
+     - 1.206 (cells)
+     - ``signoff_0a5633a.txt``, ``trunk_0a5633a.txt``

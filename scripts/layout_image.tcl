@@ -1,4 +1,5 @@
 # Layout picture with the units coloured
+# Usage: IMAGE_DB=<odb> IMAGE_PNG=<png> QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/layout_image.tcl
 
 read_db $::env(IMAGE_DB)
 puts "layout_image: read $::env(IMAGE_DB)"
