@@ -122,8 +122,8 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        (``runs/release_1_0.rst``); in release 1.1 (clean run of ``0a5633a``) the
        capacitance misses are two ``dout0`` pins, whose read nets the ECO stage had
        buffered although their registers stand beside the pins; ``0b6b82d`` holds those
-       nets direct, and run e3's ECO stage leaves no SRAM pin over its limit by its own
-       extraction, not yet by sign-off (``runs/eco_e3.rst``)
+       nets direct, and sign-off on run e3 (that flow, not a clean run) finds no pin over
+       its capacitance limit at any corner (``runs/eco_e3.rst``, ``runs/signoff_e3.txt``)
    * - S1
      - A timing phase predicted over a standby period of 60 s is random. Near half a
        symbol off, the Gardner detector gives almost no correction, and LMS adapts on

@@ -257,3 +257,58 @@ rule is worse than the centre rule it replaced, and ``ae43a15`` takes it back. T
 steps that the rounds can take (a leaf stage of 0.25 to 0.55 ns, a leaf driver's size)
 are coarse against the 0.3 ns matching band and the 0.1 ns between the aim and the
 window's end; the buffer branch needs its upper stages faster, which no round touches.
+
+Run e3 through the clock ECO and sign-off
+-----------------------------------------
+
+After the clean run of ``0a5633a`` had ended, e3's ``5_4_eco.odb`` went through the
+three clock ECO rounds of ``ae43a15`` (the centre rule; 11 threads, 20:35 to 21:13), the
+final stage and GDS (13 threads), and ``make -o final signoff VARIANT=e3 THREADS=13`` at
+``c8cbbae`` (views, the whole sign-off run and the project checks; 21:19 to 22:13). This
+is e3's own chain of stages and thread counts, not a clean checkout's run, so its figures
+stand for the flow of ``0b6b82d`` and later only until a clean run repeats them.
+
+::
+
+    SIGNOFF FAIL coua_hsa (not signed off): 29 passed; failed: electrical; open: slack; not applicable: frozen, rebuilt, levels
+
+``electrical`` failed only on the pending row for capacitance, under which nothing
+failed any more ("remove the row"); ``record`` passed against the release 1.1 figures.
+The row is removed from ``signoff/pending`` with this record. The project checks passed
+except the trunk report (``runs/signoff_e3.txt``, ``runs/trunk_e3.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - release 1.1 (clean run of ``0a5633a``, as e1)
+     - e3
+   * - setup, func, ss / tt / ff
+     - -2.036 (1,341 endpoints, TNS -735.4) / +1.337 / +2.794 ns
+     - -1.838 (1,381 endpoints, TNS -729.4) / +3.105 / +3.672 ns
+   * - worst path at tt and ff
+     - the SRAM read path ``g_bank[6]`` ``dout0[23]``
+     - a scan input to ``u_rst_fec.stage1`` (no SRAM read path among the worst)
+   * - hold, ss / tt / ff
+     - +0.389 / +0.210 / +0.110 ns
+     - +0.355 / +0.194 / +0.108 ns
+   * - slew, pins over at ss / tt / ff
+     - 430 / 1 / 0 (worst 0.784 ns)
+     - 327 / 2 / 0 (worst 0.804 ns, ``u_predictor/_10288_/Y``)
+   * - capacitance, pins over at ss / tt / ff
+     - 2 / 1 / 1 (SRAM ``dout0``)
+     - 0 / 0 / 0 (worst at tt ``g_bank[7]`` ``dout0[20]``, 7.04 fF of 27.56)
+   * - DRC, LVS, routing, IR, power
+     - pass
+     - pass (117.8 mW)
+   * - trunk report at ss
+     - 3 of 40 missed: last leaves of main 3.817, predictor 3.853, buffer 3.942 ns
+     - 3 of 40 missed: buffer last leaf 4.165 ns, clk_dsp skew 0.785 ns (0.6),
+       shadow, main and predictor matching 0.308 ns (0.3); main, predictor and shadow
+       inside the window (3.460 to 3.768 ns); tt and ff pass
+
+Holding the SRAM read nets closed the capacitance class on this database and took the
+read paths out of the worst paths; the worst setup path at ss is the predictor's
+(-1.838 ns), as before. The clock tree of this route is worse in the buffer branch,
+whose upper stages the rounds do not change (last leaf 4.165 ns), and that branch's lateness
+now also sets the clk_dsp skew.

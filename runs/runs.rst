@@ -447,3 +447,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 DRC markers, LVS clean, 0 router violations; slew 430/1/0 pins, capacitance 2/1/1 SRAM ``dout0`` pins; the same figures as e1
      - 1.206 (cells)
      - ``signoff_0a5633a.txt``, ``trunk_0a5633a.txt``
+   * - e3 sign-off
+     - e3's ECO database, three clock ECO rounds of ``ae43a15`` (11 threads), final stage, ``make -o final signoff VARIANT=e3 THREADS=13`` at ``c8cbbae``
+     - sign-off: SIGNOFF FAIL (29 passed; failed: electrical, only on the capacitance row with nothing under it; open: slack); trunk report 3 of 40 missed at ss
+     - -1.838 (sign-off, ss; tt +3.105, ff +3.672)
+     - -729.4
+     - +0.108 (ff)
+     - 
+     - 0 DRC markers, LVS clean, 0 router violations; slew 327/2/0 pins, capacitance none; trunk report: buffer last leaf 4.165 ns, clk_dsp skew 0.785 ns, matching 0.308 ns
+     - 1.202 (cells)
+     - :doc:`eco_e3`, ``signoff_e3.txt``, ``trunk_e3.txt``

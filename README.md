@@ -30,7 +30,8 @@ checks at ss (the last leaves of main, predictor and the buffer branch at 3.817,
 3.942 ns against 3.8) and passes at tt and ff. The scan shift simulation, four-state
 reset, port model, floorplan check and carrier loop latency passed. `slack` is open on
 setup at ss and `electrical` on slew and capacitance, each with its row in
-`signoff/pending`; `record` wrote `runs/signoff.csv` from this run. The run reproduced
+`signoff/pending` of that commit (the capacitance row is removed at `HEAD`, below);
+`record` wrote `runs/signoff.csv` from this run. The run reproduced
 run e1 (`runs/eco_e1.rst`) stage by stage: its `5_3_fillcell.odb` is byte for byte
 release 1.0's, its ECO stage gave the same counts, and its sign-off figures are e1's
 (`runs/signoff_0a5633a.txt`, `runs/trunk_0a5633a.txt`). The table gives this run's
@@ -44,10 +45,18 @@ repairs. On release 1.0's routed block (run e3, ECO stage only, 2 threads) that 
 buffer on any `dout0` net (e1: 233 on 30 nets, 22 on the worst read path), and the
 stage's own extraction with sign-off's rules found no SRAM pin over its capacitance
 limit, 339 slew and capacitance lines against e1's 446, and setup at ss -1.955 ns
-against -2.056 ns. The clock ECO
-rule of `f8d4167` for late leaf groups was tried in run e1c and taken back by `ae43a15`,
-because it broke the shadow, main and predictor matching (0.458 ns against 0.3). No
-clean run of these commits has been made; the next one is the closing run for them.
+against -2.056 ns. e3 then went through the clock ECO of `ae43a15`, the final stage,
+the views and `make -o final signoff VARIANT=e3` (its own chain at 2, 11 and 13 threads,
+not a clean run): `SIGNOFF FAIL coua_hsa (not signed off): 29 passed; failed:
+electrical; open: slack`, where `electrical` failed only because nothing was left under
+the capacitance row of `signoff/pending` (capacitance 0 pins at every corner; the row is
+removed at `HEAD`), setup at ss -1.838 ns (1,381 endpoints, TNS -729.4 ns), tt +3.105 ns
+and ff +3.672 ns, slew 327, 2 and 0 pins, DRC, LVS and routing clean, and a trunk report
+missing 3 of 40 at ss (buffer branch 4.165 ns, clk_dsp skew 0.785 ns, matching 0.308 ns;
+`runs/signoff_e3.txt`, `runs/trunk_e3.txt`). The clock ECO rule of `f8d4167` for late
+leaf groups was tried in run e1c and taken back by `ae43a15`, because it broke the
+shadow, main and predictor matching (0.458 ns against 0.3). No clean run of these
+commits has been made; the next one is the closing run for them.
 
 RTL freeze was declared at `1af6107`; the change set after it (registered host ports
 `f9f3be9`, duplicate registers kept `3511a78`, the detector's frequency estimate
@@ -133,8 +142,9 @@ Each item names its best figure, where that figure was measured, and what was tr
   ff (worst `g_bank[5]` `dout0[28]`, 35.34 fF of 27.56 fF); release 1.0 4 pins at ss and 1
   at tt. Cause: the ECO stage's repair rounds buffered SRAM read nets whose register
   stands beside the pin, and the first buffer loaded the pin (`runs/eco_e3.rst`). The ECO
-  stage of `0b6b82d` holds those nets direct; on run e3 its extraction finds no SRAM pin
-  over its limit. Closed only when a clean run of that commit passes sign-off's check.
+  stage of `0b6b82d` holds those nets direct, and sign-off on run e3 (that flow, not a
+  clean run) finds no pin over its limit at any corner, so the pending row is removed at
+  `HEAD`; a clean run of `HEAD` has still to confirm it.
 - Clock tree: the trunk report passed at every corner on c2k, after three clock ECO
   rounds on c2f's incrementally routed ECO database. Release 1.1 misses 3 of 40 checks
   at ss (release 1.0: 9): main's last leaf 3.817 ns, predictor's 3.853 ns and the buffer
@@ -149,6 +159,9 @@ Each item names its best figure, where that figure was measured, and what was tr
   misses by 2 ps, but the matching goes to 0.458 ns against 0.3; taken back by
   `ae43a15`). The leaf steps (0.25 to 0.55 ns a stage) are coarse against the 0.3 ns
   matching band; the buffer branch needs faster upper stages, which no round changes.
+  On run e3's route the gated branches came inside the window but the buffer branch's
+  last leaf reached 4.165 ns, which also broke the clk_dsp skew (0.785 ns), and the
+  matching was 0.308 ns (`runs/trunk_e3.txt`).
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
