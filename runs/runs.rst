@@ -487,3 +487,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 DRC markers, LVS clean, 0 router violations; slew 321/0/0 pins, capacitance none; trunk report: buffer last leaf 4.032 ns, clk_dsp skew 0.653 ns, matching 0.315 ns
      - 
      - :doc:`clock_e3d`, ``signoff_ccd2ac6.txt``, ``trunk_ccd2ac6.txt``
+   * - e3f
+     - release 1.2's ECO database, three clock ECO rounds of ``169698f`` with stages far off the way to their loads moved (``scripts/probes/clock_eco_stray_move.diff``; variant 1 halfway, variant 2 to the loads' box), 13 threads
+     - three clock ECO rounds each; no final stage or sign-off
+     - 
+     - 
+     - 
+     - 
+     - clock ECO windows at ss after round 3: buffer last leaf 4.093 / 4.177 ns (``ccd2ac6`` 4.032), clk_dsp skew 0.718 / 0.790 ns (0.653), matching 0.305 / 0.307 ns (0.315); not taken into the flow
+     - 
+     - :doc:`clock_e3f`
