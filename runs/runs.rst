@@ -497,3 +497,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - clock ECO windows at ss after round 3: buffer last leaf 4.093 / 4.177 ns (``ccd2ac6`` 4.032), clk_dsp skew 0.718 / 0.790 ns (0.653), matching 0.305 / 0.307 ns (0.315); not taken into the flow
      - 
      - :doc:`clock_e3f`
+   * - e3g
+     - ``ccd2ac6``'s clock ECO database (release 1.2's ECO database), 1,171 upper clock nets rerouted incrementally with ``set_routing_layers -clock met3-met4`` (``scripts/probes/upper_clock_layers.tcl``), 2 threads
+     - incremental route, extraction at ss and the trunk report at ss
+     - 
+     - 
+     - 
+     - 
+     - the guides kept the old layers (upper nets 18.8 mm on met1 before and after); trunk report at ss within 4 ps of before (buffer last leaf 4.034 ns, skew 0.657 ns, matching 0.314 ns)
+     - 
+     - :doc:`clock_e3g`
