@@ -1,5 +1,5 @@
-Run e3g: the upper clock nets rerouted with a clock layer range, incrementally
-==============================================================================
+Runs e3g and e3h: a clock layer range for the upper clock nets
+===============================================================
 
 Run e3f (``runs/clock_e3f.rst``) read on ``ccd2ac6``'s clock ECO database (release 1.2's
 databases up to the ECO stage, then the three clock ECO rounds of ``ccd2ac6``;
@@ -36,5 +36,27 @@ apply the clock layer range to the nets that it rerouted, so this run says nothi
 the layers themselves. The global router applies a clock range to clock nets that drive
 no register, and in the route stage it finds the clock nets from the SDC (``GRT-0019
 Found 1869 clock nets`` in release 1.2's ``5_1_grt.log``); the place to set the range is
-therefore the route stage's hook ``flow/hooks/global_route.tcl``, which costs a new route
-stage and everything after it. That run has not been made.
+therefore the route stage's hook ``flow/hooks/global_route.tcl``.
+
+Run e3h: the clock layer range in a whole global route
+-------------------------------------------------------
+
+Before a new route stage is spent on it, the probe ``scripts/probes/grt_clock_layers.tcl``
+ran the route stage's first global route by itself on release 1.2's tree database
+(``4_cts.odb`` of the clean run of ``0b2b2f2``) at 2 threads, with the Liberty at ss,
+the functional SDC, the hook's layer adjustments and the flow's congestion iterations:
+once without a clock range and once with ``set_routing_layers -signal met1-met4 -clock
+met3-met4`` (08:07 to 08:27 UTC, beside the clean run). After each it estimates the
+parasitics from the global routes and prints the clock arrival windows at ss.
+
+The run without a range repeated the route stage's global route of release 1.2 to the
+figure (demand 948,852 of 2,620,505, no overflow, 8,802,019 um; 1,869 clock nets found).
+The run with the range gave the same figures, a guide file identical byte for byte, and
+the same windows (buffer branch 3.610 to 4.086 ns, main 3.527 to 3.773 ns, shadow 3.426
+to 3.640 ns, predictor 3.410 to 3.789 ns, ungated 3.096 to 3.766 ns with global-route
+parasitics). So the OpenROAD of this machine did not apply ``-clock met3-met4`` to any
+net here, in a whole global route as in the incremental one; the global router's public
+source applies such a range only to clock nets that drive no register clock pin, which
+the buffer tree's upper nets are, so why it did not take here is not known. Routing the
+upper clock nets on met3 and met4 stays untried: it needs a way to give those nets their
+layers that this router takes, and then a route stage and everything after it.

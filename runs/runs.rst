@@ -507,3 +507,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - the guides kept the old layers (upper nets 18.8 mm on met1 before and after); trunk report at ss within 4 ps of before (buffer last leaf 4.034 ns, skew 0.657 ns, matching 0.314 ns)
      - 
      - :doc:`clock_e3g`
+   * - e3h
+     - release 1.2's ``4_cts.odb``, the route stage's first global route alone, without and with ``set_routing_layers -clock met3-met4`` (``scripts/probes/grt_clock_layers.tcl``), 2 threads
+     - global route and global-route parasitics
+     - 
+     - 
+     - 
+     - 0 (both)
+     - guide files identical with and without the clock range; buffer branch 3.610 to 4.086 ns at ss with global-route parasitics in both
+     - 
+     - :doc:`clock_e3g`
