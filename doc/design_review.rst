@@ -108,7 +108,11 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        (clean run of ``0b2b2f2``, whole sign-off run and trunk report) hold at ff
        +0.108 ns (met) and the matching 0.308 ns at ss (missed: main's last leaf at
        3.768 ns against the shadow's first at 3.460 ns) and 0.127 ns at ff (met) (``runs/signoff_0b2b2f2.txt``,
-       ``runs/trunk_0b2b2f2.txt``)
+       ``runs/trunk_0b2b2f2.txt``); in release 1.3 (clean run of ``169698f``, whole
+       sign-off run and trunk report) hold at ff +0.107 ns (met) and the matching
+       0.315 ns at ss (missed: main's last leaf at 3.775 ns against the shadow's first
+       at 3.460 ns) and 0.130 ns at ff (met) (``runs/signoff_169698f.txt``,
+       ``runs/trunk_169698f.txt``)
    * - R12
      - The SRAM view limits ``addr0`` and ``wmask0`` to a 0.04 ns slew that no cell meets
        at the slow corner.
@@ -130,7 +134,10 @@ severity, the fix now in the specification, and the bench run (``+test=NAME`` of
        its capacitance limit at any corner (``runs/eco_e3.rst``, ``runs/signoff_e3.txt``);
        in release 1.2 (clean run of ``0b2b2f2``, that flow) no pin is over its
        capacitance limit at any corner and no SRAM pin is among the slew misses at ss
-       (the worst ``addr0`` pin 0.411 ns; ``runs/signoff_0b2b2f2.txt``)
+       (the worst ``addr0`` pin 0.411 ns; ``runs/signoff_0b2b2f2.txt``); in release 1.3
+       (clean run of ``169698f``) the same: no pin over its capacitance limit, no SRAM
+       pin among the slew misses at ss, the worst ``addr0`` pin 0.411 ns
+       (``runs/signoff_169698f.txt``)
    * - S1
      - A timing phase predicted over a standby period of 60 s is random. Near half a
        symbol off, the Gardner detector gives almost no correction, and LMS adapts on

@@ -85,7 +85,7 @@ The block's share of the static IR drop is 3 % of the supply on each rail. The d
 the block must be added to the drop of your grid at the strap ends, because the two
 are in series.
 
-.. list-table:: Static IR drop of release 1.2 (releases 1.1 and 1.0 and run c2 gave the same figures)
+.. list-table:: Static IR drop of release 1.3 (releases 1.2, 1.1 and 1.0 and run c2 gave the same figures)
    :header-rows: 1
 
    * - Rail
@@ -98,7 +98,7 @@ are in series.
      - 0.017 % (0.309 mV)
      - 3 %
 
-This drop was computed at tt_025C_1v80 with the power of the workload (117.8 mW) and
+This drop was computed at tt_025C_1v80 with the power of the workload (117.7 mW) and
 3 mW added to each SRAM, and with every met5 strap held at the supply along its whole
 length. It is an estimate, because the SRAM power rests on the typical-only view.
 Note that it leaves out the resistance of the straps themselves. A strap fed only at
@@ -117,12 +117,12 @@ clock pin and, on ``clk_dsp``, every SRAM clock pin (9,846 sinks on ``clk_dsp`` 
 on ``clk_fec``), with extracted parasitics and without derates. The pin is driven by the
 SDC's ``sky130_fd_sc_hd__buf_4`` (a slew of about 0.15 ns at the clock pin at
 ss_100C_1v60), and the figures count from the pin's own arrival, so your clock driver
-adds its delay in front of them. The figures are those of release 1.2 (the clean
-``make signoff`` of ``0b2b2f2``), written by ``scripts/write_views.tcl`` into the side
+adds its delay in front of them. The figures are those of release 1.3 (the clean
+``make signoff`` of ``169698f``), written by ``scripts/write_views.tcl`` into the side
 files with the views' own extraction (the kit's maximum, nominal and minimum rules at
-ss, tt and ff); release 1.1's (the clean run of ``0a5633a``) are given beside them.
+ss, tt and ff); release 1.2's (the clean run of ``0b2b2f2``) are given beside them.
 
-.. list-table:: Insertion delay in ns, release 1.2 (release 1.1 in brackets)
+.. list-table:: Insertion delay in ns, release 1.3 (release 1.2 in brackets)
    :header-rows: 1
 
    * - Corner
@@ -133,38 +133,38 @@ ss, tt and ff); release 1.1's (the clean run of ``0a5633a``) are given beside th
      - ``clk_fec`` max
      - ``clk_fec`` mean
    * - ss_100C_1v60
-     - 3.338 (3.344)
-     - 4.123 (3.900)
-     - 3.592 (3.628)
-     - 0.586 (0.585)
-     - 0.617 (0.618)
-     - 0.599 (0.600)
+     - 3.337 (3.338)
+     - 3.989 (4.123)
+     - 3.585 (3.592)
+     - 0.586
+     - 0.617
+     - 0.599
    * - tt_025C_1v80
-     - 1.854 (1.864)
-     - 2.285 (2.161)
-     - 1.993 (2.012)
-     - 0.328 (0.327)
-     - 0.349 (0.350)
-     - 0.337 (0.338)
+     - 1.853 (1.854)
+     - 2.221 (2.285)
+     - 1.990 (1.993)
+     - 0.328
+     - 0.349
+     - 0.337
    * - ff_n40C_1v95
-     - 1.212 (1.218)
-     - 1.469 (1.399)
-     - 1.307 (1.315)
-     - 0.222 (0.221)
-     - 0.238 (0.238)
-     - 0.229 (0.229)
+     - 1.212
+     - 1.434 (1.469)
+     - 1.304 (1.307)
+     - 0.222
+     - 0.238
+     - 0.229
 
 The specification's window for ``clk_dsp`` is 3.2 to 3.8 ns at ss_100C_1v60, and the
-neighbours are built to 3.5 ns. Release 1.2 misses it at its late end: by the trunk
-report the buffer branch's last leaf is at 4.165 ns, while the shadow, main and
-predictor branches (3.460 to 3.768 ns) and the SRAM clock pins (3.659 to 3.751 ns) are
-inside (release 1.1: the last leaves of main, predictor and the buffer branch at 3.817,
-3.853 and 3.942 ns; release 1.0: the buffer branch to 4.156 ns, SRAM banks 0 to 3 at
-3.897 to 3.911 ns). The side file's maximum at ss (4.123 ns) lies below the trunk
-report's latest leaf (4.165 ns): each script measures the arrival in its own way
-(``scripts/write_views.tcl``, ``scripts/trunk_report.tcl``). These sinks are inside the
-block; the port registers sit on the ungated branch, whose leaves are at 3.380 to
-3.587 ns, and the Liberty model carries their arrivals into its port arcs. Run c2k was inside the window at every sink; c2 missed it at 4.538 ns and c2f
+neighbours are built to 3.5 ns. Release 1.3 misses it at its late end: by the trunk
+report the buffer branch's last leaf is at 4.032 ns, while the shadow, main and
+predictor branches (3.460 to 3.775 ns) and the SRAM clock pins (3.657 to 3.751 ns) are
+inside (release 1.2: the buffer branch's last leaf at 4.165 ns; release 1.1: the last
+leaves of main, predictor and the buffer branch at 3.817, 3.853 and 3.942 ns; release
+1.0: the buffer branch to 4.156 ns, SRAM banks 0 to 3 at 3.897 to 3.911 ns). The side
+file's maximum at ss (3.989 ns) lies below the trunk report's latest leaf (4.032 ns):
+each script measures the arrival in its own way (``scripts/write_views.tcl``,
+``scripts/trunk_report.tcl``). These sinks are inside the block; the port registers sit
+on the ungated branch, whose leaves are at 3.379 to 3.587 ns, and the Liberty model carries their arrivals into its port arcs. Run c2k was inside the window at every sink; c2 missed it at 4.538 ns and c2f
 at 4.120 ns, both in the buffer branch.
 
 The Liberty model states the minimum and maximum of each corner as the
@@ -249,7 +249,7 @@ register for each clock, clocked at the mean insertion delay of the side file in
 of a neighbour. The slack of every signal port, except the reset pins, must agree
 within 75 ps for setup and for hold. Differences up to that margin come from the scalar
 checks of the model, which are characterized with an ideal edge at each input, and from
-its lumped output loads. On release 1.2's views, as on release 1.1's and 1.0's, the worst
+its lumped output loads. On release 1.3's views, as on those of releases 1.2, 1.1 and 1.0, the worst
 differences were 0.071 ns at ss_100C_1v60, 0.036 ns at tt_025C_1v80 and 0.021 ns at
 ff_n40C_1v95 (all at ``scan_out[7]``); on c2k's views they were 0.069 ns
 at ss_100C_1v60 (``scan_out[7]``), 0.034 ns at tt_025C_1v80 and 0.019 ns at
@@ -384,8 +384,9 @@ test details are in :doc:`scan`.
 Power
 -----
 
-On the workload run of the testbench at tt_025C_1v80, release 1.2 takes 117.8 mW, of
-which 40.8 mW is the SRAMs' estimate (release 1.1: 118.0 mW; release 1.0: 117.4 mW). The
+On the workload run of the testbench at tt_025C_1v80, release 1.3 takes 117.7 mW, of
+which 40.8 mW is the SRAMs' estimate (release 1.2: 117.8 mW; release 1.1: 118.0 mW;
+release 1.0: 117.4 mW). The
 parts below are release 1.0's.
 
 .. list-table::
@@ -455,9 +456,9 @@ only where that file is installed.
 Open items
 ----------
 
-Each item below was measured on release 1.2 (the clean run of ``0b2b2f2``, with a whole
-sign-off run and the trunk report; ``runs/signoff_0b2b2f2.txt``,
-``runs/trunk_0b2b2f2.txt``), with release 1.1's figure beside it. The README lists them
+Each item below was measured on release 1.3 (the clean run of ``169698f``, with a whole
+sign-off run and the trunk report; ``runs/signoff_169698f.txt``,
+``runs/trunk_169698f.txt``), with release 1.2's figure beside it. The README lists them
 with their state.
 
 .. list-table::
@@ -466,22 +467,21 @@ with their state.
    * - Item
      - Figure
    * - setup at ss_100C_1v60
-     - -1.838 ns worst slack (a predictor path), 1,381 of 22,305 endpoints, TNS -729.4 ns
-       (release 1.1 -2.036 ns, 1,341 endpoints, TNS -735.4 ns); no SRAM read path and no
+     - -1.840 ns worst slack (a predictor path), 1,377 of 22,305 endpoints, TNS -725.2 ns
+       (release 1.2 -1.838 ns, 1,381 endpoints, TNS -729.4 ns); no SRAM read path and no
        port path among the worst (the host ports are registered at the pins). tt
-       +3.105 ns, ff +3.672 ns (release 1.1 +1.337 and +2.794 ns)
+       +3.106 ns, ff +3.672 ns (release 1.2 +3.105 and +3.672 ns)
    * - slew
-     - 327 pins over 0.5 ns at ss_100C_1v60, 2 at tt_025C_1v80 and none at ff_n40C_1v95,
-       worst 0.804 ns (release 1.1: 430, 1 and none, worst 0.784 ns)
+     - 321 pins over 0.5 ns at ss_100C_1v60 and none at tt_025C_1v80 or ff_n40C_1v95,
+       worst 0.804 ns (release 1.2: 327, 2 and none, worst 0.804 ns)
    * - clock tree
-     - at ss the buffer branch's last leaf is at 4.165 ns against the window of 3.2 to
-       3.8 ns, the clk_dsp skew 0.785 ns against 0.6 ns and the shadow, main and
-       predictor matching 0.308 ns against 0.3 ns; the other branches (3.380 to
-       3.768 ns) and the SRAM clock pins (3.659 to 3.751 ns) are inside, and tt and ff
-       pass. The port registers are inside the window (ungated branch 3.380 to
-       3.587 ns) and the sign-off port-register spread is 0.194 ns (release 1.1: 3
-       trunk-report misses, the last leaves of main, predictor and the buffer branch at
-       3.817, 3.853 and 3.942 ns)
+     - at ss the buffer branch's last leaf is at 4.032 ns against the window of 3.2 to
+       3.8 ns, the clk_dsp skew 0.653 ns against 0.6 ns and the shadow, main and
+       predictor matching 0.315 ns against 0.3 ns; the other branches (3.379 to
+       3.775 ns) and the SRAM clock pins (3.657 to 3.751 ns) are inside, and tt and ff
+       pass. The port registers are inside the window (ungated branch 3.379 to
+       3.587 ns) and the sign-off port-register spread is 0.190 ns (release 1.2: the
+       same 3 trunk-report misses, at 4.165 ns, 0.785 ns and 0.308 ns)
 
 Capacitance, open in release 1.1 (two SRAM ``dout0`` pins at ss, one at tt and at ff),
-is closed in release 1.2: no pin is over its limit at any corner.
+is closed since release 1.2: no pin is over its limit at any corner.

@@ -517,3 +517,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - guide files identical with and without the clock range; buffer branch 3.610 to 4.086 ns at ss with global-route parasitics in both
      - 
      - :doc:`clock_e3g`
+   * - release 1.3
+     - clean clone of ``169698f``, ``make signoff THREADS=13 SIGNOFF_ARGS=--record``, one invocation
+     - sign-off: SIGNOFF OPEN (28 passed; open: slack, electrical); trunk report 3 of 40 missed at ss, the other project checks pass; 4 h 48 min beside other work
+     - -1.840 (sign-off, ss; tt +3.106, ff +3.672)
+     - -725.2
+     - +0.107 (ff)
+     - 
+     - 0 DRC markers, LVS clean, 0 router violations; slew 321/0/0 pins, capacitance none; trunk report: buffer last leaf 4.032 ns, clk_dsp skew 0.653 ns, matching 0.315 ns; the same figures as ``ccd2ac6`` on release 1.2
+     - 1.202 (cells)
+     - ``signoff_169698f.txt``, ``trunk_169698f.txt``, ``run_169698f.png``

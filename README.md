@@ -8,52 +8,53 @@ path, 4,096 samples behind, takes over the shadow path's wound-back state in one
 at the marked switch sample. The block is one flat sky130hd level, `coua_hsa`, on an
 80 MHz `clk_dsp` with an asynchronous 100 MHz `clk_fec` for the FEC decoder port.
 
-![Routed block of release 1.2, units coloured](runs/run_0b2b2f2.png)
+![Routed block of release 1.3, units coloured](runs/run_169698f.png)
 
-The routed block of release 1.2 (clean run of `0b2b2f2`, drawn by `scripts/layout_image.tcl`
+The routed block of release 1.3 (clean run of `169698f`, drawn by `scripts/layout_image.tcl`
 from its `6_final.odb`): `u_input` green, `u_shadow` yellow, `u_main` cyan, `u_predictor`
 magenta, `u_host` red (under its pins in the north middle channel), `u_control` blue,
 `u_output` dark green, the SRAM rows at the north and south edges, fill cells grey.
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is commit `0b2b2f2` (tag `v1.2`). A fresh
+The design is **not signed off**. Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
-`build/`, from 22:43 UTC on 2026-12-25 to 03:10 UTC on 2026-12-26 (4 h 27 min: every
-stage to the routed block in 2 h 15 min, the ECO stage 34 min, three clock ECO rounds
-38 min, the views done at 02:27, then 43 min for the sign-off run and the project
-checks). Its sign-off run gave
+`build/`, from 06:35:56 to 11:23:37 UTC on 2026-12-26 (4 h 48 min: every stage to the
+routed block in 2 h 21 min, the ECO stage 38 min, three clock ECO rounds 45 min, the
+views done at 10:38, then 45 min for the sign-off run and the project checks; probes and
+CI at 1 to 2 threads, and for its first 8 minutes a clock ECO test at 13 threads, ran
+beside it). Its sign-off run gave
 
     SIGNOFF OPEN coua_hsa (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record
 
 and the target failed on one project check, the trunk report, which misses 3 of 40
-checks at ss (the buffer branch's last leaf at 4.165 ns against 3.8, the clk_dsp skew
-0.785 ns against 0.6, and the shadow, main and predictor matching 0.308 ns against 0.3)
+checks at ss (the buffer branch's last leaf at 4.032 ns against 3.8, the clk_dsp skew
+0.653 ns against 0.6, and the shadow, main and predictor matching 0.315 ns against 0.3)
 and passes at tt and ff. The scan shift simulation, four-state reset, port model,
 floorplan check and carrier loop latency passed. `slack` is open on setup at ss and
-`electrical` on slew, each with its row in `signoff/pending`. Capacitance, open in
-release 1.1, is closed: no pin is over its limit at any corner, and its pending row is
-gone. `record` wrote `runs/signoff.csv` from this run. The run gave every figure of run
-e3 (`runs/eco_e3.rst`), which had run the same flow stage by stage
-(`runs/signoff_0b2b2f2.txt`, `runs/trunk_0b2b2f2.txt`). The table gives this run's
-figures, with release 1.1's (clean run of `0a5633a`) in brackets where they differ.
+`electrical` on slew, each with its row in `signoff/pending`. `record` wrote
+`runs/signoff.csv` from this run (`runs/signoff_169698f.txt`, `runs/trunk_169698f.txt`).
+The table gives this run's figures, with release 1.2's (clean run of `0b2b2f2`) in
+brackets where they differ.
 
-`HEAD` changes the clock ECO after the release (`ccd2ac6`, `runs/clock_e3d.rst`). The
-clock ECO's splits and moves had left antenna diodes on clock nets far from the loads
-they once served: the release's latest leaves hang below `clknet_2_2_0_clk_buffer_tree`,
-which runs 1,786 um to one stage 533 um away and out to three such diodes, and two of
-them are the release's two slew misses at tt. Each round now takes those diodes off
-before its incremental route and closes the gaps in the diode names, which had crashed
-the antenna repair. Run from the release's own ECO-stage database (its databases up to
-that stage, whose inputs `ccd2ac6` leaves unchanged, then the three clock ECO rounds and
-`make -o eco signoff THREADS=13` in a clone of `ccd2ac6`; not one invocation from a clean
-checkout), it gave the same verdict, `SIGNOFF OPEN coua_hsa (not signed off): 28 passed;
-open: slack, electrical`, with slew 321 pins at ss and none at tt or ff (the release:
-327 and 2), setup at ss -1.840 ns (1,377 endpoints, TNS -725.2 ns), and a trunk report
-that still misses the same three checks at ss: the buffer branch's last leaf 4.032 ns
-and the clk_dsp skew 0.653 ns, both nearer their limits, and the matching 0.315 ns (`runs/clock_e3d.rst`,
-`runs/signoff_ccd2ac6.txt`, `runs/trunk_ccd2ac6.txt`). Run e3d, the same rounds on e3's
-ECO database at 2 threads, had given the same trunk report.
+Against release 1.2, release 1.3 changes only the clock ECO (`ccd2ac6`,
+`runs/clock_e3d.rst`): its splits and moves had left antenna diodes on clock nets far
+from the loads they once served, and two of them were release 1.2's slew misses at tt;
+each round now takes such diodes off before its incremental route and closes the gaps in
+the diode names, which had crashed the antenna repair. Every stage before the clock ECO
+repeated release 1.2's databases (the ECO stage's repaired database is identical byte
+for byte), and the run gave the figures that `ccd2ac6`'s clock ECO had given on release
+1.2's ECO database (`runs/signoff_ccd2ac6.txt`).
+
+Two further attempts on the clock tree, made beside the clean run, are recorded and are
+not in the flow: moving tree stages that stand off the way to their loads (run e3f, two
+variants: the buffer branch's last leaf 4.093 and 4.177 ns against 4.032, because the
+moved wire lengthened the drivers' nets and delayed the siblings;
+`runs/clock_e3f.rst`), and a met3 to met4 clock layer range for the upper tree nets,
+whose wire lies 21 % on met1 (runs e3g and e3h: the router of this machine kept the
+same guides with the range as without it, in an incremental and in a whole global
+route; `runs/clock_e3g.rst`). The commits after `169698f` change only run records,
+probes, the README, `doc/` and the reasons in `signoff/pending`.
 
 RTL freeze was declared at `1af6107`; the change set after it (registered host ports
 `f9f3be9`, duplicate registers kept `3511a78`, the detector's frequency estimate
@@ -61,7 +62,7 @@ RTL freeze was declared at `1af6107`; the change set after it (registered host p
 freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,236.56 x
 2,159.68 um (6.99 mm2). COUA-HSA is one level, so its flat timing is its own timing.
 
-| Target (specification) | Limit | Release 1.2, clean run of `0b2b2f2` (release 1.1) | Source | State |
+| Target (specification) | Limit | Release 1.3, clean run of `169698f` (release 1.2) | Source | State |
 | --- | --- | --- | --- | --- |
 | Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0 | sign-off `bench` | met |
 | Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh` in the target | met |
@@ -71,86 +72,86 @@ freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,23
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 (survivors `buffer_hold[0]` and `save_started`) | sign-off `mutants`; in CI | met |
 | Cells (sign-off `size`) | at most 225,000, buffers and ties aside | 111,393 logic cells (116,203 in all, 10,000 registers) | sign-off `size` | met |
 | Outline | 1.5:1 at 45 %, die at most 6.99 mm2 | core 3,196.08 x 2,121.60 um at 45.24 %, die 6,989,934 um2 | `scripts/check_floorplan.tcl`, sign-off `goals` | met |
-| Setup, func | WNS 0 at every corner | ss -1.838 ns (TNS -729.4 ns, 1,381 of 22,305 endpoints), tt +3.105 ns, ff +3.672 ns (ss -2.036 ns, TNS -735.4 ns, 1,341 endpoints; tt +1.337, ff +2.794 ns) | sign-off `slack` | open |
-| Setup, shift | WNS 0 at every corner | ss +19.687 ns, tt +21.957 ns, ff +22.905 ns (`scan_en` timed) | sign-off `slack` | met |
-| Hold, func and shift | WNS 0 at every corner | ss +0.355 ns, tt +0.194 ns, ff +0.108 ns (+0.389, +0.210, +0.110 ns) | sign-off `slack` | met |
-| Slew | 0.5 ns (SDC) | 327 pins over at ss (worst 0.804 ns, 197 in `u_predictor`), 2 at tt, none at ff (430 at ss, worst 0.784 ns; 1 at tt) | sign-off `electrical` | open |
-| Capacitance | Liberty limits | none over at any corner (2 SRAM `dout0` pins at ss, worst 35.34 fF of 27.56; 1 at tt, 1 at ff) | sign-off `electrical` | met |
-| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | all 16 items pass (port spread 0.194 ns at ss, clock-pin slew 130.5 ps at tt; 0.256 ns, 133.5 ps) | sign-off `clocks` | met |
-| Insertion delay at ss | 3.2 to 3.8 ns | 3.380 to 4.165 ns: buffer branch's last leaf 4.165 ns, every other branch 3.380 to 3.768 ns, SRAM clock pins 3.659 to 3.751 ns (3.387 to 3.942 ns: last leaves of main 3.817, predictor 3.853, buffer 3.942 ns) | `scripts/trunk_report.tcl` in `make views` | open |
-| Skew at ss | 0.6 ns on clk_dsp | 0.785 ns (0.555 ns) | same | open |
-| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.308 and 0.127 ns (0.280, 0.116 ns) | same | open |
-| Gate-output latency | 0.8 to 1.3 ns | 0.940 to 0.984 ns at ss (0.962 to 1.007 ns) | same | met |
+| Setup, func | WNS 0 at every corner | ss -1.840 ns (TNS -725.2 ns, 1,377 of 22,305 endpoints), tt +3.106 ns, ff +3.672 ns (ss -1.838 ns, TNS -729.4 ns, 1,381 endpoints; tt +3.105 ns) | sign-off `slack` | open |
+| Setup, shift | WNS 0 at every corner | ss +19.838 ns, tt +22.037 ns, ff +22.959 ns, `scan_en` timed (+19.687, +21.957, +22.905 ns) | sign-off `slack` | met |
+| Hold, func and shift | WNS 0 at every corner | ss +0.348 ns, tt +0.184 ns, ff +0.107 ns (+0.355, +0.194, +0.108 ns) | sign-off `slack` | met |
+| Slew | 0.5 ns (SDC) | 321 pins over at ss (worst 0.804 ns, 196 in `u_predictor`), none at tt or ff (327 at ss, 197 in `u_predictor`; 2 at tt) | sign-off `electrical` | open |
+| Capacitance | Liberty limits | none over at any corner | sign-off `electrical` | met |
+| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | all 16 items pass (port spread 0.190 ns at ss, clock-pin slew 130.5 ps at tt; 0.194 ns) | sign-off `clocks` | met |
+| Insertion delay at ss | 3.2 to 3.8 ns | 3.379 to 4.032 ns: buffer branch's last leaf 4.032 ns, every other branch 3.379 to 3.775 ns, SRAM clock pins 3.657 to 3.751 ns (3.380 to 4.165 ns: buffer branch's last leaf 4.165 ns) | `scripts/trunk_report.tcl` in `make views` | open |
+| Skew at ss | 0.6 ns on clk_dsp | 0.653 ns (0.785 ns) | same | open |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.315 and 0.130 ns (0.308, 0.127 ns) | same | open |
+| Gate-output latency | 0.8 to 1.3 ns | 0.940 to 0.984 ns at ss | same | met |
 | Gated share of clk_dsp flops | at least 70 % | 82.6 % | same | met |
 | Scan shift through every chain | all chains | 8 chains of up to 1,403 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on `6_final.v` | met |
 | RTL proof | final netlist matches the RTL | every register next state and SRAM input proved; 1,126 of 30,206 compare points rest on 20,000 random cycles | sign-off `rtl` | met |
 | Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) | sign-off `ir` | met |
-| Power | reported | 117.8 mW at tt on the workload (118.0 mW; estimates) | sign-off `power` | reported |
-| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean (704,582 instances), 0 router violations, 0 of 131,697 nets open, 0 shorts, antennas clean | sign-off `drc`, `lvs`, `routing`, `antenna` | met |
+| Power | reported | 117.7 mW at tt on the workload (117.8 mW; estimates) | sign-off `power` | reported |
+| DRC, LVS, routing, antennas | clean | 0 DRC markers (236 KLayout rules), LVS clean (704,586 instances; 704,582), 0 router violations, 0 of 131,698 nets open, 0 shorts, antennas clean | sign-off `drc`, `lvs`, `routing`, `antenna` | met |
 | Port model | within 75 ps of the block | 0.071, 0.036 and 0.021 ns at ss, tt and ff | `scripts/port_timing_check.tcl` | met |
 | Project-script faults | each script fails on its planted fault | 6 of 6 | sign-off `faults` | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `7ca3ecd`
-with an empty HOME and `THREADS=2` (933 s of steps), as it did on `c546622` at
-`THREADS=8` and on `6146fea` and `0b6b82d` at `THREADS=4`. CI does not run the ECO stage
-or the clock ECO.
+IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `9b16e6d` with an empty HOME and `THREADS=2` (907 s of steps), as it did on `7ca3ecd` (933 s) and on `c546622` at `THREADS=8`. CI does not run the ECO stage or the clock ECO.
 
 ## Open items
 
 Each item names its best figure, where that figure was measured, and what was tried.
 
-- Setup at ss_100C_1v60: best -1.831 ns (c2f); release 1.2 -1.838 ns (a predictor path,
-  1,381 endpoints, TNS -729.4 ns), with no SRAM read path among the worst paths, where
-  release 1.1 had the read path `g_bank[6]` `dout0[23]` at -2.018 ns behind 22 buffers
-  (`runs/eco_e3.rst`). Of c2k's 1,388 failing endpoints 887 are in the two equalizers,
-  690 of them on the LMS update of the coefficients; the worst equalizer path is a shared
-  FIR product whose 38 logic gates fit the cycle at ss and whose 2.7 ns of buffers (a
-  chain of four `rebuffer` cells, four wire repeaters in a row) do not
-  (`runs/release_1_0.rst`). The predictor, the worst path of releases 1.1 and 1.2, is
-  placed in a thin strip between the shadow and main regions (magenta in the picture),
-  the block's most congested band. Tried: the placement repair hook (placed -1.079 ns on
-  c2 against the placement target of -0.63 ns), timing-driven global placement twice on
-  c2's netlist (c3td diverged, c3tv -2.553 ns placed; `runs/closure_d.rst`), repair on
-  extracted wires in the ECO stage (-2.071 to -1.831 ns on c2f), removing the rebuffer
-  chains (a probe: no change by placement estimates), and holding the SRAM read nets
-  direct in the ECO stage (`0b6b82d`; release 1.2: -2.036 to -1.838 ns). Not yet tried:
-  a second pipeline stage in the equalizers' products and LMS update, which touches the
-  RTL, the model and the latency tables, and a placement region for the predictor that
-  takes it out of the congested band.
-- Slew: release 1.2 327 pins over 0.5 ns at ss (197 in `u_predictor`, worst 0.804 ns),
-  2 at tt and none at ff (release 1.1: 430, 1 and none; release 1.0: 844, 60 and 24, worst
-  2.533 ns). Causes read on the releases' databases (`runs/eco_e1.rst`,
-  `runs/eco_e3.rst`): most misses are on nets driven by repair buffers and wire repeaters,
-  and most lie in `u_predictor`, in the congested band; the median miss is 0.02 ns. The
-  two misses at tt are the antenna diodes `ANTENNA_276` and `ANTENNA_277`, which the clock
-  ECO had left on `clknet_2_2_0_clk_buffer_tree` far from its load; `ccd2ac6` takes such
-  diodes off, and its clock ECO on the release's ECO database gave 321 at ss and none at
-  tt or ff (`runs/signoff_ccd2ac6.txt`). Tried: repair in the route stage and
-  twice in the ECO stage, a slew round on the routed block with an incremental route
-  (`flow/hooks/slew_eco.tcl`, stopped at 1,247 router violations;
-  `runs/release_1_0.rst`), sign-off's extraction with repair on the new global routes
-  (`9098692`, release 1.1), 20 % margins in the first repair (e2: 344 lines by the
-  stage's count against 446, three times the changed cells and setup TNS -856 ns against
-  -708 ns, so the flow keeps 10 %), and the SRAM read nets held direct (release 1.2).
+- Setup at ss_100C_1v60: best -1.831 ns (c2f); release 1.3 -1.840 ns (a predictor path,
+  1,377 endpoints, TNS -725.2 ns; release 1.2 -1.838 ns, 1,381 endpoints), with no SRAM
+  read path among the worst paths, where release 1.1 had the read path `g_bank[6]`
+  `dout0[23]` at -2.018 ns behind 22 buffers (`runs/eco_e3.rst`). Of c2k's 1,388 failing
+  endpoints 887 are in the two equalizers, 690 of them on the LMS update of the
+  coefficients; the worst equalizer path is a shared FIR product whose 38 logic gates fit
+  the cycle at ss and whose 2.7 ns of buffers (a chain of four `rebuffer` cells, four
+  wire repeaters in a row) do not (`runs/release_1_0.rst`). The predictor, the worst path
+  of releases 1.1 to 1.3, is placed in a thin strip between the shadow and main regions
+  (magenta in the picture), the block's most congested band. Tried: the placement repair
+  hook (placed -1.079 ns on c2 against the placement target of -0.63 ns), timing-driven
+  global placement twice on c2's netlist (c3td diverged, c3tv -2.553 ns placed;
+  `runs/closure_d.rst`), repair on extracted wires in the ECO stage (-2.071 to -1.831 ns
+  on c2f), removing the rebuffer chains (a probe: no change by placement estimates), and
+  holding the SRAM read nets direct in the ECO stage (`0b6b82d`; release 1.2: -2.036 to
+  -1.838 ns). Not yet tried: a second pipeline stage in the equalizers' products and LMS
+  update, which touches the RTL, the model and the latency tables, and a placement region
+  for the predictor that takes it out of the congested band.
+- Slew: release 1.3 321 pins over 0.5 ns at ss (196 in `u_predictor`, worst 0.804 ns) and
+  none at tt or ff (release 1.2: 327, 2 and none; release 1.1: 430, 1 and none; release
+  1.0: 844, 60 and 24, worst 2.533 ns). Causes read on the releases' databases
+  (`runs/eco_e1.rst`, `runs/eco_e3.rst`): most misses are on nets driven by repair
+  buffers and wire repeaters, and most lie in `u_predictor`, in the congested band; the
+  median miss is 0.02 ns. Release 1.2's two misses at tt were antenna diodes that the
+  clock ECO had left on a clock net far from its load; release 1.3 takes such diodes off
+  (`ccd2ac6`). Tried: repair in the route stage and twice in the ECO stage, a slew round
+  on the routed block with an incremental route (`flow/hooks/slew_eco.tcl`, stopped at
+  1,247 router violations; `runs/release_1_0.rst`), sign-off's extraction with repair on
+  the new global routes (`9098692`, release 1.1), 20 % margins in the first repair (e2:
+  344 lines by the stage's count against 446, three times the changed cells and setup
+  TNS -856 ns against -708 ns, so the flow keeps 10 %), and the SRAM read nets held
+  direct (release 1.2).
 - Clock tree: the trunk report passed at every corner on c2k, after three clock ECO
-  rounds on c2f's incrementally routed ECO database. Release 1.2 misses 3 of 40 checks
-  at ss: the buffer branch's last leaf (4.165 ns against 3.8), and with it the clk_dsp
-  skew (0.785 ns against 0.6), and the shadow, main and predictor matching (0.308 ns
-  against 0.3: main's last leaf 3.768 ns, shadow's first 3.460 ns); the SRAM clock pins
-  (3.659 to 3.751 ns) and every other branch pass, and tt and ff pass
-  (`runs/trunk_0b2b2f2.txt`; release 1.1: main, predictor and buffer last leaves at 3.817,
-  3.853 and 3.942 ns). Causes (`runs/clock_e3d.rst`): stale antenna diodes on an upper
-  net of the buffer branch (taken off by `ccd2ac6`: 4.032 ns and 0.653 ns on the
-  release's ECO database, the same three checks missed, matching 0.315 ns); the branch's head net, routed 1,987 um for 713 um of span
-  around the congested band since the route stage (0.15 to 0.24 ns of wire at a 0.63 ns
-  slew); a stage of the tree builder 1,350 um from its load; and leaf steps of 0.25 to
-  0.55 ns a stage, coarse against the 0.3 ns matching band. Tried: the clock ECO's leaf
-  trim, SRAM section trim and one-load stage move (`6ff6ae0`, release 1.1), taking a
-  stage out of every group past the window (e1c: matching 0.458 ns; taken back by
-  `ae43a15`), and the stale diodes taken off (`ccd2ac6`, e3d). Not yet tried: routing the
-  clock trunk nets ahead of the signal nets, and moving or rebuilding a stage whose loads
-  lie far from it.
+  rounds on c2f's incrementally routed ECO database. Release 1.3 misses 3 of 40 checks
+  at ss: the buffer branch's last leaf (4.032 ns against 3.8), and with it the clk_dsp
+  skew (0.653 ns against 0.6), and the shadow, main and predictor matching (0.315 ns
+  against 0.3: main's last leaf 3.775 ns, shadow's first 3.460 ns); the SRAM clock pins
+  (3.657 to 3.751 ns) and every other branch pass, and tt and ff pass
+  (`runs/trunk_169698f.txt`; release 1.2: 4.165 ns, 0.785 ns and 0.308 ns). Causes
+  (`runs/clock_e3d.rst`, `runs/clock_e3f.rst`, `runs/clock_e3g.rst`): the branch's head
+  net, routed 1,987 um for 713 um of span around the congested band since the route
+  stage (0.15 to 0.24 ns of wire at a 0.63 ns slew); a stage of the tree builder,
+  `clkbuf_2_2_0_clk_buffer_tree`, 1,350 um from one of its loads; upper tree nets with
+  21 % of their wire on met1 (18.8 of 88.0 mm); and leaf steps of 0.25 to 0.55 ns a
+  stage, coarse against the 0.3 ns matching band (on release 1.2's database after `ccd2ac6`'s clock ECO, the
+  matching's ends are two shadow leaf groups at 3.460 to 3.466 ns and four main groups at
+  3.760 to 3.775 ns, each one `clkbuf_16` leaf buffer with 10 to 13 flops within 5 ps;
+  `scripts/probes/leaf_groups.tcl`). Tried: the clock ECO's leaf trim, SRAM section trim and one-load
+  stage move (`6ff6ae0`, release 1.1), taking a stage out of every group past the window
+  (e1c: matching 0.458 ns; taken back by `ae43a15`), the stale diodes taken off
+  (`ccd2ac6`, release 1.3), moving stages that stand off the way to their loads (e3f:
+  4.093 and 4.177 ns, not taken), and a met3 to met4 clock layer range (e3g, e3h: the
+  router took no other layers). Not yet tried: rebuilding a branch's upper levels
+  together, and a way to give the upper clock nets upper layers that this router takes.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
   a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
   finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
@@ -161,6 +162,22 @@ Each item names its best figure, where that figure was measured, and what was tr
   (`doc/verification.rst`).
 
 ## Releases
+
+Release 1.3 is commit `169698f`, tagged `v1.3`. Against release 1.2 its clock ECO takes
+stale antenna diodes off the clock nets whose loads a round moves and closes the gaps in
+the diode names (`ccd2ac6`); every other stage is release 1.2's. It is **not signed
+off**: its clean run (status above) gives SIGNOFF OPEN with setup at ss and slew open,
+and its trunk report misses three checks at ss. Against release 1.2 it has no slew miss
+at tt (2 before) and 321 at ss against 327, the buffer branch's last leaf at 4.032 ns
+against 4.165 and the clk_dsp skew at 0.653 ns against 0.785, the matching at 0.315 ns
+against 0.308, and setup at ss 2 ps worse (-1.840 against -1.838 ns, TNS -725.2 against
+-729.4 ns). It contains the RTL, the reference model and bench, the flow (`make signoff`
+from a clean checkout, 4 h 48 min at 13 threads on this machine beside other work), and the hand-off views
+that `make views` writes from its routed database: GDS, LEF abstract, Liberty at ss, tt
+and ff (each corner in an OpenROAD session of its own) with the clock latency beside
+each, netlist, SPEF at each corner, the SDC of both modes and the trunk report, with
+`doc/integration.rst`, whose figures are this release's. The README and records of its
+run came in later commits, which change no build input of `169698f`.
 
 Release 1.2 is commit `0b2b2f2`, tagged `v1.2`. Against release 1.1 its ECO stage takes
 the buffers off the SRAM read nets, whose registers stand beside their pins, and holds
