@@ -92,7 +92,7 @@ freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,23
 | Project-script faults | each script fails on its planted fault | 6 of 6 | sign-off `faults` | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `9b16e6d` with an empty HOME and `THREADS=2` (907 s of steps), as it did on `7ca3ecd` (933 s) and on `c546622` at `THREADS=8`. CI does not run the ECO stage or the clock ECO.
+IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `7ae21a0` with an empty HOME and `THREADS=8` (678 s of steps), and on `9b16e6d` at `THREADS=2` (907 s); later commits change only this README. CI does not run the ECO stage or the clock ECO.
 
 ## Open items
 
