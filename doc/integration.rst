@@ -8,9 +8,12 @@ clock pins (``clk_dsp`` at 80 MHz and ``clk_fec`` at 100 MHz, asynchronous to ea
 other) and registered ports on all four edges. Ports, packets and registers are
 specified in :doc:`interface`.
 
-The block is not signed off. Every figure on this page comes from run c2, the routed
-database whose sign-off figures the README gives (sign-off run recorded at ``46db640``),
-unless another source is named. The open items at the end apply to that database.
+The block is not signed off. The figures on this page are those of release 1.3, the
+clean ``make signoff`` of ``169698f`` (``runs/signoff_169698f.txt`` and
+``runs/trunk_169698f.txt``), unless another run is named beside them. The outline is
+fixed by the floorplan and is the same in every run. The pin positions and the pin
+capacitances of the Liberty model were read on run pB2 and have not been read again on
+a later database. The open items at the end apply to release 1.3's database.
 
 Outline and pins
 ----------------
@@ -227,10 +230,6 @@ path. The reset pins are asynchronous. Each is bounded inside the block by one
 capacitances in the model range from 4 fF (``smp_*``) to 106 fF (``host_cmd_data``) at
 ss_100C_1v60, and ``scan_mode`` has 384 fF, because its net crosses the block without a
 repeater.
-
-The host interface is being changed to registered ports on the block side, which adds
-one cycle of read latency. :doc:`interface` gives the protocol, and it takes precedence
-over any cycle count in this page.
 
 The Liberty model
 -----------------

@@ -225,8 +225,9 @@ write arrives, and it is executed at the next edge.
 
 ``host_cmd_ready`` is low in every cycle in which ``host_rsp_valid`` is high, in the
 cycle right after the one in which a response is taken, in every cycle in which a
-record access waits for the predictor, and in every cycle in which a word is held. It
-is high in every other cycle outside reset. A READ therefore holds the command stream,
+record access waits for the predictor, in every cycle in which a word is held, and in
+the cycle after the predictor's answer to a record write while a word is held. It is
+high in every other cycle outside reset. A READ therefore holds the command stream,
 apart from the one word taken right after it, until its response has been taken. With
 ``host_rsp_ready`` held high and a word offered in every cycle, a READ of any register
 but ``RECORD_DATA`` taken at edge n is followed by one word taken at edge n + 1, which
@@ -305,12 +306,14 @@ in this table are unknown.
      - ``MAIN_FREQUENCY``
      - R
      - 0x0000_0000
-     - carrier frequency word of the main path
+     - carrier frequency word of the main path as the loop holds it, loop noise
+       included. No accuracy is specified.
    * - 0x12
      - ``MAIN_TIMING_RATE``
      - R
      - 0x0000_0000
-     - timing rate word of the main path
+     - timing rate word of the main path as the loop holds it, loop noise included.
+       No accuracy is specified.
    * - 0x18
      - ``RECORD_ADDRESS``
      - RW
@@ -417,8 +420,8 @@ hands the state to the main path with a takeover (see :doc:`units/control`).
      - quadrant chosen for the last carrier phase seed
    * - 6
      - ``buffer_filled``
-     - 4,104 samples have been written since reset or enable, the 4,096 of the buffer
-       and the 8 of its read pipeline
+     - 4,104 samples have been written since ``enable`` last rose. Cleared while
+       ``enable`` is low.
    * - 7
      - ``shadow_on``
      - the shadow region is clocked
@@ -441,7 +444,8 @@ edge of the malformed word (for a WRITE, its data word).
 control neither takes as a new switch, nor merges with the switch in progress, nor uses
 to cancel the pending takeover. These are the cases:
 
-* an event while the buffer is not filled or ``enable`` is low,
+* an event that names a new transmitter while the buffer is not filled or ``enable``
+  is low,
 * an event whose index is less than 512 or more than 6,143 samples ahead of the main
   path,
 * while a switch is pending, a notice without a detection that names the main path's
@@ -457,10 +461,37 @@ applies the inputs of one cycle.
 Predictor records
 -----------------
 
-The predictor keeps one record for each transmitter. Words 0 to 19 of a record (at 8
-taps, ``2 x EQ_TAPS + 4`` words) hold its saved state in the word map of the state
-table in :doc:`spec`: tap I and Q words, carrier phase, carrier frequency, timing phase
-and timing rate. The other words (drift rates and the time stamp) are listed in
+The predictor keeps one record for each transmitter. In this build (``EQ_TAPS`` = 6,
+``STATE_WORDS`` = 16) words 0 to 15 of a record hold its saved state in the order of
+the state table in :doc:`spec`, and the time stamp and two drift rates follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 2k (k = 0 to 5)
+     - real part of tap k
+   * - 2k + 1
+     - imaginary part of tap k
+   * - 12
+     - carrier phase
+   * - 13
+     - carrier frequency
+   * - 14
+     - timing phase
+   * - 15
+     - timing rate
+   * - 16
+     - time stamp
+   * - 17
+     - carrier frequency drift
+   * - 18
+     - timing rate drift
+   * - 19 to 31
+     - none, read as zero, writes ignored
+
+The reset values and the formats of the stamp and the drift rates are given in
 :doc:`units/predictor`.
 
 You select a word by writing ``RECORD_ADDRESS`` (bits 4:0 the word, bit 8 the

@@ -112,7 +112,9 @@ After a ``clk_dsp`` reset, or after the block is disabled and enabled again, the
 still hold old words. The main path ignores its input until 4,104 new samples have
 been written, which is the 4,096 of the buffer and the 8 of its read pipeline. Until
 then it holds its loops and writes nothing to the FIFO. The symbols that the main path
-then makes while its pipeline still holds words from before are erased.
+then makes while its pipeline still holds words from before are erased. After
+``enable`` rises again, the loops resume from the state that they held when it fell.
+Initialize first if the far end has moved.
 
 Rates and ranges
 ----------------
@@ -135,6 +137,8 @@ Rates and ranges
    * - Pull-in range
      - see :doc:`units/path` and :doc:`units/front_end`; blind acquisition is not
        supported, and after reset the loops start from the state that you program
+   * - Decision errors
+     - not specified
 
 Switch sequence
 ---------------
@@ -531,4 +535,5 @@ Sizes
 ``EQ_TAPS`` sets the size (planned 8, accepted 6 to 10). It is set after the first
 synthesis to the value whose cell count comes nearest 38,000, and the throughput stays
 one symbol per four cycles at every value. The README gives the synthesized count and
-the run that produced it.
+the run that produced it. This build has ``EQ_TAPS`` = 6, so ``STATE_WORDS``
+(2 x ``EQ_TAPS`` + 4 state words) is 16.

@@ -215,25 +215,32 @@ of ``save_request``, ``preload_request``, ``sample_request`` and ``record_reques
 is high. After every operation it spends one edge clearing its done pulse or
 ``record_ack``, and it ignores every request at that edge, because the control and the
 host drop their levels at the same edge. A request that arrives while the predictor is
-busy waits until it is served.
+busy waits until it is served. The table gives the edges from acceptance to the done
+pulse. A save or a drift sample takes 1 + ``STATE_WORDS`` edges, and the length of a
+preload or a host access depends on the word at the head when it is accepted.
 
 .. list-table::
    :header-rows: 1
 
    * - Operation
-     - Edges from acceptance to the done pulse (at 8 taps)
+     - 6 taps (this build)
+     - 8 taps
    * - save or drift sample
-     - 21 (1 + ``STATE_WORDS``)
+     - 17
+     - 21
    * - preload
-     - 802 to 821, by the word at the head
+     - PRELOAD_6
+     - 802 to 821
    * - host access
-     - 2 to 21, by the word at the head
+     - 2 to 17
+     - 2 to 21
 
 A done pulse is high in the cycle after the edge given in the table. When the region is
 off, a request is accepted at the second edge after it rises, because the gate enable
 passes through a flop. An idle predictor with its clock off therefore answers a host
-access 3 to 22 cycles after ``record_request`` rises. Behind a preload that has just
-started, the answer comes within 845 cycles of the request.
+access 3 to 18 cycles after ``record_request`` rises at 6 taps (3 to 22 cycles at 8
+taps). Behind a preload that has just started, the answer comes within BOUND_6 cycles
+of the request at 6 taps (845 cycles at 8 taps).
 
 The outputs are registers that hold their value while the region's clock is off. Every
 done pulse and ``record_ack`` is cleared at the edge after it is set, and
