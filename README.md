@@ -31,8 +31,9 @@ and the target failed on one project check, the trunk report, which misses 3 of 
 checks at ss (the buffer branch's last leaf at 4.032 ns against 3.8, the clk_dsp skew
 0.653 ns against 0.6, and the shadow, main and predictor matching 0.315 ns against 0.3)
 and passes at tt and ff. The scan shift simulation, four-state reset, port model,
-floorplan check and carrier loop latency passed. `slack` is open on setup at ss and
-`electrical` on slew, each with its row in `signoff/pending`. `record` wrote
+floorplan check and carrier loop latency passed. `slack` is open on setup at ss,
+`electrical` on slew and the trunk report on its three misses, each with its row in
+`signoff/pending` (the trunk report's under the key `trunk_report`). `record` wrote
 `runs/signoff.csv` from this run (`runs/signoff_169698f.txt`, `runs/trunk_169698f.txt`).
 The table gives this run's figures, with release 1.2's (clean run of `0b2b2f2`) in
 brackets where they differ.
@@ -54,7 +55,7 @@ moved wire lengthened the drivers' nets and delayed the siblings;
 whose wire lies 21 % on met1 (runs e3g and e3h: the router of this machine kept the
 same guides with the range as without it, in an incremental and in a whole global
 route; `runs/clock_e3g.rst`). The commits after `169698f` change only run records,
-probes, the README, `doc/` and the reasons in `signoff/pending`.
+probes, the README, `doc/` and `signoff/pending`.
 
 RTL freeze was declared at `1af6107`; the change set after it (registered host ports
 `f9f3be9`, duplicate registers kept `3511a78`, the detector's frequency estimate
