@@ -6,8 +6,9 @@ drives ``coua_hsa`` at its pins only and checks what comes out against the
 specification in :doc:`interface` and against the reference model. It was written from
 the documents and the port list, not from the unit RTL. The sign-off command runs it in
 Verilator (``--binary --timing``) once for each ``+test=NAME`` and appends
-``+period_ns=12.5``. The sign-off bench takes twelve runs at most, so the thirteenth run,
-``start_shift``, is run by the script alone. You can run all thirteen with
+``+period_ns=12.5``. The sign-off bench takes twelve runs at most, so the five later runs,
+``start_shift`` and the four runs held to the far end's symbols, are run by the script
+alone. You can run all seventeen with
 
 .. code-block:: text
 
@@ -31,7 +32,7 @@ rising edge of ``clk_dsp`` with ``rst_dsp_n`` high. The resets are not held from
 because in simulation an asynchronous reset needs a falling edge to reach the flip-flops
 behind a closed clock gate. Inputs change just after a falling edge.
 
-Eleven runs replay a case from the reference model, and two are directed runs that need
+Fifteen runs replay a case from the reference model, and two are directed runs that need
 no model. A watchdog stops every run that outlives its planned length.
 
 Case files
@@ -57,7 +58,11 @@ missing.
    * - ``expect_rsp.hex``
      - an expected response word, in order
    * - ``counts.hex``
-     - ten 32-bit words, listed below
+     - ten 32-bit words, listed below, and two more in a case with ``truth.hex``
+   * - ``truth.hex``
+     - the far end's symbol, from its symbol 0, which is on time at the first sample
+       written into the buffer: the I level in 15:8 and the Q level in 7:0, as signed
+       odd integers
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +80,9 @@ missing.
        with the pin low, and its length in cycles (0 for none)
    * - 8, 9
      - a sample and the FEC word of its symbol, for the latency figure (0 for none)
+   * - 10, 11
+     - the number of symbols in ``truth.hex`` and the slicer's largest level (1 for QPSK,
+       3 for 16-QAM)
 
 Every case ends with reads of ``STATUS``, ``MAIN_FREQUENCY``, ``MAIN_TIMING_RATE`` and
 the eight counters, followed by every word of both predictor records (words 0 to
@@ -120,8 +128,8 @@ Checks in every run
      - the scenario's own outcome, listed below, which holds even when the model and
        the RTL agree on a wrong one. Every miss is printed before the run fails.
 
-Each case has the outcome below. The counters are the last values read at the end of
-the case, and in every case ``SAMPLE_DROPPED``, ``SYMBOL_DROPPED``, ``EVENT_IGNORED``,
+Each case up to ``start_shift`` has the outcome below. The counters are the last values
+read at the end of the case, and in every case ``SAMPLE_DROPPED``, ``SYMBOL_DROPPED``, ``EVENT_IGNORED``,
 ``SEQUENCE_ERROR`` and ``MALFORMED_PACKETS`` must read zero.
 
 .. list-table::
@@ -147,6 +155,48 @@ the case, and in every case ``SAMPLE_DROPPED``, ``SYMBOL_DROPPED``, ``EVENT_IGNO
      - 2 (start-up and the switch)
      - transmitter 1, locked
      - 2, 0, 0
+
+Checks against the far end
+--------------------------
+
+The reference model can share a defect with the RTL, so four runs also hold the FEC
+words to the symbols that the far end sent. In these cases the far end has no echo and
+no rate offset, its symbol k is on time at the written sample 2k, and each record that
+the host writes holds its exact state at the record's stamp. ``truth.hex`` lists its
+symbols. The bench slices each soft value as the slicer does,
+clamp(2 (v >> 8) + 1, -L, L), and compares the FEC word whose sequence count is k,
+counted from 0 over every word, with the far end's symbol k + c. Because the pipeline
+sets c, the bench takes the c from -16 to 256 that fits the first 100 clean words best.
+No rotation is allowed.
+
+Every one of these runs also needs a sequence count that starts at 0 and runs on without
+a gap, at most 32 erased words for each takeover, and zero in ``SAMPLE_DROPPED``,
+``SYMBOL_DROPPED``, ``EVENT_IGNORED``, ``TAKEOVER_FAILED``, ``TAKEOVER_CANCELLED``,
+``SEQUENCE_ERROR`` and ``MALFORMED_PACKETS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Rule
+   * - ``takeover_slip``
+     - 13 words with the takeover flag and ``TAKEOVER_DONE`` 13 (the initialization and
+       12 switches). The stretch from each flag to the next is fitted on its first 100
+       clean words, searching c within 8 of the stretch before, and all 100 must fit.
+       c must stay at the start-up's value across every takeover, and every clean word
+       from the start-up on must equal the far end's symbol k + c. Prints
+       ``moved_takeovers`` and ``wrong_decisions``.
+   * - ``init_frequency``, ``init_phase``
+     - One word with the takeover flag and ``TAKEOVER_DONE`` 1. The lock flag is set in
+       a word before word 2,000 and in every word from 2,000 on, and no word names
+       transmitter 1. The first 100 clean words all equal the far end's symbols, and at
+       most 1 in 1,000 clean words over the run differs. Prints ``first_locked_word``
+       and ``wrong_decisions``.
+   * - ``init_quadrant``
+     - The last ``STATUS`` read, after the initialization, shows ``quadrant`` 1, with
+       ``takeover_pending``, ``shadow_on`` and ``active_transmitter`` at 0.
+       ``TAKEOVER_DONE`` reads 1. Prints ``quadrant``.
 
 Runs
 ----
@@ -278,6 +328,39 @@ Runs
        path starts 85 samples later and the far end is placed again. Run by
        ``tests/run_bench.sh`` only.
      - phase-jump detector
+   * - ``takeover_slip``
+     - QPSK at 512 units per level and 35 dB with no carrier offset, held to the far end.
+       The registers hold ``GAIN`` 0x400, ``CARRIER_LOOP`` 0x0600, ``TIMING_LOOP``
+       0x0E04, ``LMS`` 0x0A, ``LOCK_THRESHOLD`` 0x800, ``DETECT_THRESHOLD`` 0xFFFF and
+       ``NOTICE_WINDOW`` 0. Both records hold the far end's state at stamp 0, and
+       transmitter 0 is initialized with ``enable`` low. From 500 symbols after the
+       main path starts, twelve notices name transmitters 1, 0, 1 and so on, 4,401
+       samples apart, while nothing changes on air. The odd spacing puts every second
+       switch index on the sample between two symbols, where the timing phase word
+       wraps. Run by ``tests/run_bench.sh`` only, 119,831 cycles.
+     - takeover timing, sequence count
+   * - ``init_frequency``
+     - 16-QAM at 256 units per level and 32 dB, held to the far end. The registers are
+       those of ``takeover_slip`` with ``CARRIER_LOOP`` 0x0802. Record 0 holds the far
+       end's state at the first written sample, stamp 0: carrier phase 0x0E38_E38E (20
+       degrees) and carrier frequency 0x0004_0000 (1/16,384 turn per symbol, 1.22 kHz).
+       Transmitter 0 is initialized with ``enable`` low before any sample is written.
+       Run by ``tests/run_bench.sh`` only.
+     - initialization, recorded carrier frequency
+   * - ``init_phase``
+     - As ``init_frequency`` with no carrier offset and a carrier phase of 0x1999_999A
+       (36 degrees). Record 0 is written while the buffer fills, from the 800th written
+       sample on, and is stamped at that sample. The initialization follows with
+       ``enable`` high, about 1,000 samples after ``enable`` rose. Run by
+       ``tests/run_bench.sh`` only.
+     - initialization during the fill, recorded carrier phase
+   * - ``init_quadrant``
+     - 501 samples written with ``enable`` high, then ``enable`` low. Record 0 holds a
+       carrier phase of 0x238E_38E4 (50 degrees) and a carrier frequency of 859,000
+       (0.0002 turn per symbol), stamped at the count of written samples, and
+       transmitter 0 is initialized with no seed since reset. Run by
+       ``tests/run_bench.sh`` only.
+     - quadrant in ``STATUS``
 
 A failing run stays in the list and is reported with its cause. A run is never
 replaced by one that passes.
@@ -417,6 +500,39 @@ Between these the spacing is exactly 4 cycles.
 
 Misses and gaps
 ---------------
+
+The four runs held to the far end were added on 5c716a4, with cases written from the
+models of that commit, which have the same defects as its RTL. On 5c716a4 every FEC word
+and response of these runs matches the model, and each run fails on its own check.
+The thirteen older runs pass with the same bench. The four cases must be written again
+when the models change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Run
+     - First line
+     - Figures
+   * - ``takeover_slip``
+     - ``BENCH FAIL takeover_slip: 2 of 12 takeovers move the decoded stream by a
+       symbol (and 2 more misses, listed above)``
+     - takeover 6 moves c from 3 to 2 and takeover 10 back to 3, both at odd switch
+       indices, and 6,610 of 26,989 clean words are wrong; 2.2 s
+   * - ``init_frequency``
+     - ``BENCH FAIL init_frequency: the main path never reports lock in 3043 FEC words
+       (and 2 more misses, listed above)``
+     - the main path starts at -40.1 degrees against the far end's 20.1, 15 of the
+       first 100 clean words and 187 of 3,038 are right; 0.4 s
+   * - ``init_phase``
+     - ``BENCH FAIL init_phase: the main path never reports lock in 3044 FEC words (and
+       2 more misses, listed above)``
+     - the preload sends carrier phase 0 against the record's 36 degrees, 30 of the
+       first 100 clean words and 740 of 3,038 are right; 0.4 s
+   * - ``init_quadrant``
+     - ``BENCH FAIL init_quadrant: STATUS.quadrant is 0 after the initialization,
+       expected 1``
+     - quadrant 0; 0.1 s
 
 On the detector before db2beec, ``start_shift`` matched the model word for word (3,680
 FEC words and 49 responses) and failed its scenario with these lines:

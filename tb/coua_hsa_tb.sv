@@ -8,7 +8,8 @@ module coua_hsa_tb;
   localparam int HOST_LIMIT = 4096;
   localparam int FEC_LIMIT = 65536;
   localparam int RESPONSE_LIMIT = 4096;
-  localparam int COUNT_WORDS = 10;
+  localparam int COUNT_WORDS = 12;
+  localparam int TRUTH_LIMIT = 65536;
   localparam int START_RESET_CYCLES = 20;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_GRACE_CYCLES = 4;
@@ -179,6 +180,7 @@ module coua_hsa_tb;
   logic [31:0] fec_memory [FEC_LIMIT];
   logic [31:0] response_memory [RESPONSE_LIMIT];
   logic [31:0] count_memory [COUNT_WORDS];
+  logic [15:0] truth_memory [TRUTH_LIMIT];
 
   bit     case_mode = 1'b0;
   int     sample_total = 0;
@@ -191,6 +193,8 @@ module coua_hsa_tb;
   int     case_reset_length = 0;
   int     latency_sample = 0;
   int     latency_word = 0;
+  int     truth_total = 0;
+  int     truth_level = 0;
 
   function automatic bit file_exists(input string path);
     int handle = $fopen(path, "r");
@@ -219,6 +223,8 @@ module coua_hsa_tb;
     case_reset_length = int'(count_memory[7]);
     latency_sample = int'(count_memory[8]);
     latency_word = int'(count_memory[9]);
+    truth_total = int'(count_memory[10]);
+    truth_level = int'(count_memory[11]);
 
     if (sample_total > SAMPLE_LIMIT || host_total > HOST_LIMIT || fec_total > FEC_LIMIT || response_total > RESPONSE_LIMIT)
       fail($sformatf("case %s is larger than the bench arrays", name));
@@ -230,6 +236,14 @@ module coua_hsa_tb;
     if (host_total > 0) $readmemh({directory, "host.hex"}, host_memory, 0, host_total - 1);
     if (fec_total > 0) $readmemh({directory, "expect_fec.hex"}, fec_memory, 0, fec_total - 1);
     if (response_total > 0) $readmemh({directory, "expect_rsp.hex"}, response_memory, 0, response_total - 1);
+
+    // far end's own symbols
+    if (truth_total > TRUTH_LIMIT) fail($sformatf("case %s has more far-end symbols than the bench array", name));
+    if (truth_total > 0) begin
+      if (!file_exists({directory, "truth.hex"})) fail($sformatf("case file %struth.hex is missing", directory));
+      if (truth_level < 1 || truth_level > 15) fail($sformatf("case %s gives level %0d for the slicer", name, truth_level));
+      $readmemh({directory, "truth.hex"}, truth_memory, 0, truth_total - 1);
+    end
     note($sformatf("case %s: %0d samples, %0d host words, %0d FEC words, %0d responses, %0d cycles",
                    name, sample_total, host_total, fec_total, response_total, total_cycles));
   endtask
@@ -496,10 +510,12 @@ module coua_hsa_tb;
 
   // Check each case against the outcome that its scenario must have, so that a model and RTL that
   // agree on a wrong outcome still fail.
-  int scenario_misses = 0;
+  int    scenario_misses = 0;
+  string first_miss = "";
 
   function automatic void expect_scenario(input bit ok, input string what);
     if (!ok) begin
+      if (scenario_misses == 0) first_miss = what;
       scenario_misses++;
       note({"scenario miss: ", what});
     end
@@ -561,6 +577,235 @@ module coua_hsa_tb;
     if (scenario_misses > 0) fail($sformatf("%0d scenario misses, listed above", scenario_misses));
     note($sformatf("scenario outcome: %0d takeover flags, transmitter %0d, locked, %0d takeovers done, %0d failed, %0d cancelled",
                    takeovers, transmitter_expected, done_expected, failed_expected, cancelled_expected));
+  endtask
+
+  // Hold the start cases to the far end's own symbols, because the model can share a defect with the RTL.
+  localparam int FIT_WORDS = 100;
+  localparam int OFFSET_LOW = -16;
+  localparam int OFFSET_HIGH = 256;
+  localparam int TAKEOVER_REACH = 8;
+  localparam int ERASED_PER_TAKEOVER = 32;
+  localparam int SWITCH_TAKEOVERS = 12;
+  localparam int LOCK_SYMBOLS = 2000;
+  localparam int WRONG_PER_MILLE = 1;
+  localparam int QUADRANT_EXPECTED = 1;
+
+  function automatic void finish_truth();
+    if (scenario_misses > 1) fail($sformatf("%s (and %0d more misses, listed above)", first_miss, scenario_misses - 1));
+    if (scenario_misses > 0) fail(first_miss);
+  endfunction
+
+  // slicer
+  function automatic int level_of(input logic [11:0] value);
+    int amplitude = int'($signed(value));
+    int level = 2 * (amplitude >>> 8) + 1;
+    if (level > truth_level) return truth_level;
+    if (level < -truth_level) return -truth_level;
+    return level;
+  endfunction
+
+  function automatic bit clean_word(input int index);
+    return !fec_words[index][FLAG_ERASURE];
+  endfunction
+
+  function automatic bit as_sent(input int index, input int offset);
+    int symbol = index + offset;
+    if (symbol < 0 || symbol >= truth_total) return 1'b0;
+    return level_of(fec_words[index][31:20]) == int'($signed(truth_memory[symbol][15:8]))
+        && level_of(fec_words[index][19:8]) == int'($signed(truth_memory[symbol][7:0]));
+  endfunction
+
+  // Try each offset from sequence count to far-end symbol on the first clean words of a stretch
+  function automatic int fit_offset(input int first, input int last, input int low, input int high,
+                                    output int fitting, output int tried);
+    int words[$];
+    int best = low;
+    fitting = -1;
+    for (int index = first; index <= last && words.size() < FIT_WORDS; index++) begin
+      if (clean_word(index)) words.push_back(index);
+    end
+    tried = words.size();
+    for (int offset = low; offset <= high; offset++) begin
+      int count = 0;
+      foreach (words[k]) count += as_sent(words[k], offset);
+      if (count > fitting) begin
+        fitting = count;
+        best = offset;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic int wrong_between(input int first, input int last, input int offset, output int clean);
+    int wrong = 0;
+    clean = 0;
+    for (int index = first; index <= last; index++) begin
+      if (clean_word(index)) begin
+        clean++;
+        if (!as_sent(index, offset)) wrong++;
+      end
+    end
+    return wrong;
+  endfunction
+
+  // sequence count from 0 with no gap, and few erasures
+  function automatic void expect_count_runs_on(input int takeovers);
+    int erased = 0;
+    if (fec_taken == 0) return;
+    expect_scenario(sequence_of(0) == 0, $sformatf("the first FEC word carries sequence %0d, expected 0", sequence_of(0)));
+    for (int index = 1; index < fec_taken; index++) begin
+      if (sequence_gap(index) != 1) begin
+        expect_scenario(1'b0, $sformatf("FEC word %0d has sequence %0d after %0d", index, sequence_of(index),
+                                        sequence_of(index - 1)));
+        break;
+      end
+    end
+    for (int index = 0; index < fec_taken; index++) erased += !clean_word(index);
+    expect_scenario(erased <= ERASED_PER_TAKEOVER * takeovers,
+                    $sformatf("%0d FEC words are erased, more than %0d for %0d takeovers", erased,
+                              ERASED_PER_TAKEOVER * takeovers, takeovers));
+  endfunction
+
+  function automatic void expect_clean_counters(input int done_expected);
+    expect_final_count(REG_SAMPLE_DROPPED, "SAMPLE_DROPPED", 0);
+    expect_final_count(REG_SYMBOL_DROPPED, "SYMBOL_DROPPED", 0);
+    expect_final_count(REG_EVENT_IGNORED, "EVENT_IGNORED", 0);
+    expect_final_count(REG_TAKEOVER_DONE, "TAKEOVER_DONE", done_expected);
+    expect_final_count(REG_TAKEOVER_FAILED, "TAKEOVER_FAILED", 0);
+    expect_final_count(REG_TAKEOVER_CANCELLED, "TAKEOVER_CANCELLED", 0);
+    expect_final_count(REG_SEQUENCE_ERROR, "SEQUENCE_ERROR", 0);
+    expect_final_count(REG_MALFORMED_PACKETS, "MALFORMED_PACKETS", 0);
+  endfunction
+
+  // takeovers that keep the stream on the same far-end symbols
+  task automatic check_takeover_slip();
+    int flagged[$];
+    int base;
+    int offset;
+    int fitting;
+    int tried;
+    int last;
+    int moved = 0;
+    int clean;
+    int wrong;
+
+    // Count the initialization's takeover as well, because TAKEOVER_DONE counts it.
+    foreach (fec_words[k]) if (fec_words[k][FLAG_TAKEOVER]) flagged.push_back(k);
+    expect_scenario(flagged.size() == SWITCH_TAKEOVERS + 1,
+                    $sformatf("%0d FEC words carry the takeover flag, expected %0d", flagged.size(), SWITCH_TAKEOVERS + 1));
+    expect_count_runs_on(SWITCH_TAKEOVERS + 1);
+    expect_clean_counters(SWITCH_TAKEOVERS + 1);
+    if (flagged.size() == 0) begin
+      finish_truth();
+      return;
+    end
+
+    // Fit the start-up stretch at any offset, then each later one near the offset before its takeover
+    for (int stretch = 0; stretch < flagged.size(); stretch++) begin
+      int previous = offset;
+      last = (stretch + 1 < flagged.size()) ? flagged[stretch + 1] - 1 : fec_taken - 1;
+      if (stretch == 0) offset = fit_offset(flagged[0], last, OFFSET_LOW, OFFSET_HIGH, fitting, tried);
+      else offset = fit_offset(flagged[stretch], last, previous - TAKEOVER_REACH, previous + TAKEOVER_REACH, fitting, tried);
+      note($sformatf("takeover %0d at FEC word %0d: far-end symbol = sequence count + %0d, %0d of %0d clean words fit",
+                     stretch, flagged[stretch], offset, fitting, tried));
+      expect_scenario(tried == FIT_WORDS && fitting == tried,
+                      $sformatf("after takeover %0d only %0d of %0d clean words fit the far end's symbols", stretch,
+                                fitting, FIT_WORDS));
+      if (stretch == 0) begin
+        base = offset;
+      end else if (offset != previous) begin
+        moved++;
+        expect_scenario(1'b0, $sformatf("takeover %0d at FEC word %0d moves the stream by %0d symbol (offset %0d, then %0d)",
+                                        stretch, flagged[stretch], offset - previous, previous, offset));
+      end
+    end
+
+    // Every clean word must be the far end's symbol at the start-up's offset.
+    wrong = wrong_between(0, fec_taken - 1, base, clean);
+    $display("FIGURE moved_takeovers %0d", moved);
+    $display("FIGURE wrong_decisions %0d", wrong);
+    expect_scenario(wrong == 0, $sformatf("%0d of %0d clean words differ from the far end's symbol at offset %0d", wrong,
+                                          clean, base));
+    if (moved > 0) first_miss = $sformatf("%0d of %0d takeovers move the decoded stream by a symbol", moved,
+                                          flagged.size() - 1);
+    finish_truth();
+    note($sformatf("%0d takeovers keep far-end symbol = sequence count + %0d over %0d clean words", flagged.size() - 1,
+                   base, clean));
+  endtask
+
+  // initialization that starts the main path on the far end's state
+  task automatic check_start_state();
+    int offset;
+    int fitting;
+    int tried;
+    int clean;
+    int wrong;
+    int first_locked = -1;
+    int unlocked_late = 0;
+    int other_transmitter = 0;
+    int flags = 0;
+
+    foreach (fec_words[k]) if (fec_words[k][FLAG_TAKEOVER]) flags++;
+    expect_scenario(flags == 1, $sformatf("%0d FEC words carry the takeover flag, expected 1", flags));
+    expect_count_runs_on(1);
+    expect_clean_counters(1);
+    expect_scenario(fec_taken > LOCK_SYMBOLS, $sformatf("only %0d FEC words arrived", fec_taken));
+
+    // lock within 2,000 symbols and no loss after that
+    for (int index = 0; index < fec_taken; index++) begin
+      if (first_locked < 0 && fec_words[index][FLAG_LOCK]) first_locked = index;
+      if (index >= LOCK_SYMBOLS && !fec_words[index][FLAG_LOCK]) unlocked_late++;
+      if (fec_words[index][FLAG_TRANSMITTER]) other_transmitter++;
+    end
+    if (first_locked < 0) begin
+      $display("FIGURE first_locked_word none");
+      expect_scenario(1'b0, $sformatf("the main path never reports lock in %0d FEC words", fec_taken));
+    end else begin
+      $display("FIGURE first_locked_word %0d", first_locked);
+      expect_scenario(first_locked < LOCK_SYMBOLS,
+                      $sformatf("the main path first reports lock in FEC word %0d, expected within %0d", first_locked,
+                                LOCK_SYMBOLS));
+      expect_scenario(unlocked_late == 0,
+                      $sformatf("%0d FEC words after word %0d are not locked", unlocked_late, LOCK_SYMBOLS));
+    end
+    expect_scenario(other_transmitter == 0, $sformatf("%0d FEC words name transmitter 1", other_transmitter));
+
+    // right decisions from the first clean word on
+    offset = fit_offset(0, fec_taken - 1, OFFSET_LOW, OFFSET_HIGH, fitting, tried);
+    wrong = wrong_between(0, fec_taken - 1, offset, clean);
+    note($sformatf("far-end symbol = sequence count + %0d, %0d of the first %0d clean words fit", offset, fitting, tried));
+    $display("FIGURE wrong_decisions %0d", wrong);
+    expect_scenario(tried == FIT_WORDS && fitting == tried,
+                    $sformatf("only %0d of the first %0d clean words are the far end's symbols", fitting, FIT_WORDS));
+    expect_scenario(wrong * 1000 <= clean * WRONG_PER_MILLE,
+                    $sformatf("%0d of %0d clean words differ from the far end's symbol, more than %0d per mille", wrong,
+                              clean, WRONG_PER_MILLE));
+    finish_truth();
+    note($sformatf("locked from FEC word %0d, %0d of %0d clean words wrong", first_locked, wrong, clean));
+  endtask
+
+  // quadrant of an initialization with no seed
+  task automatic check_start_quadrant();
+    logic [31:0] status;
+    int          quadrant;
+
+    expect_clean_counters(1);
+    if (!last_read.exists(REG_STATUS)) begin
+      expect_scenario(1'b0, "STATUS was never read");
+      finish_truth();
+      return;
+    end
+    status = last_read[REG_STATUS];
+    quadrant = int'(status[5:4]);
+    $display("FIGURE quadrant %0d", quadrant);
+    expect_scenario(!status[2], "STATUS shows the initialization still pending");
+    expect_scenario(!status[7], "STATUS shows the shadow region still on");
+    expect_scenario(!status[3], "STATUS shows transmitter 1 active");
+    expect_scenario(quadrant == QUADRANT_EXPECTED,
+                    $sformatf("STATUS.quadrant is %0d after the initialization, expected %0d", quadrant,
+                              QUADRANT_EXPECTED));
+    finish_truth();
+    note($sformatf("STATUS %08h after the initialization, quadrant %0d", status, quadrant));
   endtask
 
   // case runs
@@ -1386,6 +1631,10 @@ module coua_hsa_tb;
       "start_shift":   fec_phase_ns = 3.7;
       "host":          fec_phase_ns = 0.3;
       "fifo_resets":   fec_phase_ns = 5.0;
+      "takeover_slip": fec_phase_ns = 1.3;
+      "init_frequency": fec_phase_ns = 7.1;
+      "init_phase":    fec_phase_ns = 4.8;
+      "init_quadrant": fec_phase_ns = 8.9;
       default:         fec_phase_ns = 0.0;
     endcase
 
@@ -1412,6 +1661,13 @@ module coua_hsa_tb;
         if (test_name == "workload") report_workload();
         $display("FIGURE cycles %0d", upcoming_cycle());
         check_scenario(test_name);
+      end
+      "takeover_slip", "init_frequency", "init_phase", "init_quadrant": begin
+        run_case(test_name);
+        $display("FIGURE cycles %0d", upcoming_cycle());
+        if (test_name == "takeover_slip") check_takeover_slip();
+        else if (test_name == "init_quadrant") check_start_quadrant();
+        else check_start_state();
       end
       "host": begin
         fork

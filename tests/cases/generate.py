@@ -33,12 +33,16 @@ WORD_RATE_DRIFT = STATE_WORDS + 2
 SOFT_LEVEL = 128
 DRIFT_ONE = 1 << 16
 INIT_WAIT = 640
+START_INIT_WAIT = 1000
 ACQUISITION_SYMBOLS = 256
 STALE_SAMPLES = 3_000_000_000
 COUNTERS = tuple(range(0x20, 0x28))
 CHUNK_WORDS = 128
 PIPELINE_CYCLES = 8217
 FLAG_ERASURE = 1
+FLAG_LOCK = 4
+FLAG_TAKEOVER = 8
+FIT_OFFSETS = range(-16, 257)
 LATE_FLAG = 1 << 24
 RECORD_WORDS = STATE_WORDS + 3
 
@@ -49,6 +53,21 @@ SETTINGS = {
     16: {"carrier_kp": 2, "carrier_ki": 8, "timing_kp": 14, "timing_ki": 22, "lms": 4, "lock": 4096},
     4: {"carrier_kp": 0, "carrier_ki": 6, "timing_kp": 14, "timing_ki": 22, "lms": 2, "lock": 700},
 }
+
+
+# Far end and records of a case that is checked against the far end's own symbols
+@dataclass
+class Start:
+    registers: tuple
+    cursor: int
+
+    # Far end's carrier phase at the records' stamp
+    carrier_phase: int
+    carrier_frequency: int = 0
+    records: tuple = (0,)
+    initialization: str = "disabled"
+    written: int = 0
+    notices: tuple = ()
 
 
 @dataclass
@@ -77,6 +96,8 @@ class Case:
     poll: tuple = ()
     program_delay: int = 0
     retune: tuple = ()
+    start: Start = None
+    cycle_limit: int = CYCLE_LIMIT
 
 
 @dataclass
@@ -84,6 +105,8 @@ class Probes:
     starts: tuple = ()
     offsets: tuple = ()
     preloads: tuple = ()
+    written: int = 0
+
 
 
 # Far-end settings
@@ -137,7 +160,34 @@ def build_cases():
         Case("false_event", 10, 12600, (mixed_a, replace(mixed_b, carrier_frequency=-30.0e3)),
              hit=(switch, 25.0 / 360.0), qam_order=4, adc_level=400.0, path_level=480.0),
     ]
+    cases += start_cases()
     return {case.name: with_levels(case) for case in cases}
+
+
+# Register settings of the start cases
+def start_registers(carrier_loop):
+    return ((host.GAIN, 0x400), (host.CARRIER_LOOP, carrier_loop), (host.TIMING_LOOP, 0x0E04), (host.LMS, 0x0A),
+            (host.LOCK_THRESHOLD, 0x800), (host.DETECT_THRESHOLD, 0xFFFF), (host.NOTICE_WINDOW, 0))
+
+
+# Cases held to the far end's own symbols
+def start_cases():
+    # Start the notices 500 symbols into the main path's stream, and space them by an odd count of samples
+    # so that the switch indices alternate between the two samples of a symbol
+    notices = tuple((5200 + 4401 * number, 1 - number % 2) for number in range(12))
+    return [
+        Case("takeover_slip", 31, 59200, (), qam_order=4, snr_db=35.0, adc_level=512.0, path_level=512.0,
+             cycle_limit=122000,
+             start=Start(start_registers(0x0600), 0x1000_0000, 0, records=(0, 1), notices=notices)),
+        Case("init_frequency", 32, 10900, (), qam_order=16, snr_db=32.0, adc_level=256.0, path_level=256.0,
+             start=Start(start_registers(0x0802), 0x2000_0000, 0x0E38_E38E, carrier_frequency=0x0004_0000)),
+        Case("init_phase", 33, 10200, (), qam_order=16, snr_db=32.0, adc_level=256.0, path_level=256.0,
+             start=Start(start_registers(0x0802), 0x2000_0000, 0x1999_999A, initialization="filling",
+                         written=800)),
+        Case("init_quadrant", 34, 1300, (), qam_order=16, snr_db=32.0, adc_level=256.0, path_level=256.0,
+             start=Start(start_registers(0x0802), 0x2000_0000, 0x238E_38E4, carrier_frequency=859000,
+                         initialization="stopped", written=500)),
+    ]
 
 
 # Soft units per constellation level at the ADC and after the gain trim
@@ -258,6 +308,8 @@ def program(case, transmitters, first_cycle, initial, offset, preload_time):
 
 
 def host_schedule(case, transmitters, probes):
+    if case.start:
+        return start_schedule(case, probes)
     offsets = list(probes.offsets) + [0, 0]
     preloads = list(probes.preloads) + [0, 0]
     cycles = sample_cycles(case)
@@ -294,8 +346,12 @@ def host_schedule(case, transmitters, probes):
         words.append(HostWord(release, host.read_packet(host.STATUS)[0], hold=True))
         words += program(case, transmitters, release + 1, on_air(case, case.reset_sample), offsets[1], preloads[1])
 
-    # Read status, counters and every word of both records at the end
-    end = cycles[-1] + 20
+    return words + final_reads(cycles[-1] + 20)
+
+
+# Read status, counters and every word of both records at the end
+def final_reads(end):
+    words = []
     for address in (host.STATUS, host.MAIN_FREQUENCY, host.MAIN_TIMING_RATE) + COUNTERS:
         words.append(HostWord(end, host.read_packet(address)[0]))
     for number in (0, 1):
@@ -303,6 +359,51 @@ def host_schedule(case, transmitters, probes):
             words += write(end, host.RECORD_ADDRESS, index | number << 8)
             words.append(HostWord(end, host.read_packet(host.RECORD_DATA)[0]))
     return words
+
+
+# Registers, records and initialization of a start case, at its written samples
+def start_schedule(case, probes):
+    start = case.start
+    cycles = sample_cycles(case)
+    offset = probes.offsets[0] if probes.offsets else 0
+    order = channel.QAM_ORDERS.index(case.qam_order) << 4
+    words = []
+    for address, value in start.registers:
+        words += write(0, address, value)
+
+    # Write the far end's state into the records
+    records = []
+    for number in start.records:
+        for index, value in enumerate(exact_record(case, probes)):
+            records += write(0, host.RECORD_ADDRESS, index | number << 8)
+            records += write(0, host.RECORD_DATA, value)
+
+    # Initialize from the first record written
+    request = order | start.records[0] << 8 | 1 << 9
+
+    # Initialize before the first enable, and enable well after the initialization is done
+    if start.initialization == "disabled":
+        words += records + write(0, host.CONTROL, request)
+        header, data = host.write_packet(host.CONTROL, order | 1)
+        words += [HostWord(0, header, pause=START_INIT_WAIT), HostWord(0, data)]
+
+    # Initialize while the buffer fills
+    if start.initialization == "filling":
+        at = cycles[offset + start.written]
+        words += write(0, host.CONTROL, order | 1)
+        words += [replace(item, earliest=at) for item in records]
+        words += write(at, host.CONTROL, request | 1)
+
+    # Stop after a few samples, then initialize with no seed
+    if start.initialization == "stopped":
+        words += write(0, host.CONTROL, order | 1)
+        words += write(cycles[offset + start.written], host.CONTROL, order)
+        words += records + write(0, host.CONTROL, request)
+
+    # Notices at their written samples
+    for sample, transmitter in start.notices:
+        words.append(HostWord(cycles[offset + sample], host.notice_packet(transmitter)[0]))
+    return words + final_reads(cycles[-1] + 20)
 
 
 # Samples that come one cycle late, three cycles after the one before
@@ -327,11 +428,53 @@ def on_air(case, sample):
     return transmitter
 
 
+# Stamp of a start case's records: the first written sample, the sample of a filling
+# initialization, or the count of samples written before a stop
+def start_stamp(case, probes):
+    if case.start.initialization == "stopped":
+        return probes.written
+    if case.start.initialization == "filling":
+        return case.start.written
+    return 0
+
+
+# Far end whose state at the stamp is the start case's record
+def exact_far_end(case, probes):
+    start = case.start
+    offset = probes.offsets[0] if probes.offsets else 0
+    turns_per_sample = to_signed(start.carrier_frequency) / 2 ** 33
+    phase = start.carrier_phase / 2 ** 32 - turns_per_sample * (start_stamp(case, probes) + offset)
+    far = channel.Transmitter(carrier_phase=phase % 1.0,
+                              carrier_frequency=turns_per_sample * channel.SAMPLE_RATE,
+                              timing_phase=offset / channel.SAMPLES_PER_SYMBOL)
+    return (far, far)
+
+
+def to_signed(value):
+    return value - 2 ** 32 if value & 0x80000000 else value
+
+
+def exact_record(case, probes):
+    start = case.start
+    stamp = start_stamp(case, probes)
+    words = [0] * RECORD_WORDS
+    words[2 * CURSOR] = start.cursor
+    words[WORD_CARRIER_PHASE] = start.carrier_phase
+    words[WORD_CARRIER_FREQUENCY] = start.carrier_frequency
+
+    # Put half a symbol in the timing phase at an odd stamp, because symbols are on time at even samples
+    words[WORD_TIMING_PHASE] = (stamp & 1) << 31
+    words[WORD_STAMP] = stamp & 0xFFFFFFFF
+    return words
+
+
 # Far end placed so that the main path's start state fits it
 def place_far_end(case, probes):
     """The initialization passes the preload through the wind-back, so the main path starts
     at carrier phase 224 F - (F << 11) and timing phase -(R << 12), with the quadrant at
     zero. The 224 symbols are the predictor's advance of the zero carrier seed."""
+    if case.start:
+        return exact_far_end(case, probes)
     transmitters = list(case.transmitters)
     if case.hit:
         transmitters[0] = replace(transmitters[0], phase_steps=(case.hit,))
@@ -541,7 +684,7 @@ def simulate(case, capture, words):
     if queue or pending is not None:
         raise RuntimeError("host words left over at the end of the run")
     fifo_writes = [cycle - START_CYCLE for cycle in top.fifo_writes]
-    probes = Probes(tuple(starts), tuple(offsets), tuple(preloads))
+    probes = Probes(tuple(starts), tuple(offsets), tuple(preloads), nets.get("sample_time", 0))
     return Run(accepted, responses, top.fec_words, fifo_writes, events, total, probes,
                reset_start or 0)
 
@@ -552,9 +695,9 @@ def soft(value):
 
 
 def decode(words):
-    soft_i = np.array([soft(value >> 20 & 0xFFF) for value in words])
-    soft_q = np.array([soft(value >> 8 & 0xFFF) for value in words])
-    flags = np.array([value & 0xFF for value in words])
+    soft_i = np.array([soft(value >> 20 & 0xFFF) for value in words], dtype=int)
+    soft_q = np.array([soft(value >> 8 & 0xFFF) for value in words], dtype=int)
+    flags = np.array([value & 0xFF for value in words], dtype=int)
     return soft_i, soft_q, flags
 
 
@@ -703,6 +846,8 @@ def write_case(case, capture, run, report, directory):
         throughput.get("sample", 0),
         throughput.get("word", 0),
     ]
+    if case.start:
+        counts += write_truth(case, capture, directory)
     with open(directory / "counts.hex", "w") as handle:
         handle.writelines(f"{value:08x}\n" for value in counts)
     resets = directory / "resets.hex"
@@ -710,6 +855,18 @@ def write_case(case, capture, run, report, directory):
         resets.write_text(f"{run.reset_cycle:08x}{1:01x}{case.reset_length:07x}\n")
     elif resets.exists():
         resets.unlink()
+
+
+# Far end's symbols from its symbol 0, on time at written sample 0
+def write_truth(case, capture, directory):
+    numbers = capture.symbol_number
+    keep = numbers >= 0
+    if not np.array_equal(numbers[keep], np.arange(np.count_nonzero(keep))):
+        raise RuntimeError(f"{case.name}: the far end's symbols are not one run from symbol 0")
+    with open(directory / "truth.hex", "w") as handle:
+        for symbol_i, symbol_q in zip(capture.symbol_i[keep], capture.symbol_q[keep]):
+            handle.write(f"{int(symbol_i) & 0xFF:02x}{int(symbol_q) & 0xFF:02x}\n")
+    return [int(np.count_nonzero(keep)), int(np.sqrt(case.qam_order)) - 1]
 
 
 def generate(case, verbose=True):
@@ -724,9 +881,39 @@ def generate(case, verbose=True):
             return current, capture, run
         if verbose:
             print(f"  {case.name}: main path starts at samples {list(run.probes.starts)}, "
-                  f"stamp offsets {list(run.probes.offsets)}, placing the far end again")
+                  f"stamp offsets {list(run.probes.offsets)}, {run.probes.written} samples written, "
+                  f"placing the far end again")
         probes = run.probes
     raise RuntimeError(f"{case.name}: the start state does not settle")
+
+
+# Far end's symbol behind each clean word, between takeover flags
+def truth_summary(case, capture, run):
+    soft_i, soft_q, flags = decode(run.fec_words)
+    decisions = decide(soft_i, case.qam_order) + 1j * decide(soft_q, case.qam_order)
+    keep = capture.symbol_number >= 0
+    truth = capture.symbol_i[keep] + 1j * capture.symbol_q[keep]
+    clean = np.nonzero((flags & FLAG_ERASURE) == 0)[0]
+    flagged = [int(index) for index in np.nonzero(flags & FLAG_TAKEOVER)[0]] + [len(flags)]
+    lines = []
+    offsets = []
+    for first, last in zip(flagged, flagged[1:]):
+        words = clean[(clean >= first) & (clean < last)]
+        words = words[words + FIT_OFFSETS[-1] < len(truth)]
+        counts = {offset: int(np.count_nonzero(decisions[words] == truth[words + offset]))
+                  for offset in FIT_OFFSETS if len(words) and words[0] + offset >= 0}
+        if counts:
+            best = max(counts, key=counts.get)
+            offsets.append(best)
+            lines.append(f"    words {first} to {last - 1}: far-end symbol = count + {best}, "
+                         f"{len(words) - counts[best]} of {len(words)} wrong")
+    moved = sum(1 for before, after in zip(offsets, offsets[1:]) if before != after)
+    locked = np.nonzero(flags & FLAG_LOCK)[0]
+    lines.append(f"    {moved} takeovers move the stream, first locked word "
+                 f"{int(locked[0]) if len(locked) else None}")
+    if run.responses:
+        lines.append(f"    STATUS at the end {run.responses[0]:08x}, quadrant {run.responses[0] >> 4 & 3}")
+    return "\n".join(lines)
 
 
 def summary(case, report):
@@ -758,13 +945,15 @@ def main():
         began = time.time()
         print(f"{name}: {case.samples} samples, {case.qam_order}-QAM")
         case, capture, run = generate(case)
-        if run.cycles + START_CYCLE > CYCLE_LIMIT:
+        if run.cycles + START_CYCLE > case.cycle_limit:
             raise SystemExit(f"{name}: {run.cycles} cycles is over the limit")
         report = evaluate(case, capture, run)
         print(f"  switches {list(case.switches)}, carrier jumps {jumps(case, capture.transmitters)} degrees, "
               f"notices {list(case.notices)}")
         write_case(case, capture, run, report, arguments.output / name)
         print(summary(case, report))
+        if case.start:
+            print(truth_summary(case, capture, run))
         print(f"  {name}: {len(run.fec_words)} FEC words, {len(run.responses)} responses, "
               f"{run.cycles} cycles, {time.time() - began:.1f} s")
 
