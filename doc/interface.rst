@@ -394,8 +394,11 @@ the longest window that the same document allows.
 execution edge of the data word, and ``init_transmitter`` already holds the value of the same write
 in that cycle. You can therefore select the transmitter and start the initialization
 with one WRITE. The switch control acts on the request only while ``enable`` is low or
-the main path has not yet started. It preloads the shadow path from the record and then
-hands the state to the main path with a takeover (see :doc:`units/control`).
+the buffer is not yet filled. The record is advanced from its stamp to the main path's
+first sample and loaded into the main path as it stands, carrier and timing phase
+included, and ``quadrant`` in ``STATUS`` shows the quarter turn nearest that carrier
+phase (see :doc:`units/control`). The record's state must therefore be the far end's at
+its stamp, where the stamp counts written samples since reset.
 
 .. list-table:: ``STATUS``
    :header-rows: 1
@@ -417,7 +420,8 @@ hands the state to the main path with a takeover (see :doc:`units/control`).
      - transmitter that the main path follows
    * - 5:4
      - ``quadrant``
-     - quadrant chosen for the last carrier phase seed
+     - quarter turns added to the last carrier phase seed, or after an initialization
+       the quarter turn nearest the main path's starting carrier phase
    * - 6
      - ``buffer_filled``
      - 4,104 samples have been written since ``enable`` last rose. Cleared while

@@ -100,7 +100,7 @@ Each case takes 13 to 20 s. For every case the generator draws the channel, prog
 block through host packets, runs ``CouaHsa`` cycle by cycle as the testbench drives the
 pins, and writes ``tests/cases/NAME/``. It then prints the symbol errors of the main
 path against the channel truth, the erased spans and the switch events. The run is
-repeated until the far end fits the start state that the run itself measured (at most
+repeated until the stamps fit the written samples that the run itself measured (at most
 four runs, two in practice).
 
 The host program of every case writes ``GAIN``, ``DETECT_THRESHOLD``, ``NOTICE_WINDOW``,
@@ -111,15 +111,14 @@ invert its transmitter's echoes (least squares, cursor at tap 1), its true carri
 frequency and timing rate, and its carrier phase at the record's time stamp. At the end
 the program reads ``STATUS``, ``MAIN_FREQUENCY``, ``MAIN_TIMING_RATE`` and every counter.
 
-The initialization preload takes its carrier and timing phases from the input stage's
-seeds, which are zero before the first switch, and the takeover passes them through the
-wind-back. The main path therefore starts at carrier phase -(``F`` << 11) and timing
-phase -(``R`` << 12). The generator places the far end of the initialized transmitter so
-that these are its true phases at the main path's first sample, and it sets that
-record's carrier phase so that the quadrant comes out as 0. It also gives each switch a
-carrier jump of 45 degrees modulo a quarter turn, because the fourth-power detector
-cannot see a jump near a multiple of a quarter turn, and it moves the switches so that
-the first one starts a detector block of 128 samples (except in ``detect_only``).
+An initialization starts the main path from the record's own state, advanced from its
+stamp to the main path's first sample, so every record holds its far end's exact state
+at its stamp and the far ends keep the phases that the case draws. The stamp counts
+written samples, so the generator measures in a first run how many channel samples pass
+before the first write, and writes the records again with that offset. It also gives
+each switch a carrier jump of 45 degrees modulo a quarter turn, because the fourth-power
+detector cannot see a jump near a multiple of a quarter turn, and it moves the switches
+so that the first one starts a detector block of 128 samples (except in ``detect_only``).
 
 Settings
 --------

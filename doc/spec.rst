@@ -110,8 +110,9 @@ synchronous clear and the release of the local synchronizer, with margin. A rese
 
 After a ``clk_dsp`` reset, or after the block is disabled and enabled again, the SRAMs
 still hold old words. The main path ignores its input until 4,104 new samples have
-been written, which is the 4,096 of the buffer and the 8 of its read pipeline. Until
-then it holds its loops and writes nothing to the FIFO. The symbols that the main path
+been written, which is the 4,096 of the buffer and the 8 of its read pipeline, and its
+first sample is the ninth one written. Until then it holds its loops and writes nothing
+to the FIFO. The symbols that the main path
 then makes while its pipeline still holds words from before are erased. After
 ``enable`` rises again, the loops resume from the state that they held when it fell.
 Initialize first if the far end has moved.
@@ -136,7 +137,9 @@ Rates and ranges
      - ``notice_window`` samples from the notice (register, see :doc:`interface`)
    * - Pull-in range
      - see :doc:`units/path` and :doc:`units/front_end`; blind acquisition is not
-       supported, and after reset the loops start from the state that you program
+       supported, and after reset the loops start from the state that you program, which
+       an initialization advances from the record's stamp to the main path's first
+       sample
    * - Decision errors
      - not specified
 

@@ -325,8 +325,8 @@ Runs
        a transfer, access after each reset, back-pressure, scan-mode reset, disable
    * - ``start_shift``
      - The ``workload`` case with the host programme 170 cycles later, so that the main
-       path starts 85 samples later and the far end is placed again. Run by
-       ``tests/run_bench.sh`` only.
+       path starts 85 samples later and the switch falls elsewhere in the detector's
+       blocks. Run by ``tests/run_bench.sh`` only.
      - phase-jump detector
    * - ``takeover_slip``
      - QPSK at 512 units per level and 35 dB with no carrier offset, held to the far end.

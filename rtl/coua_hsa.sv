@@ -181,9 +181,12 @@ module coua_hsa
   // switch sequencing
   logic                       main_input_enable;
   logic                       main_erase;
-  logic                       takeover;
+  logic                       switch_takeover;
+  logic                       init_takeover;
   logic                       preload_request;
   logic                       preload_transmitter;
+  logic                       preload_init;
+  logic [31:0]                start_time;
   logic                       preload_done;
   logic                       save_request;
   logic                       save_transmitter;
@@ -200,6 +203,7 @@ module coua_hsa
     .rst_n                 (rst_dsp_sync_n),
     .cfg                   (cfg),
     .write_valid           (write_valid),
+    .sample_time           (sample_time),
     .switch_valid          (switch_valid),
     .switch_index          (switch_index),
     .switch_notice         (switch_notice),
@@ -222,9 +226,12 @@ module coua_hsa
     .enable_predictor_next (enable_predictor_next),
     .main_input_enable     (main_input_enable),
     .main_erase            (main_erase),
-    .takeover              (takeover),
+    .switch_takeover       (switch_takeover),
+    .init_takeover         (init_takeover),
     .preload_request       (preload_request),
     .preload_transmitter   (preload_transmitter),
+    .preload_init          (preload_init),
+    .start_time            (start_time),
     .save_request          (save_request),
     .save_transmitter      (save_transmitter),
     .sample_request        (sample_request),
@@ -246,6 +253,8 @@ module coua_hsa
   logic [STATE_BITS-1:0]  main_windback;
   logic [STATE_WORDS-1:0] shadow_load_enable;
   logic [STATE_BITS-1:0]  shadow_load_state;
+  logic [STATE_WORDS-1:0] main_load_enable;
+  logic [STATE_BITS-1:0]  main_load_state;
   logic                   preload_valid;
   logic [WORD_INDEX_BITS-1:0] preload_word;
   logic [31:0]            preload_data;
@@ -267,6 +276,17 @@ module coua_hsa
     end
   end
 
+  // An initialization preloads the main path directly, a switch hands it the shadow state
+  always_comb begin
+    if (preload_init) begin
+      main_load_enable = shadow_load_enable;
+      main_load_state = shadow_load_state;
+    end else begin
+      main_load_enable = {STATE_WORDS{switch_takeover}};
+      main_load_state = shadow_windback;
+    end
+  end
+
   hsa_path u_shadow (
     .clk             (clk_shadow),
     .rst_n           (rst_dsp_sync_n),
@@ -278,6 +298,7 @@ module coua_hsa
     .in_erase        (1'b0),
     .load_enable     (shadow_load_enable),
     .load_state      (shadow_load_state),
+    .mark_takeover   (1'b0),
     .state           (shadow_state),
     .windback_state  (shadow_windback),
     .lock            (shadow_lock),
@@ -298,8 +319,9 @@ module coua_hsa
     .in_index        (buffered_index),
     .in_enable       (main_input_enable),
     .in_erase        (main_erase),
-    .load_enable     ({STATE_WORDS{takeover}}),
-    .load_state      (shadow_windback),
+    .load_enable     (main_load_enable),
+    .load_state      (main_load_state),
+    .mark_takeover   (init_takeover),
     .state           (main_state),
     .windback_state  (main_windback),
     .lock            (main_lock),
@@ -318,6 +340,8 @@ module coua_hsa
     .sample_time         (sample_time),
     .preload_request     (preload_request),
     .preload_transmitter (preload_transmitter),
+    .preload_init        (preload_init),
+    .preload_time        (start_time),
     .carrier_seed        (carrier_seed),
     .timing_seed         (timing_seed),
     .save_request        (save_request),

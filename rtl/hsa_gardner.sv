@@ -50,28 +50,58 @@ module hsa_gardner
   assign update_ready = update_valid && !update_erase;
 
   // step the NCO
-  logic        step_request;
-  logic [31:0] phase;
-  logic [31:0] rate;
-  logic [31:0] kick;
-  logic [31:0] increment;
-  logic [32:0] step_total;
-  logic [31:0] phase_stepped;
-  logic [31:0] phase_free;
-  logic [31:0] rate_updated;
-  logic [31:0] rate_free;
-  logic [31:0] kick_free;
-  logic [31:0] windback_held;
-  logic [31:0] windback_updated;
+  logic               step_request;
+  logic [31:0]        phase;
+  logic [31:0]        rate;
+  logic signed [33:0] kick;
+  logic               kick_high;
+  logic               kick_low;
+  logic [31:0]        kick_applied;
+  logic signed [33:0] kick_rest;
+  logic signed [33:0] kick_held;
+  logic signed [33:0] kick_free;
+  logic signed [33:0] load_difference;
+  logic [31:0]        increment;
+  logic [32:0]        step_total;
+  logic [31:0]        phase_stepped;
+  logic [31:0]        phase_free;
+  logic [31:0]        rate_updated;
+  logic [31:0]        rate_free;
+  logic [31:0]        windback_held;
+  logic [31:0]        windback_updated;
 
-  assign increment = 32'h8000_0000 + rate + kick;
+  // Apply at most a quarter symbol of kick per step, so that the increment stays between
+  // a quarter and three quarters of a symbol and a step never passes more than two instants.
+  // A larger kick, such as the difference left by a load, is spent over the next steps.
+  assign kick_high = !kick[33] && (kick[32:30] != 3'b000);
+  assign kick_low = kick[33] && (kick[32:30] != 3'b111);
+
+  always_comb begin
+    kick_applied = kick[31:0];
+    kick_rest = '0;
+    if (kick_high) begin
+      kick_applied = 32'h4000_0000;
+      kick_rest = {kick[33:30] - 4'd1, kick[29:0]};
+    end else if (kick_low) begin
+      kick_applied = 32'hC000_0000;
+      kick_rest = {kick[33:30] + 4'd1, kick[29:0]};
+    end
+  end
+
+  assign increment = 32'h8000_0000 + rate + kick_applied;
   assign step_total = {2'b0, phase[30:0]} + {1'b0, increment};
   assign phase_stepped = phase + increment;
   assign phase_free = step_request ? phase_stepped : phase;
   assign rate_updated = update_ready ? rate + rate_update : rate;
-  assign kick_free = (step_request ? 32'd0 : kick) + (update_ready ? kick_update : 32'd0);
+  assign kick_held = step_request ? kick_rest : kick;
+  assign kick_free = kick_held + (update_ready ? 34'(signed'(kick_update)) : 34'sd0);
   assign windback_held = phase_free - {rate[19:0], 12'd0};
-  assign windback_updated = windback_held - (update_ready ? {rate_update[19:0], 12'd0} : 32'd0);
+  assign windback_updated = phase_free - {rate_updated[19:0], 12'd0};
+
+  // A load keeps the stored phase and turns the change into kick, so that the next steps
+  // count every instant that the change passes over. Its difference is taken modulo one
+  // symbol, so a load within half a symbol moves the count only by the instants between.
+  assign load_difference = 34'(signed'(load_phase - phase_free));
 
   // Drop the update in a load cycle with the last mux, because the load arrives late
   assign rate_free = load_any ? rate : rate_updated;
@@ -83,9 +113,15 @@ module hsa_gardner
       kick <= '0;
       windback_timing_phase <= '0;
     end else begin
-      phase <= load_phase_enable ? load_phase : phase_free;
+      phase <= phase_free;
       rate <= load_rate_enable ? load_rate : rate_free;
-      kick <= load_any ? 32'd0 : kick_free;
+      if (load_phase_enable) begin
+        kick <= load_difference;
+      end else if (load_any) begin
+        kick <= kick_held;
+      end else begin
+        kick <= kick_free;
+      end
       windback_timing_phase <= load_any ? windback_held : windback_updated;
     end
   end

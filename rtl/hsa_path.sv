@@ -12,6 +12,7 @@ module hsa_path
   input  logic                    in_erase,
   input  logic [STATE_WORDS-1:0]  load_enable,
   input  logic [STATE_BITS-1:0]   load_state,
+  input  logic                    mark_takeover,
   output logic [STATE_BITS-1:0]   state,
   output logic [STATE_BITS-1:0]   windback_state,
   output logic                    lock,
@@ -327,7 +328,7 @@ module hsa_path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       takeover_pending <= 1'b0;
-    end else if (&load_enable) begin
+    end else if (&load_enable || mark_takeover) begin
       takeover_pending <= 1'b1;
     end else if (symbol_valid && !symbol_erasure) begin
       takeover_pending <= 1'b0;

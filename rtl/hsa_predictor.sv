@@ -7,6 +7,8 @@ module hsa_predictor
   input  logic [31:0]                sample_time,
   input  logic                       preload_request,
   input  logic                       preload_transmitter,
+  input  logic                       preload_init,
+  input  logic [31:0]                preload_time,
   input  logic [31:0]                carrier_seed,
   input  logic [31:0]                timing_seed,
   input  logic                       save_request,
@@ -53,7 +55,8 @@ module hsa_predictor
   typedef enum logic [1:0] {
     OPERATION_SAVE,
     OPERATION_SAMPLE,
-    OPERATION_PRELOAD
+    OPERATION_PRELOAD,
+    OPERATION_INIT
   } operation_t;
 
   // Both records circulate by one word at every edge of the region clock, so the
@@ -70,6 +73,7 @@ module hsa_predictor
   logic [WORD_INDEX_BITS-1:0]   word;
   logic [WORD_INDEX_BITS-1:0]   count;
   logic                         phase_product;
+  logic                         timing_product;
   logic [31:0]                  elapsed;
   logic signed [33:0]           accumulator;
   logic [31:0]                  multiplier;
@@ -134,11 +138,14 @@ module hsa_predictor
 
   // Time since the stamp, shared by the preload and the drift interval check. A capture
   // stamps sample_time - 4,096, so 1,024 samples between captures reads as 5,120 here.
+  // An initialization predicts for the main path's first sample instead.
+  logic [31:0] reference_time;
   logic [31:0] since_stamp;
   logic [31:0] capture_stamp;
   logic        drift_window;
 
-  assign since_stamp = 32'(prefix_sum(SUM_BITS'(sample_time), SUM_BITS'(~stamp[accept_transmitter]), 1'b1));
+  assign reference_time = (preload_init && preload_request && !save_request) ? preload_time : sample_time;
+  assign since_stamp = 32'(prefix_sum(SUM_BITS'(reference_time), SUM_BITS'(~stamp[accept_transmitter]), 1'b1));
   assign capture_stamp = 32'(prefix_sum(SUM_BITS'(sample_time), SUM_BITS'(~BUFFER_SAMPLES), 1'b1));
   assign drift_window = (elapsed[31:13] == '0) && (elapsed[12:0] >= INTERVAL_LOW[12:0]) && (elapsed[12:0] <= INTERVAL_HIGH[12:0]);
 
@@ -261,12 +268,17 @@ module hsa_predictor
 
   assign last_step = count == (phase_product ? 5'd31 : 5'(DRIFT_BITS - 1));
   assign next_last = count == (phase_product ? 5'd30 : 5'(DRIFT_BITS - 2));
+
+  // The carrier phase takes the frequency behind it, the timing phase the rate behind it
+  logic seek_phase;
+
+  assign seek_phase = (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) || (word == WORD_INDEX_BITS'(WORD_TIMING_PHASE));
   assign partial = 34'(prefix_sum(SUM_BITS'(accumulator), SUM_BITS'(addend), subtract));
 
   // pick the next addend
   always_comb begin
     if (state == STATE_SEEK) begin
-      next_bit = (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) ? second_value[0] : head_drift[0];
+      next_bit = seek_phase ? second_value[0] : head_drift[0];
     end else begin
       next_bit = multiplier[1];
     end
@@ -300,8 +312,11 @@ module hsa_predictor
 
   assign drift_term = {accumulator, multiplier[31:28]};
 
+  // The timing phase turns half a symbol more for each odd sample of the elapsed time
   always_comb begin
-    if (phase_product) begin
+    if (timing_product) begin
+      hold_addend = SUM_BITS'({multiplier[31] ^ elapsed[0], multiplier[30:0]});
+    end else if (phase_product) begin
       hold_addend = SUM_BITS'({accumulator[0], multiplier[31:1]});
     end else begin
       hold_addend = SUM_BITS'(drift_term);
@@ -473,7 +488,7 @@ module hsa_predictor
       end else if ((accept_save || accept_sample) && accept_transmitter == 1'(t)) begin
         stamp[t] <= capture_stamp;
       end else if (accept_preload && accept_transmitter == 1'(t)) begin
-        stamp[t] <= sample_time;
+        stamp[t] <= reference_time;
       end else if (access_ready && record_access.write && record_access.word == WORD_INDEX_BITS'(WORD_STAMP) && transmitter == 1'(t)) begin
         stamp[t] <= record_access.data;
       end
@@ -504,11 +519,6 @@ module hsa_predictor
     end
   end
 
-  // next word of the advance pass, skipping the timing phase
-  logic [WORD_INDEX_BITS-1:0] next_predicted;
-
-  assign next_predicted = (word == WORD_INDEX_BITS'(WORD_TIMING_PHASE - 1)) ? word + 5'd2 : word + 5'd1;
-
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -518,6 +528,7 @@ module hsa_predictor
       word <= '0;
       count <= '0;
       phase_product <= 1'b0;
+      timing_product <= 1'b0;
       elapsed <= '0;
       hold_value <= '0;
       accumulator <= '0;
@@ -546,7 +557,7 @@ module hsa_predictor
             state <= STATE_CAPTURE;
           end else if (accept_preload) begin
             transmitter <= accept_transmitter;
-            operation <= OPERATION_PRELOAD;
+            operation <= preload_init ? OPERATION_INIT : OPERATION_PRELOAD;
             elapsed <= since_stamp;
             word <= '0;
             state <= STATE_SEEK;
@@ -575,7 +586,8 @@ module hsa_predictor
             accumulator <= '0;
             count <= '0;
             hold_value <= head_value;
-            if (word == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
+            timing_product <= word == WORD_INDEX_BITS'(WORD_TIMING_PHASE);
+            if (seek_phase) begin
               phase_product <= 1'b1;
               multiplier <= second_value;
             end else begin
@@ -602,7 +614,7 @@ module hsa_predictor
               word <= '0;
               state <= STATE_STREAM;
             end else begin
-              word <= next_predicted;
+              word <= word + 5'd1;
               state <= STATE_SEEK;
             end
           end
@@ -613,7 +625,12 @@ module hsa_predictor
           preload_valid <= head_at_word;
           if (head_at_word) begin
             preload_word <= head;
-            if (head == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
+            if (operation == OPERATION_INIT) begin
+              preload_data <= head_value;
+              if (head == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
+                quadrant <= phase_offset[31:30];
+              end
+            end else if (head == WORD_INDEX_BITS'(WORD_CARRIER_PHASE)) begin
               preload_data <= {carrier_word[31:30] + seed_quadrant, carrier_word[29:0]};
               quadrant <= seed_quadrant;
             end else if (head == WORD_INDEX_BITS'(WORD_TIMING_PHASE)) begin

@@ -6,6 +6,7 @@ module hsa_switch_control
   input  logic                  rst_n,
   input  config_t               cfg,
   input  logic                  write_valid,
+  input  logic [31:0]           sample_time,
   input  logic                  switch_valid,
   input  logic [INDEX_BITS-1:0] switch_index,
   input  logic                  switch_notice,
@@ -28,9 +29,12 @@ module hsa_switch_control
   output logic                  enable_predictor_next,
   output logic                  main_input_enable,
   output logic                  main_erase,
-  output logic                  takeover,
+  output logic                  switch_takeover,
+  output logic                  init_takeover,
   output logic                  preload_request,
   output logic                  preload_transmitter,
+  output logic                  preload_init,
+  output logic [31:0]           start_time,
   output logic                  save_request,
   output logic                  save_transmitter,
   output logic                  sample_request,
@@ -51,6 +55,7 @@ module hsa_switch_control
   localparam int BEHIND_START = 6144;
   localparam int BUFFER_SAMPLES = 4096;
   localparam int INIT_SETTLE = 64;
+  localparam int INIT_LEAD = 1024;
   localparam int BUFFER_HOLD = 15;
 
   // The detector's index can miss the jump by up to three blocks early or one block late,
@@ -86,6 +91,7 @@ module hsa_switch_control
   logic                  active;
   logic [8:0]            symbol_count;
   logic                  shadow_on;
+  logic                  main_running;
 
   // next state
   mode_t                 mode_next;
@@ -107,6 +113,8 @@ module hsa_switch_control
   logic                  active_next;
   logic [8:0]            symbol_count_next;
   logic                  shadow_on_next;
+  logic [31:0]           start_time_next;
+  logic                  main_running_next;
   logic                  preload_request_next;
   logic                  preload_transmitter_next;
   logic                  save_request_next;
@@ -127,6 +135,7 @@ module hsa_switch_control
   logic                  take_ready;
   logic                  erase_ready;
   logic                  init_ready;
+  logic                  start_equal;
   logic                  present;
   logic                  at_save;
   logic                  at_switch;
@@ -138,7 +147,8 @@ module hsa_switch_control
   assign at_switch = (mode == MODE_SWITCH) && present && first_equal;
   assign switch_take = buffered_valid && take_ready && shadow_lock;
   assign init_take = init_ready;
-  assign takeover = switch_take || init_take;
+  assign switch_takeover = switch_take;
+  assign init_takeover = init_take;
   assign main_erase = buffered_valid && erase_ready;
 
   // event decode
@@ -175,6 +185,8 @@ module hsa_switch_control
     active_next = active;
     symbol_count_next = symbol_count;
     shadow_on_next = shadow_on;
+    start_time_next = start_time;
+    main_running_next = main_running;
     preload_request_next = preload_request;
     preload_transmitter_next = preload_transmitter;
     save_request_next = save_request;
@@ -200,6 +212,17 @@ module hsa_switch_control
     end else if (write_valid && !filled) begin
       fill_count_next = fill_count + 13'd1;
       filled_next = fill_count_next == 13'(FILL_SAMPLES);
+    end
+
+    // The main path starts at the first buffered sample whose whole history was written
+    // after enable rose, which is the sample eight after the first written one.
+    if (!cfg.enable || fill_count == '0) begin
+      start_time_next = sample_time + 32'(FILL_SAMPLES - BUFFER_SAMPLES);
+    end
+    if (!cfg.enable) begin
+      main_running_next = 1'b0;
+    end else if (present && start_equal) begin
+      main_running_next = 1'b1;
     end
 
     // end the guard after a detected index
@@ -324,6 +347,11 @@ module hsa_switch_control
       preload_request_next = 1'b1;
       preload_transmitter_next = cfg.init_transmitter;
       shadow_on_next = 1'b1;
+
+      // Start the main path late enough for the preload to reach it first
+      if (cfg.enable && fill_count > 13'(FILL_SAMPLES - INIT_LEAD)) begin
+        start_time_next = sample_time + 32'(INIT_LEAD - BUFFER_SAMPLES);
+      end
     end
 
     // ask for a drift sample every 512 symbols
@@ -361,6 +389,8 @@ module hsa_switch_control
   logic                  take_ready_next;
   logic                  erase_ready_next;
   logic                  init_ready_next;
+  logic                  start_equal_next;
+  logic                  preload_init_next;
 
   assign position_next = buffered_valid ? buffered_index : position;
   assign expected_index_next = position_next + INDEX_BITS'(1);
@@ -371,11 +401,13 @@ module hsa_switch_control
     second_equal_next = expected_index_next == second_index_next;
     tail_equal_next = expected_index_next == tail_index_next;
     save_equal_next = expected_index_next == first_index_next - INDEX_BITS'(SAVE_LEAD);
+    start_equal_next = expected_index_next == start_time_next[INDEX_BITS-1:0];
     near_next = (ahead_next != '0) && (ahead_next <= INDEX_BITS'(GUARD_BEFORE));
 
     // take the shadow state at the switch index
     take_ready_next = (mode_next == MODE_SWITCH) && filled_next && preloaded_next && saved_next && first_equal_next;
     init_ready_next = (mode_next == MODE_INIT) && preloaded_next && (settle_next == '0);
+    preload_init_next = (mode_next == MODE_INIT) && preload_request_next;
 
     // erase around a detected index and across a cancelled switch
     guard_next = guarded_next && (mode_next == MODE_SWITCH || mode_next == MODE_SPAN) && !erasing_next && near_next;
@@ -403,6 +435,10 @@ module hsa_switch_control
       take_ready <= 1'b0;
       erase_ready <= 1'b0;
       init_ready <= 1'b0;
+      start_equal <= 1'b0;
+      start_time <= 32'(FILL_SAMPLES - BUFFER_SAMPLES);
+      main_running <= 1'b0;
+      preload_init <= 1'b0;
       incoming <= 1'b0;
       first_index <= '0;
       second_index <= '0;
@@ -439,6 +475,10 @@ module hsa_switch_control
       take_ready <= take_ready_next;
       erase_ready <= erase_ready_next;
       init_ready <= init_ready_next;
+      start_equal <= start_equal_next;
+      start_time <= start_time_next;
+      main_running <= main_running_next;
+      preload_init <= preload_init_next;
       incoming <= incoming_next;
       first_index <= first_index_next;
       second_index <= second_index_next;
@@ -490,7 +530,7 @@ module hsa_switch_control
   assign enable_predictor_next = requests_on || record_request;
 
   // status
-  assign main_input_enable = filled;
+  assign main_input_enable = main_running || (filled && start_equal);
   assign save_transmitter = active;
   assign status_pending = (mode == MODE_SWITCH) || (mode == MODE_INIT);
   assign status_transmitter = active;

@@ -158,3 +158,23 @@ needs = ["build/flow/results/sky130hd/coua_hsa/$variant/6_final.odb", "build/vie
 top = "coua_hsa_tb"
 files = ["tb/coua_hsa_tb.sv"]
 plusargs = ["+test=start_shift"]
+
+[[extra_bench]]
+top = "coua_hsa_tb"
+files = ["tb/coua_hsa_tb.sv"]
+plusargs = ["+test=takeover_slip"]
+
+[[extra_bench]]
+top = "coua_hsa_tb"
+files = ["tb/coua_hsa_tb.sv"]
+plusargs = ["+test=init_frequency"]
+
+[[extra_bench]]
+top = "coua_hsa_tb"
+files = ["tb/coua_hsa_tb.sv"]
+plusargs = ["+test=init_phase"]
+
+[[extra_bench]]
+top = "coua_hsa_tb"
+files = ["tb/coua_hsa_tb.sv"]
+plusargs = ["+test=init_quadrant"]

@@ -17,9 +17,16 @@ Normal operation
 
 When you set ``enable``, the main and buffer regions are clocked from the next cycle's
 edge on and the control counts written samples (``write_valid``). With the write of
-sample 4,104, ``main_input_enable`` and ``status_filled`` rise. The buffer then holds
-only new words, and the extra eight samples let the last old word leave the buffer's
-read pipeline before the main path looks at its input.
+sample 4,104, ``status_filled`` rises. The buffer then holds only new words, and the
+extra eight samples let the last old word leave the buffer's read pipeline.
+
+The main path's first sample is the one whose index is ``start_time``. Until the first
+write after ``enable`` rises, and while ``enable`` is low, ``start_time`` follows
+``sample_time`` + 8, so it settles at the index of the first written sample plus 8.
+``main_input_enable`` rises in the cycle after the buffered sample before it, so the
+main path takes exactly the buffered sample with index ``start_time`` (modulo 8,192)
+first, whatever the gaps between samples, and it stays high until ``enable`` falls. An
+initialization late in the fill moves ``start_time`` on (see `Host initialization`_).
 
 A switch then runs through these steps.
 
@@ -104,12 +111,25 @@ Ports
    * - ``main_erase``
      - out
      - the sample given to the main path is erased
-   * - ``takeover``
+   * - ``sample_time``
+     - in
+     - index of the sample that the input stage writes next
+   * - ``switch_takeover``
      - out
      - the main path loads the shadow path's wound-back state at the end of this cycle
+   * - ``init_takeover``
+     - out
+     - an initialization ends, the main path marks its next clean symbol as a takeover
    * - ``preload_request``, ``preload_transmitter``
      - out
      - preload level and its transmitter
+   * - ``preload_init``
+     - out
+     - the preload request is an initialization's, whose words also load the main path
+   * - ``start_time``
+     - out
+     - 32-bit index of the main path's first sample, the time to which an initialization
+       predicts
    * - ``save_request``, ``save_transmitter``
      - out
      - save level, and the transmitter that saves and drift samples write
@@ -211,17 +231,22 @@ Host initialization
 ``cfg.init_request`` is high for one cycle. The control acts on it if ``enable`` is low
 or the buffer is not yet filled, no switch or initialization is under way, and no preload
 is outstanding. Otherwise the request is ignored. The initialization raises
-``preload_request`` for ``cfg.init_transmitter``, turns on the shadow region, and keeps
-the main and buffer regions clocked even while ``enable`` is low. Sixty-four cycles
-after ``preload_done``, ``takeover`` is high for one cycle, whatever the position of the
-main path or the shadow path's lock. The wound-back state follows a load within one
-cycle (see :doc:`path`), so the takeover gets the preloaded state. The active
-transmitter becomes the initialized one, ``takeover_done`` pulses, and the shadow region
-turns off. A disable does not stop an initialization.
+``preload_request`` for ``cfg.init_transmitter`` with ``preload_init`` high, turns on
+the shadow region, and keeps the main and buffer regions clocked even while ``enable``
+is low. The main path has not started yet, so the predictor advances the record to
+``start_time``, the index of the main path's first sample, and sends its words
+unchanged, without seeds (see :doc:`predictor`). While ``preload_init`` is high each
+word loads the main path as well as the shadow path. Sixty-four cycles after
+``preload_done``, ``init_takeover`` is high for one cycle, whatever the shadow path's
+lock. It loads nothing, but the main path's next clean symbol carries the takeover flag.
+The active transmitter becomes the initialized one, ``takeover_done`` pulses, and the
+shadow region turns off. A disable does not stop an initialization.
 
-The predictor treats this preload like any other, so the carrier and timing phases come
-from the input stage's latest seeds. With no seed since reset both seeds are zero, and
-the carrier phase becomes the quarter turn nearest the record's own phase.
+The preload must reach the main path before its first sample. An initialization made
+while more than 3,080 samples have been written since ``enable`` rose therefore sets
+``start_time`` to ``sample_time`` - 3,072, whose buffered sample comes 1,024 writes after
+the request, and the main path skips the buffered samples before it. The preload, its
+wait behind another predictor operation and the settling time take under 700 cycles.
 
 Order within a cycle
 --------------------
@@ -301,7 +326,11 @@ Constants
      - Meaning
    * - ``FILL_SAMPLES``
      - 4,104
-     - written samples before ``main_input_enable`` rises
+     - written samples before ``status_filled`` rises, and 4,096 more than the distance
+       from the first written sample to the main path's first
+   * - ``INIT_LEAD``
+     - 1,024
+     - writes from a late initialization to the main path's first sample
    * - ``SAVE_LEAD``
      - 64
      - samples between the save point and the switch index

@@ -34,10 +34,11 @@ phase is
    windback_timing_phase = P - (R << 12)
 
 The register ``windback_timing_phase`` is computed every cycle from the phase and rate
-that the next edge stores without a load, so it equals ``P - (R << 12)`` in every cycle
-except the one right after a load of either word, when it still shows the value from
-before the load. A takeover therefore reads a register, and the loaded main path passes
-the word through its one load mux. The wound-back rate is ``R`` itself.
+that the next edge stores, so it equals ``P - (R << 12)`` in every cycle except the one
+right after a load of the rate, when it still shows the value from before the load. The
+pending kick is not part of it, so after a load of the phase it follows once the steps
+have spent the kick (see `Loads`_). A takeover therefore reads a register. The wound-back
+rate is ``R`` itself.
 
 NCO step
 --------
@@ -48,7 +49,7 @@ pending kick ``K`` from the loop filter (see below), the step computes
 
 .. code-block:: text
 
-   increment = (2^31 + R + K) mod 2^32
+   increment = (2^31 + R + limit(K)) mod 2^32
    sum       = P[30:0] + increment           (33 bits)
    count     = sum[32:31]                    (0, 1 or 2 interpolants)
    P_step    = (P + increment) mod 2^32
@@ -122,9 +123,12 @@ bits at that scale. With
 ``timing_kp_shift`` 4 and ``timing_ki_shift`` 14 the model pulls in from a rate of 0 to
 within 10 % of the far end's rate at 200 ppm within 15,000 symbols.
 
-``rate_update`` is added to ``R``. ``K_update`` is added to the pending kick ``K``, which
-the next NCO step adds to the phase and then clears. A kick therefore moves the phase
-only inside a step, and the count of interpolants always matches the phase. An error is
+``rate_update`` is added to ``R``. ``K_update`` is added to the pending kick ``K``, a
+34-bit signed value. Each NCO step adds ``limit(K)``, which is ``K`` held to plus or
+minus 2\ :sup:`30` (a quarter symbol), and keeps the rest for the next step. The
+increment therefore stays between a quarter and three quarters of a symbol, so a step
+never passes more than two instants. A kick moves the phase only inside a step, and the
+count of interpolants always matches the phase. An error is
 used only if ``y[k-1]``, ``y[k-1/2]`` and ``y[k]`` are all clean (see Erasure) and no load
 happens in the cycle that applies it.
 
@@ -191,9 +195,18 @@ in every case.
 Loads
 -----
 
-A load of ``load_phase`` or ``load_rate`` takes effect at the end of the cycle in which
-its enable is high and replaces whatever the step or the loop would have stored in that
-word. A step in the same cycle is still computed from the old values, so its interpolants
+A load of ``load_rate`` takes effect at the end of the cycle in which its enable is
+high and replaces whatever the loop would have stored. A load of ``load_phase`` keeps the
+stored phase and sets the pending kick to the difference between the loaded phase and
+the phase that the edge would store, taken as a signed 32-bit number. The next steps
+spend that kick, so they count every instant between the two phases, and the phase
+reaches the loaded value within two steps. A load within half a symbol of the path's own
+phase therefore adds or removes only the half-symbol instants that lie between them, and
+a takeover onto the same far-end timing neither drops nor repeats a symbol. A load of
+another word, or a cycle with ``in_enable`` low, leaves the pending kick alone, so the
+later words of a preload keep it. The loop's own update is dropped in a load cycle.
+
+A step in the load cycle is still computed from the old values, so its interpolants
 follow the old state. They are erased, because the load erased their samples. The sample
 presented in the load cycle is the first one stepped with the loaded state.
 
@@ -419,7 +432,7 @@ The model's ``FrontEnd`` class wires the two module models the same way.
 Verification
 ------------
 
-``tests/unit/front_end_check.py`` runs the model over four stimulus sets, writes the
+``tests/unit/front_end_check.py`` runs the model over five stimulus sets, writes the
 stimulus and the expected outputs of every cycle under ``build/front_end``, builds
 ``tests/unit/front_end_tb.sv`` with Verilator and compares every output of both modules,
 including the ``step_*`` and ``interpolant_*`` signals between them, in every cycle. The
@@ -448,19 +461,26 @@ output in any cycle after reset.
      - 64-QAM at +150 ppm, gaps of 2 to 7 cycles, 1 % erased samples, 40 loads of phase,
        rate or other words (some in sample cycles), a reset in mid-traffic, gain change
      - 66,744
-     - 62 / 19,869 / 67
+     - 73 / 19,850 / 75
      - equal
    * - ``stress``
      - full-scale noise, high gains, gaps of 2 to 5 cycles, 2 % erased samples
      - 35,993
-     - 5,888 / 5,170 / 942
-     - equal, 143 saturated interpolants
+     - 1,508 / 8,690 / 1,802
+     - equal, 252 saturated interpolants
+   * - ``phase_loads``
+     - 44 loads of the timing phase into a locked path, at differences of 0, 1, 2\ :sup:`16`,
+       2\ :sup:`30` and near half a symbol either way, 18 of them in a step cycle and 6
+       while the kick of the one before was pending, each followed over 4 steps
+     - 36,015
+     - 34 / 15,933 / 32
+     - equal, every kick, applied step and instant count as computed
 
 In every case the shortest symbol spacing was 2 cycles and the weight queue never held
 more than two entries. The error vector of the lock cases includes the interpolator's
 own error, which the equalizer reduces further. The bench was also shown to fail on two
 planted faults (the parity of the first interpolant of a double step, and the clearing of
-the pending kick on a load). Timing of the modules has not been run through static timing
+the pending kick by a load of another word), and on a missing kick limit. Timing of the modules has not been run through static timing
 analysis yet.
 
 Size

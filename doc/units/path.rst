@@ -358,7 +358,9 @@ advancing by ``F`` at every entry. The update of ``e[n]`` writes the taps of LMS
 of its taps are written.
 
 The first output without erasure after a cycle in which every ``load_enable`` bit was
-high carries ``symbol_takeover``.
+high, or in which ``mark_takeover`` was high, carries ``symbol_takeover``. The main path
+takes ``mark_takeover`` at the end of an initialization, whose words it loads one at a
+time.
 
 A cycle with ``in_enable`` low erases the path as a load does, and the front end
 sees its ``load_any`` input high in that cycle. ``symbol_valid`` is held low while

@@ -88,29 +88,34 @@ Preload
 -------
 
 A preload of transmitter ``t`` runs in two passes. The first advances the record in
-place to the current ``sample_time``. At the accepting edge the predictor takes the
-elapsed time ``E`` = ``sample_time`` - stamp (unsigned, modulo 2\ :sup:`32`) and stamps
-``sample_time``. Then, for each word in map order except the timing phase, it forms a
-product on the shared multiplier and writes the word back:
+place to a reference time, which is the current ``sample_time`` for a switch and
+``preload_time`` for an initialization (``preload_init`` high). At the accepting edge
+the predictor takes the elapsed time ``E`` = reference time - stamp (unsigned, modulo
+2\ :sup:`32`) and stamps the reference time. Then, for each word in map order, it forms
+a product on the shared multiplier and writes the word back:
 
 .. code-block:: text
 
    tap, frequency, rate:  v = sat32(v + ((drift * E) >> 16))
-   carrier phase:         p = p + ((f * E) >> 1)       modulo 2^32
+   carrier phase:         p = p + ((f * E) >> 1)                 modulo 2^32
+   timing phase:          P = P + R * E + (E odd) * 2^31         modulo 2^32
 
-where ``f`` is the record's carrier frequency before its own advance, so ``(f * E) >> 1``
-is the phase turned over ``E`` / 2 symbols. The timing phase word is left as it is.
-Because the record is advanced and re-stamped, a later preload from it gives the same
-prediction as one from the saved state.
+where ``f`` and ``R`` are the record's carrier frequency and timing rate before their
+own advance. ``(f * E) >> 1`` is the phase turned over ``E`` / 2 symbols, and the timing
+phase moves by 2\ :sup:`31` + ``R`` per sample. Because the record is advanced and
+re-stamped, a later preload from it gives the same prediction as one from the saved
+state.
 
 A word's operands are loaded at the edge at which it is at the head, and the result is
-written at the edge at which it is at the head again two revolutions later (40 edges at
-8 taps), because the product takes 20 or 32 edges. The frequency that the carrier phase
-needs is read from the entry behind the head.
+written at the edge at which it is at the head again, the first time after its product
+is complete. The product takes 20 edges for a drift rate and 32 for a phase. The
+frequency and the rate that the two phases need are read from the entry behind the head.
 
 The second pass sends ``STATE_WORDS`` words to the shadow path on consecutive cycles as
 they pass the head, with ``preload_valid`` high, ``preload_word`` = 0, 1, ... and the
-advanced record word on ``preload_data``, except for the two phases.
+advanced record word on ``preload_data``. An initialization sends every word as it is,
+and ``quadrant`` becomes the quarter turn nearest the advanced carrier phase,
+((``p`` + 2\ :sup:`29`) >> 30) modulo 4. A switch replaces the two phases by the seeds.
 
 * Carrier phase: with ``p`` the advanced phase, ``F`` the advanced carrier frequency
   (the ring entry behind the head) and ``s`` = ``carrier_seed`` + 224 ``F`` modulo
@@ -169,22 +174,22 @@ preload itself, and the preload's length depends on ``EQ_TAPS``:
      - Edges from acceptance to the timing phase word
      - Seed age at the first sample
    * - 6
-     - 528 to 543
-     - 416.5 to 418.5 samples (model check below)
+     - 576 to 591
+     - 440.5 to 442.5 samples (model check below)
    * - 8
-     - 800 to 819
-     - about 550 samples
+     - 840 to 859
+     - 574.5 to 576.5 samples
    * - 10
-     - 624 to 647
-     - about 470 samples
+     - 672 to 695
+     - 492.5 to 494.5 samples
 
-A request that waits behind a host access adds at most about 11 samples. At the
-largest offset of 200 ppm (``R`` = 429,497), each sample of age error moves the word by
-10\ :sup:`-4` symbol, so the fixed age costs at most 0.003 symbol at 6 taps and 0.011
-symbol at 8 taps.
+A request that waits behind a host access adds at most about 9 samples at 6 taps and 11
+at 8 taps. At the largest offset of 200 ppm (``R`` = 429,497), each sample of age error
+moves the word by 10\ :sup:`-4` symbol, so the fixed age costs at most 0.001 symbol at
+6 taps and 0.014 symbol at 8 taps.
 
-The same rule applies to the preload of a host initialization, which uses the latest
-seeds whatever their age.
+An initialization uses no seed, because the main path has not started and its record
+is advanced to the main path's first sample.
 
 Shared multiplier
 -----------------
@@ -192,7 +197,7 @@ Shared multiplier
 The multiplier is a radix-2 shift-and-add unit. It multiplies the 32-bit unsigned
 ``E`` by a signed multiplier of ``W`` bits, one multiplier bit per edge from the least
 significant, with the sign bit's partial product subtracted. ``W`` is 20 for a drift
-rate and 32 for the carrier frequency. A 34-bit accumulator holds the high part and the
+rate and 32 for the carrier frequency and the timing rate. A 34-bit accumulator holds the high part and the
 product's low bits shift into the multiplier register, so the product is exact for
 every ``E``. The drift term ``(drift * E) >> 16`` is up to 36 bits wide, and only its sum
 with the word saturates. Note that ``sample_time`` wraps after 2\ :sup:`32` samples
@@ -229,8 +234,8 @@ preload or a host access depends on the word at the head when it is accepted.
      - 17
      - 21
    * - preload
-     - PRELOAD_6
-     - 802 to 821
+     - 578 to 593
+     - 842 to 861
    * - host access
      - 2 to 17
      - 2 to 21
@@ -239,8 +244,8 @@ A done pulse is high in the cycle after the edge given in the table. When the re
 off, a request is accepted at the second edge after it rises, because the gate enable
 passes through a flop. An idle predictor with its clock off therefore answers a host
 access 3 to 18 cycles after ``record_request`` rises at 6 taps (3 to 22 cycles at 8
-taps). Behind a preload that has just started, the answer comes within BOUND_6 cycles
-of the request at 6 taps (845 cycles at 8 taps).
+taps). Behind a preload that has just started, the answer comes within 612 cycles of
+the request at 6 taps (884 cycles at 8 taps).
 
 The outputs are registers that hold their value while the region's clock is off. Every
 done pulse and ``record_ack`` is cleared at the edge after it is set, and
@@ -391,6 +396,14 @@ runs ``tests/unit/predictor_timing_check.py`` on the models alone.
        before it is sent
    * - ``reset_midway``
      - a reset during a preload
+   * - ``initialization``
+     - 8 initializations at a ``preload_time`` away from ``sample_time``, nonzero timing
+       rates and elapsed times from 0 to 2\ :sup:`31` + 5, odd and even, each checked
+       against an advanced record computed apart, then a switch preload from the same
+       record
+   * - ``access_behind_preload``
+     - a preload accepted at each of the 16 head positions with the slowest host read
+       raised in the same cycle
 
 The timing check feeds a 256-QAM capture at 30 dB SNR from
 ``model/hsa_model/channel.py`` through the input stage, buffer and shadow path models,
@@ -408,12 +421,12 @@ that steps the first sample after the load with the true far-end timing. The lim
      - Worst error with ``timing_seed`` sent unchanged
    * - even
      - 8
-     - 0.021 symbol
-     - 0.037 symbol
+     - 0.022 symbol
+     - 0.040 symbol
    * - odd
      - 8
-     - 0.054 symbol
-     - 0.499 symbol
+     - 0.055 symbol
+     - 0.497 symbol
 
 Nearly all of the remaining error is the noise of the seed itself, which is measured
 over only 256 samples.

@@ -8,6 +8,7 @@ MIN_LEAD = 512
 BEHIND_START = 6144
 DRIFT_SYMBOLS = 512
 INIT_SETTLE = 64
+INIT_LEAD = 1024
 BUFFER_HOLD = 15
 GUARD_BEFORE = 192
 GUARD_AFTER = 512
@@ -26,6 +27,8 @@ class HsaSwitchControl:
     def reset(self):
         self.filled = 0
         self.fill_count = 0
+        self.start_time = FILL_SAMPLES - BUFFER_SAMPLES
+        self.main_running = 0
         self.buffer_hold = 0
         self.position = 0
         self.mode = IDLE
@@ -84,6 +87,10 @@ class HsaSwitchControl:
             "erase": erase,
         }
 
+    # Next buffered sample is the main path's first
+    def _start_equal(self):
+        return ((self.position + 1) & INDEX_MASK) == (self.start_time & INDEX_MASK)
+
     def comb(self, inputs):
         cfg = inputs.get("cfg", {})
         enable = cfg.get("enable", 0)
@@ -99,11 +106,14 @@ class HsaSwitchControl:
             "enable_main_next": int(bool(enable) or self.mode == INIT),
             "enable_buffer_next": int(bool(enable) or self.buffer_hold != 0 or self.mode == INIT),
             "enable_predictor_next": int(bool(predictor_on)),
-            "main_input_enable": self.filled,
+            "main_input_enable": int(bool(self.main_running or (self.filled and self._start_equal()))),
             "main_erase": int(events["erase"]),
-            "takeover": int(events["switch_take"] or events["init_take"]),
+            "switch_takeover": int(bool(events["switch_take"])),
+            "init_takeover": int(bool(events["init_take"])),
             "preload_request": self.preload_request,
             "preload_transmitter": self.preload_transmitter,
+            "preload_init": int(self.mode == INIT and bool(self.preload_request)),
+            "start_time": self.start_time,
             "save_request": self.save_request,
             "save_transmitter": self.active,
             "sample_request": self.sample_request,
@@ -133,6 +143,17 @@ class HsaSwitchControl:
             self.buffer_hold = BUFFER_HOLD
         elif self.buffer_hold:
             self.buffer_hold -= 1
+
+        # Start the main path eight samples after the first one written
+        sample_time = inputs.get("sample_time", 0) & 0xFFFFFFFF
+        fill_before = self.fill_count
+        if not enable or self.fill_count == 0:
+            self.start_time = (sample_time + FILL_SAMPLES - BUFFER_SAMPLES) & 0xFFFFFFFF
+        start_equal = self._start_equal()
+        if not enable:
+            self.main_running = 0
+        elif events["present"] and start_equal:
+            self.main_running = 1
 
         # Count written samples
         filled_before = self.filled
@@ -233,6 +254,8 @@ class HsaSwitchControl:
             self.preload_request = 1
             self.preload_transmitter = self.incoming
             self.shadow_on = 1
+            if enable and fill_before > FILL_SAMPLES - INIT_LEAD:
+                self.start_time = (sample_time + INIT_LEAD - BUFFER_SAMPLES) & 0xFFFFFFFF
 
         # Ask for a drift sample every 512 symbols
         if not enable:

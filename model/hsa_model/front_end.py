@@ -50,6 +50,15 @@ def farrow_weights(fraction):
 SNAP_WEIGHTS = (0, FRACTION_ONE, 0, 0)
 
 
+KICK_LIMIT = 1 << 30
+KICK_BITS = 34
+
+
+def wrap_kick(value):
+    value &= (1 << KICK_BITS) - 1
+    return value - (1 << KICK_BITS) if value >> (KICK_BITS - 1) else value
+
+
 def nco_step(phase, rate, kick):
     """Return (count, stepped phase) of one NCO step."""
     increment = wrap32(HALF_SYMBOL + rate + kick)
@@ -257,18 +266,22 @@ class HsaGardner:
         # Step the NCO and apply the loop filter
         step = self.step_request
         apply = self.u_valid and not self.u_erase and not load_any
-        count, stepped = nco_step(self.phase, self.rate, self.kick)
+        kick_applied = max(-KICK_LIMIT, min(KICK_LIMIT, self.kick))
+        count, stepped = nco_step(self.phase, self.rate, kick_applied)
         phase_free = stepped if step else self.phase
         rate_free = wrap32(self.rate + self.rate_update) if apply else self.rate
-        if load_any:
-            kick = 0
+        kick_held = self.kick - kick_applied if step else self.kick
+
+        # Turn a load of the phase into kick, so the next steps count the instants it passes
+        if inputs["load_phase_enable"]:
+            kick = signed32(inputs["load_phase"] - phase_free)
+        elif load_any:
+            kick = kick_held
         else:
-            kick = 0 if step else self.kick
-            if apply:
-                kick = wrap32(kick + self.kick_update)
-        self.kick = kick
+            kick = kick_held + (signed32(self.kick_update) if apply else 0)
+        self.kick = wrap_kick(kick)
         self.windback = wrap32(phase_free - (rate_free << 12))
-        self.phase = wrap32(inputs["load_phase"]) if inputs["load_phase_enable"] else phase_free
+        self.phase = phase_free
         self.rate = wrap32(inputs["load_rate"]) if inputs["load_rate_enable"] else rate_free
 
         # Register the step result for the interpolator

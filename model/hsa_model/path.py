@@ -399,7 +399,7 @@ class HsaPath:
         outputs = self.comb(inputs)
 
         # Record a load of every word for the takeover flag
-        if load_enable == (1 << state_words(taps)) - 1:
+        if load_enable == (1 << state_words(taps)) - 1 or inputs.get("mark_takeover", 0):
             self.takeover_pending = 1
         elif outputs["symbol_valid"] and not outputs["symbol_erasure"]:
             self.takeover_pending = 0

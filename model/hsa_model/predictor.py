@@ -44,6 +44,7 @@ DONE = 8
 SAVE = 0
 SAMPLE = 1
 PRELOAD = 2
+INIT = 3
 
 
 def has_drift(word):
@@ -55,13 +56,6 @@ def default_ring():
     ring = [[0, 0] for _ in range(STATE_WORDS)]
     ring[2][0] = TAP_UNITY
     return ring
-
-
-def next_predicted(word):
-    word += 1
-    if word == WORD_TIMING_PHASE:
-        word += 1
-    return word
 
 
 def drift_update(drift, old, new):
@@ -80,6 +74,11 @@ def timing_word(seed, rate, odd):
 def carrier_word(seed, frequency):
     """Carrier seed advanced by 224 symbols of frequency."""
     return (seed + (frequency << CARRIER_AGE_HIGH) - (frequency << CARRIER_AGE_LOW)) & WORD_MASK
+
+
+def nearest_quadrant(phase):
+    """Quarter turn nearest a carrier phase."""
+    return ((phase + (QUARTER_TURN >> 1)) >> 30) & 3
 
 
 def seed_quadrant(predicted, seed):
@@ -183,7 +182,7 @@ class HsaPredictor:
         # Load the shared multiplier when the word comes round
         elif self.state == SEEK:
             if head == self.word:
-                if self.word == WORD_CARRIER_PHASE:
+                if self.word in (WORD_CARRIER_PHASE, WORD_TIMING_PHASE):
                     self.width = 32
                     multiplier = to_signed(self.ring[t][1][0], 32)
                 else:
@@ -203,6 +202,8 @@ class HsaPredictor:
             if head == self.word:
                 if self.word == WORD_CARRIER_PHASE:
                     advanced = (value + (self.product >> 1)) & WORD_MASK
+                elif self.word == WORD_TIMING_PHASE:
+                    advanced = (value + self.product + (self.elapsed & 1) * HALF_SYMBOL) & WORD_MASK
                 else:
                     advanced = saturate(to_signed(value, 32) + (self.product >> DRIFT_FRACTION), 32) & WORD_MASK
                 tail = [advanced, drift]
@@ -210,14 +211,17 @@ class HsaPredictor:
                     self.word = 0
                     self.state = STREAM
                 else:
-                    self.word = next_predicted(self.word)
+                    self.word += 1
                     self.state = SEEK
 
         # Send the preload as the words pass the head
         elif self.state == STREAM:
             if head == self.word:
                 data = value
-                if head == WORD_CARRIER_PHASE:
+                if self.operation == INIT:
+                    if head == WORD_CARRIER_PHASE:
+                        self.quadrant = nearest_quadrant(value)
+                elif head == WORD_CARRIER_PHASE:
                     seed = carrier_word(inputs.get("carrier_seed", 0) & WORD_MASK, self.ring[t][1][0])
                     quadrant = seed_quadrant(value, seed)
                     data = (seed + (quadrant << 30)) & WORD_MASK
@@ -304,10 +308,12 @@ class HsaPredictor:
             self._begin_capture(SAVE, inputs.get("save_transmitter", 0) & 1, sample_time)
         elif inputs.get("preload_request", 0):
             t = inputs.get("preload_transmitter", 0) & 1
-            self.operation = PRELOAD
+            init = bool(inputs.get("preload_init", 0))
+            reference = inputs.get("preload_time", 0) & WORD_MASK if init else sample_time
+            self.operation = INIT if init else PRELOAD
             self.transmitter = t
-            self.elapsed = (sample_time - self.stamp[t]) & WORD_MASK
-            self.stamp[t] = sample_time
+            self.elapsed = (reference - self.stamp[t]) & WORD_MASK
+            self.stamp[t] = reference
             self.word = 0
             self.state = SEEK
         elif inputs.get("sample_request", 0):

@@ -188,6 +188,7 @@ class CouaHsa:
                 "rst_n": nets["rst_dsp_sync_n"],
                 "cfg": cfg,
                 "write_valid": nets.get("write_valid", 0),
+                "sample_time": nets.get("sample_time", 0),
                 "switch_valid": nets.get("switch_valid", 0),
                 "switch_index": nets.get("switch_index", 0),
                 "switch_notice": nets.get("switch_notice", 0),
@@ -219,10 +220,18 @@ class CouaHsa:
                 "in_erase": 0,
                 "load_enable": (1 << preload_word) if preload_valid else 0,
                 "load_state": [preload_data] * STATE_WORDS,
+                "mark_takeover": 0,
             }
         if instance == "u_main":
-            takeover = int(bool(nets.get("takeover", 0)))
+            # An initialization preloads the main path directly
+            takeover = int(bool(nets.get("switch_takeover", 0)))
             windback = nets.get("shadow_windback")
+            load_enable = ALL_WORDS if takeover else 0
+            load_state = [state_word(windback, word) for word in range(STATE_WORDS)]
+            if nets.get("preload_init", 0):
+                preload_valid = nets.get("preload_valid", 0)
+                load_enable = (1 << nets.get("preload_word", 0)) if preload_valid else 0
+                load_state = [nets.get("preload_data", 0)] * STATE_WORDS
             return {
                 "rst_n": nets["rst_dsp_sync_n"],
                 "cfg": cfg,
@@ -232,8 +241,9 @@ class CouaHsa:
                 "in_index": nets.get("buffered_index", 0),
                 "in_enable": nets.get("main_input_enable", 0),
                 "in_erase": nets.get("main_erase", 0),
-                "load_enable": ALL_WORDS if takeover else 0,
-                "load_state": [state_word(windback, word) for word in range(STATE_WORDS)],
+                "load_enable": load_enable,
+                "load_state": load_state,
+                "mark_takeover": nets.get("init_takeover", 0),
             }
         if instance == "u_predictor":
             return {
@@ -241,6 +251,8 @@ class CouaHsa:
                 "sample_time": nets.get("sample_time", 0),
                 "preload_request": nets.get("preload_request", 0),
                 "preload_transmitter": nets.get("preload_transmitter", 0),
+                "preload_init": nets.get("preload_init", 0),
+                "preload_time": nets.get("start_time", 0),
                 "carrier_seed": nets.get("carrier_seed", 0),
                 "timing_seed": nets.get("timing_seed", 0),
                 "save_request": nets.get("save_request", 0),

@@ -102,9 +102,7 @@ class Case:
 
 @dataclass
 class Probes:
-    starts: tuple = ()
     offsets: tuple = ()
-    preloads: tuple = ()
     written: int = 0
 
 
@@ -231,7 +229,7 @@ def carrier_turns(transmitter, sample):
 
 
 # Transmitter record as the host programs it
-def record(case, far, stamp_sample, stamp, stale, preload_time=None):
+def record(case, far, stamp_sample, stamp, stale):
     words = [0] * (STATE_WORDS + 3)
     taps = equalizer_taps(far.echoes, SOFT_LEVEL / case.path_level)
     for tap in range(EQ_TAPS):
@@ -244,11 +242,6 @@ def record(case, far, stamp_sample, stamp, stale, preload_time=None):
     words[WORD_TIMING_PHASE] = word((far_end_time(far, stamp_sample) % 1.0) * 2 ** 32)
     words[WORD_TIMING_RATE] = word(rate)
     words[WORD_STAMP] = stamp & 0xFFFFFFFF
-
-    # Keep the initialization quadrant at zero, because the seeds are zero then
-    if preload_time is not None:
-        advance = (words[WORD_CARRIER_FREQUENCY] * ((preload_time - stamp) & 0xFFFFFFFF)) >> 1
-        words[WORD_CARRIER_PHASE] = -advance & 0xFFFFFFFF
 
     # Age the record, with drift rates that bring it to the present values
     if stale:
@@ -276,7 +269,7 @@ def write(earliest, address, data):
 
 
 # Registers, both records, initialization and enable
-def program(case, transmitters, first_cycle, initial, offset, preload_time):
+def program(case, transmitters, first_cycle, initial, offset):
     settings = SETTINGS[case.qam_order]
     order = channel.QAM_ORDERS.index(case.qam_order)
     gain = int(round(1024 * case.path_level / case.adc_level))
@@ -293,8 +286,7 @@ def program(case, transmitters, first_cycle, initial, offset, preload_time):
     stamp_sample = max(0, first_cycle // 2)
     for number in (0, 1):
         values = record(case, transmitters[number], stamp_sample, stamp_sample - offset,
-                        case.stale_record == number and first_cycle == 0,
-                        preload_time if number == initial else None)
+                        case.stale_record == number and first_cycle == 0)
         if case.start_rate and number == initial:
             values[WORD_TIMING_RATE] = word(2 ** 31 * case.start_rate)
         for index, value in enumerate(values):
@@ -311,10 +303,9 @@ def host_schedule(case, transmitters, probes):
     if case.start:
         return start_schedule(case, probes)
     offsets = list(probes.offsets) + [0, 0]
-    preloads = list(probes.preloads) + [0, 0]
     cycles = sample_cycles(case)
     words = [replace(item, earliest=item.earliest + case.program_delay)
-             for item in program(case, transmitters, 0, 0, offsets[0], preloads[0])]
+             for item in program(case, transmitters, 0, 0, offsets[0])]
 
     # Notices at their samples
     timed = []
@@ -344,7 +335,7 @@ def host_schedule(case, transmitters, probes):
         release = reset_cycle + case.reset_length
         words = [item for item in words if item.earliest < reset_cycle]
         words.append(HostWord(release, host.read_packet(host.STATUS)[0], hold=True))
-        words += program(case, transmitters, release + 1, on_air(case, case.reset_sample), offsets[1], preloads[1])
+        words += program(case, transmitters, release + 1, on_air(case, case.reset_sample), offsets[1])
 
     return words + final_reads(cycles[-1] + 20)
 
@@ -468,32 +459,17 @@ def exact_record(case, probes):
     return words
 
 
-# Far end placed so that the main path's start state fits it
+# Far end of each transmitter, whose records hold its exact state at their stamps
 def place_far_end(case, probes):
-    """The initialization passes the preload through the wind-back, so the main path starts
-    at carrier phase 224 F - (F << 11) and timing phase -(R << 12), with the quadrant at
-    zero. The 224 symbols are the predictor's advance of the zero carrier seed."""
     if case.start:
         return exact_far_end(case, probes)
     transmitters = list(case.transmitters)
     if case.hit:
         transmitters[0] = replace(transmitters[0], phase_steps=(case.hit,))
-    pinned = set()
-    for first_sample in probes.starts:
-        transmitter = on_air(case, first_sample)
-        pinned.add(transmitter)
-        far = transmitters[transmitter]
-        words = record(case, far, 0, 0, False)
-        frequency = words[WORD_CARRIER_FREQUENCY]
-        carrier = (224 * frequency - (frequency << 11)) % 2 ** 32 / 2 ** 32
-        timing = -(words[WORD_TIMING_RATE] << 12) % 2 ** 32 / 2 ** 32
-        far = replace(far, timing_phase=(first_sample / far.symbol_period() - timing) % 1.0)
-        first_symbol = int(np.floor(far_end_time(far, first_sample) + 1.0e-6)) + 1
-        centre = float(far.centre(first_symbol))
-        phase = carrier - far.carrier_frequency * centre / channel.SAMPLE_RATE
-        transmitters[transmitter] = replace(far, carrier_phase=phase % 1.0)
 
-    # Give each switch a carrier jump that the fourth-power detector can see
+    # Give each switch a carrier jump that the fourth-power detector can see, and keep the
+    # transmitter on air at the start as it is, so that a swap back leaves the first jump alone
+    pinned = {on_air(case, 0)}
     outgoing = 0
     for sample, incoming in case.switches:
         if incoming not in pinned:
@@ -588,12 +564,7 @@ def simulate(case, capture, words):
     responses = []
     events = []
     written = {}
-    starts = []
     offsets = []
-    previous_main = -10
-    preloads = []
-    preload_seen = 0
-    awaiting_init = True
     arrivals = {}
     unresolved = {}
     latency = []
@@ -609,7 +580,6 @@ def simulate(case, capture, words):
         if reset_start is not None and reset_start <= relative < reset_start + case.reset_length:
             pins["rst_dsp_n"] = 0
             need_offset = True
-            awaiting_init = True
 
         # Present the samples on their schedule
         if relative in schedule:
@@ -653,14 +623,6 @@ def simulate(case, capture, words):
             if need_offset:
                 offsets.append(sample - nets.get("sample_time", 0))
                 need_offset = False
-        if nets.get("preload_request") and not preload_seen and awaiting_init:
-            preloads.append(nets.get("sample_time", 0))
-            awaiting_init = False
-        preload_seen = nets.get("preload_request", 0)
-        if nets.get("buffered_valid") and nets.get("main_input_enable"):
-            if relative - previous_main > 4:
-                starts.append(written.get(nets["buffered_index"] & 0x1FFF))
-            previous_main = relative
 
         # Note the switch sequence
         for name in ("switch_valid", "seed_valid", "takeover", "preload_done", "save_done",
@@ -684,7 +646,7 @@ def simulate(case, capture, words):
     if queue or pending is not None:
         raise RuntimeError("host words left over at the end of the run")
     fifo_writes = [cycle - START_CYCLE for cycle in top.fifo_writes]
-    probes = Probes(tuple(starts), tuple(offsets), tuple(preloads), nets.get("sample_time", 0))
+    probes = Probes(tuple(offsets), nets.get("sample_time", 0))
     return Run(accepted, responses, top.fec_words, fifo_writes, events, total, probes,
                reset_start or 0)
 
@@ -880,11 +842,10 @@ def generate(case, verbose=True):
         if run.probes == probes:
             return current, capture, run
         if verbose:
-            print(f"  {case.name}: main path starts at samples {list(run.probes.starts)}, "
-                  f"stamp offsets {list(run.probes.offsets)}, {run.probes.written} samples written, "
-                  f"placing the far end again")
+            print(f"  {case.name}: stamp offsets {list(run.probes.offsets)}, {run.probes.written} samples written, "
+                  f"writing the records again")
         probes = run.probes
-    raise RuntimeError(f"{case.name}: the start state does not settle")
+    raise RuntimeError(f"{case.name}: the stamps do not settle")
 
 
 # Far end's symbol behind each clean word, between takeover flags

@@ -20,6 +20,7 @@ module carrier_loop_latency_tb;
   logic                   in_erase = 1'b0;
   logic [STATE_WORDS-1:0] load_enable = '0;
   logic [STATE_BITS-1:0]  load_state = '0;
+  logic                   mark_takeover = 1'b0;
   logic [STATE_BITS-1:0]  state;
   logic [STATE_BITS-1:0]  windback_state;
   logic                   lock;
@@ -41,6 +42,7 @@ module carrier_loop_latency_tb;
     .in_erase        (in_erase),
     .load_enable     (load_enable),
     .load_state      (load_state),
+    .mark_takeover   (mark_takeover),
     .state           (state),
     .windback_state  (windback_state),
     .lock            (lock),

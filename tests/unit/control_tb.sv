@@ -10,6 +10,7 @@ module control_tb;
   logic rst_n;
   config_t cfg;
   logic write_valid;
+  logic [31:0] sample_time;
   logic switch_valid;
   logic [INDEX_BITS-1:0] switch_index;
   logic switch_notice;
@@ -26,13 +27,14 @@ module control_tb;
   logic save_done;
   logic sample_done;
   logic [1:0] quadrant;
-  logic [32:0] outputs;
+  logic [66:0] outputs;
 
   hsa_switch_control dut (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .cfg                   (cfg),
     .write_valid           (write_valid),
+    .sample_time           (sample_time),
     .switch_valid          (switch_valid),
     .switch_index          (switch_index),
     .switch_notice         (switch_notice),
@@ -55,7 +57,7 @@ module control_tb;
     .enable_predictor_next (outputs[3]),
     .main_input_enable     (outputs[4]),
     .main_erase            (outputs[5]),
-    .takeover              (outputs[6]),
+    .switch_takeover       (outputs[6]),
     .preload_request       (outputs[7]),
     .preload_transmitter   (outputs[8]),
     .save_request          (outputs[9]),
@@ -69,13 +71,16 @@ module control_tb;
     .event_ignored         (outputs[29]),
     .takeover_done         (outputs[30]),
     .takeover_failed       (outputs[31]),
-    .takeover_cancelled    (outputs[32])
+    .takeover_cancelled    (outputs[32]),
+    .init_takeover         (outputs[33]),
+    .preload_init          (outputs[34]),
+    .start_time            (outputs[66:35])
   );
 
   always #6.25 clk = ~clk;
 
-  logic [63:0] input_vectors [MAX_CYCLES];
-  logic [63:0] output_vectors [MAX_CYCLES];
+  logic [127:0] input_vectors [MAX_CYCLES];
+  logic [127:0] output_vectors [MAX_CYCLES];
   string case_name;
   string directory;
   int cycles;
@@ -84,7 +89,7 @@ module control_tb;
   int erased;
 
   // apply one cycle of inputs
-  task automatic apply(input logic [63:0] vector);
+  task automatic apply(input logic [127:0] vector);
     cfg = '0;
     rst_n = vector[0];
     cfg.enable = vector[1];
@@ -107,6 +112,7 @@ module control_tb;
     save_done = vector[42];
     sample_done = vector[43];
     quadrant = vector[45:44];
+    sample_time = vector[77:46];
   endtask
 
   initial begin
@@ -132,19 +138,19 @@ module control_tb;
     takeovers = 0;
     erased = 0;
     // start with the reset released, so the first vector gives a falling edge
-    apply(64'd0);
+    apply('0);
     rst_n = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       apply(input_vectors[cycle]);
       #1;
-      if (outputs !== output_vectors[cycle][32:0]) begin
+      if (outputs !== output_vectors[cycle][66:0]) begin
         errors++;
         if (errors <= 10) begin
-          $display("control_tb: cycle %0d outputs %h, model %h, differing bits %h", cycle, outputs, output_vectors[cycle][32:0], outputs ^ output_vectors[cycle][32:0]);
+          $display("control_tb: cycle %0d outputs %h, model %h, differing bits %h", cycle, outputs, output_vectors[cycle][66:0], outputs ^ output_vectors[cycle][66:0]);
         end
       end
-      takeovers += int'(outputs[6]);
+      takeovers += int'(outputs[6]) + int'(outputs[33]);
       erased += int'(outputs[5]);
       if (cycle % 5000 == 4999) begin
         $display("control_tb: %s cycle %0d, %0d mismatches so far", case_name, cycle + 1, errors);

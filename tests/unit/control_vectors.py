@@ -14,6 +14,11 @@ from hsa_model.predictor import HsaPredictor, STATE_WORDS  # noqa: E402
 BUFFER_LATENCY = 4
 DETECT_LATENCY = 128
 SEED_SAMPLES = 256
+START_AFTER_FIRST = 8
+LATE_FILL = 3080
+INIT_LEAD = 1024
+BUFFER_SAMPLES = 4096
+WORD_MASK = 0xFFFFFFFF
 
 # Input fields, least significant first
 INPUT_FIELDS = (
@@ -38,6 +43,7 @@ INPUT_FIELDS = (
     ("save_done", 1),
     ("sample_done", 1),
     ("quadrant", 2),
+    ("sample_time", 32),
 )
 
 OUTPUT_FIELDS = (
@@ -47,7 +53,7 @@ OUTPUT_FIELDS = (
     ("enable_predictor_next", 1),
     ("main_input_enable", 1),
     ("main_erase", 1),
-    ("takeover", 1),
+    ("switch_takeover", 1),
     ("preload_request", 1),
     ("preload_transmitter", 1),
     ("save_request", 1),
@@ -62,6 +68,9 @@ OUTPUT_FIELDS = (
     ("takeover_done", 1),
     ("takeover_failed", 1),
     ("takeover_cancelled", 1),
+    ("init_takeover", 1),
+    ("preload_init", 1),
+    ("start_time", 32),
 )
 
 
@@ -100,6 +109,14 @@ class World:
         self.locks = {}
         self.record_starts = set()
         self.record_request = 0
+        self.init_fills = {}
+        self.period = 0
+        self.fill = 0
+        self.init_driven = None
+        self.start_expected = START_AFTER_FIRST
+        self.main_started = False
+        self.starts = []
+        self.first_writes = []
         self.gate_flop = 0
         self.main_state = [self.rng.getrandbits(32) for _ in range(STATE_WORDS)]
         self.inputs_log = []
@@ -131,6 +148,7 @@ class World:
         elif cycle - 1 in self.resets and cycle not in self.resets:
             self.rst_n = 1
         if cycle in self.enables:
+            self.period += int(self.enables[cycle] and not self.enable)
             self.enable = self.enables[cycle]
         if cycle in self.locks:
             self.shadow_lock, self.main_lock = self.locks[cycle]
@@ -163,6 +181,7 @@ class World:
                 "init_transmitter": 0,
             },
             "write_valid": write_valid,
+            "sample_time": self.writes,
             "switch_valid": int(event is not None),
             "seed_valid": seed_valid,
             "buffered_valid": buffered_valid,
@@ -176,6 +195,11 @@ class World:
         if cycle in self.inits:
             inputs["cfg"]["init_request"] = 1
             inputs["cfg"]["init_transmitter"] = self.inits[cycle]
+
+        # Ask for an initialization once the fill of an enable period reaches a count
+        if self.enable and self.rst_n and (self.period, self.fill) in self.init_fills:
+            inputs["cfg"]["init_request"] = 1
+            inputs["cfg"]["init_transmitter"] = self.init_fills.pop((self.period, self.fill))
 
         # Main path symbols every fourth cycle once filled
         control_now = self.control.comb(inputs)
@@ -198,7 +222,8 @@ class World:
         flat.update(inputs["cfg"])
         self.inputs_log.append(pack(flat, INPUT_FIELDS))
         self.outputs_log.append(pack(outputs, OUTPUT_FIELDS))
-        for name in ("takeover", "main_erase", "event_ignored", "takeover_done", "takeover_failed", "takeover_cancelled"):
+        for name in ("switch_takeover", "init_takeover", "main_erase", "event_ignored", "takeover_done",
+                     "takeover_failed", "takeover_cancelled"):
             if outputs[name]:
                 self.note(name)
         for name in ("preload_request", "save_request", "sample_request"):
@@ -208,8 +233,9 @@ class World:
         if predictor_out["save_done"]:
             self.note("save_done")
             self.last_save_done = cycle
-        if outputs["takeover"]:
+        if outputs["switch_takeover"] or outputs["init_takeover"]:
             self.last_takeover = cycle
+        self.check_start(cycle, inputs, outputs)
 
         # Host record access, held until its acknowledge
         record_ack = predictor_out["record_ack"]
@@ -229,6 +255,8 @@ class World:
                     "sample_time": self.writes,
                     "preload_request": outputs["preload_request"],
                     "preload_transmitter": outputs["preload_transmitter"],
+                    "preload_init": outputs["preload_init"],
+                    "preload_time": outputs["start_time"],
                     "carrier_seed": 0x1234_5678,
                     "timing_seed": 0x0800_0000,
                     "save_request": outputs["save_request"],
@@ -249,23 +277,66 @@ class World:
             self.gate_flop = 0
             self.record_request = 0
 
+        # Expect the start time of the next cycle, and keep an initialization request for it
+        self.start_next()
+        self.init_driven = (cycle, self.writes, self.fill) if inputs["cfg"]["init_request"] else None
+
+        if write_valid and self.fill == 0:
+            self.first_writes.append(self.writes)
         if write_valid:
             index = self.writes & INDEX_MASK
             self.buffer_pipe.append((cycle + BUFFER_LATENCY, (index - 4096) & INDEX_MASK))
             self.writes += 1
+            self.fill += 1
         if not self.rst_n:
             self.writes = 0
             self.buffer_pipe = []
+        if not self.rst_n or not self.enable:
+            self.fill = 0
         self.cycle += 1
+
+    def start_next(self):
+        """start_time after this edge: sample_time + 8 until the first write, then frozen."""
+        if not self.rst_n:
+            self.start_expected = START_AFTER_FIRST
+        elif not self.enable or self.fill == 0:
+            self.start_expected = (self.writes + START_AFTER_FIRST) & WORD_MASK
+
+    def check_start(self, cycle, inputs, outputs):
+        # Move the start for an initialization accepted late in the fill
+        if outputs["preload_init"] and self.init_driven and self.init_driven[0] == cycle - 1:
+            _, sample_time, fill = self.init_driven
+            if self.enable and fill > LATE_FILL:
+                self.start_expected = (sample_time + INIT_LEAD - BUFFER_SAMPLES) & WORD_MASK
+                self.note("late_init")
+            else:
+                self.note("early_init")
+        if outputs["start_time"] != self.start_expected:
+            raise SystemExit("cycle %d: start_time %08x, expected %08x"
+                             % (cycle, outputs["start_time"], self.start_expected))
+
+        # Check that the main path's first buffered sample is the start
+        if not self.rst_n or not self.enable:
+            self.main_started = False
+        elif inputs["buffered_valid"] and outputs["main_input_enable"] and not self.main_started:
+            index = inputs["buffered_index"]
+            if index != self.start_expected & INDEX_MASK:
+                raise SystemExit("cycle %d: the main path starts at sample %d, start_time %08x"
+                                 % (cycle, index, self.start_expected))
+            self.main_started = True
+            self.starts.append((cycle, self.start_expected))
+            self.note("main_start")
+        elif inputs["buffered_valid"] and not outputs["main_input_enable"] and self.main_started:
+            raise SystemExit("cycle %d: main_input_enable fell with the buffer running" % cycle)
 
     def write(self, directory, name):
         os.makedirs(directory, exist_ok=True)
         with open(os.path.join(directory, name + ".in.hex"), "w") as handle:
             for word in self.inputs_log:
-                handle.write("%016x\n" % word)
+                handle.write("%032x\n" % word)
         with open(os.path.join(directory, name + ".out.hex"), "w") as handle:
             for word in self.outputs_log:
-                handle.write("%016x\n" % word)
+                handle.write("%032x\n" % word)
         with open(os.path.join(directory, name + ".count"), "w") as handle:
             handle.write("%d\n" % len(self.inputs_log))
 
@@ -289,7 +360,8 @@ def notice_early():
     world = started_world()
     world.switch_at(6000, notice=1, detected=1, transmitter=1)
     world.run(22000)
-    expect(world, "notice_early", {"takeover_done": 1, "takeover": 1, "save_request": 1, "event_ignored": 0})
+    expect(world, "notice_early", {"takeover_done": 1, "switch_takeover": 1, "init_takeover": 0,
+                                   "save_request": 1, "event_ignored": 0, "main_start": 1})
     return world
 
 
@@ -327,7 +399,7 @@ def swap_back():
     world.switch_at(8000, notice=0, detected=1, transmitter=0)
     world.switch_at(8600, notice=0, detected=1, transmitter=0)
     world.run(26000)
-    expect(world, "swap_back", {"takeover_cancelled": 1, "takeover": 0, "main_erase": 192 + 2000 + 511,
+    expect(world, "swap_back", {"takeover_cancelled": 1, "switch_takeover": 0, "main_erase": 192 + 2000 + 511,
                                  "event_ignored": 1})
     return world
 
@@ -337,7 +409,7 @@ def failed_takeover():
     world.locks = {9000: (0, 1)}
     world.switch_at(6000, notice=1, detected=1, transmitter=1)
     world.run(22000)
-    expect(world, "failed_takeover", {"takeover_failed": 1, "takeover": 0, "takeover_done": 0})
+    expect(world, "failed_takeover", {"takeover_failed": 1, "switch_takeover": 0, "takeover_done": 0})
     if world.control.active != 0:
         raise SystemExit("failed_takeover: main path should keep transmitter 0")
     return world
@@ -382,7 +454,8 @@ def drift_and_disable():
     world.switch_at(9000, notice=0, detected=1, transmitter=0)
     world.enables = {8: 1, 20000: 0, 20400: 1}
     world.run(40000)
-    expect(world, "drift_and_disable", {"takeover": 0, "takeover_done": 0, "takeover_failed": 0})
+    expect(world, "drift_and_disable", {"switch_takeover": 0, "init_takeover": 0, "takeover_done": 0,
+                                        "takeover_failed": 0, "main_start": 2})
     if world.tally.get("sample_request", 0) < 4:
         raise SystemExit("drift_and_disable: too few drift samples")
     return world
@@ -393,9 +466,40 @@ def host_init():
     world.enables = {800: 1}
     world.inits = {20: 1, 3000: 0, 12000: 1}
     world.run(14000)
-    expect(world, "host_init", {"takeover_done": 2, "takeover": 2, "preload_request": 2})
+    expect(world, "host_init", {"takeover_done": 2, "init_takeover": 2, "switch_takeover": 0,
+                                "preload_request": 2, "early_init": 2, "late_init": 0, "main_start": 1})
     if world.control.active != 0:
         raise SystemExit("host_init: second initialization should select transmitter 0")
+    return world
+
+
+def init_late():
+    world = started_world()
+    world.init_fills = {(1, 3500): 1, (1, 3900): 0}
+    world.run(12000)
+    expect(world, "init_late", {"late_init": 2, "init_takeover": 2, "takeover_done": 2, "main_start": 1})
+    cycle, start = world.starts[0]
+    print("init_late: main path starts at sample %d in cycle %d, %d cycles after the last takeover"
+          % (start, cycle, cycle - world.last_takeover))
+    if start != world.first_writes[0] + 3900 + INIT_LEAD - BUFFER_SAMPLES or world.last_takeover >= cycle:
+        raise SystemExit("init_late: the main path must start 1,024 samples after the second initialization")
+    if world.control.active != 0:
+        raise SystemExit("init_late: second initialization should select transmitter 0")
+    return world
+
+
+def init_fill_edge():
+    world = started_world()
+    world.enables = {8: 1, 9400: 0, 9500: 1}
+
+    # A late start after 3,080 samples equals the normal one, so ask one sample either side
+    world.init_fills = {(1, LATE_FILL - 1): 1, (2, LATE_FILL + 1): 0}
+    world.run(18500)
+    expect(world, "init_fill_edge", {"early_init": 1, "late_init": 1, "init_takeover": 2, "main_start": 2})
+    print("init_fill_edge: main path starts at samples %d and %d" % (world.starts[0][1], world.starts[1][1]))
+    after_first = [start - first for (_, start), first in zip(world.starts, world.first_writes)]
+    if after_first != [START_AFTER_FIRST, START_AFTER_FIRST + 1]:
+        raise SystemExit("init_fill_edge: starts not at 8 and 9 samples after the first written")
     return world
 
 
@@ -404,7 +508,7 @@ def reset_pending():
     world.switch_at(6000, notice=0, detected=1, transmitter=0)
     world.resets = {0, 1, 2, 3, 13000, 13001, 13002, 13003}
     world.run(16000)
-    expect(world, "reset_pending", {"takeover": 0, "takeover_done": 0})
+    expect(world, "reset_pending", {"switch_takeover": 0, "takeover_done": 0, "main_start": 1})
     return world
 
 
@@ -420,6 +524,8 @@ SCENARIOS = {
     "ignored_events": ignored_events,
     "drift_and_disable": drift_and_disable,
     "host_init": host_init,
+    "init_late": init_late,
+    "init_fill_edge": init_fill_edge,
     "reset_pending": reset_pending,
 }
 

@@ -11,10 +11,12 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from hsa_model import channel  # noqa: E402
-from hsa_model.front_end import FrontEnd, signed32  # noqa: E402
+from hsa_model.front_end import KICK_LIMIT, FrontEnd, nco_step, signed32  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "front_end")
 SOURCES = ["rtl/hsa_pkg.sv", "rtl/hsa_farrow.sv", "rtl/hsa_gardner.sv", "tests/unit/front_end_tb.sv"]
+HALF_SYMBOL = 1 << 31
+KICK_STEPS = 4
 IDLE = {"rst_n": 1, "sample_valid": 0, "sample_erase": 0, "load_any": 0,
         "load_phase_enable": 0, "load_rate_enable": 0, "kp": 4, "ki": 14,
         "sample_i": 0, "sample_q": 0, "load_phase": 0, "load_rate": 0}
@@ -127,7 +129,7 @@ def case_lock(ppm, samples, seed):
                                [(0, 0)], samples, qam_order=256, snr_db=35.0, seed=seed)
     lines = reset_lines(4)
     lines += traffic(capture.samples_i, capture.samples_q, [2] * samples)
-    return lines, capture.scale
+    return lines, capture.scale, []
 
 
 def case_irregular(samples, seed):
@@ -158,7 +160,7 @@ def case_irregular(samples, seed):
     for number in range(len(body) * 3 // 4, len(body)):
         body[number]["kp"] = 2
         body[number]["ki"] = 11
-    return lines + body, None
+    return lines + body, None, []
 
 
 def case_stress(samples, seed):
@@ -173,7 +175,128 @@ def case_stress(samples, seed):
     for number in range(len(lines) // 2, len(lines)):
         lines[number]["kp"] = 1
         lines[number]["ki"] = 31
-    return lines, None
+    return lines, None, []
+
+
+def case_phase_loads(samples, seed):
+    # Timing phase loads into a locked path, several while a kick is pending
+    rng = np.random.default_rng(seed)
+    capture = channel.generate([channel.Transmitter(timing_phase=0.6, rate_offset_ppm=-120.0)],
+                               [(0, 0)], samples, qam_order=64, snr_db=35.0, seed=seed)
+    gaps = rng.choice([2, 2, 2, 3], samples)
+    lines = reset_lines(4)
+    lines.append(load_line(rate=rate_word(-120.0)))
+    lines += traffic(capture.samples_i, capture.samples_q, gaps)
+
+    # Plan loads near zero, a quarter and half a symbol away, twice with a shift of 401 cycles
+    single = [0, 1, -1, 1 << 16, -(1 << 16), KICK_LIMIT, KICK_LIMIT + 1, -KICK_LIMIT, -KICK_LIMIT - 1,
+              HALF_SYMBOL - 1, -HALF_SYMBOL, -HALF_SYMBOL + 1, HALF_SYMBOL - 256]
+
+    # Follow a large load with a second one, a load of other words or a rate load
+    pairs = [(HALF_SYMBOL - 1, 2, "phase", -HALF_SYMBOL + 1), (-HALF_SYMBOL, 1, "phase", 1 << 12),
+             (-HALF_SYMBOL, 3, "phase", HALF_SYMBOL - 1), (HALF_SYMBOL - 1, 2, "other", None),
+             (-HALF_SYMBOL + 5, 3, "rate", None), (HALF_SYMBOL - 1, 0, "phase and rate", None)]
+    plan = {}
+    position = 16000
+    for delta in single:
+        for offset in (0, 401):
+            plan[position + offset] = ("phase", delta)
+        position += 802
+    for first, spacing, kind, second in pairs:
+        for offset in (0, 401):
+            plan[position + offset + spacing] = (kind, second if spacing else first)
+            if spacing:
+                plan[position + offset] = ("phase", first)
+        position += 802
+    if position >= len(lines):
+        raise SystemExit("phase_loads: the capture is too short for the loads")
+    planned = sum(kind not in ("other", "rate") for kind, _ in plan.values())
+    return lines, None, check_windows(apply_loads(lines, plan), planned)
+
+
+def apply_loads(lines, plan):
+    """Merge the planned loads into the lines and follow the steps after each phase load."""
+    front_end = FrontEnd()
+    gardner = front_end.gardner
+    windows = []
+    for number, line in enumerate(lines):
+        # Place the load at its distance from the phase that this cycle leaves
+        if number in plan:
+            kind, delta = plan[number]
+            phase = None
+            if kind not in ("other", "rate"):
+                kick = max(-KICK_LIMIT, min(KICK_LIMIT, gardner.kick))
+                stepped = nco_step(gardner.phase, gardner.rate, kick)[1]
+                phase_free = stepped if gardner.step_request else gardner.phase
+                phase = (phase_free + delta) & 0xFFFFFFFF
+            rate = rate_word(-150.0) if kind.endswith("rate") else None
+            load = load_line(phase=phase, rate=rate)
+            for name in ("load_any", "load_phase_enable", "load_rate_enable", "load_phase", "load_rate"):
+                line[name] = load[name]
+
+        # Clock the model, noting the step and any loop update
+        window = windows[-1] if windows else None
+        following = window is not None and window["steps"] < KICK_STEPS and not window["superseded"]
+        stepping = gardner.step_request
+        before = gardner.phase
+        rate = signed32(gardner.rate)
+        updated = gardner.u_valid and not gardner.u_erase and not line["load_any"]
+        if not line["rst_n"]:
+            front_end.reset()
+        else:
+            front_end.clock(model_inputs(line))
+
+        # Start a window at each phase load, and follow its steps
+        if line["load_phase_enable"]:
+            if following:
+                window["superseded"] = True
+            windows.append({"cycle": number, "load": line["load_phase"], "phase": gardner.phase,
+                            "kick": gardner.kick, "stepping": stepping, "steps": 0, "counts": 0,
+                            "increments": 0, "updated": False, "superseded": False, "faults": []})
+        elif following:
+            window["updated"] |= updated
+            if stepping:
+                increment = (gardner.phase - before) & 0xFFFFFFFF
+                window["steps"] += 1
+                window["counts"] += gardner.step_count
+                window["increments"] += HALF_SYMBOL + rate
+                window["after"] = gardner.phase
+                if abs(increment - HALF_SYMBOL - rate) > KICK_LIMIT:
+                    window["faults"].append(f"step {window['steps']} of {increment:08x} at rate {rate}")
+    return windows
+
+
+def check_windows(windows, planned):
+    """Check that the steps after each load spend its kick and count every instant it passes."""
+    faults = []
+    checked = 0
+    for window in windows:
+        if window["superseded"]:
+            continue
+        if window["updated"] or window["steps"] < KICK_STEPS:
+            faults.append(f"load in cycle {window['cycle']} not followed over {KICK_STEPS} clean steps")
+            continue
+        difference = signed32(window["load"] - window["phase"])
+        counts = ((window["phase"] & (HALF_SYMBOL - 1)) + window["increments"] + difference) >> 31
+        phase = (window["load"] + window["increments"]) & 0xFFFFFFFF
+        if window["kick"] != difference:
+            faults.append(f"load in cycle {window['cycle']} leaves kick {window['kick']}, difference {difference}")
+        if window["counts"] != counts:
+            faults.append(f"load in cycle {window['cycle']} counts {window['counts']} instants, expected {counts}")
+        if window["after"] != phase:
+            faults.append(f"load in cycle {window['cycle']} reaches phase {window['after']:08x}, expected {phase:08x}")
+        faults += [f"load in cycle {window['cycle']}: {fault}" for fault in window["faults"]]
+        checked += 1
+    superseded = sum(window["superseded"] for window in windows)
+    stepping = sum(window["stepping"] for window in windows)
+    print(f"phase_loads: {len(windows)} phase loads of {planned} planned, {stepping} in a cycle with an NCO step, "
+          f"{checked} followed over {KICK_STEPS} steps, {superseded} replaced while their kick was pending",
+          flush=True)
+    if len(windows) != planned:
+        faults.append(f"{len(windows)} phase loads made, {planned} planned")
+    if stepping in (0, len(windows)):
+        faults.append("the loads all met the same part of the NCO cycle")
+    return faults
 
 
 def error_vector_db(recorder, scale):
@@ -226,16 +349,21 @@ def main():
         ("lock_minus_200ppm", case_lock(-200.0, 30000, 4)),
         ("irregular", case_irregular(20000, 5)),
         ("stress", case_stress(12000, 6)),
+        ("phase_loads", case_phase_loads(16000, 7)),
     ]
     folders = []
-    for name, (lines, scale) in cases:
+    failed = []
+    for name, (lines, scale, faults) in cases:
         folder, recorder = write_case(name, lines)
         folders.append((name, folder))
         if scale is not None:
             print(f"{name}: error vector of the last 4,000 symbols {error_vector_db(recorder, scale):.1f} dB",
                   flush=True)
+        for fault in faults:
+            print(f"{name}: {fault}")
+        if faults:
+            failed.append(name)
     build()
-    failed = []
     for name, folder in folders:
         print(f"running {name}", flush=True)
         if not simulate(folder):

@@ -12,6 +12,7 @@ module path_tb
   logic                   in_erase;
   logic [STATE_WORDS-1:0] load_enable;
   logic [STATE_BITS-1:0]  load_state;
+  logic                   mark_takeover;
   logic [STATE_BITS-1:0]  state;
   logic [STATE_BITS-1:0]  windback_state;
   logic                   lock;
@@ -33,6 +34,7 @@ module path_tb
     .in_erase        (in_erase),
     .load_enable     (load_enable),
     .load_state      (load_state),
+    .mark_takeover   (mark_takeover),
     .state           (state),
     .windback_state  (windback_state),
     .lock            (lock),
@@ -149,6 +151,7 @@ module path_tb
     in_erase = 1'b0;
     load_enable = '0;
     load_state = '0;
+    mark_takeover = 1'b0;
     update_cycle = -1;
     update_entry = -1;
     latency_min = 1000;
@@ -159,9 +162,9 @@ module path_tb
       @(negedge clk);
 
       // Apply the inputs of this cycle
-      count = $fscanf(stimulus, "%h %h %h %h %h %h", reset_request, in_valid, in_enable,
-                      in_erase, in_word, load_enable);
-      if (count != 6) begin
+      count = $fscanf(stimulus, "%h %h %h %h %h %h %h", reset_request, in_valid, in_enable,
+                      in_erase, in_word, load_enable, mark_takeover);
+      if (count != 7) begin
         $fatal(1, "path_tb: stimulus ends at cycle %0d", cycle);
       end
       rst_n = !reset_request[0];

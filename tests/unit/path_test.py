@@ -66,6 +66,7 @@ class Case:
         self.sequence_breaks = set()
         self.word_loads = {}
         self.full_loads = set()
+        self.marks = set()
         self.level = 128
 
 
@@ -121,6 +122,10 @@ def build_cases():
     case.word_loads[2 * 8300] = 5
     case.full_loads = {2 * 7000 + 1, 2 * 7001 + 1}
     case.resets = {2 * 9000 + cycle for cycle in range(20)}
+
+    # Takeover marks alone, in an erased span, while disabled, beside a full load and
+    # in four cycles running, so that one meets a symbol
+    case.marks = {2 * 3500 + 1, 2 * 3020, 2 * 4050, 2 * 7000, 2 * 8000} | {2 * 5500 + cycle for cycle in range(4)}
     cases.append(case)
     return cases
 
@@ -164,7 +169,8 @@ def write_case(case):
         cfg["timing_ki_shift"], cfg["lms_shift"], cfg["lock_threshold"], total))]
     expected = []
     sequence = 0
-    summary = {"symbols": 0, "erased": 0, "locked_cycles": 0, "disable_faults": []}
+    summary = {"symbols": 0, "erased": 0, "locked_cycles": 0, "flagged": 0, "faults": []}
+    flag_expected = 0
     previous_enable = 1
     erased_after_enable = None
     for cycle in range(total):
@@ -189,6 +195,7 @@ def write_case(case):
             load_state = current_state(model, cfg, "windback_state")
             if cycle < 8:
                 load_state[2] = round(128.0 / case.level * (1 << 30))
+        mark = int(cycle in case.marks)
         inputs = {
             "cfg": cfg,
             "in_valid": int(valid),
@@ -198,8 +205,9 @@ def write_case(case):
             "in_erase": erase,
             "load_enable": load_enable,
             "load_state": load_state,
+            "mark_takeover": mark,
         }
-        line = f"{int(reset):x} {int(valid):x} {enable:x} {erase:x} {word:08x} {load_enable:x}"
+        line = f"{int(reset):x} {int(valid):x} {enable:x} {erase:x} {word:08x} {load_enable:x} {mark:x}"
         if load_enable:
             line += "\n" + " ".join(f"{value & 0xFFFFFFFF:08x}" for value in load_state)
         stimulus.append(line)
@@ -217,13 +225,27 @@ def write_case(case):
             summary["symbols"] += 1
             summary["erased"] += outputs["symbol_erasure"]
 
+        # Flag the first clean symbol after a mark or a load of every word
+        clean = outputs["symbol_valid"] and not outputs["symbol_erasure"]
+        if reset:
+            flag_expected = 0
+        elif clean and outputs["symbol_takeover"] != flag_expected:
+            summary["faults"].append(f"takeover flag {outputs['symbol_takeover']} in cycle {cycle}, "
+                                     f"expected {flag_expected}")
+        summary["flagged"] += outputs["symbol_takeover"]
+        if not reset:
+            if mark or load_enable == ALL_WORDS:
+                flag_expected = 1
+            elif clean:
+                flag_expected = 0
+
         # Check the disable rule on the model, which the RTL must then match
         if not reset:
             back = model.back_end
             if previous_enable and not enable and not (back.skid or any(back.stage)):
-                summary["disable_faults"].append(f"no symbol in flight at the disable in cycle {cycle}")
+                summary["faults"].append(f"no symbol in flight at the disable in cycle {cycle}")
             if not enable and outputs["symbol_valid"]:
-                summary["disable_faults"].append(f"symbol while disabled in cycle {cycle}")
+                summary["faults"].append(f"symbol while disabled in cycle {cycle}")
             if enable and not previous_enable:
                 erased_after_enable = 0
             if erased_after_enable is not None and outputs["symbol_valid"]:
@@ -233,7 +255,7 @@ def write_case(case):
                     print(f"path_test: {case.name} {erased_after_enable} symbols erased after the enable "
                           f"before cycle {cycle}", flush=True)
                     if erased_after_enable < EQ_TAPS:
-                        summary["disable_faults"].append(
+                        summary["faults"].append(
                             f"clean symbol in cycle {cycle} after {erased_after_enable} erased ones")
                     erased_after_enable = None
             previous_enable = enable
@@ -244,13 +266,14 @@ def write_case(case):
     (directory / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
     (directory / "expected.txt").write_text("\n".join(expected) + "\n")
     print(f"path_test: {case.name} model gives {summary['symbols']} symbols, "
-          f"{summary['erased']} erased, lock in {summary['locked_cycles']} of {total} cycles",
-          flush=True)
+          f"{summary['erased']} erased, {summary['flagged']} with the takeover flag, "
+          f"lock in {summary['locked_cycles']} of {total} cycles", flush=True)
     return summary
 
 
 def build_bench():
     print("path_test: building the Verilator bench", flush=True)
+    (BUILD / "obj").mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-UNUSEDSIGNAL",
                "-Wno-UNUSEDPARAM", "--top-module", "path_tb", "-Mdir", str(BUILD / "obj"),
                "-o", "path_tb"] + [str(ROOT / source) for source in SOURCES]
@@ -290,7 +313,10 @@ def main():
         if summary["locked_cycles"] == 0 or summary["symbols"] <= summary["erased"]:
             print(f"path_test: {case.name} never locks in the model")
             ok = False
-        for fault in summary["disable_faults"]:
+        if case.marks and summary["flagged"] == 0:
+            print(f"path_test: {case.name} flags no symbol after its takeover marks")
+            ok = False
+        for fault in summary["faults"]:
             print(f"path_test: {case.name} {fault}")
             ok = False
         if latency:

@@ -27,6 +27,8 @@ SWAP_SAMPLE = 3000
 NOTICE_SAMPLE = 3020
 SAMPLE_COUNT = 4400
 LIMIT = 0.1
+KICK_SAMPLES = 4
+KICK_STEPS = 2
 TURN = float(1 << 32)
 
 
@@ -121,11 +123,18 @@ def run_case(seed, wait):
                            "load_enable": load_enable,
                            "load_state": [preload["preload_data"]] * STATE_WORDS}
 
-            # Phase that steps the first sample at or after the load
+            # Phase that steps the first sample at or after the load. The load keeps the
+            # stored phase and leaves the change as kick, so add the kick still pending.
             if load_cycle is not None and result is None and buffered["live_valid"]:
-                result = {"index": buffered["live_index"], "presented": cycle}
+                result = {"index": buffered["live_index"], "presented": cycle, "kicks": []}
             if result is not None and "phase" not in result and cycle == result["presented"] + 1:
-                result["phase"] = shadow.comb(path_inputs)["state"][WORD_TIMING_PHASE]
+                stored = shadow.comb(path_inputs)["state"][WORD_TIMING_PHASE]
+                result["phase"] = (stored + shadow.front_end.gardner.kick) & 0xFFFFFFFF
+
+            # Kick left after each step, seen when the next sample arrives
+            if result is not None and cycle > result["presented"] and buffered["live_valid"] \
+                    and len(result["kicks"]) < KICK_SAMPLES:
+                result["kicks"].append(shadow.front_end.gardner.kick)
 
             # Edges, with each gate one cycle behind its enable
             if predictor_gate:
@@ -159,6 +168,7 @@ def run_case(seed, wait):
         "loaded_error": symbol_error(result["phase"], truth),
         "unchanged_error": symbol_error(measured_seed, truth),
         "load_to_sample": result["presented"] - load_cycle,
+        "kick_steps": next((step + 1 for step, kick in enumerate(result["kicks"]) if kick == 0), None),
         "parity_right": sent_word == timing_word(measured_seed, rate & 0xFFFFFFFF, index & 1),
     }
 
@@ -198,6 +208,15 @@ def main():
     passed &= right == len(results)
     passed &= all(item["word_error"] == item["loaded_error"] for item in results)
     passed &= all(item["load_to_sample"] in (0, 1) for item in results)
+
+    # Check that the kick of the load is spent at a quarter symbol per step
+    steps = [item["kick_steps"] for item in results]
+    if None in steps:
+        print("predictor_timing_check: a kick was not spent within %d steps" % KICK_SAMPLES)
+        passed = False
+    else:
+        print("predictor_timing_check: kick of the load spent in %d to %d steps" % (min(steps), max(steps)))
+        passed &= max(steps) <= KICK_STEPS
     ages = [item["age"] for item in results]
     print("predictor_timing_check: seed age at the first sample %.1f to %.1f samples" % (min(ages), max(ages)))
     print("predictor_timing_check: %s" % ("PASS" if passed else "FAIL"))

@@ -2,6 +2,7 @@
 # Predictor vectors
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -10,11 +11,13 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
 from hsa_model.fixed import to_signed  # noqa: E402
 from hsa_model.predictor import (  # noqa: E402
+    ACCESS,
     HsaPredictor,
     STATE_WORDS,
     WORD_CARRIER_FREQUENCY,
     WORD_CARRIER_PHASE,
     WORD_FREQUENCY_DRIFT,
+    WORD_RATE_DRIFT,
     WORD_STAMP,
     WORD_TIMING_PHASE,
     WORD_TIMING_RATE,
@@ -22,6 +25,7 @@ from hsa_model.predictor import (  # noqa: E402
 )
 
 WORD_MASK = 0xFFFFFFFF
+HALF_SYMBOL = 1 << 31
 
 # Input fields, least significant first
 INPUT_FIELDS = (
@@ -30,6 +34,8 @@ INPUT_FIELDS = (
     ("sample_time", 32),
     ("preload_request", 1),
     ("preload_transmitter", 1),
+    ("preload_init", 1),
+    ("preload_time", 32),
     ("carrier_seed", 32),
     ("timing_seed", 32),
     ("save_request", 1),
@@ -77,6 +83,8 @@ class Bench:
         self.sample_time = 0
         self.requests = {"preload": 0, "save": 0, "sample": 0}
         self.preload_transmitter = 0
+        self.preload_init = 0
+        self.preload_time = 0
         self.save_transmitter = 0
         self.carrier_seed = 0
         self.timing_seed = 0
@@ -92,6 +100,8 @@ class Bench:
         self.last_count = 0
         self.times = []
         self.timing_checks = []
+        self.access_start = None
+        self.answers = []
 
     def main_state_at(self, slopes, bases):
         time = self.sample_time - 4096
@@ -107,6 +117,8 @@ class Bench:
             "sample_time": self.sample_time,
             "preload_request": self.requests["preload"],
             "preload_transmitter": self.preload_transmitter,
+            "preload_init": self.preload_init,
+            "preload_time": self.preload_time,
             "carrier_seed": self.carrier_seed,
             "timing_seed": self.timing_seed,
             "save_request": self.requests["save"],
@@ -129,6 +141,8 @@ class Bench:
         self.outputs_log.append(pack(out, OUTPUT_FIELDS))
 
         self.times.append(self.sample_time)
+        if self.access is not None and self.access_start is None:
+            self.access_start = self.cycle
         if out["preload_valid"]:
             self.stream.append((out["preload_word"], out["preload_data"]))
             if out["preload_word"] == WORD_TIMING_PHASE and self.cycle >= 4:
@@ -142,6 +156,8 @@ class Bench:
                 "sample_time": self.sample_time,
                 "preload_request": self.requests["preload"],
                 "preload_transmitter": self.preload_transmitter,
+                "preload_init": self.preload_init,
+                "preload_time": self.preload_time,
                 "carrier_seed": self.carrier_seed,
                 "timing_seed": self.timing_seed,
                 "save_request": self.requests["save"],
@@ -161,6 +177,7 @@ class Bench:
         if self.rst_n:
             if out["preload_done"] and self.requests["preload"]:
                 self.requests["preload"] = 0
+                self.preload_init = 0
                 self.done["preload"] += 1
                 self.preloads.append(list(self.stream))
                 self.stream = []
@@ -173,7 +190,9 @@ class Bench:
             if out["record_ack"] and self.access is not None:
                 if not self.access.get("write", 0):
                     self.reads.append(out["record_read_data"])
+                self.answers.append(self.cycle - self.access_start)
                 self.access = None
+                self.access_start = None
                 self.done["access"] += 1
         # Count a sample every other cycle, or at random at least two cycles apart
         if self.irregular:
@@ -210,12 +229,44 @@ class Bench:
         os.makedirs(directory, exist_ok=True)
         with open(os.path.join(directory, name + ".in.hex"), "w") as handle:
             for word in self.inputs_log:
-                handle.write("%0200x\n" % word)
+                handle.write("%0256x\n" % word)
         with open(os.path.join(directory, name + ".out.hex"), "w") as handle:
             for word in self.outputs_log:
                 handle.write("%020x\n" % word)
         with open(os.path.join(directory, name + ".count"), "w") as handle:
             handle.write("%d\n" % len(self.inputs_log))
+
+
+def advanced_record(words, frequency_drift, rate_drift, elapsed):
+    """Record words advanced over the elapsed samples, with no drift on the taps."""
+    def saturated(value):
+        return max(-HALF_SYMBOL, min(HALF_SYMBOL - 1, value)) & WORD_MASK
+
+    frequency = to_signed(words[WORD_CARRIER_FREQUENCY], 32)
+    rate = to_signed(words[WORD_TIMING_RATE], 32)
+    advanced = list(words)
+    advanced[WORD_CARRIER_PHASE] = (words[WORD_CARRIER_PHASE] + ((frequency * elapsed) >> 1)) & WORD_MASK
+    advanced[WORD_CARRIER_FREQUENCY] = saturated(frequency + ((frequency_drift * elapsed) >> 16))
+    advanced[WORD_TIMING_PHASE] = (words[WORD_TIMING_PHASE] + rate * elapsed + (elapsed & 1) * HALF_SYMBOL) & WORD_MASK
+    advanced[WORD_TIMING_RATE] = saturated(rate + ((rate_drift * elapsed) >> 16))
+    return advanced
+
+
+def write_record(bench, transmitter, words, frequency_drift, rate_drift, stamp):
+    for word in range(STATE_WORDS):
+        bench.host(transmitter, word, words[word])
+    bench.host(transmitter, WORD_FREQUENCY_DRIFT, frequency_drift)
+    bench.host(transmitter, WORD_RATE_DRIFT, rate_drift)
+    bench.host(transmitter, WORD_STAMP, stamp)
+
+
+def read_record(bench, transmitter):
+    words = []
+    for word in range(STATE_WORDS):
+        bench.host(transmitter, word)
+        words.append(bench.reads[-1])
+    bench.host(transmitter, WORD_STAMP)
+    return words, bench.reads[-1]
 
 
 def started_bench(seed=1):
@@ -365,6 +416,9 @@ def timing_parity():
         bench.host(0, WORD_TIMING_RATE, rate)
         bench.run(number % 5)
         bench.timing_seed = bench.rng.getrandbits(32)
+
+        # Drive preload_time with noise, which only an initialization may read
+        bench.preload_time = bench.rng.getrandbits(32)
         bench.requests["preload"] = 1
         bench.wait_idle()
         bench.run(4)
@@ -376,6 +430,122 @@ def timing_parity():
     odd = sum(time & 1 for _, _, time in bench.timing_checks)
     print("timing_parity: %d odd and %d even next samples" % (odd, len(bench.timing_checks) - odd))
     check("timing_parity", 0 < odd < len(bench.timing_checks), "only one parity seen")
+    return bench
+
+
+def initialization():
+    bench = started_bench(7)
+    elapsed_times = (1, 4104, 1000001, 3073, 0x8000_0005, 0, 77777, 2)
+    offsets = ((1 << 29) - 1, 1 << 29, -(1 << 29), -(1 << 29) - 1, 0x1234_5678, -0x0BAD_CAFE, 0, 1)
+    parities = set()
+    for number, elapsed in enumerate(elapsed_times):
+        transmitter = number & 1
+        quadrant = number & 3
+        frequency_drift = to_signed(bench.rng.getrandbits(20), 20)
+        rate_drift = to_signed(bench.rng.getrandbits(20), 20)
+        words = [bench.rng.getrandbits(32) for _ in range(STATE_WORDS)]
+        words[WORD_CARRIER_FREQUENCY] = bench.rng.randrange(-(1 << 28), 1 << 28) & WORD_MASK
+        words[WORD_TIMING_RATE] = bench.rng.choice((0x0006_8DB8, -0x0003_4000, 0x7FFF_FFFF, -0x8000_0000,
+                                                    bench.rng.randrange(1, 1 << 24))) & WORD_MASK
+
+        # Choose the advanced carrier phase, half of them at a quadrant boundary
+        target = ((quadrant << 30) + offsets[number]) & WORD_MASK
+        frequency = to_signed(words[WORD_CARRIER_FREQUENCY], 32)
+        words[WORD_CARRIER_PHASE] = (target - ((frequency * elapsed) >> 1)) & WORD_MASK
+
+        # Predict for the main path's first sample, away from sample_time
+        preload_time = (bench.sample_time + (8 if number % 3 == 0 else -3072 + number)) & WORD_MASK
+        write_record(bench, transmitter, words, frequency_drift, rate_drift, preload_time - elapsed)
+        expected = advanced_record(words, frequency_drift, rate_drift, elapsed)
+
+        # Initialize, with seeds that must be ignored
+        bench.carrier_seed = bench.rng.getrandbits(32)
+        bench.timing_seed = bench.rng.getrandbits(32)
+        bench.preload_transmitter = transmitter
+        bench.preload_init = 1
+        bench.preload_time = preload_time
+        bench.requests["preload"] = 1
+        bench.wait_idle()
+        bench.run(4)
+        stream = bench.preloads[-1]
+        nearest = ((expected[WORD_CARRIER_PHASE] + (1 << 29)) >> 30) & 3
+        print("initialization: record %d, %d samples to %08x (sample_time %08x), timing phase %08x rate %08x "
+              "to %08x, carrier phase %08x, quadrant %d"
+              % (transmitter, elapsed, preload_time, bench.times[-1], words[WORD_TIMING_PHASE],
+                 words[WORD_TIMING_RATE], expected[WORD_TIMING_PHASE], expected[WORD_CARRIER_PHASE],
+                 bench.predictor.quadrant))
+        check("initialization", [word for word, _ in stream] == list(range(STATE_WORDS)),
+              "the preload did not send every word in order")
+        for word, data in stream:
+            check("initialization", data == expected[word],
+                  "word %d sent as %08x, advanced record %08x" % (word, data, expected[word]))
+        check("initialization", bench.predictor.quadrant == nearest, "quadrant is not the nearest to the carrier phase")
+        record, stamp = read_record(bench, transmitter)
+        check("initialization", record == expected, "record not advanced in place")
+        check("initialization", stamp == preload_time, "stamp %08x, preload_time %08x" % (stamp, preload_time))
+
+        # Preload the same record at sample_time, which advances its timing phase as well
+        bench.preload_init = 0
+        bench.run(number * 3)
+        bench.requests["preload"] = 1
+        bench.wait_idle()
+        bench.run(4)
+        record_after, stamp_after = read_record(bench, transmitter)
+        elapsed_after = (stamp_after - stamp) & WORD_MASK
+        parities.add(elapsed_after & 1)
+        expected_after = advanced_record(record, frequency_drift, rate_drift, elapsed_after)
+        data, seed, time = bench.timing_checks[-1]
+        print("initialization: then a preload %d samples later, timing phase %08x, sent %08x"
+              % (elapsed_after, record_after[WORD_TIMING_PHASE], data))
+        check("initialization", record_after == expected_after, "record not advanced by the preload")
+        check("initialization", data == timing_word(seed, expected_after[WORD_TIMING_RATE], time & 1),
+              "timing word of the preload is not the referred seed")
+    check("initialization", parities == {0, 1}, "the preloads after the initializations saw one parity")
+    return bench
+
+
+def access_behind_preload():
+    bench = started_bench(8)
+    frequency_drift = 0x0_1234
+    rate_drift = -0x0_0567
+    words = [bench.rng.getrandbits(32) for _ in range(STATE_WORDS)]
+    words[WORD_TIMING_RATE] = 0x0006_8DB8
+    write_record(bench, 0, words, frequency_drift, rate_drift, bench.sample_time)
+    heads = set()
+    for head in range(STATE_WORDS):
+        record, stamp = read_record(bench, 0)
+
+        # Leave the idle ring with the wanted word at the head
+        for word in range(STATE_WORDS):
+            trial = copy.deepcopy(bench)
+            trial.host(0, word)
+            if trial.predictor.head == head:
+                break
+        bench.host(0, word)
+
+        # Find the word that waits longest behind the preload
+        trial = copy.deepcopy(bench)
+        trial.requests["preload"] = 1
+        trial.access = {"write": 0, "transmitter": 0, "word": 0, "data": 0}
+        while trial.predictor.state != ACCESS:
+            trial.step()
+        target = (trial.predictor.head - 1) % STATE_WORDS
+
+        # Raise the preload and the read together
+        accepted = bench.predictor.head
+        heads.add(accepted)
+        bench.requests["preload"] = 1
+        bench.access = {"write": 0, "transmitter": 0, "word": target, "data": 0}
+        bench.wait_idle()
+        bench.run(4)
+        bench.host(0, WORD_STAMP)
+        expected = advanced_record(record, frequency_drift, rate_drift, (bench.reads[-1] - stamp) & WORD_MASK)
+        print("access_behind_preload: head %d at the acceptance, word %d read %08x after %d cycles"
+              % (accepted, target, bench.reads[-2], bench.answers[-2]))
+        check("access_behind_preload", bench.reads[-2] == expected[target],
+              "read behind the preload gives %08x, advanced word %08x" % (bench.reads[-2], expected[target]))
+    check("access_behind_preload", heads == set(range(STATE_WORDS)), "preloads accepted at %d heads only" % len(heads))
+    print("access_behind_preload: longest answer behind a preload %d cycles" % max(bench.answers))
     return bench
 
 
@@ -401,6 +571,8 @@ SCENARIOS = {
     "quadrant_and_saturation": quadrant_and_saturation,
     "phase_advance": phase_advance,
     "timing_parity": timing_parity,
+    "initialization": initialization,
+    "access_behind_preload": access_behind_preload,
     "reset_midway": reset_midway,
 }
 

@@ -20,7 +20,7 @@ failed=0
 for vectors in $build/vectors/*.count; do
   name=$(basename "$vectors" .count)
   $build/obj/predictor_tb +case="$name" +vectors=$build/vectors > $build/$name.log 2>&1 || true
-  grep "^predictor_tb: $name, [0-9]* gated" $build/$name.log || true
+  grep -E "^predictor_tb: $name, [0-9]* (gated|preloads|host)" $build/$name.log || true
   if ! grep -q "$name PASS" $build/$name.log; then
     echo "run_predictor: $name FAIL, see $build/$name.log"
     failed=1
