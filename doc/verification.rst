@@ -554,11 +554,26 @@ were registered, the same case gave false decisions at samples 4,443 and 7,643. 
 detector of db2beec the case gives one decision at sample 5,998, merged with its notice,
 and the takeover.
 
-The model finds the 20.5-degree swap of ``reset_pending`` at index 6,297, 256 samples
-after the swap at sample 6,041. That is later than the +97 samples that :doc:`units/input`
-gives, and the guard, which erases the 192 samples before a detected index, would leave
-the 64 samples after the swap unerased. The run cannot show it, because its ``rst_dsp_n`` pulse comes before the main
-path reaches the index.
+With the far ends at the phases that the cases draw, the generator's own count against
+the channel truth shows three weak spots of the switch, each in the model and the RTL
+alike and each also with the load of the timing phase made as it was before the
+takeover mend, so they come from the far end's phase and not from that change.
+
+* ``workload``: the detector decides the swap at sample 6,041 only at index 6,553, four
+  blocks late, although its notice arms it 100 samples before. The samples from the
+  swap to 192 before that index are decoded with the old state, and 158 of the 871
+  symbols after the swap are wrong (61 wrong before it). The detector decided in time
+  when transmitter 0 started at 0, 15 or 30 degrees and four blocks late at 45, 60 or
+  75 degrees.
+* ``reset_pending``: its swap is decided at index 6,681, 640 samples late. The run
+  cannot show it, because its ``rst_dsp_n`` pulse comes before the main path reaches
+  the index.
+* ``start_shift``: the swap is decided in time, but 45 of the 991 symbols after it are
+  wrong, all within the 125 symbols that follow the 512 erased samples, while the main
+  path settles on the taken-over state.
+
+The runs pass, because their checks look at the FEC words against the model, the
+counters and the flags, not at the decisions.
 
 ``start_shift`` is not yet in the sign-off configuration, so it counts for neither the
 coverage nor the mutant check.

@@ -17,7 +17,16 @@ magenta, `u_host` red (under its pins in the north middle channel), `u_control` 
 
 ## Status
 
-The design is **not signed off**. Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
+The design is **not signed off**. The RTL changed after release 1.3, at `e75ec2d`: a load
+of the timing phase now counts the interpolants that the change passes over, so a
+takeover neither drops nor repeats a symbol, and an initialization starts the main path
+from the record's own state at its first sample (`doc/units/control.rst`,
+`doc/units/front_end.rst`). The bench passes 17 of 17 runs on it, among them
+`takeover_slip`, `init_frequency`, `init_phase` and `init_quadrant`, which fail on the
+RTL before it. Its layout has not landed yet, so every layout figure below is still
+release 1.3's, whose RTL is the one before `e75ec2d`.
+
+Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
 `build/`, from 06:35:56 to 11:23:37 UTC on 2026-12-26 (4 h 48 min: every stage to the
 routed block in 2 h 21 min, the ECO stage 38 min, three clock ECO rounds 45 min, the
@@ -154,9 +163,14 @@ Each item names its best figure, where that figure was measured, and what was tr
   router took no other layers). Not yet tried: rebuilding a branch's upper levels
   together, and a way to give the upper clock nets upper layers that this router takes.
 - The detector still decides falsely in about 1 of 100 start-ups of 64- or 256-QAM in
-  a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`), and it
-  finds `reset_pending`'s 20.5-degree swap 256 samples late, past the 192-sample guard;
-  that run cannot show it, because its reset comes first (`doc/verification.rst`).
+  a sweep of 900 captures without a jump (11 of 900, from 123 before `db2beec`). Since
+  the cases' far ends keep their drawn phases (`e75ec2d`), it decides `workload`'s swap
+  four blocks late (index 6,553 for a swap at 6,041, with 158 of the 871 symbols after
+  the swap wrong) and `reset_pending`'s 640 samples late, past the 192-sample guard; in
+  `start_shift` the swap is found in time but 45 symbols are wrong while the main path
+  settles after the takeover. The model without the takeover mend gives the same
+  figures, and the runs pass because their checks do not look at decisions
+  (`doc/verification.rst`).
 - Mutant survivors in control logic: `u_control.buffer_hold[0]` stuck at 0 changes
   only idle clock edges of the buffer region, which no port shows, and
   `u_control.save_started` stuck at 0 in `at_save` is equivalent
@@ -236,7 +250,7 @@ builds kept between checkouts.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command (`.ci/run` calls it; about 15 minutes): sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
-| `tests/run_bench.sh` | the twelve sign-off testbench runs and `start_shift` in Verilator |
+| `tests/run_bench.sh` | the twelve sign-off testbench runs, `start_shift` and the four runs held to the far end's symbols (`takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant`) in Verilator |
 | `scripts/unit_timing.sh UNIT` | one RTL unit synthesized alone with the block's mapping and timed at ss_100C_1v60 without wires |
 | `make place` | synthesis, floorplan, placement and setup repair with ORFS |
 | `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database, a whole new route, then three clock ECO rounds) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), then the whole `signoff` run in both modes with the project's own checks beside it; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From a clean checkout of `0b2b2f2` at `THREADS=13` the whole target took 4 h 27 min (every stage to the views 3 h 44 min, its ECO stage 34 min, the sign-off run 43 min); the sign-off run needs about 25 GB of memory, so run only one at a time |
