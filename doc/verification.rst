@@ -156,6 +156,10 @@ read at the end of the case, and in every case ``SAMPLE_DROPPED``, ``SYMBOL_DROP
      - transmitter 1, locked
      - 2, 0, 0
 
+``long_gap`` and ``notice_early`` read ``STATUS`` every 4 cycles through the switch's
+preload. In each of them the longest series of ``STATUS`` reads at most 8 cycles apart
+must hold at least 16 reads, and the quadrant must change exactly once within it.
+
 Checks against the far end
 --------------------------
 
@@ -231,8 +235,10 @@ Runs
        values apart from the model.
      - R1, configuration timing
    * - ``notice_early``
-     - A notice 1,200 samples before the switch
-     - R3, S6
+     - A notice 1,200 samples before the switch. ``STATUS`` is read every 4 cycles
+       through the switch's preload, in which the quadrant changes from 2 to 1, so it
+       must hold 2 until the carrier phase word is sent.
+     - R3, S6, quadrant
    * - ``notice_late``
      - A notice 800 samples after the switch
      - R3
@@ -493,6 +499,19 @@ With ``+drop_error=16`` the full-FIFO check of ``fifo_resets`` fails as it shoul
 Two RTL copies that hand the carrier-loop gains or the LMS step size to both paths one
 cycle late fail ``offset_slow`` at FEC words 85 and 77, and every other run passes them.
 
+An RTL copy whose predictor also sets ``quadrant`` in the first pass of a preload, when
+the unadvanced carrier phase is at the head, fails ``notice_early`` with the line below,
+and every other run passes it. The quadrant changes about 176 cycles early there. In
+``long_gap`` the stale record's unadvanced phase gives the old quadrant, so that run
+cannot show it. The same copy fails the ``phase_advance``, ``quadrant_and_saturation``
+and ``initialization`` cases of the predictor unit bench. ::
+
+   BENCH FAIL notice_early: host response 124: got 138000d5, expected 138000e5
+
+Without its poll, ``notice_early`` fails its own check with ``STATUS is polled 1 times
+in a row, expected at least 16``. With the poll, all seventeen runs pass on the RTL of
+65c775d, and the twelve sign-off runs take 7.9 s together.
+
 Over the whole ``workload`` run, from the first word to the last, the words arrive
 4.0004 cycles apart. The excess comes from the timing loop, which moves the symbol
 instants while it acquires after start-up and again after the takeover's timing load.
@@ -599,6 +618,16 @@ The mutants that survive are these.
        disable or a reset ends it as well, and every new switch clears the flag. The
        save point is therefore met once in every switch, and the term never changes
        ``at_save``. The mutant is equivalent, but the sign-off command did not prove it.
+   * - ``u_predictor.head_at_word`` stuck at 1 in the load of ``timing_product``
+     - It loads ``timing_product`` in every cycle of ``STATE_SEEK``, not only when the
+       word comes round. Only the first word of a preload waits in that state, because
+       each later word is at the head in the cycle after the one before is written
+       back. That first word is word 0, not the timing phase, so the mutant loads 0
+       while ``timing_product`` is already 0. The flag is 1 only from the load of the
+       timing phase to the load of the timing rate, and a reset clears it. The
+       flip-flop therefore holds the same value in every cycle. The mutant is
+       equivalent, but the sign-off command did not prove it. The predictor unit bench
+       and all seventeen bench runs pass with it.
 
 The four-state check of the outputs has not been run on this bench, because Verilator
 is two-state. ``scripts/four_state_reset.sh`` runs a short Icarus simulation for it.

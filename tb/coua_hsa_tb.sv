@@ -379,9 +379,12 @@ module coua_hsa_tb;
   bit          host_rsp_held = 1'b0;
   bit          response_just_taken = 1'b0;
   logic [31:0] host_rsp_last = '0;
+  logic [31:0] status_reads[$];
+  longint      status_cycles[$];
 
   always @(posedge clk_dsp) begin
-    longint cycle;
+    longint     cycle;
+    logic [7:0] address;
 
     cycle = dsp_edges - origin_edge;
     dsp_edges++;
@@ -407,8 +410,18 @@ module coua_hsa_tb;
     host_rsp_last = host_rsp_data;
 
     if (reset_done && rst_dsp_n && host_rsp_valid && host_rsp_ready) begin
-      if (read_addresses.size() == 0) fail($sformatf("response %08h with no READ outstanding", host_rsp_data));
-      else last_read[read_addresses.pop_front()] = host_rsp_data;
+      if (read_addresses.size() == 0) begin
+        fail($sformatf("response %08h with no READ outstanding", host_rsp_data));
+      end else begin
+        address = read_addresses.pop_front();
+        last_read[address] = host_rsp_data;
+
+        // keep every STATUS value for the quadrant poll
+        if (address == REG_STATUS) begin
+          status_reads.push_back(host_rsp_data);
+          status_cycles.push_back(cycle);
+        end
+      end
       if (case_mode) begin
         if (responses_taken >= response_total)
           fail($sformatf("extra host response %0d: %08h", responses_taken, host_rsp_data));
@@ -530,6 +543,47 @@ module coua_hsa_tb;
     end
   endfunction
 
+  // The cases poll STATUS every 4 cycles, so reads up to 8 cycles apart belong to one poll.
+  localparam int POLL_GAP_CYCLES = 8;
+  localparam int POLL_READS = 16;
+
+  // quadrant through a polled preload
+  function automatic void check_quadrant_poll();
+    int first = 0;
+    int best_first = 0;
+    int best_length = 0;
+    int changes = 0;
+    int changed = -1;
+
+    // find the longest run of close STATUS reads
+    for (int index = 0; index < status_reads.size(); index++) begin
+      if (index == 0 || status_cycles[index] - status_cycles[index - 1] > POLL_GAP_CYCLES) first = index;
+      if (index - first + 1 > best_length) begin
+        best_first = first;
+        best_length = index - first + 1;
+      end
+    end
+    if (best_length < POLL_READS) begin
+      expect_scenario(1'b0, $sformatf("STATUS is polled %0d times in a row, expected at least %0d", best_length,
+                                      POLL_READS));
+      return;
+    end
+
+    // count quadrant changes within the poll
+    for (int index = best_first + 1; index < best_first + best_length; index++) begin
+      if (status_reads[index][5:4] != status_reads[index - 1][5:4]) begin
+        changes++;
+        if (changed < 0) changed = index;
+      end
+    end
+    expect_scenario(changes == 1, $sformatf("the quadrant changes %0d times in %0d STATUS reads of the poll, expected once",
+                                            changes, best_length));
+    if (changes == 1)
+      note($sformatf("quadrant %0d until cycle %0d, then %0d, in %0d STATUS reads from cycle %0d to %0d",
+                     status_reads[changed - 1][5:4], status_cycles[changed - 1], status_reads[changed][5:4], best_length,
+                     status_cycles[best_first], status_cycles[best_first + best_length - 1]));
+  endfunction
+
   task automatic check_scenario(input string name);
     int takeovers_expected = 2;
     int transmitter_expected = 1;
@@ -573,6 +627,7 @@ module coua_hsa_tb;
     expect_final_count(REG_TAKEOVER_CANCELLED, "TAKEOVER_CANCELLED", cancelled_expected);
     expect_final_count(REG_SEQUENCE_ERROR, "SEQUENCE_ERROR", 0);
     expect_final_count(REG_MALFORMED_PACKETS, "MALFORMED_PACKETS", 0);
+    if (name == "long_gap" || name == "notice_early") check_quadrant_poll();
 
     if (scenario_misses > 0) fail($sformatf("%0d scenario misses, listed above", scenario_misses));
     note($sformatf("scenario outcome: %0d takeover flags, transmitter %0d, locked, %0d takeovers done, %0d failed, %0d cancelled",

@@ -140,7 +140,7 @@ def build_cases():
         Case("offset_slow", 3, 12600, (slow_a, slow_b), switches=((switch, 1),),
              notices=((switch - 100, 1),), qam_order=64, retune=(10000, 24000, 301)),
         Case("notice_early", 4, 12600, (mixed_a, mixed_b), switches=((switch, 1),),
-             notices=((switch - 1200, 1),), qam_order=64),
+             notices=((switch - 1200, 1),), qam_order=64, poll=(switch + 540, switch + 900)),
         Case("notice_late", 5, 12600, (mixed_a, mixed_b), switches=((switch, 1),),
              notices=((switch + 800, 1),), qam_order=64),
         Case("detect_only", 6, 12600, (mixed_a, fast_b), switches=((switch + 45, 1),),
