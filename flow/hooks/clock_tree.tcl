@@ -90,6 +90,28 @@ foreach inst [$block getInsts] {
 if {[lsort [dict keys $gates]] ne {buffer main predictor shadow}} {
   error "Clock tree: found gates for [lsort [dict keys $gates]], expected buffer, main, predictor and shadow"
 }
+# Take each gate's enable straight from its flop again
+# Placement repair can split a far gate off the flop's net with a slew buffer. The flop
+# moves beside the gate below, so the buffer is taken out and the gate rejoins the flop.
+dict for {region gate} $gates {
+  set enable [$gate findITerm GATE]
+  set driver [[$enable getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {__(buf|clkbuf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set buffer_name [$buffer getName]
+    set source [[$buffer findITerm A] getNet]
+    set output_net [$driver getNet]
+    $enable disconnect
+    $enable connect $source
+    if {[llength [$output_net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+    }
+    puts "Clock tree: [$gate getName] takes its enable from [$source getName], past $buffer_name"
+    set driver [$source getFirstOutput]
+  }
+}
+
 set enable_flops {}
 dict for {region gate} $gates {
   set flop [[[$gate findITerm GATE] getNet] getFirstOutput]
