@@ -527,3 +527,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 DRC markers, LVS clean, 0 router violations; slew 321/0/0 pins, capacitance none; trunk report: buffer last leaf 4.032 ns, clk_dsp skew 0.653 ns, matching 0.315 ns; the same figures as ``ccd2ac6`` on release 1.2
      - 1.202 (cells)
      - ``signoff_169698f.txt``, ``trunk_169698f.txt``, ``run_169698f.png``
+   * - pr1 to pr3
+     - netlist and floorplan database of ``e75ec2d``'s clean run, a compact predictor region across the strip (``scripts/probes/predictor_region.diff``), 3 threads
+     - global placement (pr1 diverged, pr2 ``GPL-0301``), detailed placement (pr3 ``DPL-0036``, 185 repair buffers unplaced)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`predictor_region`
