@@ -24,7 +24,12 @@ from the record's own state at its first sample (`doc/units/control.rst`,
 `doc/units/front_end.rst`). The bench passes 17 of 17 runs on it, among them
 `takeover_slip`, `init_frequency`, `init_phase` and `init_quadrant`, which fail on the
 RTL before it. Its layout has not landed yet, so every layout figure below is still
-release 1.3's, whose RTL is the one before `e75ec2d`.
+release 1.3's, whose RTL is the one before `e75ec2d`. A clean run of `e75ec2d` stopped at
+the clock tree stage, because placement repair had put a slew buffer between a clock
+gate and its enable flop; the clock tree hook takes such a buffer out since `c536a1b`,
+and the run goes on from its placed database under that commit (the commits between
+change no input of synthesis or placement). CI passed 6 of 6 steps on a fresh clone of
+`65c775d` with an empty HOME at `THREADS=2` beside that run (1,786 s of steps).
 
 Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
@@ -102,7 +107,7 @@ freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,23
 | Project-script faults | each script fails on its planted fault | 6 of 6 | sign-off `faults` | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `7ae21a0` with an empty HOME and `THREADS=8` (678 s of steps), and on `9b16e6d` at `THREADS=2` (907 s); later commits change only this README. CI does not run the ECO stage or the clock ECO.
+IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `65c775d` with an empty HOME at `THREADS=2` (1,786 s of steps, beside a layout run), and before the RTL change on `7ae21a0` at `THREADS=8` (678 s). CI does not run the ECO stage or the clock ECO.
 
 ## Open items
 
