@@ -128,9 +128,11 @@ Each item names its best figure, where that figure was measured, and what was tr
   `runs/closure_d.rst`), repair on extracted wires in the ECO stage (-2.071 to -1.831 ns
   on c2f), removing the rebuffer chains (a probe: no change by placement estimates), and
   holding the SRAM read nets direct in the ECO stage (`0b6b82d`; release 1.2: -2.036 to
-  -1.838 ns). Not yet tried: a second pipeline stage in the equalizers' products and LMS
-  update, which touches the RTL, the model and the latency tables, and a placement region
-  for the predictor that takes it out of the congested band.
+  -1.838 ns), and a compact placement region for the predictor across the strip (pr1 to
+  pr3 on `e75ec2d`'s floorplan: the placer diverged or overflowed at 450 x 375 and 700 x
+  455 um, and at 1,000 x 528 um the legalizer left 185 repair buffers unplaced;
+  `runs/predictor_region.rst`). Not yet tried: a second pipeline stage in the equalizers'
+  products and LMS update, which touches the RTL, the model and the latency tables.
 - Slew: release 1.3 321 pins over 0.5 ns at ss (196 in `u_predictor`, worst 0.804 ns) and
   none at tt or ff (release 1.2: 327, 2 and none; release 1.1: 430, 1 and none; release
   1.0: 844, 60 and 24, worst 2.533 ns). Causes read on the releases' databases
