@@ -102,3 +102,33 @@ dict for {unit boxes} $areas {
       {*}[lmap value $box {expr {double($value) / $dbu}}]]
   }
 }
+
+# Put the main path's load multiplexers in its region
+# They choose between the shadow path's wound-back state and the preload words of an
+# initialization. Left free, they sat in the strip's middle beside the predictor, where
+# global routing of e75ec2d's placement kept 2,314 overflowing tracks. Each output net
+# keeps its name. The gate in front of it on the shadow side serves that bit alone and
+# goes along, while the preload side's gates serve 16 bits each and stay free.
+set main_group [$block findGroup u_main]
+set moved 0
+foreach net [$block getNets] {
+  if {![string match {main_load_state*} [$net getName]]} {
+    continue
+  }
+  set cone [list [[$net getFirstOutput] getInst]]
+  foreach iterm [[lindex $cone 0] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [[$iterm getNet] getFirstOutput]
+      if {$source ne "NULL" && [llength [[$iterm getNet] getITerms]] == 2} {
+        lappend cone [$source getInst]
+      }
+    }
+  }
+  foreach inst $cone {
+    if {[$inst getGroup] eq "NULL" && ![string match u_*/* [$inst getName]]} {
+      $main_group addInst $inst
+      incr moved
+    }
+  }
+}
+puts "Regions: $moved load multiplexer cells joined u_main"
