@@ -537,3 +537,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 
      - 
      - :doc:`predictor_region`
+   * - clean e75ec2d
+     - clean clone of ``e75ec2d``, ``make signoff THREADS=12 SIGNOFF_ARGS=--record``; from its placed database on under ``c536a1b`` at 14 threads
+     - global route, stopped with ``GRT-0116`` (after a stop at the clock tree hook, fixed by ``c536a1b``)
+     - -0.833 placed, -1.168 after the clock tree stage
+     - -389.2 placed, -922.8 after the clock tree stage
+     - +0.150
+     - 2,314 tracks after 30 extra iterations, in the strip's middle
+     - not routed
+     - 
+     - :doc:`clean_e75ec2d`

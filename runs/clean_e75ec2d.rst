@@ -1,0 +1,79 @@
+Clean run of e75ec2d (the takeover and initialization change)
+=============================================================
+
+A fresh clone of ``e75ec2d`` ran ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` with an
+empty ``build/`` from 17:39:59 UTC on 2026-12-26. It is the first layout of the RTL with
+the takeover and initialization mend. It did not reach sign-off: it stopped twice, and
+each stop led to a flow fix.
+
+Synthesis
+---------
+
+Synthesis took 3 minutes. The netlist has 118,380 cells, and 113,359 of them are neither
+buffers nor ties by a count of the netlist's cell names (release 1.3's sign-off size
+check counted 111,390 by its own rule). The additions are the main path's load
+multiplexer at the top (512 bits), the 34-bit kick of both paths' timing loops, the
+switch control's start time and the predictor's initialization.
+
+Stop 1: clock tree hook
+-----------------------
+
+Placement ended at WNS -0.833 ns and TNS -389.2 ns after the placement repair hook
+(placement parasitics, ideal clocks; -4.713 ns before it). The clock tree stage then
+stopped in its hook::
+
+   Error: cts.tcl, 6 Clock tree: the enable of u_cg_buffer.u_gate does not come straight from a flop
+
+Placement repair had split the buffer region's clock gate, 185 um from its enable flop,
+off the flop's net with a slew buffer (``load_slew15417``, ``buf_2``). The hook moves
+every enable flop beside its gate at the root, so since ``c536a1b`` it reconnects the
+gate to the flop's net past such a buffer and removes the buffer. The run went on from
+its placed database under ``c536a1b``, whose other changes touch no input of synthesis
+or placement::
+
+   Clock tree: u_cg_buffer.u_gate takes its enable from u_cg_buffer.enable, past load_slew15417
+
+The clock tree stage took 41 minutes and ended at WNS -1.168 ns, TNS -922.8 ns and hold
++0.150 ns after its repair.
+
+Stop 2: global route overflow
+-----------------------------
+
+Global routing stopped after its 30 extra iterations::
+
+   Total          2620218       1032985           39.42%             9 / 10 / 2314
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow did not fall with the iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iteration
+     - 5
+     - 10
+     - 15
+     - 20
+     - 25
+     - 30
+   * - Overflowing tracks
+     - 2,884
+     - 2,098
+     - 1,807
+     - 1,948
+     - 2,355
+     - 2,173
+
+Of the final report's 2,115 overflowing tracks in 1,426 gcells, 2,033 lie at y 900 to
+1,200 um, the strip between the shadow and main regions, and 2,023 at x 1,400 to
+2,000 um, its middle under the host. The congested gcells' nets are mostly the
+predictor's (10,035 mentions), the top level's (4,458), ``u_main``'s (1,682),
+``shadow_windback`` (1,294), ``main_load_state`` (808) and ``main_state`` (672). The
+main path's load multiplexer, new in ``e75ec2d``, is free top-level logic, and its 512
+output gates stood at y 1,017 to 1,115 um, in the strip, with the gates in front of
+them. Since ``146b769`` the regions hook joins each bit's output gate and the gate in
+front of it on the shadow side (1,024 cells) to the ``u_main`` group. The 32 gates on
+the preload side serve 16 bits each and stay free.
+
+A further run from the same floorplan database under ``146b769`` started at 20:36:44
+UTC. Its figures are recorded once it has passed global routing.
