@@ -23,13 +23,18 @@ takeover neither drops nor repeats a symbol, and an initialization starts the ma
 from the record's own state at its first sample (`doc/units/control.rst`,
 `doc/units/front_end.rst`). The bench passes 17 of 17 runs on it, among them
 `takeover_slip`, `init_frequency`, `init_phase` and `init_quadrant`, which fail on the
-RTL before it. Its layout has not landed yet, so every layout figure below is still
-release 1.3's, whose RTL is the one before `e75ec2d`. A clean run of `e75ec2d` stopped at
-the clock tree stage, because placement repair had put a slew buffer between a clock
-gate and its enable flop; the clock tree hook takes such a buffer out since `c536a1b`,
-and the run goes on from its placed database under that commit (the commits between
-change no input of synthesis or placement). CI passed 6 of 6 steps on a fresh clone of
-`65c775d` with an empty HOME at `THREADS=2` beside that run (1,786 s of steps).
+RTL before it. No layout of it has passed global routing yet, so every layout figure
+below is still release 1.3's, whose RTL is the one before `e75ec2d`, and the takeover
+mend is not in any released layout. A clean run of `e75ec2d` (`runs/clean_e75ec2d.rst`)
+stopped first at the clock tree stage, where placement repair had put a slew buffer
+between a clock gate and its enable flop (the hook takes such a buffer out since
+`c536a1b`), and then at global routing with 2,314 overflowing tracks in the middle of the
+strip between the path regions, where the main path's new load multiplexer had been
+placed beside the predictor (placed WNS -0.833 ns, -1.168 ns after the clock tree stage).
+The regions hook puts that multiplexer in the main path's region since `146b769`, and a
+run from the same floorplan database under `146b769` is under way. CI passed 6 of 6
+steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps) and `c536a1b`
+(`THREADS=1`, 2,839 s), each with an empty HOME and beside that layout run.
 
 Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
@@ -68,8 +73,12 @@ moved wire lengthened the drivers' nets and delayed the siblings;
 `runs/clock_e3f.rst`), and a met3 to met4 clock layer range for the upper tree nets,
 whose wire lies 21 % on met1 (runs e3g and e3h: the router of this machine kept the
 same guides with the range as without it, in an incremental and in a whole global
-route; `runs/clock_e3g.rst`). The commits after `169698f` change only run records,
-probes, the README, `doc/` and `signoff/pending`.
+route; `runs/clock_e3g.rst`). Up to `7ae21a0` the commits after `169698f` changed only
+run records, probes, the README, `doc/` and `signoff/pending`; `e75ec2d` changed the RTL,
+and `c536a1b` and `146b769` the clock tree and regions hooks. The scripts in
+`scripts/probes` ran on the databases that their run records name (release 1.2's and
+1.3's, from `169698f` and before, and `e75ec2d`'s floorplan for the predictor region) and
+are in neither the build nor CI.
 
 RTL freeze was declared at `1af6107`; the change set after it (registered host ports
 `f9f3be9`, duplicate registers kept `3511a78`, the detector's frequency estimate
@@ -107,7 +116,7 @@ freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,23
 | Project-script faults | each script fails on its planted fault | 6 of 6 | sign-off `faults` | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
-IR drop are estimates. CI (`.ci/run`) passed 6 of 6 steps on a fresh clone of `65c775d` with an empty HOME at `THREADS=2` (1,786 s of steps, beside a layout run), and before the RTL change on `7ae21a0` at `THREADS=8` (678 s). CI does not run the ECO stage or the clock ECO.
+IR drop are estimates. CI (`.ci/run`) results are given under Status. CI does not run the ECO stage or the clock ECO.
 
 ## Open items
 
