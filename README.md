@@ -122,6 +122,12 @@ IR drop are estimates. CI (`.ci/run`) results are given under Status. CI does no
 
 Each item names its best figure, where that figure was measured, and what was tried.
 
+- Layout of the RTL of `e75ec2d` (the takeover and initialization mend): no routed
+  database yet. Its clean run stopped at the clock tree hook and then at global routing
+  (2,314 overflowing tracks in the strip's middle), each fixed in the flow (`c536a1b`,
+  `146b769`; `runs/clean_e75ec2d.rst`). Until a layout of it passes sign-off, the
+  table's layout figures and the rows of `signoff/pending` are release 1.3's.
+
 - Setup at ss_100C_1v60: best -1.831 ns (c2f); release 1.3 -1.840 ns (a predictor path,
   1,377 endpoints, TNS -725.2 ns; release 1.2 -1.838 ns, 1,381 endpoints), with no SRAM
   read path among the worst paths, where release 1.1 had the read path `g_bank[6]`
