@@ -75,5 +75,28 @@ them. Since ``146b769`` the regions hook joins each bit's output gate and the ga
 front of it on the shadow side (1,024 cells) to the ``u_main`` group. The 32 gates on
 the preload side serve 16 bits each and stay free.
 
+Run under 146b769
+-----------------
+
 A further run from the same floorplan database under ``146b769`` started at 20:36:44
-UTC. Its figures are recorded once it has passed global routing.
+UTC at 14 threads. The regions hook reported::
+
+   Regions: 1024 load multiplexer cells joined u_main
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - e75ec2d (c536a1b from the clock tree on)
+     - 146b769
+   * - placement, after the repair hook (WNS, TNS)
+     - -0.833 ns, -389.2 ns
+     - -0.791 ns, -261.0 ns
+   * - clock tree stage, after its repair (WNS, TNS, hold)
+     - -1.168 ns, -922.8 ns, +0.150 ns
+     - -0.981 ns, -682.2 ns, +0.149 ns
+   * - global route
+     - 2,314 overflowing tracks, stopped
+     - under way at 22:34 UTC
+
+The detailed placement stage took 50 minutes and the clock tree stage 45.

@@ -31,8 +31,10 @@ between a clock gate and its enable flop (the hook takes such a buffer out since
 `c536a1b`), and then at global routing with 2,314 overflowing tracks in the middle of the
 strip between the path regions, where the main path's new load multiplexer had been
 placed beside the predictor (placed WNS -0.833 ns, -1.168 ns after the clock tree stage).
-The regions hook puts that multiplexer in the main path's region since `146b769`, and a
-run from the same floorplan database under `146b769` is under way. CI passed 6 of 6
+The regions hook puts that multiplexer in the main path's region since `146b769`. A
+run from the same floorplan database under `146b769` placed at WNS -0.791 ns (TNS -261.0
+ns) and reached -0.981 ns (TNS -682.2 ns, hold +0.149 ns) after the clock tree stage;
+its global routing was under way when this was written. CI passed 6 of 6
 steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps) and `c536a1b`
 (`THREADS=1`, 2,839 s), each with an empty HOME and beside that layout run.
 
