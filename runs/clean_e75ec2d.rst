@@ -99,4 +99,4 @@ UTC at 14 threads. The regions hook reported::
      - 2,314 overflowing tracks, stopped
      - under way at 22:34 UTC
 
-The detailed placement stage took 50 minutes and the clock tree stage 45.
+The detailed placement stage took 50 minutes and the clock tree stage 49.
