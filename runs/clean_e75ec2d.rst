@@ -95,8 +95,24 @@ UTC at 14 threads. The regions hook reported::
    * - clock tree stage, after its repair (WNS, TNS, hold)
      - -1.168 ns, -922.8 ns, +0.150 ns
      - -0.981 ns, -682.2 ns, +0.149 ns
-   * - global route
-     - 2,314 overflowing tracks, stopped
-     - under way at 22:34 UTC
+   * - global route, overflowing tracks after 30 extra iterations
+     - 2,314, stopped (``GRT-0116``)
+     - 2,626, stopped (``GRT-0116``)
 
-The detailed placement stage took 50 minutes and the clock tree stage 49.
+The detailed placement stage took 50 minutes, the clock tree stage 49 and global
+routing 35. Moving the multiplexer helped timing but not routing::
+
+   Total          2619984       1066754           40.72%            10 / 11 / 2626
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow again swung with the iterations (3,688, 2,530, 2,190, 2,405, 2,884 and 2,466
+at the 5th to the 30th), and it stands in the same place: of the report's 2,409
+overflowing tracks, 2,247 lie at y 900 to 1,200 um and 2,315 at x 1,400 to 2,000 um. The
+predictor's nets lead the congested gcells' sources (12,397 mentions), ahead of the top
+level's (4,649), ``u_main``'s (3,003) and ``shadow_windback`` (1,249);
+``main_load_state`` fell from 808 to 376. The cause is therefore the crowding around the
+predictor in the strip's middle, which release 1.3's layout still routed and the added
+wires of ``e75ec2d`` tipped over: the preload words now also go to the main path (32
+nets of 16 loads), the select of its load multiplexer has 512 loads, and the predictor
+takes the 32-bit start time from the switch control. Unchecked: the wire count of each
+of these against release 1.3's database, which this machine no longer holds.

@@ -547,3 +547,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`clean_e75ec2d`
+   * - e75ec2d under 146b769
+     - the floorplan database of the clean run of ``e75ec2d``, ``make signoff THREADS=14`` under ``146b769`` (load multiplexer in the main region)
+     - global route, stopped with ``GRT-0116``
+     - -0.791 placed, -0.981 after the clock tree stage
+     - -261.0 placed, -682.2 after the clock tree stage
+     - +0.149
+     - 2,626 tracks after 30 extra iterations, in the strip's middle
+     - not routed
+     - 
+     - :doc:`clean_e75ec2d`

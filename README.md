@@ -33,8 +33,11 @@ strip between the path regions, where the main path's new load multiplexer had b
 placed beside the predictor (placed WNS -0.833 ns, -1.168 ns after the clock tree stage).
 The regions hook puts that multiplexer in the main path's region since `146b769`. A
 run from the same floorplan database under `146b769` placed at WNS -0.791 ns (TNS -261.0
-ns) and reached -0.981 ns (TNS -682.2 ns, hold +0.149 ns) after the clock tree stage;
-its global routing was under way when this was written. CI passed 6 of 6
+ns) and reached -0.981 ns (TNS -682.2 ns, hold +0.149 ns) after the clock tree stage,
+but its global routing stopped again, with 2,626 overflowing tracks in the same place,
+where the predictor's nets lead the congested gcells. The crowding around the predictor
+in the strip's middle, which release 1.3 still routed, is the cause, and the wires that
+`e75ec2d` adds there tipped it over. CI passed 6 of 6
 steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps) and `c536a1b`
 (`THREADS=1`, 2,839 s), each with an empty HOME and beside that layout run.
 
@@ -125,10 +128,13 @@ IR drop are estimates. CI (`.ci/run`) results are given under Status. CI does no
 Each item names its best figure, where that figure was measured, and what was tried.
 
 - Layout of the RTL of `e75ec2d` (the takeover and initialization mend): no routed
-  database yet. Its clean run stopped at the clock tree hook and then at global routing
-  (2,314 overflowing tracks in the strip's middle), each fixed in the flow (`c536a1b`,
-  `146b769`; `runs/clean_e75ec2d.rst`). Until a layout of it passes sign-off, the
-  table's layout figures and the rows of `signoff/pending` are release 1.3's.
+  database yet. Its clean run stopped at the clock tree hook (fixed by `c536a1b`) and at
+  global routing, with 2,314 overflowing tracks in the strip's middle around the
+  predictor, and with 2,626 after the main path's load multiplexer was moved into its
+  region (`146b769`; `runs/clean_e75ec2d.rst`). Not yet tried: a wider strip for the
+  predictor, the multiplexer inside `hsa_path` with the preload words as one 32-bit
+  bus, and a tree for the multiplexer's select. Until a layout of it passes sign-off,
+  the table's layout figures and the rows of `signoff/pending` are release 1.3's.
 
 - Setup at ss_100C_1v60: best -1.831 ns (c2f); release 1.3 -1.840 ns (a predictor path,
   1,377 endpoints, TNS -725.2 ns; release 1.2 -1.838 ns, 1,381 endpoints), with no SRAM
