@@ -38,8 +38,10 @@ but its global routing stopped again, with 2,626 overflowing tracks in the same 
 where the predictor's nets lead the congested gcells. The crowding around the predictor
 in the strip's middle, which release 1.3 still routed, is the cause, and the wires that
 `e75ec2d` adds there tipped it over. CI passed 6 of 6
-steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps) and `c536a1b`
-(`THREADS=1`, 2,839 s), each with an empty HOME and beside that layout run.
+steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps), `c536a1b`
+(`THREADS=1`, 2,839 s) and `677d3b8` (`THREADS=1`, 2,417 s, the regions hook of
+`146b769` included), each with an empty HOME and beside the layout runs; the commits
+after `677d3b8` change only the README and run records.
 
 Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
