@@ -6,6 +6,8 @@
 # router's usage table and a 10 x 10 grid of overflowing gcell counts over the core,
 # and exits non-zero when overflow remains, so that a probe of an unroutable
 # placement fails. Placement need not be legal: the router reads pin positions only.
+# With PROBE_SKIP_PINS set, nets of more pins than that (the unbuilt clock nets) are left
+# out, so that a placed database before the tree stage can be judged.
 #
 #   PROBE_DB=build/.../3_3_place_gp.odb PROBE_ADJUST="0.45 0.35 0.1 0.1" \
 #   PROBE_REPORT=/tmp/probe.rpt openroad -no_init -no_splash -exit -threads 4 scripts/grt_probe.tcl
@@ -22,6 +24,18 @@ if {[llength $::env(PROBE_ADJUST)] != 4} {
 }
 read_db $::env(PROBE_DB)
 set block [ord::get_db_block]
+
+# Leave out nets above PROBE_SKIP_PINS pins, such as clock nets before the tree stage
+if {[info exists ::env(PROBE_SKIP_PINS)]} {
+  set skipped 0
+  foreach net [$block getNets] {
+    if {[llength [$net getITerms]] > $::env(PROBE_SKIP_PINS)} {
+      $net setSpecial
+      incr skipped
+    }
+  }
+  puts "grt_probe: $skipped nets of over $::env(PROBE_SKIP_PINS) pins left out"
+}
 
 foreach layer {met1 met2 met3 met4} adjust $::env(PROBE_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjust
