@@ -557,3 +557,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`clean_e75ec2d`
+   * - s200
+     - the floorplan database of the clean run of ``e75ec2d``, the flow of ``146b769`` with a 200 um strip, 10 threads; ``scripts/grt_probe.tcl`` with ``PROBE_SKIP_PINS=200`` on it and on the run under ``146b769``
+     - placement, probe global route
+     - -1.135 placed (120 um strip -0.791)
+     - -250.9 (120 um strip -261.0)
+     - 
+     - 11 tracks by the probe (120 um strip 1,404)
+     - not routed
+     - 
+     - :doc:`strip_probe`
