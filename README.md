@@ -37,11 +37,15 @@ ns) and reached -0.981 ns (TNS -682.2 ns, hold +0.149 ns) after the clock tree s
 but its global routing stopped again, with 2,626 overflowing tracks in the same place,
 where the predictor's nets lead the congested gcells. The crowding around the predictor
 in the strip's middle, which release 1.3 still routed, is the cause, and the wires that
-`e75ec2d` adds there tipped it over. CI passed 6 of 6
+`e75ec2d` adds there tipped it over. Since `e24801b` the strip is 200 um wide instead of
+120: on a placement from the same floorplan the probe route (`scripts/grt_probe.tcl`,
+unbuilt clock nets left out) leaves 11 overflowing tracks against 1,404, at a placed WNS
+of -1.135 ns against -0.791 ns (`runs/strip_probe.rst`). No whole run has used it yet. CI passed 6 of 6
 steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps), `c536a1b`
 (`THREADS=1`, 2,839 s) and `677d3b8` (`THREADS=1`, 2,417 s, the regions hook of
 `146b769` included), each with an empty HOME and beside the layout runs; the commits
-after `677d3b8` change only the README and run records.
+after `677d3b8` change the README, run records, the probe script and the strip width
+of `e24801b`.
 
 Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
@@ -133,9 +137,10 @@ Each item names its best figure, where that figure was measured, and what was tr
   database yet. Its clean run stopped at the clock tree hook (fixed by `c536a1b`) and at
   global routing, with 2,314 overflowing tracks in the strip's middle around the
   predictor, and with 2,626 after the main path's load multiplexer was moved into its
-  region (`146b769`; `runs/clean_e75ec2d.rst`). Not yet tried: a wider strip for the
-  predictor, the multiplexer inside `hsa_path` with the preload words as one 32-bit
-  bus, and a tree for the multiplexer's select. Until a layout of it passes sign-off,
+  region (`146b769`; `runs/clean_e75ec2d.rst`). A 200 um strip (`e24801b`) took the
+  probe route of a placement from 1,404 overflowing tracks to 11
+  (`runs/strip_probe.rst`); the next clean run uses it. Not yet tried: the multiplexer
+  inside `hsa_path` with the preload words as one 32-bit bus. Until a layout of it passes sign-off,
   the table's layout figures and the rows of `signoff/pending` are release 1.3's.
 
 - Setup at ss_100C_1v60: best -1.831 ns (c2f); release 1.3 -1.840 ns (a predictor path,
