@@ -43,9 +43,9 @@ unbuilt clock nets left out) leaves 11 overflowing tracks against 1,404, at a pl
 of -1.135 ns against -0.791 ns (`runs/strip_probe.rst`). No whole run has used it yet. CI passed 6 of 6
 steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps), `c536a1b`
 (`THREADS=1`, 2,839 s) and `677d3b8` (`THREADS=1`, 2,417 s, the regions hook of
-`146b769` included), each with an empty HOME and beside the layout runs; the commits
-after `677d3b8` change the README, run records, the probe script and the strip width
-of `e24801b`.
+`146b769` included), each with an empty HOME and beside the layout runs, and on
+`e24801b` (the 200 um strip) at `THREADS=14` alone on the machine (976 s of steps);
+the commits after `e24801b` change only the README.
 
 Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
