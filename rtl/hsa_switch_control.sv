@@ -57,6 +57,9 @@ module hsa_switch_control
   localparam int INIT_SETTLE = 64;
   localparam int INIT_LEAD = 1024;
   localparam int BUFFER_HOLD = 15;
+  // A sample accepted in the last cycle before a disable moves sample_time, and so
+  // start_time, at the third edge after the disable.
+  localparam int WRITE_DEPTH = 3;
 
   // The detector's index can miss the jump by up to three blocks early or one block late,
   // so samples this far around a detected index are erased rather than decoded.
@@ -141,6 +144,11 @@ module hsa_switch_control
   logic                  at_switch;
   logic                  switch_take;
   logic                  init_take;
+  logic                  writes_landed;
+
+  // No accepted sample is still on its way to write_valid. While enable is high,
+  // start_time is frozen or equals the index of the next sample to be written plus 8.
+  assign writes_landed = cfg.enable || (buffer_hold <= 4'(BUFFER_HOLD - WRITE_DEPTH));
 
   assign present = buffered_valid && filled;
   assign at_save = (mode == MODE_SWITCH) && present && !save_started && save_equal;
@@ -312,6 +320,11 @@ module hsa_switch_control
       shadow_on_next = 1'b1;
     end
 
+    // request an initialization's preload once start_time holds the main path's first sample
+    if (mode_next == MODE_INIT && !preloaded_next && !preload_request_next && writes_landed) begin
+      preload_request_next = 1'b1;
+    end
+
     // take, merge, cancel or ignore an event
     on_air = (mode_next == MODE_SWITCH) ? incoming_next : active_next;
     event_transmitter = switch_notice ? switch_transmitter : !on_air;
@@ -344,7 +357,7 @@ module hsa_switch_control
       incoming_next = cfg.init_transmitter;
       seeded_next = 1'b1;
       preloaded_next = 1'b0;
-      preload_request_next = 1'b1;
+      preload_request_next = writes_landed;
       preload_transmitter_next = cfg.init_transmitter;
       shadow_on_next = 1'b1;
 

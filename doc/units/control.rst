@@ -22,7 +22,10 @@ extra eight samples let the last old word leave the buffer's read pipeline.
 
 The main path's first sample is the one whose index is ``start_time``. Until the first
 write after ``enable`` rises, and while ``enable`` is low, ``start_time`` follows
-``sample_time`` + 8, so it settles at the index of the first written sample plus 8.
+``sample_time`` + 8, so it settles at the index of the first written sample plus 8. A
+sample accepted in the last cycle before a disable still reaches ``write_valid``, and
+``start_time`` holds its final value from the fourth cycle after the one in which
+``enable`` fell.
 ``main_input_enable`` rises in the cycle after the buffered sample before it, so the
 main path takes exactly the buffered sample with index ``start_time`` (modulo 8,192)
 first, whatever the gaps between samples, and it stays high until ``enable`` falls. An
@@ -231,7 +234,11 @@ Host initialization
 ``cfg.init_request`` is high for one cycle. The control acts on it if ``enable`` is low
 or the buffer is not yet filled, no switch or initialization is under way, and no preload
 is outstanding. Otherwise the request is ignored. The initialization raises
-``preload_request`` for ``cfg.init_transmitter`` with ``preload_init`` high, turns on
+``preload_request`` for ``cfg.init_transmitter`` with ``preload_init`` high once
+``start_time`` holds the main path's first sample: at once while ``enable`` is high, and
+otherwise from the fourth cycle after the one in which ``enable`` fell, when every sample
+accepted before the disable has been written (one WRITE may clear ``enable`` and start
+the initialization, up to three cycles of wait). It turns on
 the shadow region, and keeps the main and buffer regions clocked even while ``enable``
 is low. The main path has not started yet, so the predictor advances the record to
 ``start_time``, the index of the main path's first sample, and sends its words

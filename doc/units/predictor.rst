@@ -89,7 +89,9 @@ Preload
 
 A preload of transmitter ``t`` runs in two passes. The first advances the record in
 place to a reference time, which is the current ``sample_time`` for a switch and
-``preload_time`` for an initialization (``preload_init`` high). At the accepting edge
+``preload_time`` for an initialization (``preload_init`` high). ``preload_time`` is the
+switch control's ``start_time``, which holds the main path's first sample from the
+initialization's request on. At the accepting edge
 the predictor takes the elapsed time ``E`` = reference time - stamp (unsigned, modulo
 2\ :sup:`32`) and stamps the reference time. Then, for each word in map order, it forms
 a product on the shared multiplier and writes the word back:

@@ -10,6 +10,8 @@ DRIFT_SYMBOLS = 512
 INIT_SETTLE = 64
 INIT_LEAD = 1024
 BUFFER_HOLD = 15
+# A sample accepted in the last cycle before a disable moves start_time at the third edge after it.
+WRITE_DEPTH = 3
 GUARD_BEFORE = 192
 GUARD_AFTER = 512
 
@@ -138,6 +140,9 @@ class HsaSwitchControl:
         self.takeover_failed = 0
         self.takeover_cancelled = 0
 
+        # No accepted sample is still on its way to the buffer
+        writes_landed = enable or self.buffer_hold <= BUFFER_HOLD - WRITE_DEPTH
+
         # Keep the buffer clocked briefly after a disable
         if enable:
             self.buffer_hold = BUFFER_HOLD
@@ -235,6 +240,10 @@ class HsaSwitchControl:
             self.preload_transmitter = self.incoming
             self.shadow_on = 1
 
+        # Request an initialization's preload once start_time holds the main path's first sample
+        if self.mode == INIT and not self.preloaded and not self.preload_request and writes_landed:
+            self.preload_request = 1
+
         # Take, merge, cancel or ignore an event
         if inputs.get("switch_valid", 0):
             self._event(inputs, enable, filled_before, position_before)
@@ -251,7 +260,7 @@ class HsaSwitchControl:
             self.incoming = cfg.get("init_transmitter", 0) & 1
             self.seeded = 1
             self.preloaded = 0
-            self.preload_request = 1
+            self.preload_request = int(writes_landed)
             self.preload_transmitter = self.incoming
             self.shadow_on = 1
             if enable and fill_before > FILL_SAMPLES - INIT_LEAD:
