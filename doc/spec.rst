@@ -111,7 +111,8 @@ synchronous clear and the release of the local synchronizer, with margin. A rese
 After a ``clk_dsp`` reset, or after the block is disabled and enabled again, the SRAMs
 still hold old words. The main path ignores its input until 4,104 new samples have
 been written, which is the 4,096 of the buffer and the 8 of its read pipeline, and its
-first sample is the ninth one written. Until then it holds its loops and writes nothing
+first sample is the ninth one written, unless an initialization late in the fill sets it
+later (see the switch control's Host initialization). Until then it holds its loops and writes nothing
 to the FIFO. The symbols that the main path
 then makes while its pipeline still holds words from before are erased. After
 ``enable`` rises again, the loops resume from the state that they held when it fell.
@@ -147,9 +148,8 @@ Switch sequence
 ---------------
 
 A far-end notice, a host packet naming the incoming transmitter, only arms the input
-stage's phase-jump detector for the notice window. The detector gives the switch index
-as its decision index minus its fixed latency, so a late decision still marks the right
-sample. A detection without a notice names the other transmitter as incoming. If the
+stage's phase-jump detector for the notice window. The switch index is the start of the
+run that decided, which usually lies within a block of the switch. A detection without a notice names the other transmitter as incoming. If the
 window ends with no jump, the notice's own sample is taken.
 
 The detector must know the carrier frequency of the signal that it watches, because a

@@ -190,14 +190,17 @@ never mixes the states of two transmitters.
 Guard around a detected index
 -----------------------------
 
-The index of a detected switch can lie up to three detector blocks (384 samples) before
-the true switch or one block after it, so the samples on either side of it may belong to
+The index of a detected switch usually lies up to three detector blocks (384 samples)
+before the true switch or one block after it, so the samples on either side of it may belong to
 the wrong transmitter. When the switch was taken from an event with ``switch_detected``
 high, ``main_erase`` is high for the 192 samples before the switch index and for the
 512 samples from the switch index on, whether the takeover is done or fails. The main
 path's loops and LMS stop across these samples, and their symbols leave with the erasure
 flag instead of being decoded with the wrong state. A switch taken from a notice alone
-has no guard, because its index is the notice's own sample.
+has no guard, because its index is the notice's own sample. A swap that also moves the
+carrier by some kHz can be decided later, past the guard, and the samples between the swap
+and the guard are then decoded with the old state and no erasure flag (see the model's
+Known limits).
 
 .. list-table::
    :header-rows: 1

@@ -54,7 +54,8 @@ of the head (see `Pipelining`_).
 
 The time stamp is the ``sample_time`` at which the record's state was valid. A capture
 from the main path stamps ``sample_time`` - 4,096, because the main path runs one buffer
-delay behind the input stage. A preload stamps ``sample_time`` itself.
+delay behind the input stage. A switch's preload stamps ``sample_time`` itself, and an
+initialization's preload the ``start_time`` to which it predicts.
 
 A drift rate is a signed Q4.16 number of word LSBs per sample, so its range is -8 to
 just below 8 LSBs per sample, with a resolution of 2\ :sup:`-16`.
