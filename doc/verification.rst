@@ -6,9 +6,9 @@ drives ``coua_hsa`` at its pins only and checks what comes out against the
 specification in :doc:`interface` and against the reference model. It was written from
 the documents and the port list, not from the unit RTL. The sign-off command runs it in
 Verilator (``--binary --timing``) once for each ``+test=NAME`` and appends
-``+period_ns=12.5``. The sign-off bench takes twelve runs at most, so the five later runs,
-``start_shift`` and the four runs held to the far end's symbols, are run by the script
-alone. You can run all seventeen with
+``+period_ns=12.5``. The sign-off bench takes twelve runs at most, so the six later runs,
+``start_shift`` and the five runs held to the far end's symbols, are run by the script
+alone. You can run all eighteen with
 
 .. code-block:: text
 
@@ -32,7 +32,7 @@ rising edge of ``clk_dsp`` with ``rst_dsp_n`` high. The resets are not held from
 because in simulation an asynchronous reset needs a falling edge to reach the flip-flops
 behind a closed clock gate. Inputs change just after a falling edge.
 
-Fifteen runs replay a case from the reference model, and two are directed runs that need
+Sixteen runs replay a case from the reference model, and two are directed runs that need
 no model. A watchdog stops every run that outlives its planned length.
 
 Case files
@@ -48,9 +48,9 @@ missing.
    * - File
      - One line holds
    * - ``samples.hex``
-     - a sample, 25 bits: I in 23:12, Q in 11:0, and bit 24 set if the sample comes
-       three cycles after the one before instead of two. Sample 0 is presented in the
-       start cycle (one cycle later if its bit 24 is set).
+     - a sample, 40 bits: I in 23:12, Q in 11:0, and in 39:24 the cycles by which the
+       sample comes later than two cycles after the one before. Sample 0 is presented
+       in the start cycle plus its own extra cycles.
    * - ``host.hex``
      - a command word, 64 bits: the cycle after the start in 63:32, the word in 31:0
    * - ``expect_fec.hex``
@@ -201,6 +201,15 @@ a gap, at most 32 erased words for each takeover, and zero in ``SAMPLE_DROPPED``
      - The last ``STATUS`` read, after the initialization, shows ``quadrant`` 1, with
        ``takeover_pending``, ``shadow_on`` and ``active_transmitter`` at 0.
        ``TAKEOVER_DONE`` reads 1. Prints ``quadrant``.
+   * - ``init_disable``
+     - The WRITE that clears ``enable`` is taken at the edge of the last written sample.
+       The bench counts the written samples N itself. While ``enable`` is low,
+       ``TAKEOVER_DONE`` reads 2 and record 1's stamp reads N + 8. Two words carry the
+       takeover flag. Before the disable and after the enable, the first 100 clean words
+       all fit the far end's symbols (the offset after the enable is searched up to 4,096
+       symbols on) and no clean word differs. Lock comes within 400 words after the
+       enable and is kept, and clean words name transmitter 0 before the enable and 1
+       after it. Prints ``record_stamp``, ``wrong_decisions`` and ``first_locked_word``.
 
 Runs
 ----
@@ -367,6 +376,17 @@ Runs
        transmitter 0 is initialized with no seed since reset. Run by
        ``tests/run_bench.sh`` only.
      - quadrant in ``STATUS``
+   * - ``init_disable``
+     - QPSK at 512 units per level and 32 dB, carrier phase 0x1C71_C71C (40 degrees),
+       carrier frequency 0x0004_0000 and the symbols a third of a symbol off the even
+       samples, held to the far end. The registers are those of ``takeover_slip``, and
+       transmitter 0 is initialized with ``enable`` low. After 6,750 written samples,
+       record 1 holds the far end's exact state at stamp 0, and one WRITE of ``CONTROL``
+       = 0x300 clears ``enable`` and initializes transmitter 1 while a sample is still on
+       its way to the buffer. The samples pause for 900 cycles, the host reads
+       ``TAKEOVER_DONE`` and the stamp, and ``CONTROL`` = 0x001 restarts the link on the
+       far end's next sample. Run by ``tests/run_bench.sh`` only, 31,531 cycles.
+     - initialization with the disable, ``start_time``
 
 A failing run stays in the list and is reported with its cause. A run is never
 replaced by one that passes.
@@ -523,8 +543,9 @@ Misses and gaps
 The four runs held to the far end were added on 5c716a4, with cases written from the
 models of that commit, which have the same defects as its RTL. On 5c716a4 every FEC word
 and response of these runs matches the model, and each run fails on its own check.
-The thirteen older runs pass with the same bench. The four cases must be written again
-when the models change.
+The thirteen older runs pass with the same bench. ``init_disable`` was added in the same
+way on 1e27767, the RTL before the initialization's wait for the last writes. These
+cases must be written again when the models change.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +573,13 @@ when the models change.
      - ``BENCH FAIL init_quadrant: STATUS.quadrant is 0 after the initialization,
        expected 1``
      - quadrant 0; 0.1 s
+   * - ``init_disable``
+     - on 1e27767 with the case written from that commit's model, the stamp, fit,
+       wrong-decision and lock checks fail (four misses); with the current case the run
+       stops first at ``host response 1: got 00001a65, expected 00001a66``
+     - stamp 6,757 for 6,750 written samples; 886 to 1,137 clean words wrong and lock
+       808 to 969 words after the enable over four noise seeds (35, 41, 52, 63), against
+       stamp 6,758, no wrong word and lock 237 to 239 words in on 09dbdb7
 
 On the detector before db2beec, ``start_shift`` matched the model word for word (3,680
 FEC words and 49 responses) and failed its scenario with these lines:

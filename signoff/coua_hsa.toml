@@ -178,3 +178,8 @@ plusargs = ["+test=init_phase"]
 top = "coua_hsa_tb"
 files = ["tb/coua_hsa_tb.sv"]
 plusargs = ["+test=init_quadrant"]
+
+[[extra_bench]]
+top = "coua_hsa_tb"
+files = ["tb/coua_hsa_tb.sv"]
+plusargs = ["+test=init_disable"]

@@ -33,6 +33,7 @@ module coua_hsa_tb;
   localparam logic [7:0] REG_MAIN_FREQUENCY = 8'h11;
   localparam logic [7:0] REG_MAIN_TIMING_RATE = 8'h12;
   localparam logic [7:0] REG_RECORD_ADDRESS = 8'h18;
+  localparam logic [7:0] REG_RECORD_DATA = 8'h19;
   localparam logic [7:0] REG_SAMPLE_DROPPED = 8'h20;
   localparam logic [7:0] REG_SYMBOL_DROPPED = 8'h21;
   localparam logic [7:0] REG_EVENT_IGNORED = 8'h22;
@@ -175,7 +176,7 @@ module coua_hsa_tb;
   endtask
 
   // case files
-  logic [24:0] sample_memory [SAMPLE_LIMIT];
+  logic [39:0] sample_memory [SAMPLE_LIMIT];
   logic [63:0] host_memory [HOST_LIMIT];
   logic [31:0] fec_memory [FEC_LIMIT];
   logic [31:0] response_memory [RESPONSE_LIMIT];
@@ -330,10 +331,10 @@ module coua_hsa_tb;
     cycle = upcoming_cycle();
     relative = cycle - start_cycle;
 
-    // Case samples come two cycles apart, or three before a sample with bit 24 set.
+    // Case samples come two cycles apart, plus the extra cycles in bits 39:24 of the later sample.
     smp_valid = 1'b0;
     if (case_mode && reset_done) begin
-      if (case_sample < sample_total && relative == case_sample_cycle + sample_memory[case_sample][24]) begin
+      if (case_sample < sample_total && relative == case_sample_cycle + longint'(sample_memory[case_sample][39:24])) begin
         smp_valid = 1'b1;
         smp_i = sample_memory[case_sample][23:12];
         smp_q = sample_memory[case_sample][11:0];
@@ -382,12 +383,42 @@ module coua_hsa_tb;
   logic [31:0] status_reads[$];
   longint      status_cycles[$];
 
+  // The bench's own count of written samples. A sample taken at an edge is written if the CONTROL
+  // data words taken at earlier edges left enable set, because a write acts from the cycle after
+  // its execution edge and the input stage acts on a sample in the cycle after it is taken.
+  logic [7:0]  data_address = '0;
+  bit          enable_seen = 1'b0;
+  bit          sample_taken_last = 1'b0;
+  int          samples_written = 0;
+  longint      written_cycle = -1;
+  logic [31:0] control_values[$];
+  longint      control_cycles[$];
+  int          control_written[$];
+  longint      control_last_sample[$];
+  logic [8:0]  record_address = '0;
+  int          record_pending[$];
+  logic [7:0]  response_registers[$];
+  int          response_record_words[$];
+  longint      response_cycles[$];
+
   always @(posedge clk_dsp) begin
     longint     cycle;
     logic [7:0] address;
 
     cycle = dsp_edges - origin_edge;
     dsp_edges++;
+
+    // count written samples, keeping the spacing rule
+    if (!rst_dsp_n) begin
+      enable_seen = 1'b0;
+      sample_taken_last = 1'b0;
+    end else begin
+      if (smp_valid && enable_seen && !sample_taken_last) begin
+        samples_written++;
+        written_cycle = cycle;
+      end
+      sample_taken_last = smp_valid && enable_seen && !sample_taken_last;
+    end
 
     if (!rst_dsp_n) begin
       if (host_cmd_ready !== 1'b0) fail($sformatf("host_cmd_ready is %b during the clk_dsp reset", host_cmd_ready));
@@ -415,6 +446,9 @@ module coua_hsa_tb;
       end else begin
         address = read_addresses.pop_front();
         last_read[address] = host_rsp_data;
+        response_registers.push_back(address);
+        response_cycles.push_back(cycle);
+        response_record_words.push_back((address == REG_RECORD_DATA) ? record_pending.pop_front() : -1);
 
         // keep every STATUS value for the quadrant poll
         if (address == REG_STATUS) begin
@@ -441,9 +475,20 @@ module coua_hsa_tb;
       // parse the packet to know which register each response holds
       if (data_word_due) begin
         data_word_due = 1'b0;
+        if (data_address == REG_RECORD_ADDRESS) record_address = {host_cmd_data[8], 3'b000, host_cmd_data[4:0]};
+        if (data_address == REG_CONTROL) begin
+          control_values.push_back(host_cmd_data);
+          control_cycles.push_back(cycle);
+          control_written.push_back(samples_written);
+          control_last_sample.push_back(written_cycle);
+          enable_seen = host_cmd_data[0];
+        end
       end else if (host_cmd_data[27:8] == '0) begin
+        data_address = host_cmd_data[7:0];
         if (host_cmd_data[31:28] == OPCODE_WRITE) data_word_due = 1'b1;
         if (host_cmd_data[31:28] == OPCODE_READ) read_addresses.push_back(host_cmd_data[7:0]);
+        if (host_cmd_data[31:28] == OPCODE_READ && host_cmd_data[7:0] == REG_RECORD_DATA)
+          record_pending.push_back(int'(record_address));
       end
     end
 
@@ -473,6 +518,8 @@ module coua_hsa_tb;
 
   always @(negedge rst_dsp_n) begin
     read_addresses.delete();
+    record_pending.delete();
+    record_address = '0;
     data_word_due = 1'b0;
     #0.001;
     if (host_cmd_ready !== 1'b0) fail("host_cmd_ready did not fall at once when rst_dsp_n was asserted");
@@ -861,6 +908,128 @@ module coua_hsa_tb;
                               QUADRANT_EXPECTED));
     finish_truth();
     note($sformatf("STATUS %08h after the initialization, quadrant %0d", status, quadrant));
+  endtask
+
+  // Samples written before the main path's first, and the reach of the fit after a restart, which
+  // skips the symbols that the buffer held at the disable
+  localparam int FIRST_SAMPLE_AFTER = 8;
+  localparam int RESTART_REACH = 4096;
+  localparam int RESTART_LOCK_WORDS = 400;
+  localparam int RESTART_TAKEOVERS = 2;
+  localparam logic [8:0] RESTART_STAMP_WORD = 9'h110;
+
+  // initialization started by the WRITE that clears enable, with a sample still on its way
+  task automatic check_init_disable();
+    int flagged[$];
+    int disable_write = -1;
+    int enable_write = -1;
+    longint disable_cycle;
+    longint enable_cycle;
+    int written;
+    int done_count = -1;
+    int stamp = -1;
+    int base;
+    int offset;
+    int fitting;
+    int tried;
+    int clean;
+    int wrong;
+    int restart_clean;
+    int restart_wrong;
+    int first_locked = -1;
+    int restart_locked = -1;
+    int unlocked = 0;
+    int misnamed = 0;
+
+    // find the disabling WRITE and the enable after it
+    for (int k = 1; k < control_values.size(); k++) begin
+      if (disable_write < 0 && control_values[k - 1][0] && !control_values[k][0] && control_values[k][9])
+        disable_write = k;
+      else if (disable_write >= 0 && enable_write < 0 && control_values[k][0])
+        enable_write = k;
+    end
+    if (disable_write < 0 || enable_write < 0) begin
+      expect_scenario(1'b0, "no WRITE of CONTROL clears enable and starts an initialization, with an enable after it");
+      finish_truth();
+      return;
+    end
+    disable_cycle = control_cycles[disable_write];
+    enable_cycle = control_cycles[enable_write];
+    written = control_written[disable_write];
+    note($sformatf("CONTROL %08h taken at edge %0d after %0d written samples, the last taken at edge %0d",
+                   control_values[disable_write], disable_cycle, written, control_last_sample[disable_write]));
+    expect_scenario(control_last_sample[disable_write] == disable_cycle,
+                    "the last sample written before the disable is not taken with the WRITE's data word");
+
+    // read the count and the stamp while enable is low
+    foreach (response_registers[k]) begin
+      if (response_cycles[k] > disable_cycle && response_cycles[k] < enable_cycle) begin
+        if (response_registers[k] == REG_TAKEOVER_DONE && done_count < 0) done_count = int'(responses[k]);
+        if (response_record_words[k] == int'(RESTART_STAMP_WORD) && stamp < 0) stamp = int'(responses[k]);
+      end
+    end
+    $display("FIGURE record_stamp %0d", stamp);
+    expect_scenario(done_count == RESTART_TAKEOVERS,
+                    $sformatf("TAKEOVER_DONE reads %0d before the enable, expected %0d", done_count, RESTART_TAKEOVERS));
+    expect_scenario(stamp == written + FIRST_SAMPLE_AFTER,
+                    $sformatf("record 1's stamp reads %0d after %0d written samples, expected %0d", stamp, written,
+                              written + FIRST_SAMPLE_AFTER));
+
+    foreach (fec_words[k]) if (fec_words[k][FLAG_TAKEOVER]) flagged.push_back(k);
+    expect_scenario(flagged.size() == RESTART_TAKEOVERS,
+                    $sformatf("%0d FEC words carry the takeover flag, expected %0d", flagged.size(), RESTART_TAKEOVERS));
+    expect_count_runs_on(RESTART_TAKEOVERS);
+    expect_clean_counters(RESTART_TAKEOVERS);
+    if (flagged.size() != RESTART_TAKEOVERS) begin
+      finish_truth();
+      return;
+    end
+
+    // start-up stretch
+    base = fit_offset(0, flagged[1] - 1, OFFSET_LOW, OFFSET_HIGH, fitting, tried);
+    wrong = wrong_between(0, flagged[1] - 1, base, clean);
+    note($sformatf("before the disable: far-end symbol = sequence count + %0d, %0d of %0d clean words wrong", base,
+                   wrong, clean));
+    expect_scenario(tried == FIT_WORDS && fitting == tried,
+                    $sformatf("only %0d of the first %0d clean words are the far end's symbols", fitting, FIT_WORDS));
+    expect_scenario(wrong == 0, $sformatf("%0d of %0d clean words before the disable differ from the far end's symbol",
+                                          wrong, clean));
+
+    // stretch after the enable
+    offset = fit_offset(flagged[1], fec_taken - 1, base, base + RESTART_REACH, fitting, tried);
+    restart_wrong = wrong_between(flagged[1], fec_taken - 1, offset, restart_clean);
+    note($sformatf("after the enable: far-end symbol = sequence count + %0d, %0d of the first %0d clean words fit",
+                   offset, fitting, tried));
+    $display("FIGURE wrong_decisions %0d", restart_wrong);
+    expect_scenario(tried == FIT_WORDS && fitting == tried,
+                    $sformatf("only %0d of the first %0d clean words after the enable are the far end's symbols", fitting,
+                              FIT_WORDS));
+    expect_scenario(restart_wrong == 0,
+                    $sformatf("%0d of %0d clean words after the enable differ from the far end's symbol", restart_wrong,
+                              restart_clean));
+
+    // lock in each stretch, kept once gained, and the transmitter named
+    for (int index = 0; index < fec_taken; index++) begin
+      bit after = index >= flagged[1];
+      if (!after && first_locked < 0 && fec_words[index][FLAG_LOCK]) first_locked = index;
+      if (after && restart_locked < 0 && fec_words[index][FLAG_LOCK]) restart_locked = index - flagged[1];
+      if (clean_word(index) && ((after && restart_locked >= 0) || (!after && first_locked >= 0))
+          && !fec_words[index][FLAG_LOCK]) unlocked++;
+      if (clean_word(index) && fec_words[index][FLAG_TRANSMITTER] != after) misnamed++;
+    end
+    $display("FIGURE first_locked_word %0d", restart_locked);
+    expect_scenario(first_locked >= 0 && first_locked < LOCK_SYMBOLS,
+                    $sformatf("the main path first reports lock in FEC word %0d, expected within %0d", first_locked,
+                              LOCK_SYMBOLS));
+    expect_scenario(restart_locked >= 0 && restart_locked < RESTART_LOCK_WORDS,
+                    $sformatf("after the enable the main path first reports lock in word %0d of the stretch, expected within %0d",
+                              restart_locked, RESTART_LOCK_WORDS));
+    expect_scenario(unlocked == 0, $sformatf("%0d clean words lose lock after it was gained", unlocked));
+    expect_scenario(misnamed == 0,
+                    $sformatf("%0d clean words name another transmitter than 0 before the enable and 1 after it", misnamed));
+    finish_truth();
+    note($sformatf("stamp %0d after %0d written samples, locked %0d words after the enable, %0d of %0d clean words wrong",
+                   stamp, written, restart_locked, restart_wrong, restart_clean));
   endtask
 
   // case runs
@@ -1690,6 +1859,7 @@ module coua_hsa_tb;
       "init_frequency": fec_phase_ns = 7.1;
       "init_phase":    fec_phase_ns = 4.8;
       "init_quadrant": fec_phase_ns = 8.9;
+      "init_disable":  fec_phase_ns = 6.6;
       default:         fec_phase_ns = 0.0;
     endcase
 
@@ -1717,11 +1887,12 @@ module coua_hsa_tb;
         $display("FIGURE cycles %0d", upcoming_cycle());
         check_scenario(test_name);
       end
-      "takeover_slip", "init_frequency", "init_phase", "init_quadrant": begin
+      "takeover_slip", "init_frequency", "init_phase", "init_quadrant", "init_disable": begin
         run_case(test_name);
         $display("FIGURE cycles %0d", upcoming_cycle());
         if (test_name == "takeover_slip") check_takeover_slip();
         else if (test_name == "init_quadrant") check_start_quadrant();
+        else if (test_name == "init_disable") check_init_disable();
         else check_start_state();
       end
       "host": begin

@@ -34,17 +34,23 @@ SOFT_LEVEL = 128
 DRIFT_ONE = 1 << 16
 INIT_WAIT = 640
 START_INIT_WAIT = 1000
+RECORD_LEAD = 600
+REINIT_READ = 800
+RESUME_CYCLES = 900
 ACQUISITION_SYMBOLS = 256
 STALE_SAMPLES = 3_000_000_000
 COUNTERS = tuple(range(0x20, 0x28))
+TAKEOVER_DONE = host.COUNTER_BASE + host.COUNTER_NAMES.index("takeover_done")
 CHUNK_WORDS = 128
 PIPELINE_CYCLES = 8217
 FLAG_ERASURE = 1
 FLAG_LOCK = 4
 FLAG_TAKEOVER = 8
 FIT_OFFSETS = range(-16, 257)
-LATE_FLAG = 1 << 24
+FIT_WORDS = 100
+GAP_SHIFT = 24
 RECORD_WORDS = STATE_WORDS + 3
+FINAL_RESPONSES = 3 + len(COUNTERS) + 2 * RECORD_WORDS
 
 # Loop and lock settings for each QAM order
 SETTINGS = {
@@ -68,6 +74,12 @@ class Start:
     initialization: str = "disabled"
     written: int = 0
     notices: tuple = ()
+
+    # Far end's timing phase word at the records' stamp
+    timing_phase: int = 0
+
+    # Written samples before one WRITE disables the block and initializes the last record's transmitter
+    restart: int = 0
 
 
 @dataclass
@@ -98,6 +110,7 @@ class Case:
     retune: tuple = ()
     start: Start = None
     cycle_limit: int = CYCLE_LIMIT
+    pause: tuple = ()
 
 
 @dataclass
@@ -185,6 +198,9 @@ def start_cases():
         Case("init_quadrant", 34, 1300, (), qam_order=16, snr_db=32.0, adc_level=256.0, path_level=256.0,
              start=Start(start_registers(0x0802), 0x2000_0000, 0x238E_38E4, carrier_frequency=859000,
                          initialization="stopped", written=500)),
+        Case("init_disable", 35, 14600, (), qam_order=4, snr_db=32.0, adc_level=512.0, path_level=512.0,
+             start=Start(start_registers(0x0600), 0x1000_0000, 0x1C71_C71C, carrier_frequency=0x0004_0000,
+                         records=(0, 1), timing_phase=0x5555_5555, restart=6750)),
     ]
 
 
@@ -394,21 +410,44 @@ def start_schedule(case, probes):
     # Notices at their written samples
     for sample, transmitter in start.notices:
         words.append(HostWord(cycles[offset + sample], host.notice_packet(transmitter)[0]))
+    if start.restart:
+        words += restart_words(case, probes, cycles[offset + start.restart - 1])
     return words + final_reads(cycles[-1] + 20)
 
 
-# Samples that come one cycle late, three cycles after the one before
-def late_samples(case):
-    flags = np.zeros(case.samples, dtype=int)
+# Disable and initialize in one WRITE whose data word is taken with the last sample, then read
+# the count and the record's stamp and enable again before the samples resume
+def restart_words(case, probes, disable):
+    transmitter = case.start.records[-1]
+    order = channel.QAM_ORDERS.index(case.qam_order) << 4
+    words = []
+    for index, value in enumerate(exact_record(case, probes)):
+        words += write(disable - RECORD_LEAD, host.RECORD_ADDRESS, index | transmitter << 8)
+        words += write(disable - RECORD_LEAD, host.RECORD_DATA, value)
+    header, data = host.write_packet(host.CONTROL, order | transmitter << 8 | 1 << 9)
+    words += [HostWord(disable - 1, header), HostWord(disable, data)]
+    words.append(HostWord(disable + REINIT_READ, host.read_packet(TAKEOVER_DONE)[0]))
+    words += write(disable + REINIT_READ, host.RECORD_ADDRESS, WORD_STAMP | transmitter << 8)
+    words.append(HostWord(disable + REINIT_READ, host.read_packet(host.RECORD_DATA)[0]))
+    words += write(disable + REINIT_READ, host.CONTROL, order | 1)
+    return words
+
+
+# Extra cycles before each sample: one for a late sample, or the length of a pause
+def sample_gaps(case):
+    gaps = np.zeros(case.samples, dtype=int)
     if case.late:
         first, last, every = case.late
-        flags[first:last:every] = 1
-    return flags
+        gaps[first:last:every] = 1
+    if case.pause:
+        sample, cycles = case.pause
+        gaps[sample] = cycles
+    return gaps
 
 
 # Cycle of each sample after the start
 def sample_cycles(case):
-    return [int(cycle) for cycle in 2 * np.arange(case.samples) + np.cumsum(late_samples(case))]
+    return [int(cycle) for cycle in 2 * np.arange(case.samples) + np.cumsum(sample_gaps(case))]
 
 
 def on_air(case, sample):
@@ -435,9 +474,12 @@ def exact_far_end(case, probes):
     offset = probes.offsets[0] if probes.offsets else 0
     turns_per_sample = to_signed(start.carrier_frequency) / 2 ** 33
     phase = start.carrier_phase / 2 ** 32 - turns_per_sample * (start_stamp(case, probes) + offset)
+
+    # Delay the far end's symbols by the part of a symbol that its timing phase word lacks
+    late = (-start.timing_phase / 2 ** 32) % 1.0
     far = channel.Transmitter(carrier_phase=phase % 1.0,
                               carrier_frequency=turns_per_sample * channel.SAMPLE_RATE,
-                              timing_phase=offset / channel.SAMPLES_PER_SYMBOL)
+                              timing_phase=offset / channel.SAMPLES_PER_SYMBOL + late)
     return (far, far)
 
 
@@ -454,7 +496,7 @@ def exact_record(case, probes):
     words[WORD_CARRIER_FREQUENCY] = start.carrier_frequency
 
     # Put half a symbol in the timing phase at an odd stamp, because symbols are on time at even samples
-    words[WORD_TIMING_PHASE] = (stamp & 1) << 31
+    words[WORD_TIMING_PHASE] = (start.timing_phase + ((stamp & 1) << 31)) & 0xFFFFFFFF
     words[WORD_STAMP] = stamp & 0xFFFFFFFF
     return words
 
@@ -493,8 +535,11 @@ def jumps(case, transmitters):
     return result
 
 
-# Move the switches so that the first one starts a detector block
+# Move the switches so that the first one starts a detector block, and pause the samples after a restart
 def effective(case, probes):
+    if case.start and case.start.restart:
+        offset = probes.offsets[0] if probes.offsets else 0
+        case = replace(case, pause=(offset + case.start.restart, RESUME_CYCLES))
     if not case.align_switches or not probes.offsets:
         return case
     offset = probes.offsets[0]
@@ -523,6 +568,7 @@ class Run:
     cycles: int
     probes: Probes
     reset_cycle: int = 0
+    disables: tuple = ()
 
 
 # Find the sample behind a written word from its I and Q
@@ -571,6 +617,8 @@ def simulate(case, capture, words):
     gain = case.path_level / case.adc_level
     need_offset = True
     presented = -1
+    enabled = 0
+    disables = []
 
     # Let the reset synchronizers release before the start cycle
     for _ in range(START_CYCLE):
@@ -624,6 +672,14 @@ def simulate(case, capture, words):
                 offsets.append(sample - nets.get("sample_time", 0))
                 need_offset = False
 
+        # Note the writes in the cycles after each disable
+        enable = nets.get("cfg", {}).get("enable", 0)
+        if enabled and not enable:
+            disables.append([relative])
+        if nets.get("write_valid") and disables and relative - disables[-1][0] <= 3:
+            disables[-1].append(relative)
+        enabled = enable
+
         # Note the switch sequence
         for name in ("switch_valid", "seed_valid", "takeover", "preload_done", "save_done",
                      "takeover_done", "takeover_failed", "takeover_cancelled", "event_ignored"):
@@ -647,8 +703,9 @@ def simulate(case, capture, words):
         raise RuntimeError("host words left over at the end of the run")
     fifo_writes = [cycle - START_CYCLE for cycle in top.fifo_writes]
     probes = Probes(tuple(offsets), nets.get("sample_time", 0))
+    disable_writes = tuple((fall, tuple(cycle - fall for cycle in writes)) for fall, *writes in disables)
     return Run(accepted, responses, top.fec_words, fifo_writes, events, total, probes,
-               reset_start or 0)
+               reset_start or 0, disable_writes)
 
 
 # Compare the main path's symbols with the far end's
@@ -782,11 +839,11 @@ def first_word_after(run, cycle):
 # Case files in the bench's format
 def write_case(case, capture, run, report, directory):
     directory.mkdir(parents=True, exist_ok=True)
-    flags = late_samples(case)
-    digits = 7 if case.late else 6
+    gaps = sample_gaps(case)
+    digits = 10 if case.pause else 7 if case.late else 6
     with open(directory / "samples.hex", "w") as handle:
-        for sample_i, sample_q, late in zip(capture.samples_i, capture.samples_q, flags):
-            value = int(late) * LATE_FLAG | (int(sample_i) & 0xFFF) << 12 | int(sample_q) & 0xFFF
+        for sample_i, sample_q, gap in zip(capture.samples_i, capture.samples_q, gaps):
+            value = int(gap) << GAP_SHIFT | (int(sample_i) & 0xFFF) << 12 | int(sample_q) & 0xFFF
             handle.write(f"{value:0{digits}x}\n")
     with open(directory / "host.hex", "w") as handle:
         for cycle, data in run.host_words:
@@ -860,21 +917,41 @@ def truth_summary(case, capture, run):
     offsets = []
     for first, last in zip(flagged, flagged[1:]):
         words = clean[(clean >= first) & (clean < last)]
-        words = words[words + FIT_OFFSETS[-1] < len(truth)]
-        counts = {offset: int(np.count_nonzero(decisions[words] == truth[words + offset]))
-                  for offset in FIT_OFFSETS if len(words) and words[0] + offset >= 0}
-        if counts:
-            best = max(counts, key=counts.get)
-            offsets.append(best)
-            lines.append(f"    words {first} to {last - 1}: far-end symbol = count + {best}, "
-                         f"{len(words) - counts[best]} of {len(words)} wrong")
+        if len(words) == 0:
+            continue
+
+        # Fit the first clean words at any offset, since a restart skips what the buffer held
+        fitted = words[:FIT_WORDS]
+        reach = range(max(FIT_OFFSETS[0], -int(fitted[0])), len(truth) - int(fitted[-1]))
+        counts = {offset: int(np.count_nonzero(decisions[fitted] == truth[fitted + offset])) for offset in reach}
+        best = max(counts, key=counts.get)
+        offsets.append(best)
+        inside = words[words + best < len(truth)]
+        wrong = int(np.count_nonzero(decisions[inside] != truth[inside + best]))
+        lines.append(f"    words {first} to {last - 1}: far-end symbol = count + {best}, "
+                     f"{wrong} of {len(inside)} wrong")
     moved = sum(1 for before, after in zip(offsets, offsets[1:]) if before != after)
     locked = np.nonzero(flags & FLAG_LOCK)[0]
     lines.append(f"    {moved} takeovers move the stream, first locked word "
                  f"{int(locked[0]) if len(locked) else None}")
-    if run.responses:
-        lines.append(f"    STATUS at the end {run.responses[0]:08x}, quadrant {run.responses[0] >> 4 & 3}")
+    if len(run.responses) >= FINAL_RESPONSES:
+        status = run.responses[-FINAL_RESPONSES]
+        lines.append(f"    STATUS at the end {status:08x}, quadrant {status >> 4 & 3}")
     return "\n".join(lines)
+
+
+# Hold a restart to a sample written two cycles after the disable, and to every sample after the pause
+def check_restart(case, run):
+    offset = run.probes.offsets[0]
+    cycle, writes = run.disables[-1]
+    print(f"    enable falls in cycle {cycle}, samples written {list(writes)} cycles later, "
+          f"{run.probes.written} of {case.samples - offset} samples written")
+    print(f"    TAKEOVER_DONE {run.responses[0]} and the record's stamp {run.responses[1]} after "
+          f"{case.start.restart} samples written")
+    if 2 not in writes:
+        raise SystemExit(f"{case.name}: no sample is written in the third cycle after the disable")
+    if run.probes.written != case.samples - offset:
+        raise SystemExit(f"{case.name}: samples after the pause are not all written")
 
 
 def summary(case, report):
@@ -915,6 +992,8 @@ def main():
         print(summary(case, report))
         if case.start:
             print(truth_summary(case, capture, run))
+        if case.start and case.start.restart:
+            check_restart(case, run)
         print(f"  {name}: {len(run.fec_words)} FEC words, {len(run.responses)} responses, "
               f"{run.cycles} cycles, {time.time() - began:.1f} s")
 

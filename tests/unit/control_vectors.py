@@ -19,6 +19,8 @@ LATE_FILL = 3080
 INIT_LEAD = 1024
 BUFFER_SAMPLES = 4096
 WORD_MASK = 0xFFFFFFFF
+INPUT_DEPTH = 3
+LANDED_AFTER_FALL = 4
 
 # Input fields, least significant first
 INPUT_FIELDS = (
@@ -119,6 +121,11 @@ class World:
         self.first_writes = []
         self.gate_flop = 0
         self.main_state = [self.rng.getrandbits(32) for _ in range(STATE_WORDS)]
+        self.write_delay = 0
+        self.flight = []
+        self.fall = None
+        self.init_request = None
+        self.last_preload_init = 0
         self.inputs_log = []
         self.outputs_log = []
         self.tally = {}
@@ -149,15 +156,28 @@ class World:
             self.rst_n = 1
         if cycle in self.enables:
             self.period += int(self.enables[cycle] and not self.enable)
+            if self.enable and not self.enables[cycle]:
+                self.fall = cycle
             self.enable = self.enables[cycle]
         if cycle in self.locks:
             self.shadow_lock, self.main_lock = self.locks[cycle]
 
         # Samples every second cycle while enabled
         write_valid = 0
-        if self.rst_n and self.enable and self.samples_on and self.enabled_cycles >= 1 and cycle % 2 == 0:
-            write_valid = 1
+        accepted = self.rst_n and self.enable and self.samples_on and self.enabled_cycles >= 1 and cycle % 2 == 0
+        if not self.write_delay:
+            write_valid = int(accepted)
         self.enabled_cycles = self.enabled_cycles + 1 if (self.enable and self.rst_n) else 0
+
+        # Keep accepted samples on their way through the input stage, which still writes them after a disable
+        if not self.rst_n:
+            self.flight = []
+        if self.write_delay:
+            if self.flight and self.flight[0] == cycle:
+                self.flight.pop(0)
+                write_valid = 1
+            if accepted:
+                self.flight.append(cycle + self.write_delay)
 
         # Buffer read-back, a fixed latency after the write
         buffered_valid = 0
@@ -195,11 +215,13 @@ class World:
         if cycle in self.inits:
             inputs["cfg"]["init_request"] = 1
             inputs["cfg"]["init_transmitter"] = self.inits[cycle]
+            self.init_request = (cycle, self.enable)
 
         # Ask for an initialization once the fill of an enable period reaches a count
         if self.enable and self.rst_n and (self.period, self.fill) in self.init_fills:
             inputs["cfg"]["init_request"] = 1
             inputs["cfg"]["init_transmitter"] = self.init_fills.pop((self.period, self.fill))
+            self.init_request = (cycle, self.enable)
 
         # Main path symbols every fourth cycle once filled
         control_now = self.control.comb(inputs)
@@ -236,6 +258,7 @@ class World:
         if outputs["switch_takeover"] or outputs["init_takeover"]:
             self.last_takeover = cycle
         self.check_start(cycle, inputs, outputs)
+        self.check_preload(cycle, outputs)
 
         # Host record access, held until its acknowledge
         record_ack = predictor_out["record_ack"]
@@ -328,6 +351,26 @@ class World:
             self.note("main_start")
         elif inputs["buffered_valid"] and not outputs["main_input_enable"] and self.main_started:
             raise SystemExit("cycle %d: main_input_enable fell with the buffer running" % cycle)
+
+    def check_preload(self, cycle, outputs):
+        # Expect an initialization's preload request in the cycle after the request, or with
+        # enable low from the fourth cycle after the fall, with every accepted sample written
+        rising = outputs["preload_init"] and not self.last_preload_init
+        self.last_preload_init = outputs["preload_init"]
+        if not rising or self.init_request is None:
+            return
+        request, enabled = self.init_request
+        expected = request + 1
+        if not enabled and self.fall is not None:
+            expected = max(expected, self.fall + LANDED_AFTER_FALL)
+        if cycle != expected:
+            raise SystemExit("cycle %d: initialization preload requested, expected in cycle %d" % (cycle, expected))
+        landed = (self.writes + START_AFTER_FIRST) & WORD_MASK
+        if not enabled and (self.flight or outputs["start_time"] != landed):
+            raise SystemExit("cycle %d: initialization preload requested at start_time %08x with %d writes done and %d "
+                             "on their way" % (cycle, outputs["start_time"], self.writes, len(self.flight)))
+        if cycle > request + 1:
+            self.note("preload_wait")
 
     def write(self, directory, name):
         os.makedirs(directory, exist_ok=True)
@@ -503,6 +546,34 @@ def init_fill_edge():
     return world
 
 
+def init_at_disable():
+    world = started_world()
+    world.write_delay = INPUT_DEPTH
+
+    # Disable and initialize in one cycle, with the last sample written two cycles and then one cycle later
+    world.enables = {8: 1, 9001: 0, 10001: 1, 19000: 0, 20000: 1}
+    world.inits = {9001: 1, 19000: 0}
+    world.run(30000)
+    expect(world, "init_at_disable", {"init_takeover": 2, "takeover_done": 2, "preload_request": 2,
+                                      "preload_wait": 2, "main_start": 3})
+    if world.control.active != 0:
+        raise SystemExit("init_at_disable: second initialization should select transmitter 0")
+    return world
+
+
+def init_after_disable():
+    world = started_world()
+    world.write_delay = INPUT_DEPTH
+
+    # Initialize one, two and three cycles after a disable whose last sample is written two cycles after it
+    world.enables = {8: 1, 9001: 0, 10001: 1, 19001: 0, 20001: 1, 21001: 0, 22001: 1}
+    world.inits = {9002: 1, 19003: 0, 21004: 1}
+    world.run(31000)
+    expect(world, "init_after_disable", {"init_takeover": 3, "takeover_done": 3, "preload_request": 3,
+                                         "preload_wait": 2, "main_start": 3})
+    return world
+
+
 def reset_pending():
     world = started_world()
     world.switch_at(6000, notice=0, detected=1, transmitter=0)
@@ -526,6 +597,8 @@ SCENARIOS = {
     "host_init": host_init,
     "init_late": init_late,
     "init_fill_edge": init_fill_edge,
+    "init_at_disable": init_at_disable,
+    "init_after_disable": init_after_disable,
     "reset_pending": reset_pending,
 }
 
