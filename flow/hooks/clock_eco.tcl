@@ -602,9 +602,9 @@ puts "Clock ECO: $diodes_taken antenna diodes taken off [llength $diode_nets] ne
 # The global router keeps the routes of every net that these edits leave alone.
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.65
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 remove_fillers
 global_route -start_incremental
 foreach net $diode_nets {

@@ -9,11 +9,13 @@
 # and 0.5, two sites of padding) global routing had no overflow in about 30 s with 0.5,
 # 0.3, 0.1 and 0.1 and with 0.65, 0.3, 0.1 and 0.1, which cut met1's demand from 304,460
 # to 217,233 tracks; 0.75 and 0.35 left one overflowing gcell after four minutes
-# (scripts/grt_probe.tcl, runs/route_p.rst).
+# (scripts/grt_probe.tcl, runs/route_p.rst). On the placement of 09dbdb7 the probe left
+# 61 overflowing tracks in the predictor's part of the strip, 52 of them on met2 to met4,
+# with 0.3, 0.1 and 0.1 there, and none with 0.25, 0.05 and 0.05 (runs/clean_09dbdb7.rst).
 set_global_routing_layer_adjustment met1 0.65
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 # Keep a site free on each side of a tie cell
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
