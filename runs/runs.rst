@@ -567,3 +567,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`strip_probe`
+   * - clean 09dbdb7
+     - clean clone of ``09dbdb7``, ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` (200 um strip); checkout moved to ``dfad7e2`` before its global route (adjustments 0.65, 0.25, 0.05, 0.05)
+     - global route, stopped with ``GRT-0116``
+     - -1.374 placed, -1.700 after the clock tree stage
+     - -726.9 placed, -933.2 after the clock tree stage
+     - +0.151
+     - 325 tracks after 30 extra iterations, 150 of 203 gcells in the strip's middle (probe of the placement: 61 with the old adjustments, 0 with the new)
+     - not routed
+     - 
+     - :doc:`clean_09dbdb7`
