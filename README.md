@@ -17,35 +17,28 @@ magenta, `u_host` red (under its pins in the north middle channel), `u_control` 
 
 ## Status
 
-The design is **not signed off**. The RTL changed after release 1.3, at `e75ec2d`: a load
-of the timing phase now counts the interpolants that the change passes over, so a
+The design is **not signed off**. The RTL changed after release 1.3. Since `e75ec2d` a
+load of the timing phase counts the interpolants that the change passes over, so a
 takeover neither drops nor repeats a symbol, and an initialization starts the main path
-from the record's own state at its first sample (`doc/units/control.rst`,
-`doc/units/front_end.rst`). The bench passes 17 of 17 runs on it, among them
-`takeover_slip`, `init_frequency`, `init_phase` and `init_quadrant`, which fail on the
-RTL before it. No layout of it has passed global routing yet, so every layout figure
-below is still release 1.3's, whose RTL is the one before `e75ec2d`, and the takeover
-mend is not in any released layout. A clean run of `e75ec2d` (`runs/clean_e75ec2d.rst`)
-stopped first at the clock tree stage, where placement repair had put a slew buffer
-between a clock gate and its enable flop (the hook takes such a buffer out since
-`c536a1b`), and then at global routing with 2,314 overflowing tracks in the middle of the
-strip between the path regions, where the main path's new load multiplexer had been
-placed beside the predictor (placed WNS -0.833 ns, -1.168 ns after the clock tree stage).
-The regions hook puts that multiplexer in the main path's region since `146b769`. A
-run from the same floorplan database under `146b769` placed at WNS -0.791 ns (TNS -261.0
-ns) and reached -0.981 ns (TNS -682.2 ns, hold +0.149 ns) after the clock tree stage,
-but its global routing stopped again, with 2,626 overflowing tracks in the same place,
-where the predictor's nets lead the congested gcells. The crowding around the predictor
-in the strip's middle, which release 1.3 still routed, is the cause, and the wires that
-`e75ec2d` adds there tipped it over. Since `e24801b` the strip is 200 um wide instead of
-120: on a placement from the same floorplan the probe route (`scripts/grt_probe.tcl`,
-unbuilt clock nets left out) leaves 11 overflowing tracks against 1,404, at a placed WNS
-of -1.135 ns against -0.791 ns (`runs/strip_probe.rst`). No whole run has used it yet. CI passed 6 of 6
-steps on fresh clones of `65c775d` (`THREADS=2`, 1,786 s of steps), `c536a1b`
-(`THREADS=1`, 2,839 s) and `677d3b8` (`THREADS=1`, 2,417 s, the regions hook of
-`146b769` included), each with an empty HOME and beside the layout runs, and on
-`e24801b` (the 200 um strip) at `THREADS=14` alone on the machine (976 s of steps);
-the commits after `e24801b` change only the README.
+from the record's own state at its first sample. Since `09dbdb7` an initialization made
+with `enable` low waits until the samples accepted before the disable have been
+written, so that the record is predicted to the main path's real first sample
+(`doc/units/control.rst`, `doc/units/front_end.rst`). The bench passes 18 of 18 runs on
+it, among them `takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant` and
+`init_disable`, each of which fails on the RTL before its mend. CI passed 6 of 6 steps
+on a fresh clone of `b255860` with an empty HOME at `THREADS=2`, beside a layout run
+(2,213 s of steps; sign-off function checks: bench 16 of 16 items, coverage 98.3 % of
+lines and 97.9 % of branches, mutants 30 of 30 and 18 of 20 in control).
+
+No layout of the mended RTL has passed global routing, so every layout figure below is
+still release 1.3's, whose RTL is the one before `e75ec2d`. The clean run of `09dbdb7`
+(`runs/clean_09dbdb7.rst`, 200 um strip, global route adjustments of `dfad7e2`) placed
+at WNS -1.374 ns (TNS -726.9 ns), reached -1.700 ns (TNS -933.2 ns, hold +0.151 ns)
+after the clock tree stage and stopped at global routing with 325 overflowing tracks,
+150 of its 203 congested gcells in the predictor's part of the strip between the path
+regions. The runs of `e75ec2d` had stopped in the same place with 2,314 and 2,626
+tracks on the 120 um strip (`runs/clean_e75ec2d.rst`). The picture of its clock tree
+database is `runs/cts_09dbdb7.png`.
 
 Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
@@ -85,8 +78,9 @@ moved wire lengthened the drivers' nets and delayed the siblings;
 whose wire lies 21 % on met1 (runs e3g and e3h: the router of this machine kept the
 same guides with the range as without it, in an incremental and in a whole global
 route; `runs/clock_e3g.rst`). Up to `7ae21a0` the commits after `169698f` changed only
-run records, probes, the README, `doc/` and `signoff/pending`; `e75ec2d` changed the RTL,
-and `c536a1b` and `146b769` the clock tree and regions hooks. The scripts in
+run records, probes, the README, `doc/` and `signoff/pending`; `e75ec2d` and `09dbdb7`
+changed the RTL, `c536a1b` and `146b769` the clock tree and regions hooks, `e24801b` the
+strip and `dfad7e2` the global route's layer adjustments. The scripts in
 `scripts/probes` ran on the databases that their run records name (release 1.2's and
 1.3's, from `169698f` and before, and `e75ec2d`'s floorplan for the predictor region) and
 are in neither the build nor CI.
@@ -133,15 +127,23 @@ IR drop are estimates. CI (`.ci/run`) results are given under Status. CI does no
 
 Each item names its best figure, where that figure was measured, and what was tried.
 
-- Layout of the RTL of `e75ec2d` (the takeover and initialization mend): no routed
-  database yet. Its clean run stopped at the clock tree hook (fixed by `c536a1b`) and at
-  global routing, with 2,314 overflowing tracks in the strip's middle around the
-  predictor, and with 2,626 after the main path's load multiplexer was moved into its
-  region (`146b769`; `runs/clean_e75ec2d.rst`). A 200 um strip (`e24801b`) took the
-  probe route of a placement from 1,404 overflowing tracks to 11
-  (`runs/strip_probe.rst`); the next clean run uses it. Not yet tried: the multiplexer
-  inside `hsa_path` with the preload words as one 32-bit bus. Until a layout of it passes sign-off,
-  the table's layout figures and the rows of `signoff/pending` are release 1.3's.
+- Layout of the mended RTL (`e75ec2d` and `09dbdb7`): no routed database yet. Global
+  routing after the clock tree stage overflows in the predictor's part of the strip
+  between the path regions: 2,314 and 2,626 tracks with the 120 um strip
+  (`runs/clean_e75ec2d.rst`), 325 with the 200 um strip of `e24801b` and the layer
+  adjustments of `dfad7e2` (`runs/clean_09dbdb7.rst`). The predictor fills the strip's
+  whole height there while the path regions keep a lower density, and the probe route of
+  a placement, which leaves out the clock nets, sees about a fifth of the overflow. Tried:
+  a compact predictor region (`runs/predictor_region.rst`), the main path's load
+  multiplexer in its region (`146b769`), a wider strip (`e24801b`), lower reserves on met2
+  to met4 (`dfad7e2`). At global placement a 260 um strip gave 194 probe tracks against
+  223. Not yet tried: the multiplexer inside `hsa_path` with the preload words as one
+  32-bit bus, a lower placement density for the predictor alone, and routability-driven
+  global placement. The clock tree stage's worst endpoint was `u_control/start_equal`,
+  whose next state runs through the switch control's whole next-state logic; comparing
+  with the registered `start_time` would take it off that path. Until a layout of it
+  passes sign-off, the table's layout figures and the rows of `signoff/pending` are
+  release 1.3's.
 
 - Setup at ss_100C_1v60: best -1.831 ns (c2f); release 1.3 -1.840 ns (a predictor path,
   1,377 endpoints, TNS -725.2 ns; release 1.2 -1.838 ns, 1,381 endpoints), with no SRAM
@@ -287,7 +289,7 @@ builds kept between checkouts.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command (`.ci/run` calls it; about 15 minutes): sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
-| `tests/run_bench.sh` | the twelve sign-off testbench runs, `start_shift` and the four runs held to the far end's symbols (`takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant`) in Verilator |
+| `tests/run_bench.sh` | the twelve sign-off testbench runs, `start_shift` and the five runs held to the far end's symbols (`takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant`, `init_disable`) in Verilator |
 | `scripts/unit_timing.sh UNIT` | one RTL unit synthesized alone with the block's mapping and timed at ss_100C_1v60 without wires |
 | `make place` | synthesis, floorplan, placement and setup repair with ORFS |
 | `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database, a whole new route, then three clock ECO rounds) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), then the whole `signoff` run in both modes with the project's own checks beside it; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From a clean checkout of `0b2b2f2` at `THREADS=13` the whole target took 4 h 27 min (every stage to the views 3 h 44 min, its ECO stage 34 min, the sign-off run 43 min); the sign-off run needs about 25 GB of memory, so run only one at a time |
