@@ -18,10 +18,11 @@ a later database. The open items at the end apply to release 1.3's database.
 Release 1.3's layout holds the RTL before ``e75ec2d``. In that RTL a takeover can drop or
 repeat a data symbol without an erasure or a gap in the sequence count, and a host
 initialization starts the main path wound back by the buffer delay and from the input
-stage's seeds rather than the record's phases. ``e75ec2d`` mends both
-(:doc:`units/control`, :doc:`units/front_end`), and its ports and register map are the
-same, but no layout of it has been released yet, so release 1.3's GDS still shows both
-defects.
+stage's seeds rather than the record's phases. An initialization written in the same
+WRITE as a disable is also predicted to the sample before the main path's first.
+``e75ec2d`` and ``09dbdb7`` mend these (:doc:`units/control`, :doc:`units/front_end`), and
+the ports and register map are the same, but no layout of them has been released yet,
+so release 1.3's GDS still shows every one of these defects.
 
 Outline and pins
 ----------------
