@@ -139,9 +139,13 @@ Each item names its best figure, where that figure was measured, and what was tr
   to met4 (`dfad7e2`). At global placement a 260 um strip gave 194 probe tracks against
   223. Not yet tried: the multiplexer inside `hsa_path` with the preload words as one
   32-bit bus, a lower placement density for the predictor alone, and routability-driven
-  global placement. The clock tree stage's worst endpoint was `u_control/start_equal`,
-  whose next state runs through the switch control's whole next-state logic; comparing
-  with the registered `start_time` would take it off that path. Until a layout of it
+  global placement. The clock tree stage's worst endpoint was `u_control/start_equal`
+  (-1.700 ns against -1.38 ns for the next one), reached from `u_buffer.buffered_valid`
+  through 1.8 ns of repair buffers into `u_control` and then the switch control's whole
+  next-state logic, launched from the buffer branch's last leaf at 3.94 ns. Alone, the
+  unit reaches that flop in 7.75 ns at ss (`scripts/unit_timing.sh`), and comparing with
+  both start times ahead of the initialization's decision took only 0.07 ns off it, so
+  that restructuring was not kept. Until a layout of it
   passes sign-off, the table's layout figures and the rows of `signoff/pending` are
   release 1.3's.
 
