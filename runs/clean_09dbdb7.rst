@@ -91,11 +91,40 @@ Global placement alone, judged by the same probe (adjustments 0.65, 0.25, 0.05 a
    * - 200 um strip, predictor cells padded by 4 sites with ``set_placement_padding``
      - 223
      - 20
+   * - 200 um strip, ``GPL_ROUTABILITY_DRIVEN`` = 1 (vrd)
+     - 123
+     - 0
 
 The padded placement is identical to the run's, because the flow's global placement
 takes its padding from its own arguments, so that probe tested nothing. Before the
 repair hook most of the overflow lies elsewhere (the host channel, the east and west
-ends), so these figures judge the strip only roughly.
+ends), so these figures judge the strip only roughly. Routability-driven placement inflated the
+cells by 32.4 % in its own congestion estimate and took 132 s. Its detailed placement
+then stopped with ``DPL-0033``: the legalizer put ``u_output.u_fifo.input_data[28]`` one
+site from a ``u_main`` inverter across the main region's east edge at x 2,915.9 um, where
+the padding of one site on each side needs two.
+
+Whole placements after the stop
+-------------------------------
+
+Two more runs went from synthesis through placement, its repair hook and the clock tree
+stage in copies of ``dfad7e2``'s flow, at 6 and 4 threads, to judge their global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS, TNS (ns)
+     - Probe route of the placement
+   * - v260: strip 260 um
+     - -1.201, -706.8
+     - no overflow with either set of adjustments
+   * - v260rd: strip 260 um, routability-driven global placement
+     - -2.050, -491.3
+     - 
+
+During v260's clock tree repair the worst endpoint was ``u_control/erase_ready``
+(-1.439 ns), another end of the switch control's next-state logic.
 
 Not checked
 -----------
