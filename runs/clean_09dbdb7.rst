@@ -118,13 +118,28 @@ stage in copies of ``dfad7e2``'s flow, at 6 and 4 threads, to judge their global
      - Probe route of the placement
    * - v260: strip 260 um
      - -1.201, -706.8
-     - no overflow with either set of adjustments
+     - no overflow with either set of adjustments (the run of ``09dbdb7``: 61 and 0)
    * - v260rd: strip 260 um, routability-driven global placement
      - -2.050, -491.3
      - 
 
-During v260's clock tree repair the worst endpoint was ``u_control/erase_ready``
-(-1.439 ns), another end of the switch control's next-state logic.
+v260's clock tree stage ended at WNS -1.439 ns, TNS -567.2 ns and hold +0.149 ns, with
+``u_control/erase_ready``, another end of the switch control's next-state logic, as the
+worst endpoint. Its global route (6 threads, 15 minutes) still stopped with ``GRT-0116``::
+
+   met1            445655        223554           50.16%             1 /  0 /  2
+   met2            913212        355613           38.94%             0 /  1 /  7
+   met3            835835        329282           39.40%             2 /  1 / 78
+   met4            524089        106214           20.27%             0 /  1 / 71
+   Total          2718791       1014663           37.32%             3 /  3 / 158
+
+None of its 20 congested gcells lies in the strip any more. They lie along y = 400 um
+from x 1,700 to 2,300 um, at the top of the south SRAM row, and in a column at x 1,700
+um from y 500 to 900 um, above the channel between the second and third south SRAMs,
+which is the second place that the run of ``09dbdb7`` overflowed (51 of its gcells). The
+nets there are the main path's repair buffers and logic (111 mentions), top-level nets
+(56) and the SRAM data nets (``u_buffer.macro_dout``, ``macro_data`` and
+``macro_read_data``), with the predictor at 19.
 
 Not checked
 -----------

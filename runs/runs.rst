@@ -577,3 +577,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`clean_09dbdb7`
+   * - v260
+     - ``dfad7e2``'s flow with a 260 um strip, from synthesis, 6 threads
+     - global route, stopped with ``GRT-0116``
+     - -1.201 placed, -1.439 after the clock tree stage
+     - -706.8 placed, -567.2 after the clock tree stage
+     - +0.149
+     - 158 tracks in 20 gcells, none in the strip, all at the south SRAM row's middle channel
+     - not routed
+     - 
+     - :doc:`clean_09dbdb7`

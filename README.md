@@ -136,8 +136,12 @@ Each item names its best figure, where that figure was measured, and what was tr
   a placement, which leaves out the clock nets, sees about a fifth of the overflow. Tried:
   a compact predictor region (`runs/predictor_region.rst`), the main path's load
   multiplexer in its region (`146b769`), a wider strip (`e24801b`), lower reserves on met2
-  to met4 (`dfad7e2`). At global placement a 260 um strip gave 194 probe tracks against
-  223. Not yet tried: the multiplexer inside `hsa_path` with the preload words as one
+  to met4 (`dfad7e2`). A 260 um strip (run v260, from synthesis) placed at WNS -1.201 ns
+  against -1.374 ns and left 158 overflowing tracks after the clock tree stage, none of
+  them in the strip: its 20 congested gcells lie at the top of the south SRAM row around
+  the channel between the second and third SRAMs, on the main path's repair buffers and
+  the SRAM data nets, where the run of `09dbdb7` overflowed too
+  (`runs/clean_09dbdb7.rst`). The next step is that channel. Not yet tried: the multiplexer inside `hsa_path` with the preload words as one
   32-bit bus, a lower placement density for the predictor alone, and routability-driven
   global placement. The clock tree stage's worst endpoint was `u_control/start_equal`
   (-1.700 ns against -1.38 ns for the next one), reached from `u_buffer.buffered_valid`
