@@ -121,7 +121,7 @@ stage in copies of ``dfad7e2``'s flow, at 6 and 4 threads, to judge their global
      - no overflow with either set of adjustments (the run of ``09dbdb7``: 61 and 0)
    * - v260rd: strip 260 um, routability-driven global placement
      - -2.050, -491.3
-     - 
+     - not run
 
 v260's clock tree stage ended at WNS -1.439 ns, TNS -567.2 ns and hold +0.149 ns, with
 ``u_control/erase_ready``, another end of the switch control's next-state logic, as the
@@ -140,6 +140,11 @@ which is the second place that the run of ``09dbdb7`` overflowed (51 of its gcel
 nets there are the main path's repair buffers and logic (111 mentions), top-level nets
 (56) and the SRAM data nets (``u_buffer.macro_dout``, ``macro_data`` and
 ``macro_read_data``), with the predictor at 19.
+
+v260rd's clock tree stage ended at WNS -1.314 ns, TNS -504.0 ns and hold +0.139 ns. Its
+global route (4 threads, 11 minutes) stopped with ``GRT-0116`` at 136 tracks (met2 14,
+met3 77, met4 45) in 15 gcells. Every one of them lies along y = 400 um, at the top of
+the south SRAM row, from x 1,800 to 3,100 um. The column above the channel had gone.
 
 Not checked
 -----------

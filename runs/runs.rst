@@ -587,3 +587,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - not routed
      - 
      - :doc:`clean_09dbdb7`
+   * - v260rd
+     - as v260 with ``GPL_ROUTABILITY_DRIVEN`` = 1, 4 threads
+     - global route, stopped with ``GRT-0116``
+     - -2.050 placed, -1.314 after the clock tree stage
+     - -491.3 placed, -504.0 after the clock tree stage
+     - +0.139
+     - 136 tracks in 15 gcells, all along the top of the south SRAM row
+     - not routed
+     - 
+     - :doc:`clean_09dbdb7`

@@ -141,7 +141,9 @@ Each item names its best figure, where that figure was measured, and what was tr
   them in the strip: its 20 congested gcells lie at the top of the south SRAM row around
   the channel between the second and third SRAMs, on the main path's repair buffers and
   the SRAM data nets, where the run of `09dbdb7` overflowed too
-  (`runs/clean_09dbdb7.rst`). The next step is that channel. Not yet tried: the multiplexer inside `hsa_path` with the preload words as one
+  (`runs/clean_09dbdb7.rst`). With routability-driven global placement as well (run
+  v260rd) 136 tracks in 15 gcells remained, all along the top of the south SRAM row, at
+  -1.314 ns after the clock tree stage. The next step is that edge of the SRAM row. Not yet tried: the multiplexer inside `hsa_path` with the preload words as one
   32-bit bus, a lower placement density for the predictor alone, and routability-driven
   global placement. The clock tree stage's worst endpoint was `u_control/start_equal`
   (-1.700 ns against -1.38 ns for the next one), reached from `u_buffer.buffered_valid`
