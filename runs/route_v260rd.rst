@@ -109,3 +109,61 @@ the ECO stage's rule of at most ten congested gcells would pass. The route repai
 incremental reroutes now stop only on more than ten congested gcells, the ECO stage's
 rule. The run of ``7f86f95`` (``runs/clean_7f86f95.rst``) goes on from v260rd's clock
 tree database.
+
+met1 adjustment
+---------------
+
+The run of ``7f86f95`` read -5.865 ns at global route against -1.314 ns after the clock
+tree stage, and the router had detoured main-path nets by millimetres. A count over the
+guides of the probe with met1 to met4 clock layers and 30 iterations (its guide file)
+put the demand of met1 and met3 at 20 to 22 nets a gcell row in the middle of the main
+region (x 1,500 to 2,300 um), against about 16 tracks left by the adjustments (met1
+0.65, met3 0.05), and the detoured nets were those whose pins span that middle. Four
+probes then read v260rd's ``4_cts.odb`` with the stage's own setting for clock nets (met3
+and met4), 30 congestion iterations, and four adjustments (2 threads each,
+``diag.tcl``-style: ``pin_access``, ``global_route -allow_congestion``,
+``estimate_parasitics -global_routing``). "Excess" is the sum over all nets of the
+guides' length less the half perimeter of their pin gcells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - met1 to met4 adjustments
+     - Overflowing tracks
+     - met1 usage (tracks)
+     - Excess (m)
+     - of it in ``u_main`` (m)
+     - WNS (ns)
+     - TNS (ns)
+   * - 0.65, 0.25, 0.05, 0.05 (the stage's)
+     - 136
+     - 227,199
+     - 1.235
+     - 0.377
+     - -3.303
+     - -2,708
+   * - 0.55, 0.25, 0.05, 0.05
+     - 115
+     - 277,958
+     - not counted
+     - not counted
+     - -2.493
+     - -2,225
+   * - 0.5, 0.25, 0.05, 0.05
+     - 0
+     - 319,576
+     - 0.591
+     - 0.131
+     - -2.413
+     - -2,169
+   * - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 330,559
+     - 0.578
+     - 0.120
+     - -2.439
+     - -2,146
+
+The global route hook reserves 0.5 of met1 since the commit that adds this section. The
+risk is the detailed route: met1 carries 41 % more global-route demand than with 0.65,
+and a placement at density 0.7 with 0.3 on met1 had not converged (``runs/route_r8b.rst``).

@@ -12,7 +12,13 @@
 # (scripts/grt_probe.tcl, runs/route_p.rst). On the placement of 09dbdb7 the probe left
 # 61 overflowing tracks in the predictor's part of the strip, 52 of them on met2 to met4,
 # with 0.3, 0.1 and 0.1 there, and none with 0.25, 0.05 and 0.05 (runs/clean_09dbdb7.rst).
-set_global_routing_layer_adjustment met1 0.65
+# met1 keeps half of its tracks. With 0.65 the band's horizontal layers offered about 16
+# tracks a gcell row against a demand of 20 to 22 in the middle of the main region, and
+# the router detoured main-path nets by millimetres; on v260rd's clock tree database 0.5
+# took the route from 136 overflowing tracks to none in 30 iterations, halved the guides'
+# length over the pins' half perimeters (1.24 to 0.59 m) and moved the worst setup slack
+# from -3.303 to -2.413 ns (runs/route_v260rd.rst).
+set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
