@@ -67,25 +67,44 @@ route: cts
 # Repair slew, setup and hold on the routed database, then trim the clock leaves
 # The stage reads the filled route, repairs with extracted wires and routes again. The
 # clock ECO then trims the leaves from the extracted tree and reroutes the changed nets,
-# and its database goes to the final stage as 5_route.odb. The stage runs again only
-# when its input is newer than its output.
+# and its database goes to the final stage as 5_route.odb. The repair runs again only
+# when the filled route is newer than its output, and the clock ECO when either is newer
+# than its output.
 # Each clock ECO round leaves the groups below a stage that it splits for the next round:
 # on c2's routed block the buffer branch met the trunk report's window after the third
-# round (runs c2h, c2i, c2k in runs/closure_d.rst).
+# round (runs c2h, c2i, c2k in runs/closure_d.rst). A round that stops (a routing error,
+# or violations that its router left) hands on nothing: the flow goes on from the last
+# round that ended clean, and 5_5_clock_eco_rounds.txt and the round's log say so.
 CLOCK_ECO_ROUNDS ?= 3
+ECO_LOGS := $(FLOW_WORK)/logs/sky130hd/coua_hsa/$(VARIANT)
 eco: route
-	if [ ! $(RESULTS)/5_5_clock_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
-	  rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_clock_eco.odb && \
-	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	  test -s $(RESULTS)/5_4_eco.odb && \
-	  input=$(RESULTS)/5_4_eco.odb && \
+	if [ ! $(RESULTS)/5_5_clock_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ] || \
+	   [ ! $(RESULTS)/5_5_clock_eco.odb -nt $(RESULTS)/5_4_eco.odb ]; then \
+	  if [ ! $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb ]; then \
+	    rm -f $(RESULTS)/5_4_eco.odb && \
+	    $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	    test -s $(RESULTS)/5_4_eco.odb || exit 1; \
+	  fi; \
+	  rm -f $(RESULTS)/5_5_clock_eco.odb $(RESULTS)/5_5_clock_eco_rounds.txt; \
+	  input=$(RESULTS)/5_4_eco.odb; \
+	  applied=0; \
 	  for round in $$(seq 1 $(CLOCK_ECO_ROUNDS)); do \
+	    rm -f $(RESULTS)/5_5_clock_eco_$$round.odb; \
 	    ECO_DB=$$input ECO_OUTPUT=$(RESULTS)/5_5_clock_eco_$$round.odb ECO_THREADS=$(THREADS) \
 	      openroad -no_init -no_splash -exit -threads $(THREADS) flow/hooks/clock_eco.tcl \
-	      | tee $(FLOW_WORK)/logs/sky130hd/coua_hsa/$(VARIANT)/5_5_clock_eco_$$round.log && \
-	    test $${PIPESTATUS[0]} -eq 0 && test -s $(RESULTS)/5_5_clock_eco_$$round.odb || exit 1; \
+	      | tee $(ECO_LOGS)/5_5_clock_eco_$$round.log; \
+	    status=$${PIPESTATUS[0]}; \
+	    if [ $$status -ne 0 ] || [ ! -s $(RESULTS)/5_5_clock_eco_$$round.odb ]; then \
+	      echo "eco: clock ECO round $$round stopped (exit status $$status, $(ECO_LOGS)/5_5_clock_eco_$$round.log); the flow goes on from $$(basename $$input)" \
+	        | tee -a $(RESULTS)/5_5_clock_eco_rounds.txt; \
+	      rm -f $(RESULTS)/5_5_clock_eco_$$round.odb; \
+	      break; \
+	    fi; \
 	    input=$(RESULTS)/5_5_clock_eco_$$round.odb; \
-	  done && \
+	    applied=$$round; \
+	  done; \
+	  echo "eco: $$applied of $(CLOCK_ECO_ROUNDS) clock ECO rounds applied; 5_route.odb is $$(basename $$input)" \
+	    | tee -a $(RESULTS)/5_5_clock_eco_rounds.txt && \
 	  cp $$input $(RESULTS)/5_5_clock_eco.odb && \
 	  cp $(RESULTS)/5_5_clock_eco.odb $(RESULTS)/5_route.odb; \
 	fi
