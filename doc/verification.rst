@@ -641,11 +641,20 @@ The mutants that survive are these.
        shorter hold. Counting the edges at the SRAM clock pin catches it, but the
        sign-off bench must not read a clock inside the design.
    * - ``u_control.save_started`` stuck at 0 in ``at_save``
-     - The main path is given each buffer index once, in order, one apart, and the save
-       point lies 64 samples before the switch index, whose sample ends the switch. A
-       disable or a reset ends it as well, and every new switch clears the flag. The
-       save point is therefore met once in every switch, and the term never changes
-       ``at_save``. The mutant is equivalent, but the sign-off command did not prove it.
+     - The term changes ``at_save`` only in a cycle in which a switch is pending, a
+       buffered sample is present, ``save_equal`` holds and the save has already been
+       made. The save leaves the main path 64 indices before the switch index. Each
+       present sample moves it one index on, and the sample at the switch index ends
+       the switch, so while the flag is set the main path stays 1 to 64 indices short
+       of the switch index. ``save_equal`` needs 65. The indices stay one apart because
+       each buffered index is the sample counter's written index 4,096 back, four
+       cycles later, and only a reset restarts that counter. A reset or a disable ends
+       the switch, every new switch clears the flag, and the lead of at least 512
+       samples that a new switch needs puts its save point ahead of the main path. The
+       mutant is equivalent, but the sign-off command did not prove it. An RTL copy
+       without the term passes all eighteen runs with logs that equal the real RTL's
+       line for line, apart from Verilator's run times. ``fifo_resets``, the only run
+       that draws random values, makes no switch.
    * - ``u_predictor.head_at_word`` stuck at 1 in the load of ``timing_product``
      - It loads ``timing_product`` in every cycle of ``STATE_SEEK``, not only when the
        word comes round. Only the first word of a preload waits in that state, because
