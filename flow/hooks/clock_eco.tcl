@@ -811,91 +811,48 @@ puts "Clock ECO: rerouting [llength $changed_nets] nets"
 global_route -end_incremental -allow_congestion
 set output_dir [file dirname $::env(ECO_OUTPUT)]
 
-# Route again after a pin without an access point
-# The detailed router can stop with DRT-1231 on a pin of a cell that the round did not
-# touch, once new neighbours stand beside it (u_shadow/u_gardner.timing_rate[1]'s RESET_B
-# in the first round on 7f86f95's ECO database). The wires of the nets on such pins are
-# taken off as well and the router runs again, up to three times; any other error stops
-# the round.
-proc route_round {output_dir} {
-  set log $output_dir/clock_eco_drt.log
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $log
-    if {![catch {tee -file $log [list detailed_route -output_drc $output_dir/clock_eco_drc.rpt \
-        -droute_end_iter 40 -verbose 1]} message]} {
-      return
+# Route in a session of its own
+# flow/hooks/clock_eco_route.tcl routes the changed nets, repairs antennas, fills and
+# writes ECO_OUTPUT. A pin without an access point (DRT-1231) can stop the router on a
+# cell that the round did not touch, once new neighbours stand beside it
+# (u_shadow/u_gardner.timing_rate[1]'s RESET_B in the first round on 7f86f95's ECO
+# database). That session then takes the wires of the nets on such pins off, writes the
+# block and ends with exit status 3, and the route starts again in a new session from
+# that block, up to three times: a retry inside the session that had stopped left 516
+# violations that the router could not clear (runs/clean_6b12823.rst). Any other stop,
+# and any violation left, ends the round.
+set stem [file rootname $::env(ECO_OUTPUT)]
+set held_file ${stem}_held.tcl
+set file [open $held_file w]
+puts $file [list set held_cells $held_cells]
+puts $file [list set held_nets $held_nets]
+close $file
+set route_db ${stem}_unrouted.odb
+write_db $route_db
+for {set attempt 1} {1} {incr attempt} {
+  set ::env(ROUTE_DB) $route_db
+  set ::env(ROUTE_RETRY_DB) ${stem}_retry_$attempt.odb
+  set ::env(ROUTE_HELD) $held_file
+  set ::env(ECO_THREADS) $threads
+  file delete $::env(ROUTE_RETRY_DB)
+  set status 0
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $threads \
+      $repository/flow/hooks/clock_eco_route.tcl >@ stdout 2>@ stderr} message]} {
+    if {[lindex $::errorCode 0] ne "CHILDSTATUS"} {
+      error "Clock ECO: route session failed: $message"
     }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 3} {
-      error "Clock ECO: detailed route stopped: $message"
-    }
-    set block [ord::get_db_block]
-    set cleared 0
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "Clock ECO: no cell for pin $pin without an access point"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "Clock ECO: no net on pin $pin without an access point"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "Clock ECO: [expr {[llength $pins] / 2}] pins without an access point, wires of $cleared nets taken off, routing again"
+    set status [lindex $::errorCode 2]
   }
-}
-file delete $output_dir/clock_eco_drc.rpt
-route_round $output_dir
-
-# Repair antennas on the rerouted nets
-# Rerouted long clock nets can break the antenna rules again (3 nets in the first round on
-# pB2), so diodes go in and the router runs again, up to three times.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas -allow_congestion
-  route_round $output_dir
-}
-puts "Clock ECO: [check_antennas] nets break the antenna rules after rerouting"
-
-# Stop on violations that the router left
-# After the retry on 7f86f95's ECO database the router kept 516 violations through 40
-# iterations (439 shorts and 76 spacing faults between rerouted clock nets and signal
-# wires), so a round that leaves any stops here instead of handing them on.
-set left 0
-if {[file exists $output_dir/clock_eco_drc.rpt]} {
-  set file [open $output_dir/clock_eco_drc.rpt]
-  set left [regexp -all {violation type} [read $file]]
-  close $file
-}
-puts "Clock ECO: $left routing violations left"
-if {$left > 0} {
-  error "Clock ECO: $left routing violations left ($output_dir/clock_eco_drc.rpt)"
-}
-
-# Fill and write the database
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-global_connect
-foreach name $held_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
+  if {$status == 0 && [file exists $::env(ECO_OUTPUT)]} {
+    break
   }
-}
-foreach name $held_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 1
+  if {$status == 3 && $attempt < 3 && [file exists $::env(ROUTE_RETRY_DB)]} {
+    puts "Clock ECO: route attempt $attempt stopped on pins without an access point, routing again"
+    set route_db $::env(ROUTE_RETRY_DB)
+    continue
   }
+  error "Clock ECO: route session stopped (exit status $status, attempt $attempt)"
 }
-write_db $::env(ECO_OUTPUT)
 puts "Clock ECO: wrote $::env(ECO_OUTPUT)"
 
 # Extract the new wiring
@@ -903,6 +860,8 @@ extract_apart $::env(ECO_OUTPUT) $output_spef $rcx_rules $cut_ohms $threads
 puts "Clock ECO: wrote $output_spef"
 
 # Measure the leaves again
+# This session holds the block as it stood before the route, without the antenna diodes
+# that the route session may have added; read_spef passes over their pins with a warning.
 read_spef $output_spef
 sta::worst_slack_cmd max
 set after [branch_windows [trace_groups $buffer_masters]]
