@@ -164,6 +164,8 @@ guides' length less the half perimeter of their pin gcells.
      - -2.439
      - -2,146
 
-The global route hook reserves 0.5 of met1 since the commit that adds this section. The
-risk is the detailed route: met1 carries 41 % more global-route demand than with 0.65,
-and a placement at density 0.7 with 0.3 on met1 had not converged (``runs/route_r8b.rst``).
+The global route hook reserves 0.5 of met1 since ``6b12823``. The risk was the detailed
+route, since met1 carries 41 % more global-route demand than with 0.65, and a placement
+at density 0.7 with 0.3 on met1 had not converged (``runs/route_r8b.rst``). In the run of
+``6b12823`` the detailed route ended with no violation after nine iterations, 35 minutes
+for the stage with its antenna repair (``runs/clean_6b12823.rst``).

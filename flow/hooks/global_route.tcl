@@ -24,11 +24,12 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 # Clock nets keep the layers that the database holds from the floorplan
-# The platform routes them on met3 and met4. On v260rd's clock tree database they then
-# take the vertical tracks beside the south SRAM row's met4 pins, and the route ends with
-# 135 overflowing tracks in 10 gcells of that row after 30 congestion iterations, and
-# with 125 in 2 gcells after 100 (GLOBAL_ROUTE_ARGS, runs/route_v260rd.rst); the stage
-# lets the detailed router resolve up to ten such gcells, as the ECO stage does. With
+# The platform routes them on met3 and met4. On v260rd's clock tree database, with 0.65
+# reserved on met1, they took the vertical tracks beside the south SRAM row's met4 pins,
+# and the route ended with 135 overflowing tracks in 10 gcells of that row after 30
+# congestion iterations, and with 125 in 2 gcells after 100 (runs/route_v260rd.rst). With
+# 0.5 on met1 it ended with none. The stage lets the detailed router resolve up to ten
+# congested gcells, as the ECO stage does. With
 # met1 to met4 the route had no overflow, but the ECO stage's whole route, which sources
 # this hook, then put the clock nets on met1 and met2 as well, and the main path's clock
 # leaves ended at 3.991 to 5.087 ns at ss (run of 7f86f95, runs/clean_7f86f95.rst).
