@@ -22,9 +22,11 @@ stage's seeds rather than the record's phases. An initialization written in the 
 WRITE as a disable is also predicted to the sample before the main path's first.
 ``e75ec2d`` and ``09dbdb7`` mend these (:doc:`units/control`, :doc:`units/front_end`), and
 the ports and register map are the same, but no layout of them has been released yet,
-so release 1.3's GDS still shows every one of these defects. The run of ``7f86f95`` laid
-them out once (``runs/clean_7f86f95.rst``), without clock ECO rounds, and missed setup by
-3.419 ns and hold by 0.280 ns at ss, so its views are not handed over.
+so release 1.3's GDS still shows every one of these defects. The run of ``6b12823``
+lays them out (``runs/clean_6b12823.rst``). It misses setup at ss by 1.530 ns, less than
+release 1.3, and meets hold at every corner, but its Liberty model of ``scan_out[7]`` is
+0.076 ns faster than the block at ss, 1 ps over the model's tolerance, and it is not
+released, so its views are not handed over yet.
 
 Outline and pins
 ----------------
