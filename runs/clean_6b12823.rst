@@ -154,6 +154,51 @@ The rounds resized 437, 686 and 146 cells, added 487, 146 and 14 leaf stages (7 
 out in the first), and rerouted 1,040, 961 and 233 nets. Rounds 2 and 3 routed in one
 session each.
 
+Sign-off
+--------
+
+The make's views and sign-off ran from 18:06 to 19:24. Its sign-off run gave
+``SIGNOFF FAIL coua_hsa (not signed off): 27 passed; failed: slack, clocks; open:
+electrical``, and its only failed items were the pending rows for hold and the clk_dsp
+port spread, under which nothing failed any more. ``0405732`` took the two rows out and
+wrote the others anew, and the sign-off command ran again on the same databases (19:29
+to 20:21, ``--out build/signoff/full2 --record``)::
+
+   SIGNOFF OPEN coua_hsa (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+The two runs gave the same figures, apart from the mutants' draw (``runs/signoff_6b12823.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - This run
+     - Release 1.3
+   * - Setup at ss
+     - -1.530 ns, 1,474 of 22,365 endpoints, -781.1 ns in all
+     - -1.840 ns, 1,377 endpoints, -725.2 ns
+   * - Hold at ss, tt and ff
+     - +0.295, +0.168, +0.087 ns
+     - +0.348, +0.184, +0.107 ns
+   * - Slew over 0.5 ns
+     - 286 pins at ss, none at tt or ff, worst 0.676 ns
+     - 321 at ss, worst 0.804 ns
+   * - clk_dsp port-register spread at ss
+     - 0.077 ns
+     - 0.190 ns
+   * - Trunk report at ss
+     - 4 of 40 missed
+     - 3 of 40
+   * - LVS
+     - 710,410 instances, clean
+     - clean
+
+Of the project's checks, the trunk report failed (4 of 40 at ss, ``runs/trunk_6b12823.txt``)
+and so did the port model, at ss only: ``scan_out[7]`` reads 2.010 and 2.631 ns on the
+block and 2.085 and 2.555 ns on the Liberty view, 0.076 ns apart against 0.075 ns. The
+scan shift simulation, four-state reset, floorplan check and carrier loop latency
+passed.
+
 Clock ECO retry in a session of its own
 ---------------------------------------
 

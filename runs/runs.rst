@@ -617,3 +617,23 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations; DRC and LVS pass
      - 
      - :doc:`clean_7f86f95`
+   * - met1 probes on v260rd
+     - v260rd's ``4_cts.odb``, 4 global routes of 2 threads with met1 reserved at 0.65, 0.55, 0.5 and 0.45, clock nets on met3 and met4, 30 iterations
+     - global route
+     - -3.303, -2.493, -2.413 and -2.439 with global-route parasitics
+     - -2,708 to -2,146
+     - 
+     - 136, 115, 0 and 0 tracks
+     - not routed
+     - 
+     - :doc:`route_v260rd`
+   * - run 6b12823
+     - clone of ``6b12823``, ``make signoff THREADS=12 SIGNOFF_ARGS=--record``, seeded with v260rd's databases through the clock tree stage; checkout moved to ``f10a5ef`` before the clock ECO (three rounds); sign-off command run again on ``0405732`` with ``--record``
+     - sign-off: SIGNOFF OPEN (slack, electrical open); trunk report and port model failed
+     - -1.530 at ss by sign-off (-1.491 after the ECO stage, -1.796 at global route after its repair)
+     - -781.1
+     - +0.295 at ss, +0.087 at ff
+     - none at global route (27 iterations)
+     - 0 router violations; DRC and LVS pass
+     - 
+     - :doc:`clean_6b12823`

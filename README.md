@@ -8,12 +8,13 @@ path, 4,096 samples behind, takes over the shadow path's wound-back state in one
 at the marked switch sample. The block is one flat sky130hd level, `coua_hsa`, on an
 80 MHz `clk_dsp` with an asynchronous 100 MHz `clk_fec` for the FEC decoder port.
 
-![Routed block of release 1.3, units coloured](runs/run_169698f.png)
+![Routed block of the run of 6b12823, units coloured](runs/run_6b12823.png)
 
-The routed block of release 1.3 (clean run of `169698f`, drawn by `scripts/layout_image.tcl`
-from its `6_final.odb`): `u_input` green, `u_shadow` yellow, `u_main` cyan, `u_predictor`
-magenta, `u_host` red (under its pins in the north middle channel), `u_control` blue,
-`u_output` dark green, the SRAM rows at the north and south edges, fill cells grey.
+The routed block of the run of `6b12823`, the layout of the mended RTL (drawn by
+`scripts/layout_image.tcl` from its `6_final.odb`): `u_input` green, `u_shadow` yellow,
+`u_main` cyan, `u_predictor` magenta, `u_host` red (under its pins in the north middle
+channel), `u_control` blue, `u_output` dark green, the SRAM rows at the north and south
+edges, fill cells grey. Release 1.3's block is `runs/run_169698f.png`.
 
 ## Status
 
@@ -26,37 +27,54 @@ written, so that the record is predicted to the main path's real first sample
 (`doc/units/control.rst`, `doc/units/front_end.rst`). The bench passes 18 of 18 runs on
 it, among them `takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant` and
 `init_disable`, each of which fails on the RTL before its mend. CI passed 6 of 6 steps
-on a fresh clone of `7510f5a` with an empty HOME at `THREADS=14` (908 s of steps), and on
-`7f86f95` at `THREADS=3` beside a layout run (1,649 s). Both gave the same sign-off
-function checks: bench 16 of 16 items, coverage 98.4 % of lines and 98.1 % of branches,
-mutants 30 of 30 and 19 of 20 in control, the survivor `u_predictor.head_at_word` stuck
-at 1 in the load of `timing_product`, which `doc/verification.rst` argues equivalent.
+on fresh clones of `f10a5ef` (1,404 s of steps) and `927888b` (1,264 s), each with an
+empty HOME at `THREADS=3` beside the layout run. Both gave bench 16 of 16 items,
+coverage above 97.9 % of lines and branches, and mutants 30 of 30 and 90 % in control.
+The control survivor was `u_predictor.head_at_word` stuck at 1 in the load of
+`timing_product` on `f10a5ef`, and `u_control.save_started` stuck at 0 in `at_save` on
+`927888b`, where the sign-off command proved `head_at_word` equivalent;
+`doc/verification.rst` argues both equivalent.
 
-The mended RTL has been laid out and signed off once, in the run of `7f86f95`
-(`runs/clean_7f86f95.rst`): the 260 um strip and routability-driven global placement of
-`8776913`, and clock nets on met1 to met4 with 100 congestion iterations at global
-routing (`7f86f95`), which took the global route from 136 overflowing tracks at the
-south SRAM row's met4 pins to none (`runs/route_v260rd.rst`). Its stages up to the clock
-tree are run v260rd's, whose inputs are this commit's, so it is not a run from an empty
-`build/`. The detailed route and the ECO stage's route ended with no violation. Its
-first clock ECO round stopped with `DRT-1231` (a pin without an access point), and the
-rest of the flow ran without clock ECO rounds. Its sign-off run gave
+The mended RTL has been laid out in the run of `6b12823` (`runs/clean_6b12823.rst`).
+Its stages up to the clock tree are run v260rd's, whose inputs are this commit's, so it
+is not a run from an empty `build/`. Against the first layout of this RTL, the run of
+`7f86f95` (`runs/clean_7f86f95.rst`), three things changed:
 
-    SIGNOFF FAIL coua_hsa (not signed off): 27 passed; failed: slack, clocks; open: electrical; not applicable: frozen, rebuilt, levels, record
+- The global route reserves half of met1 instead of 0.65 (`6b12823`). With 0.65, met1
+  and met3 offered about 16 tracks a gcell row in the middle of the main region against
+  a demand of 20 to 22, and the router detoured the main path's nets by millimetres.
+  With 0.5 the route after the clock tree had no overflow and read -2.413 ns where
+  -5.865 ns had been read before (`runs/route_v260rd.rst`). The stage took 52 minutes
+  instead of 1 h 43 min, and the detailed route ended clean in nine iterations.
+- Clock nets stay on the database's met3 and met4 at global routing and in the ECO
+  stage's whole route (`a952d5a`), so the main leaves stood at 3.447 to 3.771 ns before
+  the clock ECO instead of 3.991 to 5.087 ns.
+- The clock ECO routes each round in an OpenROAD session of its own, and starts a new
+  session after a pin without an access point (`f10a5ef`). The first round stopped once
+  on `DRT-1231` and routed clean in its second session, and all three rounds ran. A
+  retry inside the stopped session had left 516 router violations.
 
-and the target failed on the trunk report too (17 of 40 checks missed at ss, 2 at ff);
-the scan shift simulation, four-state reset, port model, floorplan check and carrier
-loop latency passed (`runs/signoff_7f86f95.txt`, `runs/trunk_7f86f95.txt`,
-`runs/run_7f86f95.png`; `record` wrote `runs/signoff.csv` from it). This layout is worse
-than release 1.3 in every timing figure: setup -3.419 ns at ss, hold misses of up to
--0.280 ns, 525 slew misses at ss, and a clk_dsp port-register spread of 0.998 ns. Every
-miss traces to the main path: the global route detours some of its nets by millimetres,
-and the ECO stage's whole route put its clock nets on met1 and met2, which left its
-leaves at 3.991 to 5.087 ns. `a952d5a` keeps the clock nets on the database's met3 and
-met4 again, leaves up to ten congested gcells to the detailed router, and lets the
-clock ECO route again after a pin without an access point; it has not been run. The
-table gives this run's figures with release 1.3's in brackets. Release 1.3 stays the
-released layout; its RTL is the one before `e75ec2d`.
+The make that ran had read the Makefile of `6b12823`. The clone's checkout was moved to
+`f10a5ef` during the detailed route, so the clock ECO ran that commit's hooks. The first
+sign-off run failed `slack` and `clocks` only because the pending rows for hold and the
+clk_dsp port spread had nothing left to cover. `0405732` took those rows out, and the
+sign-off command ran again on the same databases with `--record`:
+
+    SIGNOFF OPEN coua_hsa (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+The target failed on two project checks. The trunk report misses 4 of 40 checks at ss
+(the shadow, buffer and predictor branches' last leaves at 3.877, 3.825 and 3.807 ns
+against 3.8 ns, and the matching at 0.305 ns against 0.3 ns) and passes at tt and ff.
+The port model misses at ss by 1 ps (`scan_out[7]`, 0.076 ns against 0.075 ns). The scan
+shift simulation, four-state reset, floorplan check and carrier loop latency passed
+(`runs/signoff_6b12823.txt`, `runs/trunk_6b12823.txt`, `runs/run_6b12823.png`;
+`record` wrote `runs/signoff.csv` from the second sign-off run). Against release 1.3
+this layout is better in setup at ss (-1.530 ns against -1.840 ns) and in slew (286
+pins over at ss against 321). It meets hold at every corner, and its clk_dsp
+port-register spread is 0.077 ns at ss. It is worse in the trunk report (4 misses
+against 3) and misses the port model. The table gives this run's figures, with release
+1.3's in brackets. Release 1.3 stays the released layout. Its RTL is the one before
+`e75ec2d`.
 
 Release 1.3 is commit `169698f` (tag `v1.3`). A fresh
 clone of it ran `make signoff THREADS=13 SIGNOFF_ARGS=--record` once, with an empty
@@ -100,8 +118,11 @@ run records, probes, the README, `doc/` and `signoff/pending`; `e75ec2d` and `09
 changed the RTL, `c536a1b` and `146b769` the clock tree and regions hooks, `e24801b` the
 strip, `dfad7e2` the global route's layer adjustments, `8776913` the strip's height and
 the global placement's mode, `7f86f95` the global route's clock layers and iterations
-and the route repair's rule on congested gcells, and `a952d5a` the clock layers back, the
-stage's congestion rule and the clock ECO's retry. `flow/hooks/slew_eco.tcl` is in neither the build nor
+and the route repair's rule on congested gcells, `a952d5a` the clock layers back, the
+stage's congestion rule and the clock ECO's retry, `6b12823` the met1 adjustment,
+`927888b` the Makefile's clock ECO recipe (a round that stops hands on the last clean
+round's database and no longer stops the build), and `f10a5ef` the clock ECO's route
+sessions. `flow/hooks/slew_eco.tcl` is in neither the build nor
 CI; it was tried in its form of `25e18dc` on run c2m's routed database
 (`runs/release_1_0.rst`), and its one change since, `50c7595`, has not been run. The scripts in
 `scripts/probes` ran on the databases that their run records name (release 1.2's and
@@ -114,33 +135,33 @@ RTL freeze was declared at `1af6107`; the change set after it (registered host p
 freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,236.56 x
 2,159.68 um (6.99 mm2). COUA-HSA is one level, so its flat timing is its own timing.
 
-| Target (specification) | Limit | Run of `7f86f95`, no clock ECO round (release 1.3, clean run of `169698f`) | Source | State |
+| Target (specification) | Limit | Run of `6b12823` (release 1.3, clean run of `169698f`) | Source | State |
 | --- | --- | --- | --- | --- |
 | Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0 | sign-off `bench` | met |
 | Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh` in the target | met |
 | Sample to FIFO input | at most 8,230 cycles | 8,221 at the pins (the bench's `workload` figure in `doc/verification.rst`; not read again from this run) | sign-off `bench` | met |
 | Testbench runs | all pass | 16 of 16 sign-off items; gate simulation 24 of 24 on the synthesized and routed netlists; 18 of 18 bench runs (`tests/run_bench.sh`) | sign-off `bench`, `gatesim` | met |
 | Coverage | 90 % of lines and branches | 98.37 % and 98.13 % (98.33 % and 97.99 %) | sign-off `coverage`; in CI | met |
-| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 (survivor `u_predictor.head_at_word`; release 1.3 18 of 20) | sign-off `mutants`; in CI | met |
+| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 (survivor `u_control.save_started`, argued equivalent; `u_predictor.head_at_word` proved equivalent; release 1.3 18 of 20) | sign-off `mutants`; in CI | met |
 | Cells (sign-off `size`) | at most 225,000, buffers and ties aside | 1.1403e+05 logic cells as reported (111,393) | sign-off `size` | met |
 | Outline | 1.5:1 at 45 %, die at most 6.99 mm2 | core 3,196.08 x 2,121.60 um at 45.24 %, die 6,989,934 um2 | `scripts/check_floorplan.tcl`, sign-off `goals` | met |
-| Setup, func | WNS 0 at every corner | ss -3.419 ns (TNS -1,556 ns, 1,566 of 22,365 endpoints, in `u_main`), tt +2.645 ns, ff +3.360 ns (ss -1.840 ns, TNS -725.2 ns; tt +3.106 ns, ff +3.672 ns) | sign-off `slack` | open |
-| Setup, shift | WNS 0 at every corner | ss +18.806 ns, tt +21.433 ns, ff +22.551 ns (+19.838, +22.037, +22.959 ns) | sign-off `slack` | met |
-| Hold, func and shift | WNS 0 at every corner | ss -0.280 ns, tt -0.250 ns, ff -0.179 ns (20, 86 and 122 endpoints into `u_main`) (+0.348, +0.184, +0.107 ns) | sign-off `slack` | open |
-| Slew | 0.5 ns (SDC) | 525 pins over at ss, 22 at tt, 2 at ff (worst `clkbuf_1_1_0_clk_main_tree/A` 1.768 ns) (321 at ss, none at tt or ff) | sign-off `electrical` | open |
+| Setup, func | WNS 0 at every corner | ss -1.530 ns (TNS -781.1 ns, 1,474 of 22,365 endpoints, `u_buffer.buffered_valid` to `u_control/save_equal`), tt +3.162 ns, ff +3.716 ns (ss -1.840 ns, TNS -725.2 ns; tt +3.106 ns, ff +3.672 ns) | sign-off `slack` | open |
+| Setup, shift | WNS 0 at every corner | ss +19.852 ns, tt +22.066 ns, ff +22.973 ns (+19.838, +22.037, +22.959 ns) | sign-off `slack` | met |
+| Hold, func and shift | WNS 0 at every corner | ss +0.295 ns, tt +0.168 ns, ff +0.087 ns (+0.348, +0.184, +0.107 ns) | sign-off `slack` | met |
+| Slew | 0.5 ns (SDC) | 286 pins over at ss, none at tt or ff (worst `clkbuf_0_clk_ungated_output_tree/A` 0.676 ns) (321 at ss, none at tt or ff, worst 0.804 ns) | sign-off `electrical` | open |
 | Capacitance | Liberty limits | none over at any corner | sign-off `electrical` | met |
-| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | clk_dsp spread 0.998 ns at ss and 0.536 ns at tt, 14 of 16 items pass; clock-pin slew 108.4 ps at tt (all pass; 0.190 ns, 130.5 ps) | sign-off `clocks` | open |
-| Insertion delay at ss | 3.2 to 3.8 ns | 3.194 to 5.087 ns: main leaves 3.991 to 5.087 ns, predictor 4.070 to 4.405 ns, SRAM clock pins 3.766 to 4.111 ns (3.379 to 4.032 ns) | `scripts/trunk_report.tcl` in `make views` | open |
-| Skew at ss | 0.6 ns on clk_dsp | 1.893 ns (0.653 ns) | same | open |
-| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 1.893 and 0.632 ns (0.315, 0.130 ns) | same | open |
-| Gate-output latency | 0.8 to 1.3 ns | 0.957 to 1.003 ns at ss (0.940 to 0.984 ns) | same | met |
+| Clocks (sign-off) | port-register spread 0.5 ns, clock-pin slew 150 ps at tt | clk_dsp spread 0.077 ns at ss, clock-pin slew 121.4 ps at tt, 16 of 16 items pass (0.190 ns, 130.5 ps) | sign-off `clocks` | met |
+| Insertion delay at ss | 3.2 to 3.8 ns | 3.544 to 3.877 ns: shadow's last leaf 3.877 ns, buffer's 3.825 ns, predictor's 3.807 ns; SRAM clock pins 3.585 to 3.701 ns (3.379 to 4.032 ns) | `scripts/trunk_report.tcl` in `make views` | open |
+| Skew at ss | 0.6 ns on clk_dsp | 0.333 ns (0.653 ns) | same | met |
+| Shadow, main, predictor matching | 0.3 ns at ss, 0.15 ns at ff | 0.305 and 0.137 ns (0.315, 0.130 ns) | same | open |
+| Gate-output latency | 0.8 to 1.3 ns | 0.927 to 0.981 ns at ss (0.940 to 0.984 ns) | same | met |
 | Gated share of clk_dsp flops | at least 70 % | 82.3 % (82.6 %) | same | met |
 | Scan shift through every chain | all chains | 8 chains of up to 1,407 flops shifted without a broken or swapped bit | `scripts/scan_shift_sim.sh` on `6_final.v` | met |
-| RTL proof | final netlist matches the RTL | every output, register clock and reset and SRAM input proved; 8,815 of 9,939 register next states proved, the rest rest on 64 random runs of 20,000 cycles with no difference | sign-off `rtl` | met |
-| Static IR drop | 3 % per rail | 0.025 % on VDD, 0.021 % on VSS (estimate: SRAM power from Liberty) (0.025 %, 0.017 %) | sign-off `ir` | met |
-| Power | reported | 122 mW at tt on the workload (117.7 mW; estimates) | sign-off `power` | reported |
-| DRC, LVS, routing, antennas | clean | DRC 3 of 3 items, LVS clean (709,486 instances), 0 router violations, 0 shorts, antennas clean | sign-off `drc`, `lvs`, `routing`, `antenna` | met |
-| Port model | within 75 ps of the block | pass at ss, tt and ff (worst 0.018 ns at ff) (0.071, 0.036, 0.021 ns) | `scripts/port_timing_check.tcl` | met |
+| RTL proof | final netlist matches the RTL | every output, register clock and reset and SRAM input proved; 8,813 of 9,939 register next states proved, the rest rest on 64 random runs of 20,000 cycles with no difference | sign-off `rtl` | met |
+| Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) (0.025 %, 0.017 %) | sign-off `ir` | met |
+| Power | reported | 120.7 mW at tt on the workload (117.7 mW; estimates) | sign-off `power` | reported |
+| DRC, LVS, routing, antennas | clean | DRC 3 of 3 items, LVS clean (710,410 instances), 0 router violations, 0 shorts, antennas clean | sign-off `drc`, `lvs`, `routing`, `antenna` | met |
+| Port model | within 75 ps of the block | ss misses at `scan_out[7]` (0.076 ns), tt and ff pass (0.038 and 0.023 ns) (0.071, 0.036, 0.021 ns) | `scripts/port_timing_check.tcl` | open |
 | Project-script faults | each script fails on its planted fault | 6 of 6 | sign-off `faults` | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
@@ -150,39 +171,21 @@ IR drop are estimates. CI (`.ci/run`) results are given under Status. CI does no
 
 Each item names its best figure, where that figure was measured, and what was tried.
 
-- Layout of the mended RTL (`e75ec2d` and `09dbdb7`): the run of `7f86f95`
-  (`runs/clean_7f86f95.rst`, seeded with run v260rd's databases through the clock tree)
-  is its first routed and signed-off layout, SIGNOFF FAIL on slack and clocks with
-  electrical open, and no release. The global route overflowed in the predictor's part
-  of the strip with the 120 and 200 um strips (`runs/clean_e75ec2d.rst`,
-  `runs/clean_09dbdb7.rst`); the 260 um strip (`8776913`) cleared the strip, and the
-  remaining overflow, in the gcell row that holds the south SRAM row's met4 pins, came
-  from clock nets held on met3 and met4 beside those pins (`runs/route_v260rd.rst`). With
-  clock nets on met1 to met4 and 100 congestion iterations (`7f86f95`) the route had no
-  overflow, but with global-route parasitics the block read -5.865 ns before the route
-  stage's repair and -3.690 ns after it, against -1.314 ns after the clock tree stage:
-  the router detours some of the main path's nets by millimetres (a 437 um net in
-  `u_main/u_equalizer` was guided through the south SRAM channel and the strip). The ECO
-  stage's whole route then put the clock nets on met1 and met2 as well, and the main
-  leaves stood at 3.991 to 5.087 ns. The first clock ECO round stopped with `DRT-1231`,
-  and a trial of it with a retry left 516 router violations between rerouted clock nets
-  and signal wires. Changed since, not yet run (`a952d5a`): clock nets on the database's
-  met3 and met4 at global routing, with up to ten congested gcells left to the detailed
-  router (two remained in a probe), and a clock ECO that routes again after a pin without
-  an access point and stops on any violation left. Next: a run of `a952d5a` from an empty
-  `build/`, and reading why the router detours the main path's nets. The clock tree
-  stage's worst endpoint was `u_control/start_equal` in the run of `09dbdb7` (-1.700 ns
-  against -1.38 ns for the next one), reached through 1.8 ns of repair buffers and the
-  switch control's whole next-state logic; comparing with both start times ahead of the
-  initialization's decision took only 0.07 ns off it alone (`scripts/unit_timing.sh`), so
-  that restructuring was not kept.
-- Hold and the clock port spread (run of `7f86f95` only): hold misses of -0.280, -0.250
-  and -0.179 ns at ss, tt and ff from `u_buffer.buffered_word[0]` into `u_main`, and a
-  clk_dsp port-register spread of 0.998 ns at ss and 0.536 ns at tt, both from the main
-  path's late clock leaves; every release so far met both. Rows in `signoff/pending`.
-
-- Setup at ss_100C_1v60: the run of `7f86f95` -3.419 ns in `u_main` (1,566 endpoints, TNS
-  -1,556 ns; see the first item). Best -1.831 ns (c2f); release 1.3 -1.840 ns (a predictor path,
+- Layout of the mended RTL (`e75ec2d` and `09dbdb7`): the run of `6b12823`
+  (`runs/clean_6b12823.rst`) is its layout of record, not released. Its stages up to the
+  clock tree come from run v260rd, whose inputs are this commit's, and no run of this RTL
+  from an empty `build/` has been made: at this machine's stage times such a run takes
+  about seven hours. The first sign-off run of that layout failed `slack` and `clocks`
+  only on two stale pending rows, which `0405732` took out.
+- Port model: at ss the model of `scan_out[7]` is 0.076 ns faster than the block on one
+  edge (limit 0.075 ns), on a 2.6 ns path from the last flop of scan chain 7; tt and ff
+  pass (`build/views/port_timing`). Release 1.3 passed at 0.071 ns. Not yet read: which
+  table of the written Liberty view gives the difference.
+- Setup at ss_100C_1v60: the run of `6b12823` -1.530 ns (1,474 endpoints, TNS -781.1
+  ns), the best so far, from `u_buffer.buffered_valid` into the switch control's
+  `save_equal`; after its ECO stage the two equalizers held 998 of the 1,436 failing
+  endpoints. The run of `7f86f95` read -3.419 ns, with the main path's nets detoured at
+  global routing. Release 1.3 -1.840 ns (a predictor path,
   1,377 endpoints, TNS -725.2 ns; release 1.2 -1.838 ns, 1,381 endpoints), with no SRAM
   read path among the worst paths, where release 1.1 had the read path `g_bank[6]`
   `dout0[23]` at -2.018 ns behind 22 buffers (`runs/eco_e3.rst`). Of c2k's 1,388 failing
@@ -202,8 +205,8 @@ Each item names its best figure, where that figure was measured, and what was tr
   455 um, and at 1,000 x 528 um the legalizer left 185 repair buffers unplaced;
   `runs/predictor_region.rst`). Not yet tried: a second pipeline stage in the equalizers'
   products and LMS update, which touches the RTL, the model and the latency tables.
-- Slew: the run of `7f86f95` 525 pins over at ss, 22 at tt and 2 at ff, worst on the main
-  tree's second stage (1.768 ns at ss), on clock nets routed on met1 and met2. Release 1.3 321 pins over 0.5 ns at ss (196 in `u_predictor`, worst 0.804 ns) and
+- Slew: the run of `6b12823` 286 pins over 0.5 ns at ss and none at tt or ff, worst
+  `clkbuf_0_clk_ungated_output_tree/A` at 0.676 ns. Release 1.3 321 pins over 0.5 ns at ss (196 in `u_predictor`, worst 0.804 ns) and
   none at tt or ff (release 1.2: 327, 2 and none; release 1.1: 430, 1 and none; release
   1.0: 844, 60 and 24, worst 2.533 ns). Causes read on the releases' databases
   (`runs/eco_e1.rst`, `runs/eco_e3.rst`): most misses are on nets driven by repair
@@ -217,9 +220,11 @@ Each item names its best figure, where that figure was measured, and what was tr
   344 lines by the stage's count against 446, three times the changed cells and setup
   TNS -856 ns against -708 ns, so the flow keeps 10 %), and the SRAM read nets held
   direct (release 1.2).
-- Clock tree: the run of `7f86f95`, without clock ECO rounds, misses 17 of 40 trunk-report
-  checks at ss (leaves 3.194 to 5.087 ns, skew and matching 1.893 ns) and 2 at ff
-  (`runs/trunk_7f86f95.txt`). The trunk report passed at every corner on c2k, after three clock ECO
+- Clock tree: the run of `6b12823`, after three clock ECO rounds, misses 4 of 40
+  trunk-report checks at ss: the shadow, buffer and predictor branches' last leaves at
+  3.877, 3.825 and 3.807 ns against 3.8 ns, and the shadow, main and predictor matching
+  at 0.305 ns against 0.3 ns (`runs/trunk_6b12823.txt`). Skew (0.333 ns) and the SRAM
+  clock pins (3.585 to 3.701 ns) pass, and tt and ff pass. The trunk report passed at every corner on c2k, after three clock ECO
   rounds on c2f's incrementally routed ECO database. Release 1.3 misses 3 of 40 checks
   at ss: the buffer branch's last leaf (4.032 ns against 3.8), and with it the clk_dsp
   skew (0.653 ns against 0.6), and the shadow, main and predictor matching (0.315 ns
@@ -252,9 +257,12 @@ Each item names its best figure, where that figure was measured, and what was tr
   (`doc/verification.rst`).
 - Mutant survivors in control logic, which differ between runs: `u_control.buffer_hold[0]`
   stuck at 0 changes only idle clock edges of the buffer region, which no port shows;
-  `u_control.save_started` stuck at 0 in `at_save` and `u_predictor.head_at_word` stuck
-  at 1 in the load of `timing_product` (the survivor of CI on `7f86f95`) are argued
-  equivalent in `doc/verification.rst`, and the sign-off command proved neither.
+  `u_control.save_started` stuck at 0 in `at_save` (the survivor of CI on `927888b` and
+  of the second sign-off run of `6b12823`) and `u_predictor.head_at_word` stuck at 1 in
+  the load of `timing_product` (the survivor of CI on `f10a5ef` and of the first
+  sign-off run of `6b12823`) are argued equivalent in `doc/verification.rst`. The
+  sign-off command proved `head_at_word` equivalent in CI on `927888b` and in the second
+  sign-off run of `6b12823`, and has not proved the other two.
 
 ## Releases
 
