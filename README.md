@@ -27,13 +27,13 @@ written, so that the record is predicted to the main path's real first sample
 (`doc/units/control.rst`, `doc/units/front_end.rst`). The bench passes 18 of 18 runs on
 it, among them `takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant` and
 `init_disable`, each of which fails on the RTL before its mend. CI passed 6 of 6 steps
-on fresh clones of `f10a5ef` (1,404 s of steps) and `927888b` (1,264 s), each with an
-empty HOME at `THREADS=3` beside the layout run. Both gave bench 16 of 16 items,
-coverage above 97.9 % of lines and branches, and mutants 30 of 30 and 90 % in control.
-The control survivor was `u_predictor.head_at_word` stuck at 1 in the load of
-`timing_product` on `f10a5ef`, and `u_control.save_started` stuck at 0 in `at_save` on
-`927888b`, where the sign-off command proved `head_at_word` equivalent;
-`doc/verification.rst` argues both equivalent.
+on a fresh clone of `6e37923` with an empty HOME at `THREADS=14` (733 s of steps), and
+on `f10a5ef` and `927888b` at `THREADS=3` beside the layout run (1,404 and 1,264 s).
+Each gave bench 16 of 16 items, coverage above 97.9 % of lines and branches, and
+mutants 30 of 30 and 90 % in control. The control survivor was `u_control.save_started`
+stuck at 0 in `at_save` on `6e37923` and `927888b`, where the sign-off command proved
+`u_predictor.head_at_word` equivalent, and `head_at_word` stuck at 1 in the load of
+`timing_product` on `f10a5ef`. `doc/verification.rst` argues both equivalent.
 
 The mended RTL has been laid out in the run of `6b12823` (`runs/clean_6b12823.rst`).
 Its stages up to the clock tree are run v260rd's, whose inputs are this commit's, so it
@@ -174,8 +174,8 @@ Each item names its best figure, where that figure was measured, and what was tr
 - Layout of the mended RTL (`e75ec2d` and `09dbdb7`): the run of `6b12823`
   (`runs/clean_6b12823.rst`) is its layout of record, not released. Its stages up to the
   clock tree come from run v260rd, whose inputs are this commit's, and no run of this RTL
-  from an empty `build/` has been made: at this machine's stage times such a run takes
-  about seven hours. The first sign-off run of that layout failed `slack` and `clocks`
+  from an empty `build/` has been made: at this run's stage times and the placement
+  stages' earlier times at 12 threads, such a run takes about six and a half hours. The first sign-off run of that layout failed `slack` and `clocks`
   only on two stale pending rows, which `0405732` took out.
 - Port model: at ss the model of `scan_out[7]` is 0.076 ns faster than the block on one
   edge (limit 0.075 ns), on a 2.6 ns path from the last flop of scan chain 7; tt and ff
