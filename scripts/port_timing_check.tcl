@@ -13,9 +13,8 @@ set work_dir $view_dir/port_timing
 set sdc_file $repository/flow/constraints/coua_hsa_func.sdc
 
 # The model and the routed block must agree within this margin, in ns. The model's
-# scalar checks are characterized with an ideal edge at each input, and its output arcs
-# with lumped loads, which left up to 66 ps at tt and ff on run pB2. A wrong clock latency
-# shifts every port of its clock by the error.
+# checks are scalars, characterized at one input transition a pin, and its output arcs
+# see lumped loads. A wrong clock latency shifts every port of its clock by the error.
 set tolerance 0.075
 
 # Reset pins are left out of the comparison. They are bounded by set_max_delay
