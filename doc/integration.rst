@@ -24,9 +24,9 @@ WRITE as a disable is also predicted to the sample before the main path's first.
 the ports and register map are the same, but no layout of them has been released yet,
 so release 1.3's GDS still shows every one of these defects. The run of ``6b12823``
 lays them out (``runs/clean_6b12823.rst``). It misses setup at ss by 1.530 ns, less than
-release 1.3, and meets hold at every corner, but its Liberty model of ``scan_out[7]`` is
-0.076 ns faster than the block at ss, 1 ps over the model's tolerance, and it is not
-released, so its views are not handed over yet.
+release 1.3, and meets hold at every corner. Its views, written by ``11168e6``, pass the
+port timing check below, but the layout is not released, so they are not handed over
+yet.
 
 Outline and pins
 ----------------
@@ -247,30 +247,34 @@ repeater.
 The Liberty model
 -----------------
 
-The model was written by OpenROAD's ``write_timing_model`` in one session for each
-corner, with only that corner's cell library and the SRAM's typical view loaded. It was
-written from the functional SDC with ``set_driving_cell`` removed, so that no arc
-carries a driver, and without derates, so that your own OCV derates apply to it once.
-It describes functional mode only. ``VDD`` and ``VSS`` appear as plain input pins
-without timing.
+The model is written by OpenROAD's ``write_timing_model`` in one session for each
+corner, with only that corner's cell library and the SRAM's typical view loaded, and
+without derates, so that your own OCV derates apply to it once. It describes functional
+mode only. ``VDD`` and ``VSS`` appear as plain input pins without timing.
+
+The model's arcs start at the pins. ``write_timing_model`` would count a driving cell
+into every arc from its port, so the model is written from the functional SDC with its
+``set_driving_cell`` replaced by the input transitions that this driver gives at each
+input pin at that corner (``coua_hsa_CORNER_model.sdc``). Its arcs hold for those
+transitions: at ss_100C_1v60 on the layout of ``6b12823``, 0.143 ns rising and 0.090 ns
+falling at ``clk_fec``, 0.068 and 0.054 ns at ``clk_dsp``, 0.042 to 0.080 ns on 124 of
+the 136 edges of the data pins, and up to 0.296 ns at ``scan_in[7]`` and
+``scan_in[2]``. A top whose drivers give slower edges at the clock pins sees the block's
+outputs later than the model does. Release 1.3's views were written with the drivers
+removed and no transition in their place, an ideal edge at each pin. Written that way
+on the layout of ``6b12823``, the model put every ``clk_fec`` output 0.070 to 0.076 ns
+early at ss.
 
 ``scripts/port_timing_check.tcl`` compares the model with the block's own timing. For
 each corner it times the flat routed block with its functional SDC and extracted
 parasitics, and it times a small top that holds the model, the same SDC and one
 register for each clock, clocked at the mean insertion delay of the side file in place
 of a neighbour. The slack of every signal port, except the reset pins, must agree
-within 75 ps for setup and for hold. Differences up to that margin come from the scalar
-checks of the model, which are characterized with an ideal edge at each input, and from
-its lumped output loads. On release 1.3's views, as on those of releases 1.2, 1.1 and 1.0, the worst
-differences were 0.071 ns at ss_100C_1v60, 0.036 ns at tt_025C_1v80 and 0.021 ns at
-ff_n40C_1v95 (all at ``scan_out[7]``); on c2k's views they were 0.069 ns
-at ss_100C_1v60 (``scan_out[7]``), 0.034 ns at tt_025C_1v80 and 0.019 ns at
-ff_n40C_1v95 (c2's views of ``8811762``: 0.068, 0.034 and 0.020 ns); with the side file of c2's sign-off run, taken with an ideal edge, 32 of
-145 ports missed by up to 0.104 ns at ss. A wrong clock latency in the model or in the side file shifts
-every port of that clock by the error. A side file whose ``clk_dsp`` mean was moved by
-0.2 ns failed the check at tt_025C_1v80. ``make views`` runs the check after writing the
-views, and you can run it alone on any set of views, for some corners only with
-``PORT_CORNERS``:
+within 75 ps for setup and for hold. A wrong clock latency in the model or in the side
+file shifts every port of that clock by the error: a side file whose ``clk_dsp`` mean
+was moved by 0.2 ns fails the check at tt_025C_1v80. ``make views`` runs the check after
+writing the views, and you can run it alone on any set of views, for some corners only
+with ``PORT_CORNERS``:
 
 .. code-block:: text
 
@@ -280,30 +284,21 @@ views, and you can run it alone on any set of views, for some corners only with
 It ends with ``PORT TIMING PASS`` or ``PORT TIMING FAIL`` and a non-zero exit on a
 miss, and writes a table for each corner into ``port_timing/`` beside the views.
 
-.. list-table:: Port slack, model against the routed block, run c2, views of ``8811762``
+.. list-table:: Port slack, model against the routed block: largest difference over 145 ports
    :header-rows: 1
 
    * - Corner
-     - Ports compared
-     - Largest difference
-     - Ports over 75 ps
+     - Layout of ``6b12823``, views of ``11168e6``
+     - Release 1.3, drivers removed
    * - ss_100C_1v60
-     - 145
-     - 68 ps (``scan_out[7]``)
-     - 0
+     - 34 ps (``scan_in[7]``)
+     - 71 ps (``scan_out[7]``)
    * - tt_025C_1v80
-     - 145
-     - 34 ps (``scan_out[7]``)
-     - 0
+     - 22 ps (``scan_in[7]``)
+     - 36 ps (``scan_out[7]``)
    * - ff_n40C_1v95
-     - 145
-     - 20 ps (``scan_out[7]``)
-     - 0
-
-The views of c2's sign-off run, written with an ideal edge at the clock pins, missed at
-ss_100C_1v60 on 32 ports by up to 104 ps (``fec_valid``, ``fec_data``,
-``host_cmd_ready``, ``host_rsp_valid``). With the views of ``8811762`` no extra margin is
-needed beyond the 75 ps of the check.
+     - 16 ps (``scan_in[7]``)
+     - 21 ps (``scan_out[7]``)
 
 Resets
 ------
@@ -455,8 +450,9 @@ with ``{corner}`` standing for the corner name, takes them from existing files i
      - extracted parasitics at that corner
    * - ``coua_hsa_func.sdc``, ``coua_hsa_shift.sdc``
      - the constraints of each mode
-   * - ``coua_hsa_func_model.sdc``
-     - the functional SDC without driving cells, from which the models were written
+   * - ``coua_hsa_CORNER_model.sdc``
+     - the functional SDC with the driving cell replaced by the input transitions that it
+       gives at that corner, from which that corner's model was written
    * - ``trunk_report.txt``
      - the trunk report at every corner, on the extracted parasitics (see :doc:`clocking`)
    * - ``port_timing/``

@@ -199,6 +199,47 @@ block and 2.085 and 2.555 ns on the Liberty view, 0.076 ns apart against 0.075 n
 scan shift simulation, four-state reset, floorplan check and carrier loop latency
 passed.
 
+Views of ``11168e6``
+--------------------
+
+The views of this make were written with the driving cells removed from the SDC, an
+ideal edge at each input pin. There every ``clk_fec`` output of the model read 0.070 to
+0.076 ns early at ss (``scan_out[7]`` 0.076 ns, the rest 0.070 to 0.071 ns) and every
+``clk_dsp`` scan output about 0.033 ns early. At ss the SDC's buffer gives the
+``clk_fec`` pin a 0.143 ns rise and the ``clk_dsp`` pin 0.068 ns, and the first clock
+stage behind each pin is slower for it in the block than in the model.
+
+``11168e6`` writes each corner's model from an SDC with the driving cell replaced by
+the transitions that it gives at each input pin. A clone of ``11168e6``, with ``build/``
+linked to this run's, ran ``make -o final signoff THREADS=12`` from 21:29 to 22:39 UTC on
+2026-12-27: the views again (extracted again by the same script from the same database),
+then the sign-off command and the project checks. The port timing check passed
+at every corner (``runs/port_timing_6b12823.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, views of ``11168e6``
+     - Largest difference, views of this make
+   * - ss_100C_1v60
+     - 0.034 ns (``scan_in[7]``); ``scan_out[7]`` 0.012 ns
+     - 0.076 ns (``scan_out[7]``), over 0.075 ns
+   * - tt_025C_1v80
+     - 0.022 ns (``scan_in[7]``)
+     - 0.038 ns (``scan_out[7]``)
+   * - ff_n40C_1v95
+     - 0.016 ns (``scan_in[7]``)
+     - 0.023 ns (``scan_out[7]``)
+
+The sign-off command gave ``SIGNOFF OPEN coua_hsa (not signed off): 29 passed; open:
+slack, electrical`` with the same figures as its run on ``0405732``; ``faults``, whose
+planted fault moves the ``clk_dsp`` mean in the tt side file, passed on the new views,
+and ``record`` passed against ``runs/signoff.csv`` (``runs/signoff_6b12823_11168e6.txt``).
+The target failed on the trunk report alone (4 of 40 at ss, as before). A trial of the
+script before this make, on the same database with the SPEFs of the first views, had
+written the same three models byte for byte.
+
 Clock ECO retry in a session of its own
 ---------------------------------------
 

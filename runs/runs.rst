@@ -637,3 +637,13 @@ unless the record says otherwise. Area is the total of standard cells and macros
      - 0 router violations; DRC and LVS pass
      - 
      - :doc:`clean_6b12823`
+   * - views 11168e6
+     - clone of ``11168e6``, ``make -o final signoff THREADS=12`` on the run of 6b12823's databases: views written again with input transitions in place of the driving cells, sign-off command and project checks
+     - sign-off: SIGNOFF OPEN (slack, electrical open), 29 passed; port model passed (0.034 ns at ss), trunk report failed
+     - -1.530 at ss by sign-off
+     - -781.1
+     - +0.295 at ss, +0.087 at ff
+     - 
+     - DRC and LVS pass
+     - 
+     - :doc:`clean_6b12823`

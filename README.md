@@ -62,17 +62,30 @@ sign-off command ran again on the same databases with `--record`:
 
     SIGNOFF OPEN coua_hsa (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record
 
-The target failed on two project checks. The trunk report misses 4 of 40 checks at ss
-(the shadow, buffer and predictor branches' last leaves at 3.877, 3.825 and 3.807 ns
-against 3.8 ns, and the matching at 0.305 ns against 0.3 ns) and passes at tt and ff.
-The port model misses at ss by 1 ps (`scan_out[7]`, 0.076 ns against 0.075 ns). The scan
-shift simulation, four-state reset, floorplan check and carrier loop latency passed
-(`runs/signoff_6b12823.txt`, `runs/trunk_6b12823.txt`, `runs/run_6b12823.png`;
-`record` wrote `runs/signoff.csv` from the second sign-off run). Against release 1.3
+The views are those of `11168e6`, which writes each corner's Liberty model from an SDC
+with the driving cell replaced by the input transitions that it gives at each pin; the
+make of `6b12823` had written them with an ideal edge at each pin, and its model put
+every `clk_fec` output 0.070 to 0.076 ns early at ss (`scan_out[7]` 0.076 ns, over the
+check's 0.075 ns). A clone of `11168e6` with `build/` linked to this run's ran
+`make -o final signoff THREADS=12` (views written again, then the sign-off command and
+the project checks, 21:29 to 22:39 UTC on 2026-12-27):
+
+    SIGNOFF OPEN coua_hsa (not signed off): 29 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels
+
+with the same figures as the run on `0405732`, and `record` passing against
+`runs/signoff.csv`. The target failed on one project check, the trunk report, which
+misses 4 of 40 checks at ss (the shadow, buffer and predictor branches' last leaves at
+3.877, 3.825 and 3.807 ns against 3.8 ns, and the matching at 0.305 ns against 0.3 ns)
+and passes at tt and ff. The port model passed at every corner, with a largest
+difference of 0.034 ns at ss (`scan_in[7]`). The scan shift simulation, four-state
+reset, floorplan check and carrier loop latency passed (`runs/signoff_6b12823.txt`,
+`runs/signoff_6b12823_11168e6.txt`, `runs/port_timing_6b12823.txt`,
+`runs/trunk_6b12823.txt`, `runs/run_6b12823.png`; `record` wrote `runs/signoff.csv`
+from the second sign-off run). Against release 1.3
 this layout is better in setup at ss (-1.530 ns against -1.840 ns) and in slew (286
 pins over at ss against 321). It meets hold at every corner, and its clk_dsp
 port-register spread is 0.077 ns at ss. It is worse in the trunk report (4 misses
-against 3) and misses the port model. The table gives this run's figures, with release
+against 3). The table gives this run's figures, with release
 1.3's in brackets. Release 1.3 stays the released layout. Its RTL is the one before
 `e75ec2d`.
 
@@ -121,8 +134,8 @@ the global placement's mode, `7f86f95` the global route's clock layers and itera
 and the route repair's rule on congested gcells, `a952d5a` the clock layers back, the
 stage's congestion rule and the clock ECO's retry, `6b12823` the met1 adjustment,
 `927888b` the Makefile's clock ECO recipe (a round that stops hands on the last clean
-round's database and no longer stops the build), and `f10a5ef` the clock ECO's route
-sessions. `flow/hooks/slew_eco.tcl` is in neither the build nor
+round's database and no longer stops the build), `f10a5ef` the clock ECO's route
+sessions, and `11168e6` the Liberty models' input transitions. `flow/hooks/slew_eco.tcl` is in neither the build nor
 CI; it was tried in its form of `25e18dc` on run c2m's routed database
 (`runs/release_1_0.rst`), and its one change since, `50c7595`, has not been run. The scripts in
 `scripts/probes` ran on the databases that their run records name (release 1.2's and
@@ -161,7 +174,7 @@ freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,23
 | Static IR drop | 3 % per rail | 0.025 % on VDD, 0.017 % on VSS (estimate: SRAM power from Liberty) (0.025 %, 0.017 %) | sign-off `ir` | met |
 | Power | reported | 120.7 mW at tt on the workload (117.7 mW; estimates) | sign-off `power` | reported |
 | DRC, LVS, routing, antennas | clean | DRC 3 of 3 items, LVS clean (710,410 instances), 0 router violations, 0 shorts, antennas clean | sign-off `drc`, `lvs`, `routing`, `antenna` | met |
-| Port model | within 75 ps of the block | ss misses at `scan_out[7]` (0.076 ns), tt and ff pass (0.038 and 0.023 ns) (0.071, 0.036, 0.021 ns) | `scripts/port_timing_check.tcl` | open |
+| Port model | within 75 ps of the block | 0.034, 0.022 and 0.016 ns at ss, tt and ff (`scan_in[7]`; views of `11168e6`) (0.071, 0.036, 0.021 ns) | `scripts/port_timing_check.tcl` | met |
 | Project-script faults | each script fails on its planted fault | 6 of 6 | sign-off `faults` | met |
 
 The SRAMs have typical timing views only, so paths through them, their power and the
@@ -177,10 +190,6 @@ Each item names its best figure, where that figure was measured, and what was tr
   from an empty `build/` has been made: at this run's stage times and the placement
   stages' earlier times at 12 threads, such a run takes about six and a half hours. The first sign-off run of that layout failed `slack` and `clocks`
   only on two stale pending rows, which `0405732` took out.
-- Port model: at ss the model of `scan_out[7]` is 0.076 ns faster than the block on one
-  edge (limit 0.075 ns), on a 2.6 ns path from the last flop of scan chain 7; tt and ff
-  pass (`build/views/port_timing`). Release 1.3 passed at 0.071 ns. Not yet read: which
-  table of the written Liberty view gives the difference.
 - Setup at ss_100C_1v60: the run of `6b12823` -1.530 ns (1,474 endpoints, TNS -781.1
   ns), the best so far, from `u_buffer.buffered_valid` into the switch control's
   `save_equal`; after its ECO stage the two equalizers held 998 of the 1,436 failing
