@@ -40,6 +40,7 @@ step signoff_function signoff_step build/signoff/ci_function --only lock,design,
 
 # Project checks on the RTL
 step carrier_loop_latency tests/unit/run_carrier_loop_latency.sh
+step control_unit sh tests/unit/run_control.sh
 step four_state_reset scripts/four_state_reset.sh
 
 # Flow through global placement

@@ -183,3 +183,8 @@ plusargs = ["+test=init_quadrant"]
 top = "coua_hsa_tb"
 files = ["tb/coua_hsa_tb.sv"]
 plusargs = ["+test=init_disable"]
+
+[[extra_bench]]
+top = "coua_hsa_tb"
+files = ["tb/coua_hsa_tb.sv"]
+plusargs = ["+test=init_late"]

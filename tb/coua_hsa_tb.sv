@@ -395,6 +395,14 @@ module coua_hsa_tb;
   longint      control_cycles[$];
   int          control_written[$];
   longint      control_last_sample[$];
+
+  // Written samples that the switch control has counted in the cycle in which a CONTROL request
+  // acts. A sample taken at edge t is written in cycle t + 4 and counted in sample_time from cycle
+  // t + 5 (the input stage's write register), and a data word taken at edge n raises init_request
+  // in cycle n + 2 (the host interface's WRITE timing), so the control has counted the samples
+  // taken up to edge n - 3. written_before[k] holds the count of samples taken up to k + 1 edges ago.
+  int          written_before[3] = '{0, 0, 0};
+  int          control_counted[$];
   logic [8:0]  record_address = '0;
   int          record_pending[$];
   logic [7:0]  response_registers[$];
@@ -409,6 +417,9 @@ module coua_hsa_tb;
     dsp_edges++;
 
     // count written samples, keeping the spacing rule
+    written_before[2] = written_before[1];
+    written_before[1] = written_before[0];
+    written_before[0] = samples_written;
     if (!rst_dsp_n) begin
       enable_seen = 1'b0;
       sample_taken_last = 1'b0;
@@ -480,6 +491,7 @@ module coua_hsa_tb;
           control_values.push_back(host_cmd_data);
           control_cycles.push_back(cycle);
           control_written.push_back(samples_written);
+          control_counted.push_back(written_before[2]);
           control_last_sample.push_back(written_cycle);
           enable_seen = host_cmd_data[0];
         end
@@ -836,7 +848,7 @@ module coua_hsa_tb;
   endtask
 
   // initialization that starts the main path on the far end's state
-  task automatic check_start_state();
+  task automatic check_start_state(input int offset_low = OFFSET_LOW, input int offset_high = OFFSET_HIGH);
     int offset;
     int fitting;
     int tried;
@@ -873,7 +885,7 @@ module coua_hsa_tb;
     expect_scenario(other_transmitter == 0, $sformatf("%0d FEC words name transmitter 1", other_transmitter));
 
     // right decisions from the first clean word on
-    offset = fit_offset(0, fec_taken - 1, OFFSET_LOW, OFFSET_HIGH, fitting, tried);
+    offset = fit_offset(0, fec_taken - 1, offset_low, offset_high, fitting, tried);
     wrong = wrong_between(0, fec_taken - 1, offset, clean);
     note($sformatf("far-end symbol = sequence count + %0d, %0d of the first %0d clean words fit", offset, fitting, tried));
     $display("FIGURE wrong_decisions %0d", wrong);
@@ -1030,6 +1042,69 @@ module coua_hsa_tb;
     finish_truth();
     note($sformatf("stamp %0d after %0d written samples, locked %0d words after the enable, %0d of %0d clean words wrong",
                    stamp, written, restart_locked, restart_wrong, restart_clean));
+  endtask
+
+  // An initialization after more than 3,080 written samples moves the main path's first sample to
+  // the one that the buffer gives 1,024 writes after the request, so its preload stamps the record
+  // with the written count at the request + 1,024 - 4,096 (the switch control's Host initialization).
+  localparam int LATE_FILL = 3080;
+  localparam int INIT_LEAD_WRITES = 1024;
+  localparam int BUFFER_DELAY = 4096;
+  localparam logic [8:0] INIT_STAMP_WORD = 9'h010;
+
+  // initialization late in the fill, checked by the record's stamp and the decoded stream
+  task automatic check_init_late();
+    int request_write = -1;
+    longint request_cycle;
+    int written;
+    int counted;
+    int expected;
+    int skipped;
+    int stamp = -1;
+    longint stamp_cycle = -1;
+
+    // the WRITE that keeps enable set and starts an initialization
+    for (int k = 1; k < control_values.size(); k++) begin
+      if (request_write < 0 && control_values[k - 1][0] && control_values[k][0] && control_values[k][9])
+        request_write = k;
+    end
+    if (request_write < 0) begin
+      expect_scenario(1'b0, "no WRITE of CONTROL starts an initialization while enable stays set");
+      finish_truth();
+      return;
+    end
+    request_cycle = control_cycles[request_write];
+    written = control_written[request_write];
+    counted = control_counted[request_write];
+    expected = counted + INIT_LEAD_WRITES - BUFFER_DELAY;
+    note($sformatf("CONTROL %08h taken at edge %0d after %0d samples taken, %0d of them counted when the request acts",
+                   control_values[request_write], request_cycle, written, counted));
+    expect_scenario(counted > LATE_FILL,
+                    $sformatf("the initialization comes after %0d written samples, the run needs more than %0d", counted,
+                              LATE_FILL));
+
+    // the stamp read after the request and before the first FEC word
+    foreach (response_registers[k]) begin
+      if (stamp < 0 && response_cycles[k] > request_cycle && response_record_words[k] == int'(INIT_STAMP_WORD)) begin
+        stamp = int'(responses[k]);
+        stamp_cycle = response_cycles[k];
+      end
+    end
+    $display("FIGURE record_stamp %0d", stamp);
+    if (stamp < 0) begin
+      expect_scenario(1'b0, "record 0's stamp is not read after the initialization's request");
+    end else begin
+      expect_scenario(fec_taken > 0 && (real'(stamp_cycle + origin_edge) + 0.5) * dsp_period_ns < fec_times[0],
+                      "record 0's stamp is read only after the first FEC word");
+      expect_scenario(stamp == expected,
+                      $sformatf("record 0's stamp reads %0d after a request at %0d written samples, expected %0d", stamp,
+                                counted, expected));
+    end
+
+    // The main path skips the symbols of the samples before its first, which is sample 8 without
+    // a late initialization; the far end's symbols are on time at even samples.
+    skipped = (expected - FIRST_SAMPLE_AFTER) / 2;
+    check_start_state(OFFSET_LOW + skipped, OFFSET_HIGH + skipped);
   endtask
 
   // case runs
@@ -1860,6 +1935,7 @@ module coua_hsa_tb;
       "init_phase":    fec_phase_ns = 4.8;
       "init_quadrant": fec_phase_ns = 8.9;
       "init_disable":  fec_phase_ns = 6.6;
+      "init_late":     fec_phase_ns = 2.2;
       default:         fec_phase_ns = 0.0;
     endcase
 
@@ -1887,12 +1963,13 @@ module coua_hsa_tb;
         $display("FIGURE cycles %0d", upcoming_cycle());
         check_scenario(test_name);
       end
-      "takeover_slip", "init_frequency", "init_phase", "init_quadrant", "init_disable": begin
+      "takeover_slip", "init_frequency", "init_phase", "init_quadrant", "init_disable", "init_late": begin
         run_case(test_name);
         $display("FIGURE cycles %0d", upcoming_cycle());
         if (test_name == "takeover_slip") check_takeover_slip();
         else if (test_name == "init_quadrant") check_start_quadrant();
         else if (test_name == "init_disable") check_init_disable();
+        else if (test_name == "init_late") check_init_late();
         else check_start_state();
       end
       "host": begin

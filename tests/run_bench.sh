@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 # The sign-off bench takes twelve runs at most, so later runs are listed apart.
 signoff_runs=(workload offset_fast offset_slow notice_early notice_late detect_only swap_back long_gap reset_pending
               false_event host fifo_resets)
-extra_runs=(start_shift takeover_slip init_frequency init_phase init_quadrant init_disable)
+extra_runs=(start_shift takeover_slip init_frequency init_phase init_quadrant init_disable init_late)
 runs=("${signoff_runs[@]}" "${extra_runs[@]}")
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -81,6 +81,9 @@ class Start:
     # Written samples before one WRITE disables the block and initializes the last record's transmitter
     restart: int = 0
 
+    # Read the initialized record's stamp once its preload is done, before the main path starts
+    stamp_read: bool = False
+
 
 @dataclass
 class Case:
@@ -195,6 +198,11 @@ def start_cases():
         Case("init_phase", 33, 10200, (), qam_order=16, snr_db=32.0, adc_level=256.0, path_level=256.0,
              start=Start(start_registers(0x0802), 0x2000_0000, 0x1999_999A, initialization="filling",
                          written=800)),
+
+        # Initialize after more than 3,080 written samples, where the main path's first sample moves on
+        Case("init_late", 36, 10600, (), qam_order=16, snr_db=32.0, adc_level=256.0, path_level=256.0,
+             start=Start(start_registers(0x0802), 0x2000_0000, 0x1999_999A, carrier_frequency=0x0002_0000,
+                         initialization="filling", written=3400, timing_phase=0x4000_0000, stamp_read=True)),
         Case("init_quadrant", 34, 1300, (), qam_order=16, snr_db=32.0, adc_level=256.0, path_level=256.0,
              start=Start(start_registers(0x0802), 0x2000_0000, 0x238E_38E4, carrier_frequency=859000,
                          initialization="stopped", written=500)),
@@ -400,6 +408,9 @@ def start_schedule(case, probes):
         words += write(0, host.CONTROL, order | 1)
         words += [replace(item, earliest=at) for item in records]
         words += write(at, host.CONTROL, request | 1)
+        if start.stamp_read:
+            words += write(at + REINIT_READ, host.RECORD_ADDRESS, WORD_STAMP | start.records[0] << 8)
+            words.append(HostWord(at + REINIT_READ, host.read_packet(host.RECORD_DATA)[0]))
 
     # Stop after a few samples, then initialize with no seed
     if start.initialization == "stopped":
