@@ -6,9 +6,11 @@ drives ``coua_hsa`` at its pins only and checks what comes out against the
 specification in :doc:`interface` and against the reference model. It was written from
 the documents and the port list, not from the unit RTL. The sign-off command runs it in
 Verilator (``--binary --timing``) once for each ``+test=NAME`` and appends
-``+period_ns=12.5``. The sign-off bench takes twelve runs at most, so the six later runs,
-``start_shift`` and the five runs held to the far end's symbols, are run by the script
-alone. You can run all eighteen with
+``+period_ns=12.5``. The sign-off bench takes twelve runs at most, so the seven later
+runs, ``start_shift`` and the six runs held to the far end's symbols or the record's
+stamp, are listed in ``signoff/coua_hsa.toml`` as extra benches. The sign-off command
+runs those for its coverage and mutant checks and not for its bench check. You can run
+all nineteen with
 
 .. code-block:: text
 
@@ -32,7 +34,7 @@ rising edge of ``clk_dsp`` with ``rst_dsp_n`` high. The resets are not held from
 because in simulation an asynchronous reset needs a falling edge to reach the flip-flops
 behind a closed clock gate. Inputs change just after a falling edge.
 
-Sixteen runs replay a case from the reference model, and two are directed runs that need
+Seventeen runs replay a case from the reference model, and two are directed runs that need
 no model. A watchdog stops every run that outlives its planned length.
 
 Case files
@@ -163,7 +165,7 @@ must hold at least 16 reads, and the quadrant must change exactly once within it
 Checks against the far end
 --------------------------
 
-The reference model can share a defect with the RTL, so four runs also hold the FEC
+The reference model can share a defect with the RTL, so five runs also hold the FEC
 words to the symbols that the far end sent. In these cases the far end has no echo and
 no rate offset, its symbol k is on time at the written sample 2k, and each record that
 the host writes holds its exact state at the record's stamp. ``truth.hex`` lists its
@@ -210,6 +212,18 @@ a gap, at most 32 erased words for each takeover, and zero in ``SAMPLE_DROPPED``
        symbols on) and no clean word differs. Lock comes within 400 words after the
        enable and is kept, and clean words name transmitter 0 before the enable and 1
        after it. Prints ``record_stamp``, ``wrong_decisions`` and ``first_locked_word``.
+   * - ``init_late``
+     - The WRITE that starts the initialization keeps ``enable`` set. The bench counts
+       the written samples N that the switch control has counted when the request
+       acts: a sample taken at edge t is counted in ``sample_time`` from cycle t + 5
+       (the input stage's write register, :doc:`units/input`), and a data word taken
+       at edge n raises ``init_request`` in cycle n + 2 (:doc:`interface`), so N
+       counts the samples taken up to edge n - 3. N must be over 3,080, and record 0's
+       stamp, read after the request and before the first FEC word, must be
+       N + 1,024 - 4,096, the main path's first sample (:doc:`units/control`, Host
+       initialization). The other rules are those of ``init_phase``, with c searched
+       from -16 to 256 symbols after the (stamp - 8) / 2 symbols that the late start
+       skips. Prints ``record_stamp``, ``first_locked_word`` and ``wrong_decisions``.
 
 Runs
 ----
@@ -387,9 +401,36 @@ Runs
        ``TAKEOVER_DONE`` and the stamp, and ``CONTROL`` = 0x001 restarts the link on the
        far end's next sample. Run by ``tests/run_bench.sh`` only, 31,531 cycles.
      - initialization with the disable, ``start_time``
+   * - ``init_late``
+     - As ``init_phase`` with carrier frequency 0x0002_0000, the symbols a quarter of a
+       symbol off the even samples, 10,600 samples and noise seed 36. Record 0 is
+       written from the 3,400th written sample on and stamped at that sample, and the
+       initialization follows with ``enable`` high after 3,600 counted samples, so the
+       main path starts at sample 528 instead of 8. The host reads record 0's stamp
+       800 cycles after the request. 22,631 cycles.
+     - initialization late in the fill, ``start_time``
 
 A failing run stays in the list and is reported with its cause. A run is never
 replaced by one that passes.
+
+On 4ce04c1 all nineteen runs pass (8.9 s, the twelve sign-off runs 5.6 s), and
+``init_late`` reads stamp 528 after 3,600 counted samples, locks from FEC word 266 and
+has no wrong decision in 2,978 clean words. ``signoff run --only
+lock,design,bench,coverage,mutants`` on the same files passed the bench with 16 of 16
+items, covered 98.46 % of lines and 98.23 % of branches, and caught 30 of 30 mutants
+over all modules and 19 of 20 in control logic (``u_control.save_started`` survives,
+below).
+
+An RTL copy with ``INIT_LEAD`` = 1,023 in ``hsa_switch_control`` passed every CI test
+before ``init_late``, because no run made an initialization after more than 3,080
+written samples. The copy is consistent with itself: it predicts the record to the
+sample one earlier and starts the main path there, so the decoded stream still fits the
+far end. With it ``init_late`` stops at ``BENCH FAIL init_late: host response 0: got
+0000020f, expected 00000210``. With a case written from a model with the same change,
+every word matches and the bench's own check fails with ``record 0's stamp reads 527
+after a request at 3600 written samples, expected 528``. The switch control unit bench
+(``tests/unit/run_control.sh``) fails its ``init_late`` and ``init_fill_edge`` cases
+with the copy (4,990 and 2,836 mismatching cycles); CI runs it from 4ce04c1 on.
 
 Minimum reset length
 --------------------
@@ -622,8 +663,8 @@ takeover mend, so they come from the far end's phase and not from that change.
 The runs pass, because their checks look at the FEC words against the model, the
 counters and the flags, not at the decisions.
 
-``start_shift`` is not yet in the sign-off configuration, so it counts for neither the
-coverage nor the mutant check.
+``start_shift`` is not among the sign-off bench's twelve runs. It is an extra bench of
+``signoff/coua_hsa.toml``, so it counts for the coverage and mutant checks.
 
 The mutants that survive are these.
 

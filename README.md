@@ -24,9 +24,12 @@ takeover neither drops nor repeats a symbol, and an initialization starts the ma
 from the record's own state at its first sample. Since `09dbdb7` an initialization made
 with `enable` low waits until the samples accepted before the disable have been
 written, so that the record is predicted to the main path's real first sample
-(`doc/units/control.rst`, `doc/units/front_end.rst`). The bench passes 18 of 18 runs on
-it, among them `takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant` and
-`init_disable`, each of which fails on the RTL before its mend. CI passed 6 of 6 steps
+(`doc/units/control.rst`, `doc/units/front_end.rst`). The bench passes 19 of 19 runs on
+`4ce04c1`, among them `takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant` and
+`init_disable`, each of which fails on the RTL before its mend, and `init_late`, an
+initialization after 3,600 written samples whose record stamp (528) shows the main path's
+first sample; it fails on an RTL copy with `INIT_LEAD` = 1,023, which every other run
+passes (`doc/verification.rst`). CI passed 6 of 6 steps
 on a fresh clone of `5722da7` with an empty HOME at `THREADS=14` (857 s of steps),
 as on `6e37923` (733 s of steps), and on `f10a5ef` and `927888b` at `THREADS=3` beside
 the layout run (1,404 and 1,264 s).
@@ -154,8 +157,8 @@ freeze as fixed numbers: core 3,196.08 x 2,121.60 um (1.506:1, 45.2 %), die 3,23
 | Throughput, `bench_cycles_per_symbol` | at most 4.0 | 4.0 | sign-off `bench` | met |
 | Carrier loop latency | at most 13 cycles | 12 | `tests/unit/run_carrier_loop_latency.sh` in the target | met |
 | Sample to FIFO input | at most 8,230 cycles | 8,221 at the pins (the bench's `workload` figure in `doc/verification.rst`; not read again from this run) | sign-off `bench` | met |
-| Testbench runs | all pass | 16 of 16 sign-off items; gate simulation 24 of 24 on the synthesized and routed netlists; 18 of 18 bench runs (`tests/run_bench.sh`) | sign-off `bench`, `gatesim` | met |
-| Coverage | 90 % of lines and branches | 98.37 % and 98.13 % (98.33 % and 97.99 %) | sign-off `coverage`; in CI | met |
+| Testbench runs | all pass | 16 of 16 sign-off items; gate simulation 24 of 24 on the synthesized and routed netlists; 18 of 18 bench runs (`tests/run_bench.sh`; 19 of 19 with `init_late` on `4ce04c1`) | sign-off `bench`, `gatesim` | met |
+| Coverage | 90 % of lines and branches | 98.37 % and 98.13 % (98.33 % and 97.99 %); 98.46 % and 98.23 % on `4ce04c1` with `init_late` | sign-off `coverage`; in CI | met |
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 (survivor `u_control.save_started`, argued equivalent; `u_predictor.head_at_word` proved equivalent; release 1.3 18 of 20) | sign-off `mutants`; in CI | met |
 | Cells (sign-off `size`) | at most 225,000, buffers and ties aside | 1.1403e+05 logic cells as reported (111,393) | sign-off `size` | met |
 | Outline | 1.5:1 at 45 %, die at most 6.99 mm2 | core 3,196.08 x 2,121.60 um at 45.24 %, die 6,989,934 um2 | `scripts/check_floorplan.tcl`, sign-off `goals` | met |
@@ -347,8 +350,8 @@ builds kept between checkouts.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (`.ci/run` calls it; about 15 minutes): sign-off lock, design, bench, coverage and mutants, the loop-latency and four-state reset tests, the flow through global placement, `signoff --early` on it and the floorplan check |
-| `tests/run_bench.sh` | the twelve sign-off testbench runs, `start_shift` and the five runs held to the far end's symbols (`takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant`, `init_disable`) in Verilator |
+| `make ci` | the test command (`.ci/run` calls it; about 15 minutes): sign-off lock, design, bench, coverage and mutants, the loop-latency test, the switch control unit bench (`tests/unit/run_control.sh`) and the four-state reset test, the flow through global placement, `signoff --early` on it and the floorplan check |
+| `tests/run_bench.sh` | the twelve sign-off testbench runs, `start_shift` and the six runs held to the far end's symbols or the record's stamp (`takeover_slip`, `init_frequency`, `init_phase`, `init_quadrant`, `init_disable`, `init_late`) in Verilator |
 | `scripts/unit_timing.sh UNIT` | one RTL unit synthesized alone with the block's mapping and timed at ss_100C_1v60 without wires |
 | `make place` | synthesis, floorplan, placement and setup repair with ORFS |
 | `make signoff` | the flow through clock tree, routing, the ECO stage (`make eco`: slew, setup and hold repair on the routed database, a whole new route, then three clock ECO rounds) and GDS, the hand-off views (`make views`: GDS, LEF, Liberty at three corners with the clock latency beside them, netlist, SPEF, SDC, trunk report, port-model check), then the whole `signoff` run in both modes with the project's own checks beside it; `VARIANT=NAME` picks a flow variant and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From a clean checkout of `0b2b2f2` at `THREADS=13` the whole target took 4 h 27 min (every stage to the views 3 h 44 min, its ECO stage 34 min, the sign-off run 43 min); the sign-off run needs about 25 GB of memory, so run only one at a time |
