@@ -29,13 +29,13 @@ written, so that the record is predicted to the main path's real first sample
 `init_disable`, each of which fails on the RTL before its mend, and `init_late`, an
 initialization after 3,600 written samples whose record stamp (528) shows the main path's
 first sample; it fails on an RTL copy with `INIT_LEAD` = 1,023, which every other run
-passes (`doc/verification.rst`). CI passed 6 of 6 steps
-on a fresh clone of `5722da7` with an empty HOME at `THREADS=14` (857 s of steps),
-as on `6e37923` (733 s of steps), and on `f10a5ef` and `927888b` at `THREADS=3` beside
+passes (`doc/verification.rst`). CI passed 7 of 7 steps, the switch control unit bench
+among them, on a fresh clone of `4ce04c1` with an empty HOME at `THREADS=14` (720 s of
+steps), 6 of 6 on `5722da7` (857 s of steps) and `6e37923` (733 s of steps), and on `f10a5ef` and `927888b` at `THREADS=3` beside
 the layout run (1,404 and 1,264 s).
 Each gave bench 16 of 16 items, coverage above 97.9 % of lines and branches, and
 mutants 30 of 30 and 90 % in control. The control survivor was `u_control.save_started`
-stuck at 0 in `at_save` on `5722da7`, `6e37923` and `927888b`, where the sign-off command proved
+stuck at 0 in `at_save` on `4ce04c1`, `5722da7`, `6e37923` and `927888b`, where the sign-off command proved
 `u_predictor.head_at_word` equivalent, and `head_at_word` stuck at 1 in the load of
 `timing_product` on `f10a5ef`. `doc/verification.rst` argues both equivalent.
 
